@@ -1,0 +1,27 @@
+// Behavioural model of the fakeregfile_64x64 1R1W register file.
+module fakeregfile_64x64 (
+  output reg [63:0] rdata_out,
+  input             rclk,
+  input             ren_in,
+  input      [5:0]  raddr_in,
+  input             wclk,
+  input             wen_in,
+  input      [5:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:63];
+
+  // A read of the word written in the same cycle returns the old value
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+endmodule
