@@ -1,0 +1,635 @@
+Wateree-VLS specification
+=========================
+
+Wateree-VLS chooses, on every core cycle, the next packet that one 400 Gb/s InfiniBand port sends.
+The host queue manager posts doorbells that add message bytes to queue pairs (QPs).
+Four lane engines keep the ready QPs of each data VL in linked lists and serve them by deficit round-robin (DRR).
+The VL arbiter picks among the engines' candidates by the VL arbitration tables and the link's flow-control credits, and writes one 64-bit descriptor per packet to the packet builder.
+The adapter has two ports and holds two copies of the block.
+
+The block is built in ASAP7 for 850 MHz (1.176 ns) at the slow corner (SS, 0.63 V, 100 C).
+What is seen at the ports and registers, the bus formats and what each reset does are given in the Wateree-VLS interface.
+This document gives the design behind them, its floorplan and its clocking.
+Figures marked as estimates come from the plan and will be replaced by figures from the runs.
+
+Levels and macros
+-----------------
+
+The design has three levels and five hardened partition instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 16 16 36
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - macros per instance
+   * - top
+     - ``wateree``
+     - 1
+     - 12,000 of its own
+     - 2 x ``fakeram_256x128`` (QP attributes)
+   * - lane engine
+     - ``lane_engine``
+     - ``u_le0`` to ``u_le3``
+     - 22,000
+     - 4 x ``fakeram_256x64`` (QP context), 2 x ``fakeregfile_128x64`` (next pointers)
+   * - VL arbiter
+     - ``vl_arbiter``
+     - ``u_va``
+     - 18,000
+     - 1 x ``fakeregfile_64x64`` (descriptor FIFO)
+
+This makes about 118,000 cells and 27 macros.
+The fakeram macros are single-port, with one read or one write a cycle and no write mask.
+The fakeregfile macros are 1R1W with a bit write mask and separate read and write clocks, which we tie to ``clk``.
+Every macro gives its read data in the cycle after the address.
+The RTL reaches them only through the wrappers ``sram_sp_256x64``, ``sram_sp_256x128``, ``regfile_128x64`` and ``regfile_64x64``.
+The kit gives the macros a typical view only, so every timing figure that involves them is an estimate.
+
+The lane engine has one sizing parameter, ``PREFETCH_DEPTH``, the number of prefetch entries per lane.
+It is 2, and may be set from 1 to 4 after the first synthesis to bring the engine nearest its estimate.
+A depth that cannot hold the 6-cycle loop of a QP alone in its lane (section Loops and throughput) is not chosen.
+
+.. note:: value from the first synthesis: the chosen ``PREFETCH_DEPTH`` and the cell count of each level.
+
+Top
+---
+
+The top takes doorbells on the west edge, looks up the QP's attributes, and passes each doorbell as an enqueue to the lane engine that owns the QP (QP bits [11:10]).
+It also holds the VL15 bypass, the east port stage, the APB slave and the configuration registers.
+
+Doorbell path:
+
+#. The ``db_*`` pins feed a two-entry skid buffer, so ``db_ready`` comes straight from a flop (gated by the reset, see Resets).
+   On the way in, the reserved bits and any payload count above 2\ :sup:`23` - 1 fold into one malformed flag.
+#. At the head of the skid buffer the doorbell is checked and sorted.
+   A malformed doorbell is dropped and counted.
+   A QP 0 doorbell goes to the VL15 queue, with its block count worked out there.
+   Any other doorbell goes to the parking register of its engine.
+   Each engine has its own parking register, so a doorbell for a stalled engine leaves the skid buffer and the doorbells behind it, VL15 among them, go on.
+#. A round-robin over the four parking registers issues one attribute read a cycle.
+   QP bit [11] selects the SRAM, bits [10:3] the word and bits [2:0] the 16-bit record (SL, weight, MTU code, parity).
+#. One cycle later the record is selected and registered.
+#. The record is checked (parity, weight 0, MTU code outside 1 to 5), the SL is mapped to its VL, and the enqueue payload and its byte parity are built.
+   A failing doorbell is dropped and counted.
+#. The enqueue goes into a four-entry queue of its engine, which drives that engine's 72-bit enqueue bus.
+   A slot is reserved when the attribute read is issued and freed when the enqueue leaves or is dropped, so a queue never refuses a push and the lookup never stalls part way.
+   Enqueues for engines 2 and 3 are carried east past the arbiter in registered stages.
+
+.. note:: value from the top RTL: the number of registered stages on the enqueue buses of engines 2 and 3.
+
+The VL15 queue holds two packets and feeds the arbiter's ``vl15_*`` port.
+VL15 takes no credits and is served ahead of every data VL.
+
+The east port stage registers the arbiter's descriptors towards ``desc_*`` and the ``cr_*`` updates towards the arbiter, so no partition port reaches a die pin without a top flop.
+
+The APB slave runs on ``apb_pclk``.
+Each access crosses to the core by a request and acknowledge handshake through ``sync_bit`` synchronizers, with the address and data held stable from request to acknowledge.
+All configuration lives in the core domain, so the data crosses as held multi-bit values and never through a synchronizer of its own.
+An access to the attribute table is a read-modify-write of one 128-bit SRAM word.
+Accesses to the arbiter's tables, ``HIGH_LIMIT`` and credit state go over the arbiter's ``cfg_*`` port.
+The attribute store has one port for the sweep, the APB and the doorbell lookup, in that order of priority, so a lookup waits while an APB access holds the store.
+
+Lane engine
+-----------
+
+Stores
+~~~~~~
+
+Each engine serves 1,024 QPs (QP bits [9:0]) on eight lanes, one per data VL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - store
+     - macros
+     - organisation
+   * - QP context
+     - 4 x 256x64 single-port
+     - bank = QP bits [1:0], word = bits [9:2], 57 data bits and 7 SEC-DED check bits a word
+   * - next pointers
+     - 2 x 128x64 1R1W
+     - file = QP bit [9], word = bits [8:2], masked 16-bit entry = bits [1:0], each entry a pointer with its own SEC-DED
+
+A context holds the remaining bytes (23 bits), the deficit (15 bits), the weight (8), the MTU code (3), the header bytes (7) and the queued flag.
+That is 57 bits.
+A pointer entry holds the next QP (10 bits) with an end flag, 11 data bits and 5 check bits.
+
+.. note:: value from the lane engine RTL: the field order of a context word and of a pointer entry, and what becomes of a QP whose context has a double-bit error.
+
+Single-bit errors are corrected and counted in both stores.
+A double-bit error in a context is reported and counted.
+A double-bit error in a pointer is fatal and held until ``rst_n``, because every QP behind it in its lane is lost.
+
+Lists and prefetch
+~~~~~~~~~~~~~~~~~~
+
+Each lane keeps a head, a tail and ``PREFETCH_DEPTH`` prefetch entries.
+A prefetch entry holds a QP with a cached copy of its context.
+The first entry drives the lane's candidate slot.
+When an entry moves up, a refill reads the next pointer of the last entry and then the context of that QP into the free entry.
+
+An offer is frozen from the cycle it is loaded into the candidate slot until its grant or return.
+A doorbell for the offered QP changes only the cached remaining bytes, and the grant charges the frozen length.
+The packet length is ``min(remaining, MTU)`` and its block count is ``ceil((length + header) / 64)``.
+The largest packet is 4,096 bytes with 127 header bytes, which is 66 blocks, so the candidate's 7-bit field holds every count.
+
+A grant charges the frozen packet to the cached context.
+The QP then stays at the head while its deficit covers its next packet, and otherwise moves to the tail keeping its deficit.
+A QP with no bytes left leaves the list.
+A return moves the QP to the tail with its deficit and bytes unchanged, and its stored context is not rewritten, since nothing in it changed.
+
+A lane that holds no more QPs than its prefetch entries rotates them inside the prefetch, with no store round trip.
+Without this, one QP alone in its lane would take its next offer through the pointer and context reads, about 7 cycles, which misses the 6-cycle loop.
+
+Enqueue
+~~~~~~~
+
+An enqueue first checks the byte parity of the enqueue bus, and a failing enqueue is dropped and reported.
+It then reads the QP's context, adds the doorbell's bytes, and appends the QP to its lane's tail when it was not queued.
+An enqueue whose sum would pass 8,388,607 bytes is dropped whole and reported, and the context is left as it was.
+The append writes the next pointer of the old tail (or sets the head of an empty lane).
+
+Hazards
+~~~~~~~
+
+A QP can be in several places at once: in a prefetch entry, in the write-back buffer, in an enqueue or refill that is still in the pipeline, and in the SRAM.
+Every context read, for an enqueue or a refill, takes the newest copy, and the queued flag comes from that copy.
+The sources in order of age are the SRAM, the write-back buffer, the enqueues and refills in flight, and the prefetch entries.
+An enqueue to a QP held in a prefetch entry updates that entry.
+An enqueue or refill in flight is part of the check, so a refill that overlaps an enqueue to the same QP either waits for the sum or takes it forwarded.
+Pointer writes are forwarded to a refill read of the same entry, because the register file returns the old value when one entry is read and written in one cycle.
+
+.. note:: value from the lane engine RTL: which collisions stall and which forward, and the stall length.
+
+Access budget
+~~~~~~~~~~~~~
+
+In one cycle an engine takes at most one grant, one return and one enqueue.
+A grant or a return is never refused, so the engine absorbs them and back-pressures only the enqueue bus.
+
+Each context bank has one port, shared by refill reads, enqueue reads and write-backs.
+Refill reads go first until the write-back buffer passes a watermark, and write-backs go first above it.
+Above the watermark the buffer must still hold every outcome that can arrive, which is one per prefetch entry of every lane and the few in the pipeline (8 x ``PREFETCH_DEPTH`` + 4).
+A return does not write back, which keeps return churn out of the buffer.
+
+Each pointer file has one write port, shared by appends and tail moves.
+Returns and rotations can write it every cycle, so an enqueue that must append could wait for ever, and with it the enqueue bus of that engine.
+After an enqueue has waited a fixed number of cycles, the engine pauses its refill reads.
+With no new offers there are no new grants or returns, the write port frees, and the enqueue goes in.
+
+.. note:: value from the lane engine RTL: the write-back watermark, the buffer depth and the enqueue wait before refills pause.
+
+VL arbiter
+----------
+
+The arbiter registers each engine's 256-bit candidate bus at its pins and decides in two stages.
+
+#. The first stage registers, for each data VL and engine, whether the engine offers an eligible candidate on that VL.
+   A candidate is eligible when it is valid, its engine-lane is not masked, and the VL's credits cover its blocks.
+#. The second stage walks the arbitration tables, picks the engine by round-robin within the chosen VL, and registers the grant.
+
+The decision loop was too long for one cycle at SS as a single stage (about 28 logic levels), so eligibility is registered.
+Because eligibility is one cycle old, a bypass re-checks the VL granted in the previous cycle against its credits less that grant's blocks, and masks the engine-lane just granted.
+An engine-lane stays masked from its grant or return until its offer tag flips, which is how the arbiter tells a new offer from the old one still on the bus.
+
+The table walk follows the rules of the Wateree-VLS interface, section VL arbitration.
+To keep the weights at full rate the arbiter keeps, for each VL, whether it is empty (no engine offers on it) or awaiting (an offer is masked after its grant or return).
+An awaiting VL holds its table entry, and the arbiter serves the first later entry that has an eligible candidate, charged to that entry's own weight.
+Without this a VL whose offers are all in flight looks empty, its entry is passed over, and a 128:64 weight pair comes out 1:1.
+
+A granted candidate's blocks are added to its VL's FCTBS in the cycle of the grant.
+A candidate that the credits do not cover is returned, one outcome per offer.
+The descriptor is built from the candidate, the engine number and the sequence count, and goes through the 64-entry FIFO to the east port stage.
+
+.. note:: value from the arbiter RTL: the FIFO back-pressure rule (how many free entries stop grants).
+
+DRR and credits
+---------------
+
+The DRR and credit rules at the ports are those of the Wateree-VLS interface, section Scheduling.
+This section gives what follows from them inside the design.
+
+DRR counts 64-byte blocks of the packet on the wire, headers and CRCs included.
+The quantum is at most 255 x 64 = 16,320 blocks.
+A QP gains its quantum only when its deficit is below its next packet, and then has at most the quantum plus one packet, 16,320 + 66 = 16,386 blocks.
+That bound holds through any number of returns, because a return changes nothing, and it needs 15 bits.
+
+Every visit of a QP with bytes sends at least one packet, so a visit never costs a dequeue without a descriptor.
+This is what makes the throughput figures below independent of the weights (1 to 255).
+
+The arbiter charges credits with the candidate's block count, the same count that the descriptor carries, so the arbiter's FCTBS and the link's stay equal packet by packet.
+Both restart at 0 only at the link's flow-control initialization, which is why ``rst_n`` goes with it.
+
+Loops and throughput
+--------------------
+
+Two loops set the rate.
+Within an engine, a lane's dequeue to its next dequeue must take at most 5 cycles.
+From the arbiter's grant or return to that engine-lane's next candidate registered at the arbiter, the loop may take at most 6 cycles, and we plan it at 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - cycle
+     - level
+     - step
+   * - 0
+     - arbiter
+     - second stage decides, grant register
+   * - 1
+     - engine
+     - input register takes the grant
+   * - 2
+     - engine
+     - prefetch advances, candidate register takes the next offer
+   * - 3
+     - arbiter
+     - input register takes the candidate
+   * - 4
+     - arbiter
+     - first stage registers eligibility
+   * - 5
+     - arbiter
+     - second stage may grant the new offer
+
+Each engine-lane therefore offers at most one candidate every 5 cycles, and each offer gives at most one descriptor.
+
+* One lane active on all four engines gives 4 engine-lanes x 1/5 = 4/5 descriptor a cycle.
+  At the 6-cycle bound it would give 4/6, exactly the 2/3 goal, which is where the goal comes from.
+  Planning the loop at 5 leaves 20% over the goal, so a lost slot now and then does not fail a 3,072-cycle window (2,048 descriptors at the goal, 2,457 at 4/5).
+* Two or more lanes on all four engines give at least 8 x 1/5 = 8/5, and the arbiter issues at most one a cycle, so the rate is 1.0.
+  This needs a decision on every cycle, with no lost cycle for the same VL twice in a row or for a change of VL or engine.
+
+"Ready QPs spread over the engines" is read as every active lane having ready QPs on all four engines.
+Lanes split across engine pairs give 4 engine-lanes and at most 0.8, which the testbench measures as a figure without a goal.
+
+Inside the engine, the 5-cycle dequeue loop means that the refill of the entry behind the head must be back within 5 cycles of the head moving up.
+A refill is a pointer read and a context read with its SEC-DED correction, and it can lose a cycle to a bank conflict with an enqueue or a write-back.
+
+.. note:: value from the lane engine RTL: the refill latency, cycle by cycle, and its worst bank conflict.
+
+The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal at least 1.0) and ``desc_per_cycle_one_lane`` (goal at least 0.6666) over windows of 3,072 cycles in steady state, with the packet builder always ready, credits never short, every active lane on all four engines, and weights from 1 to 255.
+The measured figures are in the run records.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - clock
+     - period
+     - reaches
+   * - ``clk``
+     - 1.176 ns in ``func``, 10 ns in ``shift``
+     - everything but the APB slave
+   * - ``apb_pclk``
+     - 10 ns
+     - the APB slave and its half of the handshake, asynchronous to ``clk``
+
+In ``func`` both ``scan_mode`` and ``scan_en`` are 0, set by case analysis.
+In ``shift`` both are 1, and both clocks run at 100 MHz, still asynchronous to each other.
+Every clock has 35 ps setup and 8 ps hold uncertainty in every mode, and cells and nets get 5% OCV.
+The macros have a typical view only (0.7 V), so every mode's constraints derate them by 10%, early and late, and budgets take 240 ps for their clock-to-output.
+
+The only crossings are the APB handshake (request and acknowledge through ``sync_bit``, with the data held stable) and the reset synchronizers.
+The held data paths are bounded by ``set_max_delay`` in both directions, and the two clocks are otherwise asynchronous groups.
+
+.. note:: value from the constraints: the ``set_max_delay`` bound on the held APB data.
+
+Resets
+------
+
+What each reset alone does is in the Wateree-VLS interface, section Resets.
+This section gives why the reset logic is built the way it is.
+
+ASAP7 scan flops have no asynchronous reset, so every flop resets synchronously, except the reset synchronizers.
+``rst_n`` and ``apb_presetn`` are asynchronous at the pins.
+Each goes to a two-stage ``reset_sync`` in its own domain, built from non-scan flops with an asynchronous clear (``DFFASRHQNx1``).
+It asserts with the pin, also at power-up before any clock edge, and releases on the second clock edge.
+These four flops are not scan flops and stay out of the chains, so shifting never disturbs a reset.
+
+A synchronous reset reaches the port flops only after the synchronizer and the distribution stages, three or more edges after the pin falls.
+Without more, ``db_ready`` would stay 1 for those edges and take doorbells that the reset then loses, and at power-up the handshake flops would hold random values.
+The handshake outputs at the pins (``db_ready``, ``desc_valid`` and ``apb_pready``) are therefore ANDed with the synchronizer output of their domain close to the pin.
+They fall within gate delays of the reset pin, and the path from each reset pin to them has a ``set_max_delay`` bound in the constraints.
+
+The core reset is distributed as a registered, synchronous reset, one stage for each cycle of reach across the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - destination
+     - stages after the synchronizer
+     - note
+   * - top flops
+     - 1
+     -
+   * - ``u_le0``, ``u_le1``, ``u_va``
+     - 2
+     - plus the partition's own input register
+   * - ``u_le2``, ``u_le3``
+     - 3
+     - plus the partition's own input register
+
+These stages are the reset itself and take no reset term.
+The minimum length of ``rst_n`` must cover the synchronizer, the deepest distribution path and the partition input register, so that every core flop is in reset together for at least one edge.
+It must also last long enough for the APB domain to see the core in reset through its own synchronizer, to complete a waiting access with an error.
+The same reasoning, with the clocks swapped, sets the minimum length of ``apb_presetn``.
+
+.. note:: value from the top RTL and the reset runs: the depth of the partitions' own reset trees, and confirmation that the minimum lengths in the interface cover them.
+
+After the core reset every SRAM-backed table is swept to a known state with good check bits, all in parallel over 256 cycles: the attribute table (zero records, which are invalid), the lane engines' contexts and both pointer files.
+No port takes a transfer until the sweep ends, except ``cr_*``, whose state is in flops.
+``STATUS`` bit 0 reports the end of the sweep.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The outlines below are a first cut, from the cell estimates at about 0.127 um2 a cell and from the macros' LEF sizes.
+They will be redone from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - lane engine
+     - VL arbiter
+     - top (own)
+   * - cells (estimate)
+     - 22,000
+     - 18,000
+     - 12,000
+   * - cell area, um2
+     - 2,794
+     - 2,286
+     - 1,524
+   * - macros
+     - 4 x 16.72 x 42.0, 2 x 8.36 x 33.6
+     - 1 x 8.36 x 28.0
+     - 2 x 16.72 x 84.0
+   * - macro area, um2
+     - 3,371
+     - 234
+     - 2,809
+   * - area at 56%, um2
+     - 11,009
+     - 4,500
+     -
+   * - first-cut outline, um
+     - 165.240 x 66.96
+     - 129.168 x 34.56
+     -
+   * - utilization of that outline
+     - 55.7%
+     - 56.5%
+     -
+
+Utilization counts the cells and macros inside each outline.
+The partitions start at 56% because the die is cost-bound, and the project's own floorplan check measures it.
+The engine's height is set by the 42 um context SRAMs plus a strip of logic along its inner edge, and its width then by its area.
+The arbiter's height is set by the 28 um FIFO macro and its halos, and its width by its area.
+
+The die follows from the rows.
+Two engines side by side with one channel make 2 x 165.240 + 7.992 = 338.472 um, and the west column with the attribute SRAMs (16.72 um wide) and the top's west logic brings the die to about 372 um.
+Two engine rows, the arbiter row and two channels make 2 x 66.96 + 34.56 + 2 x 6.48 = 181.44 um, and the die edge margin brings it to about 190 um.
+The die is therefore about 372 x 190 um (about 71,000 um2), close to the 2:1 the cost asks for.
+
+.. note:: value from the first synthesis: the outlines of the lane engine and the arbiter, the die size and the utilization of each.
+
+Placement
+~~~~~~~~~
+
+.. code-block:: text
+
+    +----+----------------------+--+----------------------+
+    |attr|   LE0 (R0)           |  |   LE2 (MY)           |   north row
+    |SRAM|  enq pins    cand pins  cand pins   enq pins   |
+    | MY +------------+---------------------+-------------+
+    |    | top west   |     VA (R0)         |  top east   |   middle row
+    |attr| (dispatch, |  FIFO macro         | (enq 2/3,   |---> desc, cr
+    |SRAM|  VL15, cfg)|                     |  port stage)|
+    | MY +------------+---------------------+-------------+
+    |    |  enq pins    cand pins  cand pins   enq pins   |
+    |    |   LE1 (MX)           |  |   LE3 (R180)         |   south row
+    +----+-----+----------------+--+---------+------------+
+     APB, rst   scan        clk (south, centre)
+
+The candidate buses decide the floorplan.
+Each engine faces the arbiter across one channel, so its 256 candidate wires, grant and return cross the channel as straight vertical hops.
+One lane engine design is placed in four orientations (R0, MY, MX, R180).
+Its enqueue pins sit at the outer end, and its candidate, grant and return pins at the inner end, of the edge that faces the middle row.
+Inside the engine the data flows from the enqueue pins past the SRAMs to the candidate pins.
+The context SRAMs stand along the outer edge in pairs, with the pin edges of each pair facing a shared channel.
+
+The arbiter is centred in the middle row and keeps R0.
+The top's own logic takes the rest of the middle row and the west column.
+The attribute SRAMs stand in the west column, mirrored so that their pins face east, and their pin access is checked at the first global route.
+
+Grids
+~~~~~
+
+A pin of a mirrored copy must land on the same track as the pin it faces, and a copy's tracks are its own tracks reflected.
+In an MY copy at origin ``X0`` and width ``W``, a track at local ``x`` lands at ``X0 + W - x``.
+With the kit's track offset ``o`` (a quarter pitch on M3, M4 and M5) that is on the top's tracks only when ``X0 + W - 2o`` is a multiple of the pitch.
+
+* Origins are multiples of 0.432 um, the least common multiple of the M1 and M3 pitch (0.036), the M5 pitch (0.048) and the site width (0.054).
+* The engine's signal pins are on M5 only, since no width puts both the M3 and the M5 tracks of a mirrored copy back on the top's tracks.
+  For M5, ``W - 0.024`` must be a multiple of 0.048, and ``W`` a multiple of the site, which makes ``W`` an odd multiple of 0.216 um (165.240 = 765 x 0.216).
+  The gap between the two engines of a row is then also an odd multiple of 0.216 (7.992 um = 37 x 0.216).
+* The arbiter keeps R0, so its width is a multiple of 0.432 um.
+* Heights and vertical origins are multiples of 2.16 um, the least common multiple of the row height (0.270) and the M4 pitch (0.048).
+  That is 8 rows, an even count, so the rows of an MX copy keep their rail order and the top's rows run on across the channels.
+  The engine has no pins on its east or west edge, so its M4 tracks need no more.
+
+The floorplan check in CI verifies that every partition pin is on track in all four orientations.
+
+Channels
+~~~~~~~~
+
+Channels between partitions are at most 8 um, because the die is cost-bound.
+Vertical channels are 7.992 um and horizontal channels 6.48 um (3 x 2.16, the largest height step under 8 um).
+
+The top routes on M1 to M7, and over a partition only M7, which is vertical.
+The top's east-west wires therefore run in the horizontal channels.
+Their main load is the enqueue buses of engines 2 and 3 (74 wires each) carried past the arbiter.
+A 6.48 um channel holds about 135 M4 and 101 M6 tracks, less the power straps, so each bus fits in the channel next to its engine with room for repeaters and scan.
+The candidate buses cross the channels on vertical layers and take no channel tracks along it.
+
+.. note:: value from the first top-level global route: the channel overflow and the track use of the horizontal channels.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - signals
+     - supply
+   * - partitions
+     - M1 to M6
+     - straps on M5 and M6, pins on M6
+   * - top
+     - M1 to M7
+     - M5 and M6 straps in its own area, M8 and M9 mesh over the die
+
+Power grid and IR drop
+----------------------
+
+M8 and M9 form the top's mesh over the whole die.
+Via stacks with short M7 landings join it to the partitions' M6 supply pins and to the top's own M5 and M6 straps.
+M8 and M6 both run east-west, so an M8 strap meets a partition's M6 strap only where they overlap.
+The partition's M6 strap pitch is chosen so that every M8 strap crosses straps of both nets in all four orientations.
+The mesh is fed from a bump array, modelled as source points spread over each bump on the M9 straps.
+
+The drop inside a partition adds to the drop of the top's mesh at that partition's pins, so the 3% limit of static IR drop is shared out.
+The top has 2.0%, and each partition 1.0%, of the supply.
+The top takes the larger share because it carries the current of the whole die from the bumps, while a partition carries only its own over a short M6 and M5 grid.
+
+Macro power is taken as 2.0 mW per 256x64, 3.0 mW per 256x128 and 1.5 mW per 1R1W macro (estimates).
+That is 11.0 mW per lane engine, 1.5 mW for the arbiter and 6.0 mW for the top's attribute SRAMs, 51.5 mW in all.
+Cell power comes from the activity of the testbench's workload run.
+
+.. note:: value from the first signed-off power run: total power, and the worst static drop of each level.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge between LE1 and LE3 and rises in that vertical channel to the die centre.
+All five partition clock pins sit near the centre: each engine's at the inner end of its facing edge, and the arbiter's in the middle of its south edge.
+The top's tree balances those pins against each partition's own insertion delay, read from the partition's timing views, so that a port register in one partition and the one it faces in another see the same clock edge within the skew budget.
+``apb_pclk`` reaches only the APB slave at the south-west, and needs a small tree of its own.
+
+.. note:: value from the clock tree runs: each partition's insertion delay, and the skew between partition clock pins.
+
+Port budgets
+------------
+
+Top ports, each valid/ready interface giving its outside share to both directions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 14 30
+
+   * - port group
+     - edge
+     - clock
+     - budget in ``func``
+   * - ``db_*``
+     - west
+     - ``clk``
+     - 530 ps in and out
+   * - ``desc_*``
+     - east
+     - ``clk``
+     - 470 ps in and out
+   * - ``cr_*``
+     - east
+     - ``clk``
+     - 590 ps in
+   * - ``apb_*``
+     - south, west part
+     - ``apb_pclk``
+     - 4.0 ns in and out
+   * - ``scan_*``
+     - south
+     - ``clk``, ``apb_pclk``
+     - 4.0 ns in and out in ``shift``
+   * - ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``
+     - south
+     -
+     -
+
+In ``shift`` every port is held to 4.0 ns in and out at 100 MHz.
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+Every partition port is registered inside the partition, on both sides of a channel, so a path between partitions is a clock-to-output, an output buffer, a wire of about 8 um and an input register.
+Each partition's budget therefore gives most of the cycle to the outside and keeps only a short share for its own port flop and buffer.
+One lane engine set of budgets must hold in all four positions, so the budgets take the worst of the four channel paths and the clock skew allowed between partition pins.
+
+.. note:: value from the partition constraints: the input and output budgets of the lane engine and the arbiter, and the skew allowance.
+
+Scan
+----
+
+Full scan.
+Flops are swapped to scan flops after the floorplan, and the chains are stitched by location after the first global placement.
+
+* Each partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``).
+* The top stitches them into its ten ``clk`` chains, two through each engine and two through the arbiter, each completed with top-level flops.
+* The ``apb_pclk`` flops form their own chain (``scan_apb_in``, ``scan_apb_out``).
+* A lockup latch stands wherever a chain enters or leaves a partition, because the partitions' clock pins and the top's flops are balanced but not equal, and hold in ``shift`` across a partition edge would otherwise rest on that skew.
+* ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
+* ``scan_en`` has its own buffer tree, and every clock gate takes its test enable from ``scan_en``.
+* The four reset synchronizer flops are not in any chain.
+
+.. note:: value from scan stitching: the length of each chain.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL.
+The self-checking testbench is written from the specification by someone other than the RTL's author, in at most 12 runs of about 15 s in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - item
+     - what it covers
+     - how it runs
+   * - reference model
+     - DRR, credit rule, VL arbitration and descriptor stream, against which the testbench checks
+     - ``model/``, run in CI
+   * - message model
+     - engine, arbiter and credit updates at the smallest size where requests collide: credit rule, packet order per QP, deadlock
+     - Murphi, ``make model``
+   * - pipeline model
+     - one engine's pipeline cycle by cycle, with enqueue, grant, return and refill colliding on one QP and one lane's tail, including an enqueue and a refill of one QP in flight together
+     - Murphi, ``make model``
+   * - workload run
+     - the two throughput figures, the split-lane figure, activity for power
+     - testbench
+   * - one-lane run
+     - one QP per engine on one lane, the loop bound
+     - testbench
+   * - starvation run
+     - every VL short of credits for three or more rounds, deficit bound, write-back buffer bound with every QP in one bank, enqueue wait with every QP in one pointer file
+     - testbench
+   * - arbitration run
+     - table weights at full rate, ``HIGH_LIMIT``
+     - testbench
+   * - configuration run
+     - tables, map and attributes written under traffic
+     - testbench
+   * - error run
+     - attribute parity, enqueue parity, context and pointer ECC injection, byte overflow
+     - testbench
+   * - VL15 run
+     - VL15 ahead of data VLs, also with an engine stalled
+     - testbench
+   * - reset runs
+     - each reset alone in mid-traffic, both together, at minimum length, from a random start and in each cycle of an APB handshake, with an access in the first cycle after each
+     - testbench
+   * - own scripts
+     - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
+     - ``scripts/``, CI and ``make signoff``
+   * - sign-off
+     - everything else, at every level
+     - ``signoff``
+
+.. note:: value from the model runs: what each Murphi model leaves out to run within five minutes, what it found, and the tests made from its counterexamples.
