@@ -1,0 +1,152 @@
+Wateree-VLS integration notes
+=============================
+
+Wateree-VLS is the QP-to-VL transmit scheduler of one port of the host channel adapter, so the chip holds two copies.
+Each copy is a hard block in ASAP7 for 850 MHz, about 372 x 190 um (first cut), with its power on M8 and M9.
+Its ports, formats, registers and resets are given in the Wateree-VLS interface, and its design in the Wateree-VLS specification.
+These notes give what the chip needs to place, connect and time the block.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - contents
+   * - GDS
+     - the whole block with its five partitions merged, macros included
+   * - LEF
+     - outline, pins, obstructions on M1 to M7 and supply pins on M9
+   * - Liberty
+     - timing models at the kit's slow (SS, 0.63 V, 100 C), typical and fast corners
+   * - netlist
+     - Verilog with the partitions as modules, for simulation and equivalence
+   * - SPEF
+     - parasitics of the top and of each partition, at each corner
+   * - SDC
+     - one file for ``func`` and one for ``shift``, as used for sign-off
+
+The macros have a typical view only and are derated by 10% in every corner, so the block's Liberty figures that pass through them are estimates.
+All views are built by the Makefile from a clean checkout.
+
+.. note:: value from the first hand-off build: the make target, the file names and the corners' exact conditions.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - edge
+     - ports
+     - faces
+   * - west
+     - ``db_*``
+     - host queue manager
+   * - east
+     - ``desc_*``, ``cr_*``
+     - packet builder, link layer
+   * - south, west part
+     - ``apb_*``, ``apb_pclk``, ``apb_presetn``, ``rst_n``
+     - configuration bus, reset controller
+   * - south
+     - ``scan_*``
+     - test controller
+   * - south, centre
+     - ``clk``
+     - core clock, between the south-west and south-east lane engines
+
+.. note:: value from the first top-level floorplan: pin order and positions along each edge.
+
+Each ``clk`` port group is timed against budgets that give the outside its share of the cycle: 530 ps for ``db_*`` and 470 ps for ``desc_*``, both in and out, and 590 ps in for ``cr_*``.
+``apb_*`` has 4.0 ns in and out, and in ``shift`` every port has 4.0 ns at 100 MHz.
+The block's ports were timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load, and the chip's wiring to them must stay within those budgets.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 850 MHz in ``func`` and 100 MHz in ``shift``, and ``apb_pclk`` at 100 MHz, asynchronous to ``clk``.
+The block balances its own tree, so the chip delivers ``clk`` to the one pin at the south edge.
+
+Both resets are asynchronous at the pins and synchronized inside, so the chip may drive them from any clean level source.
+Each must be held for its minimum length, given in the Wateree-VLS interface, section Resets.
+
+``rst_n`` must be asserted together with the flow-control initialization of the link, because the block restarts FCTBS of every data VL at 0.
+A core reset while the link stays up leaves the block's credit state and the receiver's apart, so the link must be retrained after it.
+After ``rst_n`` rises the block sweeps its tables for 256 cycles, and ``db_ready`` and ``desc_valid`` stay 0 until the sweep ends.
+Credit updates on ``cr_*`` are taken from the first cycle after the reset, so the link layer may send its first updates at once.
+Software should wait for ``STATUS`` bit 0 before it writes the attribute table.
+
+Queue manager
+-------------
+
+The queue manager drives ``db_*`` under these rules of the Wateree-VLS interface, section Doorbell:
+
+* The QP's attribute record is written before its first doorbell, or the doorbell is dropped and counted.
+* One message of a QP is outstanding at a time, so the next doorbell of a QP waits for the descriptor with ``last`` = 1 of the one before.
+* ``bytes`` is at most 8,388,607, a QP 0 doorbell at most 256, and ``header`` is the QP's header and CRC bytes per packet.
+
+A doorbell that breaks a rule is dropped and counted, except a merged second message, which the block cannot detect and describes with the first.
+``db_ready`` also falls while the engine that owns the head doorbell cannot take an enqueue, so the queue manager must not assume a fixed rate.
+
+Packet builder
+--------------
+
+The packet builder builds one packet for each descriptor, on the descriptor's VL, with ``length`` bytes of payload.
+The ``blocks`` field is binding: the link's credits were charged with it, so the packet on the wire must come to exactly that many 64-byte blocks, headers and CRCs included.
+The header bytes come from the doorbell, and the packet builder must build the same headers that the queue manager declared.
+``sequence`` counts every descriptor since the core reset, so a gap shows a lost descriptor.
+
+The link layer sends each FCCL update on ``cr_*``, which has no back-pressure.
+VL15 packets take no credits.
+
+Power
+-----
+
+The block's supply is a mesh on M8 and M9 over the whole die, with its pins on M9.
+The chip feeds it from the bump array above the block.
+The block's IR analysis models each bump as source points spread over it on the M9 straps, and holds the static drop to 3% of the supply in all, 2.0% in the top's mesh and 1.0% in each partition.
+The chip's own drop down to the bumps comes on top of that.
+
+.. note:: value from the first signed-off power run: total power at the workload's activity, and the bump pitch and positions that the IR analysis assumed.
+
+Scan
+----
+
+The block has full scan in eleven chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chain
+     - clock
+     - ports
+   * - ten core chains
+     - ``clk``
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+   * - APB chain
+     - ``apb_pclk``
+     - ``scan_apb_in``, ``scan_apb_out``
+
+The test controller holds ``scan_mode`` at 1 for the whole test, and ``scan_en`` at 1 while shifting, at 100 MHz.
+In ``func`` both are 0, and ``scan_out`` and ``scan_apb_out`` are gated by ``scan_mode``, so they stay constant and need no isolation at the chip.
+The four reset synchronizer flops are outside the chains, so ``rst_n`` and ``apb_presetn`` must be held high during shift and capture, once the reset before the test has ended.
+Lockup latches stand at every partition boundary in the chains, so the chains need no further care for skew at the chip.
+
+.. note:: value from scan stitching: the length of each chain.
+
+Known limitations
+-----------------
+
+The list will be completed as the runs report.
+
+* A core reset with the link up needs a link retrain.
+* The block cannot tell two messages of one QP apart, so the queue manager must keep one outstanding.
+* With ready QPs of an active lane on only some of the engines, one lane gets less than 0.8 descriptor a cycle, and two lanes split across engine pairs less than 1.0.
+* The SRAMs are the kit's abstract macros with a typical timing view only, so their timing is an estimate at every corner.
+
+.. note:: value from the sign-off runs: every sign-off item still pending, with its figure.
