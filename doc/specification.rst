@@ -69,7 +69,8 @@ Doorbell path:
    A malformed doorbell is dropped and counted.
    A QP 0 doorbell goes to the VL15 queue, with its block count worked out there.
    Any other doorbell goes to the parking register of its engine.
-   Each engine has its own parking register, so a doorbell for a stalled engine leaves the skid buffer and the doorbells behind it, VL15 among them, go on.
+   Each engine has its own parking register, so one doorbell for a stalled engine leaves the skid buffer, and those behind it for other engines and for VL15 go on.
+   Only a second doorbell for the same stalled engine holds the skid buffer, and the engine's bounded enqueue wait (section Access budget) ends that.
 #. A round-robin over the four parking registers issues one attribute read a cycle.
    QP bit [11] selects the SRAM, bits [10:3] the word and bits [2:0] the 16-bit record (SL, weight, MTU code, parity).
 #. One cycle later the record is selected and registered.
@@ -77,9 +78,9 @@ Doorbell path:
    A failing doorbell is dropped and counted.
 #. The enqueue goes into a four-entry queue of its engine, which drives that engine's 72-bit enqueue bus.
    A slot is reserved when the attribute read is issued and freed when the enqueue leaves or is dropped, so a queue never refuses a push and the lookup never stalls part way.
-   Enqueues for engines 2 and 3 are carried east past the arbiter in registered stages.
+   Enqueues for engines 2 and 3 cross two more two-entry skid stages, which carry them east past the arbiter.
 
-.. note:: value from the top RTL: the number of registered stages on the enqueue buses of engines 2 and 3.
+The intake takes doorbells only once ``CTRL.INTAKE_EN`` is 1, the attribute sweep is over and every engine has raised ``enq_ready`` after its own sweep.
 
 The VL15 queue holds two packets and feeds the arbiter's ``vl15_*`` port.
 VL15 takes no credits and is served ahead of every data VL.
@@ -87,8 +88,12 @@ VL15 takes no credits and is served ahead of every data VL.
 The east port stage registers the arbiter's descriptors towards ``desc_*`` and the ``cr_*`` updates towards the arbiter, so no partition port reaches a die pin without a top flop.
 
 The APB slave runs on ``apb_pclk``.
-Each access crosses to the core by a request and acknowledge handshake through ``sync_bit`` synchronizers, with the address and data held stable from request to acknowledge.
-All configuration lives in the core domain, so the data crosses as held multi-bit values and never through a synchronizer of its own.
+Each access crosses to the core by a four-phase request and acknowledge handshake through ``sync_bit`` synchronizers.
+The address and write data are held stable while the request is up, and the read data while the acknowledge is up, so they cross as held values and need no synchronizer of their own.
+All configuration lives in the core domain.
+Besides the acknowledge, the core sends two levels to the APB side: busy, so a new request waits until the core has closed the previous one, and ready, which is 0 from the core reset until the sweep ends.
+The APB side completes an access with ``apb_pslverr`` = 1 whenever it sees ready at 0, also while its request is waiting, which gives the interface's outcome of a core reset alone.
+After its own reset the APB side waits three cycles before it takes an access, so that its synchronizers carry the core's real state and not their reset value.
 An access to the attribute table is a read-modify-write of one 128-bit SRAM word.
 Accesses to the arbiter's tables, ``HIGH_LIMIT`` and credit state go over the arbiter's ``cfg_*`` port.
 The attribute store has one port for the sweep, the APB and the doorbell lookup, in that order of priority, so a lookup waits while an APB access holds the store.
@@ -115,11 +120,36 @@ Each engine serves 1,024 QPs (QP bits [9:0]) on eight lanes, one per data VL.
      - 2 x 128x64 1R1W
      - file = QP bit [9], word = bits [8:2], masked 16-bit entry = bits [1:0], each entry a pointer with its own SEC-DED
 
-A context holds the remaining bytes (23 bits), the deficit (15 bits), the weight (8), the MTU code (3), the header bytes (7) and the queued flag.
-That is 57 bits.
-A pointer entry holds the next QP (10 bits) with an end flag, 11 data bits and 5 check bits.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
 
-.. note:: value from the lane engine RTL: the field order of a context word and of a pointer entry, and what becomes of a QP whose context has a double-bit error.
+   * - context bits
+     - field
+     - note
+   * - [22:0]
+     - remaining
+     - bytes still to describe
+   * - [37:23]
+     - deficit
+     - 64-byte blocks
+   * - [45:38]
+     - weight
+     - from the doorbell's attribute record
+   * - [48:46]
+     - MTU code
+     -
+   * - [55:49]
+     - header
+     - bytes per packet on the wire
+   * - [56]
+     - queued
+     - the QP is in its lane's list or prefetch
+
+These 57 bits take 7 check bits in a (64, 57) SEC-DED code.
+A pointer entry holds 11 data bits in a (16, 11) SEC-DED code.
+
+.. note:: value from the lane engine RTL: the layout of a pointer entry, and what becomes of a QP whose context has a double-bit error.
 
 Single-bit errors are corrected and counted in both stores.
 A double-bit error in a context is reported and counted.
@@ -216,8 +246,9 @@ This section gives what follows from them inside the design.
 
 DRR counts 64-byte blocks of the packet on the wire, headers and CRCs included.
 The quantum is at most 255 x 64 = 16,320 blocks.
-A QP gains its quantum only when its deficit is below its next packet, and then has at most the quantum plus one packet, 16,320 + 66 = 16,386 blocks.
-That bound holds through any number of returns, because a return changes nothing, and it needs 15 bits.
+A QP gains its quantum only when its deficit is below its next packet, and then holds less than the quantum plus one packet, 16,320 + 66 = 16,386 blocks.
+That bound holds through any number of returns, because a return adds nothing, and it needs 15 bits.
+A lane assertion checks it on every cached entry.
 
 Every visit of a QP with bytes sends at least one packet, so a visit never costs a dequeue without a descriptor.
 This is what makes the throughput figures below independent of the weights (1 to 255).
@@ -341,9 +372,11 @@ The core reset is distributed as a registered, synchronous reset, one stage for 
      - plus the partition's own input register
 
 These stages are the reset itself and take no reset term.
-The minimum length of ``rst_n`` must cover the synchronizer, the deepest distribution path and the partition input register, so that every core flop is in reset together for at least one edge.
-It must also last long enough for the APB domain to see the core in reset through its own synchronizer, to complete a waiting access with an error.
-The same reasoning, with the clocks swapped, sets the minimum length of ``apb_presetn``.
+Every core flop sees the reset for the length of the pin's pulse plus the synchronizer's two release edges, delayed by its depth in the tree.
+The depths differ by up to three edges, so the minimum length of ``rst_n`` must exceed that spread for all core flops to be in reset together, and no transfer between levels leaves a flop that is still running for one that is already in reset.
+The interface's 8 cycles of ``clk`` leave several edges over that.
+At the release the top leaves reset up to three edges before the east engines.
+Nothing crosses in that gap, because the intake waits for every engine's ``enq_ready`` and the arbiter grants only offers it has registered.
 
 .. note:: value from the top RTL and the reset runs: the depth of the partitions' own reset trees, and confirmation that the minimum lengths in the interface cover them.
 
