@@ -10,7 +10,7 @@ The adapter has two ports and holds two copies of the block.
 The block is built in ASAP7 for 850 MHz (1.176 ns) at the slow corner (SS, 0.63 V, 100 C).
 What is seen at the ports and registers, the bus formats and what each reset does are given in the Wateree-VLS interface.
 This document gives the design behind them, its floorplan and its clocking.
-Figures marked as estimates come from the plan and will be replaced by figures from the runs.
+Figures marked as estimates are first cuts, and are replaced by measured figures as the runs report.
 
 Levels and macros
 -----------------
@@ -250,7 +250,7 @@ A QP gains its quantum only when its deficit is below its next packet, and then 
 That bound holds through any number of returns, because a return adds nothing, and it needs 15 bits.
 A lane assertion checks it on every cached entry.
 
-Every visit of a QP with bytes sends at least one packet, so a visit never costs a dequeue without a descriptor.
+Every visit of a QP with bytes sends at least one packet unless its VL is short of credits, so a visit never costs a dequeue without a descriptor.
 This is what makes the throughput figures below independent of the weights (1 to 255).
 
 The arbiter charges credits with the candidate's block count, the same count that the descriptor carries, so the arbiter's FCTBS and the link's stay equal packet by packet.
@@ -292,7 +292,7 @@ From the arbiter's grant or return to that engine-lane's next candidate register
 Each engine-lane therefore offers at most one candidate every 5 cycles, and each offer gives at most one descriptor.
 
 * One lane active on all four engines gives 4 engine-lanes x 1/5 = 4/5 descriptor a cycle.
-  At the 6-cycle bound it would give 4/6, exactly the 2/3 goal, which is where the goal comes from.
+  At the 6-cycle bound it would give 4/6, which is exactly the required two descriptors per three cycles.
   Planning the loop at 5 leaves 20% over the goal, so a lost slot now and then does not fail a 3,072-cycle window (2,048 descriptors at the goal, 2,457 at 4/5).
 * Two or more lanes on all four engines give at least 8 x 1/5 = 8/5, and the arbiter issues at most one a cycle, so the rate is 1.0.
   This needs a decision on every cycle, with no lost cycle for the same VL twice in a row or for a change of VL or engine.
