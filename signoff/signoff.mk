@@ -1,0 +1,30 @@
+# SIGN-OFF TARGETS
+
+LEVELS := lane_engine vl_arbiter wateree
+
+.PHONY: ci signoff $(addprefix signoff-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+ci:
+	scripts/ci_checks.sh
+
+# Early checks of constraints and taps on the placed partitions and the synthesized top
+early-lane_engine: $(LANE_ENGINE_PLACED_DEF)
+	signoff run signoff/lane_engine.toml --early $(LANE_ENGINE_PLACED_DEF)
+
+early-vl_arbiter: $(VL_ARBITER_PLACED_DEF)
+	signoff run signoff/vl_arbiter.toml --early $(VL_ARBITER_PLACED_DEF)
+
+early-wateree: $(WATEREE_EARLY_INPUT)
+	signoff run signoff/wateree.toml --early $(WATEREE_EARLY_INPUT)
+
+# Whole runs, one level at a time, partitions first
+signoff-lane_engine: lane_engine-final
+	signoff run signoff/lane_engine.toml
+
+signoff-vl_arbiter: vl_arbiter-final
+	signoff run signoff/vl_arbiter.toml
+
+signoff-wateree: wateree-final signoff-lane_engine signoff-vl_arbiter
+	signoff run signoff/wateree.toml
+
+signoff: signoff-wateree
