@@ -1,0 +1,46 @@
+// SEC-DED decoder for the (64,57) code of secded_64_57_encode.
+module secded_64_57_decode (
+  input  logic [63:0] code,
+  output logic [56:0] data,      // corrected
+  output logic        corrected, // one bit was wrong and is corrected
+  output logic        fatal      // two bits are wrong
+);
+
+  function automatic int unsigned position(input int unsigned k);
+    int unsigned p;
+    int unsigned n;
+    p = 2;
+    n = 0;
+    while (1) begin
+      p = p + 1;
+      if ((p & (p - 1)) != 0) begin
+        if (n == k)
+          return p;
+        n = n + 1;
+      end
+    end
+  endfunction
+
+  logic [5:0] syndrome;
+  logic       parity;
+
+  always_comb begin
+    syndrome = code[62:57];
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 57; k++)
+        if (((position(k) >> i) & 1) == 1)
+          syndrome[i] = syndrome[i] ^ code[k];
+  end
+
+  assign parity = ^code;
+
+  // Correction
+  always_comb begin
+    for (int k = 0; k < 57; k++)
+      data[k] = code[k] ^ (parity && (syndrome == 6'(position(k))));
+  end
+
+  assign corrected = parity;
+  assign fatal     = !parity && (syndrome != '0);
+
+endmodule
