@@ -50,8 +50,8 @@ The RTL reaches them only through the wrappers ``sram_sp_256x64``, ``sram_sp_256
 The kit gives the macros a typical view only, so every timing figure that involves them is an estimate.
 
 The lane engine has one sizing parameter, ``PREFETCH_DEPTH``, the number of prefetch entries per lane.
-It is 2, and may be set from 1 to 4 after the first synthesis to bring the engine nearest its estimate.
-A depth that cannot hold the 6-cycle loop of a QP alone in its lane (section Loops and throughput) is not chosen.
+It is 2, and may be set from 2 to 4 after the first synthesis to bring the engine nearest its estimate.
+A depth of 1 would miss the dequeue loop (section Loops and throughput).
 
 .. note:: value from the first synthesis: the chosen ``PREFETCH_DEPTH`` and the cell count of each level.
 
@@ -146,97 +146,135 @@ Each engine serves 1,024 QPs (QP bits [9:0]) on eight lanes, one per data VL.
      - queued
      - the QP is in its lane's list or prefetch
 
-These 57 bits take 7 check bits in a (64, 57) SEC-DED code.
-A pointer entry holds 11 data bits in a (16, 11) SEC-DED code.
-
-.. note:: value from the lane engine RTL: the layout of a pointer entry, and what becomes of a QP whose context has a double-bit error.
+These 57 bits take 7 check bits in a (64, 57) SEC-DED code, so a swept all-zero word is a good code word.
+A pointer entry holds the next QP in bits [9:0] and, in bit [10], the parity of the entry's own index, in a (16, 11) SEC-DED code.
+The index parity makes a word read from a wrong address decode as an uncorrectable error.
+The end of a list is not stored, since each lane keeps its tail, and the sweep writes every entry as pointer 0 with its index parity.
 
 Single-bit errors are corrected and counted in both stores.
-A double-bit error in a context is reported and counted.
+A double-bit error in a context read by an enqueue drops the doorbell and leaves the word as it is, because its queued flag cannot be trusted.
+A double-bit error in a context read by a refill is counted, the QP is taken as empty, leaves its lane, and its context is rewritten cleared, so its remaining bytes are lost.
 A double-bit error in a pointer is fatal and held until ``rst_n``, because every QP behind it in its lane is lost.
 
-Lists and prefetch
-~~~~~~~~~~~~~~~~~~
+Lanes
+~~~~~
 
-Each lane keeps a head, a tail and ``PREFETCH_DEPTH`` prefetch entries.
-A prefetch entry holds a QP with a cached copy of its context.
-The first entry drives the lane's candidate slot.
-When an entry moves up, a refill reads the next pointer of the last entry and then the context of that QP into the free entry.
+Each lane keeps a head entry, ``PREFETCH_DEPTH`` - 1 waiting entries, the head and tail of its list of QPs in the store, and a count of refills in flight.
+Each entry holds a QP with a cached copy of its context.
+The head entry drives the lane's candidate slot.
+A lane asks for a refill while its list is not empty and its entries plus refills in flight are fewer than ``PREFETCH_DEPTH``.
 
-An offer is frozen from the cycle it is loaded into the candidate slot until its grant or return.
-A doorbell for the offered QP changes only the cached remaining bytes, and the grant charges the frozen length.
-The packet length is ``min(remaining, MTU)`` and its block count is ``ceil((length + header) / 64)``.
-The largest packet is 4,096 bytes with 127 header bytes, which is 66 blocks, so the candidate's 7-bit field holds every count.
+When a QP becomes the head, the lane works out its offer from the cached context: the packet of ``min(remaining, MTU)`` bytes, its blocks on the wire, the last flag, the deficit for this visit (with the quantum added if needed) and the remaining bytes and deficit after the packet.
+The offer is frozen until its grant or return.
+A doorbell for that QP updates the cached remaining bytes, before and after the packet, but not the offer.
+The largest packet is 4,096 bytes with 127 header bytes, which is 66 blocks, so the slot's 7-bit field holds every count.
 
-A grant charges the frozen packet to the cached context.
-The QP then stays at the head while its deficit covers its next packet, and otherwise moves to the tail keeping its deficit.
-A QP with no bytes left leaves the list.
-A return moves the QP to the tail with its deficit and bytes unchanged, and its stored context is not rewritten, since nothing in it changed.
+A grant or return reaches the lane from the engine's input register, and the lane decides from the precomputed figures in the same cycle, so the slot changes on the next edge.
 
-A lane that holds no more QPs than its prefetch entries rotates them inside the prefetch, with no store round trip.
-Without this, one QP alone in its lane would take its next offer through the pointer and context reads, about 7 cycles, which misses the 6-cycle loop.
+* A grant whose QP has bytes left and whose deficit still covers its next packet keeps the QP at the head with a new offer.
+* A grant that empties the QP writes its context back with the queued flag, bytes and deficit cleared, and the next entry becomes the head.
+* Any other grant, and every return, ends the visit.
+  The QP's cached context is written back with its deficit and bytes, the QP is linked at its list's tail, and the next entry becomes the head.
+* A lane with nothing in its list and no refill in flight instead rotates its QPs inside the entries, with no store round trip.
+  Without this, one QP alone in its lane would take its next offer through the store, about 7 cycles, and miss the 6-cycle loop.
+
+Refill
+~~~~~~
+
+The engine issues one refill a cycle, round-robin over the lanes that ask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - R0
+     - pop the list head. Its context comes from the write-back buffer when the buffer holds it (the refill then owns that copy), and otherwise from its bank. Its next pointer is read from its file, or taken from a pending link in the write-back buffer
+   * - R1
+     - SRAM read data and SEC-DED decode, into the landing register. The next pointer becomes the list head, so the lane may pop again from the third cycle
+   * - land
+     - the QP enters the head entry if that is empty or being replaced in this cycle, and otherwise a waiting entry
+
+A refill therefore issued in cycle ``c`` can become the head in cycle ``c + 2``.
 
 Enqueue
 ~~~~~~~
 
-An enqueue first checks the byte parity of the enqueue bus, and a failing enqueue is dropped and reported.
-It then reads the QP's context, adds the doorbell's bytes, and appends the QP to its lane's tail when it was not queued.
-An enqueue whose sum would pass 8,388,607 bytes is dropped whole and reported, and the context is left as it was.
-The append writes the next pointer of the old tail (or sets the head of an empty lane).
+The enqueue bus feeds a two-entry input buffer, which opens after the engine's sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - E0
+     - check the byte parity, and drop and report a failing enqueue. A QP held in an entry is updated there at once, unless that entry has an outcome in this cycle. Any other QP is looked up in the write-back buffer or read from its bank
+   * - E1
+     - SRAM read data and SEC-DED decode
+   * - E2
+     - add the bytes, drop the whole enqueue and report it when the sum passes 8,388,607, and write the new context with the queued flag set into the write-back buffer (in place when the buffer already holds the QP). A QP that was not queued is appended to its lane's tail
 
 Hazards
 ~~~~~~~
 
-A QP can be in several places at once: in a prefetch entry, in the write-back buffer, in an enqueue or refill that is still in the pipeline, and in the SRAM.
-Every context read, for an enqueue or a refill, takes the newest copy, and the queued flag comes from that copy.
-The sources in order of age are the SRAM, the write-back buffer, the enqueues and refills in flight, and the prefetch entries.
-An enqueue to a QP held in a prefetch entry updates that entry.
-An enqueue or refill in flight is part of the check, so a refill that overlaps an enqueue to the same QP either waits for the sum or takes it forwarded.
-Pointer writes are forwarded to a refill read of the same entry, because the register file returns the old value when one entry is read and written in one cycle.
+A QP can be in an entry, in the refill or enqueue pipeline, in the write-back buffer and in its bank at once.
+Every read takes the newest copy, and the queued flag comes from it.
 
-.. note:: value from the lane engine RTL: which collisions stall and which forward, and the stall length.
+* An entry is the newest copy, so an enqueue to a cached QP updates the entry and reads nothing.
+* The write-back buffer holds at most one copy of a QP, newer than its bank. A refill that reads it takes the copy over, and an enqueue updates it in place.
+* An enqueue waits in E0 while the same QP is in R0, R1, the landing register, E1 or E2.
+* A refill waits in R0 while the same QP is in E1 or E2.
+* A pointer read takes a link that is still pending in the write-back buffer instead of the file, which also covers a read and a write of one entry in one cycle, where the file returns the old value.
 
-Access budget
-~~~~~~~~~~~~~
+A collision therefore stalls for at most the three cycles that the other operation needs to leave its pipeline, and the only forwarding is from the entries and the write-back buffer.
+The pipeline model checks these rules cycle by cycle, with an enqueue and a refill of one QP in flight together.
 
-In one cycle an engine takes at most one grant, one return and one enqueue.
-A grant or a return is never refused, so the engine absorbs them and back-pressures only the enqueue bus.
+Write-back buffer and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each context bank has one port, shared by refill reads, enqueue reads and write-backs.
-Refill reads go first until the write-back buffer passes a watermark, and write-backs go first above it.
-Above the watermark the buffer must still hold every outcome that can arrive, which is one per prefetch entry of every lane and the few in the pipeline (8 x ``PREFETCH_DEPTH`` + 4).
-A return does not write back, which keeps return churn out of the buffer.
+In one cycle an engine takes at most one grant, one return and one enqueue, and a grant or return is never refused.
+The write-back buffer takes up to four writes a cycle, one each from the grant, the return, the enqueue's E2 and a refill that met a double-bit error.
+It drains one entry a cycle into its bank, together with its pointer write, so every link reaches the pointer file through the buffer.
 
-Each pointer file has one write port, shared by appends and tail moves.
-Returns and rotations can write it every cycle, so an enqueue that must append could wait for ever, and with it the enqueue bus of that engine.
-After an enqueue has waited a fixed number of cycles, the engine pauses its refill reads.
-With no new offers there are no new grants or returns, the write port frees, and the enqueue goes in.
+Each bank has one port.
+Refill reads come first, then enqueue reads, then the drain.
+Above a watermark of 4 entries the engine issues no refills and no new enqueues, so the drain has the banks to itself.
+The buffer must then still take every write that can arrive, one for each entry of every lane and four for the enqueue pipeline, so it holds 4 + 8 x ``PREFETCH_DEPTH`` + 4 entries (24 at a depth of 2).
+An assertion checks that it never holds more.
 
-.. note:: value from the lane engine RTL: the write-back watermark, the buffer depth and the enqueue wait before refills pause.
+Because refill reads go first, an enqueue can lose its bank every cycle to refills under heavy return churn, and the enqueue bus of that engine would stop.
+After an enqueue has waited 16 cycles, the engine stops issuing refills until it has gone in.
 
 VL arbiter
 ----------
 
 The arbiter registers each engine's 256-bit candidate bus at its pins and decides in two stages.
 
-#. The first stage registers, for each data VL and engine, whether the engine offers an eligible candidate on that VL.
-   A candidate is eligible when it is valid, its engine-lane is not masked, and the VL's credits cover its blocks.
-#. The second stage walks the arbitration tables, picks the engine by round-robin within the chosen VL, and registers the grant.
+#. The first stage registers, for each data VL and engine, whether the offer is live (valid and not masked) and whether the VL's credits cover it.
+   Each credit check is made twice, once against the credits less the previous cycle's grant, and once less this cycle's grant on the same VL as well, should it come.
+#. The second stage chooses between VL15, the high table and the low table, walks the chosen table, picks the engine by round-robin within the VL, and registers the grant.
+   When the VL was granted in the previous cycle, it uses the second credit check and masks the engine that was granted.
 
-The decision loop was too long for one cycle at SS as a single stage (about 28 logic levels), so eligibility is registered.
-Because eligibility is one cycle old, a bypass re-checks the VL granted in the previous cycle against its credits less that grant's blocks, and masks the engine-lane just granted.
-An engine-lane stays masked from its grant or return until its offer tag flips, which is how the arbiter tells a new offer from the old one still on the bus.
+A single stage would have been about 28 logic levels, too many for one cycle at SS, so the eligibility is registered, and the double check stands in for the bypass that the one-cycle-old eligibility needs.
+An engine-lane is masked from its grant or return until its offer tag flips, which is how the arbiter tells a new offer from the old one still on the bus.
+It also counts as awaiting from its grant until the new offer is registered.
 
-The table walk follows the rules of the Wateree-VLS interface, section VL arbitration.
-To keep the weights at full rate the arbiter keeps, for each VL, whether it is empty (no engine offers on it) or awaiting (an offer is masked after its grant or return).
-An awaiting VL holds its table entry, and the arbiter serves the first later entry that has an eligible candidate, charged to that entry's own weight.
+Each table keeps a pointer to its current entry and the entry's remaining weight in blocks.
+A packet may overdraw the remaining weight, and an entry that the pointer leaves carries the overdraft, down to -2,048 blocks, to its next visit, so that weights hold their ratio over time.
+When the current entry's VL has nothing eligible but is awaiting, the pointer stays and the first later eligible entry is served, charged to its own remaining weight.
 Without this a VL whose offers are all in flight looks empty, its entry is passed over, and a 128:64 weight pair comes out 1:1.
 
-A granted candidate's blocks are added to its VL's FCTBS in the cycle of the grant.
-A candidate that the credits do not cover is returned, one outcome per offer.
-The descriptor is built from the candidate, the engine number and the sequence count, and goes through the 64-entry FIFO to the east port stage.
+The limit of high priority counts the high table's blocks while the low table has something eligible, and lets the low table send one packet when the count reaches ``HIGH_LIMIT`` x 64 blocks.
+VL15 goes before both tables whenever its one-packet buffer is full.
 
-.. note:: value from the arbiter RTL: the FIFO back-pressure rule (how many free entries stop grants).
+A candidate that the credits do not cover is returned, at most one a cycle for each engine, in round-robin over its lanes, and only while ``SCHED_EN`` is 1.
+A grant's blocks are added to its VL's FCTBS on the next edge.
+
+The descriptor is built in the cycle after the grant from the granted slot, the engine and VL numbers and the sequence count, and written into the 64-entry FIFO.
+Every descriptor is counted from its decision until it leaves the FIFO, and no decision is made while 64 are held, so the FIFO never overflows.
+The FIFO's output and a skid register feed the east port stage.
 
 DRR and credits
 ---------------
@@ -300,10 +338,11 @@ Each engine-lane therefore offers at most one candidate every 5 cycles, and each
 "Ready QPs spread over the engines" is read as every active lane having ready QPs on all four engines.
 Lanes split across engine pairs give 4 engine-lanes and at most 0.8, which the testbench measures as a figure without a goal.
 
-Inside the engine, the 5-cycle dequeue loop means that the refill of the entry behind the head must be back within 5 cycles of the head moving up.
-A refill is a pointer read and a context read with its SEC-DED correction, and it can lose a cycle to a bank conflict with an enqueue or a write-back.
-
-.. note:: value from the lane engine RTL: the refill latency, cycle by cycle, and its worst bank conflict.
+Inside the engine, a visit that ends in cycle ``t`` (the outcome in the engine's input register) puts a waiting entry at the head at once, and the lane asks for a refill from ``t + 1``.
+The lane's next outcome comes in ``t + 5`` at the earliest, and a refill issued in cycle ``c`` can become the head in ``c + 2``, so the refill may issue as late as ``t + 3``.
+That leaves two cycles for the round-robin among lanes and for a stall behind an enqueue of the same QP.
+Refill reads have their bank before enqueues and the drain, so they lose no cycle to a bank conflict.
+With ``PREFETCH_DEPTH`` = 1 there is no waiting entry, every visit that ends waits three cycles for the store, and the loop is missed, so the depth is at least 2.
 
 The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal at least 1.0) and ``desc_per_cycle_one_lane`` (goal at least 0.6666) over windows of 3,072 cycles in steady state, with the packet builder always ready, credits never short, every active lane on all four engines, and weights from 1 to 255.
 The measured figures are in the run records.
