@@ -405,19 +405,19 @@ The core reset is distributed as a registered, synchronous reset, one stage for 
      -
    * - ``u_le0``, ``u_le1``, ``u_va``
      - 2
-     - plus the partition's own input register
+     - at the partition's ``rst_n`` pin
    * - ``u_le2``, ``u_le3``
      - 3
-     - plus the partition's own input register
+     - at the partition's ``rst_n`` pin
 
 These stages are the reset itself and take no reset term.
 Every core flop sees the reset for the length of the pin's pulse plus the synchronizer's two release edges, delayed by its depth in the tree.
-The depths differ by up to three edges, so the minimum length of ``rst_n`` must exceed that spread for all core flops to be in reset together, and no transfer between levels leaves a flop that is still running for one that is already in reset.
+The depths differ by two edges, so the minimum length of ``rst_n`` must exceed that spread for all core flops to be in reset together, and no transfer between levels leaves a flop that is still running for one that is already in reset.
 The interface's 8 cycles of ``clk`` leave several edges over that.
-At the release the top leaves reset up to three edges before the east engines.
+At the release the top leaves reset two edges before the east engines.
 Nothing crosses in that gap, because the intake waits for every engine's ``enq_ready`` and the arbiter grants only offers it has registered.
 
-.. note:: value from the top RTL and the reset runs: the depth of the partitions' own reset trees, and confirmation that the minimum lengths in the interface cover them.
+.. note:: value from the partition RTL and the reset runs: whether each partition registers its ``rst_n`` pin (the partitions now use it directly), the depth of the partitions' own reset trees, and confirmation that the minimum lengths in the interface cover them.
 
 After the core reset every SRAM-backed table is swept to a known state with good check bits, all in parallel over 256 cycles: the attribute table (zero records, which are invalid), the lane engines' contexts and both pointer files.
 No port takes a transfer until the sweep ends, except ``cr_*``, whose state is in flops.
