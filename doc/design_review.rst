@@ -6,6 +6,7 @@ Every fault that could be shown with a failing case is listed here with its fix.
 The fixed plan was then worked through again, which found the last five rows.
 Where the fix is a rule at the ports, it is stated in the Wateree-VLS interface, and the design behind it in the Wateree-VLS specification.
 
+Runs named in code font are runs of the top-level testbench.
 The status column says open until the run that covers a row has been made and passed.
 
 .. list-table::
@@ -20,52 +21,52 @@ The status column says open until the run that covers a row has been made and pa
    * - DRR visits that send nothing: weight 8 at MTU 4,096 sends once in 8 visits, so one lane gives 0.10 descriptor a cycle, and weight 0 never sends
      - misses both throughput goals
      - DRR in 64-byte blocks on the wire, quantum of weight x 64 blocks, a QP at the head gains at least its next packet, weight 0 and MTU codes outside 1 to 5 make the record invalid
-     - workload run at weights 1 and 255, doorbell to an unconfigured QP, reference model
+     - ``workload`` (weights 1 to 255), ``one_lane`` (weight 1, 66-block packets), ``errors`` (unconfigured QP, weight 0), reference model
      - open
    * - Deficit without bound: a lone QP on a starved VL gains a quantum at every return, and a 15-bit deficit wraps by the third
      - RTL re-spin
      - quantum added only when the deficit does not cover the next packet, bound of one quantum plus one packet
-     - starvation run of three or more rounds with a deficit assertion, message model
+     - ``starvation`` (three rounds, then a weight 1:3 pair shares by weight), lane assertion on the bound, message model
      - open
    * - Offer changed under its grant: a doorbell lands as the last 100 bytes are granted, the entry now offers 4,096 and the grant charges them, so 3,996 bytes are never described
      - data loss
      - offer frozen from loading to its outcome, grant charges the frozen length, offer tag ends the arbiter's mask
-     - doorbell to the offered QP in each cycle between offer and outcome, pipeline model
+     - ``races`` (a second doorbell in each cycle from the first one's intake to past its grant), lane assertions on the slot, pipeline model
      - open
    * - Credits charged on payload: a 4,096-byte packet is 65 blocks on the wire, so charging 64 overruns the receiver by a block a packet
      - breaks the link's credit rule
      - header bytes in the doorbell, block count in the candidate and the descriptor, arbiter charges it
-     - 65-block packet against 64 free blocks (returned), message model
+     - ``credits`` (64 blocks free: a 64-block packet goes, a 65-block packet waits), message model
      - open
    * - Credits across a core reset alone: FCTBS restarts at 0 while the link's does not, the half-window test refuses every packet, and updates during the sweep are lost
      - breaks the link's credit rule
      - half-window test, ``rst_n`` only with the link's flow-control initialization (a retrain otherwise), ``cr_*`` taken from the first cycle after reset
-     - core reset in mid-traffic, credit updates in the first cycles after it
+     - ``reset_core`` (credit update in the first cycle after the reset), ``credits`` (limits across the FCTBS wrap)
      - open
    * - Context read overtakes a pending write: a doorbell reads the stale SRAM copy of a QP that has just drained, skips the append, and the QP is stranded
      - lost bytes, hung QP
      - every context read takes the newest copy, with its queued flag, enqueues update cached entries, pointer writes forwarded to refills
-     - pipeline model, doorbells to a QP as it drains
+     - ``races`` (doorbells to one QP as it drains), pipeline model
      - open
    * - Write-back buffer overflow: every QP in one bank, every VL starved, refill reads always win the bank
      - corrupt contexts
      - write-backs first above a watermark, room for every outcome in flight above it, returns do not write back
-     - starvation run with every QP in one bank and an overflow assertion
+     - ``starvation`` (engine 0 with every QP in bank 0, every offer returned), engine assertion on the buffer bound
      - open
    * - Lone QP misses the loop: one QP per engine on one lane takes its next offer through the store in 7 cycles, 4/7 = 0.571
      - misses the one-lane goal
      - a lane with no more QPs than prefetch entries rotates them in the prefetch, no depth chosen that misses the loop
-     - one-lane run with one QP per engine, loop assertion
+     - ``one_lane`` (one QP alone in its lane, two rotating, one QP per engine)
      - open
    * - No margin on the one-lane goal: at exactly 6 cycles a window holds exactly 2,048 descriptors, and "spread over the engines" is undefined
      - misses a goal
      - loop planned at 5 cycles (0.8), every active lane on all four engines, split lanes measured without a goal
-     - workload run, its three figures
+     - ``workload`` (multi-lane, one-lane and split-lane figures)
      - open
    * - Arbiter decision too long: credit compare, eligibility, table walk and grant are about 28 levels, 1,100 ps against 990 ps
      - misses the clock
      - two stages with eligibility registered, bypass for the VL granted last, SLVT for the cone only if placed timing needs it
-     - placed timing at SS, loop assertion
+     - placed timing of the arbiter at SS, ``workload`` at full rate
      - open
    * - Macro derate: the macros have a typical view only and need 10%, not 5%
      - fails the constraint check at every level
@@ -75,7 +76,7 @@ The status column says open until the run that covers a row has been made and pa
    * - Ports take transfers after the reset pin falls: ``db_ready`` stays 1 for three or four edges and is random at power-up
      - breaks the reset rule
      - asynchronous-clear synchronizers outside scan gate the pin handshakes, ``set_max_delay`` from each reset pin
-     - each reset alone in mid-traffic and from a random start
+     - ``reset_core``, ``reset_apb``, ``reset_both`` (mid-traffic, minimum length, random start)
      - open
    * - Mirrored engines' pins off track: a 165 um engine with an 8 um gap puts the mirrored copies' pins off the M5 tracks
      - floorplan re-spin
@@ -85,7 +86,7 @@ The status column says open until the run that covers a row has been made and pa
    * - Pointer files not swept, and read-during-write and double errors undefined, so an unwritten entry can decode as a good pointer
      - minor
      - both files swept, same-cycle read returns the old value and the engine forwards, double error fatal until ``rst_n``
-     - random-start run, ECC injection run
+     - ``reset_both`` (random start), ``errors`` (single and double pointer errors)
      - open
    * - Top M8 straps meet partition M6 pins only where they overlap, and the mirrored copies move them
      - minor
@@ -95,27 +96,27 @@ The status column says open until the run that covers a row has been made and pa
    * - Enqueue starved by pointer writes: see below
      - hang, VL15 blocked
      - engine pauses refill reads after an enqueue waits a fixed time, top parks doorbells per engine so VL15 passes a stalled engine
-     - starvation run with every QP in one pointer file and a QP 0 doorbell behind, pipeline model
+     - ``starvation`` (engine 0 with every QP in pointer file 0, new QPs appended and a VL15 doorbell behind them), pipeline model
      - open
    * - Refill overlaps an enqueue to the same QP: the sum is in flight, not among the sources of the newest copy, and the doorbell's bytes are lost
      - data loss
      - enqueues and refills in flight are part of the hazard check, and stall or forward
-     - pipeline model with the collision, testbench case of a doorbell as its QP is refilled
+     - pipeline model with the collision, ``races``
      - open
    * - Byte count overflow: the 23-bit remaining count cannot hold what doorbells may post, and the outcome was undefined
      - data loss
      - outstanding bytes of a QP limited to 8,388,607, a doorbell that would pass it dropped whole and counted
-     - error run with an overflowing doorbell
+     - ``errors`` (8,388,607 bytes outstanding, then one byte more)
      - open
    * - Weights lost at full rate: see below
      - breaks the VL arbitration rule
      - arbiter tells an awaiting VL from an empty one, keeps the entry and serves a later eligible entry on its own weight
-     - arbitration run at full rate, weight ratios checked
+     - ``arbitration`` (low table 128:64 at full rate, ratio checked)
      - open
    * - Messages merged: a second message of a QP posted before the first has left is described in the same packets
      - data corruption, breaks the link's credit rule
      - no design change: the queue manager keeps one message outstanding per QP, a rule of the interface
-     - every run keeps the rule, none breaks it
+     - ``races`` (next message in the cycle after the last descriptor leaves)
      - open
 
 Enqueue starved by pointer writes.
