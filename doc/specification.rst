@@ -655,7 +655,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification by someone other than the RTL's author, in at most 12 runs of about 15 s in all.
+The self-checking testbench is written from the specification by someone other than the RTL's author, in twelve runs of about 15 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -673,29 +673,35 @@ The self-checking testbench is written from the specification by someone other t
    * - pipeline model
      - one engine's pipeline cycle by cycle, with enqueue, grant, return and refill colliding on one QP and one lane's tail, including an enqueue and a refill of one QP in flight together
      - Murphi, ``make model``
-   * - workload run
-     - the two throughput figures, the split-lane figure, activity for power
+   * - ``workload``
+     - the throughput figures (multi-lane, one-lane, split lanes) at weights 1 to 255, and the activity for power
      - testbench
-   * - one-lane run
-     - one QP per engine on one lane, the loop bound
+   * - ``one_lane``
+     - a QP alone in its lane, two rotating in the prefetch, visits of one packet from the store
      - testbench
-   * - starvation run
-     - every VL short of credits for three or more rounds, deficit bound, write-back buffer bound with every QP in one bank, enqueue wait with every QP in one pointer file
+   * - ``starvation``
+     - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound
      - testbench
-   * - arbitration run
-     - table weights at full rate, ``HIGH_LIMIT``
+   * - ``credits``
+     - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps
      - testbench
-   * - configuration run
-     - tables, map and attributes written under traffic
+   * - ``arbitration``
+     - table weights at full rate, ``HIGH_LIMIT`` at 0, 1 and no limit, skipped entries
      - testbench
-   * - error run
-     - attribute parity, enqueue parity, context and pointer ECC injection, byte overflow
+   * - ``config``
+     - tables, map, attributes and enables written under traffic
      - testbench
-   * - VL15 run
-     - VL15 ahead of data VLs, also with an engine stalled
+   * - ``errors``
+     - malformed doorbells, invalid records, VL above 7, byte overflow, injected ECC errors
      - testbench
-   * - reset runs
-     - each reset alone in mid-traffic, both together, at minimum length, from a random start and in each cycle of an APB handshake, with an access in the first cycle after each
+   * - ``vl15``
+     - VL15 ahead of data, behind a full FIFO, with scheduling off and every data VL returning
+     - testbench
+   * - ``races``
+     - doorbells to one QP in every cycle around its grant and as it drains, back-to-back messages
+     - testbench
+   * - ``reset_core``, ``reset_apb``, ``reset_both``
+     - each reset alone in mid-traffic, both together, at minimum length, from a random start and in each cycle of an APB access, with every port used in the first cycle after
      - testbench
    * - own scripts
      - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
