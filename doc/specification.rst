@@ -61,7 +61,8 @@ Top
 The top takes doorbells on the west edge, looks up the QP's attributes, and passes each doorbell as an enqueue to the lane engine that owns the QP (QP bits [11:10]).
 It also holds the VL15 bypass, the east port stage, the APB slave and the configuration registers.
 
-Doorbell path:
+Doorbell path
+~~~~~~~~~~~~~
 
 #. The ``db_*`` pins feed a two-entry skid buffer, so ``db_ready`` comes straight from a flop (gated by the reset, see Resets).
    On the way in, the reserved bits and any payload count above 2\ :sup:`23` - 1 fold into one malformed flag.
@@ -70,7 +71,7 @@ Doorbell path:
    A QP 0 doorbell goes to the VL15 queue, with its block count worked out there.
    Any other doorbell goes to the parking register of its engine.
    Each engine has its own parking register, so one doorbell for a stalled engine leaves the skid buffer, and those behind it for other engines and for VL15 go on.
-   Only a second doorbell for the same stalled engine holds the skid buffer, and the engine's bounded enqueue wait (section Access budget) ends that.
+   Only a second doorbell for the same stalled engine holds the skid buffer, and the engine's bounded enqueue wait (section Write-back buffer and banks) ends that.
 #. A round-robin over the four parking registers issues one attribute read a cycle.
    QP bit [11] selects the SRAM, bits [10:3] the word and bits [2:0] the 16-bit record (SL, weight, MTU code, parity).
 #. One cycle later the record is selected and registered.
@@ -82,10 +83,16 @@ Doorbell path:
 
 The intake takes doorbells only once ``CTRL.INTAKE_EN`` is 1, the attribute sweep is over and every engine has raised ``enq_ready`` after its own sweep.
 
+VL15 and east port
+~~~~~~~~~~~~~~~~~~
+
 The VL15 queue holds two packets and feeds the arbiter's ``vl15_*`` port.
 VL15 takes no credits and is served ahead of every data VL.
 
-The east port stage registers the arbiter's descriptors towards ``desc_*`` and the ``cr_*`` updates towards the arbiter, so no partition port reaches a die pin without a top flop.
+The east port stage puts the arbiter's descriptors through a two-entry skid buffer towards ``desc_*`` and registers the ``cr_*`` updates towards the arbiter, so no partition port reaches a die pin without a top flop.
+
+APB and configuration
+~~~~~~~~~~~~~~~~~~~~~
 
 The APB slave runs on ``apb_pclk``.
 Each access crosses to the core by a four-phase request and acknowledge handshake through ``sync_bit`` synchronizers.
@@ -421,6 +428,10 @@ Nothing crosses in that gap, because the intake waits for every engine's ``enq_r
 
 After the core reset every SRAM-backed table is swept to a known state with good check bits, all in parallel over 256 cycles: the attribute table (zero records, which are invalid), the lane engines' contexts and both pointer files.
 No port takes a transfer until the sweep ends, except ``cr_*``, whose state is in flops.
+The credit update register in the east port stage has no reset, so an update in the first cycle after the pin rises is passed on although the top's distributed reset is still held.
+The arbiter leaves reset up to two edges after the top's own flops, and must keep such an update too.
+
+.. note:: value from the arbiter RTL: how the arbiter keeps a credit update that reaches it while its own reset is still held.
 ``STATUS`` bit 0 reports the end of the sweep.
 
 Floorplan
@@ -655,7 +666,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification by someone other than the RTL's author, in twelve runs of about 15 s in all.
+The self-checking testbench is written from the specification by someone other than the RTL's author, in twelve runs, planned at about 15 s in all.
 
 .. list-table::
    :header-rows: 1
