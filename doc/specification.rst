@@ -428,11 +428,12 @@ Nothing crosses in that gap, because the intake waits for every engine's ``enq_r
 
 After the core reset every SRAM-backed table is swept to a known state with good check bits, all in parallel over 256 cycles: the attribute table (zero records, which are invalid), the lane engines' contexts and both pointer files.
 No port takes a transfer until the sweep ends, except ``cr_*``, whose state is in flops.
+``STATUS`` bit 0 reports the end of the sweep.
+
 The credit update register in the east port stage has no reset, so an update in the first cycle after the pin rises is passed on although the top's distributed reset is still held.
-The arbiter leaves reset up to two edges after the top's own flops, and must keep such an update too.
+The arbiter leaves reset one edge after the top's own flops, and must keep such an update too.
 
 .. note:: value from the arbiter RTL: how the arbiter keeps a credit update that reaches it while its own reset is still held.
-``STATUS`` bit 0 reports the end of the sweep.
 
 Floorplan
 ---------
