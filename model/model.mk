@@ -1,0 +1,26 @@
+# MODEL CHECKING AND REFERENCE MODEL
+
+MODEL_BUILD := build/model
+MODEL_CHECK := model/murphi/check.sh
+
+.PHONY: model model-messages model-pipeline model-ref
+
+model: model-messages model-pipeline
+
+# message model, design and rejected rules
+model-messages:
+	@command -v rumur > /dev/null || { echo "FAIL model: rumur not installed (apt package rumur)"; exit 1; }
+	$(MODEL_CHECK) model/murphi/messages.m 0 "" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/messages.m 1 "deficit below quantum plus one largest packet" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/messages.m 2 "bytes conserved" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/messages.m 3 "receiver buffer never overdrawn" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/messages.m 4 "descriptor beyond the posted bytes" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/messages.m 5 "QP in at most one list place" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/messages.m 6 "every QP drains" $(MODEL_BUILD)
+
+model-pipeline:
+	@command -v rumur > /dev/null || { echo "FAIL model: rumur not installed (apt package rumur)"; exit 1; }
+	$(MODEL_CHECK) model/murphi/pipeline.m 0 "" $(MODEL_BUILD)
+
+model-ref:
+	python3 -m pytest -q model/test_wateree_ref.py
