@@ -441,8 +441,8 @@ Floorplan
 Sizes
 ~~~~~
 
-The outlines below are a first cut, from the cell estimates at about 0.127 um2 a cell and from the macros' LEF sizes.
-They will be redone from the first synthesis.
+The outlines are set from the cell estimates at about 0.127 um2 a cell, the macros' LEF sizes and the grids below.
+They will be checked against the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +460,7 @@ They will be redone from the first synthesis.
      - 2,794
      - 2,286
      - 1,524
-   * - macros
+   * - macros, um
      - 4 x 16.72 x 42.0, 2 x 8.36 x 33.6
      - 1 x 8.36 x 28.0
      - 2 x 16.72 x 84.0
@@ -472,26 +472,52 @@ They will be redone from the first synthesis.
      - 11,009
      - 4,500
      -
-   * - first-cut outline, um
-     - 165.240 x 66.96
-     - 129.168 x 34.56
+   * - outline, um
+     - 164.16 x 66.96
+     - 125.28 x 36.72
      -
-   * - utilization of that outline
-     - 55.7%
-     - 56.5%
+   * - utilization of the outline (estimate)
+     - 56.1%
+     - 54.8%
      -
 
 Utilization counts the cells and macros inside each outline.
 The partitions start at 56% because the die is cost-bound, and the project's own floorplan check measures it.
-The engine's height is set by the 42 um context SRAMs plus a strip of logic along its inner edge, and its width then by its area.
-The arbiter's height is set by the 28 um FIFO macro and its halos, and its width by its area.
+The engine's height (31 x 2.16 um) holds the 42 um context SRAMs and a strip of logic along its inner edge, and its width (38 x 4.32 um) then follows from its area.
+The arbiter's height (17 x 2.16 um) holds the 28 um FIFO macro with its halos and rows of logic above and below, and its width (29 x 4.32 um) follows from its area.
 
-The die follows from the rows.
-Two engines side by side with one channel make 2 x 165.240 + 7.992 = 338.472 um, and the west column with the attribute SRAMs (16.72 um wide) and the top's west logic brings the die to about 372 um.
-Two engine rows, the arbiter row and two channels make 2 x 66.96 + 34.56 + 2 x 6.48 = 181.44 um, and the die edge margin brings it to about 190 um.
-The die is therefore about 372 x 190 um (about 71,000 um2), close to the 2:1 the cost asks for.
+.. note:: value from the first synthesis and placement: the measured utilization of each partition, and any change of outline it asks for.
 
-.. note:: value from the first synthesis: the outlines of the lane engine and the arbiter, the die size and the utilization of each.
+The die follows from the rows and columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - width, um
+     - height, um
+   * - edge margin (south, north)
+     -
+     - 2 x 2.16
+   * - west column (attribute SRAMs, 16.72 um wide, from x = 0.54)
+     - 21.60
+     -
+   * - two engines and the gap between them
+     - 2 x 164.16 + 4.32
+     -
+   * - east margin
+     - 2.16
+     -
+   * - two engine rows, the arbiter row and two row channels
+     -
+     - 2 x 66.96 + 36.72 + 2 x 6.48
+   * - die
+     - 356.40
+     - 187.92
+
+The die is 66,975 um2, with a ratio of 1.9:1.
+The top's own cells and SRAMs fill about 24% of what the partitions leave, because most of it is channels and the west column.
 
 Placement
 ~~~~~~~~~
@@ -509,34 +535,54 @@ Placement
     |    |  enq pins    cand pins  cand pins   enq pins   |
     |    |   LE1 (MX)           |  |   LE3 (R180)         |   south row
     +----+-----+----------------+--+---------+------------+
-     APB, rst   scan        clk (south, centre)
+     APB, rst, scan             clk (south, centre)
 
 The candidate buses decide the floorplan.
-Each engine faces the arbiter across one channel, so its 256 candidate wires, grant and return cross the channel as straight vertical hops.
-One lane engine design is placed in four orientations (R0, MY, MX, R180).
-Its enqueue pins sit at the outer end, and its candidate, grant and return pins at the inner end, of the edge that faces the middle row.
-Inside the engine the data flows from the enqueue pins past the SRAMs to the candidate pins.
-The context SRAMs stand along the outer edge in pairs, with the pin edges of each pair facing a shared channel.
+One lane engine design is placed in four orientations (R0 north-west, MY north-east, MX south-west, R180 south-east), and each faces the arbiter across a row channel.
+Its 264 candidate, grant and return pins sit at the inner end of the edge that faces the middle row, on every second M5 track from 1 um inside that end (skipping the supply straps), so they cross the channel to the arbiter's pins as straight vertical hops.
+Its enqueue pins sit at the outer end of the same edge, followed by the reset, error and scan pins.
 
-The arbiter is centred in the middle row and keeps R0.
+Inside the engine the data flows from the enqueue pins past the stores to the candidate pins.
+The context SRAMs stand along the outer edge in pairs, the two of a pair mirrored so that their pin edges face a shared channel (14.69 um) that opens to the logic below, and the pointer files follow as a pair with an 18.14 um channel.
+
+The arbiter keeps R0 and is centred under the gap between the engines of a row.
+Its pins for each engine stand exactly across the channel from that engine's, mirrored for engines 2 and 3.
+The FIFO macro sits near its east edge, where descriptors leave, and its VL15, configuration, reset and scan pins face the top's west logic on M4.
 The top's own logic takes the rest of the middle row and the west column.
-The attribute SRAMs stand in the west column, mirrored so that their pins face east, and their pin access is checked at the first global route.
+The attribute SRAMs stand in the west column, centred on the middle row and mirrored so that their pins face east, and their pin access is checked at the first global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - top pins
+     - edge
+     - position
+   * - ``db_*``
+     - west
+     - within the height of the middle row, on M6
+   * - ``desc_*``, ``cr_*``
+     - east
+     - within the height of the middle row, on M6
+   * - ``apb_*``, ``scan_*``, ``rst_n``, ``apb_pclk``
+     - south
+     - under the west column
+   * - ``clk``
+     - south
+     - on the M5 track nearest the centre of the gap between LE1 and LE3
 
 Grids
 ~~~~~
 
-A pin of a mirrored copy must land on the same track as the pin it faces, and a copy's tracks are its own tracks reflected.
-In an MY copy at origin ``X0`` and width ``W``, a track at local ``x`` lands at ``X0 + W - x``.
-With the kit's track offset ``o`` (a quarter pitch on M3, M4 and M5) that is on the top's tracks only when ``X0 + W - 2o`` is a multiple of the pitch.
+A pin of a mirrored copy must land on the track of the pin it faces, and a mirrored copy's tracks are its own reflected.
+With the kit's M5 track offset of a quarter pitch, a reflection about a multiple of the pitch lands half a pitch off.
+We therefore move the M5 tracks by half a pitch (offset 0.024 um) at every level, so that a track reflects onto a track about any multiple of 0.048 um, and the partitions' signal pins towards the arbiter are on M5 only.
 
-* Origins are multiples of 0.432 um, the least common multiple of the M1 and M3 pitch (0.036), the M5 pitch (0.048) and the site width (0.054).
-* The engine's signal pins are on M5 only, since no width puts both the M3 and the M5 tracks of a mirrored copy back on the top's tracks.
-  For M5, ``W - 0.024`` must be a multiple of 0.048, and ``W`` a multiple of the site, which makes ``W`` an odd multiple of 0.216 um (165.240 = 765 x 0.216).
-  The gap between the two engines of a row is then also an odd multiple of 0.216 (7.992 um = 37 x 0.216).
-* The arbiter keeps R0, so its width is a multiple of 0.432 um.
-* Heights and vertical origins are multiples of 2.16 um, the least common multiple of the row height (0.270) and the M4 pitch (0.048).
-  That is 8 rows, an even count, so the rows of an MX copy keep their rail order and the top's rows run on across the channels.
-  The engine has no pins on its east or west edge, so its M4 tracks need no more.
+* The x grid is 0.432 um, the least common multiple of the site width (0.054), the M1 and M3 pitch (0.036) and the M5 pitch (0.048).
+* Partition widths and x origins are multiples of 4.32 um (ten steps of that grid), which is also the pitch of the partitions' M5 and M6 supply straps, so the straps and the pin slots, which keep clear of the straps, fall on one pattern in all four orientations.
+* The y grid is 2.16 um, the least common multiple of the row height (0.270) and the M4 pitch (0.048), which is eight rows.
+* Partition heights are odd multiples of 2.16 um, so the M6 straps (VDD at 1.08 + 4.32k and VSS at 3.24 + 4.32k from the lower edge) read the same in an MX copy.
+* The row channels are 6.48 um, also an odd multiple of 2.16 um, which puts every partition's lower edge on the same phase of the 4.32 um supply pattern.
 
 The floorplan check in CI verifies that every partition pin is on track in all four orientations.
 
@@ -544,15 +590,16 @@ Channels
 ~~~~~~~~
 
 Channels between partitions are at most 8 um, because the die is cost-bound.
-Vertical channels are 7.992 um and horizontal channels 6.48 um (3 x 2.16, the largest height step under 8 um).
+The row channels are 6.48 um and the gap between the engines of a row is 4.32 um.
 
 The top routes on M1 to M7, and over a partition only M7, which is vertical.
-The top's east-west wires therefore run in the horizontal channels.
-Their main load is the enqueue buses of engines 2 and 3 (74 wires each) carried past the arbiter.
-A 6.48 um channel holds about 135 M4 and 101 M6 tracks, less the power straps, so each bus fits in the channel next to its engine with room for repeaters and scan.
-The candidate buses cross the channels on vertical layers and take no channel tracks along it.
+The top's east-west wires therefore run in the row channels.
+Their main load is the enqueue buses of engines 2 and 3 (74 wires each), carried past the arbiter to the top's east logic.
+A 6.48 um channel holds 135 M4 and 101 M6 tracks, less the top's straps, so a bus in each row channel takes about a third of the horizontal tracks, with room left for repeaters and scan.
+The candidate buses cross the channels on M5 and take no tracks along them.
+The 4.32 um gap carries the clock and a few top nets north and south.
 
-.. note:: value from the first top-level global route: the channel overflow and the track use of the horizontal channels.
+.. note:: value from the first top-level global route: the overflow and track use of the row channels and of the attribute SRAMs' pin access.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -566,19 +613,23 @@ Routing layers
      - supply
    * - partitions
      - M1 to M6
-     - straps on M5 and M6, pins on M6
+     - M5 strap pairs and M6 straps on a 4.32 um pitch, pins on M6
    * - top
-     - M1 to M7
-     - M5 and M6 straps in its own area, M8 and M9 mesh over the die
+     - M1 to M7 (clock on M4 to M7)
+     - M5 pairs and M6 straps in its own area, M7 landings, M8 and M9 mesh over the die
 
 Power grid and IR drop
 ----------------------
 
-M8 and M9 form the top's mesh over the whole die.
-Via stacks with short M7 landings join it to the partitions' M6 supply pins and to the top's own M5 and M6 straps.
-M8 and M6 both run east-west, so an M8 strap meets a partition's M6 strap only where they overlap.
-The partition's M6 strap pitch is chosen so that every M8 strap crosses straps of both nets in all four orientations.
-The mesh is fed from a bump array, modelled as source points spread over each bump on the M9 straps.
+Each partition has M5 strap pairs and M6 straps on a 4.32 um pitch, with its supply pins on M6.
+The top's M8 straps (1.6 um wide) run east-west on a 12.96 um pitch for each net, VDD on 3.24 + 12.96j and VSS 6.48 um above.
+Because every partition's lower edge is on the same phase of the 4.32 um pattern, each M8 strap lies directly over a partition M6 strap of its own net, in all four orientations.
+They are joined by via stacks through M7 landings (0.544 um wide), which are cut back to the span of the M8 strap of their own net, so that M7 stays open for the top's signals in between.
+The M9 straps (1.6 um wide) run north-south on an 8.64 um pitch for each net, VSS 4.32 um east of VDD.
+In its own area the top has M5 pairs and M6 straps under the M8 straps.
+
+The mesh is fed from a bump array on a 43.2 um pitch with 16 um bumps, VSS bumps at the centres of the VDD cells.
+The IR analysis models each bump as source points spread over it on the M9 straps.
 
 The drop inside a partition adds to the drop of the top's mesh at that partition's pins, so the 3% limit of static IR drop is shared out.
 The top has 2.0%, and each partition 1.0%, of the supply.
@@ -586,17 +637,17 @@ The top takes the larger share because it carries the current of the whole die f
 
 Macro power is taken as 2.0 mW per 256x64, 3.0 mW per 256x128 and 1.5 mW per 1R1W macro (estimates).
 That is 11.0 mW per lane engine, 1.5 mW for the arbiter and 6.0 mW for the top's attribute SRAMs, 51.5 mW in all.
-Cell power comes from the activity of the testbench's workload run.
+Cell power comes from the activity of the testbench's ``workload`` run.
 
 .. note:: value from the first signed-off power run: total power, and the worst static drop of each level.
 
 Clock tree
 ----------
 
-``clk`` enters at the south edge between LE1 and LE3 and rises in that vertical channel to the die centre.
-All five partition clock pins sit near the centre: each engine's at the inner end of its facing edge, and the arbiter's in the middle of its south edge.
-The top's tree balances those pins against each partition's own insertion delay, read from the partition's timing views, so that a port register in one partition and the one it faces in another see the same clock edge within the skew budget.
-``apb_pclk`` reaches only the APB slave at the south-west, and needs a small tree of its own.
+``clk`` enters at the south edge in the gap between LE1 and LE3 and rises in that gap to the die centre.
+All five partition clock pins sit near the centre: each engine's at the inner corner of the edge that faces the middle row, and the arbiter's at the middle of its south edge.
+The top's tree balances those pins against each partition's own insertion delay, read from the partition's timing views, so that a port register in one partition and the register it faces in another see the same edge within the skew allowance of the port budgets.
+``apb_pclk`` reaches only the APB slave and its synchronizers in the south-west, with a small tree of its own.
 
 .. note:: value from the clock tree runs: each partition's insertion delay, and the skew between partition clock pins.
 
@@ -607,7 +658,7 @@ Top ports, each valid/ready interface giving its outside share to both direction
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 12 14 30
+   :widths: 44 18 14 24
 
    * - port group
      - edge
@@ -630,7 +681,7 @@ Top ports, each valid/ready interface giving its outside share to both direction
      - ``apb_pclk``
      - 4.0 ns in and out
    * - ``scan_*``
-     - south
+     - south, west part
      - ``clk``, ``apb_pclk``
      - 4.0 ns in and out in ``shift``
    * - ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``
@@ -641,11 +692,30 @@ Top ports, each valid/ready interface giving its outside share to both direction
 In ``shift`` every port is held to 4.0 ns in and out at 100 MHz.
 Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
 
-Every partition port is registered inside the partition, on both sides of a channel, so a path between partitions is a clock-to-output, an output buffer, a wire of about 8 um and an input register.
-Each partition's budget therefore gives most of the cycle to the outside and keeps only a short share for its own port flop and buffer.
-One lane engine set of budgets must hold in all four positions, so the budgets take the worst of the four channel paths and the clock skew allowed between partition pins.
+Every partition port is registered inside the partition, on both sides of a channel, so a path between partitions is a clock-to-output, an output buffer, a channel wire and an input register.
+One set of budgets serves every neighbour, so one lane engine set holds in all four positions.
 
-.. note:: value from the partition constraints: the input and output budgets of the lane engine and the arbiter, and the skew allowance.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - partition budget in ``func``
+     - outside share
+     - left inside
+   * - output
+     - 741 ps
+     - 400 ps to the pin
+   * - input
+     - 500 ps
+     - 641 ps from the pin
+   * - ``scan_out``, launched by a lockup latch on the clock's low phase
+     - 300 ps
+     -
+
+The inside shares are the 1,176 ps cycle less the 35 ps setup uncertainty and the outside share.
+A source partition's output reaches its pin by 400 ps and the destination takes it from 500 ps, so 100 ps remain for the channel wire and the clock skew between the two partitions' pins.
+
+.. note:: value from the first top-level timing: the channel wire delay and the skew between partition clock pins against the 100 ps allowance.
 
 Scan
 ----
@@ -653,10 +723,10 @@ Scan
 Full scan.
 Flops are swapped to scan flops after the floorplan, and the chains are stitched by location after the first global placement.
 
-* Each partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``).
-* The top stitches them into its ten ``clk`` chains, two through each engine and two through the arbiter, each completed with top-level flops.
+* Each partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``), ordered along a serpentine of 5.4 um bands from the south edge upwards and cut to equal length.
+* Each chain ends in a lockup latch open on the clock's low phase before its scan output, since it leaves the partition there and the next flop sits under another insertion delay.
+* The top stitches the partition chains into its ten ``clk`` chains, two through each engine and two through the arbiter, each completed with top-level flops.
 * The ``apb_pclk`` flops form their own chain (``scan_apb_in``, ``scan_apb_out``).
-* A lockup latch stands wherever a chain enters or leaves a partition, because the partitions' clock pins and the top's flops are balanced but not equal, and hold in ``shift`` across a partition edge would otherwise rest on that skew.
 * ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
 * ``scan_en`` has its own buffer tree, and every clock gate takes its test enable from ``scan_en``.
 * The four reset synchronizer flops are not in any chain.
