@@ -78,9 +78,9 @@ The status column says open until the run that covers a row has been made and pa
      - asynchronous-clear synchronizers outside scan gate the pin handshakes, ``set_max_delay`` from each reset pin
      - ``reset_core``, ``reset_apb``, ``reset_both`` (mid-traffic, minimum length, random start)
      - open
-   * - Mirrored engines' pins off track: a 165 um engine with an 8 um gap puts the mirrored copies' pins off the M5 tracks
+   * - Mirrored engines' pins off track: a 165 um engine with an 8 um gap puts the mirrored copies' pins off the M5 tracks, and with the kit's quarter-pitch track offset no width puts them back
      - floorplan re-spin
-     - origins on a 0.432 um grid, heights on 2.16 um, engine pins on M5 with an odd multiple of 0.216 um as width
+     - M5 tracks moved by half a pitch at every level, engine pins on M5 only, widths and origins on 4.32 um, heights odd multiples of 2.16 um
      - floorplan check in CI, pins on track in four orientations
      - open
    * - Pointer files not swept, and read-during-write and double errors undefined, so an unwritten entry can decode as a good pointer
@@ -90,7 +90,7 @@ The status column says open until the run that covers a row has been made and pa
      - open
    * - Top M8 straps meet partition M6 pins only where they overlap, and the mirrored copies move them
      - minor
-     - via stacks with short M7 landings, partition M6 pitch that meets every M8 strap in four orientations
+     - partition M6 straps on a 4.32 um pattern that reads the same in four orientations, every M8 strap laid over one of its own net and joined by a short M7 landing
      - grid and IR checks at the top
      - open
    * - Enqueue starved by pointer writes: see below

@@ -377,9 +377,8 @@ Every clock has 35 ps setup and 8 ps hold uncertainty in every mode, and cells a
 The macros have a typical view only (0.7 V), so every mode's constraints derate them by 10%, early and late, and budgets take 240 ps for their clock-to-output.
 
 The only crossings are the APB handshake (request and acknowledge through ``sync_bit``, with the data held stable) and the reset synchronizers.
-The held data paths are bounded by ``set_max_delay`` in both directions, and the two clocks are otherwise asynchronous groups.
-
-.. note:: value from the constraints: the ``set_max_delay`` bound on the held APB data.
+Every path between the two clocks is bounded to 1,176 ps, one core cycle, without clock latency, and has no hold check.
+The bound keeps the held data ahead of the request or acknowledge that announces it, which crosses through two flops.
 
 Resets
 ------
@@ -396,7 +395,8 @@ These four flops are not scan flops and stay out of the chains, so shifting neve
 A synchronous reset reaches the port flops only after the synchronizer and the distribution stages, three or more edges after the pin falls.
 Without more, ``db_ready`` would stay 1 for those edges and take doorbells that the reset then loses, and at power-up the handshake flops would hold random values.
 The handshake outputs at the pins (``db_ready``, ``desc_valid`` and ``apb_pready``) are therefore ANDed with the synchronizer output of their domain close to the pin.
-They fall within gate delays of the reset pin, and the path from each reset pin to them has a ``set_max_delay`` bound in the constraints.
+They fall within gate delays of the reset pin.
+The paths from ``rst_n`` are bounded to 1,176 ps and those from ``apb_presetn`` to 5,000 ps, and neither has a hold check.
 
 The core reset is distributed as a registered, synchronous reset, one stage for each cycle of reach across the die.
 
