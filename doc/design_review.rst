@@ -78,7 +78,7 @@ The status column says open until the run that covers a row has been made and pa
      - asynchronous-clear synchronizers outside scan gate the pin handshakes, ``set_max_delay`` from each reset pin
      - ``reset_core``, ``reset_apb``, ``reset_both`` (mid-traffic, minimum length, random start)
      - open
-   * - Mirrored engines' pins off track: a 165 um engine with an 8 um gap puts the mirrored copies' pins off the M5 tracks, and with the kit's quarter-pitch track offset no width puts them back
+   * - Mirrored engines' pins off track: a 165 um engine with an 8 um gap puts the mirrored copies' pins off the M5 tracks
      - floorplan re-spin
      - M5 tracks moved by half a pitch at every level, engine pins on M5 only, widths and origins on 4.32 um, heights odd multiples of 2.16 um
      - floorplan check in CI, pins on track in four orientations
