@@ -2,7 +2,7 @@ Wateree-VLS integration notes
 =============================
 
 Wateree-VLS is the QP-to-VL transmit scheduler of one port of the host channel adapter, so the chip holds two copies.
-Each copy is a hard block in ASAP7 for 850 MHz, about 372 x 190 um (first cut), with its power on M8 and M9.
+Each copy is a hard block in ASAP7 for 850 MHz, 356.40 x 187.92 um, with its power on M8 and M9.
 Its ports, formats, registers and resets are given in the Wateree-VLS interface, and its design in the Wateree-VLS specification.
 These notes give what the chip needs to place, connect and time the block.
 
@@ -43,23 +43,20 @@ Pins
    * - edge
      - ports
      - faces
-   * - west
+   * - west, within the middle row (y from 69.12 to 118.80 um), M6
      - ``db_*``
      - host queue manager
-   * - east
+   * - east, within the middle row, M6
      - ``desc_*``, ``cr_*``
      - packet builder, link layer
-   * - south, west part
-     - ``apb_*``, ``apb_pclk``, ``apb_presetn``, ``rst_n``
-     - configuration bus, reset controller
-   * - south
-     - ``scan_*``
-     - test controller
-   * - south, centre
+   * - south, under the west column (x up to 21.1 um)
+     - ``apb_*`` (with ``apb_pclk`` and ``apb_presetn``), ``scan_*``, ``rst_n``
+     - configuration bus, test controller, reset controller
+   * - south, x = 187.92 um, M5
      - ``clk``
-     - core clock, between the south-west and south-east lane engines
+     - clock generator
 
-.. note:: value from the first top-level floorplan: pin order and positions along each edge.
+.. note:: value from the first top-level floorplan: the pin order along each edge.
 
 Each ``clk`` port group is timed against budgets that give the outside its share of the cycle: 530 ps for ``db_*`` and 470 ps for ``desc_*``, both in and out, and 590 ps in for ``cr_*``.
 ``apb_*`` has 4.0 ns in and out, and in ``shift`` every port has 4.0 ns at 100 MHz.
@@ -107,11 +104,12 @@ Power
 -----
 
 The block's supply is a mesh on M8 and M9 over the whole die, with its pins on M9.
-The chip feeds it from the bump array above the block.
-The block's IR analysis models each bump as source points spread over it on the M9 straps, and holds the static drop to 3% of the supply in all, 2.0% in the top's mesh and 1.0% in each partition.
+The M9 straps are 1.6 um wide and run north-south, on an 8.64 um pitch for each net with VSS 4.32 um east of VDD.
+The chip feeds them from a bump array of 16 um bumps on a 43.2 um pitch for each net, VSS bumps at the centres of the VDD cells, which is what the block's IR analysis assumed.
+The analysis models each bump as source points spread over it on the M9 straps, and holds the static drop to 3% of the supply in all, 2.0% in the top's mesh and 1.0% in each partition.
 The chip's own drop down to the bumps comes on top of that.
 
-.. note:: value from the first signed-off power run: total power at the workload's activity, and the bump pitch and positions that the IR analysis assumed.
+.. note:: value from the first signed-off power run: total power at the workload's activity.
 
 Scan
 ----
@@ -135,7 +133,7 @@ The block has full scan in eleven chains.
 The test controller holds ``scan_mode`` at 1 for the whole test, and ``scan_en`` at 1 while shifting, at 100 MHz.
 In ``func`` both are 0, and ``scan_out`` and ``scan_apb_out`` are gated by ``scan_mode``, so they stay constant and need no isolation at the chip.
 The four reset synchronizer flops are outside the chains, so ``rst_n`` and ``apb_presetn`` must be held high during shift and capture, once the reset before the test has ended.
-Lockup latches stand at every partition boundary in the chains, so the chains need no further care for skew at the chip.
+Every partition chain ends in a lockup latch, so skew between the partitions and the top needs no further care at the chip.
 
 .. note:: value from scan stitching: the length of each chain.
 
