@@ -52,7 +52,7 @@ Pins
    * - south, under the west column (x up to 21.1 um)
      - ``apb_*`` (with ``apb_pclk`` and ``apb_presetn``), ``scan_*``, ``rst_n``
      - configuration bus, test controller, reset controller
-   * - south, x = 187.92 um, M5
+   * - south, at x = 187.9 um (the centre of the gap between the south engines), M5
      - ``clk``
      - clock generator
 
