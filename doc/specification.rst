@@ -86,8 +86,7 @@ The intake takes doorbells only once ``CTRL.INTAKE_EN`` is 1, the attribute swee
 VL15 and east port
 ~~~~~~~~~~~~~~~~~~
 
-The VL15 queue holds two packets and feeds the arbiter's ``vl15_*`` port.
-VL15 takes no credits and is served ahead of every data VL.
+The VL15 queue holds two packets and feeds the arbiter's ``vl15_*`` port, which holds one more.
 
 The east port stage puts the arbiter's descriptors through a two-entry skid buffer towards ``desc_*`` and registers the ``cr_*`` updates towards the arbiter, so no partition port reaches a die pin without a top flop.
 
@@ -217,7 +216,7 @@ The enqueue bus feeds a two-entry input buffer, which opens after the engine's s
    * - stage
      - work
    * - E0
-     - check the byte parity, and drop and report a failing enqueue. A QP held in an entry is updated there at once, unless that entry has an outcome in this cycle. Any other QP is looked up in the write-back buffer or read from its bank
+     - check the byte parity, and drop and report a failing enqueue. A QP held in an entry is updated there at once, or a cycle later when that entry has an outcome in this cycle. Any other QP is looked up in the write-back buffer or read from its bank
    * - E1
      - SRAM read data and SEC-DED decode
    * - E2
@@ -273,7 +272,7 @@ A packet may overdraw the remaining weight, and an entry that the pointer leaves
 When the current entry's VL has nothing eligible but is awaiting, the pointer stays and the first later eligible entry is served, charged to its own remaining weight.
 Without this a VL whose offers are all in flight looks empty, its entry is passed over, and a 128:64 weight pair comes out 1:1.
 
-The limit of high priority counts the high table's blocks while the low table has something eligible, and lets the low table send one packet when the count reaches ``HIGH_LIMIT`` x 64 blocks.
+The limit of high priority is kept in blocks, compared with ``HIGH_LIMIT`` x 64, with each grant added one cycle late, and the count clears when the low table sends or has nothing eligible.
 VL15 goes before both tables whenever its one-packet buffer is full.
 
 A candidate that the credits do not cover is returned, at most one a cycle for each engine, in round-robin over its lanes, and only while ``SCHED_EN`` is 1.
@@ -323,7 +322,7 @@ From the arbiter's grant or return to that engine-lane's next candidate register
      - input register takes the grant
    * - 2
      - engine
-     - prefetch advances, candidate register takes the next offer
+     - the lane loads its next offer into the slot register
    * - 3
      - arbiter
      - input register takes the candidate
@@ -392,7 +391,7 @@ Each goes to a two-stage ``reset_sync`` in its own domain, built from non-scan f
 It asserts with the pin, also at power-up before any clock edge, and releases on the second clock edge.
 These four flops are not scan flops and stay out of the chains, so shifting never disturbs a reset.
 
-A synchronous reset reaches the port flops only after the synchronizer and the distribution stages, three or more edges after the pin falls.
+A synchronous reset reaches the port flops only after the synchronizer and the distribution stages, two or more edges after the pin falls.
 Without more, ``db_ready`` would stay 1 for those edges and take doorbells that the reset then loses, and at power-up the handshake flops would hold random values.
 The handshake outputs at the pins (``db_ready``, ``desc_valid`` and ``apb_pready``) are therefore ANDed with the synchronizer output of their domain close to the pin.
 They fall within gate delays of the reset pin.
