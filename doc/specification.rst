@@ -693,6 +693,7 @@ Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
 
 Every partition port is registered inside the partition, on both sides of a channel, so a path between partitions is a clock-to-output, an output buffer, a channel wire and an input register.
 One set of budgets serves every neighbour, so one lane engine set holds in all four positions.
+In ``shift`` every partition port has 4.0 ns either way.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +737,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification by someone other than the RTL's author, in twelve runs, planned at about 15 s in all.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs planned at about 15 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -791,4 +792,38 @@ The self-checking testbench is written from the specification by someone other t
      - everything else, at every level
      - ``signoff``
 
-.. note:: value from the model runs: what each Murphi model leaves out to run within five minutes, what it found, and the tests made from its counterexamples.
+Protocol models
+~~~~~~~~~~~~~~~
+
+The block enforces the link's credit rule and the packet order of each QP, so both are model-checked in Murphi, and ``make model`` runs the models with a five-minute limit each.
+
+The message model has one lane engine, the arbiter and the link, at the smallest size where requests collide: three QPs on two lanes, with two of them sharing a lane at quanta 1 and 2.
+Sizes are scaled down: payload in units of 2 per block, an MTU of 2 units, a header of 1, messages of up to 3, a credit window of 8 with its half-window test at 4, and a receiver buffer of 4 blocks.
+The link coalesces credit updates, so the arbiter may see an older limit than the link's.
+The model checks ownership (a QP is in at most one place of one list, queued exactly when listed, and never lost with bytes left), data (bytes conserved, the deficit bound, the frozen offer covered by the deficit), credits (the receiver's buffer never overdrawn) and deadlock (every QP drains).
+It leaves out the other engines, the arbitration tables, VL15, errors and resets, which the testbench covers.
+
+Six rejected rules are kept as variants that must fail on the check named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rejected rule
+     - fails on
+   * - plain DRR, a quantum at every visit
+     - deficit below quantum plus one largest packet
+   * - the offer follows a doorbell, with no new tag
+     - bytes conserved
+   * - credits charged on payload only
+     - receiver buffer never overdrawn
+   * - no mask between an outcome and the next tag
+     - descriptor beyond the posted bytes
+   * - an enqueue appends a QP that is already queued
+     - QP in at most one list place
+   * - a QP alone in its lane offered again without a new tag
+     - every QP drains
+
+The pipeline model follows one engine cycle by cycle, with its entries, write-back buffer, banks and pointer file, and only the stalls and forwarding of section Hazards.
+
+.. note:: value from the model runs: the state counts and times of ``make model``, what the pipeline model leaves out, what either model found, and the tests made from its counterexamples.
