@@ -1,0 +1,36 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set platform $::env(PLATFORM_DIR)
+set build $::env(WATEREE_BUILD)
+file mkdir $build
+
+# LEF
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/$attr_sram_master.lef
+read_lef $::env(LANE_ENGINE_LEF)
+read_lef $::env(VL_ARBITER_LEF)
+
+# LIBERTY, SLOW CORNER
+if {![info exists skip_liberty]} {
+  foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
+        read_liberty $lib
+      }
+    }
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+  }
+  read_liberty $platform/lib/NLDM/$attr_sram_master.lib
+  read_liberty $::env(LANE_ENGINE_LIB)
+  read_liberty $::env(VL_ARBITER_LIB)
+}
+
+# stage database and DEF
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
