@@ -132,7 +132,7 @@ The block has full scan in eleven chains.
 
 The test controller holds ``scan_mode`` at 1 for the whole test, and ``scan_en`` at 1 while shifting, at 100 MHz.
 In ``func`` both are 0, and ``scan_out`` and ``scan_apb_out`` are gated by ``scan_mode``, so they stay constant and need no isolation at the chip.
-The four reset synchronizer flops are outside the chains, so ``rst_n`` and ``apb_presetn`` must be held high during shift and capture, once the reset before the test has ended.
+The four reset synchronizer flops are outside the chains and follow the reset pins, so the tester holds ``rst_n`` and ``apb_presetn`` high during shift and capture, once the reset before the test has ended.
 Every partition chain ends in a lockup latch, so skew between the partitions and the top needs no further care at the chip.
 
 .. note:: value from scan stitching: the length of each chain.
