@@ -1,0 +1,74 @@
+# CLOCKS
+create_clock -name clk -period $clock_period [get_ports clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+
+# MODE
+# Scan mode and scan enable are tied by mode: 0 in func, 1 in shift
+set_case_analysis $scan_state [get_ports scan_mode]
+set_case_analysis $scan_state [get_ports scan_en]
+
+source constraints/margins.sdc
+
+# TYPICAL-ONLY MACROS
+# The attribute SRAMs have a typical view only, so their delays carry 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# CLOCK CROSSINGS
+# Requests and acknowledges between the APB and core domains pass through two-stage
+# synchronizers, with their data held stable meanwhile. The bound keeps each crossing
+# within one core cycle, and hold between the unrelated clocks is not checked.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival apb_pclk]
+
+# RESETS
+# Both reset pins are asynchronous. Each clears its synchronizer at once and gates the
+# handshake outputs of its domain, so every path from the pin is bounded instead of
+# timed against a clock, and has no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_presetn]
+set_max_delay 1176 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 5000 -from [get_ports apb_presetn]
+set_false_path -hold -from [get_ports apb_presetn]
+
+# DOORBELLS
+set_input_delay {*}$core -max $doorbell_budget [get_ports {db_valid db_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {db_valid db_data[*]}]
+set_output_delay {*}$core -max $doorbell_budget [get_ports db_ready]
+set_output_delay {*}$core -min 0 [get_ports db_ready]
+
+# DESCRIPTORS
+set_input_delay {*}$core -max $descriptor_budget [get_ports desc_ready]
+set_input_delay {*}$core -min 0 [get_ports desc_ready]
+set_output_delay {*}$core -max $descriptor_budget [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {desc_valid desc_data[*]}]
+
+# CREDIT UPDATES
+set_input_delay {*}$core -max $credit_budget [get_ports {cr_valid cr_vl[*] cr_fccl[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cr_valid cr_vl[*] cr_fccl[*]}]
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# SCAN
+set core_scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$apb -max 4000 [get_ports scan_apb_in]
+set_input_delay {*}$apb -min 0 [get_ports scan_apb_in]
+set_output_delay {*}$apb -max 4000 [get_ports scan_apb_out]
+set_output_delay {*}$apb -min 0 [get_ports scan_apb_out]
