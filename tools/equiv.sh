@@ -1,0 +1,47 @@
+#!/bin/sh
+# Equivalence of a placed partition netlist with its RTL.
+# tools/equiv.sh TOP NETLIST STAGES_DIR FOLDER PARAMETERS -- RTL..
+# FOLDER is resolved to its real path, since eqcheck refuses links; inputs go one level below.
+set -e
+top=$1 netlist=$2 stages=$3 folder=$4 parameters=$5
+shift 5
+[ "$1" = "--" ] && shift
+mkdir -p "$folder"
+folder=$(realpath "$folder")
+rm -rf "$folder/in"
+mkdir -p "$folder/in"
+cp "$netlist" "$folder/in/net.v"
+cp -r "$stages" "$folder/in/stages"
+
+defines=""
+for parameter in $parameters; do defines="$defines -G $parameter"; done
+libs=""
+for lib in $SLOW_LIBS $MACRO_LIBS; do libs="$libs --lib $lib"; done
+${GATESYN:-gatesyn} ref --top "$top" $libs $defines --remove-port scan_out \
+    -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@" > "$folder/ref.log" 2>&1
+
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    printf "liberty_files: ["
+    first=1
+    for lib in $SLOW_LIBS $MACRO_LIBS; do [ $first = 1 ] || printf ", "; printf "'%s'" "$lib"; first=0; done
+    echo "]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk']"
+    echo "constants: {scan_en: 0}"
+    echo "hints: ['in/stages']"
+    echo "threads: ${THREADS:-4}"
+    echo "budget_wall_s: 900"
+    echo "report_json: 'report.json'"
+} > "$folder/job.yaml"
+
+cd "$folder"
+${EQCHECK:-eqcheck} --config job.yaml > equiv.log 2>&1 && status=0 || status=$?
+tail -5 equiv.log
+exit $status
