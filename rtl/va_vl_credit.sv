@@ -1,0 +1,146 @@
+// Link credits, offer eligibility and engine round-robin of one data VL.
+module va_vl_credit (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic [3:0]      offer_live,         // valid, unmasked and not returned now
+  input  logic [3:0][6:0] offer_blocks,
+  input  logic [3:0]      offer_awaiting,     // granted, next offer not yet registered
+
+  input  logic            update,             // credit limit update for this VL
+  input  logic [11:0]     update_limit,
+
+  input  logic            granted_last,       // this VL was granted in the previous cycle
+  input  logic [3:0]      granted_engine_last,
+  input  logic [6:0]      granted_blocks_last,
+  input  logic            grant,              // this VL is granted in this cycle
+
+  output logic            eligible,
+  output logic            awaiting,
+  output logic [3:0]      winner,             // engine served if this VL is granted
+  output logic [6:0]      winner_blocks,
+  output logic [3:0]      short_offer,        // offers not covered by the credits
+
+  output logic [11:0]     limit,              // FCCL
+  output logic [11:0]     sent                // FCTBS
+);
+
+  // CREDIT STATE
+  logic [11:0] available;                     // FCCL - FCTBS before the previous cycle's grant
+  logic [6:0]  charge;
+  logic [11:0] limit_next;
+  logic [11:0] sent_next;
+
+  assign charge     = granted_last ? granted_blocks_last : 7'd0;
+  assign limit_next = update ? update_limit : limit;
+  assign sent_next  = sent + 12'(charge);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit     <= 12'd0;
+      sent      <= 12'd0;
+      available <= 12'd0;
+    end else begin
+      limit     <= limit_next;
+      sent      <= sent_next;
+      available <= limit_next - sent_next;
+    end
+  end
+
+  // Link rule (FCCL - (FCTBS + B)) mod 4096 <= 2048, split on the top bit of
+  // FCCL - FCTBS so that only a 9-bit compare against the blocks remains.
+  function automatic logic covers(input logic [11:0] avail, input logic [8:0] blocks);
+    if (!avail[11]) begin
+      covers = (avail[10:9] != 2'd0) || (blocks <= avail[8:0]);
+    end else begin
+      covers = (avail[10:9] == 2'd0) && (blocks >= avail[8:0]);
+    end
+  endfunction
+
+  // STAGE 1
+  // cover_alone: credits after the previous cycle's grant.
+  // cover_after: the same, less this cycle's grant on this VL should it come.
+  logic [3:0]      cover_alone;
+  logic [3:0]      cover_after;
+  logic [3:0][7:0] blocks_alone;
+  logic [3:0][8:0] blocks_after;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      blocks_alone[e] = 8'(charge) + 8'(offer_blocks[e]);
+      blocks_after[e] = 9'(blocks_alone[e]) + 9'(winner_blocks);
+      cover_alone[e]  = covers(available, 9'(blocks_alone[e]));
+      cover_after[e]  = covers(available, blocks_after[e]);
+    end
+  end
+
+  logic [3:0] live_q;
+  logic [3:0] cover_alone_q;
+  logic [3:0] cover_after_q;
+  logic       any_alone_q;
+  logic       any_after_q;
+  logic       awaiting_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_q        <= 4'd0;
+      cover_alone_q <= 4'd0;
+      cover_after_q <= 4'd0;
+      any_alone_q   <= 1'b0;
+      any_after_q   <= 1'b0;
+      awaiting_q    <= 1'b0;
+    end else begin
+      live_q        <= offer_live;
+      cover_alone_q <= cover_alone;
+      cover_after_q <= cover_after;
+      any_alone_q   <= |(offer_live & cover_alone);
+      any_after_q   <= |(offer_live & cover_after & ~winner);
+      awaiting_q    <= |offer_awaiting;
+    end
+  end
+
+  // STAGE 2
+  // After a grant on this VL the granted engine-lane is masked and the others
+  // are judged on the credits less that grant.
+  logic [3:0] candidate;
+
+  assign candidate   = granted_last ? (live_q & cover_after_q & ~granted_engine_last) : (live_q & cover_alone_q);
+  assign short_offer = granted_last ? (live_q & ~cover_after_q & ~granted_engine_last) : (live_q & ~cover_alone_q);
+  assign eligible    = granted_last ? any_after_q : any_alone_q;
+  assign awaiting    = awaiting_q || granted_last;
+
+  // ENGINE ROUND-ROBIN
+  logic [3:0] last_winner;                    // one-hot
+  logic [7:0] candidate_twice;
+  logic [7:0] order_mask;
+  logic [7:0] masked_twice;
+  logic [7:0] first_twice;
+
+  assign candidate_twice = {candidate, candidate};
+  assign order_mask      = {4'hF, ~(last_winner | (last_winner - 4'd1))};
+  assign masked_twice    = candidate_twice & order_mask;
+  assign first_twice     = masked_twice & ~(masked_twice - 8'd1);
+  assign winner          = first_twice[3:0] | first_twice[7:4];
+
+  always_comb begin
+    winner_blocks = 7'd0;
+    for (int e = 0; e < 4; e++) begin
+      winner_blocks = winner_blocks | (winner[e] ? offer_blocks[e] : 7'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_winner <= 4'b1000;
+    end else if (grant) begin
+      last_winner <= winner;
+    end
+  end
+
+  // ASSERTIONS
+  // A grant must fit the limit that its first stage saw, two cycles earlier.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    granted_last |-> 12'($past(limit, 2) - sent - 12'(granted_blocks_last)) <= 12'd2048);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner));
+
+endmodule
