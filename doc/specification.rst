@@ -627,8 +627,8 @@ They are joined by via stacks through M7 landings (0.544 um wide), which are cut
 The M9 straps (1.6 um wide) run north-south on an 8.64 um pitch for each net, VSS 4.32 um east of VDD.
 In its own area the top has M5 pairs and M6 straps under the M8 straps.
 
-The mesh is fed from a bump array on a 43.2 um pitch with 16 um bumps, VSS bumps at the centres of the VDD cells.
-The IR analysis models each bump as source points spread over it on the M9 straps.
+The mesh is fed from 16 um bumps in a checkerboard of 21.6 um, so the bumps of each net are 43.2 um apart, and every bump is centred on an M9 strap of its own net.
+The IR analysis models each bump as source points every 3.6 um along the M9 strap under it.
 
 The drop inside a partition adds to the drop of the top's mesh at that partition's pins, so the 3% limit of static IR drop is shared out.
 The top has 2.0%, and each partition 1.0%, of the supply.
