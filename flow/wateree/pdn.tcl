@@ -10,7 +10,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # above, and the top's own M6 straps lie under them. The top's M5 pairs keep
 # to the x slots that the partitions leave free of pins.
 set m8_first [expr {$south_row_y + $m6_vdd_offset}]
-set m9_first 4.32
 set m5_first [expr {$strap_centre - 0.096}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -61,8 +61,15 @@ set m8_width 1.6
 set m8_pitch 12.96                     ;# same net; VSS 6.48 above VDD
 set m9_width 1.6
 set m9_pitch 8.64                      ;# same net; VSS 4.32 east of VDD
+set m9_first 4.32                      ;# centre of the first VDD strap
 set m7_width 0.544
 set m7_pitch 10.8
 set m5_pair_pitch 8.64
-set bump_pitch 43.2                    ;# same net; VSS bumps at the cell centres
+
+# BUMPS
+# VDD and VSS bumps in a checkerboard of 21.6 um, so each rail's bumps are
+# 43.2 um apart. Every bump is centred on an M9 strap of its own rail.
+set bump_pitch 43.2
 set bump_size 16.0
+set bump_first_x 12.96                 ;# a VDD strap
+set bump_point_step 3.6                ;# feed points along the strap under a bump

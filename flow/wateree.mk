@@ -1,0 +1,81 @@
+# TOP LEVEL
+WATEREE_BUILD = build/wateree
+WATEREE_NETLIST ?= build/synth/wateree/synth.v
+WATEREE_SCRIPTS = flow/wateree/settings.tcl flow/wateree/setup.tcl flow/common/plan.tcl flow/common/tracks.tcl
+
+# Partition views: the partition flows' own once they are written, else the
+# stand-in abstracts of the planned outlines.
+LANE_ENGINE_LEF ?= $(firstword $(wildcard build/lane_engine/views/lane_engine.lef) $(WATEREE_BUILD)/abstract/lane_engine.lef)
+LANE_ENGINE_LIB ?= $(firstword $(wildcard build/lane_engine/views/lane_engine_ss.lib) $(WATEREE_BUILD)/abstract/lane_engine.lib)
+VL_ARBITER_LEF ?= $(firstword $(wildcard build/vl_arbiter/views/vl_arbiter.lef) $(WATEREE_BUILD)/abstract/vl_arbiter.lef)
+VL_ARBITER_LIB ?= $(firstword $(wildcard build/vl_arbiter/views/vl_arbiter_ss.lib) $(WATEREE_BUILD)/abstract/vl_arbiter.lib)
+WATEREE_VIEWS = $(LANE_ENGINE_LEF) $(LANE_ENGINE_LIB) $(VL_ARBITER_LEF) $(VL_ARBITER_LIB)
+
+WATEREE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) WATEREE_BUILD=$(WATEREE_BUILD) WATEREE_NETLIST=$(WATEREE_NETLIST) \
+	WATEREE_SDC=constraints/wateree_func.sdc LANE_ENGINE_LEF=$(LANE_ENGINE_LEF) LANE_ENGINE_LIB=$(LANE_ENGINE_LIB) \
+	VL_ARBITER_LEF=$(VL_ARBITER_LEF) VL_ARBITER_LIB=$(VL_ARBITER_LIB)
+
+# STAND-IN ABSTRACTS
+$(WATEREE_BUILD)/abstract/stamp: FORCE
+	$(call stamp,flow/wateree/abstracts.tcl flow/wateree/settings.tcl flow/common/plan.tcl)
+$(WATEREE_BUILD)/abstract/lane_engine.lef $(WATEREE_BUILD)/abstract/lane_engine.lib \
+$(WATEREE_BUILD)/abstract/vl_arbiter.lef $(WATEREE_BUILD)/abstract/vl_arbiter.lib &: $(WATEREE_BUILD)/abstract/stamp
+	tclsh flow/wateree/abstracts.tcl $(WATEREE_BUILD)/abstract
+
+# FLOOR PLAN AND POWER GRID
+$(WATEREE_BUILD)/1_floorplan.stamp: $(WATEREE_NETLIST) $(WATEREE_VIEWS) FORCE
+	$(call stamp,$(WATEREE_NETLIST) $(WATEREE_VIEWS) $(call sdc_files,wateree,func) $(WATEREE_SCRIPTS) \
+		flow/wateree/floorplan.tcl flow/wateree/pdn.tcl,$(WATEREE_VIEWS))
+$(WATEREE_BUILD)/1_floorplan.odb: $(WATEREE_BUILD)/1_floorplan.stamp
+	$(WATEREE_ENV) $(call pnr,flow/wateree/floorplan.tcl,$(WATEREE_BUILD)/1_floorplan.log)
+	@grep -E "^(engine|attribute|VDD|VSS|grid)" $(WATEREE_BUILD)/1_floorplan.log
+
+# BUMP FEED POINTS
+# Generated for the sign-off configuration, which includes the file
+signoff/wateree_bumps.toml: flow/wateree/bumps.tcl flow/wateree/settings.tcl flow/common/plan.tcl
+	tclsh flow/wateree/bumps.tcl $@
+
+# PLACEMENT
+$(WATEREE_BUILD)/2_place.stamp: $(WATEREE_BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/place.tcl flow/wateree/scan.tcl flow/common/scan.tcl)
+$(WATEREE_BUILD)/2_place.odb: $(WATEREE_BUILD)/2_place.stamp
+	$(WATEREE_ENV) $(call pnr,flow/wateree/place.tcl,$(WATEREE_BUILD)/2_place.log)
+	@grep -E "^(stage|scan)" $(WATEREE_BUILD)/2_place.log
+
+runs/wateree_placed.png: $(WATEREE_BUILD)/2_place.odb flow/wateree/picture.tcl
+	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/2_place.def PICTURE_PNG=$@ \
+		$(call picture,flow/wateree/picture.tcl,$(WATEREE_BUILD)/picture.log)
+
+.PHONY: wateree-abstracts wateree-floorplan wateree-place wateree-picture
+wateree-abstracts: $(WATEREE_BUILD)/abstract/lane_engine.lef
+wateree-floorplan: $(WATEREE_BUILD)/1_floorplan.odb
+wateree-place: $(WATEREE_BUILD)/2_place.odb
+wateree-picture: runs/wateree_placed.png
+
+# FLOOR PLAN AND SCAN CHECK
+# Each level's placed design against the floor plan and scan targets, then a
+# bad input that the check must refuse.
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+.PHONY: check-floorplan check-floorplan-negative
+check-floorplan: build/lane_engine/3_place.odb build/vl_arbiter/3_place.odb $(WATEREE_BUILD)/2_place.odb
+	$(CHECK_ENV) CHECK_LEVEL=lane_engine CHECK_DEF=build/lane_engine/3_place.def \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_LEVEL=vl_arbiter CHECK_DEF=build/vl_arbiter/3_place.def \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_LEVEL=wateree CHECK_DEF=$(WATEREE_BUILD)/2_place.def \
+		CHECK_LEFS="$(LANE_ENGINE_LEF) $(VL_ARBITER_LEF)" \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The bad case has a candidate pin 12 nm off its M5 track and an attribute
+# SRAM left unmirrored: both must fail, and the check must exit non-zero.
+NEGATIVE_CASE = tests/cases/floorplan_bad
+check-floorplan-negative:
+	@mkdir -p $(WATEREE_BUILD)
+	@if $(CHECK_ENV) CHECK_LEVEL=wateree CHECK_DEF=$(NEGATIVE_CASE)/top.def \
+		CHECK_LEFS="$(NEGATIVE_CASE)/engine.lef $(NEGATIVE_CASE)/arbiter.lef" \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(WATEREE_BUILD)/check_negative.log 2>&1; then \
+		echo "the floor plan check passed the bad case"; exit 1; fi
+	@grep -E "^(PASS|FAIL)" $(WATEREE_BUILD)/check_negative.log
+	@grep -q "^FAIL pins_on_track: .*u_le[0-3]/cand_data\[2\]" $(WATEREE_BUILD)/check_negative.log
+	@grep -q "^FAIL macro_orientation: .*u_attr_sram1 R0" $(WATEREE_BUILD)/check_negative.log
+	@echo "bad case refused on the off-track pin and the unmirrored SRAM, as expected"

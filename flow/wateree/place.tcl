@@ -1,0 +1,45 @@
+source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/scan.tcl
+read_db $build/1_floorplan.odb
+
+# CONSTRAINTS
+# The functional constraints with scan_en left free, so that the shift paths
+# through the scan inputs are repaired too.
+read_sdc $::env(WATEREE_SDC)
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_max_fanout 24 [current_design]
+
+# SCAN FLOPS
+swap_scan_flops
+
+# GLOBAL PLACEMENT
+set place_density 0.45
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Stitched by location once the flops have places, then placed again from there
+stitch_top_chains
+global_connect
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# REPAIR AND LEGALIZATION
+# The repair buffers scan_en into a tree by fanout, along with the other wide nets.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+file mkdir $build/reports
+set report $build/reports/2_place.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout slew cap} -digits 1 >> $report
+puts "stage 2_place: [exec grep -E {worst slack|tns|Design area} $report]"
+report_enable_tree
+
+save_stage 2_place
