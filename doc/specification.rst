@@ -725,7 +725,9 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 
 * Each partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``), ordered along a serpentine of 5.4 um bands from the south edge upwards and cut to equal length.
 * Each chain ends in a lockup latch open on the clock's low phase before its scan output, since it leaves the partition there and the next flop sits under another insertion delay.
-* The top stitches the partition chains into its ten ``clk`` chains, two through each engine and two through the arbiter, each completed with top-level flops.
+* The top has ten ``clk`` chains, two through each partition.
+  Chain ``n`` runs from ``scan_in[n]`` through half of its share of the top's flops, a lockup latch, the partition's own chain, and the other half to ``scan_out[n]``.
+  Each top flop joins the chain whose partition entry is nearest, up to an equal share.
 * The ``apb_pclk`` flops form their own chain (``scan_apb_in``, ``scan_apb_out``).
 * ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
 * ``scan_en`` has its own buffer tree, and every clock gate takes its test enable from ``scan_en``.
