@@ -750,7 +750,7 @@ The self-checking testbench is written from the specification, independently of 
      - how it runs
    * - reference model
      - DRR, credit rule, VL arbitration and descriptor stream, against which the testbench checks
-     - ``model/``, run in CI
+     - ``model/wateree_ref.py``, run in CI
    * - message model
      - engine, arbiter and credit updates at the smallest size where requests collide: credit rule, packet order per QP, deadlock
      - Murphi, ``make model``
