@@ -6,7 +6,13 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $::env(LANE_ENGINE_LEF)
 read_lef $::env(VL_ARBITER_LEF)
 read_def $::env(PICTURE_DEF)
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M6 M8} { gui::set_display_controls "Layers/$layer" visible true }
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.6 $::env(PICTURE_PNG)
+
+# The supply mesh is left out of the picture, since it would hide the cells.
+# Display controls need the GUI, so its wiring is removed from this session.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+}
+
+# Cells are under a pixel at this scale, so the placement density map shows them
+save_image -resolution 0.5 -display_option {{Heat Maps/Placement Density} true} $::env(PICTURE_PNG)
