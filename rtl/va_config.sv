@@ -31,15 +31,15 @@ module va_config (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-      write_q <= 1'b0;
-      addr_q  <= 8'd0;
-      wdata_q <= 16'd0;
     end else begin
       valid_q <= cfg_valid;
-      write_q <= cfg_write;
-      addr_q  <= cfg_addr;
-      wdata_q <= cfg_wdata;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_q <= cfg_write;
+    addr_q  <= cfg_addr;
+    wdata_q <= cfg_wdata;
   end
 
   // ACCESS

@@ -22,18 +22,21 @@ module va_desc_fifo (
   assign pop  = desc_valid && desc_ready;
   assign room = !held[6];
 
+  // Both late inputs only select among precomputed counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 7'd0;
-    end else begin
-      held <= held + 7'(decide) - 7'(pop);
+    end else if (decide && !pop) begin
+      held <= held + 7'd1;
+    end else if (!decide && pop) begin
+      held <= held - 7'd1;
     end
   end
 
   // REGISTER FILE
-  logic [5:0]  write_pointer;
-  logic [5:0]  read_pointer;
-  logic [6:0]  stored;
+  logic [6:0]  write_pointer;               // with a wrap bit
+  logic [6:0]  read_pointer;
+  logic        stored;                      // the register file holds an entry
   logic        read;
   logic        read_q;
   logic [63:0] read_data;
@@ -41,34 +44,37 @@ module va_desc_fifo (
   regfile_64x64 u_store (
     .clk   (clk),
     .ren   (read),
-    .raddr (read_pointer),
+    .raddr (read_pointer[5:0]),
     .rdata (read_data),
     .wen   (push),
-    .waddr (write_pointer),
+    .waddr (write_pointer[5:0]),
     .wdata (push_data),
     .wmask ({64{1'b1}})
   );
 
   // OUTPUT AND SKID REGISTERS
   // A read is issued only when its data finds a free register a cycle later
-  // even if nothing leaves then.
+  // even if nothing leaves then. The ready input only selects at the end.
   logic        skid_valid;
   logic [63:0] skid_data;
-  logic [1:0]  staged;
+  logic [1:0]  occupied;
+  logic        read_if_pop;
+  logic        read_if_stall;
 
-  assign staged = 2'(desc_valid) + 2'(skid_valid) + 2'(read_q) - 2'(pop);
-  assign read   = (stored != 7'd0) && (staged <= 2'd1);
+  assign stored        = write_pointer != read_pointer;
+  assign occupied      = 2'(desc_valid) + 2'(skid_valid) + 2'(read_q);
+  assign read_if_pop   = stored && (occupied <= 2'd2);
+  assign read_if_stall = stored && (occupied <= 2'd1);
+  assign read          = pop ? read_if_pop : read_if_stall;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 6'd0;
-      read_pointer  <= 6'd0;
-      stored        <= 7'd0;
+      write_pointer <= 7'd0;
+      read_pointer  <= 7'd0;
       read_q        <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 6'(push);
-      read_pointer  <= read_pointer + 6'(read);
-      stored        <= stored + 7'(push) - 7'(read);
+      write_pointer <= write_pointer + 7'(push);
+      read_pointer  <= read ? read_pointer + 7'd1 : read_pointer;
       read_q        <= read;
     end
   end
@@ -99,7 +105,7 @@ module va_desc_fifo (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && stored == 7'd64));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && (write_pointer - read_pointer) == 7'd64));
   assert property (@(posedge clk) disable iff (!rst_n) held <= 7'd64);
   assert property (@(posedge clk) disable iff (!rst_n) !(decide && !room));
 

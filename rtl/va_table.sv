@@ -20,64 +20,81 @@ module va_table #(
 
   localparam logic signed [12:0] FLOOR = -13'sd2048;
 
-  // TABLE AND REMAINING WEIGHTS
-  logic [3:0]         entry_vl     [64];
-  logic [7:0]         entry_weight [64];
-  logic signed [11:0] entry_start  [64];  // remaining weight the entry starts with on arrival
+  // TABLE
+  logic [3:0]  entry_vl     [64];
+  logic [7:0]  entry_weight [64];
+  logic [63:0] entry_usable;                 // weight above 0 and a data VL, kept off the walk's path
 
-  logic [63:0]        pointer;             // current entry, one-hot
-  logic [5:0]         pointer_index;
-  logic signed [11:0] remaining;           // of the current entry, before the last grant
-  logic [7:0]         pointer_weight;      // weight of the entry current in the previous cycle
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 64; i++) begin
+      if (!rst_n) begin
+        entry_vl[i]     <= (LOW && i < 8) ? 4'(i) : 4'd0;
+        entry_weight[i] <= (LOW && i < 8) ? 8'd64 : 8'd0;
+        entry_usable[i] <= LOW && i < 8;
+      end else if (cfg_write && cfg_index == 6'(i)) begin
+        entry_vl[i]     <= cfg_entry[3:0];
+        entry_weight[i] <= cfg_entry[11:4];
+        entry_usable[i] <= (cfg_entry[11:4] != 8'd0) && !cfg_entry[3];
+      end
+    end
+  end
 
-  // last decision, applied one cycle later
-  logic               last_stay;
-  logic               last_arrive;
-  logic               last_rearrive;
-  logic               last_side;
-  logic [5:0]         last_side_index;
-  logic [5:0]         last_left_index;
-
-  // ENTRY DECODE
   logic [7:0]  entry_vl_onehot [64];
   logic [63:0] request;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       for (int v = 0; v < 8; v++) begin
-        entry_vl_onehot[i][v] = (entry_weight[i] != 8'd0) && (entry_vl[i] == 4'(v));
+        entry_vl_onehot[i][v] = entry_usable[i] && (entry_vl[i][2:0] == 3'(v));
       end
       request[i] = |(entry_vl_onehot[i] & vl_eligible);
     end
   end
 
-  // CURRENT ENTRY
-  logic [7:0]         pointer_vl;
-  logic signed [11:0] pointer_start;
-  logic [7:0]         pointer_weight_now;
+  // POINTER AND REMAINING WEIGHT
+  logic [63:0]        pointer;               // current entry, one-hot
+  logic signed [11:0] remaining;             // of the current entry, before the last grant
+  logic signed [11:0] vl_debt [8];           // side grants and overdrafts not yet repaid, never above 0
+
+  // last decision, applied one cycle later
+  logic               last_stay;
+  logic               last_arrive;
+  logic               last_side;
+  logic [7:0]         last_vl;               // VL served
+  logic [7:0]         last_left_vl;          // VL of the entry left on an arrival
+  logic [7:0]         arrival_weight;
+
+  logic [7:0] pointer_vl;
 
   always_comb begin
-    pointer_vl         = 8'd0;
-    pointer_start      = 12'sd0;
-    pointer_weight_now = 8'd0;
+    pointer_vl = 8'd0;
     for (int i = 0; i < 64; i++) begin
-      pointer_vl         = pointer_vl | (pointer[i] ? entry_vl_onehot[i] : 8'd0);
-      pointer_start      = pointer_start | (pointer[i] ? entry_start[i] : 12'sd0);
-      pointer_weight_now = pointer_weight_now | (pointer[i] ? entry_weight[i] : 8'd0);
+      pointer_vl = pointer_vl | (pointer[i] ? entry_vl_onehot[i] : 8'd0);
     end
   end
 
-  // remaining weight after the previous cycle's grant
+  // An arriving entry starts from its weight less the debt of its VL. When
+  // the entry left has the same VL, its own remainder is that debt.
+  logic signed [11:0] left_debt;
+  logic signed [11:0] arrival_debt;
   logic signed [12:0] remaining_base;
-  logic signed [12:0] remaining_add;
-  logic signed [12:0] remaining_sub;
   logic signed [12:0] remaining_sum;
   logic signed [11:0] remaining_now;
 
-  assign remaining_base = last_arrive ? 13'(pointer_start) : 13'(remaining);
-  assign remaining_add  = last_rearrive ? $signed({5'd0, pointer_weight}) : 13'sd0;
-  assign remaining_sub  = (last_stay || last_arrive || last_rearrive) ? $signed({6'd0, last_blocks}) : 13'sd0;
-  assign remaining_sum  = remaining_base + remaining_add - remaining_sub;
+  assign left_debt = (remaining < 12'sd0) ? remaining : 12'sd0;
+
+  always_comb begin
+    arrival_debt = 12'sd0;
+    for (int v = 0; v < 8; v++) begin
+      arrival_debt = arrival_debt | (last_vl[v] ? vl_debt[v] : 12'sd0);
+    end
+    if (last_vl == last_left_vl) begin
+      arrival_debt = left_debt;
+    end
+  end
+
+  assign remaining_base = last_arrive ? (13'(arrival_debt) + $signed({5'd0, arrival_weight})) : 13'(remaining);
+  assign remaining_sum  = remaining_base - ((last_stay || last_arrive) ? $signed({6'd0, last_blocks}) : 13'sd0);
   assign remaining_now  = (remaining_sum < FLOOR) ? 12'(FLOOR) : 12'(remaining_sum);
 
   logic pointer_eligible;
@@ -122,31 +139,31 @@ module va_table #(
   logic [63:0] next_entry;
   logic [7:0]  next_vl_after;
   logic [7:0]  next_vl_any;
-  logic [5:0]  next_index;
+  logic [7:0]  next_weight;
 
   assign next_entry = any_after ? first_after : first_any;
 
   always_comb begin
     next_vl_after = 8'd0;
     next_vl_any   = 8'd0;
-    next_index    = 6'd0;
+    next_weight   = 8'd0;
     for (int i = 0; i < 64; i++) begin
       next_vl_after = next_vl_after | (first_after[i] ? entry_vl_onehot[i] : 8'd0);
       next_vl_any   = next_vl_any | (first_any[i] ? entry_vl_onehot[i] : 8'd0);
-      next_index    = next_index | (next_entry[i] ? 6'(i) : 6'd0);
+      next_weight   = next_weight | (next_entry[i] ? entry_weight[i] : 8'd0);
     end
   end
 
   // DECISION
   // The current entry keeps the pointer while its VL only waits for the next
   // offers after a grant, and a later entry is served on its own weight.
+  // Otherwise the pointer moves to the next entry with an eligible packet,
+  // which may be the current entry itself, and serves it.
   logic stay;
   logic hold;
-  logic wrap;
 
   assign stay = pointer_eligible && pointer_positive;
   assign hold = !pointer_eligible && pointer_awaiting && pointer_positive;
-  assign wrap = |(next_entry & pointer);
 
   always_comb begin
     if (stay) begin
@@ -160,75 +177,49 @@ module va_table #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer         <= 64'd1 << 63;
-      pointer_index   <= 6'd63;
-      last_stay       <= 1'b0;
-      last_arrive     <= 1'b0;
-      last_rearrive   <= 1'b0;
-      last_side       <= 1'b0;
-      last_side_index <= 6'd0;
-      last_left_index <= 6'd0;
+      pointer        <= 64'd1 << 63;
+      remaining      <= 12'sd0;
+      last_stay      <= 1'b0;
+      last_arrive    <= 1'b0;
+      last_side      <= 1'b0;
+      last_vl        <= 8'd0;
+      last_left_vl   <= 8'd0;
+      arrival_weight <= 8'd0;
     end else begin
-      last_stay       <= serve && stay;
-      last_side       <= serve && hold;
-      last_rearrive   <= serve && !stay && !hold && wrap;
-      last_arrive     <= serve && !stay && !hold && !wrap;
-      last_side_index <= next_index;
-      last_left_index <= pointer_index;
-      if (serve && !stay && !hold && !wrap) begin
-        pointer       <= next_entry;
-        pointer_index <= next_index;
+      remaining      <= remaining_now;
+      last_stay      <= serve && stay;
+      last_side      <= serve && hold;
+      last_arrive    <= serve && !stay && !hold;
+      last_vl        <= pick_vl;
+      last_left_vl   <= pointer_vl;
+      arrival_weight <= next_weight;
+      if (serve && !stay && !hold) begin
+        pointer <= next_entry;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      remaining      <= 12'sd0;
-      pointer_weight <= 8'd0;
-    end else begin
-      remaining      <= remaining_now;
-      pointer_weight <= pointer_weight_now;
-    end
-  end
-
-  // ENTRY UPDATE
-  // A side grant charges the served entry. An entry left by the pointer keeps
-  // an overdraft and gains its weight, so the next visit repays it.
-  logic signed [11:0] side_start;
-  logic signed [12:0] side_sum;
-  logic signed [11:0] left_start;
+  // VL DEBT
+  // A side grant is charged to its VL. The entry left by the pointer keeps an
+  // overdraft as the debt of its VL, and the next arrival on that VL repays it.
+  logic signed [12:0] side_sum [8];
 
   always_comb begin
-    side_start = 12'sd0;
-    for (int i = 0; i < 64; i++) begin
-      side_start = side_start | ((last_side_index == 6'(i)) ? entry_start[i] : 12'sd0);
+    for (int v = 0; v < 8; v++) begin
+      side_sum[v] = 13'(vl_debt[v]) - $signed({6'd0, last_blocks});
     end
   end
 
-  assign side_sum   = 13'(side_start) - $signed({6'd0, last_blocks});
-  assign left_start = ((remaining < 12'sd0) ? remaining : 12'sd0) + $signed({4'd0, pointer_weight});
-
-  logic               start_write;
-  logic [5:0]         start_index;
-  logic signed [11:0] start_value;
-
-  assign start_write = last_side || last_arrive;
-  assign start_index = last_side ? last_side_index : last_left_index;
-  assign start_value = last_side ? ((side_sum < FLOOR) ? 12'(FLOOR) : 12'(side_sum)) : left_start;
-
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
+    for (int v = 0; v < 8; v++) begin
       if (!rst_n) begin
-        entry_vl[i]     <= (LOW && i < 8) ? 4'(i) : 4'd0;
-        entry_weight[i] <= (LOW && i < 8) ? 8'd64 : 8'd0;
-        entry_start[i]  <= (LOW && i < 8) ? 12'sd64 : 12'sd0;
-      end else if (cfg_write && cfg_index == 6'(i)) begin
-        entry_vl[i]     <= cfg_entry[3:0];
-        entry_weight[i] <= cfg_entry[11:4];
-        entry_start[i]  <= $signed({4'd0, cfg_entry[11:4]});
-      end else if (start_write && start_index == 6'(i)) begin
-        entry_start[i]  <= start_value;
+        vl_debt[v] <= 12'sd0;
+      end else if (last_arrive && last_vl[v]) begin
+        vl_debt[v] <= 12'sd0;
+      end else if (last_arrive && last_left_vl[v]) begin
+        vl_debt[v] <= left_debt;
+      end else if (last_side && last_vl[v]) begin
+        vl_debt[v] <= (side_sum[v] < FLOOR) ? 12'(FLOOR) : 12'(side_sum[v]);
       end
     end
   end

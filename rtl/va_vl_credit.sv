@@ -28,12 +28,8 @@ module va_vl_credit (
   // CREDIT STATE
   logic [11:0] available;                     // FCCL - FCTBS before the previous cycle's grant
   logic [6:0]  charge;
-  logic [11:0] limit_next;
-  logic [11:0] sent_next;
 
-  assign charge     = granted_last ? granted_blocks_last : 7'd0;
-  assign limit_next = update ? update_limit : limit;
-  assign sent_next  = sent + 12'(charge);
+  assign charge = granted_last ? granted_blocks_last : 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -41,9 +37,13 @@ module va_vl_credit (
       sent      <= 12'd0;
       available <= 12'd0;
     end else begin
-      limit     <= limit_next;
-      sent      <= sent_next;
-      available <= limit_next - sent_next;
+      sent <= sent + 12'(charge);
+      if (update) begin
+        limit     <= update_limit;
+        available <= update_limit - sent - 12'(charge);
+      end else begin
+        available <= available - 12'(charge);
+      end
     end
   end
 

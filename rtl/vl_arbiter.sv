@@ -58,23 +58,25 @@ module vl_arbiter (
   assign unused_scan = scan_en ^ (^scan_in);
 
   // INPUT REGISTERS
-  logic        cr_valid_q;
-  logic [3:0]  cr_vl_q;
+  // Updates for VL 8 to 15 are dropped here.
+  logic [7:0]  cr_update_q;
   logic [11:0] cr_fccl_q;
   logic        sched_en_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cr_valid_q <= 1'b0;
-      cr_vl_q    <= 4'd0;
-      cr_fccl_q  <= 12'd0;
-      sched_en_q <= 1'b0;
+      cr_update_q <= 8'd0;
+      sched_en_q  <= 1'b0;
     end else begin
-      cr_valid_q <= cr_valid;
-      cr_vl_q    <= cr_vl;
-      cr_fccl_q  <= cr_fccl;
+      for (int v = 0; v < 8; v++) begin
+        cr_update_q[v] <= cr_valid && cr_vl == 4'(v);
+      end
       sched_en_q <= sched_en;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cr_fccl_q <= cr_fccl;
   end
 
   // VL15 BUFFER
@@ -188,7 +190,7 @@ module vl_arbiter (
       .offer_live          (offer_live),
       .offer_blocks        (offer_blocks),
       .offer_awaiting      (offer_awaiting),
-      .update              (cr_valid_q && cr_vl_q == 4'(v)),
+      .update              (cr_update_q[v]),
       .update_limit        (cr_fccl_q),
       .granted_last        (granted_vl_q[v]),
       .granted_engine_last (granted_engine_q),
