@@ -267,10 +267,13 @@ A single stage would have been about 28 logic levels, too many for one cycle at 
 An engine-lane is masked from its grant or return until its offer tag flips, which is how the arbiter tells a new offer from the old one still on the bus.
 It also counts as awaiting from its grant until the new offer is registered.
 
-Each table keeps a pointer to its current entry and the entry's remaining weight in blocks.
-A packet may overdraw the remaining weight, and an entry that the pointer leaves carries the overdraft, down to -2,048 blocks, to its next visit, so that weights hold their ratio over time.
-When the current entry's VL has nothing eligible but is awaiting, the pointer stays and the first later eligible entry is served, charged to its own remaining weight.
-Without this a VL whose offers are all in flight looks empty, its entry is passed over, and a 128:64 weight pair comes out 1:1.
+Each table keeps a pointer to its current entry, the entry's remaining weight in blocks, and a debt for each VL.
+When the current entry's VL has nothing eligible but is awaiting, the pointer stays and the first later eligible entry is served, its blocks charged to the debt of its VL.
+A packet may also overdraw the current entry, and the entry that the pointer leaves hands its overdraft to the debt of its VL.
+An entry that the pointer reaches starts from its weight less the debt of its VL, which repays it, so weights hold their ratio over time.
+Debts are never above 0 and are held at -2,048 blocks at most.
+Without the awaiting state a VL whose offers are all in flight looks empty, its entry is passed over, and a 128:64 weight pair comes out 1:1.
+Whether an entry can be used at all (weight above 0 and a data VL) is stored when the entry is written, to keep it off the walk's path.
 
 The limit of high priority is kept in blocks, compared with ``HIGH_LIMIT`` x 64, with each grant added one cycle late, and the count clears when the low table sends or has nothing eligible.
 VL15 goes before both tables whenever its one-packet buffer is full.
@@ -280,6 +283,7 @@ A grant's blocks are added to its VL's FCTBS on the next edge.
 
 The descriptor is built in the cycle after the grant from the granted slot, the engine and VL numbers and the sequence count, and written into the 64-entry FIFO.
 Every descriptor is counted from its decision until it leaves the FIFO, and no decision is made while 64 are held, so the FIFO never overflows.
+The packet builder's ready and the credit update only select among values worked out beforehand, since both arrive late in the cycle.
 The FIFO's output and a skid register feed the east port stage.
 
 DRR and credits
