@@ -32,7 +32,6 @@ module lane_engine #(
   // what the prefetch entries and the enqueue pipeline can still write back.
   localparam int WB_WATERMARK = 4;
   localparam int WB_DEPTH     = WB_WATERMARK + 8 * PREFETCH_DEPTH + 4;
-  localparam int WB_IW        = $clog2(WB_DEPTH);
   localparam int WB_CW        = $clog2(WB_DEPTH + 1);
 
   // An enqueue that has waited this long stops the refills until it is served
@@ -222,11 +221,11 @@ module lane_engine #(
   end
 
   // WRITE-BACK BUFFER
-  logic [3:0]       wb_write_valid;
-  logic [9:0]       wb_write_qp         [4];
-  logic [56:0]      wb_write_context    [4];
-  logic             wb_write_link_valid [4];
-  logic [9:0]       wb_write_link_from  [4];
+  logic [2:0]       wb_write_valid;
+  logic [9:0]       wb_write_qp         [3];
+  logic [56:0]      wb_write_context    [3];
+  logic             wb_write_link_valid [3];
+  logic [9:0]       wb_write_link_from  [3];
   logic [9:0]       r0_qp;
   logic             wb_refill_hit;
   logic [56:0]      wb_refill_context;
@@ -234,14 +233,9 @@ module lane_engine #(
   logic             wb_link_hit;
   logic [9:0]       wb_link_qp;
   logic             wb_enq_hit;
-  logic [56:0]      wb_enq_context;
-  logic [WB_IW-1:0] wb_enq_index;
-  logic             e2_update;
-  logic [WB_IW-1:0] e2_wb_index;
   logic [56:0]      e2_new_context;
   logic             e2_link_valid;
   logic [9:0]       e2_link_from;
-  logic             wb_update_in_place;
   logic             wb_drain_valid;
   logic [9:0]       wb_drain_qp;
   logic [56:0]      wb_drain_context;
@@ -269,15 +263,6 @@ module lane_engine #(
     .link_qp           (wb_link_qp),
     .enq_qp            (e0_qp),
     .enq_hit           (wb_enq_hit),
-    .enq_context       (wb_enq_context),
-    .enq_index         (wb_enq_index),
-    .update_valid      (e2_update),
-    .update_index      (e2_wb_index),
-    .update_qp         (e2_qp),
-    .update_context    (e2_new_context),
-    .update_link_valid (e2_link_valid),
-    .update_link_from  (e2_link_from),
-    .update_in_place   (wb_update_in_place),
     .drain_valid       (wb_drain_valid),
     .drain_qp          (wb_drain_qp),
     .drain_context     (wb_drain_context),
@@ -339,9 +324,9 @@ module lane_engine #(
   end
 
   // REFILL READ (R1) AND LANDING REGISTER
-  logic [56:0] store_refill_context;
-  logic        store_refill_corrected;
-  logic        store_refill_fatal;
+  logic [56:0] store_context;
+  logic        store_corrected;
+  logic        store_fatal;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -369,15 +354,16 @@ module lane_engine #(
       if (r1_valid) begin
         lr_lane    <= r1_lane;
         lr_qp      <= r1_qp;
-        lr_context <= r1_from_wb ? r1_wb_context : store_refill_context;
-        lr_fatal   <= !r1_from_wb && store_refill_fatal;
+        lr_context <= r1_from_wb ? r1_wb_context : store_context;
+        lr_fatal   <= !r1_from_wb && store_fatal;
       end
     end
   end
 
   // ENQUEUE ISSUE (E0)
-  // A QP held in the prefetch is updated here. Any other QP is read from the
-  // write-back buffer or its bank and written back through the buffer.
+  // A QP held in the prefetch is updated here. Any other QP is read from its
+  // bank, once a pending write-back of it has drained, and is written back
+  // through the buffer.
   logic        e0_hit;
   logic        e0_busy;
   logic [22:0] e0_hit_rem;
@@ -393,10 +379,6 @@ module lane_engine #(
   logic [6:0]  e1_header;
   logic [7:0]  e1_weight;
   logic [2:0]  e1_mtu;
-  logic        e1_from_wb;
-  logic        e1_wb_hit;
-  logic [WB_IW-1:0] e1_wb_index;
-  logic [56:0] e1_wb_context;
 
   always_comb begin
     e0_hit_rem       = '0;
@@ -420,16 +402,13 @@ module lane_engine #(
                   || (e2_valid && e2_qp == e0_qp);
 
   logic e0_active;
-  logic e0_bank_free;
 
   assign e0_active        = head_valid && sweep_done;
   assign e0_drop_parity   = e0_active && !e0_parity_ok;
-  assign e0_bank_free     = !(r0_sram && r0_qp[1:0] == e0_qp[1:0]);
   assign e0_apply         = e0_active && e0_parity_ok && !e0_hazard && e0_hit && !e0_busy && !e0_overflow;
   assign e0_drop_overflow = e0_active && e0_parity_ok && !e0_hazard && e0_hit && !e0_busy && e0_overflow;
-  assign e0_issue         = e0_active && e0_parity_ok && !e0_hazard && !e0_hit && !wb_high
-                         && (wb_enq_hit || e0_bank_free);
-  assign e0_sram          = e0_issue && !wb_enq_hit;
+  assign e0_issue         = e0_active && e0_parity_ok && !e0_hazard && !e0_hit && !wb_high && !wb_enq_hit && !r0_sram;
+  assign e0_sram          = e0_issue;
   assign head_pop         = e0_drop_parity || e0_apply || e0_drop_overflow || e0_issue;
 
   // Starvation guard
@@ -447,14 +426,10 @@ module lane_engine #(
   assign enq_starving = (32'(enq_wait) >= STARVE_CYCLES);
 
   // ENQUEUE READ (E1) AND APPLY (E2)
-  logic [56:0] store_enq_context;
-  logic        store_enq_corrected;
-  logic        store_enq_fatal;
   logic [22:0] e2_bytes;
   logic [6:0]  e2_header;
   logic [7:0]  e2_weight;
   logic [2:0]  e2_mtu;
-  logic        e2_wb_hit;
   logic [56:0] e2_context;
   logic        e2_fatal;
 
@@ -467,10 +442,6 @@ module lane_engine #(
       e1_header     <= '0;
       e1_weight     <= '0;
       e1_mtu        <= '0;
-      e1_from_wb    <= 1'b0;
-      e1_wb_hit     <= 1'b0;
-      e1_wb_index   <= '0;
-      e1_wb_context <= '0;
       e2_valid      <= 1'b0;
       e2_qp         <= '0;
       e2_lane       <= '0;
@@ -478,8 +449,6 @@ module lane_engine #(
       e2_header     <= '0;
       e2_weight     <= '0;
       e2_mtu        <= '0;
-      e2_wb_hit     <= 1'b0;
-      e2_wb_index   <= '0;
       e2_context    <= '0;
       e2_fatal      <= 1'b0;
     end else begin
@@ -491,10 +460,6 @@ module lane_engine #(
         e1_header     <= e0_header;
         e1_weight     <= e0_weight;
         e1_mtu        <= e0_mtu;
-        e1_from_wb    <= wb_enq_hit;
-        e1_wb_hit     <= wb_enq_hit;
-        e1_wb_index   <= wb_enq_index;
-        e1_wb_context <= wb_enq_context;
       end
       e2_valid <= e1_valid;
       if (e1_valid) begin
@@ -504,20 +469,17 @@ module lane_engine #(
         e2_header   <= e1_header;
         e2_weight   <= e1_weight;
         e2_mtu      <= e1_mtu;
-        e2_wb_hit   <= e1_wb_hit;
-        e2_wb_index <= e1_wb_index;
-        e2_context  <= e1_from_wb ? e1_wb_context : store_enq_context;
-        e2_fatal    <= !e1_from_wb && store_enq_fatal;
+        e2_context  <= store_context;
+        e2_fatal    <= store_fatal;
       end
     end
   end
 
   // An uncorrectable context drops the doorbell and leaves the word as it is,
-  // because its queued flag cannot be trusted; a later refill clears it.
+  // because its queued flag cannot be trusted.
   logic [23:0] e2_sum;
   logic        e2_overflow;
   logic        e2_write;
-  logic        e2_new_entry;
   logic        e2_drop_overflow;
 
   logic unused_e2_fields;
@@ -531,8 +493,6 @@ module lane_engine #(
   assign e2_new_context   = {1'b1, e2_header, e2_mtu, e2_weight, e2_context[37:23], e2_sum[22:0]};
   assign e2_link_valid    = e2_append && lane_append_link_valid[e2_lane];
   assign e2_link_from     = lane_append_link_from[e2_lane];
-  assign e2_update        = e2_write && e2_wb_hit;
-  assign e2_new_entry     = e2_write && !(e2_wb_hit && wb_update_in_place);
 
   // WRITE-BACK WRITERS
   assign wb_write_valid[0]      = grant_q && lane_exit_valid[grant_lane_q];
@@ -547,19 +507,11 @@ module lane_engine #(
   assign wb_write_link_valid[1] = lane_exit_link_valid[ret_lane_q];
   assign wb_write_link_from[1]  = lane_exit_link_from[ret_lane_q];
 
-  assign wb_write_valid[2]      = e2_new_entry;
+  assign wb_write_valid[2]      = e2_write;
   assign wb_write_qp[2]         = e2_qp;
   assign wb_write_context[2]    = e2_new_context;
   assign wb_write_link_valid[2] = e2_link_valid;
   assign wb_write_link_from[2]  = e2_link_from;
-
-  // A refill that read an uncorrectable context treats the QP as empty: it
-  // leaves the lane and its context is rewritten cleared.
-  assign wb_write_valid[3]      = lr_valid && lr_fatal;
-  assign wb_write_qp[3]         = lr_qp;
-  assign wb_write_context[3]    = '0;
-  assign wb_write_link_valid[3] = 1'b0;
-  assign wb_write_link_from[3]  = '0;
 
   // DRAIN
   // Reads of this cycle have the banks first; above the watermark no reads
@@ -568,22 +520,20 @@ module lane_engine #(
                     && !(r0_sram && r0_qp[1:0] == wb_drain_qp[1:0])
                     && !(e0_sram && e0_qp[1:0] == wb_drain_qp[1:0]);
 
+  // A refill that read an uncorrectable context drops the QP from its lane.
+  // The word is left as it is, so the QP is not served again until rst_n.
+
   // STORES
   le_ctx_store u_ctx_store (
     .clk              (clk),
     .rst_n            (rst_n),
     .sweep_active     (sweep_active),
     .sweep_word       (sweep_count[7:0]),
-    .refill_read      (r0_sram),
-    .refill_qp        (r0_qp),
-    .refill_context   (store_refill_context),
-    .refill_corrected (store_refill_corrected),
-    .refill_fatal     (store_refill_fatal),
-    .enq_read         (e0_sram),
-    .enq_qp           (e0_qp),
-    .enq_context      (store_enq_context),
-    .enq_corrected    (store_enq_corrected),
-    .enq_fatal        (store_enq_fatal),
+    .read             (r0_sram || e0_sram),
+    .read_qp          (r0_sram ? r0_qp : e0_qp),
+    .read_context     (store_context),
+    .read_corrected   (store_corrected),
+    .read_fatal       (store_fatal),
     .write            (wb_drain_go),
     .write_qp         (wb_drain_qp),
     .write_context    (wb_drain_context),
@@ -622,19 +572,21 @@ module lane_engine #(
       err_ptr_fatal <= 1'b1;
   end
 
-  le_event_pulse #(.SOURCES(2)) u_ctx_corrected (
+  logic store_read_done;
+
+  assign store_read_done = (r1_valid && !r1_from_wb) || e1_valid;
+
+  le_event_pulse #(.SOURCES(1)) u_ctx_corrected (
     .clk      (clk),
     .rst_n    (rst_n),
-    .event_in ({r1_valid && !r1_from_wb && store_refill_corrected,
-                e1_valid && !e1_from_wb && store_enq_corrected}),
+    .event_in (store_read_done && store_corrected),
     .pulse    (err_ctx_corrected)
   );
 
-  le_event_pulse #(.SOURCES(2)) u_ctx_fatal (
+  le_event_pulse #(.SOURCES(1)) u_ctx_fatal (
     .clk      (clk),
     .rst_n    (rst_n),
-    .event_in ({r1_valid && !r1_from_wb && store_refill_fatal,
-                e1_valid && !e1_from_wb && store_enq_fatal}),
+    .event_in (store_read_done && store_fatal),
     .pulse    (err_ctx_fatal)
   );
 
@@ -661,7 +613,7 @@ module lane_engine #(
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n) !(grant_q && ret_q && grant_lane_q == ret_lane_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !(e0_sram && r0_sram && e0_qp[1:0] == r0_qp[1:0]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(e0_sram && r0_sram));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_enq_hit));
 
   // Every outcome still able to arrive above the watermark fits in the buffer

@@ -6,19 +6,12 @@ module le_ctx_store (
   input  logic        sweep_active,
   input  logic [7:0]  sweep_word,
 
-  // REFILL READ
-  input  logic        refill_read,
-  input  logic [9:0]  refill_qp,
-  output logic [56:0] refill_context,    // the cycle after the read
-  output logic        refill_corrected,
-  output logic        refill_fatal,
-
-  // ENQUEUE READ
-  input  logic        enq_read,
-  input  logic [9:0]  enq_qp,
-  output logic [56:0] enq_context,
-  output logic        enq_corrected,
-  output logic        enq_fatal,
+  // READ, ONE A CYCLE
+  input  logic        read,
+  input  logic [9:0]  read_qp,
+  output logic [56:0] read_context,      // the cycle after the read
+  output logic        read_corrected,
+  output logic        read_fatal,
 
   // WRITE-BACK
   input  logic        write,
@@ -34,8 +27,7 @@ module le_ctx_store (
   logic [63:0] read_code [4];
   logic        armed_single;
   logic        armed_double;
-  logic [1:0]  refill_bank;
-  logic [1:0]  enq_bank;
+  logic [1:0]  read_bank;
 
   secded_64_57_encode u_encode (
     .data (write_context),
@@ -51,8 +43,7 @@ module le_ctx_store (
     if (!rst_n) begin
       armed_single <= 1'b0;
       armed_double <= 1'b0;
-      refill_bank  <= '0;
-      enq_bank     <= '0;
+      read_bank    <= '0;
     end else begin
       if (inject_single)
         armed_single <= 1'b1;
@@ -62,32 +53,27 @@ module le_ctx_store (
         armed_double <= 1'b1;
       else if (write)
         armed_double <= 1'b0;
-      if (refill_read)
-        refill_bank <= refill_qp[1:0];
-      if (enq_read)
-        enq_bank <= enq_qp[1:0];
+      if (read)
+        read_bank <= read_qp[1:0];
     end
   end
 
   // BANKS
   // The engine never gives one bank two accesses in a cycle.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic       refill_here;
-    logic       enq_here;
+    logic       read_here;
     logic       write_here;
     logic       access;
     logic       write_enable;
     logic [7:0] address;
     logic [63:0] data;
 
-    assign refill_here  = refill_read && (refill_qp[1:0] == 2'(b));
-    assign enq_here     = enq_read && (enq_qp[1:0] == 2'(b));
+    assign read_here    = read && (read_qp[1:0] == 2'(b));
     assign write_here   = write && (write_qp[1:0] == 2'(b));
-    assign access       = sweep_active || refill_here || enq_here || write_here;
+    assign access       = sweep_active || read_here || write_here;
     assign write_enable = sweep_active || write_here;
     assign address      = sweep_active ? sweep_word
-                        : refill_here  ? refill_qp[9:2]
-                        : enq_here     ? enq_qp[9:2]
+                        : read_here    ? read_qp[9:2]
                         :                write_qp[9:2];
     assign data         = sweep_active ? 64'd0 : write_code ^ flip;
 
@@ -100,22 +86,15 @@ module le_ctx_store (
       .rdata (read_code[b])
     );
 
-    assert property (@(posedge clk) disable iff (!rst_n) 32'(refill_here) + 32'(enq_here) + 32'(write_here) <= 1);
+    assert property (@(posedge clk) disable iff (!rst_n) !(read_here && write_here));
   end
 
   // DECODE
-  secded_64_57_decode u_refill_decode (
-    .code      (read_code[refill_bank]),
-    .data      (refill_context),
-    .corrected (refill_corrected),
-    .fatal     (refill_fatal)
-  );
-
-  secded_64_57_decode u_enq_decode (
-    .code      (read_code[enq_bank]),
-    .data      (enq_context),
-    .corrected (enq_corrected),
-    .fatal     (enq_fatal)
+  secded_64_57_decode u_decode (
+    .code      (read_code[read_bank]),
+    .data      (read_context),
+    .corrected (read_corrected),
+    .fatal     (read_fatal)
   );
 
 endmodule

@@ -6,11 +6,11 @@ module le_writeback #(
   input  logic        rst_n,
 
   // WRITERS, IN ORDER
-  input  logic [3:0]  write_valid,
-  input  logic [9:0]  write_qp          [4],
-  input  logic [56:0] write_context     [4],
-  input  logic        write_link_valid  [4],
-  input  logic [9:0]  write_link_from   [4],
+  input  logic [2:0]  write_valid,
+  input  logic [9:0]  write_qp          [3],
+  input  logic [56:0] write_context     [3],
+  input  logic        write_link_valid  [3],
+  input  logic [9:0]  write_link_from   [3],
 
   // REFILL LOOK-UP
   input  logic [9:0]  refill_qp,
@@ -20,18 +20,9 @@ module le_writeback #(
   output logic        link_hit,
   output logic [9:0]  link_qp,
 
-  // ENQUEUE LOOK-UP AND UPDATE
+  // ENQUEUE LOOK-UP
   input  logic [9:0]  enq_qp,
   output logic        enq_hit,
-  output logic [56:0] enq_context,
-  output logic [$clog2(DEPTH)-1:0] enq_index,
-  input  logic        update_valid,
-  input  logic [$clog2(DEPTH)-1:0] update_index,
-  input  logic [9:0]  update_qp,
-  input  logic [56:0] update_context,
-  input  logic        update_link_valid,
-  input  logic [9:0]  update_link_from,
-  output logic        update_in_place,
 
   // DRAIN
   output logic        drain_valid,
@@ -60,7 +51,8 @@ module le_writeback #(
   endfunction
 
   // LOOK-UPS
-  // A QP has at most one valid entry, since a refill takes the entry it reads.
+  // A QP has at most one valid entry: a refill takes the entry it reads, and
+  // an enqueue waits until its QP's entry has drained.
   logic [DEPTH-1:0] refill_match;
   logic [DEPTH-1:0] link_match;
   logic [DEPTH-1:0] enq_match;
@@ -68,16 +60,12 @@ module le_writeback #(
   always_comb begin
     refill_context = '0;
     link_qp        = '0;
-    enq_context    = '0;
-    enq_index      = '0;
     for (int i = 0; i < DEPTH; i++) begin
       refill_match[i] = entry_valid[i] && (entry_qp[i] == refill_qp);
       link_match[i]   = entry_valid[i] && entry_link_valid[i] && (entry_link_from[i] == refill_qp);
       enq_match[i]    = entry_valid[i] && (entry_qp[i] == enq_qp);
       refill_context  = refill_context | (refill_match[i] ? entry_context[i] : '0);
       link_qp         = link_qp | (link_match[i] ? entry_qp[i] : '0);
-      enq_context     = enq_context | (enq_match[i] ? entry_context[i] : '0);
-      enq_index       = enq_index | (enq_match[i] ? IW'(i) : '0);
     end
   end
 
@@ -85,7 +73,7 @@ module le_writeback #(
   assign link_hit   = (link_match != '0);
   assign enq_hit    = (enq_match != '0);
 
-  // DRAIN AND UPDATE
+  // DRAIN
   logic hole;
   logic advance;
 
@@ -97,20 +85,15 @@ module le_writeback #(
   assign hole             = (count != '0) && !entry_valid[read_pointer];
   assign advance          = hole || (drain_valid && drain_go);
 
-  // An update of the entry being drained would land behind the read pointer,
-  // so it goes to a new entry instead; the drain writes the link itself.
-  assign update_in_place = entry_valid[update_index] && (entry_qp[update_index] == update_qp)
-                        && !(drain_go && (read_pointer == update_index));
-
   // ALLOCATION
-  logic [IW-1:0] write_index  [4];
-  logic [2:0]    write_total;
+  logic [IW-1:0] write_index  [3];
+  logic [1:0]    write_total;
 
   always_comb begin
     write_total = '0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       write_index[k]  = wrap(32'(write_pointer) + 32'(write_total));
-      write_total     = write_total + (write_valid[k] ? 3'd1 : 3'd0);
+      write_total     = write_total + 2'(write_valid[k]);
     end
   end
 
@@ -135,17 +118,9 @@ module le_writeback #(
       for (int i = 0; i < DEPTH; i++) begin
         if ((advance && read_pointer == IW'(i)) || (refill_take && refill_match[i]))
           entry_valid[i] <= 1'b0;
-        if (update_valid && update_in_place && update_index == IW'(i)) begin
-          entry_valid[i]   <= 1'b1;
-          entry_context[i] <= update_context;
-          if (update_link_valid) begin
-            entry_link_valid[i] <= 1'b1;
-            entry_link_from[i]  <= update_link_from;
-          end
-        end
       end
 
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 3; k++) begin
         if (write_valid[k]) begin
           entry_valid[write_index[k]]      <= 1'b1;
           entry_qp[write_index[k]]         <= write_qp[k];

@@ -4,19 +4,14 @@ module secded_16_11_encode (
   output logic [15:0] code     // [10:0] data, [14:11] check, [15] overall parity
 );
 
+  // Hamming position of data bit k, skipping the check positions
   function automatic int unsigned position(input int unsigned k);
     int unsigned p;
-    int unsigned n;
-    p = 2;
-    n = 0;
-    while (1) begin
-      p = p + 1;
-      if ((p & (p - 1)) != 0) begin
-        if (n == k)
-          return p;
-        n = n + 1;
-      end
-    end
+    p = k + 1;
+    for (int j = 0; j < 4; j++)
+      if (p >= (1 << j))
+        p = p + 1;
+    return p;
   endfunction
 
   logic [3:0] check;

@@ -6,19 +6,14 @@ module secded_64_57_decode (
   output logic        fatal      // two bits are wrong
 );
 
+  // Hamming position of data bit k, skipping the check positions
   function automatic int unsigned position(input int unsigned k);
     int unsigned p;
-    int unsigned n;
-    p = 2;
-    n = 0;
-    while (1) begin
-      p = p + 1;
-      if ((p & (p - 1)) != 0) begin
-        if (n == k)
-          return p;
-        n = n + 1;
-      end
-    end
+    p = k + 1;
+    for (int j = 0; j < 6; j++)
+      if (p >= (1 << j))
+        p = p + 1;
+    return p;
   endfunction
 
   logic [5:0] syndrome;

@@ -7,17 +7,11 @@ module secded_64_57_encode (
   // Hamming position of data bit k: the k-th integer from 3 up that is not a power of two
   function automatic int unsigned position(input int unsigned k);
     int unsigned p;
-    int unsigned n;
-    p = 2;
-    n = 0;
-    while (1) begin
-      p = p + 1;
-      if ((p & (p - 1)) != 0) begin
-        if (n == k)
-          return p;
-        n = n + 1;
-      end
-    end
+    p = k + 1;
+    for (int j = 0; j < 6; j++)
+      if (p >= (1 << j))
+        p = p + 1;
+    return p;
   endfunction
 
   logic [5:0] check;
