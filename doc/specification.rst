@@ -159,7 +159,7 @@ The end of a list is not stored, since each lane keeps its tail, and the sweep w
 
 Single-bit errors are corrected and counted in both stores.
 A double-bit error in a context read by an enqueue drops the doorbell and leaves the word as it is, because its queued flag cannot be trusted.
-A double-bit error in a context read by a refill is counted, the QP is taken as empty, leaves its lane, and its context is rewritten cleared, so its remaining bytes are lost.
+A double-bit error in a context read by a refill is counted and drops the QP from its lane, and the word is left as it is, so the QP is not served again until ``rst_n`` and its remaining bytes are lost.
 A double-bit error in a pointer is fatal and held until ``rst_n``, because every QP behind it in its lane is lost.
 
 Lanes
@@ -216,11 +216,11 @@ The enqueue bus feeds a two-entry input buffer, which opens after the engine's s
    * - stage
      - work
    * - E0
-     - check the byte parity, and drop and report a failing enqueue. A QP held in an entry is updated there at once, or a cycle later when that entry has an outcome in this cycle. Any other QP is looked up in the write-back buffer or read from its bank
+     - check the byte parity, and drop and report a failing enqueue. A QP held in an entry is updated there at once, or a cycle later when that entry has an outcome in this cycle. Any other QP is read from its bank, once a write-back of it that is still in the buffer has drained
    * - E1
      - SRAM read data and SEC-DED decode
    * - E2
-     - add the bytes, drop the whole enqueue and report it when the sum passes 8,388,607, and write the new context with the queued flag set into the write-back buffer (in place when the buffer already holds the QP). A QP that was not queued is appended to its lane's tail
+     - add the bytes, drop the whole enqueue and report it when the sum passes 8,388,607, and write the new context with the queued flag set into the write-back buffer. A QP that was not queued is appended to its lane's tail
 
 Hazards
 ~~~~~~~
@@ -229,28 +229,28 @@ A QP can be in an entry, in the refill or enqueue pipeline, in the write-back bu
 Every read takes the newest copy, and the queued flag comes from it.
 
 * An entry is the newest copy, so an enqueue to a cached QP updates the entry and reads nothing.
-* The write-back buffer holds at most one copy of a QP, newer than its bank. A refill that reads it takes the copy over, and an enqueue updates it in place.
+* The write-back buffer holds at most one copy of a QP, newer than its bank. A refill that reads it takes the copy over, and an enqueue waits until it has drained.
 * An enqueue waits in E0 while the same QP is in R0, R1, the landing register, E1 or E2.
 * A refill waits in R0 while the same QP is in E1 or E2.
 * A pointer read takes a link that is still pending in the write-back buffer instead of the file, which also covers a read and a write of one entry in one cycle, where the file returns the old value.
 
-A collision therefore stalls for at most the three cycles that the other operation needs to leave its pipeline, and the only forwarding is from the entries and the write-back buffer.
+A collision with the pipelines therefore stalls for at most the three cycles that the other operation needs to leave, and the only forwarding is from the entries and, for refills, from the write-back buffer.
 The pipeline model checks these rules cycle by cycle, with an enqueue and a refill of one QP in flight together.
 
 Write-back buffer and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In one cycle an engine takes at most one grant, one return and one enqueue, and a grant or return is never refused.
-The write-back buffer takes up to four writes a cycle, one each from the grant, the return, the enqueue's E2 and a refill that met a double-bit error.
+The write-back buffer takes up to three writes a cycle, one each from the grant, the return and the enqueue's E2.
 It drains one entry a cycle into its bank, together with its pointer write, so every link reaches the pointer file through the buffer.
 
-Each bank has one port.
-Refill reads come first, then enqueue reads, then the drain.
+The engine reads one context a cycle, for a refill or an enqueue, through one SEC-DED decoder, and refill reads come first.
+The drain writes its bank in any cycle where that bank is not read.
 Above a watermark of 4 entries the engine issues no refills and no new enqueues, so the drain has the banks to itself.
 The buffer must then still take every write that can arrive, one for each entry of every lane and four for the enqueue pipeline, so it holds 4 + 8 x ``PREFETCH_DEPTH`` + 4 entries (24 at a depth of 2).
 An assertion checks that it never holds more.
 
-Because refill reads go first, an enqueue can lose its bank every cycle to refills under heavy return churn, and the enqueue bus of that engine would stop.
+Because refill reads go first, an enqueue can lose the read every cycle to refills under heavy return churn, and the enqueue bus of that engine would stop.
 After an enqueue has waited 16 cycles, the engine stops issuing refills until it has gone in.
 
 VL arbiter
@@ -351,7 +351,7 @@ Lanes split across engine pairs give 4 engine-lanes and at most 0.8, which the t
 Inside the engine, a visit that ends in cycle ``t`` (the outcome in the engine's input register) puts a waiting entry at the head at once, and the lane asks for a refill from ``t + 1``.
 The lane's next outcome comes in ``t + 5`` at the earliest, and a refill issued in cycle ``c`` can become the head in ``c + 2``, so the refill may issue as late as ``t + 3``.
 That leaves two cycles for the round-robin among lanes and for a stall behind an enqueue of the same QP.
-Refill reads have their bank before enqueues and the drain, so they lose no cycle to a bank conflict.
+Refill reads come before enqueue reads and the drain, so they lose no cycle to a bank conflict.
 With ``PREFETCH_DEPTH`` = 1 there is no waiting entry, every visit that ends waits three cycles for the store, and the loop is missed, so the depth is at least 2.
 
 The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal at least 1.0) and ``desc_per_cycle_one_lane`` (goal at least 0.6666) over windows of 3,072 cycles in steady state, with the packet builder always ready, credits never short, every active lane on all four engines, and weights from 1 to 255.
