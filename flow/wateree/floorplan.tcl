@@ -7,10 +7,12 @@ if {[info exists ::env(WATEREE_SDC)] && [file exists $::env(WATEREE_SDC)]} {
 }
 
 # DIE AND ROWS
-# The core is the whole die, so the rows and tracks start at the origin that
-# the partition origins are counted from.
+# The core leaves out the north and south margins, so that no rail lies on
+# the die edge. Tracks start at the die origin, from which the partition
+# origins are counted.
 set die [list 0 0 [format %.3f $die_width] [format %.3f $die_height]]
-initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
+set core [list 0 [format %.3f $edge_margin] [format %.3f $die_width] [format %.3f [expr {$die_height - $edge_margin}]]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source [file join $flow_dir .. common tracks.tcl]
 
 # PARTITIONS

@@ -5,11 +5,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# A strap offset is the centre line of the first strap. M8 straps lie over the
+# A strap offset is the centre line of the first strap, from the core's
+# lower left corner. M8 straps lie over the
 # partitions' M6 straps of their own net, VDD on 3.24 + 12.96j and VSS 6.48
 # above, and the top's own M6 straps lie under them. The top's M5 pairs keep
 # to the x slots that the partitions leave free of pins.
-set m8_first [expr {$south_row_y + $m6_vdd_offset}]
+set m8_first [expr {$south_row_y + $m6_vdd_offset - $edge_margin}]
 set m5_first [expr {$strap_centre - 0.096}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -20,11 +20,15 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # SCAN CHAINS
 # Stitched by location once the flops have places, then placed again from there
 stitch_top_chains
+build_enable_tree 24
 global_connect
+
+# The tree keeps its buffers through the later steps, and the repair may
+# only add to its nets.
+set_dont_touch [get_cells scan_en_buffer_*]
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # REPAIR AND LEGALIZATION
-# The repair buffers scan_en into a tree by fanout, along with the other wide nets.
 estimate_parasitics -placement
 repair_design
 detailed_placement

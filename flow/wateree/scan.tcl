@@ -52,6 +52,13 @@ proc free_port {name} {
   return $net
 }
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
 proc new_cell {master name location} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation {*}$location
@@ -162,6 +169,85 @@ proc iterm_xy_bterm {name} {
 }
 
 # SCAN ENABLE TREE
+# The enable pins are split into compact groups of at most the fanout by
+# halving along the longer side, each group behind a buffer at its centre,
+# level by level until the port drives no more than the fanout.
+proc split_groups {items fanout} {
+  if {[llength $items] <= $fanout} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [split_groups [lrange $sorted $half end] $fanout]
+}
+
+proc build_enable_tree {fanout} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm scan_en] getNet]
+
+  # Repeaters that the timing-driven placement put on the net are taken out
+  # first; each keeps the enable's polarity at its sinks.
+  set sinks {}
+  set nets [list $root]
+  set removed 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set out [output_net $inst]
+        odb::dbInst_destroy $inst
+        incr removed
+        if {$out ne "NULL"} { lappend nets $out }
+      } else {
+        lappend sinks [list [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    if {$net ne $root && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  set sinks [lmap sink $sinks {
+    lassign $sink inst pin
+    set iterm [$inst findITerm $pin]
+    $iterm connect $root
+    set iterm
+  }]
+
+  set level 0
+  while {[llength $sinks] > $fanout} {
+    incr level
+    set master [[ord::get_db] findMaster [expr {$level == 1 ? "BUFx4_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]]
+    set items [lmap iterm $sinks { concat [iterm_xy $iterm] [list $iterm] }]
+    set next {}
+    set group 0
+    foreach members [split_groups $items $fanout] {
+      set net [odb::dbNet_create $block "scan_en_tree_${level}_${group}"]
+      set sum_x 0
+      set sum_y 0
+      foreach item $members {
+        lassign $item x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_${group}"]
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $root
+      lappend next [$buffer findITerm A]
+      incr group
+    }
+    set sinks $next
+  }
+  puts "scan: scan_en tree built with $level levels, $removed placement repeaters replaced"
+}
+
 # Buffers, depth and sinks of the scan_en net, through the repair's buffers
 proc report_enable_tree {} {
   set level [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
