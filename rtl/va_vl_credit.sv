@@ -60,17 +60,25 @@ module va_vl_credit (
   // STAGE 1
   // cover_alone: credits after the previous cycle's grant.
   // cover_after: the same, less this cycle's grant on this VL should it come.
+  // The margin left beside each offer is formed while the winner is still
+  // being chosen, so that only a 7-bit compare follows the winner's blocks.
   logic [3:0]      cover_alone;
   logic [3:0]      cover_after;
   logic [3:0][7:0] blocks_alone;
-  logic [3:0][8:0] blocks_after;
+  logic [3:0][9:0] margin;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       blocks_alone[e] = 8'(charge) + 8'(offer_blocks[e]);
-      blocks_after[e] = 9'(blocks_alone[e]) + 9'(winner_blocks);
+      margin[e]       = {1'b0, available[8:0]} - {2'b00, blocks_alone[e]};
       cover_alone[e]  = covers(available, 9'(blocks_alone[e]));
-      cover_after[e]  = covers(available, blocks_after[e]);
+      if (!available[11]) begin
+        cover_after[e] = (available[10:9] != 2'd0)
+                         || (!margin[e][9] && (margin[e][8:7] != 2'd0 || winner_blocks <= margin[e][6:0]));
+      end else begin
+        cover_after[e] = (available[10:9] == 2'd0)
+                         && (margin[e][9] || (margin[e][8:7] == 2'd0 && winner_blocks >= margin[e][6:0]));
+      end
     end
   end
 
