@@ -734,7 +734,8 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
   Each top flop joins the chain whose partition entry is nearest, up to an equal share.
 * The ``apb_pclk`` flops form their own chain (``scan_apb_in``, ``scan_apb_out``).
 * ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
-* ``scan_en`` has its own buffer tree, and every clock gate takes its test enable from ``scan_en``.
+* ``scan_en`` has its own buffer tree, two levels under the port, whose last buffers each drive a group of at most 24 scan enable pins, grouped by halving the area along its longer side.
+* Every clock gate takes its test enable from ``scan_en``.
 * The four reset synchronizer flops are not in any chain.
 
 .. note:: value from scan stitching: the length of each chain.
