@@ -735,7 +735,7 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 * The ``apb_pclk`` flops form their own chain (``scan_apb_in``, ``scan_apb_out``).
 * ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
 * ``scan_en`` has its own buffer tree, two levels under the port, whose last buffers each drive a group of at most 24 scan enable pins, grouped by halving the area along its longer side.
-* Every clock gate takes its test enable from ``scan_en``.
+* The design has no clock gates, so ``scan_en`` reaches only the scan flops.
 * The four reset synchronizer flops are not in any chain.
 
 .. note:: value from scan stitching: the length of each chain.
