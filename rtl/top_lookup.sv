@@ -37,7 +37,6 @@ module top_lookup #(
   logic [1:0]            grant_engine;
   logic [1:0]            last_engine;
   logic [3:0]            queue_full;
-  logic [3:0]            release_slot;
   logic [3:0]            queue_push;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]            queue_ready;      // always 1 at a push, slots are reserved
@@ -153,19 +152,20 @@ module top_lookup #(
   // dropped, so a queue never refuses a push and the lookup never stalls mid-way.
   for (genvar e = 0; e < 4; e++) begin : g_queue
     logic [CountWidth-1:0] reserved;
+    logic                  leave;           // the enqueue leaves its queue
+    logic                  drop;            // the lookup drops it
 
-    assign queue_push[e]   = build_ok & (build_engine == 2'(e));
-    assign release_slot[e] = (enq_valid[e] & enq_ready[e]) |
-                             (build_valid & ~build_ok & (build_engine == 2'(e)));
-    assign queue_full[e]   = (reserved == CountWidth'(QUEUE_DEPTH));
+    assign queue_push[e] = build_ok & (build_engine == 2'(e));
+    assign leave         = enq_valid[e] & enq_ready[e];
+    assign drop          = build_valid & ~build_ok & (build_engine == 2'(e));
+    assign queue_full[e] = (reserved == CountWidth'(QUEUE_DEPTH));
 
+    // A leave and a drop can meet in one cycle, so both count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reserved <= '0;
-      end else if (grant[e] && !release_slot[e]) begin
-        reserved <= reserved + 1'b1;
-      end else if (release_slot[e] && !grant[e]) begin
-        reserved <= reserved - 1'b1;
+      end else begin
+        reserved <= reserved + CountWidth'(grant[e]) - CountWidth'(leave) - CountWidth'(drop);
       end
     end
 

@@ -51,7 +51,7 @@ module top_regs (
 );
 
   typedef enum logic [2:0] {
-    WaitLow,      // after reset, until the tables are swept and the request is low
+    WaitLow,      // after reset, until the tables are swept
     Idle,
     Decode,
     ArbiterWait,
@@ -181,7 +181,12 @@ module top_regs (
   always_comb begin
     state_next = state;
     case (state)
-      WaitLow:     if (sweep_done && !req_sync) state_next = Idle;
+      // A request still up from before the reset is closed with an error, never carried out
+      WaitLow: begin
+        if (sweep_done) begin
+          state_next = req_sync ? Done : Idle;
+        end
+      end
       Idle:        if (req_sync) state_next = Decode;
       Decode: begin
         if (access_error) begin
@@ -228,6 +233,10 @@ module top_regs (
         write_q <= apb_write;
       end
 
+      if (state == WaitLow) begin
+        core_err <= 1'b1;
+      end
+
       if (state == Decode) begin
         core_err  <= access_error;
         cfg_valid <= ~access_error & sel_arbiter;
@@ -252,6 +261,9 @@ module top_regs (
 
   // Read data has no reset: a core reset while the APB side takes it must not change it.
   always_ff @(posedge clk) begin
+    if (state == WaitLow) begin
+      core_rdata <= 32'd0;
+    end
     if (state == Decode) begin
       core_rdata <= (access_error || write_q) ? 32'd0 : local_rdata;
     end
