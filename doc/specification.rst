@@ -99,6 +99,7 @@ The address and write data are held stable while the request is up, and the read
 All configuration lives in the core domain.
 Besides the acknowledge, the core sends two levels to the APB side: busy, so a new request waits until the core has closed the previous one, and ready, which is 0 from the core reset until the sweep ends.
 The APB side completes an access with ``apb_pslverr`` = 1 whenever it sees ready at 0, also while its request is waiting, which gives the interface's outcome of a core reset alone.
+A request that the core still sees up after its reset and sweep is closed with an error, never carried out.
 After its own reset the APB side waits three cycles before it takes an access, so that its synchronizers carry the core's real state and not their reset value.
 An access to the attribute table is a read-modify-write of one 128-bit SRAM word.
 Accesses to the arbiter's tables, ``HIGH_LIMIT`` and credit state go over the arbiter's ``cfg_*`` port.
