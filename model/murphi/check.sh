@@ -10,6 +10,8 @@ build=$4
 name=$(basename "$model" .m)_v$variant
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-2}
+# variants run on one thread, so the first error found is always the same
+[ "$variant" -eq 0 ] || threads=1
 
 mkdir -p "$build" || exit 1
 sed "s/^  VARIANT : 0;/  VARIANT : $variant;/" "$model" > "$build/$name.m"

@@ -160,6 +160,7 @@ begin
     elsif deficit[head] < blocks then
       deficit[head] := deficit[head] + quantum(head);
       if deficit[head] < blocks then
+        cover "quantum below the packet" true;
         deficit[head] := blocks;
       endif;
     endif;
@@ -198,6 +199,8 @@ ruleset q : qp_t do
   var lane : lane_t;
   begin
     lane := lane_of(q);
+    cover "doorbell while the last grant of its QP is on its way"
+      outcome[lane] = GRANTED & slot[lane].valid & slot[lane].qp = q;
     remaining[q] := remaining[q] + doorbell[q];
     doorbell[q] := 0;
     if VARIANT = 5 | !queued[q] then
@@ -254,6 +257,9 @@ ruleset lane : lane_t do
   var q : qp_t;
   begin
     q := view[lane].qp;
+    cover "grant across the credit window's wrap"
+      fctbs[lane] + charged_blocks(view[lane].len, view[lane].blocks) >= WINDOW;
+    cover "grant while a credit update is on its way" update_pending[lane];
     fctbs[lane] := (fctbs[lane] + charged_blocks(view[lane].len, view[lane].blocks)) % WINDOW;
     wire_blocks[lane] := wire_blocks[lane] + view[lane].blocks;
     masked[lane] := true;
@@ -275,6 +281,7 @@ ruleset lane : lane_t do
     & !covered(lane, charged_blocks(view[lane].len, view[lane].blocks))
   ==>
   begin
+    cover "return while a credit update is on its way" update_pending[lane];
     masked[lane] := true;
     outcome[lane] := RETURNED;
   end;
@@ -308,6 +315,7 @@ ruleset lane : lane_t do
       load_offer(lane, !slot[lane].tag, true);
     else
       next_blocks := wire_blocks_of(packet_length(q));
+      cover "grant that keeps the head" deficit[q] >= next_blocks;
       if deficit[q] >= next_blocks then
         load_offer(lane, !slot[lane].tag, false);
       else
@@ -329,6 +337,7 @@ ruleset lane : lane_t do
       error "return for an old offer";
     endif;
     outcome[lane] := NONE;
+    cover "return of a QP alone in its lane" list_count[lane] = 1;
     if VARIANT != 6 | list_count[lane] > 1 then
       rotate(lane);
       load_offer(lane, !slot[lane].tag, true);
