@@ -826,12 +826,40 @@ Six rejected rules are kept as variants that must fail on the check named:
    * - credits charged on payload only
      - receiver buffer never overdrawn
    * - no mask between an outcome and the next tag
-     - descriptor beyond the posted bytes
+     - descriptor for a QP with nothing posted
    * - an enqueue appends a QP that is already queued
      - QP in at most one list place
    * - a QP alone in its lane offered again without a new tag
      - every QP drains
 
-The pipeline model follows one engine cycle by cycle, with its entries, write-back buffer, banks and pointer file, and only the stalls and forwarding of section Hazards.
+The pipeline model follows one lane engine cycle by cycle, each rule firing one clock, with only the stalls and forwarding that this specification states.
+It has one lane of three QPs, two prefetch entries, a context store of one bank with one port, the pointers and the store part of the list, one refill and a two-stage enqueue in flight, a write-back buffer of 3 entries with a watermark of 2, a refill pause after an enqueue has waited 2 cycles, and the offers of the other lanes, every one of them returned, which compete for the store.
+Payload is counted in units of 1 up to 2 per QP.
+It checks ownership (a well-formed store list, a QP in at most one place, no QP lost with bytes left, a refill in flight always the store head, packed entries), bytes conserved for every QP with nothing in flight, a bounded enqueue wait, and deadlock (every QP drains).
+It leaves out DRR, which the message model covers, the other banks, the pointer file's second half, and errors.
 
-.. note:: value from the model runs: the state counts and times of ``make model``, what the pipeline model leaves out, what either model found, and the tests made from its counterexamples.
+Six rejected rules are kept as variants that must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rejected rule
+     - fails on
+   * - no check between an enqueue and a refill of one QP in flight
+     - bytes conserved
+   * - a return leaves an entry that an enqueue changed without writing it back
+     - bytes conserved
+   * - no forwarding of a pending pointer write to a refill read
+     - store list well formed
+   * - no pause of refills for a waiting enqueue
+     - enqueue waits without bound
+   * - reads ignore the write-back buffer
+     - refill of a QP that is not queued
+   * - the check made only at the enqueue, not at the refill
+     - bytes conserved
+
+The second rejected rule is why every return writes the QP's context back: an enqueue may have changed the cached copy while the QP waited for its outcome.
+The model lets an enqueue take its QP's copy from the write-back buffer, where the RTL instead waits for that copy to drain.
+
+.. note:: value from the model runs: the state counts and times of ``make model``, any counterexample either model found, and the tests made from it.
