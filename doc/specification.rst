@@ -836,7 +836,7 @@ The pipeline model follows one lane engine cycle by cycle, each rule firing one 
 It has one lane of three QPs, two prefetch entries, a context store of one bank with one port, the pointers and the store part of the list, one refill and a two-stage enqueue in flight, a write-back buffer of 3 entries with a watermark of 2, a refill pause after an enqueue has waited 2 cycles, and the offers of the other lanes, every one of them returned, which compete for the store.
 Payload is counted in units of 1 up to 2 per QP.
 It checks ownership (a well-formed store list, a QP in at most one place, no QP lost with bytes left, a refill in flight always the store head, packed entries), bytes conserved for every QP with nothing in flight, a bounded enqueue wait, and deadlock (every QP drains).
-It leaves out DRR, which the message model covers, the other banks, the pointer file's second half, and errors.
+It leaves out DRR and packet sizes, which the message model covers, the other lanes' lists, all banks but one, and errors.
 
 Six rejected rules are kept as variants that must fail:
 
