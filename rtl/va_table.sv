@@ -77,7 +77,11 @@ module va_table #(
   // the entry left has the same VL, its own remainder is that debt.
   logic signed [11:0] left_debt;
   logic signed [11:0] arrival_debt;
-  logic signed [12:0] remaining_base;
+  logic [12:0]        operand_base;
+  logic [12:0]        operand_debt;
+  logic [12:0]        operand_charge;        // inverted, with a carry in of 1
+  logic [12:0]        partial_sum;
+  logic [12:0]        partial_carry;
   logic signed [12:0] remaining_sum;
   logic signed [11:0] remaining_now;
 
@@ -93,9 +97,22 @@ module va_table #(
     end
   end
 
-  assign remaining_base = last_arrive ? (13'(arrival_debt) + $signed({5'd0, arrival_weight})) : 13'(remaining);
-  assign remaining_sum  = remaining_base - ((last_stay || last_arrive) ? $signed({6'd0, last_blocks}) : 13'sd0);
-  assign remaining_now  = (remaining_sum < FLOOR) ? 12'(FLOOR) : 12'(remaining_sum);
+  assign operand_base   = last_arrive ? {5'd0, arrival_weight} : 13'(remaining);
+  assign operand_debt   = last_arrive ? 13'(arrival_debt) : 13'd0;
+  assign operand_charge = ~((last_stay || last_arrive) ? {6'd0, last_blocks} : 13'd0);
+  assign partial_sum    = operand_base ^ operand_debt ^ operand_charge;
+  assign partial_carry  = {(operand_base[11:0] & operand_debt[11:0])
+                           | (operand_base[11:0] & operand_charge[11:0])
+                           | (operand_debt[11:0] & operand_charge[11:0]), 1'b0};
+
+  va_prefix_adder #(.WIDTH(13)) u_remaining (
+    .a        (partial_sum),
+    .b        (partial_carry),
+    .carry_in (1'b1),
+    .sum      (remaining_sum)
+  );
+
+  assign remaining_now = (remaining_sum < FLOOR) ? 12'(FLOOR) : 12'(remaining_sum);
 
   logic pointer_eligible;
   logic pointer_awaiting;
@@ -103,7 +120,7 @@ module va_table #(
 
   assign pointer_eligible = |(pointer_vl & vl_eligible);
   assign pointer_awaiting = |(pointer_vl & vl_awaiting);
-  assign pointer_positive = remaining_now > 12'sd0;
+  assign pointer_positive = !remaining_sum[12] && (remaining_sum != 13'sd0);
 
   // ROTATING FIND-FIRST
   logic [63:0] pointer_prefix [7];

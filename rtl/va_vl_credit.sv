@@ -31,18 +31,45 @@ module va_vl_credit (
 
   assign charge = granted_last ? granted_blocks_last : 7'd0;
 
+  // Both candidates for the next credit state are formed before the update
+  // selects one: the new limit less FCTBS and the charge, or the old state
+  // less the charge.
+  logic [11:0] charge_inverted;
+  logic [11:0] kept;
+  logic [11:0] fresh_sum;
+  logic [11:0] fresh_carry;
+  logic [11:0] fresh;
+
+  assign charge_inverted = ~12'(charge);
+  assign fresh_sum       = update_limit ^ ~sent ^ charge_inverted;
+  assign fresh_carry     = {(update_limit[10:0] & ~sent[10:0])
+                            | (update_limit[10:0] & charge_inverted[10:0])
+                            | (~sent[10:0] & charge_inverted[10:0]), 1'b1};
+
+  va_prefix_adder #(.WIDTH(12)) u_kept (
+    .a        (available),
+    .b        (charge_inverted),
+    .carry_in (1'b1),
+    .sum      (kept)
+  );
+
+  va_prefix_adder #(.WIDTH(12)) u_fresh (
+    .a        (fresh_sum),
+    .b        (fresh_carry),
+    .carry_in (1'b1),
+    .sum      (fresh)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       limit     <= 12'd0;
       sent      <= 12'd0;
       available <= 12'd0;
     end else begin
-      sent <= sent + 12'(charge);
+      sent      <= sent + 12'(charge);
+      available <= update ? fresh : kept;
       if (update) begin
-        limit     <= update_limit;
-        available <= update_limit - sent - 12'(charge);
-      end else begin
-        available <= available - 12'(charge);
+        limit <= update_limit;
       end
     end
   end
