@@ -1,4 +1,4 @@
-// Doorbell skid buffer, format checks and sorting into the VL15 queue and the engine parking registers.
+// Doorbell skid buffer, format checks and sorting into the VL15 queue and the parking queue of each engine.
 module top_intake (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,9 +12,9 @@ module top_intake (
   output logic        db_ready,
   input  logic [63:0] db_data,
 
-  // PARKING REGISTERS
-  input  logic [3:0]  park_free,
-  output logic [3:0]  park_load,
+  // PARKING QUEUES
+  output logic [3:0]  park_valid,
+  input  logic [3:0]  park_ready,
   output logic [41:0] park_doorbell,    // bytes [41:19], header [18:12], QP [11:0]
 
   // VL15 BYPASS
@@ -29,17 +29,17 @@ module top_intake (
   logic        accept;
   logic        skid_ready;
   logic        skid_push;
-  logic [42:0] skid_in;
+  logic [31:0] db_bytes;
+  logic        db_qp_zero;
+  logic        db_malformed;
+  logic [43:0] skid_in;
   logic        head_valid;
   logic        head_pop;
-  logic [42:0] head;
-  logic        head_bad;
-  logic [22:0] head_bytes;
+  logic [43:0] head;
+  logic [12:0] head_length;          // VL15 payloads are 256 bytes at most
   logic [6:0]  head_header;
-  logic [11:0] head_qp;
   logic [1:0]  head_engine;
   logic        qp_zero;
-  logic        too_long;
   logic        malformed;
   logic        vl15_push_valid;
   logic        vl15_push_ready;
@@ -59,13 +59,19 @@ module top_intake (
   end
 
   // SKID BUFFER
-  // Reserved bits and the bytes above 2^23 - 1 fold into one flag on the way in.
+  // The format checks are made on the way in, so that the head of the buffer
+  // carries its verdict in two flags.
+  assign db_bytes     = db_data[63:32];
+  assign db_qp_zero   = (db_data[11:0] == 12'd0);
+  assign db_malformed = (|db_data[31:19]) | (db_bytes == 32'd0) | (db_bytes > 32'h007f_ffff) |
+                        (db_qp_zero & (db_bytes > 32'd256));
+
   assign db_ready  = skid_ready & port_rst_n;
   assign skid_push = db_valid & port_rst_n;
-  assign skid_in   = {(|db_data[31:19]) | (|db_data[63:55]), db_data[54:32], db_data[18:0]};
+  assign skid_in   = {db_malformed, db_qp_zero, db_bytes[22:0], db_data[18:0]};
 
   top_fifo #(
-    .WIDTH (43),
+    .WIDTH (44),
     .DEPTH (2)
   ) u_skid (
     .clk       (clk),
@@ -79,37 +85,32 @@ module top_intake (
     .out_data  (head)
   );
 
-  // CHECKS
-  assign head_bad    = head[42];
-  assign head_bytes  = head[41:19];
-  assign head_header = head[18:12];
-  assign head_qp     = head[11:0];
-  assign head_engine = head_qp[11:10];
-
-  assign qp_zero   = (head_qp == 12'd0);
-  assign too_long  = (head_bytes > 23'd256);
-  assign malformed = head_bad | (head_bytes == 23'd0) | (qp_zero & too_long);
-
   // SORT
-  // Each engine has its own parking register, so a doorbell for a stalled engine
-  // leaves the skid buffer and the doorbells behind it pass.
+  // Each engine has its own parking queue, so a doorbell for a stalled engine waits
+  // there and the doorbells behind it for other engines and for VL15 pass.
+  assign malformed   = head[43];
+  assign qp_zero     = head[42];
+  assign head_length = head[31:19];
+  assign head_header = head[18:12];
+  assign head_engine = head[11:10];
+
   assign vl15_push_valid = head_valid & ~malformed & qp_zero;
 
   always_comb begin
-    park_load = 4'b0000;
+    park_valid = 4'b0000;
     if (head_valid && !malformed && !qp_zero) begin
-      park_load[head_engine] = park_free[head_engine];
+      park_valid[head_engine] = 1'b1;
     end
   end
 
   assign park_doorbell  = head[41:0];
-  assign head_pop       = head_valid & (malformed | (qp_zero ? vl15_push_ready : park_free[head_engine]));
+  assign head_pop       = head_valid & (malformed | (qp_zero ? vl15_push_ready : park_ready[head_engine]));
   assign drop_malformed = head_valid & malformed;
 
   // VL15 QUEUE
   // At most 256 + 127 bytes on the wire, so six blocks
-  assign vl15_blocks = 3'((head_bytes[8:0] + {2'b00, head_header} + 9'd63) >> 6);
-  assign vl15_entry  = {4'd0, vl15_blocks, head_bytes[12:0]};
+  assign vl15_blocks = 3'((head_length[8:0] + {2'b00, head_header} + 9'd63) >> 6);
+  assign vl15_entry  = {4'd0, vl15_blocks, head_length};
 
   top_fifo #(
     .WIDTH (20),

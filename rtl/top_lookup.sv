@@ -5,10 +5,10 @@ module top_lookup #(
   input  logic         clk,
   input  logic         rst_n,
 
-  // PARKING REGISTERS
-  input  logic [3:0]   park_load,
+  // PARKING QUEUES
+  input  logic [3:0]   park_push,
+  output logic [3:0]   park_ready,
   input  logic [41:0]  park_doorbell,
-  output logic [3:0]   park_free,
 
   // ATTRIBUTE STORE
   input  logic         store_busy,       // the store takes no lookup this cycle
@@ -60,20 +60,22 @@ module top_lookup #(
 
   // PARKING
   for (genvar e = 0; e < 4; e++) begin : g_park
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        park_valid[e] <= 1'b0;
-        park_entry[e] <= '0;
-      end else if (park_load[e]) begin
-        park_valid[e] <= 1'b1;
-        park_entry[e] <= park_doorbell;
-      end else if (grant[e]) begin
-        park_valid[e] <= 1'b0;
-      end
-    end
+    top_fifo #(
+      .WIDTH (42),
+      .DEPTH (2)
+    ) u_park (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_enable (1'b1),
+      .in_valid  (park_push[e]),
+      .in_ready  (park_ready[e]),
+      .in_data   (park_doorbell),
+      .out_valid (park_valid[e]),
+      .out_ready (grant[e]),
+      .out_data  (park_entry[e])
+    );
 
-    assign request[e]   = park_valid[e] & ~queue_full[e] & ~store_busy;
-    assign park_free[e] = ~park_valid[e] | grant[e];
+    assign request[e] = park_valid[e] & ~queue_full[e] & ~store_busy;
   end
 
   // ISSUE

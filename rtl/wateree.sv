@@ -50,8 +50,8 @@ module wateree (
   logic         rst_east_n;
 
   // INTAKE AND LOOKUP
-  logic [3:0]   park_free;
-  logic [3:0]   park_load;
+  logic [3:0]   park_push;
+  logic [3:0]   park_ready;
   logic [41:0]  park_doorbell;
   logic         vl15_valid;
   logic         vl15_ready;
@@ -157,8 +157,8 @@ module wateree (
     .db_valid       (db_valid),
     .db_ready       (db_ready),
     .db_data        (db_data),
-    .park_free      (park_free),
-    .park_load      (park_load),
+    .park_valid     (park_push),
+    .park_ready     (park_ready),
     .park_doorbell  (park_doorbell),
     .vl15_valid     (vl15_valid),
     .vl15_ready     (vl15_ready),
@@ -170,9 +170,9 @@ module wateree (
   top_lookup u_lookup (
     .clk           (clk),
     .rst_n         (rst_top_n),
-    .park_load     (park_load),
+    .park_push     (park_push),
+    .park_ready    (park_ready),
     .park_doorbell (park_doorbell),
-    .park_free     (park_free),
     .store_busy    (store_busy),
     .lookup_read   (lookup_read),
     .lookup_qp     (lookup_qp),
