@@ -42,15 +42,26 @@ $(WATEREE_BUILD)/2_place.odb: $(WATEREE_BUILD)/2_place.stamp
 	$(WATEREE_ENV) $(call pnr,flow/wateree/place.tcl,$(WATEREE_BUILD)/2_place.log)
 	@grep -E "^(stage|scan)" $(WATEREE_BUILD)/2_place.log
 
+# GLOBAL ROUTE TRIAL AND DROP ESTIMATE
+$(WATEREE_BUILD)/3_groute.odb: $(WATEREE_BUILD)/2_place.odb flow/wateree/route.tcl
+	$(WATEREE_ENV) $(call pnr,flow/wateree/route.tcl,$(WATEREE_BUILD)/3_groute.log)
+	@grep -E "^stage|^Total" $(WATEREE_BUILD)/3_groute.log
+
+$(WATEREE_BUILD)/reports/ir.txt: $(WATEREE_BUILD)/2_place.odb flow/wateree/ir.tcl flow/wateree/bumps.tcl
+	$(WATEREE_ENV) $(call pnr,flow/wateree/ir.tcl,$(WATEREE_BUILD)/ir.log)
+	@grep -E "^(Net|Worstcase IR|Average IR|Percentage)" $(WATEREE_BUILD)/ir.log | tee $@
+
 runs/wateree_placed.png: $(WATEREE_BUILD)/2_place.odb flow/wateree/picture.tcl
 	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/2_place.def PICTURE_PNG=$@ \
 		$(call picture,flow/wateree/picture.tcl,$(WATEREE_BUILD)/picture.log)
 
-.PHONY: wateree-abstracts wateree-floorplan wateree-place wateree-picture
+.PHONY: wateree-abstracts wateree-floorplan wateree-place wateree-picture wateree-groute wateree-ir
 wateree-abstracts: $(WATEREE_BUILD)/abstract/lane_engine.lef
 wateree-floorplan: $(WATEREE_BUILD)/1_floorplan.odb
 wateree-place: $(WATEREE_BUILD)/2_place.odb
 wateree-picture: runs/wateree_placed.png
+wateree-groute: $(WATEREE_BUILD)/3_groute.odb
+wateree-ir: $(WATEREE_BUILD)/reports/ir.txt
 
 # FLOOR PLAN AND SCAN CHECK
 # Each level's placed design against the floor plan and scan targets, then a

@@ -148,7 +148,9 @@ write_lef $outdir/vl_arbiter.lef vl_arbiter $va_width $va_height $va_pins $va_in
 # LIBERTY
 # Every partition port is registered inside, so an input has a setup check
 # and an output a clock-to-output arc, both against the partition's clk pin.
-proc write_lib {file cell area inputs outputs} {
+# The partition's planned power stands as its leakage, so that a drop
+# analysis of the top draws it at the partition's supply pins.
+proc write_lib {file cell area power_mw inputs outputs} {
   set out [open $file w]
   puts $out "library (${cell}_abstract) {"
   puts $out "  delay_model : table_lookup ;\n  time_unit : \"1ps\" ;\n  voltage_unit : \"1V\" ;"
@@ -156,6 +158,7 @@ proc write_lib {file cell area inputs outputs} {
   puts $out "  capacitive_load_unit (1, ff) ;\n  nom_process : 1 ;\n  nom_voltage : 0.63 ;\n  nom_temperature : 100 ;"
   puts $out "  default_max_transition : 320 ;"
   puts $out "  cell ($cell) {\n    area : $area ;\n    is_macro_cell : true ;\n    dont_touch : true ;"
+  puts $out "    cell_leakage_power : [expr {$power_mw * 1e6}] ;"
   puts $out "    pin (clk) {\n      direction : input ;\n      clock : true ;\n      capacitance : 2.0 ;\n    }"
   foreach pin $inputs {
     if {$pin eq "clk"} continue
@@ -175,8 +178,8 @@ proc write_lib {file cell area inputs outputs} {
   close $out
 }
 
-write_lib $outdir/lane_engine.lib lane_engine [expr {$le_width * $le_height}] $le_inputs $le_outputs
-write_lib $outdir/vl_arbiter.lib vl_arbiter [expr {$va_width * $va_height}] $va_inputs $va_outputs
+write_lib $outdir/lane_engine.lib lane_engine [expr {$le_width * $le_height}] $le_power_mw $le_inputs $le_outputs
+write_lib $outdir/vl_arbiter.lib vl_arbiter [expr {$va_width * $va_height}] $va_power_mw $va_inputs $va_outputs
 
 # STUB TOP NETLIST
 # Ports of the top, the five partitions and the two attribute SRAMs, with the

@@ -43,10 +43,14 @@ add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 
 # M7 LANDINGS
-# pdngen draws the M7 straps at full length. Each is cut back to a landing
+# pdngen draws the M7 straps at full length. Each is cut back to landings
 # under the M8 straps of its own net, and V6 vias outside a landing are
-# removed, so M7 stays open for the top's signals between the M8 straps.
-proc cut_m7_to_landings {net_name} {
+# removed, so M7 stays open for the top's signals between them. A landing
+# reaches the same-net M6 straps 4.32 um above and below its M8 strap, so
+# every partition M6 strap is joined in every landing column: a drop
+# analysis draws a partition's current at one point of its pins, and with
+# landings only under the M8 straps the planning run dropped 3.6% on VDD.
+proc cut_m7_to_landings {net_name reach} {
   set net [[ord::get_db_block] findNet $net_name]
   set m8_spans {}
   set m7_boxes {}
@@ -59,7 +63,10 @@ proc cut_m7_to_landings {net_name} {
         continue
       }
       switch [[$box getTechLayer] getName] {
-        M8 { lappend m8_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        M8 {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend m8_spans [list [$box xMin] [expr {$centre - $reach}] [$box xMax] [expr {$centre + $reach}]]
+        }
         M7 { lappend m7_boxes $box }
       }
     }
@@ -90,7 +97,9 @@ proc cut_m7_to_landings {net_name} {
   }
   puts "$net_name: [llength $m7_boxes] M7 straps cut to landings, $kept V6 via stacks kept"
 }
-cut_m7_to_landings VDD
-cut_m7_to_landings VSS
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {round(($m6_strap_pitch + $m6_width / 2 + 0.05) * $dbu)}]
+cut_m7_to_landings VDD $reach
+cut_m7_to_landings VSS $reach
 #check_power_grid -net VDD
 #check_power_grid -net VSS

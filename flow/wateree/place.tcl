@@ -20,17 +20,17 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # SCAN CHAINS
 # Stitched by location once the flops have places, then placed again from there
 stitch_top_chains
-build_enable_tree 24
 global_connect
-
-# The tree keeps its buffers through the later steps, and the repair may
-# only add to its nets.
-set_dont_touch [get_cells scan_en_buffer_*]
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN ENABLE TREE
+# Built on the final places, in place of the placement's repeater chains
+build_enable_tree 24
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement

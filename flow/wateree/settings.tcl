@@ -66,6 +66,15 @@ set m7_width 0.544
 set m7_pitch 10.8
 set m5_pair_pitch 8.64
 
+# POWER ESTIMATES
+# Per partition for the planning abstracts, in mW: macros at the
+# specification's figures plus cells from the top's own placed power per
+# cell (2.3 uW a flop, 0.7 uW any other cell, at typical with 10% input
+# activity), with a third more for the clock tree on the flops.
+set le_power_mw 42.0                   ;# 11.0 macros, 4,226 flops, 26,371 other cells
+set va_power_mw 32.0                   ;# 1.5 macros, 5,299 flops, 22,026 other cells
+set supply_volts 0.70
+
 # BUMPS
 # VDD and VSS bumps in a checkerboard of 21.6 um, so each rail's bumps are
 # 43.2 um apart. Every bump is centred on an M9 strap of its own rail.
