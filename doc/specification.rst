@@ -65,14 +65,14 @@ Doorbell path
 ~~~~~~~~~~~~~
 
 #. The ``db_*`` pins feed a two-entry skid buffer, so ``db_ready`` comes straight from a flop (gated by the reset, see Resets).
-   On the way in, the reserved bits and any payload count above 2\ :sup:`23` - 1 fold into one malformed flag.
-#. At the head of the skid buffer the doorbell is checked and sorted.
+   The format checks are made on the way in, so the head of the buffer carries its verdict in two flags (malformed, and QP 0).
+#. At the head of the skid buffer the doorbell is sorted.
    A malformed doorbell is dropped and counted.
-   A QP 0 doorbell goes to the VL15 queue, with its block count worked out there.
-   Any other doorbell goes to the parking register of its engine.
-   Each engine has its own parking register, so one doorbell for a stalled engine leaves the skid buffer, and those behind it for other engines and for VL15 go on.
-   Only a second doorbell for the same stalled engine holds the skid buffer, and the engine's bounded enqueue wait (section Write-back buffer and banks) ends that.
-#. A round-robin over the four parking registers issues one attribute read a cycle.
+   A QP 0 doorbell goes to the VL15 queue, with its block count worked out there (at most 256 + 127 bytes, so six blocks).
+   Any other doorbell goes to the two-entry parking queue of its engine, whose ready is registered.
+   Each engine has its own parking queue, so doorbells for a stalled engine wait there, and those behind them for other engines and for VL15 go on.
+   Only a third doorbell for the same stalled engine holds the skid buffer, and the engine's bounded enqueue wait (section Write-back buffer and banks) ends that.
+#. A round-robin over the four parking queues issues one attribute read a cycle.
    QP bit [11] selects the SRAM, bits [10:3] the word and bits [2:0] the 16-bit record (SL, weight, MTU code, parity).
 #. One cycle later the record is selected and registered.
 #. The record is checked (parity, weight 0, MTU code outside 1 to 5), the SL is mapped to its VL, and the enqueue payload and its byte parity are built.
