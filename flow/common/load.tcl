@@ -1,0 +1,48 @@
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)
+source flow/common/plan.tcl
+source flow/$design/setup.tcl
+
+# LIBRARIES
+foreach lef $::env(FLOW_LEFS) { read_lef $lef }
+foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+
+# As in synthesis: no fractional sizes, no flop without a scan twin, no inferred clock gates
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*_ASAP7*}
+
+# New cells (scan flops, buffers, latches) join the supplies before each save
+proc save_stage {name} {
+    global build
+    global_connect
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}
+
+proc read_stage {name} {
+    global build
+    read_db $build/$name.odb
+}
+
+# Timing as the flow sees it: the functional constraints with scan_en left free, so that
+# shift paths through the scan inputs are repaired too.
+proc read_constraints {} {
+    global ::env
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Timing and size of a stage, into the log and reports/
+proc report_stage {name} {
+    global build
+    file mkdir $build/reports
+    estimate_parasitics -placement
+    set report $build/reports/$name.rpt
+    report_worst_slack -max -digits 1 > $report
+    report_tns -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_design_area >> $report
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout slew cap} -digits 1 >> $report
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+    puts "stage $name: [join [split [exec grep -E {worst slack|tns|Design area} $report] \n] {, }]"
+}

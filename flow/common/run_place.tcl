@@ -1,0 +1,17 @@
+source flow/common/load.tcl
+source flow/common/scan.tcl
+read_stage 2_scan
+read_constraints
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Stitched by location once the flops have places, then placed again from there
+stitch_scan_chains $scan_chains clk
+estimate_parasitics -placement
+repair_design
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+report_stage 3_place
+save_stage 3_place

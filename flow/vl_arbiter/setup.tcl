@@ -1,0 +1,5 @@
+set die_width $va_width
+set die_height $va_height
+set macro_masters {fakeregfile_64x64}
+set place_density 0.65
+set scan_chains 2
