@@ -42,10 +42,19 @@ $(WATEREE_BUILD)/2_place.odb: $(WATEREE_BUILD)/2_place.stamp
 	$(WATEREE_ENV) $(call pnr,flow/wateree/place.tcl,$(WATEREE_BUILD)/2_place.log)
 	@grep -E "^(stage|scan)" $(WATEREE_BUILD)/2_place.log
 
+# CLOCK TREE
+$(WATEREE_BUILD)/3_cts.stamp: $(WATEREE_BUILD)/2_place.odb FORCE
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/clock.tcl)
+$(WATEREE_BUILD)/3_cts.odb: $(WATEREE_BUILD)/3_cts.stamp
+	$(WATEREE_ENV) $(call pnr,flow/wateree/clock.tcl,$(WATEREE_BUILD)/3_cts.log)
+	@grep -E "^stage" $(WATEREE_BUILD)/3_cts.log
+
 # GLOBAL ROUTE TRIAL AND DROP ESTIMATE
-$(WATEREE_BUILD)/3_groute.odb: $(WATEREE_BUILD)/2_place.odb flow/wateree/route.tcl
-	$(WATEREE_ENV) $(call pnr,flow/wateree/route.tcl,$(WATEREE_BUILD)/3_groute.log)
-	@grep -E "^stage|^Total" $(WATEREE_BUILD)/3_groute.log
+$(WATEREE_BUILD)/4_groute.stamp: $(WATEREE_BUILD)/3_cts.odb FORCE
+	$(call stamp,$< $(WATEREE_SCRIPTS) flow/wateree/route.tcl)
+$(WATEREE_BUILD)/4_groute.odb: $(WATEREE_BUILD)/4_groute.stamp
+	$(WATEREE_ENV) $(call pnr,flow/wateree/route.tcl,$(WATEREE_BUILD)/4_groute.log)
+	@grep -E "^stage|^Total" $(WATEREE_BUILD)/4_groute.log
 
 $(WATEREE_BUILD)/reports/ir.txt: $(WATEREE_BUILD)/2_place.odb flow/wateree/ir.tcl flow/wateree/bumps.tcl
 	$(WATEREE_ENV) $(call pnr,flow/wateree/ir.tcl,$(WATEREE_BUILD)/ir.log)
@@ -55,12 +64,13 @@ runs/wateree_placed.png: $(WATEREE_BUILD)/2_place.odb flow/wateree/picture.tcl
 	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/2_place.def PICTURE_PNG=$@ \
 		$(call picture,flow/wateree/picture.tcl,$(WATEREE_BUILD)/picture.log)
 
-.PHONY: wateree-abstracts wateree-floorplan wateree-place wateree-picture wateree-groute wateree-ir
+.PHONY: wateree-abstracts wateree-floorplan wateree-place wateree-cts wateree-picture wateree-groute wateree-ir
 wateree-abstracts: $(WATEREE_BUILD)/abstract/lane_engine.lef
 wateree-floorplan: $(WATEREE_BUILD)/1_floorplan.odb
 wateree-place: $(WATEREE_BUILD)/2_place.odb
 wateree-picture: runs/wateree_placed.png
-wateree-groute: $(WATEREE_BUILD)/3_groute.odb
+wateree-cts: $(WATEREE_BUILD)/3_cts.odb
+wateree-groute: $(WATEREE_BUILD)/4_groute.odb
 wateree-ir: $(WATEREE_BUILD)/reports/ir.txt
 
 # FLOOR PLAN AND SCAN CHECK

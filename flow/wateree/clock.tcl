@@ -1,0 +1,43 @@
+source [file dirname [file normalize [info script]]]/setup.tcl
+read_db $build/2_place.odb
+read_sdc $::env(WATEREE_SDC)
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# CLOCK TREES
+# clk rises from its pin in the channel between LE1 and LE3 to the partition
+# clock pins near the die centre and the top's registers; apb_pclk reaches
+# only the APB slave. The partitions' clock pins are balanced with the
+# insertion delay that their timing views give.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+  -max_skew 30
+set_propagated_clock [all_clocks]
+
+# PORT BUDGETS
+# The budgets count from the mean clock arrival, which exists only now
+set ::clock_tree_built 1
+read_sdc $::env(WATEREE_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+set report $build/reports/3_cts.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_clock_latency -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+puts "stage 3_cts: [join [split [exec grep -E {worst slack|tns} $report] \n] {, }]"
+
+save_stage 3_cts
