@@ -445,52 +445,50 @@ Floorplan
 Sizes
 ~~~~~
 
-The outlines are set from the cell estimates at about 0.127 um2 a cell, the macros' LEF sizes and the grids below.
-They will be checked against the first synthesis.
+The first cut of the outlines came from the cell estimates at about 0.127 um2 a cell, the macros' LEF sizes and 56% utilization.
+The floorplan scripts now set larger outlines on the same grids.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - item
      - lane engine
      - VL arbiter
-     - top (own)
    * - cells (estimate)
      - 22,000
      - 18,000
-     - 12,000
-   * - cell area, um2
+   * - cell area of the estimate, um2
      - 2,794
      - 2,286
-     - 1,524
    * - macros, um
      - 4 x 16.72 x 42.0, 2 x 8.36 x 33.6
      - 1 x 8.36 x 28.0
-     - 2 x 16.72 x 84.0
    * - macro area, um2
      - 3,371
      - 234
-     - 2,809
-   * - area at 56%, um2
+   * - area of the estimate at 56%, um2
      - 11,009
      - 4,500
-     -
-   * - outline, um
+   * - first-cut outline, um
      - 164.16 x 66.96
      - 125.28 x 36.72
-     -
-   * - utilization of the outline (estimate)
-     - 56.1%
-     - 54.8%
-     -
+   * - outline in the floorplan scripts, um
+     - 194.40 x 71.28 (45 x 4.32 by 33 x 2.16)
+     - 151.20 x 54.00 (35 x 4.32 by 25 x 2.16)
+   * - outline area, um2
+     - 13,857
+     - 8,165
+   * - cell area that fills it to 56%, um2
+     - 4,389 (about 34,600 cells)
+     - 4,338 (about 34,200 cells)
 
 Utilization counts the cells and macros inside each outline.
 The partitions start at 56% because the die is cost-bound, and the project's own floorplan check measures it.
-The engine's height (31 x 2.16 um) holds the 42 um context SRAMs and a strip of logic along its inner edge, and its width (38 x 4.32 um) then follows from its area.
-The arbiter's height (17 x 2.16 um) holds the 28 um FIFO macro with its halos and rows of logic above and below, and its width (29 x 4.32 um) follows from its area.
+The engine's height holds the 42 um context SRAMs and a strip of logic along its inner edge, and the arbiter's holds the 28 um FIFO macro with its halos and rows of logic above and below.
+The top's own cells (12,000 estimated, 1,524 um2) and its two attribute SRAMs (2,809 um2) sit in the middle row, the channels and the west column.
 
-.. note:: value from the first synthesis and placement: the measured utilization of each partition, and any change of outline it asks for.
+.. note:: value from the first synthesis: the cell counts behind the present outlines, and the utilization that the floorplan check measures in each.
 
 The die follows from the rows and columns.
 
@@ -508,20 +506,19 @@ The die follows from the rows and columns.
      - 21.60
      -
    * - two engines and the gap between them
-     - 2 x 164.16 + 4.32
+     - 2 x 194.40 + 4.32
      -
    * - east margin
      - 2.16
      -
    * - two engine rows, the arbiter row and two row channels
      -
-     - 2 x 66.96 + 36.72 + 2 x 6.48
+     - 2 x 71.28 + 54.00 + 2 x 6.48
    * - die
-     - 356.40
-     - 187.92
+     - 416.88
+     - 213.84
 
-The die is 66,975 um2, with a ratio of 1.9:1.
-The top's own cells and SRAMs fill about 24% of what the partitions leave, because most of it is channels and the west column.
+The die is 89,146 um2, with a ratio of 1.95:1.
 
 Placement
 ~~~~~~~~~
@@ -547,7 +544,7 @@ Its 264 candidate, grant and return pins sit at the inner end of the edge that f
 Its enqueue pins sit at the outer end of the same edge, followed by the reset, error and scan pins.
 
 Inside the engine the data flows from the enqueue pins past the stores to the candidate pins.
-The context SRAMs stand along the outer edge in pairs, the two of a pair mirrored so that their pin edges face a shared channel (14.69 um) that opens to the logic below, and the pointer files follow as a pair with an 18.14 um channel.
+The context SRAMs stand along the outer edge in pairs, the two of a pair mirrored so that their pin edges face a shared channel (18.14 um) that opens to the logic below, and the pointer files follow as a pair with a 21.6 um channel.
 
 The arbiter keeps R0 and is centred under the gap between the engines of a row.
 Its pins for each engine stand exactly across the channel from that engine's, mirrored for engines 2 and 3.
