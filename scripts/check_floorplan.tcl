@@ -325,6 +325,32 @@ if {$level ne "wateree"} {
       }
     }
   }
+  # facing pins: each engine pin on its planned slot, and each arbiter pin at
+  # the die x of the engine pin it faces
+  set slots {}
+  foreach port [le_arbiter_ports] x [le_arbiter_slots] { dict set slots $port [dbu $x] }
+  set bad_face {}
+  set faced 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set shape [bterm_shape $bterm]
+    if {$shape eq ""} continue
+    lassign [centre [lrange $shape 1 end]] x y
+    if {$level eq "lane_engine" && [dict exists $slots $name]} {
+      incr faced
+      if {$x != [dict get $slots $name]} { lappend bad_face "$name at [um $x], slot [um [dict get $slots $name]]" }
+    } elseif {$level eq "vl_arbiter" && [regexp {^le([0-3])_(cand|grant|ret)(.*)$} $name -> engine kind rest]} {
+      set port [expr {$kind eq "cand" ? "cand_data$rest" : "${kind}$rest"}]
+      if {![dict exists $slots $port]} { lappend bad_face "$name has no engine slot"; continue }
+      lassign [dict get $engine_slot $engine] row side orient
+      set origin [dbu [expr {$side eq "west" ? $le_west_x : $le_east_x}]]
+      set engine_x [place_x [dict get $slots $port] $origin [dbu $le_width] $orient]
+      incr faced
+      if {[dbu $va_x] + $x != $engine_x} { lappend bad_face "$name at [um [expr {[dbu $va_x] + $x}]], engine pin at [um $engine_x]" }
+    }
+  }
+  result pins_facing [expr {$faced > 0 && [llength $bad_face] == 0}] \
+    "$faced pins against the plan's slots, [llength $bad_face] off[expr {[llength $bad_face] ? ", first [lindex $bad_face 0]" : ""}]"
   if {$level eq "lane_engine" && $inner_min <= $outer_max} {
     lappend bad_side "candidate pins do not lie east of the enqueue pins"
   }
