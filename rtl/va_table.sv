@@ -62,6 +62,7 @@ module va_table #(
   logic               last_side;
   logic [7:0]         last_vl;               // VL served
   logic [7:0]         last_left_vl;          // VL of the entry left on an arrival
+  logic               last_same_vl;          // the arrival kept the VL of the entry left
   logic [7:0]         arrival_weight;
 
   logic [7:0] pointer_vl;
@@ -92,7 +93,7 @@ module va_table #(
     for (int v = 0; v < 8; v++) begin
       arrival_debt = arrival_debt | (last_vl[v] ? vl_debt[v] : 12'sd0);
     end
-    if (last_vl == last_left_vl) begin
+    if (last_same_vl) begin
       arrival_debt = left_debt;
     end
   end
@@ -114,13 +115,25 @@ module va_table #(
 
   assign remaining_now = (remaining_sum < FLOOR) ? 12'(FLOOR) : 12'(remaining_sum);
 
+  // The same sum less one, whose sign alone tells a remaining weight above 0.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0] remaining_less_one;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  va_prefix_adder #(.WIDTH(13)) u_positive (
+    .a        (partial_sum),
+    .b        (partial_carry),
+    .carry_in (1'b0),
+    .sum      (remaining_less_one)
+  );
+
   logic pointer_eligible;
   logic pointer_awaiting;
   logic pointer_positive;
 
   assign pointer_eligible = |(pointer_vl & vl_eligible);
   assign pointer_awaiting = |(pointer_vl & vl_awaiting);
-  assign pointer_positive = !remaining_sum[12] && (remaining_sum != 13'sd0);
+  assign pointer_positive = !remaining_less_one[12];
 
   // ROTATING FIND-FIRST
   logic [63:0] pointer_prefix [7];
@@ -201,6 +214,7 @@ module va_table #(
       last_side      <= 1'b0;
       last_vl        <= 8'd0;
       last_left_vl   <= 8'd0;
+      last_same_vl   <= 1'b0;
       arrival_weight <= 8'd0;
     end else begin
       remaining      <= remaining_now;
@@ -209,6 +223,7 @@ module va_table #(
       last_arrive    <= serve && !stay && !hold;
       last_vl        <= pick_vl;
       last_left_vl   <= pointer_vl;
+      last_same_vl   <= pick_vl == pointer_vl;
       arrival_weight <= next_weight;
       if (serve && !stay && !hold) begin
         pointer <= next_entry;

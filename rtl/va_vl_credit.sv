@@ -74,35 +74,48 @@ module va_vl_credit (
     end
   end
 
-  // Link rule (FCCL - (FCTBS + B)) mod 4096 <= 2048, split on the top bit of
-  // FCCL - FCTBS so that only a 9-bit compare against the blocks remains.
-  function automatic logic covers(input logic [11:0] avail, input logic [8:0] blocks);
-    if (!avail[11]) begin
-      covers = (avail[10:9] != 2'd0) || (blocks <= avail[8:0]);
-    end else begin
-      covers = (avail[10:9] == 2'd0) && (blocks >= avail[8:0]);
-    end
-  endfunction
-
   // STAGE 1
+  // The link rule (FCCL - (FCTBS + B)) mod 4096 <= 2048 splits on bit 11 of
+  // FCCL - FCTBS: below 2048 the blocks must not exceed it, and from 2048 on
+  // they must reach it less 2048, so only its low bits meet the blocks.
   // cover_alone: credits after the previous cycle's grant.
   // cover_after: the same, less this cycle's grant on this VL should it come.
   // The margin left beside each offer is formed while the winner is still
   // being chosen, so that only a 7-bit compare follows the winner's blocks.
   logic [3:0]      cover_alone;
   logic [3:0]      cover_after;
-  logic [3:0][7:0] blocks_alone;
-  logic [3:0][9:0] margin;
+  logic [3:0][9:0] margin_sum;
+  logic [3:0][9:0] margin_carry;
+  logic [3:0][9:0] margin;                    // FCCL - FCTBS bits [8:0] less the charge and the offer
+  logic [9:0]      charge_inverted_short;
+
+  assign charge_inverted_short = ~10'(charge);
+
+  for (genvar e = 0; e < 4; e++) begin : g_margin
+    logic [9:0] offer_inverted;
+
+    assign offer_inverted  = ~10'(offer_blocks[e]);
+    assign margin_sum[e]   = {1'b0, available[8:0]} ^ charge_inverted_short ^ offer_inverted;
+    assign margin_carry[e] = {(available[8:0] & charge_inverted_short[8:0])
+                              | (available[8:0] & offer_inverted[8:0])
+                              | (charge_inverted_short[8:0] & offer_inverted[8:0]), 1'b1};
+
+    va_prefix_adder #(.WIDTH(10)) u_margin (
+      .a        (margin_sum[e]),
+      .b        (margin_carry[e]),
+      .carry_in (1'b1),
+      .sum      (margin[e])
+    );
+  end
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      blocks_alone[e] = 8'(charge) + 8'(offer_blocks[e]);
-      margin[e]       = {1'b0, available[8:0]} - {2'b00, blocks_alone[e]};
-      cover_alone[e]  = covers(available, 9'(blocks_alone[e]));
       if (!available[11]) begin
+        cover_alone[e] = (available[10:9] != 2'd0) || !margin[e][9];
         cover_after[e] = (available[10:9] != 2'd0)
                          || (!margin[e][9] && (margin[e][8:7] != 2'd0 || winner_blocks <= margin[e][6:0]));
       end else begin
+        cover_alone[e] = (available[10:9] == 2'd0) && (margin[e][9] || margin[e] == 10'd0);
         cover_after[e] = (available[10:9] == 2'd0)
                          && (margin[e][9] || (margin[e][8:7] == 2'd0 && winner_blocks >= margin[e][6:0]));
       end
