@@ -600,7 +600,10 @@ A 6.48 um channel holds 135 M4 and 101 M6 tracks, less the top's straps, so a bu
 The candidate buses cross the channels on M5 and take no tracks along them.
 The 4.32 um gap carries the clock and a few top nets north and south.
 
-.. note:: value from the first top-level global route: the overflow and track use of the row channels and of the attribute SRAMs' pin access.
+The first global route trial of the top, with the partitions as abstracts, used 7.6% of the tracks and left one gcell edge over capacity by one track, in the 4.3 um channel between the lower attribute SRAM and LE1, where the SRAM's east pins turn towards the middle row (run record Top power grid, section Placement, tree and route trial).
+That is the pin access risk of the attribute SRAMs, and detailed routing will show whether it holds.
+
+.. note:: value from the first top-level detailed route: the attribute SRAMs' pin access.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -625,7 +628,9 @@ Power grid and IR drop
 Each partition has M5 strap pairs and M6 straps on a 4.32 um pitch, with its supply pins on M6.
 The top's M8 straps (1.6 um wide) run east-west on a 12.96 um pitch for each net, VDD on 3.24 + 12.96j and VSS 6.48 um above.
 Because every partition's lower edge is on the same phase of the 4.32 um pattern, each M8 strap lies directly over a partition M6 strap of its own net, in all four orientations.
-They are joined by via stacks through M7 landings (0.544 um wide), which are cut back to the span of the M8 strap of their own net, so that M7 stays open for the top's signals in between.
+They are joined by via stacks through M7 landings (0.544 um wide, every 10.8 um for each net).
+A landing reaches from under its M8 strap to the M6 straps of its own net 4.32 um above and below (9.03 um in all), so every partition strap of that net is joined in every landing column, and 3.9 um of M7 stays open between the landings of a column for the top's signals.
+Landings only as long as the M8 strap's footprint joined one partition strap in three and, in the planning drop estimate, left 3.55% on VDD and 9.41% on VSS, against 0.96% and 1.36% with the present landings (run record Top power grid, estimates on planning abstracts at 211 mW).
 The M9 straps (1.6 um wide) run north-south on an 8.64 um pitch for each net, VSS 4.32 um east of VDD.
 In its own area the top has M5 pairs and M6 straps under the M8 straps.
 
@@ -639,6 +644,7 @@ The top takes the larger share because it carries the current of the whole die f
 Macro power is taken as 2.0 mW per 256x64, 3.0 mW per 256x128 and 1.5 mW per 1R1W macro (estimates).
 That is 11.0 mW per lane engine, 1.5 mW for the arbiter and 6.0 mW for the top's attribute SRAMs, 51.5 mW in all.
 Cell power comes from the activity of the testbench's ``workload`` run.
+The planning abstracts carry 42 mW for each lane engine and 32 mW for the arbiter, estimates from the slow libraries at 10% input activity.
 
 .. note:: value from the first signed-off power run: total power, and the worst static drop of each level.
 
