@@ -90,9 +90,9 @@ The status column says open until the run that covers a row has been made and pa
      - open
    * - Top M8 straps meet partition M6 pins only where they overlap, and the mirrored copies move them
      - minor
-     - partition M6 straps on a 4.32 um pattern that reads the same in four orientations, every M8 strap laid over one of its own net and joined by a short M7 landing
+     - partition M6 straps on a 4.32 um pattern that reads the same in four orientations, every M8 strap laid over one of its own net, and M7 landings reaching the next straps of that net
      - grid and IR checks at the top
-     - open
+     - open: planning estimate 0.96% VDD, 1.36% VSS against the top's 2.0% (run record Top power grid), sign-off not run
    * - Enqueue starved by pointer writes: see below
      - hang, VL15 blocked
      - engine pauses refill reads after an enqueue waits a fixed time, top parks doorbells per engine so VL15 passes a stalled engine

@@ -109,6 +109,8 @@ The chip feeds them from 16 um bumps in a checkerboard of 21.6 um (43.2 um betwe
 The analysis models each bump as source points every 3.6 um along the M9 strap under it, and holds the static drop to 3% of the supply in all, 2.0% in the top's mesh and 1.0% in each partition.
 The chip's own drop down to the bumps comes on top of that.
 
+The planning estimate of the block's power is 211 mW, from planning abstracts and the slow libraries at 10% input activity (run record Top power grid).
+
 .. note:: value from the first signed-off power run: total power at the workload's activity.
 
 Scan
