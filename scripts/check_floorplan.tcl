@@ -222,7 +222,7 @@ foreach bterm [$block getBTerms] {
   if {[layer_number [lindex $shape 0]] > $limit} { lappend high "pin [$bterm getName]" }
 }
 set settings_ok [expr {$top_max_layer eq "M7" && $partition_max_layer eq "M6"}]
-result layers [expr {$settings_ok && [llength [lsort -unique $high]] == 0}] \
+result layers [expr {$settings_ok && [llength [$block getNets]] > 0 && [llength [lsort -unique $high]] == 0}] \
   "signals up to M$top_signal, supplies up to M$top_supply; [llength [lsort -unique $high]] net(s) above[expr {[llength $high] ? ", first [lindex $high 0]" : ""}]"
 
 # MACRO ORIENTATION
@@ -420,7 +420,7 @@ if {$level eq "wateree"} {
       }
     }
   }
-  result channels [expr {[llength $wide] == 0}] \
+  result channels [expr {$count_ok && [llength $wide] == 0}] \
     "[expr {[llength $wide] ? [join $wide {; }] : "every channel beside a partition at most 8 um"}]"
 
   # pins of the partitions on the top's tracks, and facing pins at one x
