@@ -434,10 +434,10 @@ After the core reset every SRAM-backed table is swept to a known state with good
 No port takes a transfer until the sweep ends, except ``cr_*``, whose state is in flops.
 ``STATUS`` bit 0 reports the end of the sweep.
 
-The credit update register in the east port stage has no reset, so an update in the first cycle after the pin rises is passed on although the top's distributed reset is still held.
-The arbiter leaves reset one edge after the top's own flops, and must keep such an update too.
-
-.. note:: value from the arbiter RTL: how the arbiter keeps a credit update that reaches it while its own reset is still held.
+An update in the first cycle after the pin rises arrives while the top's distributed reset, and the arbiter's one edge behind it, are still held.
+The east port stage therefore takes updates in a register without reset, and while the arbiter is in reset, and until the line has drained, passes them through a four-stage delay line, also without reset, instead of the direct path.
+No update is lost and none overtakes an earlier one.
+Neither holds anything longer than four cycles, so their power-up values are gone before the reset ends.
 
 Floorplan
 ---------
