@@ -758,8 +758,8 @@ The self-checking testbench is written from the specification, independently of 
      - what it covers
      - how it runs
    * - reference model
-     - DRR, credit rule, VL arbitration and descriptor stream, against which the testbench checks
-     - ``model/wateree_ref.py``, run in CI
+     - transaction-level model of records, drops, DRR, frozen offers, credits, tables with the awaiting rule, ``HIGH_LIMIT``, VL15 and the descriptor check, with its own tests
+     - ``model/wateree_ref.py``, tests run in CI
    * - message model
      - engine, arbiter and credit updates at the smallest size where requests collide: credit rule, packet order per QP, deadlock
      - Murphi, ``make model``
