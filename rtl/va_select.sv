@@ -25,6 +25,7 @@ module va_select (
   output logic [7:0]      granted_vl_q,       // the previous cycle's data grant
   output logic [3:0]      granted_engine_q,
   output logic [6:0]      granted_blocks_q,
+  output logic [7:0][6:0] vl_charge_q,        // the same blocks for each VL, 0 on the others
   output logic            vl15_q              // VL15 taken in the previous cycle
 );
 
@@ -78,6 +79,7 @@ module va_select (
       granted_vl_q     <= 8'd0;
       granted_engine_q <= 4'd0;
       granted_blocks_q <= 7'd0;
+      vl_charge_q      <= '0;
       vl15_q           <= 1'b0;
       high_count       <= 14'd0;
       high_count_last  <= 1'b0;
@@ -86,6 +88,9 @@ module va_select (
       granted_engine_q <= grant_engine;
       granted_blocks_q <= grant_blocks;
       vl15_q           <= take_vl15;
+      for (int v = 0; v < 8; v++) begin
+        vl_charge_q[v] <= grant_vl[v] ? vl_winner_blocks[v] : 7'd0;
+      end
       if (!low_any || serve_low) begin
         high_count      <= 14'd0;
         high_count_last <= 1'b0;

@@ -18,7 +18,9 @@ module va_table #(
   output logic [15:0] cfg_read          // entry at cfg_index
 );
 
-  localparam logic signed [12:0] FLOOR = -13'sd2048;
+  // Debts stop at 1,920 blocks, so that an arrival's weight less its debt
+  // and one packet stays within 12 bits without a clamp.
+  localparam logic signed [12:0] FLOOR = -13'sd1920;
 
   // TABLE
   logic [3:0]  entry_vl     [64];
@@ -78,15 +80,14 @@ module va_table #(
   // the entry left has the same VL, its own remainder is that debt.
   logic signed [11:0] left_debt;
   logic signed [11:0] arrival_debt;
-  logic [12:0]        operand_base;
-  logic [12:0]        operand_debt;
-  logic [12:0]        operand_charge;        // inverted, with a carry in of 1
-  logic [12:0]        partial_sum;
-  logic [12:0]        partial_carry;
-  logic signed [12:0] remaining_sum;
+  logic [11:0]        operand_base;
+  logic [11:0]        operand_debt;
+  logic [11:0]        operand_charge;        // inverted, with a carry in of 1
+  logic [11:0]        partial_sum;
+  logic [11:0]        partial_carry;
   logic signed [11:0] remaining_now;
 
-  assign left_debt = (remaining < 12'sd0) ? remaining : 12'sd0;
+  assign left_debt = (remaining >= 12'sd0) ? 12'sd0 : ((13'(remaining) < FLOOR) ? 12'(FLOOR) : remaining);
 
   always_comb begin
     arrival_debt = 12'sd0;
@@ -98,29 +99,28 @@ module va_table #(
     end
   end
 
-  assign operand_base   = last_arrive ? {5'd0, arrival_weight} : 13'(remaining);
-  assign operand_debt   = last_arrive ? 13'(arrival_debt) : 13'd0;
-  assign operand_charge = ~((last_stay || last_arrive) ? {6'd0, last_blocks} : 13'd0);
+  // The sum stays within -2,047 and 255, so 12 bits hold it and its value less one.
+  assign operand_base   = last_arrive ? {4'd0, arrival_weight} : remaining;
+  assign operand_debt   = last_arrive ? arrival_debt : 12'd0;
+  assign operand_charge = ~((last_stay || last_arrive) ? {5'd0, last_blocks} : 12'd0);
   assign partial_sum    = operand_base ^ operand_debt ^ operand_charge;
-  assign partial_carry  = {(operand_base[11:0] & operand_debt[11:0])
-                           | (operand_base[11:0] & operand_charge[11:0])
-                           | (operand_debt[11:0] & operand_charge[11:0]), 1'b0};
+  assign partial_carry  = {(operand_base[10:0] & operand_debt[10:0])
+                           | (operand_base[10:0] & operand_charge[10:0])
+                           | (operand_debt[10:0] & operand_charge[10:0]), 1'b0};
 
-  va_prefix_adder #(.WIDTH(13)) u_remaining (
+  va_prefix_adder #(.WIDTH(12)) u_remaining (
     .a        (partial_sum),
     .b        (partial_carry),
     .carry_in (1'b1),
-    .sum      (remaining_sum)
+    .sum      (remaining_now)
   );
-
-  assign remaining_now = (remaining_sum < FLOOR) ? 12'(FLOOR) : 12'(remaining_sum);
 
   // The same sum less one, whose sign alone tells a remaining weight above 0.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [12:0] remaining_less_one;
+  logic [11:0] remaining_less_one;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  va_prefix_adder #(.WIDTH(13)) u_positive (
+  va_prefix_adder #(.WIDTH(12)) u_positive (
     .a        (partial_sum),
     .b        (partial_carry),
     .carry_in (1'b0),
@@ -133,7 +133,7 @@ module va_table #(
 
   assign pointer_eligible = |(pointer_vl & vl_eligible);
   assign pointer_awaiting = |(pointer_vl & vl_awaiting);
-  assign pointer_positive = !remaining_less_one[12];
+  assign pointer_positive = !remaining_less_one[11];
 
   // ROTATING FIND-FIRST
   logic [63:0] pointer_prefix [7];

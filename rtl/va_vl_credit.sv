@@ -12,7 +12,7 @@ module va_vl_credit (
 
   input  logic            granted_last,       // this VL was granted in the previous cycle
   input  logic [3:0]      granted_engine_last,
-  input  logic [6:0]      granted_blocks_last,
+  input  logic [6:0]      charge,             // blocks of that grant
   input  logic            grant,              // this VL is granted in this cycle
 
   output logic            eligible,
@@ -27,9 +27,6 @@ module va_vl_credit (
 
   // CREDIT STATE
   logic [11:0] available;                     // FCCL - FCTBS before the previous cycle's grant
-  logic [6:0]  charge;
-
-  assign charge = granted_last ? granted_blocks_last : 7'd0;
 
   // Both candidates for the next credit state are formed before the update
   // selects one: the new limit less FCTBS and the charge, or the old state
@@ -158,17 +155,24 @@ module va_vl_credit (
   assign awaiting    = awaiting_q || granted_last;
 
   // ENGINE ROUND-ROBIN
+  // The engine after the last winner goes first.
   logic [3:0] last_winner;                    // one-hot
-  logic [7:0] candidate_twice;
-  logic [7:0] order_mask;
-  logic [7:0] masked_twice;
-  logic [7:0] first_twice;
 
-  assign candidate_twice = {candidate, candidate};
-  assign order_mask      = {4'hF, ~(last_winner | (last_winner - 4'd1))};
-  assign masked_twice    = candidate_twice & order_mask;
-  assign first_twice     = masked_twice & ~(masked_twice - 8'd1);
-  assign winner          = first_twice[3:0] | first_twice[7:4];
+  always_comb begin
+    winner = 4'd0;
+    for (int last = 0; last < 4; last++) begin
+      for (int e = 0; e < 4; e++) begin
+        logic passed;
+        passed = 1'b0;
+        for (int step = 1; step < 4; step++) begin
+          if ((last + step) % 4 != e && step < ((e - last + 4) % 4 == 0 ? 4 : (e - last + 4) % 4)) begin
+            passed = passed | candidate[(last + step) % 4];
+          end
+        end
+        winner[e] = winner[e] | (last_winner[last] && candidate[e] && !passed);
+      end
+    end
+  end
 
   always_comb begin
     winner_blocks = 7'd0;
@@ -188,7 +192,7 @@ module va_vl_credit (
   // ASSERTIONS
   // A grant must fit the limit that its first stage saw, two cycles earlier.
   assert property (@(posedge clk) disable iff (!rst_n)
-    granted_last |-> 12'($past(limit, 2) - sent - 12'(granted_blocks_last)) <= 12'd2048);
+    granted_last |-> 12'($past(limit, 2) - sent - 12'(charge)) <= 12'd2048);
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner));
 
 endmodule

@@ -168,6 +168,7 @@ module vl_arbiter (
   logic [7:0]            granted_vl_q;
   logic [3:0]            granted_engine_q;
   logic [6:0]            granted_blocks_q;
+  logic [7:0][6:0]       vl_charge_q;
   logic [7:0][11:0]      credit_limit;
   logic [7:0][11:0]      credit_sent;
 
@@ -194,7 +195,7 @@ module vl_arbiter (
       .update_limit        (cr_fccl_q),
       .granted_last        (granted_vl_q[v]),
       .granted_engine_last (granted_engine_q),
-      .granted_blocks_last (granted_blocks_q),
+      .charge              (vl_charge_q[v]),
       .grant               (grant_vl[v]),
       .eligible            (vl_eligible[v]),
       .awaiting            (vl_awaiting[v]),
@@ -278,6 +279,7 @@ module vl_arbiter (
     .granted_vl_q     (granted_vl_q),
     .granted_engine_q (granted_engine_q),
     .granted_blocks_q (granted_blocks_q),
+    .vl_charge_q      (vl_charge_q),
     .vl15_q           (vl15_q)
   );
 
