@@ -1,4 +1,4 @@
-// East port stage: descriptor skid buffer towards the packet builder and the credit update register.
+// East port stage: descriptor skid buffer towards the packet builder and the credit update stage towards the arbiter.
 module top_port_east (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +14,40 @@ module top_port_east (
   output logic        desc_valid,
   input  logic        desc_ready,
   output logic [63:0] desc_data,
+
+  // CREDIT UPDATES
+  input  logic        cr_valid,
+  input  logic [3:0]  cr_vl,
+  input  logic [11:0] cr_fccl,
+  output logic        arb_cr_valid,
+  output logic [3:0]  arb_cr_vl,
+  output logic [11:0] arb_cr_fccl
+);
+
+  logic        skid_valid;
+  logic        update_valid;
+  logic [15:0] update;                 // VL [15:12], FCCL [11:0]
+  logic [3:0]  line_valid;
+  logic [15:0] line [4];
+  logic        direct;
+
+  // DESCRIPTORS
+  top_fifo #(
+    .WIDTH (64),
+    .DEPTH (2)
+  ) u_desc_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_enable (1'b1),
+    .in_valid  (arb_desc_valid),
+    .in_ready  (arb_desc_ready),
+    .in_data   (arb_desc_data),
+    .out_valid (skid_valid),
+    .out_ready (desc_ready & port_rst_n),
+    .out_data  (desc_data)
+  );
+
+  assign desc_valid = skid_valid & port_rst_n;
 
   // CREDIT UPDATES
   // An update in the first cycle after rst_n rises arrives while the arbiter is still in
