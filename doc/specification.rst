@@ -272,7 +272,7 @@ Each table keeps a pointer to its current entry, the entry's remaining weight in
 When the current entry's VL has nothing eligible but is awaiting, the pointer stays and the first later eligible entry is served, its blocks charged to the debt of its VL.
 A packet may also overdraw the current entry, and the entry that the pointer leaves hands its overdraft to the debt of its VL.
 An entry that the pointer reaches starts from its weight less the debt of its VL, which repays it, so weights hold their ratio over time.
-Debts are never above 0 and are held at -2,048 blocks at most.
+Debts are never above 0 and stop at 1,920 blocks, so that a weight less its debt and one packet stays within 12 bits.
 Without the awaiting state a VL whose offers are all in flight looks empty, its entry is passed over, and a 128:64 weight pair comes out 1:1.
 Whether an entry can be used at all (weight above 0 and a data VL) is stored when the entry is written, to keep it off the walk's path.
 
