@@ -160,6 +160,7 @@ Scheduling
 * Among data VLs, the VL arbitration tables choose the VL (below), and within a VL the four lane engines take turns.
 * Within one engine and VL, ready QPs are served by deficit round-robin. The quantum of a QP is ``weight`` x 64 blocks. A QP at the head of its lane whose deficit does not cover its next packet first gains its quantum, and at least that packet. It then sends packets while its deficit covers them, and moves to the tail of its lane keeping its deficit. A QP whose bytes run out leaves the lane and its deficit is cleared.
 * A packet that the VL's credits do not cover is returned to its engine, and its QP moves to the tail of its lane with its deficit and bytes unchanged.
+  The return comes in the first decision that finds the credits, less the grants already decided, short of the packet, whichever VL the tables serve, while ``SCHED_EN`` is 1. Each engine gets at most one return a cycle, its lanes taken in turn.
 
 VL arbitration
 ~~~~~~~~~~~~~~
@@ -402,7 +403,8 @@ A lane's next candidate, or its valid = 0, is on ``cand_data`` from the second r
      - two scan chains
 
 Configuration addresses: 0x00 to 0x3F high table entries, 0x40 to 0x7F low table entries ([3:0] VL, [15:8] weight), 0x80 ``HIGH_LIMIT``, 0x90 to 0x97 credit state of VL 0 to 7 ([11:0] FCTBS, [27:16] FCCL, read-only).
-``cfg_valid`` stays 1 until ``cfg_ack``.
+``cfg_valid`` stays 1 until ``cfg_ack``, and is then 0 for at least one cycle before the next access.
+``cfg_ack`` is 1 for one cycle, and ``cfg_rdata`` holds from then until the next access ends.
 
 Resets
 ------
