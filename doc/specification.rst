@@ -279,7 +279,7 @@ Whether an entry can be used at all (weight above 0 and a data VL) is stored whe
 The limit of high priority is kept in blocks, compared with ``HIGH_LIMIT`` x 64, with each grant added one cycle late, and the count clears when the low table sends or has nothing eligible.
 VL15 goes before both tables whenever its one-packet buffer is full.
 
-Returns are made in the second stage beside the grant, by the rule of the Wateree-VLS interface, section Scheduling, from each engine's short offers that the second credit check finds.
+Returns are made in the second stage, beside the grant, by the rule of the Wateree-VLS interface, section Scheduling.
 A grant's blocks are added to its VL's FCTBS on the next edge.
 
 The descriptor is built in the cycle after the grant from the granted slot, the engine and VL numbers and the sequence count, and written into the 64-entry FIFO.
