@@ -49,13 +49,14 @@ $(WATEREE_BUILD)/3_cts.odb: $(WATEREE_BUILD)/3_cts.stamp
 	$(WATEREE_ENV) $(call pnr,flow/wateree/clock.tcl,$(WATEREE_BUILD)/3_cts.log)
 	@grep -E "^stage" $(WATEREE_BUILD)/3_cts.log
 
-# GLOBAL ROUTE TRIAL AND DROP ESTIMATE
-$(WATEREE_BUILD)/4_groute.stamp: $(WATEREE_BUILD)/3_cts.odb FORCE
-	$(call stamp,$< $(WATEREE_SCRIPTS) flow/wateree/route.tcl)
-$(WATEREE_BUILD)/4_groute.odb: $(WATEREE_BUILD)/4_groute.stamp
-	$(WATEREE_ENV) $(call pnr,flow/wateree/route.tcl,$(WATEREE_BUILD)/4_groute.log)
-	@grep -E "^stage|^Total" $(WATEREE_BUILD)/4_groute.log
+# ROUTING
+$(WATEREE_BUILD)/4_route.stamp: $(WATEREE_BUILD)/3_cts.odb FORCE
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/route.tcl)
+$(WATEREE_BUILD)/4_route.odb: $(WATEREE_BUILD)/4_route.stamp
+	$(WATEREE_ENV) $(call pnr,flow/wateree/route.tcl,$(WATEREE_BUILD)/4_route.log)
+	@grep -E "^stage|^Total" $(WATEREE_BUILD)/4_route.log
 
+# DROP ESTIMATE
 $(WATEREE_BUILD)/reports/ir.txt: $(WATEREE_BUILD)/2_place.odb flow/wateree/ir.tcl flow/wateree/bumps.tcl
 	$(WATEREE_ENV) $(call pnr,flow/wateree/ir.tcl,$(WATEREE_BUILD)/ir.log)
 	@grep -E "^(Net|Worstcase IR|Average IR|Percentage)" $(WATEREE_BUILD)/ir.log | tee $@
@@ -64,13 +65,13 @@ runs/wateree_placed.png: $(WATEREE_BUILD)/2_place.odb flow/wateree/picture.tcl
 	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/2_place.def PICTURE_PNG=$@ \
 		$(call picture,flow/wateree/picture.tcl,$(WATEREE_BUILD)/picture.log)
 
-.PHONY: wateree-abstracts wateree-floorplan wateree-place wateree-cts wateree-picture wateree-groute wateree-ir
+.PHONY: wateree-abstracts wateree-floorplan wateree-place wateree-cts wateree-picture wateree-route wateree-ir
 wateree-abstracts: $(WATEREE_BUILD)/abstract/lane_engine.lef
 wateree-floorplan: $(WATEREE_BUILD)/1_floorplan.odb
 wateree-place: $(WATEREE_BUILD)/2_place.odb
 wateree-picture: runs/wateree_placed.png
 wateree-cts: $(WATEREE_BUILD)/3_cts.odb
-wateree-groute: $(WATEREE_BUILD)/4_groute.odb
+wateree-route: $(WATEREE_BUILD)/4_route.odb
 wateree-ir: $(WATEREE_BUILD)/reports/ir.txt
 
 # FLOOR PLAN AND SCAN CHECK
@@ -87,8 +88,9 @@ check-floorplan: build/lane_engine/3_place.odb build/vl_arbiter/3_place.odb $(WA
 		CHECK_LEFS="$(LANE_ENGINE_LEF) $(VL_ARBITER_LEF)" \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The bad case has a candidate pin 12 nm off its M5 track and an attribute
-# SRAM left unmirrored: both must fail, and the check must exit non-zero.
+# The bad case has a candidate pin 12 nm off its M5 track, an attribute SRAM
+# left unmirrored and a signal wire on M8: each must fail, and the check must
+# exit non-zero.
 NEGATIVE_CASE = tests/cases/floorplan_bad
 check-floorplan-negative:
 	@mkdir -p $(WATEREE_BUILD)
@@ -99,4 +101,5 @@ check-floorplan-negative:
 	@grep -E "^(PASS|FAIL)" $(WATEREE_BUILD)/check_negative.log
 	@grep -q "^FAIL pins_on_track: .*u_le[0-3]/cand_data\[2\]" $(WATEREE_BUILD)/check_negative.log
 	@grep -q "^FAIL macro_orientation: .*u_attr_sram1 R0" $(WATEREE_BUILD)/check_negative.log
-	@echo "bad case refused on the off-track pin and the unmirrored SRAM, as expected"
+	@grep -q "^FAIL layers: .*signal wire on M8" $(WATEREE_BUILD)/check_negative.log
+	@echo "bad case refused on the off-track pin, the unmirrored SRAM and the M8 signal wire, as expected"

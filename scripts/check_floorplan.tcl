@@ -202,19 +202,32 @@ proc layer_number {name} { expr {[regexp {^M(\d+)$} $name -> n] ? $n : 0} }
 set high {}
 foreach net [$block getNets] {
   set limit [expr {[$net isSpecial] && [$net getSigType] in {POWER GROUND} ? $top_supply : $top_signal}]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[layer_number [[$shape getTechLayer] getName]] > $limit} { lappend high [$net getName]; break }
-    }
-  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set layer [expr {[$box isVia] ? [[[$box getBlockVia] getTopLayer] getName] : [[$box getTechLayer] getName]}]
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
       if {[layer_number $layer] > $limit} { lappend high [$net getName]; break }
     }
   }
 }
+# routed wires of the regular nets, as the DEF's NETS section gives them
+set file [open $def]
+set text [read $file]
+close $file
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+set routed_layers {}
+if {$start >= 0 && $end > $start} {
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)} [string range $text $start $end]] {
+    dict incr routed_layers $layer
+    if {[layer_number $layer] > $top_signal} { lappend high "a signal wire on $layer" }
+  }
+}
+unset text
 foreach bterm [$block getBTerms] {
   set shape [bterm_shape $bterm]
   if {$shape eq ""} continue
@@ -223,7 +236,7 @@ foreach bterm [$block getBTerms] {
 }
 set settings_ok [expr {$top_max_layer eq "M7" && $partition_max_layer eq "M6"}]
 result layers [expr {$settings_ok && [llength [$block getNets]] > 0 && [llength [lsort -unique $high]] == 0}] \
-  "signals up to M$top_signal, supplies up to M$top_supply; [llength [lsort -unique $high]] net(s) above[expr {[llength $high] ? ", first [lindex $high 0]" : ""}]"
+  "signals up to M$top_signal, supplies up to M$top_supply; signal wiring on [expr {[dict size $routed_layers] ? [lsort [dict keys $routed_layers]] : "no layer yet"}]; [llength [lsort -unique $high]] net(s) or wire(s) above[expr {[llength $high] ? ", first [lindex $high 0]" : ""}]"
 
 # MACRO ORIENTATION
 # At the top the attribute SRAMs are mirrored so their pins face east. In a

@@ -95,8 +95,17 @@ set_io_pin_constraint -pin_names [port_names {apb_* scan_* rst_n}] -region botto
 set clock_x [expr {$m5_offset + round(($centre_x - $m5_offset) / $m5_pitch) * $m5_pitch}]
 place_pin -pin_name clk -layer M5 -location [list [format %.3f $clock_x] 0.2] -pin_size {0.024 0.4}
 
-# West and east pins on M6, which crosses the attribute SRAMs
-place_pins -hor_layers {M6} -ver_layers {M5}
+# West and east pins on M6, which crosses the attribute SRAMs, clear of the
+# top's own M6 straps that run out to those edges under every M8 strap
+set excludes {}
+set strap_y [expr {$south_row_y + $m6_vdd_offset}]
+while {$strap_y < $die_height} {
+  set low [format %.3f [expr {$strap_y - $m6_width / 2 - 0.2}]]
+  set high [format %.3f [expr {$strap_y + $m6_width / 2 + 0.2}]]
+  lappend excludes -exclude left:$low-$high -exclude right:$low-$high
+  set strap_y [expr {$strap_y + $m8_pitch / 2}]
+}
+place_pins -hor_layers {M6} -ver_layers {M5} {*}$excludes
 
 # ROUTING LAYERS AND TAPS
 set_routing_layers -signal M1-$top_max_layer -clock M4-$top_max_layer

@@ -20,6 +20,7 @@ NETS 4 ;
     - cand_0 ( u_le0 cand_data[0] ) ( u_va le0_cand[0] ) + USE SIGNAL ;
     - cand_1 ( u_le1 cand_data[0] ) ( u_va le1_cand[0] ) + USE SIGNAL ;
     - cand_2 ( u_le2 cand_data[0] ) ( u_va le2_cand[0] ) + USE SIGNAL ;
-    - cand_3 ( u_le3 cand_data[0] ) ( u_va le3_cand[0] ) + USE SIGNAL ;
+    - cand_3 ( u_le3 cand_data[0] ) ( u_va le3_cand[0] ) + USE SIGNAL
+      + ROUTED M8 ( 300000 100000 ) ( 310000 * ) ;
 END NETS
 END DESIGN
