@@ -51,11 +51,11 @@ analysis has not run on the top yet, since the top is not routed, and the
 partitions' own views, whose M5 and M6 grids spread the current, are not yet
 written.
 
-Placement, tree and route trial
--------------------------------
+Placement, tree and routing
+---------------------------
 
-The same top, with the partitions as abstracts, through ``make wateree-groute``
-at commit 8de48af:
+The same top, with the partitions as abstracts, through ``make wateree-route``
+at commit 6a8f023:
 
 .. list-table::
    :header-rows: 1
@@ -66,24 +66,36 @@ at commit 8de48af:
      - hold WNS (ps)
      - note
    * - 2_place
-     - +106.4
+     - +54.5
      - 0
-     - +31.0
+     - +28.5
      - placement estimate; the worst path is scan_en into a flop's SE pin at the functional period
    * - 3_cts
-     - +21.1
+     - +7.2
      - 0
-     - +10.4
-     - clk latency 335 to 410 ps, 75 ps of skew with derates
-   * - 4_groute
-     - +104.0
+     - +12.3
+     - clk latency 344 to 422 ps
+   * - 4_route
+     - +17.9
      - 0
-     - +29.8
-     - global route estimate; 7.6% of the tracks used, 1 gcell edge over by one track
+     - +11.5
+     - global route estimate, no overflow; detailed route with no violation, 193,517 um of wire on M1 to M7
 
-The one edge over capacity lies at (18.2, 73.0) um, in the 4.3 um channel
-between the lower attribute SRAM and LE1, where the SRAM's east pins turn
-towards the middle row. It is the pin access risk of the plan, and it needs a
-look at detailed routing. The partitions' timing in these runs comes from the
-abstracts' flat port timing (120 ps setup, 200 ps clock to output), not from
-their own views.
+The first detailed route left 11 faults, all shorts, spacing and end-of-line
+keep-outs between west and east pins on M6 and the top's own M6 supply straps,
+which run out to those edges under every M8 strap:
+
+.. code-block:: text
+
+   violation type: Short  srcs: net:db_data[3] net:VDD
+   violation type: Short  srcs: net:desc_data[63] net:VSS
+   [WARNING DRT-9910] 11 violations are left after 4 rounds; this layout does not close.
+
+The pin placement now keeps 0.2 um clear of each strap on both edges, and the
+top routes with no violation. An earlier route trial, at commit 8de48af, had one
+gcell edge over capacity by one track at (18.2, 73.0) um, in the 4.3 um channel
+between the lower attribute SRAM and LE1, where the SRAM's pins turn towards the
+middle row; the present placement routes there without overflow. The
+partitions' timing in these runs comes from the abstracts' flat port timing
+(120 ps setup, 200 ps clock to output), not from their own views, and
+extraction and sign-off timing have not run on the top.
