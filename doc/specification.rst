@@ -561,10 +561,10 @@ The attribute SRAMs stand in the west column, centred on the middle row and mirr
      - position
    * - ``db_*``
      - west
-     - within the height of the middle row, on M6
+     - within the height of the middle row, on M6, 0.2 um clear of the top's M6 straps
    * - ``desc_*``, ``cr_*``
      - east
-     - within the height of the middle row, on M6
+     - within the height of the middle row, on M6, 0.2 um clear of the top's M6 straps
    * - ``apb_*``, ``scan_*``, ``rst_n``, ``apb_pclk``
      - south
      - under the west column
@@ -600,10 +600,9 @@ A 6.48 um channel holds 135 M4 and 101 M6 tracks, less the top's straps, so a bu
 The candidate buses cross the channels on M5 and take no tracks along them.
 The 4.32 um gap carries the clock and a few top nets north and south.
 
-The first global route trial of the top, with the partitions as abstracts, used 7.6% of the tracks and left one gcell edge over capacity by one track, in the 4.3 um channel between the lower attribute SRAM and LE1, where the SRAM's east pins turn towards the middle row (run record Top power grid, section Placement, tree and route trial).
-That is the pin access risk of the attribute SRAMs, and detailed routing will show whether it holds.
-
-.. note:: value from the first top-level detailed route: the attribute SRAMs' pin access.
+The first global route trial of the top, with the partitions as abstracts, left one gcell edge over capacity by one track, in the 4.3 um channel between the lower attribute SRAM and LE1, where the SRAM's east pins turn towards the middle row.
+With the present placement the top routes there without overflow, and detailed routing ends with no violation, 193,517 um of wire on M1 to M7 (run record Top power grid, section Placement, tree and routing, commit 6a8f023).
+These routes use the partitions' planning abstracts, so the partitions' own pin access is judged when their views are written.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -655,6 +654,8 @@ Clock tree
 All five partition clock pins sit near the centre: each engine's at the inner corner of the edge that faces the middle row, and the arbiter's at the middle of its south edge.
 The top's tree balances those pins against each partition's own insertion delay, read from the partition's timing views, so that a port register in one partition and the register it faces in another see the same edge within the skew allowance of the port budgets.
 ``apb_pclk`` reaches only the APB slave and its synchronizers in the south-west, with a small tree of its own.
+
+In the first routed trial of the top, with the partitions as abstracts, the clock reached the top's own registers with 344 to 422 ps of latency (run record Top power grid, commit 6a8f023).
 
 .. note:: value from the clock tree runs: each partition's insertion delay, and the skew between partition clock pins.
 
