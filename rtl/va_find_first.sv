@@ -1,8 +1,7 @@
 // Lowest set bit of a 64-bit vector as a one-hot, through a parallel prefix OR.
 module va_find_first (
   input  logic [63:0] request,
-  output logic [63:0] first,
-  output logic        any
+  output logic [63:0] first
 );
 
   logic [63:0] prefix [7];  // prefix[k][i]: some request in [i - 2^k + 1, i]
@@ -15,6 +14,5 @@ module va_find_first (
   end
 
   assign first = request & ~(prefix[6] << 1);
-  assign any   = prefix[6][63];
 
 endmodule

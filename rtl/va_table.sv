@@ -156,33 +156,51 @@ module va_table #(
 
   va_find_first u_first_after (
     .request (request_after),
-    .first   (first_after),
-    .any     (any_after)
+    .first   (first_after)
   );
 
   va_find_first u_first_any (
     .request (request),
-    .first   (first_any),
-    .any     (any_eligible)
+    .first   (first_any)
   );
 
   logic [63:0] next_entry;
-  logic [7:0]  next_vl_after;
-  logic [7:0]  next_vl_any;
   logic [7:0]  next_weight;
 
   assign next_entry = any_after ? first_after : first_any;
 
   always_comb begin
-    next_vl_after = 8'd0;
-    next_vl_any   = 8'd0;
-    next_weight   = 8'd0;
+    next_weight = 8'd0;
     for (int i = 0; i < 64; i++) begin
-      next_vl_after = next_vl_after | (first_after[i] ? entry_vl_onehot[i] : 8'd0);
-      next_vl_any   = next_vl_any | (first_any[i] ? entry_vl_onehot[i] : 8'd0);
-      next_weight   = next_weight | (next_entry[i] ? entry_weight[i] : 8'd0);
+      next_weight = next_weight | (next_entry[i] ? entry_weight[i] : 8'd0);
     end
   end
+
+  // The chosen VL comes from trees of priority selects beside the find-first,
+  // a few gates sooner than a select by its one-hot result.
+  logic [63:0][2:0] entry_vl_index;
+  logic [2:0]       next_vl_after;
+  logic [2:0]       next_vl_any;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      entry_vl_index[i] = entry_vl[i][2:0];
+    end
+  end
+
+  va_first_vl u_vl_after (
+    .request  (request_after),
+    .entry_vl (entry_vl_index),
+    .any      (any_after),
+    .first_vl (next_vl_after)
+  );
+
+  va_first_vl u_vl_any (
+    .request  (request),
+    .entry_vl (entry_vl_index),
+    .any      (any_eligible),
+    .first_vl (next_vl_any)
+  );
 
   // DECISION
   // The current entry keeps the pointer while its VL only waits for the next
@@ -198,10 +216,8 @@ module va_table #(
   always_comb begin
     if (stay) begin
       pick_vl = pointer_vl;
-    end else if (any_after) begin
-      pick_vl = next_vl_after;
     end else begin
-      pick_vl = next_vl_any;
+      pick_vl = 8'd1 << (any_after ? next_vl_after : next_vl_any);
     end
   end
 
