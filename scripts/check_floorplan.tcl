@@ -373,6 +373,32 @@ if {$level ne "wateree"} {
     "[llength $placements] placement(s), [llength $bad_track] pin(s) off the top's tracks[expr {[llength $bad_track] ? ", first [lindex $bad_track 0]" : ""}]"
 }
 
+# SUPPLY STRAPS
+# A partition's M6 supply straps: VDD centred on 1.08 + 4.32k and VSS on
+# 3.24 + 4.32k from its lower edge, a pattern that mirrors onto itself, so the
+# top's M8 straps lie over straps of their own net in all four orientations.
+if {$level ne "wateree"} {
+  set pitch [dbu $m6_strap_pitch]
+  set expected [dict create VDD [dbu $m6_vdd_offset] VSS [dbu [expr {$m6_vdd_offset + $m6_strap_pitch / 2}]]]
+  set counts {}
+  set off {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getName]
+    if {![dict exists $expected $net]} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M6" || [$box getDX] < $die_w / 2} continue
+        dict incr counts $net
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($y - [dict get $expected $net]) % $pitch != 0} { lappend off "$net strap at [um $y]" }
+      }
+    }
+  }
+  set ok [expr {[dict exists $counts VDD] && [dict exists $counts VSS] && [llength $off] == 0}]
+  result supply_straps $ok "[expr {[dict exists $counts VDD] ? [dict get $counts VDD] : 0}] VDD and\
+ [expr {[dict exists $counts VSS] ? [dict get $counts VSS] : 0}] VSS M6 straps, [llength $off] off the pattern[expr {[llength $off] ? ", first [lindex $off 0]" : ""}]"
+}
+
 # TOP-LEVEL PLACEMENT
 # Partitions by query: engine n drives the arbiter's le<n>_cand bus.
 if {$level eq "wateree"} {
