@@ -1,4 +1,4 @@
-include = "signoff/wateree.limits.toml"
+include = ["signoff/wateree.limits.toml", "signoff/wateree_bumps.toml"]
 design = "design.json"
 patience = 4
 
