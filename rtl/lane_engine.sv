@@ -45,25 +45,21 @@ module lane_engine #(
   assign unused_scan = scan_en ^ (^scan_in);
 
   // INPUT REGISTERS
-  logic       grant_q;
-  logic [2:0] grant_lane_q;
-  logic       ret_q;
-  logic [2:0] ret_lane_q;
+  // Grants and returns are registered one-hot by lane, which spares the
+  // grant-to-slot path a decoder behind a wide fan-out.
+  logic [7:0] lane_grant;
+  logic [7:0] lane_ret;
   logic [3:0] inject_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q      <= 1'b0;
-      grant_lane_q <= '0;
-      ret_q        <= 1'b0;
-      ret_lane_q   <= '0;
-      inject_q     <= '0;
+      lane_grant <= '0;
+      lane_ret   <= '0;
+      inject_q   <= '0;
     end else begin
-      grant_q      <= grant_valid;
-      grant_lane_q <= grant_lane;
-      ret_q        <= ret_valid;
-      ret_lane_q   <= ret_lane;
-      inject_q     <= err_inject;
+      lane_grant <= grant_valid ? 8'(1 << grant_lane) : 8'd0;
+      lane_ret   <= ret_valid ? 8'(1 << ret_lane) : 8'd0;
+      inject_q   <= err_inject;
     end
   end
 
@@ -124,8 +120,6 @@ module lane_engine #(
   end
 
   // LANES
-  logic [7:0]  lane_grant;
-  logic [7:0]  lane_ret;
   logic [7:0]  lane_request;
   logic [9:0]  lane_head_qp     [8];
   logic [7:0]  lane_pop_reads;
@@ -170,8 +164,6 @@ module lane_engine #(
   logic [9:0]  e2_qp;
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
-    assign lane_grant[l]        = grant_q && (grant_lane_q == 3'(l));
-    assign lane_ret[l]          = ret_q && (ret_lane_q == 3'(l));
     assign lane_next_valid[l]   = r1_valid && r1_reads && (r1_lane == 3'(l));
     assign lane_land_valid[l]   = lr_valid && !lr_fatal && (lr_lane == 3'(l));
     assign lane_land_drop[l]    = lr_valid && lr_fatal && (lr_lane == 3'(l));
@@ -395,7 +387,17 @@ module lane_engine #(
   assign e0_sum_after = e0_hit_rem_after + e0_bytes;
   assign e0_overflow  = e0_sum[23];
 
-  assign e0_hazard = (r0_valid && r0_qp == e0_qp)
+  // Any lane about to pop the QP holds the enqueue, whichever lane R0 picks
+  logic e0_pop_hazard;
+
+  always_comb begin
+    e0_pop_hazard = 1'b0;
+    for (int l = 0; l < 8; l++)
+      if (r0_requests[l] && lane_head_qp[l] == e0_qp)
+        e0_pop_hazard = 1'b1;
+  end
+
+  assign e0_hazard = e0_pop_hazard
                   || (r1_valid && r1_qp == e0_qp)
                   || (lr_valid && lr_qp == e0_qp)
                   || (e1_valid && e1_qp == e0_qp)
@@ -495,17 +497,32 @@ module lane_engine #(
   assign e2_link_from     = lane_append_link_from[e2_lane];
 
   // WRITE-BACK WRITERS
-  assign wb_write_valid[0]      = grant_q && lane_exit_valid[grant_lane_q];
-  assign wb_write_qp[0]         = lane_exit_qp[grant_lane_q];
-  assign wb_write_context[0]    = lane_exit_context[grant_lane_q];
-  assign wb_write_link_valid[0] = lane_exit_link_valid[grant_lane_q];
-  assign wb_write_link_from[0]  = lane_exit_link_from[grant_lane_q];
-
-  assign wb_write_valid[1]      = ret_q && lane_exit_valid[ret_lane_q];
-  assign wb_write_qp[1]         = lane_exit_qp[ret_lane_q];
-  assign wb_write_context[1]    = lane_exit_context[ret_lane_q];
-  assign wb_write_link_valid[1] = lane_exit_link_valid[ret_lane_q];
-  assign wb_write_link_from[1]  = lane_exit_link_from[ret_lane_q];
+  // A lane's head leaves only on that lane's own grant or return
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      wb_write_valid[k]      = 1'b0;
+      wb_write_qp[k]         = '0;
+      wb_write_context[k]    = '0;
+      wb_write_link_valid[k] = 1'b0;
+      wb_write_link_from[k]  = '0;
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (lane_grant[l]) begin
+        wb_write_valid[0]      = lane_exit_valid[l];
+        wb_write_qp[0]         = lane_exit_qp[l];
+        wb_write_context[0]    = lane_exit_context[l];
+        wb_write_link_valid[0] = lane_exit_link_valid[l];
+        wb_write_link_from[0]  = lane_exit_link_from[l];
+      end
+      if (lane_ret[l]) begin
+        wb_write_valid[1]      = lane_exit_valid[l];
+        wb_write_qp[1]         = lane_exit_qp[l];
+        wb_write_context[1]    = lane_exit_context[l];
+        wb_write_link_valid[1] = lane_exit_link_valid[l];
+        wb_write_link_from[1]  = lane_exit_link_from[l];
+      end
+    end
+  end
 
   assign wb_write_valid[2]      = e2_write;
   assign wb_write_qp[2]         = e2_qp;
@@ -612,7 +629,7 @@ module lane_engine #(
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant_q && ret_q && grant_lane_q == ret_lane_q));
+  assert property (@(posedge clk) disable iff (!rst_n) (lane_grant & lane_ret) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) !(e0_sram && r0_sram));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_enq_hit));
 

@@ -53,7 +53,6 @@ module le_lane #(
 );
 
   localparam int WAIT_DEPTH = (PREFETCH_DEPTH > 1) ? PREFETCH_DEPTH - 1 : 1;
-  localparam int WAIT_USED  = PREFETCH_DEPTH - 1;
   localparam int CW         = $clog2(PREFETCH_DEPTH + 1);
 
   // HEAD ENTRY AND SLOT
@@ -110,9 +109,12 @@ module le_lane #(
   assign x_rem     = grant ? head_rem_after : head_rem;
   assign x_deficit = grant ? head_deficit_after : head_deficit;
 
+  // The head's own next packet is computed for a grant only, to keep the
+  // grant-to-slot path short. A returned QP that rotates goes through the
+  // waiting entries and is offered again a cycle later.
   le_offer u_offer_head (
-    .rem           (x_rem),
-    .deficit       (x_deficit),
+    .rem           (head_rem_after),
+    .deficit       (head_deficit_after),
     .weight        (head_weight),
     .mtu           (head_mtu),
     .header        (head_header),
@@ -132,8 +134,8 @@ module le_lane #(
   // A lane whose QPs all sit in the prefetch rotates them there, with no store round trip
   assign lone           = !list_valid && (inflight == '0);
   assign rotate         = end_visit && lone;
-  assign rotate_in_head = rotate && (wait_count == '0);
-  assign rotate_in_wait = rotate && (wait_count != '0);
+  assign rotate_in_head = rotate && grant && (wait_count == '0);
+  assign rotate_in_wait = rotate && !rotate_in_head;
 
   // NEXT HEAD FROM THE WAITING ENTRIES OR THE LANDING REFILL
   logic        b_from_wait;
@@ -193,7 +195,7 @@ module le_lane #(
     enq_hit_rem       = head_rem;
     enq_hit_rem_after = head_rem_after;
     for (int j = 0; j < WAIT_DEPTH; j++) begin
-      hit_wait[j] = (j < WAIT_USED) && (32'(j) < 32'(wait_count)) && (wait_qp[j] == enq_qp);
+      hit_wait[j] = (32'(j) < 32'(wait_count)) && (wait_qp[j] == enq_qp);
       if (hit_wait[j])
         enq_hit_rem = wait_rem[j];
     end
@@ -290,7 +292,7 @@ module le_lane #(
         slot_last          <= a_last;
         slot_length_m1     <= a_length_m1;
         slot_blocks        <= a_blocks;
-        head_rem           <= x_rem;
+        head_rem           <= head_rem_after;
         head_rem_after     <= a_rem_next;
         head_deficit       <= a_visit_deficit;
         head_deficit_after <= a_deficit_next;
@@ -322,6 +324,7 @@ module le_lane #(
   assign slot = {slot_blocks, slot_length_m1, head_entry_qp, slot_last, slot_tag, head_valid};
 
   // WAITING ENTRY UPDATE
+  // With one prefetch entry the waiting entry holds only a returned QP that rotates.
   logic shift;
   logic [CW-1:0] count_shifted;
   logic land_to_wait;
@@ -341,7 +344,7 @@ module le_lane #(
         wait_mtu[j]     <= '0;
         wait_header[j]  <= '0;
       end
-    end else if (WAIT_USED > 0) begin
+    end else begin
       wait_count <= count_shifted + CW'(rotate_in_wait || land_to_wait);
       for (int j = 0; j < WAIT_DEPTH; j++) begin
         if (shift && j + 1 < WAIT_DEPTH) begin
