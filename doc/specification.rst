@@ -176,7 +176,8 @@ The offer is frozen until its grant or return.
 A doorbell for that QP updates the cached remaining bytes, before and after the packet, but not the offer.
 The largest packet is 4,096 bytes with 127 header bytes, which is 66 blocks, so the slot's 7-bit field holds every count.
 
-A grant or return reaches the lane from the engine's input register, and the lane decides from the precomputed figures in the same cycle, so the slot changes on the next edge.
+Grants and returns are registered at the engine's pins one-hot by lane, which keeps a decoder off the grant-to-slot path.
+The lane decides from the precomputed figures in the cycle its outcome is registered, so the slot changes on the next edge.
 
 * A grant whose QP has bytes left and whose deficit still covers its next packet keeps the QP at the head with a new offer.
 * A grant that empties the QP writes its context back with the queued flag, bytes and deficit cleared, and the next entry becomes the head.
@@ -184,6 +185,7 @@ A grant or return reaches the lane from the engine's input register, and the lan
   The QP's cached context is written back with its deficit and bytes, the QP is linked at its list's tail, and the next entry becomes the head.
 * A lane with nothing in its list and no refill in flight instead rotates its QPs inside the entries, with no store round trip.
   Without this, one QP alone in its lane would take its next offer through the store, about 7 cycles, and miss the 6-cycle loop.
+  The head's own next packet is worked out for a grant only, to keep that path short, so a granted QP alone in its lane is offered again at once, while a returned one passes through a waiting entry and is offered a cycle later.
 
 Refill
 ~~~~~~
@@ -231,7 +233,7 @@ Every read takes the newest copy, and the queued flag comes from it.
 
 * An entry is the newest copy, so an enqueue to a cached QP updates the entry and reads nothing.
 * The write-back buffer holds at most one copy of a QP, newer than its bank. A refill that reads it takes the copy over, and an enqueue waits until it has drained.
-* An enqueue waits in E0 while the same QP is in R0, R1, the landing register, E1 or E2.
+* An enqueue waits in E0 while the same QP is at the head of any lane's list that asks for a refill, or in R1, the landing register, E1 or E2.
 * A refill waits in R0 while the same QP is in E1 or E2.
 * A pointer read takes a link that is still pending in the write-back buffer instead of the file, which also covers a read and a write of one entry in one cycle, where the file returns the old value.
 
@@ -243,12 +245,13 @@ Write-back buffer and banks
 
 In one cycle an engine takes at most one grant, one return and one enqueue, and a grant or return is never refused.
 The write-back buffer takes up to three writes a cycle, one each from the grant, the return and the enqueue's E2.
-It drains one entry a cycle into its bank, together with its pointer write, so every link reaches the pointer file through the buffer.
+They are registered in an input stage before they take FIFO entries, so the late outcome decision never reaches the FIFO's allocation, and every look-up covers that stage too.
+The buffer drains one entry a cycle into its bank, together with its pointer write, so every link reaches the pointer file through the buffer.
 
 The engine reads one context a cycle, for a refill or an enqueue, through one SEC-DED decoder, and refill reads come first.
 The drain writes its bank in any cycle where that bank is not read.
 Above a watermark of 4 entries the engine issues no refills and no new enqueues, so the drain has the banks to itself.
-The buffer must then still take every write that can arrive, one for each entry of every lane and four for the enqueue pipeline, so it holds 4 + 8 x ``PREFETCH_DEPTH`` + 4 entries (24 at a depth of 2).
+The buffer must then still take every write that can arrive, one for each entry of every lane and four for the enqueue pipeline, so it holds 4 + 8 x ``PREFETCH_DEPTH`` + 4 entries (24 at a depth of 2) besides the three of the input stage.
 An assertion checks that it never holds more.
 
 Because refill reads go first, an enqueue can lose the read every cycle to refills under heavy return churn, and the enqueue bus of that engine would stop.
