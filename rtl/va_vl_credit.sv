@@ -162,10 +162,12 @@ module va_vl_credit (
     winner = 4'd0;
     for (int last = 0; last < 4; last++) begin
       for (int e = 0; e < 4; e++) begin
+        int   distance;                       // steps from the last winner to e, 1 to 4
         logic passed;
-        passed = 1'b0;
+        distance = (e - last + 3) % 4 + 1;
+        passed   = 1'b0;
         for (int step = 1; step < 4; step++) begin
-          if ((last + step) % 4 != e && step < ((e - last + 4) % 4 == 0 ? 4 : (e - last + 4) % 4)) begin
+          if (step < distance) begin
             passed = passed | candidate[(last + step) % 4];
           end
         end
