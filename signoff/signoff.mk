@@ -36,3 +36,4 @@ signoff-wateree: wateree-final signoff-lane_engine signoff-vl_arbiter
 	signoff run signoff/wateree.toml
 
 signoff: signoff-wateree
+-include scripts/checks.mk

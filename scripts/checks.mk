@@ -1,0 +1,67 @@
+# PROJECT CHECKS
+# Checks that the sign-off command leaves to the project: scan flush, four-state
+# reset, flat timing, SLVT share and the clock figures at port registers. Each
+# runs on the newest database of each level and has a negative case that must fail.
+CHECKS = build/checks
+PYTHON ?= python3
+
+# Newest database of a level: its final DEF, else its last numbered stage
+level_def = $(firstword $(wildcard build/$(1)/final/$(1).def) $(lastword $(sort $(wildcard build/$(1)/[1-9]_*.def))))
+LANE_ENGINE_CHECK_DEF ?= $(call level_def,lane_engine)
+VL_ARBITER_CHECK_DEF ?= $(call level_def,vl_arbiter)
+WATEREE_CHECK_DEF ?= $(call level_def,wateree)
+
+# Typical Liberty of every flavour, for cell models
+CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+
+.PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative
+checks: check-slvt check-scan
+checks-negative: check-slvt-negative check-scan-negative
+
+# Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@if $(2) > $(CHECKS)/$(1)_negative.log 2>&1; then \
+		cat $(CHECKS)/$(1)_negative.log; echo "FAIL $(1) negative: the bad case passed"; exit 1; fi
+	@grep -E "^(PASS|FAIL)" $(CHECKS)/$(1)_negative.log
+	@grep -qE "$(3)" $(CHECKS)/$(1)_negative.log || { echo "FAIL $(1) negative: failed without the expected line"; exit 1; }
+	@echo "PASS $(1) negative: the bad case fails as expected"
+endef
+
+# SLVT SHARE
+# The specification's limit: at most 35% of the cells of every level are SLVT
+SLVT_LIMIT = 35
+SLVT_NETLISTS = lane_engine:synth:build/lane_engine/synth/synth.v lane_engine:placed:$(LANE_ENGINE_CHECK_DEF) \
+	vl_arbiter:synth:build/vl_arbiter/synth/synth.v vl_arbiter:placed:$(VL_ARBITER_CHECK_DEF) \
+	wateree:synth:build/synth/wateree/synth.v wateree:placed:$(WATEREE_CHECK_DEF)
+
+check-slvt:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/slvt_share.py --limit $(SLVT_LIMIT) $(SLVT_NETLISTS) > $(CHECKS)/slvt.log 2>&1; \
+		status=$$?; cat $(CHECKS)/slvt.log; exit $$status
+
+# Four SLVT cells of ten
+check-slvt-negative:
+	$(call expect_failure,slvt,$(PYTHON) scripts/slvt_share.py --limit $(SLVT_LIMIT) lane_engine:synth:tests/cases/slvt_heavy/lane_engine.v,^FAIL slvt lane_engine synth: 40.0% SLVT)
+
+# SCAN FLUSH
+# Chains traced in each level's stitched netlist and shifted through in the simulator
+SCAN_FLUSH = $(PYTHON) scripts/scan_flush.py $(addprefix --liberty ,$(CHECK_TT_LIBS))
+
+check-scan:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	THREADS=$(THREADS) $(SCAN_FLUSH) --def $(LANE_ENGINE_CHECK_DEF) --chains 2 --work $(CHECKS)/scan/lane_engine \
+		> $(CHECKS)/scan_lane_engine.log 2>&1 || status=1; \
+	THREADS=$(THREADS) $(SCAN_FLUSH) --def $(VL_ARBITER_CHECK_DEF) --chains 2 --work $(CHECKS)/scan/vl_arbiter \
+		> $(CHECKS)/scan_vl_arbiter.log 2>&1 || status=1; \
+	THREADS=$(THREADS) $(SCAN_FLUSH) --def $(WATEREE_CHECK_DEF) --chains 11 --work $(CHECKS)/scan/wateree \
+		--partition lane_engine=$(LANE_ENGINE_CHECK_DEF) --partition vl_arbiter=$(VL_ARBITER_CHECK_DEF) \
+		> $(CHECKS)/scan_wateree.log 2>&1 || status=1; \
+	cat $(CHECKS)/scan_lane_engine.log $(CHECKS)/scan_vl_arbiter.log $(CHECKS)/scan_wateree.log; exit $$status
+
+# Chain 0 has a flop whose scan enable is tied low, and chain 1 is open after its second flop
+check-scan-negative:
+	$(call expect_failure,scan,$(SCAN_FLUSH) --def tests/cases/scan_broken/lane_engine.def --chains 2 --work $(CHECKS)/scan/negative,^FAIL scan trace lane_engine: chain from scan_in\[1\] ends after 2 flops)
+	@grep -q "^FAIL scan flush lane_engine scan_in\[0\]" $(CHECKS)/scan_negative.log || { echo "FAIL scan negative: the tied enable went unseen"; exit 1; }
