@@ -34,36 +34,36 @@ $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=constraints/$(1)_func
 build/$(1)/synth/stamp: FORCE
 	$$(call stamp,$$($(1)_RTL) $$(call sdc_files,$(1),func) tools/synth.tcl tools/tools.mk,$(1) $$($(1)_PARAMETERS) $$($(1)_RTL))
 build/$(1)/synth/synth.v: build/$(1)/synth/stamp
-	$$(call synthesize,$(1),build/$(1)/synth,$$($(1)_RTL),constraints/$(1)_func.sdc,$$($(1)_MACROS),,$$($(1)_PARAMETERS))
+	@$$(call synthesize,$(1),build/$(1)/synth,$$($(1)_RTL),constraints/$(1)_func.sdc,$$($(1)_MACROS),,$$($(1)_PARAMETERS))
 	@grep -E "FLOW-040" build/$(1)/synth/synth.log
 
 # FLOOR PLAN, SCAN, PLACEMENT
 build/$(1)/1_floorplan.stamp: build/$(1)/synth/synth.v FORCE
 	$$(call stamp,$$< $$(call sdc_files,$(1),func) $(FLOOR_PLAN_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl)
 build/$(1)/1_floorplan.odb: build/$(1)/1_floorplan.stamp
-	$$($(1)_ENV) $$(call pnr,flow/common/run_floorplan.tcl,build/$(1)/1_floorplan.log)
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_floorplan.tcl,build/$(1)/1_floorplan.log)
 
 build/$(1)/2_scan.stamp: build/$(1)/1_floorplan.odb FORCE
 	$$(call stamp,$$< flow/common/scan.tcl flow/common/run_scan.tcl flow/common/load.tcl)
 build/$(1)/2_scan.odb: build/$(1)/2_scan.stamp
-	$$($(1)_ENV) $$(call pnr,flow/common/run_scan.tcl,build/$(1)/2_scan.log)
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_scan.tcl,build/$(1)/2_scan.log)
 
 build/$(1)/3_place.stamp: build/$(1)/2_scan.odb FORCE
 	$$(call stamp,$$< flow/common/scan.tcl flow/common/run_place.tcl flow/common/load.tcl flow/$(1)/setup.tcl)
 build/$(1)/3_place.odb: build/$(1)/3_place.stamp
-	$$($(1)_ENV) $$(call pnr,flow/common/run_place.tcl,build/$(1)/3_place.log)
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_place.tcl,build/$(1)/3_place.log)
 	@grep -E "^stage" build/$(1)/3_place.log
 
 build/$(1)/4_repair.stamp: build/$(1)/3_place.odb FORCE
 	$$(call stamp,$$< flow/common/run_repair.tcl flow/common/load.tcl flow/$(1)/eco.tcl)
 build/$(1)/4_repair.odb: build/$(1)/4_repair.stamp
-	$$($(1)_ENV) $$(call pnr,flow/common/run_repair.tcl,build/$(1)/4_repair.log)
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_repair.tcl,build/$(1)/4_repair.log)
 	@grep -E "^stage" build/$(1)/4_repair.log
 
 build/$(1)/5_detail.stamp: build/$(1)/4_repair.odb FORCE
 	$$(call stamp,$$< flow/common/run_detail.tcl flow/common/load.tcl)
 build/$(1)/5_detail.odb: build/$(1)/5_detail.stamp
-	$$($(1)_ENV) $$(call pnr,flow/common/run_detail.tcl,build/$(1)/5_detail.log)
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_detail.tcl,build/$(1)/5_detail.log)
 	@grep -E "^stage" build/$(1)/5_detail.log
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-check $(1)-equiv $(1)-picture
@@ -83,7 +83,7 @@ $(1)-check: build/$(1)/3_place.odb
 
 # PICTURE
 runs/$(1)_placed.png: build/$(1)/5_detail.odb
-	PICTURE_DEF=build/$(1)/5_detail.def PICTURE_PNG=$$@ $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/picture.log)
+	@PICTURE_DEF=build/$(1)/5_detail.def PICTURE_PNG=$$@ $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/picture.log)
 $(1)-picture: runs/$(1)_placed.png
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
@@ -92,7 +92,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 build/synth/wateree/stamp: FORCE
 	$(call stamp,$(wateree_RTL) $(call sdc_files,wateree,func) tools/synth.tcl tools/tools.mk,wateree $(wateree_RTL))
 build/synth/wateree/synth.v: build/synth/wateree/stamp
-	$(call synthesize,wateree,build/synth/wateree,$(wateree_RTL),constraints/wateree_func.sdc,$(wateree_MACROS),$(wateree_BLACKBOXES),)
+	@$(call synthesize,wateree,build/synth/wateree,$(wateree_RTL),constraints/wateree_func.sdc,$(wateree_MACROS),$(wateree_BLACKBOXES),)
 	@grep -E "FLOW-040" build/synth/wateree/synth.log
 
 .PHONY: synth pictures prefetch-sweep ci-flow
@@ -106,14 +106,14 @@ prefetch-sweep:
 	@for depth in 1 2 3 4; do echo "PREFETCH_DEPTH=$$depth: $$(grep -o '[0-9]* cells, [0-9]* of them registers' build/lane_engine/prefetch_$$depth/synth.log)"; done
 build/lane_engine/prefetch_%/synth.v: $(lane_engine_RTL) $(call sdc_files,lane_engine,func) tools/synth.tcl
 	@mkdir -p $(@D)
-	$(call synthesize,lane_engine,$(@D),$(lane_engine_RTL),constraints/lane_engine_func.sdc,$(lane_engine_MACROS),,PREFETCH_DEPTH=$*)
+	@$(call synthesize,lane_engine,$(@D),$(lane_engine_RTL),constraints/lane_engine_func.sdc,$(lane_engine_MACROS),,PREFETCH_DEPTH=$*)
 
 # EQUIVALENCE
 # The netlist of global placement, with scan flops and chains, against the RTL
 define equivalence_rules
 build/$(1)/equiv/3_place.v: build/$(1)/3_place.odb flow/common/write_netlist.tcl
 	@mkdir -p $$(@D)
-	$$($(1)_ENV) FLOW_STAGE=3_place NETLIST_FILE=$$@ $$(call pnr,flow/common/write_netlist.tcl,build/$(1)/equiv/netlist.log)
+	@$$($(1)_ENV) FLOW_STAGE=3_place NETLIST_FILE=$$@ $$(call pnr,flow/common/write_netlist.tcl,build/$(1)/equiv/netlist.log)
 $(1)-equiv: build/$(1)/equiv/3_place.v
 	$$(call equivalence,$(1),build/$(1)/equiv/3_place.v,build/$(1)/synth/stages,build/$(1)/equiv,$$($(1)_PARAMETERS),$$($(1)_RTL),$$($(1)_MACROS))
 endef
@@ -125,20 +125,13 @@ $(foreach partition,$(PARTITIONS),$(eval $(call equivalence_rules,$(partition)))
 ci-flow: lane_engine-check
 ci-equiv: lane_engine-equiv
 
-# Inputs of the early sign-off runs
-LANE_ENGINE_PLACED_DEF = build/lane_engine/3_place.def
-VL_ARBITER_PLACED_DEF = build/vl_arbiter/3_place.def
-WATEREE_EARLY_INPUT = build/synth/wateree/synth.v
-build/lane_engine/3_place.def: build/lane_engine/3_place.odb
-build/vl_arbiter/3_place.def: build/vl_arbiter/3_place.odb
-
 # CLOCK TREE
 # Beyond placement: the tree, then setup and hold against it
 define clock_rules
 build/$(1)/6_clock.stamp: build/$(1)/5_detail.odb FORCE
 	$$(call stamp,$$< flow/common/run_clock.tcl flow/common/load.tcl flow/$(1)/clock.tcl $$(call sdc_files,$(1),func))
 build/$(1)/6_clock.odb: build/$(1)/6_clock.stamp
-	$$($(1)_ENV) $$(call pnr,flow/common/run_clock.tcl,build/$(1)/6_clock.log)
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_clock.tcl,build/$(1)/6_clock.log)
 	@grep -E "^stage" build/$(1)/6_clock.log
 .PHONY: $(1)-clock
 $(1)-clock: build/$(1)/6_clock.odb
