@@ -95,12 +95,12 @@ The status column says open until the run that covers a row has been made and pa
      - open: planning estimate 0.96% VDD, 1.36% VSS against the top's 2.0% (run record Top power grid), sign-off not run
    * - Enqueue starved by pointer writes: see below
      - hang, VL15 blocked
-     - engine pauses refill reads after an enqueue waits a fixed time, top parks doorbells per engine so VL15 passes a stalled engine
+     - engine pauses refill reads after an enqueue has waited 16 cycles, top parks doorbells per engine so VL15 passes a stalled engine
      - ``starvation`` (engine 0 with every QP in pointer file 0, new QPs appended and a VL15 doorbell behind them), pipeline model
      - open
    * - Refill overlaps an enqueue to the same QP: the sum is in flight, not among the sources of the newest copy, and the doorbell's bytes are lost
      - data loss
-     - enqueues and refills in flight are part of the hazard check, and stall or forward
+     - enqueues and refills in flight are part of the hazard check, and the later one stalls until the earlier has left
      - pipeline model with the collision, ``races``
      - open
    * - Byte count overflow: the 23-bit remaining count cannot hold what doorbells may post, and the outcome was undefined
@@ -110,7 +110,7 @@ The status column says open until the run that covers a row has been made and pa
      - open
    * - Weights lost at full rate: see below
      - breaks the VL arbitration rule
-     - arbiter tells an awaiting VL from an empty one, keeps the entry and serves a later eligible entry on its own weight
+     - arbiter tells an awaiting VL from an empty one, keeps the entry and serves a later eligible entry, charged to a debt of that entry's VL that its next turn repays
      - ``arbitration`` (low table 128:64 at full rate, ratio checked)
      - open
    * - Messages merged: a second message of a QP posted before the first has left is described in the same packets
