@@ -137,3 +137,16 @@ build/$(1)/6_clock.odb: build/$(1)/6_clock.stamp
 $(1)-clock: build/$(1)/6_clock.odb
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call clock_rules,$(partition))))
+
+# TIMING BY MODE
+# $(1)-timing STAGE=5_detail: setup and hold of a saved stage in func and shift
+STAGE ?= 5_detail
+define timing_rules
+.PHONY: $(1)-timing
+$(1)-timing: build/$(1)/$$(STAGE).odb
+	@for mode in func shift; do \
+		$$($(1)_ENV) FLOW_STAGE=$$(STAGE) FLOW_MODE=$$$$mode $$(call pnr,flow/common/report_timing.tcl,build/$(1)/timing_$$(STAGE)_$$$$mode.log); \
+		grep -E "^timing" build/$(1)/timing_$$(STAGE)_$$$$mode.log || { tail -5 build/$(1)/timing_$$(STAGE)_$$$$mode.log; exit 1; }; \
+	done
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call timing_rules,$(partition))))
