@@ -2,6 +2,8 @@
 # Equivalence of a placed partition netlist with its RTL.
 # tools/equiv.sh TOP NETLIST STAGES_DIR FOLDER PARAMETERS -- RTL..
 # FOLDER is resolved to its real path, since eqcheck refuses links; inputs go one level below.
+# The RTL leaves some values open (x in unread array rows and idle fields), so an x of the
+# reference may take any value, and both designs start from two clocks of rst_n low.
 set -e
 top=$1 netlist=$2 stages=$3 folder=$4 parameters=$5
 shift 5
@@ -31,7 +33,9 @@ ${GATESYN:-gatesyn} ref --top "$top" $libs $defines --remove-port scan_out \
     for lib in $SLOW_LIBS $MACRO_LIBS; do [ $first = 1 ] || printf ", "; printf "'%s'" "$lib"; first=0; done
     echo "]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: dont_care"
+    echo "reset: {rst_n: 0}"
+    echo "reset_cycles: 2"
     echo "coarse_cells: true"
     echo "clock: ['clk']"
     echo "constants: {scan_en: 0}"
