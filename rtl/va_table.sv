@@ -254,7 +254,7 @@ module va_table #(
 
   always_comb begin
     for (int v = 0; v < 8; v++) begin
-      side_sum[v] = 13'(vl_debt[v]) - $signed({6'd0, last_blocks});
+      side_sum[v] = 13'(vl_debt[v]) - 13'(last_blocks);
     end
   end
 
