@@ -266,15 +266,21 @@ module lane_engine #(
 
   assign wb_high = (32'(wb_count) >= WB_WATERMARK);
 
-  // REFILL ISSUE (R0)
-  // One pop a cycle, round-robin over the lanes. A pop stalls while an
-  // enqueue of the same QP is in flight, and the enqueue waits for a refill.
+  // REFILL PICK AND ISSUE (R0)
+  // The lane to pop is picked round-robin a cycle ahead, from the lanes that
+  // request and are not popped this cycle; their heads cannot change before
+  // the pop. Whether the pop reads the next pointer is decided at the pop,
+  // because an append may have moved the tail meanwhile. A pop stalls while
+  // an enqueue of the same QP is in flight, and an enqueue waits for a pop of
+  // its QP. The bank is read even when the write-back buffer holds the QP.
   logic       enq_starving;
   logic       refill_pause;
-  logic [7:0] r0_requests;
+  logic [7:0] pick_requests;
+  logic       pick_valid;
+  logic [2:0] pick_lane;
+  logic [2:0] pick_pointer;
   logic       r0_valid;
   logic [2:0] r0_lane;
-  logic [2:0] r0_pointer;
   logic       r0_reads;
   logic       r0_stall;
   logic       r0_issue;
@@ -283,37 +289,51 @@ module lane_engine #(
   logic [9:0] e1_qp;
   logic       e2_valid;
 
-  assign refill_pause = !sweep_done || wb_high || enq_starving;
-  assign r0_requests  = refill_pause ? 8'd0 : lane_request;
+  assign refill_pause  = !sweep_done || wb_high || enq_starving;
+  assign pick_requests = lane_request & ~lane_pop;
 
   always_comb begin
-    r0_valid = 1'b0;
-    r0_lane  = '0;
+    pick_valid = 1'b0;
+    pick_lane  = '0;
     for (int i = 7; i >= 0; i--) begin
-      if (r0_requests[3'(r0_pointer + 3'(i))]) begin
-        r0_valid = 1'b1;
-        r0_lane  = 3'(r0_pointer + 3'(i));
+      if (pick_requests[3'(pick_pointer + 3'(i))]) begin
+        pick_valid = 1'b1;
+        pick_lane  = 3'(pick_pointer + 3'(i));
       end
     end
   end
 
-  assign r0_qp    = lane_head_qp[r0_lane];
+  logic       r0_picked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_pointer <= '0;
+      r0_picked    <= 1'b0;
+      r0_lane      <= '0;
+      r0_qp        <= '0;
+    end else begin
+      r0_picked <= pick_valid;
+      if (pick_valid) begin
+        pick_pointer <= pick_lane + 3'd1;
+        r0_lane      <= pick_lane;
+        r0_qp        <= lane_head_qp[pick_lane];
+      end
+    end
+  end
+
+  assign r0_valid = r0_picked && !refill_pause;
   assign r0_reads = lane_pop_reads[r0_lane];
   assign r0_stall = (e1_valid && e1_qp == r0_qp) || (e2_valid && e2_qp == r0_qp);
   assign r0_issue = r0_valid && !r0_stall;
   assign r0_take  = r0_issue && wb_refill_hit;
-  assign r0_sram  = r0_issue && !wb_refill_hit;
+  assign r0_sram  = r0_issue;
 
   for (genvar l = 0; l < 8; l++) begin : g_pop
     assign lane_pop[l] = r0_issue && (r0_lane == 3'(l));
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      r0_pointer <= '0;
-    else if (r0_issue)
-      r0_pointer <= r0_lane + 3'd1;
-  end
+  // The picked lane still requests with the same head
+  assert property (@(posedge clk) disable iff (!rst_n) r0_picked |-> lane_request[r0_lane] && lane_head_qp[r0_lane] == r0_qp);
 
   // REFILL READ (R1) AND LANDING REGISTER
   logic [56:0] store_context;
@@ -387,17 +407,7 @@ module lane_engine #(
   assign e0_sum_after = e0_hit_rem_after + e0_bytes;
   assign e0_overflow  = e0_sum[23];
 
-  // Any lane about to pop the QP holds the enqueue, whichever lane R0 picks
-  logic e0_pop_hazard;
-
-  always_comb begin
-    e0_pop_hazard = 1'b0;
-    for (int l = 0; l < 8; l++)
-      if (r0_requests[l] && lane_head_qp[l] == e0_qp)
-        e0_pop_hazard = 1'b1;
-  end
-
-  assign e0_hazard = e0_pop_hazard
+  assign e0_hazard = (r0_valid && r0_qp == e0_qp)
                   || (r1_valid && r1_qp == e0_qp)
                   || (lr_valid && lr_qp == e0_qp)
                   || (e1_valid && e1_qp == e0_qp)

@@ -71,9 +71,16 @@ module le_offer (
   assign keep_after = {1'b0, deficit} - 16'(blocks);
   assign gain       = {1'b0, deficit} + {2'b00, weight, 6'b0};
   assign gain_after = gain - 16'(blocks);
-  assign covered    = !keep_after[15];
+
+  // Covered is tested as 64 x deficit >= length + header, which skips the
+  // block count's adder on the outcome path
+  logic short_covered;
+
+  assign short_covered = ({deficit, 6'b0} >= 21'(rem[11:0]) + 21'(header));
+  assign covered       = at_least_mtu ? ({1'b0, deficit} >= 16'(full_blocks)) : short_covered;
 
   always_comb begin
+    assert (covered == !keep_after[15]);
     if (covered) begin
       visit_deficit = deficit;
       deficit_next  = keep_after[14:0];

@@ -91,7 +91,10 @@ module le_writeback #(
   assign advance          = hole || (drain_valid && drain_go);
 
   // ALLOCATION FROM THE INPUT STAGE
+  // A staged entry taken by a refill still moves, as a hole, which keeps the
+  // look-up off the allocation.
   logic [2:0]    stage_move;
+  logic [2:0]    stage_taken;
   logic [IW-1:0] move_index [3];
   logic [1:0]    move_total;
   logic [1:0]    stage_total;
@@ -100,7 +103,8 @@ module le_writeback #(
     move_total  = '0;
     stage_total = '0;
     for (int k = 0; k < 3; k++) begin
-      stage_move[k] = held_valid[DEPTH+k] && !(refill_take && refill_match[DEPTH+k]);
+      stage_move[k]  = held_valid[DEPTH+k];
+      stage_taken[k] = refill_take && refill_match[DEPTH+k];
       move_index[k] = wrap(32'(write_pointer) + 32'(move_total));
       move_total    = move_total + 2'(stage_move[k]);
       stage_total   = stage_total + 2'(held_valid[DEPTH+k]);
@@ -134,7 +138,7 @@ module le_writeback #(
 
       for (int k = 0; k < 3; k++) begin
         if (stage_move[k]) begin
-          held_valid[move_index[k]]      <= 1'b1;
+          held_valid[move_index[k]]      <= !stage_taken[k];
           held_qp[move_index[k]]         <= held_qp[DEPTH+k];
           held_context[move_index[k]]    <= held_context[DEPTH+k];
           held_link_valid[move_index[k]] <= held_link_valid[DEPTH+k];
