@@ -15,9 +15,9 @@ WATEREE_CHECK_DEF ?= $(call level_def,wateree)
 CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
-.PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative
-checks: check-slvt check-scan
-checks-negative: check-slvt-negative check-scan-negative
+.PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
+checks: check-slvt check-scan check-xprop
+checks-negative: check-slvt-negative check-scan-negative check-xprop-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -65,3 +65,15 @@ check-scan:
 check-scan-negative:
 	$(call expect_failure,scan,$(SCAN_FLUSH) --def tests/cases/scan_broken/lane_engine.def --chains 2 --work $(CHECKS)/scan/negative,^FAIL scan trace lane_engine: chain from scan_in\[1\] ends after 2 flops)
 	@grep -q "^FAIL scan flush lane_engine scan_in\[0\]" $(CHECKS)/scan_negative.log || { echo "FAIL scan negative: the tied enable went unseen"; exit 1; }
+
+# FOUR-STATE RESET
+# The top's RTL from an unknown state through both resets at their minimum length,
+# idle cycles and a few transfers; 23 items, each of which must pass
+XPROP_RTL = $(wildcard rtl/*.sv) $(wildcard tb/macros/*.v)
+
+check-xprop:
+	sh tools/xcheck.sh $(CHECKS)/xprop/rtl xprop_tb 23 $(XPROP_RTL) scripts/xprop_tb.sv
+
+# A stand-in top whose doorbell ready comes from a flop without reset
+check-xprop-negative:
+	$(call expect_failure,xprop,sh tools/xcheck.sh $(CHECKS)/xprop/negative xprop_tb 23 tests/cases/xprop_unreset/wateree.sv scripts/xprop_tb.sv,^FAIL xprop db_ready: unknown)
