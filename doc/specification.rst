@@ -190,7 +190,7 @@ The lane decides from the precomputed figures in the cycle its outcome is regist
 Refill
 ~~~~~~
 
-The engine issues one refill a cycle, round-robin over the lanes that ask.
+The engine issues one refill a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -198,14 +198,16 @@ The engine issues one refill a cycle, round-robin over the lanes that ask.
 
    * - stage
      - work
+   * - pick
+     - a round-robin over the lanes that ask and are not being popped picks one, and registers it with its list head. The head cannot change before the pop
    * - R0
-     - pop the list head. Its context comes from the write-back buffer when the buffer holds it (the refill then owns that copy), and otherwise from its bank. Its next pointer is read from its file, or taken from a pending link in the write-back buffer
+     - pop the list head, unless refills are paused or an enqueue of the same QP is in flight. Its bank is read in any case, and its context is taken from the write-back buffer instead when the buffer holds it (the refill then owns that copy). Whether the next pointer is read is decided here, since an append may have moved the tail since the pick. The pointer is read from its file, or taken from a pending link in the write-back buffer
    * - R1
      - SRAM read data and SEC-DED decode, into the landing register. The next pointer becomes the list head, so the lane may pop again from the third cycle
    * - land
      - the QP enters the head entry if that is empty or being replaced in this cycle, and otherwise a waiting entry
 
-A refill therefore issued in cycle ``c`` can become the head in cycle ``c + 2``.
+A refill picked in cycle ``c - 1`` therefore pops in ``c`` and can become the head in ``c + 2``.
 
 Enqueue
 ~~~~~~~
@@ -352,9 +354,9 @@ Each engine-lane therefore offers at most one candidate every 5 cycles, and each
 "Ready QPs spread over the engines" is read as every active lane having ready QPs on all four engines.
 Lanes split across engine pairs give 4 engine-lanes and at most 0.8, which the testbench measures as a figure without a goal.
 
-Inside the engine, a visit that ends in cycle ``t`` (the outcome in the engine's input register) puts a waiting entry at the head at once, and the lane asks for a refill from ``t + 1``.
-The lane's next outcome comes in ``t + 5`` at the earliest, and a refill issued in cycle ``c`` can become the head in ``c + 2``, so the refill may issue as late as ``t + 3``.
-That leaves two cycles for the round-robin among lanes and for a stall behind an enqueue of the same QP.
+Inside the engine, a visit that ends in cycle ``t`` (the outcome in the engine's input register) puts a waiting entry at the head at once, and the lane asks for a refill from ``t + 1``, when it can be picked.
+The lane's next outcome comes in ``t + 5`` at the earliest, and a refill that pops in cycle ``c`` can become the head in ``c + 2``, so the pop may come as late as ``t + 3``, one cycle after the earliest.
+That one cycle covers the round-robin among lanes or a stall behind an enqueue of the same QP.
 Refill reads come before enqueue reads and the drain, so they lose no cycle to a bank conflict.
 With ``PREFETCH_DEPTH`` = 1 there is no waiting entry, every visit that ends waits three cycles for the store, and the loop is missed, so the depth is at least 2.
 
