@@ -235,7 +235,7 @@ Every read takes the newest copy, and the queued flag comes from it.
 
 * An entry is the newest copy, so an enqueue to a cached QP updates the entry and reads nothing.
 * The write-back buffer holds at most one copy of a QP, newer than its bank. A refill that reads it takes the copy over, and an enqueue waits until it has drained.
-* An enqueue waits in E0 while the same QP is at the head of any lane's list that asks for a refill, or in R1, the landing register, E1 or E2.
+* An enqueue waits in E0 while the same QP is in R0, R1, the landing register, E1 or E2.
 * A refill waits in R0 while the same QP is in E1 or E2.
 * A pointer read takes a link that is still pending in the write-back buffer instead of the file, which also covers a read and a write of one entry in one cycle, where the file returns the old value.
 
