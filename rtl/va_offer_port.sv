@@ -82,11 +82,25 @@ module va_offer_port (
   logic [15:0] masked_twice;
   logic [15:0] first_twice;
 
+  logic [7:0]  after_last;
+
+  // lanes above the last returned one, then all lanes again
+  always_comb begin
+    after_last = 8'd0;
+    for (int l = 1; l < 8; l++) begin
+      after_last[l] = after_last[l-1] | last_return[l-1];
+    end
+  end
+
   assign return_request = return_enable ? short_offer : 8'd0;
   assign request_twice  = {return_request, return_request};
-  assign masked_twice   = request_twice & {8'hFF, ~(last_return | (last_return - 8'd1))};
-  assign first_twice    = masked_twice & ~(masked_twice - 16'd1);
+  assign masked_twice   = request_twice & {8'hFF, after_last};
   assign return_now     = first_twice[7:0] | first_twice[15:8];
+
+  va_find_first #(.WIDTH(16), .LEVELS(4)) u_return_first (
+    .request (masked_twice),
+    .first   (first_twice)
+  );
 
   function automatic logic [2:0] encode(input logic [7:0] onehot);
     encode = 3'd0;
