@@ -82,10 +82,11 @@ module va_table #(
   logic signed [11:0] arrival_debt;
   logic [11:0]        operand_base;
   logic [11:0]        operand_debt;
-  logic [11:0]        operand_charge;        // inverted, with a carry in of 1
-  logic [11:0]        partial_sum;
-  logic [11:0]        partial_carry;
+  logic [11:0]        operand_charge;
   logic signed [11:0] remaining_now;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]        remaining_less_one;     // its sign alone tells a remaining weight above 0
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign left_debt = (remaining >= 12'sd0) ? 12'sd0 : ((13'(remaining) < FLOOR) ? 12'(FLOOR) : remaining);
 
@@ -100,32 +101,11 @@ module va_table #(
   end
 
   // The sum stays within -2,047 and 255, so 12 bits hold it and its value less one.
-  assign operand_base   = last_arrive ? {4'd0, arrival_weight} : remaining;
-  assign operand_debt   = last_arrive ? arrival_debt : 12'd0;
-  assign operand_charge = ~((last_stay || last_arrive) ? {5'd0, last_blocks} : 12'd0);
-  assign partial_sum    = operand_base ^ operand_debt ^ operand_charge;
-  assign partial_carry  = {(operand_base[10:0] & operand_debt[10:0])
-                           | (operand_base[10:0] & operand_charge[10:0])
-                           | (operand_debt[10:0] & operand_charge[10:0]), 1'b0};
-
-  va_prefix_adder #(.WIDTH(12)) u_remaining (
-    .a        (partial_sum),
-    .b        (partial_carry),
-    .carry_in (1'b1),
-    .sum      (remaining_now)
-  );
-
-  // The same sum less one, whose sign alone tells a remaining weight above 0.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0] remaining_less_one;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  va_prefix_adder #(.WIDTH(12)) u_positive (
-    .a        (partial_sum),
-    .b        (partial_carry),
-    .carry_in (1'b0),
-    .sum      (remaining_less_one)
-  );
+  assign operand_base       = last_arrive ? {4'd0, arrival_weight} : remaining;
+  assign operand_debt       = last_arrive ? arrival_debt : 12'd0;
+  assign operand_charge     = (last_stay || last_arrive) ? {5'd0, last_blocks} : 12'd0;
+  assign remaining_now      = operand_base + operand_debt - operand_charge;
+  assign remaining_less_one = operand_base + operand_debt + ~operand_charge;
 
   logic pointer_eligible;
   logic pointer_awaiting;
@@ -188,19 +168,23 @@ module va_table #(
     end
   end
 
-  va_first_vl u_vl_after (
-    .request  (request_after),
-    .entry_vl (entry_vl_index),
-    .any      (any_after),
-    .first_vl (next_vl_after)
-  );
+  // level k holds 64 >> k nodes, each the lower requesting half of its pair
+  function automatic logic [3:0] first_vl(input logic [63:0] requests, input logic [63:0][2:0] vls);
+    logic [63:0]      node_any;
+    logic [63:0][2:0] node_vl;
+    node_any = requests;
+    node_vl  = vls;
+    for (int k = 1; k < 7; k++) begin
+      for (int n = 0; n < (64 >> k); n++) begin
+        node_vl[n]  = node_any[2*n] ? node_vl[2*n] : node_vl[2*n+1];
+        node_any[n] = node_any[2*n] | node_any[2*n+1];
+      end
+    end
+    first_vl = {node_any[0], node_vl[0]};
+  endfunction
 
-  va_first_vl u_vl_any (
-    .request  (request),
-    .entry_vl (entry_vl_index),
-    .any      (any_eligible),
-    .first_vl (next_vl_any)
-  );
+  assign {any_after, next_vl_after} = first_vl(request_after, entry_vl_index);
+  assign {any_eligible, next_vl_any} = first_vl(request, entry_vl_index);
 
   // DECISION
   // The current entry keeps the pointer while its VL only waits for the next

@@ -31,31 +31,11 @@ module va_vl_credit (
   // Both candidates for the next credit state are formed before the update
   // selects one: the new limit less FCTBS and the charge, or the old state
   // less the charge.
-  logic [11:0] charge_inverted;
   logic [11:0] kept;
-  logic [11:0] fresh_sum;
-  logic [11:0] fresh_carry;
   logic [11:0] fresh;
 
-  assign charge_inverted = ~12'(charge);
-  assign fresh_sum       = update_limit ^ ~sent ^ charge_inverted;
-  assign fresh_carry     = {(update_limit[10:0] & ~sent[10:0])
-                            | (update_limit[10:0] & charge_inverted[10:0])
-                            | (~sent[10:0] & charge_inverted[10:0]), 1'b1};
-
-  va_prefix_adder #(.WIDTH(12)) u_kept (
-    .a        (available),
-    .b        (charge_inverted),
-    .carry_in (1'b1),
-    .sum      (kept)
-  );
-
-  va_prefix_adder #(.WIDTH(12)) u_fresh (
-    .a        (fresh_sum),
-    .b        (fresh_carry),
-    .carry_in (1'b1),
-    .sum      (fresh)
-  );
+  assign kept  = available - 12'(charge);
+  assign fresh = update_limit - sent - 12'(charge);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,28 +61,12 @@ module va_vl_credit (
   // being chosen, so that only a 7-bit compare follows the winner's blocks.
   logic [3:0]      cover_alone;
   logic [3:0]      cover_after;
-  logic [3:0][9:0] margin_sum;
-  logic [3:0][9:0] margin_carry;
   logic [3:0][9:0] margin;                    // FCCL - FCTBS bits [8:0] less the charge and the offer
-  logic [9:0]      charge_inverted_short;
 
-  assign charge_inverted_short = ~10'(charge);
-
-  for (genvar e = 0; e < 4; e++) begin : g_margin
-    logic [9:0] offer_inverted;
-
-    assign offer_inverted  = ~10'(offer_blocks[e]);
-    assign margin_sum[e]   = {1'b0, available[8:0]} ^ charge_inverted_short ^ offer_inverted;
-    assign margin_carry[e] = {(available[8:0] & charge_inverted_short[8:0])
-                              | (available[8:0] & offer_inverted[8:0])
-                              | (charge_inverted_short[8:0] & offer_inverted[8:0]), 1'b1};
-
-    va_prefix_adder #(.WIDTH(10)) u_margin (
-      .a        (margin_sum[e]),
-      .b        (margin_carry[e]),
-      .carry_in (1'b1),
-      .sum      (margin[e])
-    );
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      margin[e] = {1'b0, available[8:0]} - 10'(charge) - 10'(offer_blocks[e]);
+    end
   end
 
   always_comb begin
