@@ -108,7 +108,7 @@ Rules for the queue manager:
 * The outstanding bytes of one QP belong to one message. The queue manager posts the next message of a QP only after the descriptor with ``last`` = 1 of the previous one has left on ``desc_*``. Two messages that are merged would be described as one packet.
 * Doorbells of one QP are taken in the order they are posted. The order between QPs is free.
 
-``db_ready`` is 0 while the core is in reset, while the tables are swept after it, while ``CTRL.INTAKE_EN`` is 0, and while the engine that owns the doorbell's QP cannot take an enqueue.
+``db_ready`` is 0 while the core is in reset, while the tables are swept after it, while ``CTRL.INTAKE_EN`` is 0, and while the doorbell at the head of the intake belongs to an engine whose six queue places (two parking, four dispatch) are full. Doorbells for other engines and for VL15 are not held back before that.
 
 Descriptor
 ~~~~~~~~~~
@@ -151,7 +151,7 @@ A transfer with ``cr_valid`` = 1 sets the flow-control credit limit (FCCL) of da
 Updates for VL 8 to 15 are ignored, since VL15 is not flow-controlled.
 Both FCCL and the total blocks sent (FCTBS) of every data VL are 0 after the core reset.
 A packet of ``B`` blocks on VL ``v`` may be issued only when ``(FCCL[v] - (FCTBS[v] + B)) mod 4096 <= 2048``, and its issue adds ``B`` to ``FCTBS[v]`` modulo 4,096.
-An update takes effect for decisions from the fourth cycle after its transfer. A decision in the cycles before uses the earlier limit, so an update never lets more blocks go than the newer limit allows.
+An update takes effect for decisions from the fourth cycle after its transfer, or from the eighth in the first eight cycles after the core reset. An update presented while ``rst_n`` is 0 may be taken or ignored. A decision in the cycles before uses the earlier limit, so an update never lets more blocks go than the newer limit allows.
 
 Scheduling
 ~~~~~~~~~~
@@ -198,11 +198,11 @@ Fields not listed read 0 and ignore writes.
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] sweep done. [7:4] pointer store fatal error, one bit per engine, held until the core reset
+     - [0] sweep done, which reads 1 since accesses during the sweep fail. [7:4] pointer store fatal error, one bit per engine, held until the core reset
    * - 0x00C
      - ``ERR_INJECT``
      - RW
-     - [1:0] engine. [2] store: 0 context, 1 next pointer. [3] 0 single-bit, 1 double-bit error. [4] arm: the next write to that store of that engine takes the error, and the bit then clears. [8] attribute parity: the next ``ATTR_DATA`` write stores the wrong parity, and the bit then clears
+     - [1:0] engine. [2] store: 0 context, 1 next pointer. [3] 0 single-bit, 1 double-bit error. [4] inject: a write with this bit set sends the error to that store of that engine, which puts it into its next write. The bit reads 0. [8] attribute parity: the next ``ATTR_DATA`` write stores the wrong parity, and the bit then clears
    * - 0x010
      - ``ATTR_INDEX``
      - RW
@@ -264,7 +264,7 @@ Fields not listed read 0 and ignore writes.
      - RW
      - entry ``i`` of the low table (reset: entries 0 to 7 name VL 0 to 7 with weight 64, the rest 0)
 
-Counters saturate at 0xFFFF, and any write clears them.
+Counters saturate at 0xFFFF, and any write clears them. A clearing write and an event less than three cycles apart are in free order.
 A write to a table entry, ``SL2VL``, ``HIGH_LIMIT`` or an attribute record under traffic takes effect for the doorbells and decisions that follow its completion. Those in flight use either value.
 
 Partition ports
@@ -430,5 +430,5 @@ While ``rst_n`` is 0, ``db_ready`` and ``desc_valid`` are 0 within gate delays o
 
 A reset of one domain alone:
 
-* ``rst_n`` alone, with an APB access waiting on the core: the access completes with ``apb_pslverr`` = 1, and a write may or may not take effect. Accesses during the reset and the sweep complete with ``apb_pslverr`` = 1.
+* ``rst_n`` alone, with an APB access waiting on the core: the access completes with ``apb_pslverr`` = 1, and a write may or may not take effect. An access whose acknowledge had already crossed to the APB side when ``rst_n`` fell completes with its own result. Accesses during the reset and the sweep complete with ``apb_pslverr`` = 1.
 * ``apb_presetn`` alone, with an access being carried out in the core: the access in the core completes or is dropped whole, never in part. The core is otherwise unaffected, and traffic goes on.
