@@ -70,8 +70,8 @@ Doorbell path
    A malformed doorbell is dropped and counted.
    A QP 0 doorbell goes to the VL15 queue, with its block count worked out there (at most 256 + 127 bytes, so six blocks).
    Any other doorbell goes to the two-entry parking queue of its engine, whose ready is registered.
-   Each engine has its own parking queue, so doorbells for a stalled engine wait there, and those behind them for other engines and for VL15 go on.
-   Only a third doorbell for the same stalled engine holds the skid buffer, and the engine's bounded enqueue wait (section Write-back buffer and banks) ends that.
+   Each engine has its own parking queue, so doorbells for a stalled engine wait there and in its dispatch queue, and those behind them for other engines and for VL15 go on.
+   Only when all of that engine's places are full does the head of the skid buffer wait, and the engine's bounded enqueue wait (section Write-back buffer and banks) ends that.
 #. A round-robin over the four parking queues issues one attribute read a cycle.
    QP bit [11] selects the SRAM, bits [10:3] the word and bits [2:0] the 16-bit record (SL, weight, MTU code, parity).
 #. One cycle later the record is selected and registered.
