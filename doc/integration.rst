@@ -87,7 +87,7 @@ The queue manager drives ``db_*`` under these rules of the Wateree-VLS interface
 * ``bytes`` is at most 8,388,607, a QP 0 doorbell at most 256, and ``header`` is the QP's header and CRC bytes per packet.
 
 A doorbell that breaks a rule is dropped and counted, except a merged second message, which the block cannot detect and describes with the first.
-``db_ready`` also falls while the engine that owns the head doorbell cannot take an enqueue, so the queue manager must not assume a fixed rate.
+``db_ready`` also falls while the doorbell at the head of the intake belongs to an engine whose queue places are full, so the queue manager must not assume a fixed rate.
 
 Packet builder
 --------------
