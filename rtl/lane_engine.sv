@@ -417,8 +417,24 @@ module lane_engine #(
 
   assign e0_active        = head_valid && sweep_done;
   assign e0_drop_parity   = e0_active && !e0_parity_ok;
-  assign e0_apply         = e0_active && e0_parity_ok && !e0_hazard && e0_hit && !e0_busy && !e0_overflow;
-  assign e0_drop_overflow = e0_active && e0_parity_ok && !e0_hazard && e0_hit && !e0_busy && e0_overflow;
+  // The overflow test of a cached QP is registered a cycle ahead, which keeps
+  // the adder off the apply decision. The QP's bytes can only fall in that
+  // cycle, through a grant, so the test is never too lenient.
+  logic fit_checked;
+  logic overflow_checked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_checked      <= 1'b0;
+      overflow_checked <= 1'b0;
+    end else begin
+      fit_checked      <= e0_active && !head_pop && e0_hit && !e0_overflow;
+      overflow_checked <= e0_active && !head_pop && e0_hit && e0_overflow;
+    end
+  end
+
+  assign e0_apply         = e0_active && e0_parity_ok && !e0_hazard && e0_hit && !e0_busy && fit_checked;
+  assign e0_drop_overflow = e0_active && e0_parity_ok && !e0_hazard && e0_hit && !e0_busy && overflow_checked;
   assign e0_issue         = e0_active && e0_parity_ok && !e0_hazard && !e0_hit && !wb_high && !wb_enq_hit && !r0_sram;
   assign e0_sram          = e0_issue;
   assign head_pop         = e0_drop_parity || e0_apply || e0_drop_overflow || e0_issue;

@@ -86,6 +86,9 @@ module le_lane #(
   logic [9:0]  list_tail;
   logic [CW-1:0] inflight;
 
+  logic                  hit_head;
+  logic [WAIT_DEPTH-1:0] hit_wait;
+
   // OUTCOME OF THE HEAD
   logic [22:0] x_rem;
   logic [14:0] x_deficit;
@@ -127,8 +130,25 @@ module le_lane #(
     .deficit_next  (a_deficit_next)
   );
 
+  // The covered test of the head's next packet is registered a cycle ahead.
+  // Its inputs change when the head is loaded, which a grant never follows in
+  // the next cycle, or when a doorbell updates the head. A grant in the cycle
+  // after such a doorbell ends the visit, with the deficit kept.
+  logic covered_ahead;
+  logic covered_fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      covered_ahead <= 1'b0;
+      covered_fresh <= 1'b0;
+    end else begin
+      covered_ahead <= a_covered;
+      covered_fresh <= !(enq_apply && hit_head);
+    end
+  end
+
   assign emptied   = grant && (head_rem_after == '0);
-  assign go_on     = grant && !emptied && a_covered;
+  assign go_on     = grant && !emptied && covered_ahead && covered_fresh;
   assign end_visit = outcome && !emptied && !go_on;
 
   // A lane whose QPs all sit in the prefetch rotates them there, with no store round trip
@@ -187,8 +207,6 @@ module le_lane #(
   assign take_b       = ((emptied || (end_visit && !rotate_in_head)) && b_valid) || promote_idle;
 
   // ENQUEUE LOOKUP
-  logic                  hit_head;
-  logic [WAIT_DEPTH-1:0] hit_wait;
 
   always_comb begin
     hit_head          = head_valid && (head_entry_qp == enq_qp);
@@ -403,6 +421,10 @@ module le_lane #(
 
   // A QP in the ready list is marked queued in its context
   assert property (@(posedge clk) disable iff (!rst_n) land_valid |-> land_context[56]);
+
+  // A loaded head is never granted in the next cycle, so the registered covered test is current
+  assert property (@(posedge clk) disable iff (!rst_n) (take_a || take_b) |=> !grant);
+  assert property (@(posedge clk) disable iff (!rst_n) (grant && covered_fresh) |-> covered_ahead == a_covered);
 
   // Deficit below the largest quantum plus one largest packet
   assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_deficit < 15'd16386 && head_deficit_after <= head_deficit);
