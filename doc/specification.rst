@@ -180,6 +180,7 @@ Grants and returns are registered at the engine's pins one-hot by lane, which ke
 The lane decides from the precomputed figures in the cycle its outcome is registered, so the slot changes on the next edge.
 
 * A grant whose QP has bytes left and whose deficit still covers its next packet keeps the QP at the head with a new offer.
+  The covered test is registered a cycle ahead, and a doorbell applied to the head makes it stale for one cycle, so a grant in the cycle after such a doorbell ends the visit, with the deficit kept.
 * A grant that empties the QP writes its context back with the queued flag, bytes and deficit cleared, and the next entry becomes the head.
 * Any other grant, and every return, ends the visit.
   The QP's cached context is written back with its deficit and bytes, the QP is linked at its list's tail, and the next entry becomes the head.
