@@ -81,6 +81,15 @@ $(1)-check: build/$(1)/3_place.odb
 		grep -q "^check $$$$mode: constraints" build/$(1)/check_$$$$mode.log || exit 1; \
 	done
 
+# The same check must fail on constraints with known faults
+.PHONY: $(1)-check-negative
+$(1)-check-negative: build/$(1)/3_place.odb
+	@$$($(1)_ENV) FLOW_STAGE=3_place FLOW_MODE=func FLOW_CHECK_FAULTS=tests/cases/flow_check_faults.sdc \
+		$$(call pnr,flow/common/check.tcl,build/$(1)/check_negative.log) && { echo "check passed on faulty constraints"; exit 1; } || true
+	@grep -q "constraint matches nothing: get_ports no_such_port" build/$(1)/check_negative.log
+	@grep -qE "output port.* missing set_output_delay" build/$(1)/check_negative.log
+	@echo "check fails on faulty constraints, as it must"
+
 # PICTURE
 runs/$(1)_placed.png: build/$(1)/5_detail.odb
 	@PICTURE_DEF=build/$(1)/5_detail.def PICTURE_PNG=$$@ $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/picture.log)
@@ -122,7 +131,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call equivalence_rules,$(partition)))
 # CONTINUOUS INTEGRATION
 # The lane engine through global placement with its checks, and its netlist against the RTL
 .PHONY: ci-equiv
-ci-flow: lane_engine-check
+ci-flow: lane_engine-check lane_engine-check-negative
 ci-equiv: lane_engine-equiv
 
 # CLOCK TREE

@@ -14,6 +14,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 read_sdc constraints/${design}_$mode.sdc
+if {[info exists ::env(FLOW_CHECK_FAULTS)]} { read_sdc $::env(FLOW_CHECK_FAULTS) }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # UNCONSTRAINED ENDPOINTS
