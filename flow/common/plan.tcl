@@ -5,7 +5,7 @@
 set le_width 194.4
 set le_height 71.28
 set va_width 151.2
-set va_height 45.36
+set va_height 41.04
 
 # Placement in the top, relative to the west edge of the west engines. The engines of one
 # row are 4.32 um apart and the arbiter is centred under the gap between them.
