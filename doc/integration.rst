@@ -2,7 +2,7 @@ Wateree-VLS integration notes
 =============================
 
 Wateree-VLS is the QP-to-VL transmit scheduler of one port of the host channel adapter, so the chip holds two copies.
-Each copy is a hard block in ASAP7 for 850 MHz, 416.88 x 205.20 um, with its power on M8 and M9.
+Each copy is a hard block in ASAP7 for 850 MHz, 416.88 x 200.88 um, with its power on M8 and M9.
 Its ports, formats, registers and resets are given in the Wateree-VLS interface, and its design in the Wateree-VLS specification.
 These notes give what the chip needs to place, connect and time the block.
 
@@ -43,7 +43,7 @@ Pins
    * - edge
      - ports
      - faces
-   * - west, within the middle row (y from 73.44 to 131.76 um), M6
+   * - west, within the middle row (y from 73.44 to 127.44 um), M6
      - ``db_*``
      - host queue manager
    * - east, within the middle row, M6

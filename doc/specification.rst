@@ -481,20 +481,20 @@ The floorplan scripts now set larger outlines on the same grids.
      - 125.28 x 36.72
    * - outline in the floorplan scripts, um
      - 194.40 x 71.28 (45 x 4.32 by 33 x 2.16)
-     - 151.20 x 45.36 (35 x 4.32 by 21 x 2.16)
+     - 151.20 x 41.04 (35 x 4.32 by 19 x 2.16)
    * - outline area, um2
      - 13,857
-     - 6,858
+     - 6,205
    * - cell area that fills it to 56%, um2
      - 4,389 (about 34,600 cells)
-     - 3,607 (about 28,400 cells)
+     - 3,241 (about 25,500 cells)
 
 Utilization counts the cells and macros inside each outline.
 The partitions start at 56% because the die is cost-bound, and the project's own floorplan check measures it.
 The engine's height holds the 42 um context SRAMs and a strip of logic along its inner edge, and the arbiter's holds the 28 um FIFO macro with its halos and rows of logic above and below.
 The top's own cells (12,000 estimated, 1,524 um2) and its two attribute SRAMs (2,809 um2) sit in the middle row, the channels and the west column.
 
-The arbiter's outline was set from its synthesis, and placement put it at 53% (commit 08f30fb).
+The arbiter's outline was set from its synthesis, and global placement put it at 57% (commit 16a85bb).
 
 .. note:: value from the first synthesis: the cell counts behind the present outlines, and the utilization that the floorplan check measures in each.
 
@@ -521,12 +521,12 @@ The die follows from the rows and columns.
      -
    * - two engine rows, the arbiter row and two row channels
      -
-     - 2 x 71.28 + 45.36 + 2 x 6.48
+     - 2 x 71.28 + 41.04 + 2 x 6.48
    * - die
      - 416.88
-     - 205.20
+     - 200.88
 
-The die is 85,544 um2, with a ratio of 2.03:1.
+The die is 83,743 um2, with a ratio of 2.08:1.
 
 Placement
 ~~~~~~~~~
