@@ -64,23 +64,29 @@ module le_offer (
   // DEFICIT
   // The quantum is added only when the deficit does not cover the packet, and
   // never less than the packet is granted, so every visit sends one packet.
+  // For a short packet, d - ceil(x / 64) is taken as floor((64 d - x) / 64),
+  // one subtraction in bytes instead of the block adder and a subtraction.
+  logic [15:0] keep_full;
+  logic [15:0] gain_full;
+  logic [21:0] keep_short;
+  logic [21:0] gain_short;
+  logic        unused_fraction;
   logic [15:0] keep_after;
-  logic [15:0] gain;
   logic [15:0] gain_after;
+  logic [15:0] gain;
 
-  assign keep_after = {1'b0, deficit} - 16'(blocks);
+  assign keep_full  = {1'b0, deficit} - 16'(full_blocks);
   assign gain       = {1'b0, deficit} + {2'b00, weight, 6'b0};
-  assign gain_after = gain - 16'(blocks);
-
-  // Covered is tested as 64 x deficit >= length + header, which skips the
-  // block count's adder on the outcome path
-  logic short_covered;
-
-  assign short_covered = ({deficit, 6'b0} >= 21'(rem[11:0]) + 21'(header));
-  assign covered       = at_least_mtu ? ({1'b0, deficit} >= 16'(full_blocks)) : short_covered;
+  assign gain_full  = gain - 16'(full_blocks);
+  assign keep_short = {1'b0, deficit, 6'b0} - 22'(rem[11:0]) - 22'(header);
+  assign gain_short = {1'b0, deficit, 6'b0} + {2'b00, weight, 12'b0} - 22'(rem[11:0]) - 22'(header);
+  assign unused_fraction = ^{keep_short[5:0], gain_short[5:0]};
+  assign keep_after = at_least_mtu ? keep_full : keep_short[21:6];
+  assign gain_after = at_least_mtu ? gain_full : gain_short[21:6];
+  assign covered    = !keep_after[15];
 
   always_comb begin
-    assert (covered == !keep_after[15]);
+    assert (keep_after == {1'b0, deficit} - 16'(blocks));
     if (covered) begin
       visit_deficit = deficit;
       deficit_next  = keep_after[14:0];
