@@ -18,15 +18,20 @@ model-messages:
 	$(MODEL_CHECK) model/murphi/messages.m 5 "QP in at most one list place" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/messages.m 6 "every QP drains" $(MODEL_BUILD)
 
+# pipeline model: collisions on one lane of three QPs, then the other lanes
+# with two QPs for the enqueue wait and the write-back bound
 model-pipeline:
 	@command -v rumur > /dev/null || { echo "FAIL model: rumur not installed (apt package rumur)"; exit 1; }
 	$(MODEL_CHECK) model/murphi/pipeline.m 0 "" $(MODEL_BUILD)
-	$(MODEL_CHECK) model/murphi/pipeline.m 1 "bytes conserved" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/pipeline.m 0 "" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1
+	$(MODEL_CHECK) model/murphi/pipeline.m 1 "QP in at most one list place" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 2 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 3 "store list well formed" $(MODEL_BUILD)
-	$(MODEL_CHECK) model/murphi/pipeline.m 4 "enqueue waits without bound" $(MODEL_BUILD)
-	$(MODEL_CHECK) model/murphi/pipeline.m 5 "refill of a QP that is not queued" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/pipeline.m 4 "enqueue waits without bound" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1
+	$(MODEL_CHECK) model/murphi/pipeline.m 5 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 6 "bytes conserved" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/pipeline.m 7 "bytes conserved" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/pipeline.m 8 "bytes conserved" $(MODEL_BUILD)
 
 model-ref:
 	python3 -m pytest -q model/test_wateree_ref.py

@@ -1,13 +1,15 @@
 #!/bin/sh
-# Usage: check.sh MODEL.m VARIANT EXPECTED BUILD_DIR
+# Usage: check.sh MODEL.m VARIANT EXPECTED BUILD_DIR [LABEL NAME=VALUE ...]
 # Variant 0 must pass. Any other variant must fail with EXPECTED in its error line.
+# LABEL names a configuration whose constants NAME are set to VALUE.
 set -u
 
 model=$1
 variant=$2
 expected=$3
 build=$4
-name=$(basename "$model" .m)_v$variant
+label=${5:-}
+name=$(basename "$model" .m)${label:+_$label}_v$variant
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-2}
 # variants run on one thread, so the first error found is always the same
@@ -19,6 +21,16 @@ if ! grep -q "^  VARIANT : $variant;" "$build/$name.m"; then
   echo "FAIL $name: no VARIANT constant in $model"
   exit 1
 fi
+[ $# -gt 5 ] && shift 5 || shift $#
+for setting in "$@"; do
+  constant=${setting%%=*}
+  value=${setting#*=}
+  sed -i "s/^  $constant : [0-9]*;/  $constant : $value;/" "$build/$name.m"
+  if ! grep -q "^  $constant : $value;" "$build/$name.m"; then
+    echo "FAIL $name: no constant $constant in $model"
+    exit 1
+  fi
+done
 
 rumur --quiet --threads "$threads" --deadlock-detection off --value-type int16_t \
   --pack-state off --colour off -o "$build/$name.c" "$build/$name.m" || { echo "FAIL $name: rumur"; exit 1; }

@@ -1,27 +1,28 @@
--- One lane engine's pipeline, cycle by cycle, for one lane of three QPs.
--- Every rule firing is one clock cycle.  Each cycle reads the registers as
--- they were at its start (state) and writes their next values (next).
+-- One lane engine's pipeline, cycle by cycle: one lane of three QPs in full,
+-- the other lanes as a source of refill reads and returns.  Every rule firing
+-- is one clock cycle, which reads the registers as they were at its start
+-- (s) and writes their next values (n).
 
 const
-  VARIANT : 0;        -- 0 is the design, 1 to 6 are rejected rules that must fail
+  VARIANT : 0;        -- 0 is the design, 1 to 8 are rejected rules that must fail
 
   QPS : 3;
-  DEPTH : 2;          -- prefetch entries
   MAX_BYTES : 2;
-  WB_DEPTH : 3;
+  WB_DEPTH : 8;       -- watermark, 2 entries of each of two lanes, 2 for the enqueue pipeline
   WATERMARK : 2;
-  PAUSE_AFTER : 2;    -- enqueue wait that pauses refills
-  WAIT_BOUND : 6;
+  STARVE : 2;         -- enqueue wait that pauses refills
+  WAIT_BOUND : 7;
+  OTHER_LANES : 0;    -- 1 adds the other lanes, run with QPS at 2
   OTHER_OFFERS : 2;   -- offers of the other lanes, every one of them returned
 
-  NIL : QPS;
+  NIL : QPS;          -- no QP, or a write-back of another lane
 
 type
   qp_t : 0..QPS-1;
   pointer_t : 0..QPS;
   bytes_t : 0..MAX_BYTES;
-  slot_t : 0..DEPTH-1;
   wb_index_t : 0..WB_DEPTH-1;
+  wb_find_t : 0..WB_DEPTH;   -- WB_DEPTH when not found
   outcome_t : enum { NO_OUTCOME, GRANT_IN, RETURN_IN };
   other_t : enum { OTHER_IDLE, OTHER_RETURN, OTHER_REFILL };
 
@@ -34,69 +35,63 @@ type
     valid : boolean;
     qp : qp_t;
     bytes : bytes_t;
-    dirty : boolean;    -- changed since it was read from the store
-    fresh : boolean;    -- loaded this cycle, so not yet seen by the arbiter
+    fresh : boolean;    -- offer loaded this cycle, no outcome for it yet
   end;
 
   write_back_t : record
+    qp : pointer_t;     -- NIL for another lane's QP
+    context : context_t;
+    has_context : boolean;
+    link_valid : boolean;
+    link_from : qp_t;
+  end;
+
+  stage_t : record
+    valid : boolean;
     qp : qp_t;
     context : context_t;
   end;
 
   engine_t : record
-    -- context store, single port, one bank
     sram : array [qp_t] of context_t;
+    pointer : array [qp_t] of pointer_t;
     wb_count : 0..WB_DEPTH;
     wb : array [wb_index_t] of write_back_t;
 
-    -- next pointers and the store part of the lane list
-    next : array [qp_t] of pointer_t;
-    head : pointer_t;
-    tail : pointer_t;
-    count : 0..QPS;
+    -- lane: head entry, one waiting entry, list ends
+    head : entry_t;
+    waiting : entry_t;
+    list_valid : boolean;
+    head_pending : boolean;
+    list_head : pointer_t;
+    list_tail : pointer_t;
 
-    -- prefetch, entry 0 drives the candidate
-    entry : array [slot_t] of entry_t;
+    -- refill R1 and landing register
+    r1 : stage_t;
+    r1_reads : boolean;
+    r1_next : pointer_t;
+    landing : stage_t;
 
-    -- refill in flight
-    refill_busy : boolean;
-    refill_qp : qp_t;
-    refill_context : context_t;
-    refill_next : pointer_t;
-
-    -- enqueue stages
-    lookup_busy : boolean;
-    lookup_qp : qp_t;
-    modify_busy : boolean;
-    modify_qp : qp_t;
-    modify_context : context_t;
+    -- enqueue E0, E1, E2
+    e0 : stage_t;
+    e1 : stage_t;
+    e2 : stage_t;
     wait : 0..WAIT_BOUND;
 
-    -- other lanes, starved of credits
     other_offers : 0..OTHER_OFFERS;
+    other_turn : boolean;
 
-    -- bytes accepted and not yet granted
-    owed : array [qp_t] of bytes_t;
+    owed : array [qp_t] of bytes_t;   -- bytes taken and not yet granted
   end;
 
 var
   state : engine_t;
 
--- LOOKUP HELPERS
-function prefetch_slot(e : engine_t; q : qp_t) : pointer_t;
+-- LOOK-UPS
+function wb_copy(var e : engine_t; q : qp_t) : wb_find_t;
+var found : wb_find_t;
 begin
-  for i : slot_t do
-    if e.entry[i].valid then
-      if e.entry[i].qp = q then return i; endif;
-    endif;
-  endfor;
-  return NIL;
-end;
-
-function wb_slot(e : engine_t; q : qp_t) : pointer_t;
-var found : pointer_t;
-begin
-  found := NIL;
+  found := WB_DEPTH;
   for i : wb_index_t do
     if i < e.wb_count then
       if e.wb[i].qp = q then found := i; endif;
@@ -105,401 +100,481 @@ begin
   return found;
 end;
 
-function valid_entries(e : engine_t) : 0..DEPTH;
-var n : 0..DEPTH;
+function wb_link(var e : engine_t; q : qp_t) : wb_find_t;
+var found : wb_find_t;
 begin
-  n := 0;
-  for i : slot_t do
-    if e.entry[i].valid then n := n + 1; endif;
-  endfor;
-  return n;
-end;
-
-function places(e : engine_t; q : qp_t) : 0..QPS + DEPTH + 1;
-var n : 0..QPS + DEPTH + 1;
-var p : pointer_t;
-begin
-  n := 0;
-  for i : slot_t do
-    if e.entry[i].valid then
-      if e.entry[i].qp = q then n := n + 1; endif;
-    endif;
-  endfor;
-  -- a refill in flight still holds the store head
-  if e.refill_busy & e.refill_qp = q then n := n + 1; endif;
-  if e.count > 0 then
-    p := e.head;
-    for i : 0..QPS-1 do
-      if i < e.count & p != NIL then
-        if p = q & !(i = 0 & e.refill_busy) then n := n + 1; endif;
-        if i + 1 < e.count then
-          if isundefined(e.next[p]) then
-            p := NIL;
-          else
-            p := e.next[p];
-          endif;
-        endif;
+  found := WB_DEPTH;
+  for i : wb_index_t do
+    if i < e.wb_count then
+      if e.wb[i].link_valid then
+        if e.wb[i].link_from = q then found := i; endif;
       endif;
-    endfor;
-  endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+function next_of(var e : engine_t; q : qp_t) : pointer_t;
+var i : wb_find_t;
+begin
+  i := wb_link(e, q);
+  if i != WB_DEPTH then return e.wb[i].qp; endif;
+  if isundefined(e.pointer[q]) then return NIL; endif;
+  return e.pointer[q];
+end;
+
+function list_start(var e : engine_t) : pointer_t;
+begin
+  if !e.list_valid then return NIL; endif;
+  if e.head_pending then return e.r1_next; endif;
+  return e.list_head;
+end;
+
+-- Walks the store list, NIL when it is broken
+function in_list(var e : engine_t; q : qp_t) : 0..QPS + 1;
+var p : pointer_t;
+var n : 0..QPS + 1;
+var done : boolean;
+begin
+  n := 0;
+  p := list_start(e);
+  done := !e.list_valid;
+  for i : 0..QPS do
+    if !done then
+      if p = NIL then return QPS + 1; endif;
+      if p = q then n := n + 1; endif;
+      if p = e.list_tail then
+        done := true;
+      else
+        p := next_of(e, p);
+      endif;
+    endif;
+  endfor;
+  if !done then return QPS + 1; endif;
   return n;
 end;
 
-function store_well_formed(e : engine_t) : boolean;
-var p : pointer_t;
+function list_well_formed(var e : engine_t) : boolean;
 begin
-  if e.count = 0 then return true; endif;
-  if e.head = NIL | e.tail = NIL then return false; endif;
-  p := e.head;
-  for i : 0..QPS-1 do
-    if i + 1 < e.count then
-      if isundefined(e.next[p]) then return false; endif;
-      if e.next[p] = NIL then return false; endif;
-      p := e.next[p];
-    endif;
+  for q : qp_t do
+    if in_list(e, q) > 1 then return false; endif;
   endfor;
-  return p = e.tail;
+  return true;
 end;
 
-function newest(e : engine_t; q : qp_t) : context_t;
-var c : context_t;
-var i : pointer_t;
+function places(var e : engine_t; q : qp_t) : 0..QPS + 6;
+var n : 0..QPS + 6;
 begin
-  i := prefetch_slot(e, q);
-  if i != NIL then
-    c.bytes := e.entry[i].bytes;
-    c.queued := true;
-    return c;
-  endif;
-  i := wb_slot(e, q);
-  if i != NIL then return e.wb[i].context; endif;
+  n := in_list(e, q);
+  if e.head.valid & e.head.qp = q then n := n + 1; endif;
+  if e.waiting.valid & e.waiting.qp = q then n := n + 1; endif;
+  if e.r1.valid & e.r1.qp = q then n := n + 1; endif;
+  if e.landing.valid & e.landing.qp = q then n := n + 1; endif;
+  return n;
+end;
+
+function enqueue_in_flight(var e : engine_t; q : qp_t) : boolean;
+begin
+  return (e.e0.valid & e.e0.qp = q) | (e.e1.valid & e.e1.qp = q) | (e.e2.valid & e.e2.qp = q);
+end;
+
+function newest(var e : engine_t; q : qp_t) : context_t;
+var c : context_t;
+begin
+  c.queued := true;
+  if e.head.valid & e.head.qp = q then c.bytes := e.head.bytes; return c; endif;
+  if e.waiting.valid & e.waiting.qp = q then c.bytes := e.waiting.bytes; return c; endif;
+  if e.landing.valid & e.landing.qp = q then return e.landing.context; endif;
+  if e.r1.valid & e.r1.qp = q then return e.r1.context; endif;
+  for j : wb_index_t do
+    if j < e.wb_count then
+      if e.wb[j].qp = q & e.wb[j].has_context then return e.wb[j].context; endif;
+    endif;
+  endfor;
   return e.sram[q];
 end;
 
-function newest_matches(e : engine_t; q : qp_t) : boolean;
+function data_matches(var e : engine_t; q : qp_t) : boolean;
 var c : context_t;
 begin
   c := newest(e, q);
   return c.bytes = e.owed[q] & c.queued = (places(e, q) = 1);
 end;
 
+procedure push(var n : engine_t; q : pointer_t; bytes : bytes_t; queued : boolean;
+               has_context : boolean; link_valid : boolean; link_from : pointer_t);
+begin
+  n.wb[n.wb_count].qp := q;
+  n.wb[n.wb_count].context.bytes := bytes;
+  n.wb[n.wb_count].context.queued := queued;
+  n.wb[n.wb_count].has_context := has_context;
+  n.wb[n.wb_count].link_valid := link_valid;
+  if link_valid then
+    n.wb[n.wb_count].link_from := link_from;
+  else
+    undefine n.wb[n.wb_count].link_from;
+  endif;
+  n.wb_count := n.wb_count + 1;
+end;
+
+procedure remove_wb(var n : engine_t; index : wb_index_t);
+begin
+  for i : wb_index_t do
+    if i >= index & i + 1 < n.wb_count then n.wb[i] := n.wb[i + 1]; endif;
+  endfor;
+  n.wb_count := n.wb_count - 1;
+  undefine n.wb[n.wb_count];
+end;
+
 -- ONE CLOCK CYCLE
--- Inputs: an enqueue (NIL for none), the arbiter's outcome for the lane's
--- candidate with the DRR choice to keep the head, and the other lanes.
+-- Inputs: a doorbell for E0 (NIL for none), the arbiter's outcome for the
+-- lane's offer with the DRR choice to keep the head, and the other lanes.
 ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean; other : other_t do
   rule "cycle"
-    (enqueue_qp = NIL | (!state.lookup_busy & state.owed[enqueue_qp] < MAX_BYTES))
-    & (outcome = NO_OUTCOME | (state.entry[0].valid & !state.entry[0].fresh))
+    (enqueue_qp = NIL | state.owed[enqueue_qp] < MAX_BYTES)
+    & (outcome = NO_OUTCOME | (state.head.valid & !state.head.fresh))
     & (outcome = GRANT_IN | !keep_head)
     & (other != OTHER_RETURN | state.other_offers > 0)
+    & (other = OTHER_IDLE | OTHER_LANES = 1)
   ==>
   var s : engine_t;
   var n : engine_t;
+  var wb_high : boolean;
+  var starving : boolean;
   var paused : boolean;
-  var progress : boolean;
-  var pointer_written : boolean;
-  var appended : pointer_t;
-  var moved : qp_t;
-  var moved_bytes : bytes_t;
-  var moved_dirty : boolean;
-  var to_store : boolean;
-  var push_count : 0..2;
-  var push : array [0..1] of write_back_t;
-  var port_taken : boolean;
-  var drain : boolean;
-  var issue : boolean;
-  var head_qp : qp_t;
-  var copy : context_t;
-  var slot : pointer_t;
-  var lookup_done : boolean;
-  var modify_done : boolean;
-  var base_count : 0..QPS;
-  var k : 0..DEPTH;
+  var q : qp_t;
+  var bytes_after : bytes_t;
+  var emptied : boolean;
+  var go_on : boolean;
+  var end_visit : boolean;
+  var lone : boolean;
+  var rotate : boolean;
+  var exit_move : boolean;
+  var exit_qp : qp_t;
+  var exit_bytes : bytes_t;
+  var busy : boolean;
+  var lane_request : boolean;
+  var other_request : boolean;
+  var lane_selected : boolean;
+  var other_selected : boolean;
+  var r0_issue : boolean;
+  var r0_qp : qp_t;
+  var r0_reads : boolean;
+  var bank_read : boolean;
+  var hazard : boolean;
+  var hit : boolean;
+  var e0_done : boolean;
+  var slot : wb_find_t;
+  var append : boolean;
+  var append_link : boolean;
+  var popped_valid : boolean;
+  var mid_valid : boolean;
+  var mid_tail : pointer_t;
+  var landed : boolean;
+  var pushes : 0..3;
   begin
+    pushes := 0;
     s := state;
     n := state;
-    paused := VARIANT != 4 & s.wait >= PAUSE_AFTER;
-    progress := false;
-    pointer_written := false;
-    appended := NIL;
-    push_count := 0;
-    undefine push;
-    port_taken := false;
-    issue := false;
-    lookup_done := false;
-    modify_done := false;
-    for i : slot_t do n.entry[i].fresh := false; endfor;
+    if s.head.valid then n.head.fresh := false; endif;
+    if s.waiting.valid then n.waiting.fresh := false; endif;
+    bank_read := false;
+    e0_done := false;
 
-    -- ENQUEUE HIT IN A PREFETCH ENTRY
-    -- The bytes land in the entry before this cycle's outcome, so a grant or
-    -- a write-back in the same cycle carries them.
-    if s.lookup_busy then
-      slot := prefetch_slot(s, s.lookup_qp);
-      if slot != NIL then
-        assert n.entry[slot].bytes < MAX_BYTES "context bytes above range";
-        n.entry[slot].bytes := n.entry[slot].bytes + 1;
-        n.entry[slot].dirty := true;
-        n.lookup_busy := false;
-        undefine n.lookup_qp;
-        lookup_done := true;
-        progress := true;
-        cover "enqueue and grant on one QP in one cycle" slot = 0 & outcome = GRANT_IN;
-      endif;
+    wb_high := s.wb_count >= WATERMARK;
+    starving := VARIANT != 4 & s.wait >= STARVE;
+    paused := wb_high | starving;
+
+    -- OUTCOME ON THE HEAD ENTRY
+    emptied := false;
+    go_on := false;
+    end_visit := false;
+    if s.head.valid then
+      bytes_after := s.head.bytes;
+      exit_qp := s.head.qp;
+    endif;
+    if outcome = GRANT_IN then
+      q := s.head.qp;
+      assert s.head.bytes > 0 "grant charges an empty context";
+      assert s.owed[q] > 0 "grant for a QP that owes nothing";
+      n.owed[q] := n.owed[q] - 1;
+      bytes_after := s.head.bytes - 1;
+      emptied := bytes_after = 0;
+      go_on := !emptied & keep_head;
+    endif;
+    end_visit := outcome != NO_OUTCOME & !emptied & !go_on;
+    lone := !s.list_valid & !s.r1.valid & !s.landing.valid;
+    rotate := end_visit & lone;
+    exit_move := end_visit & !rotate;
+    if end_visit then
+      exit_bytes := bytes_after;
     endif;
 
-    -- OUTCOME ON ENTRY 0
-    to_store := false;
-    if outcome != NO_OUTCOME then
-      moved := n.entry[0].qp;
-      moved_bytes := n.entry[0].bytes;
-      moved_dirty := n.entry[0].dirty;
-      if outcome = GRANT_IN then
-        assert moved_bytes > 0 "grant charges an empty context";
-        assert s.owed[moved] > 0 "grant for a QP that owes nothing";
-        n.owed[moved] := n.owed[moved] - 1;
-        moved_bytes := moved_bytes - 1;
-        moved_dirty := true;
-      endif;
+    -- REFILL ISSUE (R0)
+    lane_request := s.list_valid & !s.head_pending & !paused
+      & (s.head.valid ? 1 : 0) + (s.waiting.valid ? 1 : 0) + (s.r1.valid ? 1 : 0) + (s.landing.valid ? 1 : 0) < 2;
+    other_request := other = OTHER_REFILL & s.other_offers < OTHER_OFFERS & !paused;
+    lane_selected := lane_request & (!other_request | !s.other_turn);
+    other_selected := other_request & !lane_selected;
+    if lane_request & other_request then
+      n.other_turn := !s.other_turn;
+    endif;
 
-      if outcome = GRANT_IN & moved_bytes = 0 then
-        -- QP leaves its lane
-        push[push_count].qp := moved;
-        push[push_count].context.bytes := 0;
-        push[push_count].context.queued := false;
-        push_count := push_count + 1;
-        for i : slot_t do
-          if i + 1 < DEPTH then n.entry[i] := n.entry[i + 1]; endif;
-        endfor;
-        undefine n.entry[DEPTH - 1];
-        n.entry[DEPTH - 1].valid := false;
-      elsif keep_head then
-        n.entry[0].bytes := moved_bytes;
-        n.entry[0].dirty := true;
-        n.entry[0].fresh := true;
-      elsif s.count = 0 & !s.refill_busy then
-        -- short lane, rotate inside the prefetch
-        k := valid_entries(n);
-        cover "rotation inside the prefetch" k = DEPTH;
-        for i : slot_t do
-          if i + 1 < k then n.entry[i] := n.entry[i + 1]; endif;
-        endfor;
-        n.entry[k - 1].valid := true;
-        n.entry[k - 1].qp := moved;
-        n.entry[k - 1].bytes := moved_bytes;
-        n.entry[k - 1].dirty := moved_dirty;
-        n.entry[k - 1].fresh := false;
-      else
-        -- to the tail through the store; variant 2 never rewrites on a return
-        to_store := true;
-        cover "enqueue lands in an entry written back in the same cycle" lookup_done & prefetch_slot(s, s.lookup_qp) = 0;
-        cover "return writes back an entry changed by an enqueue" outcome = RETURN_IN & moved_dirty;
-        if moved_dirty & !(VARIANT = 2 & outcome = RETURN_IN) then
-          push[push_count].qp := moved;
-          push[push_count].context.bytes := moved_bytes;
-          push[push_count].context.queued := true;
-          push_count := push_count + 1;
+    r0_issue := false;
+    if lane_selected then
+      r0_qp := s.list_head;
+      r0_issue := true;
+      if VARIANT != 1 & VARIANT != 6 then
+        if (s.e1.valid & s.e1.qp = r0_qp) | (s.e2.valid & s.e2.qp = r0_qp) then
+          r0_issue := false;
+          cover "refill waits for an enqueue of its QP" true;
         endif;
-        appended := moved;
-        for i : slot_t do
-          if i + 1 < DEPTH then n.entry[i] := n.entry[i + 1]; endif;
-        endfor;
-        undefine n.entry[DEPTH - 1];
-        n.entry[DEPTH - 1].valid := false;
       endif;
-      if n.entry[0].valid then n.entry[0].fresh := true; endif;
+    endif;
+    if other_selected then
+      n.other_offers := n.other_offers + 1;
+      bank_read := true;
     endif;
 
-    -- REFILL LANDS
-    base_count := s.count;
-    if s.refill_busy then
-      k := valid_entries(n);
-      assert k < DEPTH "refill without a free entry";
-      n.entry[k].valid := true;
-      n.entry[k].qp := s.refill_qp;
-      n.entry[k].bytes := s.refill_context.bytes;
-      n.entry[k].dirty := false;
-      n.entry[k].fresh := k = 0;
-      assert s.refill_context.queued "refill of a QP that is not queued";
-      base_count := s.count - 1;
-      n.refill_busy := false;
-      undefine n.refill_qp;
-      undefine n.refill_context;
-      undefine n.refill_next;
-      undefine n.next[s.refill_qp];
-      if base_count = 0 then
-        n.head := NIL;
-        n.tail := NIL;
+    undefine n.e1;
+    n.e1.valid := false;
+
+    -- ENQUEUE ISSUE (E0)
+    -- Variant 1 checks nothing in flight, variant 7 only the enqueue stages,
+    -- variant 8 reads the bank past a copy in the write-back buffer.
+    if s.e0.valid then
+      q := s.e0.qp;
+      hazard := false;
+      if VARIANT != 1 & VARIANT != 7 then
+        hazard := (lane_selected & r0_qp = q) | (s.r1.valid & s.r1.qp = q)
+                | (s.landing.valid & s.landing.qp = q);
+      endif;
+      if VARIANT != 1 then
+        hazard := hazard | (s.e1.valid & s.e1.qp = q) | (s.e2.valid & s.e2.qp = q);
+      endif;
+      hit := (s.head.valid & s.head.qp = q) | (s.waiting.valid & s.waiting.qp = q);
+      busy := outcome != NO_OUTCOME | (!s.head.valid & (s.waiting.valid | s.landing.valid));
+      if hazard then
+        cover "enqueue waits for a refill of its QP"
+          (lane_selected & r0_qp = q) | (s.r1.valid & s.r1.qp = q) | (s.landing.valid & s.landing.qp = q);
+      elsif hit then
+        if !busy then
+          if s.head.valid & s.head.qp = q then
+            assert s.head.bytes < MAX_BYTES "context bytes above range";
+            n.head.bytes := s.head.bytes + 1;
+          else
+            assert s.waiting.bytes < MAX_BYTES "context bytes above range";
+            n.waiting.bytes := s.waiting.bytes + 1;
+          endif;
+          e0_done := true;
+        endif;
+      elsif !wb_high & (wb_copy(s, q) = WB_DEPTH | VARIANT = 8) & !bank_read
+            & !(r0_issue & (wb_copy(s, r0_qp) = WB_DEPTH | VARIANT = 5)) then
+        n.e1.valid := true;
+        n.e1.qp := q;
+        n.e1.context := s.sram[q];
+        bank_read := true;
+        e0_done := true;
+      endif;
+      if e0_done then
+        undefine n.e0;
+        n.e0.valid := false;
+      endif;
+    endif;
+
+    -- REFILL READ
+    -- The refill takes over a copy in the write-back buffer, and a link
+    -- still pending there stands in for the pointer file (not in variant 3).
+    if r0_issue then
+      slot := wb_copy(s, r0_qp);
+      n.r1.valid := true;
+      n.r1.qp := r0_qp;
+      if slot != WB_DEPTH & VARIANT != 5 then
+        n.r1.context := s.wb[slot].context;
       else
-        n.head := s.refill_next;
+        n.r1.context := s.sram[r0_qp];
+        bank_read := true;
       endif;
-      n.count := base_count;
+      r0_reads := r0_qp != s.list_tail;
+      n.r1_reads := r0_reads;
+      if r0_reads then
+        slot := wb_link(s, r0_qp);
+        if slot != WB_DEPTH & VARIANT != 3 then
+          n.r1_next := s.wb[slot].qp;
+        elsif isundefined(s.pointer[r0_qp]) then
+          n.r1_next := NIL;
+        else
+          n.r1_next := s.pointer[r0_qp];
+        endif;
+        n.head_pending := true;
+      else
+        undefine n.r1_next;
+      endif;
+    else
+      undefine n.r1;
+      n.r1.valid := false;
+      undefine n.r1_reads;
+      undefine n.r1_next;
     endif;
 
-    -- OTHER LANES
-    -- Their returns write the same pointer file and are never refused.
-    cover "refills paused for a waiting enqueue" paused & other = OTHER_REFILL;
+    -- R1 TO THE LANDING REGISTER
+    if s.r1.valid then
+      n.landing := s.r1;
+      if s.r1_reads then
+        n.list_head := s.r1_next;
+        n.head_pending := false;
+      endif;
+    else
+      undefine n.landing;
+      n.landing.valid := false;
+    endif;
+
+    -- HEAD AND WAITING ENTRIES
+    landed := false;
+    if go_on then
+      n.head.bytes := bytes_after;
+      n.head.fresh := true;
+    elsif rotate then
+      cover "rotation inside the prefetch" s.waiting.valid;
+      if s.waiting.valid then
+        n.head := n.waiting;
+        n.waiting := s.head;
+        n.waiting.bytes := bytes_after;
+      else
+        n.head.bytes := bytes_after;
+      endif;
+      n.head.fresh := true;
+    elsif emptied | exit_move | !s.head.valid then
+      if s.waiting.valid then
+        n.head := n.waiting;
+        n.head.fresh := true;
+        undefine n.waiting;
+        n.waiting.valid := false;
+      elsif s.landing.valid then
+        n.head.valid := true;
+        n.head.qp := s.landing.qp;
+        n.head.bytes := s.landing.context.bytes;
+        n.head.fresh := true;
+        landed := true;
+      else
+        undefine n.head;
+        n.head.valid := false;
+      endif;
+    endif;
+    if s.landing.valid & !landed then
+      assert !n.waiting.valid "landing without a free entry";
+      n.waiting.valid := true;
+      n.waiting.qp := s.landing.qp;
+      n.waiting.bytes := s.landing.context.bytes;
+      n.waiting.fresh := false;
+    endif;
+    if s.landing.valid then
+      assert s.landing.context.queued "refill of a QP that is not queued";
+    endif;
+
+    -- DRAIN
+    -- The bank is written in any cycle where it is not read.
+    if s.wb_count > 0 & !bank_read then
+      if s.wb[0].qp != NIL & s.wb[0].has_context then
+        n.sram[s.wb[0].qp] := s.wb[0].context;
+      endif;
+      if s.wb[0].link_valid then
+        n.pointer[s.wb[0].link_from] := s.wb[0].qp;
+      endif;
+      remove_wb(n, 0);
+    endif;
+    if r0_issue & VARIANT != 5 then
+      slot := wb_copy(n, r0_qp);
+      if slot != WB_DEPTH then remove_wb(n, slot); endif;
+    endif;
+
+    -- LIST UPDATE
+    -- A pop, then the enqueue's append, then the head's move to the tail.
+    popped_valid := s.list_valid & !(r0_issue & !r0_reads);
+    append := false;
+    if s.e2.valid then
+      assert s.e2.context.bytes < MAX_BYTES "context bytes above range";
+      append := !s.e2.context.queued;
+    endif;
+    append_link := append & popped_valid;
+    mid_valid := popped_valid | append;
+    mid_tail := append ? s.e2.qp : s.list_tail;
+
+    -- write-backs: the head's exit, the other lanes' return, E2
+    if emptied then
+      push(n, exit_qp, 0, false, true, false, NIL);
+      pushes := pushes + 1;
+    elsif exit_move then
+      push(n, exit_qp, exit_bytes, true, !(VARIANT = 2 & outcome = RETURN_IN), mid_valid, mid_tail);
+      pushes := pushes + 1;
+    endif;
     if other = OTHER_RETURN then
       n.other_offers := n.other_offers - 1;
-      pointer_written := true;
-    elsif other = OTHER_REFILL & !paused & s.other_offers < OTHER_OFFERS then
-      n.other_offers := n.other_offers + 1;
+      push(n, NIL, 0, false, false, false, NIL);
+      pushes := pushes + 1;
     endif;
-    if to_store & base_count > 0 then
-      pointer_written := true;
-    endif;
-
-    -- CONTEXT STORE PORT
-    -- Write-backs go first above the watermark, then refill reads, then
-    -- enqueue reads, then write-backs.
-    drain := false;
-    if s.wb_count >= WATERMARK then
-      drain := true;
-      port_taken := true;
+    if s.e2.valid then
+      push(n, s.e2.qp, s.e2.context.bytes + 1, true, true, append_link, s.list_tail);
+      pushes := pushes + 1;
     endif;
 
-    -- REFILL ISSUE
-    if !s.refill_busy & s.count > 0 & !paused & valid_entries(n) < DEPTH then
-      head_qp := s.head;
-      assert prefetch_slot(s, head_qp) = NIL "store head also in the prefetch";
-      if VARIANT != 1 & VARIANT != 6 & s.modify_busy & s.modify_qp = head_qp then
-        issue := false;
-        cover "refill waits for an enqueue of its QP" true;
-      else
-        slot := wb_slot(s, head_qp);
-        if slot != NIL & VARIANT != 5 then
-          copy := s.wb[slot].context;
-          issue := true;
-        elsif !port_taken then
-          copy := s.sram[head_qp];
-          port_taken := true;
-          issue := true;
-        else
-          cover "write-backs go before a refill above the watermark" true;
-        endif;
+    if exit_move then
+      n.list_valid := true;
+      n.list_tail := exit_qp;
+      if !mid_valid then
+        n.list_head := exit_qp;
+      elsif !popped_valid then
+        n.list_head := s.e2.qp;
       endif;
-      if issue then
-        n.refill_busy := true;
-        n.refill_qp := head_qp;
-        n.refill_context := copy;
-        if isundefined(s.next[head_qp]) then
-          n.refill_next := NIL;
-        else
-          n.refill_next := s.next[head_qp];
-        endif;
+    elsif append then
+      n.list_valid := true;
+      n.list_tail := s.e2.qp;
+      if !popped_valid then
+        n.list_head := s.e2.qp;
+        cover "append as a refill takes the last store entry" r0_issue;
+      endif;
+    else
+      n.list_valid := popped_valid;
+      if !popped_valid then
+        undefine n.list_head;
+        undefine n.list_tail;
+        n.list_head := NIL;
+        n.list_tail := NIL;
       endif;
     endif;
 
-    -- ENQUEUE MODIFY
-    if s.modify_busy then
-      copy := s.modify_context;
-      assert copy.bytes < MAX_BYTES "context bytes above range";
-      copy.bytes := copy.bytes + 1;
-      if copy.queued then
-        modify_done := true;
-      elsif appended = NIL & !(base_count > 0 & pointer_written) then
-        cover "enqueue appends after waiting" s.wait >= PAUSE_AFTER;
-        copy.queued := true;
-        appended := s.modify_qp;
-        if base_count > 0 then pointer_written := true; endif;
-        modify_done := true;
-      endif;
-      if modify_done then
-        push[push_count].qp := s.modify_qp;
-        push[push_count].context := copy;
-        push_count := push_count + 1;
-        n.modify_busy := false;
-        undefine n.modify_qp;
-        undefine n.modify_context;
-        progress := true;
-      endif;
-    endif;
-
-    -- ENQUEUE LOOKUP
-    -- Variant 1 has no check against accesses in flight, variant 6 checks
-    -- only here, and variant 5 has no look-up in the write-back buffer.
-    if s.lookup_busy & !lookup_done & (!s.modify_busy | modify_done) then
-      if VARIANT != 1 & ((s.refill_busy & s.refill_qp = s.lookup_qp)
-                         | (issue & n.refill_qp = s.lookup_qp)
-                         | (s.modify_busy & s.modify_qp = s.lookup_qp)) then
-        lookup_done := false;
-        cover "enqueue waits for a refill of its QP" s.refill_busy | issue;
-      else
-        slot := wb_slot(s, s.lookup_qp);
-        if slot != NIL & VARIANT != 5 then
-          copy := s.wb[slot].context;
-          lookup_done := true;
-        elsif !port_taken then
-          copy := s.sram[s.lookup_qp];
-          port_taken := true;
-          lookup_done := true;
-        endif;
-      endif;
-      if lookup_done then
-        n.modify_busy := true;
-        n.modify_qp := s.lookup_qp;
-        n.modify_context := copy;
-        n.lookup_busy := false;
-        undefine n.lookup_qp;
-        progress := true;
-      endif;
-    endif;
-
-    -- APPEND AT THE TAIL
-    -- One append a lane a cycle.  A pointer write in the cycle of a refill's
-    -- pointer read of the same entry is forwarded (variant 3 does not).
-    if appended != NIL then
-      if base_count = 0 then
-        n.head := appended;
-        cover "append as a refill takes the last store entry" s.refill_busy;
-      else
-        n.next[s.tail] := appended;
-        if n.refill_busy & issue & n.refill_qp = s.tail & VARIANT != 3 then
-          n.refill_next := appended;
-          cover "pointer write forwarded to a refill read" true;
-        endif;
-        if s.refill_busy & s.refill_qp = s.tail then
-          undefine n.next[s.tail];
-        endif;
-      endif;
-      n.tail := appended;
-      n.count := base_count + 1;
-    endif;
-
-    -- WRITE-BACK BUFFER
-    if !drain & !port_taken & s.wb_count > 0 then
-      drain := true;
-    endif;
-    if drain then
-      n.sram[s.wb[0].qp] := s.wb[0].context;
-      for i : wb_index_t do
-        if i + 1 < s.wb_count then n.wb[i] := s.wb[i + 1]; endif;
-      endfor;
-      n.wb_count := s.wb_count - 1;
-      undefine n.wb[n.wb_count];
-    endif;
-    for i : 0..1 do
-      if i < push_count then
-        assert n.wb_count < WB_DEPTH "write-back buffer overflow";
-        n.wb[n.wb_count] := push[i];
-        n.wb_count := n.wb_count + 1;
-      endif;
-    endfor;
-
-    -- NEW ENQUEUE
-    if enqueue_qp != NIL then
-      n.lookup_busy := true;
-      n.lookup_qp := enqueue_qp;
-      n.owed[enqueue_qp] := n.owed[enqueue_qp] + 1;
+    -- ENQUEUE E1 TO E2
+    if s.e1.valid then
+      n.e2 := s.e1;
+    else
+      undefine n.e2;
+      n.e2.valid := false;
     endif;
 
     -- ENQUEUE WAIT
-    if (s.lookup_busy | s.modify_busy) & !progress then
+    if s.e0.valid & !e0_done then
       assert s.wait + 1 < WAIT_BOUND "enqueue waits without bound";
       n.wait := s.wait + 1;
     else
+      cover "enqueue goes in after pausing the refills" s.e0.valid & s.wait >= STARVE;
       n.wait := 0;
     endif;
 
+    -- NEW DOORBELL
+    if enqueue_qp != NIL & !n.e0.valid then
+      n.e0.valid := true;
+      n.e0.qp := enqueue_qp;
+      undefine n.e0.context;
+      n.owed[enqueue_qp] := n.owed[enqueue_qp] + 1;
+    endif;
+
+    -- the buffer's own bound, before this cycle's drain
+    assert s.wb_count + pushes <= WB_DEPTH "write-back buffer overflow";
+    cover "write-backs drain above the watermark" wb_high & s.list_valid & !s.head_pending;
+    cover "exit linked behind an append of the same cycle" (exit_move & append & mid_valid) | OTHER_LANES = 1;
+    cover "append and exit as a refill takes the last store entry"
+      (exit_move & append & !popped_valid & r0_issue) | OTHER_LANES = 1;
+    cover "other lanes' refills take every bank read" (s.e0.valid & other_selected) | OTHER_LANES = 0;
     state := n;
   end;
 end;
@@ -513,50 +588,46 @@ begin
     state.owed[q] := 0;
   endfor;
   state.wb_count := 0;
-  state.head := NIL;
-  state.tail := NIL;
-  state.count := 0;
-  for i : slot_t do state.entry[i].valid := false; endfor;
-  state.refill_busy := false;
-  state.lookup_busy := false;
-  state.modify_busy := false;
+  state.head.valid := false;
+  state.waiting.valid := false;
+  state.list_valid := false;
+  state.head_pending := false;
+  state.list_head := NIL;
+  state.list_tail := NIL;
+  state.r1.valid := false;
+  state.landing.valid := false;
+  state.e0.valid := false;
+  state.e1.valid := false;
+  state.e2.valid := false;
   state.wait := 0;
   state.other_offers := 0;
+  state.other_turn := false;
 end;
 
 -- OWNERSHIP
 invariant "store list well formed"
-  store_well_formed(state);
+  list_well_formed(state);
 
 invariant "QP in at most one list place"
   forall q : qp_t do places(state, q) <= 1 endforall;
 
 invariant "QP with bytes never lost"
   forall q : qp_t do
-    state.owed[q] > 0 ->
-      (places(state, q) = 1
-       | (state.lookup_busy & state.lookup_qp = q)
-       | (state.modify_busy & state.modify_qp = q))
+    state.owed[q] > 0 -> (places(state, q) = 1 | enqueue_in_flight(state, q))
   endforall;
 
-invariant "refill in flight is the store head"
-  state.refill_busy -> (state.count > 0 & state.head = state.refill_qp);
-
-invariant "prefetch entries packed"
-  forall i : slot_t do
-    (i > 0 & state.entry[i].valid) -> state.entry[i - 1].valid
-  endforall;
+invariant "write-back buffer holds at most one copy of a QP"
+  forall i : wb_index_t do forall j : wb_index_t do
+    (i < j & j < state.wb_count & state.wb[i].qp != NIL) -> state.wb[i].qp != state.wb[j].qp
+  endforall endforall;
 
 -- DATA
--- Checked for every QP that has no enqueue or refill in flight.
+-- Checked for every QP without an enqueue in flight.
 invariant "bytes conserved"
   forall q : qp_t do
-    ((state.lookup_busy & state.lookup_qp = q) | (state.modify_busy & state.modify_qp = q)
-     | (state.refill_busy & state.refill_qp = q))
-    | newest_matches(state, q)
+    enqueue_in_flight(state, q) | data_matches(state, q)
   endforall;
 
 -- DEADLOCK
 liveness "every QP drains"
-  forall q : qp_t do state.owed[q] = 0 endforall
-  & !state.lookup_busy & !state.modify_busy;
+  forall q : qp_t do state.owed[q] = 0 endforall & !state.e0.valid;
