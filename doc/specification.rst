@@ -844,34 +844,38 @@ Six rejected rules are kept as variants that must fail on the check named:
    * - a QP alone in its lane offered again without a new tag
      - every QP drains
 
-The pipeline model follows one lane engine cycle by cycle, each rule firing one clock, with only the stalls and forwarding that this specification states.
-It has one lane of three QPs, two prefetch entries, a context store of one bank with one port, the pointers and the store part of the list, one refill and a two-stage enqueue in flight, a write-back buffer of 3 entries with a watermark of 2, a refill pause after an enqueue has waited 2 cycles, and the offers of the other lanes, every one of them returned, which compete for the store.
-Payload is counted in units of 1 up to 2 per QP.
-It checks ownership (a well-formed store list, a QP in at most one place, no QP lost with bytes left, a refill in flight always the store head, packed entries), bytes conserved for every QP with nothing in flight, a bounded enqueue wait, and deadlock (every QP drains).
-It leaves out DRR and packet sizes, which the message model covers, the other lanes' lists, all banks but one, and errors.
+The pipeline model follows one lane engine cycle by cycle, each rule firing one clock, on the stages of this specification (R0, R1, landing, E0 to E2, the write-back buffer with its links, one bank read a cycle) and with only the stalls and forwarding that it states.
+It has one lane of three QPs in full, payload of up to 2 units per QP, a write-back buffer of 8 entries with a watermark of 2, and a refill pause after an enqueue has waited 2 cycles.
+A second configuration adds the other lanes as a source of refill reads and returns (two offers, every one returned), with two QPs in the full lane.
+It checks a well-formed store list, a QP in at most one list place, no QP lost with bytes left, at most one copy of a QP in the write-back buffer, bytes conserved, a bounded enqueue wait, and deadlock (every QP drains).
+It leaves out DRR and packet sizes, which the message model covers, the other lanes' own lists, all banks but one, and errors.
 
-Six rejected rules are kept as variants that must fail:
+Eight rejected rules are kept as variants that must fail:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - rejected rule
      - fails on
-   * - no check between an enqueue and a refill of one QP in flight
+   * - no check of the enqueue and refill pipelines against each other
+     - QP in at most one list place
+   * - a return does not write its context back
      - bytes conserved
-   * - a return leaves an entry that an enqueue changed without writing it back
-     - bytes conserved
-   * - no forwarding of a pending pointer write to a refill read
+   * - no forwarding of a pending link to a refill's pointer read
      - store list well formed
-   * - no pause of refills for a waiting enqueue
+   * - no pause of refills for a waiting enqueue (second configuration)
      - enqueue waits without bound
-   * - reads ignore the write-back buffer
-     - refill of a QP that is not queued
-   * - the check made only at the enqueue, not at the refill
+   * - a refill reads the bank past a copy in the write-back buffer
+     - bytes conserved
+   * - a refill does not wait for an enqueue of its QP in E1 or E2
+     - bytes conserved
+   * - an enqueue waits only for the enqueue stages, not for a refill of its QP
+     - bytes conserved
+   * - an enqueue reads the bank past a copy in the write-back buffer
      - bytes conserved
 
 The second rejected rule is why every return writes the QP's context back: an enqueue may have changed the cached copy while the QP waited for its outcome.
-The model lets an enqueue take its QP's copy from the write-back buffer, where the RTL instead waits for that copy to drain.
+The sixth and seventh are the two orders in which a refill and an enqueue of one QP can collide.
 
 .. note:: value from the model runs: the state counts and times of ``make model``, any counterexample either model found, and the tests made from it.
