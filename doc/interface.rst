@@ -358,7 +358,7 @@ An offer is frozen from the cycle it appears until its grant or return. After ea
 A grant and a return may arrive for different lanes of one engine in one cycle. A grant or return is never refused.
 A lane's next candidate, or its valid = 0, is on ``cand_data`` from the second rising edge of ``clk`` after its grant or return is on the engine's pins. The registered grant is thus turned into a new slot in one cycle.
 An enqueue for a QP that is already queued adds its bytes, and its weight, MTU and header apply to the packets offered after it. The QP stays on the lane it is on, whatever lane the enqueue names, and an offer already on ``cand_data`` keeps its length and blocks.
-A context word with an uncorrectable error gives an ``err_ctx_fatal`` pulse at each read. Its QP is not served again until ``rst_n``: a refill that reads the word drops the QP from its lane, and every enqueue for the QP is dropped.
+A context word with an uncorrectable error gives an ``err_ctx_fatal`` pulse at each read. A refill that reads it drops the QP from its lane, and an enqueue that reads it is dropped. The word is not rewritten, so the QP stays out of service until ``rst_n``, unless a copy of its context that was cached before the error is written back over it.
 
 ``vl_arbiter``
 ~~~~~~~~~~~~~~
