@@ -169,7 +169,7 @@ There are two tables of 64 entries, high and low priority. Each entry names a da
 The arbiter serves the current entry of a table while its remaining weight is above 0, charging each packet's blocks, and then moves to the next entry that has an eligible packet.
 A packet is eligible when an engine offers it on that VL and the VL's credits cover it.
 An entry whose VL offers nothing (no engine has a QP ready on it) is skipped without a lost cycle.
-While the current entry's VL has offers in flight (a grant or return whose next offer has not yet arrived), the arbiter keeps that entry, and serves the first later entry that has an eligible packet, charging that entry's own remaining weight. Weights therefore hold their ratio at full rate.
+While the current entry's VL has offers in flight (a grant whose next offer has not yet arrived), the arbiter keeps that entry, and serves the first later entry that has an eligible packet. That packet is charged as a debt to its VL in that table, and an entry of that VL starts its next turn at its weight less the debt. Weights therefore hold their ratio at full rate, per VL when a VL has several entries in one table. A return does not count as in flight, so a VL without credits is skipped. An entry always sends at least one packet when its turn comes, as in the link's own arbitration.
 The high table is served first. ``HIGH_LIMIT`` counts, in units of 4,096 bytes, what the high table may send while the low table has an eligible packet: after that much the low table sends one packet. 255 means no limit, and 0 allows one high-priority packet between low-priority ones.
 
 Registers
