@@ -159,8 +159,8 @@ The index parity makes a word read from a wrong address decode as an uncorrectab
 The end of a list is not stored, since each lane keeps its tail, and the sweep writes every entry as pointer 0 with its index parity.
 
 Single-bit errors are corrected and counted in both stores.
-A double-bit error in a context read by an enqueue drops the doorbell and leaves the word as it is, because its queued flag cannot be trusted.
-A double-bit error in a context read by a refill is counted and drops the QP from its lane, and the word is left as it is, so the QP is not served again until ``rst_n`` and its remaining bytes are lost.
+What a double-bit error in a context does at the ports is given in the Wateree-VLS interface, section Partition ports.
+The word is never rewritten on such an error, because its queued flag cannot be trusted, and a rewrite could put the QP in its list twice or strand it.
 A double-bit error in a pointer is fatal and held until ``rst_n``, because every QP behind it in its lane is lost.
 
 Lanes
@@ -274,10 +274,8 @@ A single stage would have been about 28 logic levels, too many for one cycle at 
 An engine-lane is masked from its grant or return until its offer tag flips, which is how the arbiter tells a new offer from the old one still on the bus.
 It also counts as awaiting from its grant until the new offer is registered.
 
-Each table keeps a pointer to its current entry, the entry's remaining weight in blocks, and a debt for each VL.
-When the current entry's VL has nothing eligible but is awaiting, the pointer stays and the first later eligible entry is served, its blocks charged to the debt of its VL.
-A packet may also overdraw the current entry, and the entry that the pointer leaves hands its overdraft to the debt of its VL.
-An entry that the pointer reaches starts from its weight less the debt of its VL, which repays it, so weights hold their ratio over time.
+Each table keeps a pointer to its current entry, the entry's remaining weight in blocks, and a debt for each VL, which serve the rule of the Wateree-VLS interface, section VL arbitration.
+A packet may overdraw the current entry, and the entry that the pointer leaves hands its overdraft to the debt of its VL as well.
 Debts are never above 0 and stop at 1,920 blocks, so that a weight less its debt and one packet stays within 12 bits.
 Without the awaiting state a VL whose offers are all in flight looks empty, its entry is passed over, and a 128:64 weight pair comes out 1:1.
 Whether an entry can be used at all (weight above 0 and a data VL) is stored when the entry is written, to keep it off the walk's path.
