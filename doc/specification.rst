@@ -53,7 +53,7 @@ The lane engine has one sizing parameter, ``PREFETCH_DEPTH``, the number of pref
 It is 2, and may be set from 2 to 4 after the first synthesis to bring the engine nearest its estimate.
 A depth of 1 would miss the dequeue loop (section Loops and throughput).
 
-.. note:: value from the first synthesis: the chosen ``PREFETCH_DEPTH`` and the cell count of each level.
+.. note:: value from the depth trials of the first synthesis: the chosen ``PREFETCH_DEPTH``.
 
 Top
 ---
@@ -188,6 +188,8 @@ The lane decides from the precomputed figures in the cycle its outcome is regist
   Without this, one QP alone in its lane would take its next offer through the store, about 7 cycles, and miss the 6-cycle loop.
   The head's own next packet is worked out for a grant only, to keep that path short, so a granted QP alone in its lane is offered again at once, while a returned one passes through a waiting entry and is offered a cycle later.
 
+The lane engine's worst path after placement runs within a lane, from the cached bytes after the offered packet to the visit's deficit, through 23 cells, with 40.7 ps of slack at SS after the first clock tree (run record Partition outlines and placed timing).
+
 Refill
 ~~~~~~
 
@@ -271,6 +273,7 @@ The arbiter registers each engine's 256-bit candidate bus at its pins and decide
    When the VL was granted in the previous cycle, it uses the second credit check and masks the engine that was granted.
 
 A single stage would have been about 28 logic levels, too many for one cycle at SS, so the eligibility is registered, and the double check stands in for the bypass that the one-cycle-old eligibility needs.
+That bypass is still the arbiter's worst path after placement, 23 cells from the previous grant's register to the second credit check, with 35.6 ps of slack at SS after the first clock tree (run record Partition outlines and placed timing).
 An engine-lane is masked from its grant or return until its offer tag flips, which is how the arbiter tells a new offer from the old one still on the bus.
 It also counts as awaiting from its grant until the new offer is registered.
 
@@ -450,7 +453,8 @@ Sizes
 ~~~~~
 
 The first cut of the outlines came from the cell estimates at about 0.127 um2 a cell, the macros' LEF sizes and 56% utilization.
-The floorplan scripts now set larger outlines on the same grids.
+The first synthesis gave far more cells than estimated, 30,597 in the lane engine and 27,325 in the arbiter, which would have filled the first-cut outlines to 67% and 88% before scan and repair.
+The outlines were widened, and the arbiter's made taller, then lowered twice as its RTL shrank, on the same grids (run record Partition outlines and placed timing).
 
 .. list-table::
    :header-rows: 1
@@ -462,39 +466,34 @@ The floorplan scripts now set larger outlines on the same grids.
    * - cells (estimate)
      - 22,000
      - 18,000
-   * - cell area of the estimate, um2
-     - 2,794
-     - 2,286
+   * - cells of the first synthesis
+     - 30,597
+     - 27,325
    * - macros, um
      - 4 x 16.72 x 42.0, 2 x 8.36 x 33.6
      - 1 x 8.36 x 28.0
    * - macro area, um2
      - 3,371
      - 234
-   * - area of the estimate at 56%, um2
-     - 11,009
-     - 4,500
    * - first-cut outline, um
      - 164.16 x 66.96
      - 125.28 x 36.72
-   * - outline in the floorplan scripts, um
+   * - outline, um
      - 194.40 x 71.28 (45 x 4.32 by 33 x 2.16)
      - 151.20 x 41.04 (35 x 4.32 by 19 x 2.16)
-   * - outline area, um2
-     - 13,857
-     - 6,205
-   * - cell area that fills it to 56%, um2
-     - 4,389 (about 34,600 cells)
-     - 3,241 (about 25,500 cells)
+   * - cell area after global placement, um2
+     - 4,433
+     - 3,322
+   * - utilization after global placement
+     - 56.3%
+     - 57.3%
 
-Utilization counts the cells and macros inside each outline.
-The partitions start at 56% because the die is cost-bound, and the project's own floorplan check measures it.
+Utilization counts the cells and macros inside each outline, and the project's floorplan check measures it.
+The partitions start at 56% because the die is cost-bound.
 The engine's height holds the 42 um context SRAMs and a strip of logic along its inner edge, and the arbiter's holds the 28 um FIFO macro with its halos and rows of logic above and below.
-The top's own cells (12,000 estimated, 1,524 um2) and its two attribute SRAMs (2,809 um2) sit in the middle row, the channels and the west column.
+The top's own cells (12,000 estimated) and its two attribute SRAMs (2,809 um2) sit in the middle row, the channels and the west column.
 
-The arbiter's outline was set from its synthesis, and global placement put it at 57% (commit 16a85bb).
-
-.. note:: value from the first synthesis: the cell counts behind the present outlines, and the utilization that the floorplan check measures in each.
+.. note:: value from the first synthesis of the top: its own cell count, and the total of the three levels.
 
 The die follows from the rows and columns.
 
@@ -709,6 +708,7 @@ Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
 Every partition port is registered inside the partition, on both sides of a channel, so a path between partitions is a clock-to-output, an output buffer, a channel wire and an input register.
 One set of budgets serves every neighbour, so one lane engine set holds in all four positions.
 In ``shift`` every partition port has 4.0 ns either way.
+Every partition input has a minimum delay of 0, so hold at the inputs is repaired once the tree is built: the arbiter took 1,978 hold buffers for its 1,100 inputs and the lane engine 100 (run record Partition outlines and placed timing).
 
 .. list-table::
    :header-rows: 1
