@@ -77,3 +77,28 @@ check-xprop:
 # A stand-in top whose doorbell ready comes from a flop without reset
 check-xprop-negative:
 	$(call expect_failure,xprop,sh tools/xcheck.sh $(CHECKS)/xprop/negative xprop_tb 23 tests/cases/xprop_unreset/wateree.sv scripts/xprop_tb.sv,^FAIL xprop db_ready: unknown)
+
+# FLAT TIMING
+# Both modes at the slow and fast corners with every level's parasitics. The
+# plain target needs the sign-off runs' routed netlists and extracted SPEF files;
+# flat-timing-estimate times the newest placed DEFs with estimated parasitics.
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_DIR=$(CHECKS)/flat OPENROAD=$(OPENROAD)
+
+.PHONY: flat-timing flat-timing-estimate flat-timing-negative
+flat-timing:
+	@$(FLAT_ENV) sh scripts/flat_timing.sh
+
+flat-timing-estimate:
+	@$(FLAT_ENV) FLAT_ESTIMATE=1 FLAT_DEF_lane_engine=$(LANE_ENGINE_CHECK_DEF) FLAT_DEF_vl_arbiter=$(VL_ARBITER_CHECK_DEF) \
+		FLAT_DEF_wateree=$(WATEREE_CHECK_DEF) FLAT_PARTITION_LEFS="$(LANE_ENGINE_LEF) $(VL_ARBITER_LEF)" \
+		FLAT_PARTITION_LIBS="$(LANE_ENGINE_LIB) $(VL_ARBITER_LIB)" sh scripts/flat_timing.sh
+
+# Small netlists of all three levels with the lane engine's SPEF left out
+FLAT_CASE = tests/cases/flat_missing_spef
+flat-timing-negative:
+	$(call expect_failure,flat,FLAT_MODE=func FLAT_CORNER=slow FLAT_PARASITICS=extracted \
+		FLAT_LIBS="$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
+		FLAT_NETLISTS="$(FLAT_CASE)/wateree.v $(FLAT_CASE)/lane_engine.v $(FLAT_CASE)/vl_arbiter.v" FLAT_TOP=wateree \
+		FLAT_SPEF_TOP=$(FLAT_CASE)/wateree.spef FLAT_SPEF_lane_engine=$(FLAT_CASE)/lane_engine.spef \
+		FLAT_SPEF_vl_arbiter=$(FLAT_CASE)/vl_arbiter.spef FLAT_SDC=$(FLAT_CASE)/constraints.sdc \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL flat timing: SPEF of lane_engine .* missing)

@@ -1,0 +1,116 @@
+# Flat timing of the top with its partitions' netlists and each level's parasitics,
+# one mode and one corner a session
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set parasitics $::env(FLAT_PARASITICS)
+set failed 0
+
+proc need {path what} {
+  if {$path eq "" || ![file isfile $path] || [file size $path] == 0} {
+    puts "FAIL flat timing: $what [expr {$path eq "" ? "(none)" : $path}] missing or empty"
+    exit 1
+  }
+}
+
+# LIBRARIES AND NETLISTS
+foreach lib $::env(FLAT_LIBS) {
+  need $lib "Liberty"
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  need $netlist "netlist"
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# PARASITICS
+# The top's own nets, then each partition instance's from its level's file
+switch $parasitics {
+  extracted { }
+  estimated { puts "note: parasitics estimated from placement by the router's model, not extracted" }
+  default { puts "FAIL flat timing: parasitics '$parasitics' is neither extracted nor estimated"; exit 1 }
+}
+need $::env(FLAT_SPEF_TOP) "SPEF of $::env(FLAT_TOP)"
+read_spef $::env(FLAT_SPEF_TOP)
+set partitions [get_cells * -filter "ref_name == lane_engine || ref_name == vl_arbiter"]
+if {[llength $partitions] != 5} {
+  puts "FAIL flat timing: [llength $partitions] partition instances linked, 5 expected"
+  exit 1
+}
+foreach instance $partitions {
+  set level [get_property $instance ref_name]
+  set spef $::env(FLAT_SPEF_$level)
+  need $spef "SPEF of $level"
+  read_spef -path [get_full_name $instance] $spef
+}
+# Drivers whose net has loads must carry parasitics. Partly annotated nets are
+# tolerated only in an estimate, whose port nodes are named apart from the ports.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "FAIL flat timing: annotation report not understood"
+  exit 1
+}
+set bare 0
+set listing [regexp -inline -all -line {^ (\S+)$} [lindex [regexp -inline {unannotated drivers\.(.*?)Found} $annotation] 1]]
+foreach {line name} $listing {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr bare }
+}
+puts "note: $unannotated drivers without parasitics, $bare of them with loads; $partial partly annotated"
+if {$bare > 0} {
+  puts "FAIL flat timing $mode $corner: $bare loaded nets without parasitics"
+  set failed 1
+}
+if {$partial > 0 && $parasitics eq "extracted"} {
+  puts "FAIL flat timing $mode $corner: $partial nets partly annotated"
+  set failed 1
+}
+
+# CONSTRAINTS
+# The top's SDC of the mode, against the built clock trees
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# SLACK
+foreach {check kind} {setup max hold min} {
+  set worst [worst_slack -$kind]
+  set total [total_negative_slack -$kind]
+  set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { set failed 1 }
+  puts [format "%s flat timing %s %s %s: WNS %.1f ps, TNS %.1f ps (%s parasitics)" \
+    $verdict $mode $corner $check $worst $total $parasitics]
+}
+
+# PATHS ACROSS PARTITION EDGES
+# Among the worst path of each endpoint, those that start and end in different levels
+proc region {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_le[0-3]|u_va)/} $name -> instance]} { return $instance }
+  return top
+}
+
+foreach {check kind} {setup max hold min} {
+  set crossing {}
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1] {
+    set from [region [get_property $path startpoint]]
+    set to [region [get_property $path endpoint]]
+    if {$from ne $to} { lappend crossing [list [get_property $path slack] $from $to $path] }
+  }
+  set crossing [lsort -real -index 0 $crossing]
+  puts "paths $mode $corner $check across partition edges: [llength $crossing] of the worst 2000 endpoints"
+  foreach entry [lrange $crossing 0 9] {
+    lassign $entry slack from to path
+    puts [format "  %8.1f ps  %s -> %s  %s -> %s" $slack $from $to \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  if {[llength $crossing]} {
+    set path [lindex $crossing 0 3]
+    report_checks -path_delay $kind -from [get_property $path startpoint] -to [get_property $path endpoint] \
+      -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  }
+}
+exit $failed
