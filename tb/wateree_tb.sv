@@ -569,6 +569,11 @@ module wateree_tb;
     end
     if (tainted[qp]) begin
       outstanding[qp] = (outstanding[qp] > len) ? outstanding[qp] - len : 0;
+      if (outstanding[qp] == 0 && active.exists(qp)) begin
+        active.delete(qp);
+        if (refill_on && refill_set[qp])
+          post(qp, new_message_bytes(qp));
+      end
       return;
     end
     if (outstanding[qp] == 0) begin
@@ -860,6 +865,19 @@ module wateree_tb;
             shown++;
           end
         end
+        break;
+      end
+    end
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic drain_qp(int qp, int timeout, string what);
+    int unsigned start;
+    start = cycle;
+    while (outstanding[qp] != 0 || db_queue.size() != 0 || db_valid) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: QP %0d still has %0d bytes outstanding after %0d cycles", what, qp, outstanding[qp], timeout));
         break;
       end
     end
@@ -1333,6 +1351,8 @@ module wateree_tb;
         if (outstanding[other_set[i]] == 0)
           post(other_set[i], mtu_bytes(int'(attr_rec[other_set[i]][14:12])) * $urandom_range(20, 5));
       cr_auto = '0;
+      for (int v = 0; v < 8; v++)
+        credit(v, fctbs[v]);
       cycles(200);
       data_before = data_out_total;
       cycles(500);
@@ -1359,6 +1379,8 @@ module wateree_tb;
     post(pair_a, 256 * 300);
     post(pair_b, 256 * 300);
     cr_auto = '0;
+    for (int v = 0; v < 8; v++)
+      credit(v, fctbs[v]);
     cycles(1500);
     drr_check          = 1'b1;
     drr_other_min_pkts = 16;
@@ -1640,8 +1662,7 @@ module wateree_tb;
     // SL 12 moved from VL 4 to VL 6, to VL 9 (dropped), and back
     set_sl2vl(32'h7654_3210, 32'h7656_3210);
     post(z1, 5000);
-    cycles(20);
-    drain(4000, "SL 12 on VL 6");
+    drain_qp(z1, 4000, "SL 12 on VL 6");
     if (vl_descs[6] == 0)
       fail("no traffic on VL 6 after SL 12 was mapped to it");
     set_sl2vl(32'h7654_3210, 32'h7659_3210);
@@ -1650,20 +1671,20 @@ module wateree_tb;
     set_sl2vl(32'h7654_3210, 32'h7654_3210);
     mark = vl_descs[4];
     post(z1, 900);
-    drain(4000, "SL 12 back on VL 4");
+    drain_qp(z1, 4000, "SL 12 back on VL 4");
     if (vl_descs[4] == mark)
       fail("no traffic on VL 4 after SL 12 was mapped back");
 
     // Attribute record of an idle QP rewritten: MTU 4,096 to 256, then weight 0
     set_attr(z2, 5, 50, 1);
     post(z2, 1000);
-    drain(4000, "MTU 256");
+    drain_qp(z2, 4000, "MTU 256");
     set_attr(z2, 5, 0, 1);
     post(z2, 1000);
     cycles(40);
     set_attr(z2, 5, 7, 3);
     post(z2, 3000);
-    drain(4000, "MTU 1,024");
+    drain_qp(z2, 4000, "MTU 1,024");
 
     // Intake off holds the next doorbell, intake on takes it
     wr(REG_CTRL, 32'h2);
@@ -1801,13 +1822,13 @@ module wateree_tb;
     check_attr_readback(q, 1'b0);
     post(q, 600);
 
-    // SL 9 to VL 8 and SL 10 to VL 15 are dropped
-    set_sl2vl(32'h7654_3210, 32'h7654_3f80);
+    // SL 12 to VL 8 and SL 13 to VL 15 are dropped
+    set_sl2vl(32'h7654_3210, 32'h76f8_3210);
     q = qp_on(1, 0, 11);
-    set_attr(q, 9, 10, 1);
+    set_attr(q, 12, 10, 1);
     post(q, 100);
     q = qp_on(2, 0, 11);
-    set_attr(q, 10, 10, 1);
+    set_attr(q, 13, 10, 1);
     post(q, 100);
     post(q, 200);
     cycles(60);
@@ -1842,21 +1863,27 @@ module wateree_tb;
     wr(REG_CNT_BASE + 12'h10, 32'h0);
     rd_check(REG_CNT_BASE + 12'h10, 32'h0, "CNT_ECC_CORRECTED after a write");
 
-    // Double errors: engines 2 and 3 are lost to the scoreboard from here on
-    foreach (set[i])
-      if ((set[i] >> 10) >= 2)
-        refill_set[set[i]] = 1'b0;
+    // Double errors: engines 2 and 3 are lost to the scoreboard from here on, with traffic going on until seen
     for (int qq = 2048; qq < 4096; qq++)
       tainted[qq] = 1'b1;
     wr(REG_ERR_INJECT, 32'h1a);
     wait_arm_clear(3000);
-    cycles(400);
+    foreach (set[i])
+      if ((set[i] >> 10) == 2)
+        post(set[i], 300);
+    cycles(600);
     rd(REG_CNT_BASE + 12'h14, data);
     if (data == 0)
       fail("CNT_ECC_FATAL still 0 after a double context error on engine 2");
     wr(REG_ERR_INJECT, 32'h1f);
     wait_arm_clear(3000);
-    cycles(400);
+    foreach (set[i])
+      if ((set[i] >> 10) == 3)
+        post(set[i], 300);
+    cycles(600);
+    foreach (set[i])
+      if ((set[i] >> 10) >= 2)
+        refill_set[set[i]] = 1'b0;
     rd(REG_STATUS, data);
     if (data[7:4] !== 4'b1000 || data[0] !== 1'b1)
       fail($sformatf("STATUS %h after a double pointer error on engine 3", data));
