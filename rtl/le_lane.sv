@@ -329,7 +329,10 @@ module le_lane #(
         head_header        <= b_header;
       end else if (outcome) begin
         head_valid <= 1'b0;
-      end else if (enq_apply && hit_head) begin
+      end
+
+      // Late enqueue data is muxed last, next to the flops; the lane is idle then
+      if (enq_apply && hit_head) begin
         head_rem       <= enq_rem;
         head_rem_after <= enq_rem_after;
         head_weight    <= enq_weight;
@@ -373,12 +376,6 @@ module le_lane #(
           wait_mtu[j]     <= wait_mtu[j+1];
           wait_header[j]  <= wait_header[j+1];
         end
-        if (enq_apply && hit_wait[j]) begin
-          wait_rem[j]    <= enq_rem;
-          wait_weight[j] <= enq_weight;
-          wait_mtu[j]    <= enq_mtu;
-          wait_header[j] <= enq_header;
-        end
         if (32'(j) == 32'(count_shifted)) begin
           if (rotate_in_wait) begin
             wait_qp[j]      <= head_entry_qp;
@@ -395,6 +392,12 @@ module le_lane #(
             wait_mtu[j]     <= land_context[48:46];
             wait_header[j]  <= land_context[55:49];
           end
+        end
+        if (enq_apply && hit_wait[j]) begin
+          wait_rem[j]    <= enq_rem;
+          wait_weight[j] <= enq_weight;
+          wait_mtu[j]    <= enq_mtu;
+          wait_header[j] <= enq_header;
         end
       end
     end
@@ -418,6 +421,9 @@ module le_lane #(
   // pop again from the third cycle, inside the five-cycle dequeue loop
   assert property (@(posedge clk) disable iff (!rst_n) (pop && pop_reads) |=> head_pending);
   assert property (@(posedge clk) disable iff (!rst_n) $past(pop && pop_reads, 2) |-> !head_pending);
+
+  // An enqueue updates an entry only while the lane is idle
+  assert property (@(posedge clk) disable iff (!rst_n) enq_apply && enq_hit |-> !enq_busy);
 
   // A QP in the ready list is marked queued in its context
   assert property (@(posedge clk) disable iff (!rst_n) land_valid |-> land_context[56]);
