@@ -27,7 +27,7 @@ model-pipeline:
 	$(MODEL_CHECK) model/murphi/pipeline.m 1 "QP in at most one list place" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 2 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 3 "store list well formed" $(MODEL_BUILD)
-	$(MODEL_CHECK) model/murphi/pipeline.m 4 "enqueue waits without bound" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1
+	$(MODEL_CHECK) model/murphi/pipeline.m 4 "enqueue waits without bound" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1 WAIT_BOUND=16
 	$(MODEL_CHECK) model/murphi/pipeline.m 5 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 6 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 7 "bytes conserved" $(MODEL_BUILD)

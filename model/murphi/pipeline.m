@@ -24,7 +24,6 @@ type
   wb_index_t : 0..WB_DEPTH-1;
   wb_find_t : 0..WB_DEPTH;   -- WB_DEPTH when not found
   outcome_t : enum { NO_OUTCOME, GRANT_IN, RETURN_IN };
-  other_t : enum { OTHER_IDLE, OTHER_RETURN, OTHER_REFILL };
 
   context_t : record
     bytes : bytes_t;
@@ -229,13 +228,14 @@ end;
 -- ONE CLOCK CYCLE
 -- Inputs: a doorbell for E0 (NIL for none), the arbiter's outcome for the
 -- lane's offer with the DRR choice to keep the head, and the other lanes.
-ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean; other : other_t do
+ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
+        other_return : boolean; other_refill : boolean do
   rule "cycle"
     (enqueue_qp = NIL | state.owed[enqueue_qp] < MAX_BYTES)
     & (outcome = NO_OUTCOME | (state.head.valid & !state.head.fresh))
     & (outcome = GRANT_IN | !keep_head)
-    & (other != OTHER_RETURN | state.other_offers > 0)
-    & (other = OTHER_IDLE | OTHER_LANES = 1)
+    & (!other_return | state.other_offers > 0)
+    & ((!other_return & !other_refill) | OTHER_LANES = 1)
   ==>
   var s : engine_t;
   var n : engine_t;
@@ -313,7 +313,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean; other 
     -- REFILL ISSUE (R0)
     lane_request := s.list_valid & !s.head_pending & !paused
       & (s.head.valid ? 1 : 0) + (s.waiting.valid ? 1 : 0) + (s.r1.valid ? 1 : 0) + (s.landing.valid ? 1 : 0) < 2;
-    other_request := other = OTHER_REFILL & s.other_offers < OTHER_OFFERS & !paused;
+    other_request := other_refill & s.other_offers < OTHER_OFFERS & !paused;
     lane_selected := lane_request & (!other_request | !s.other_turn);
     other_selected := other_request & !lane_selected;
     if lane_request & other_request then
@@ -508,7 +508,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean; other 
       push(n, exit_qp, exit_bytes, true, !(VARIANT = 2 & outcome = RETURN_IN), mid_valid, mid_tail);
       pushes := pushes + 1;
     endif;
-    if other = OTHER_RETURN then
+    if other_return then
       n.other_offers := n.other_offers - 1;
       push(n, NIL, 0, false, false, false, NIL);
       pushes := pushes + 1;
