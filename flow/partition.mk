@@ -25,7 +25,6 @@ endef
 FLOOR_PLAN_SCRIPTS = $(addprefix flow/common/,load.tcl plan.tcl macros.tcl tracks.tcl power.tcl run_floorplan.tcl)
 
 define partition_rules
-$(1)_BUILD = build/$(1)
 $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_NETLIST=build/$(1)/synth/synth.v FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS))" \
 	FLOW_LIBS="$(SLOW_LIBS) $(call macro_libs,$($(1)_MACROS))"

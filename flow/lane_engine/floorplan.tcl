@@ -24,11 +24,9 @@ foreach {west east} $contexts {
     set x [snap [expr {$x + 16.72}] 0.432]
     lappend slivers $x
 }
-set pointer_x $x
 place_macro -macro_name [lindex $pointers 0] -location [list $x $pointer_y] -orientation MY -exact
 set x [snap [expr {$x + 8.36 + $pointer_channel}] 0.432]
 place_macro -macro_name [lindex $pointers 1] -location [list $x $pointer_y] -orientation R0 -exact
-set stores_east [expr {$x + 8.36}]
 
 # Back-to-back macros leave slivers under 0.432 um between them
 foreach {x1 x2} $slivers {
