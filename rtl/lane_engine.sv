@@ -335,6 +335,14 @@ module lane_engine #(
   // The picked lane still requests with the same head
   assert property (@(posedge clk) disable iff (!rst_n) r0_picked |-> lane_request[r0_lane] && lane_head_qp[r0_lane] == r0_qp);
 
+  // Dequeue loop: a lane that pops and then requests alone pops again three
+  // cycles after its pop, unless refills are paused or the pop stalls. Under
+  // contention the round-robin adds at most one turn of the other lanes.
+  for (genvar l = 0; l < 8; l++) begin : g_loop
+    assert property (@(posedge clk) disable iff (!rst_n)
+      ($past(lane_pop[l], 3) && $past(lane_request, 1) == 8'(1 << l) && $past(rst_n, 3) && r0_valid && !r0_stall) |-> lane_pop[l]);
+  end
+
   // REFILL READ (R1) AND LANDING REGISTER
   logic [56:0] store_context;
   logic        store_corrected;
