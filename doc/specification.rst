@@ -359,6 +359,8 @@ Lanes split across engine pairs give 4 engine-lanes and at most 0.8, which the t
 Inside the engine, a visit that ends in cycle ``t`` (the outcome in the engine's input register) puts a waiting entry at the head at once, and the lane asks for a refill from ``t + 1``, when it can be picked.
 The lane's next outcome comes in ``t + 5`` at the earliest, and a refill that pops in cycle ``c`` can become the head in ``c + 2``, so the pop may come as late as ``t + 3``, one cycle after the earliest.
 That one cycle covers the round-robin among lanes or a stall behind an enqueue of the same QP.
+A lane that asks alone pops again three cycles after its pop, which an assertion in the engine checks, and under contention the round-robin adds at most one turn of the other lanes.
+Contention stays low at full rate, because the arbiter grants one packet a cycle across all four engines.
 Refill reads come before enqueue reads and the drain, so they lose no cycle to a bank conflict.
 With ``PREFETCH_DEPTH`` = 1 there is no waiting entry, every visit that ends waits three cycles for the store, and the loop is missed, so the depth is at least 2.
 
