@@ -6,6 +6,31 @@ synth = "build/vl_arbiter/synth/synth.v"
 def = "build/vl_arbiter/final/vl_arbiter.def"
 gds = "build/vl_arbiter/final/vl_arbiter.gds"
 
+# PORT BUDGETS
+# Every partition port is registered on both sides of an 8 um channel: 400 ps for the sender, 100 ps for
+# the channel and 641 ps for the receiver, out of the 1,141 ps left after setup uncertainty.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.741]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vl_arbiter_func.sdc"]

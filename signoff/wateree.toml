@@ -7,6 +7,13 @@ synth = "build/synth/wateree/synth.v"
 def = "build/wateree/final/wateree.def"
 gds = "build/wateree/final/wateree.gds"
 
+# Scan inputs in func: the specification times them only in shift, so the constraints give them
+# half the func period, and this entry holds the constraints to that.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wateree_func.sdc"]
