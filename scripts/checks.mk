@@ -102,3 +102,22 @@ flat-timing-negative:
 		FLAT_SPEF_TOP=$(FLAT_CASE)/wateree.spef FLAT_SPEF_lane_engine=$(FLAT_CASE)/lane_engine.spef \
 		FLAT_SPEF_vl_arbiter=$(FLAT_CASE)/vl_arbiter.spef FLAT_SDC=$(FLAT_CASE)/constraints.sdc \
 		sta -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL flat timing: SPEF of lane_engine .* missing)
+
+# CLOCK LATENCY AND SKEW AT PORT REGISTERS
+# Figures for the run records at the slow and fast corners of each level after its
+# clock tree, with parasitics estimated from placement. The specification sets no
+# limit of its own here, so the target fails only when it can't measure.
+CLOCK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DIR=$(CHECKS)/clock OPENROAD=$(OPENROAD)
+
+.PHONY: report-skew report-skew-negative
+report-skew:
+	@$(CLOCK_ENV) sh scripts/port_clock.sh \
+		lane_engine "$(LANE_ENGINE_CHECK_DEF)" "$(call macro_lefs,$(lane_engine_MACROS))" "$(call macro_libs,$(lane_engine_MACROS))" \
+		vl_arbiter "$(VL_ARBITER_CHECK_DEF)" "$(call macro_lefs,$(vl_arbiter_MACROS))" "$(call macro_libs,$(vl_arbiter_MACROS))" \
+		wateree "$(WATEREE_CHECK_DEF)" "$(call macro_lefs,$(wateree_MACROS)) $(LANE_ENGINE_LEF) $(VL_ARBITER_LEF)" \
+		"$(call macro_libs,$(wateree_MACROS)) $(LANE_ENGINE_LIB) $(VL_ARBITER_LIB)"
+
+# A placed lane engine without a clock tree
+report-skew-negative:
+	$(call expect_failure,clock,$(CLOCK_ENV) CLOCK_DIR=$(CHECKS)/clock/negative sh scripts/port_clock.sh \
+		lane_engine tests/cases/scan_broken/lane_engine.def "" "",^FAIL clock lane_engine slow: no clock tree)
