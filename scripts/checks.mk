@@ -67,12 +67,22 @@ check-scan-negative:
 	@grep -q "^FAIL scan flush lane_engine scan_in\[0\]" $(CHECKS)/scan_negative.log || { echo "FAIL scan negative: the tied enable went unseen"; exit 1; }
 
 # FOUR-STATE RESET
-# The top's RTL from an unknown state through both resets at their minimum length,
+# The top's RTL, then the synthesized netlists of all levels with cell models from
+# Liberty, each from an unknown state through both resets at their minimum length,
 # idle cycles and a few transfers; 23 items, each of which must pass
 XPROP_RTL = $(wildcard rtl/*.sv) $(wildcard tb/macros/*.v)
+XPROP_NETLISTS = build/synth/wateree/synth.v build/lane_engine/synth/synth.v build/vl_arbiter/synth/synth.v
 
 check-xprop:
-	sh tools/xcheck.sh $(CHECKS)/xprop/rtl xprop_tb 23 $(XPROP_RTL) scripts/xprop_tb.sv
+	@mkdir -p $(CHECKS)/xprop/netlist
+	@status=0; \
+	echo "note: register transfer level"; \
+	sh tools/xcheck.sh $(CHECKS)/xprop/rtl xprop_tb 23 $(XPROP_RTL) scripts/xprop_tb.sv || status=1; \
+	echo "note: synthesized netlists"; \
+	$(PYTHON) scripts/cell_models.py $(addprefix --liberty ,$(CHECK_TT_LIBS)) --work $(CHECKS)/xprop/netlist $(XPROP_NETLISTS) || status=1; \
+	sh tools/xcheck.sh $(CHECKS)/xprop/netlist xprop_tb 23 $(CHECKS)/xprop/netlist/cells.v $(wildcard tb/macros/*.v) \
+		$(XPROP_NETLISTS) scripts/xprop_tb.sv || status=1; \
+	exit $$status
 
 # A stand-in top whose doorbell ready comes from a flop without reset
 check-xprop-negative:

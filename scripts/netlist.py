@@ -2,6 +2,7 @@
 
 import os
 import re
+import subprocess
 import sys
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP|ENDCAP)")
@@ -136,3 +137,24 @@ def verilog_masters(path):
 def flavour(master):
     match = FLAVOUR.search(master)
     return match.group(1) if match else None
+
+
+# CELL MODELS
+# Written from Liberty functions by the open synthesis tool, for the cells a netlist uses
+def cell_models(masters, liberty_files, work):
+    script = "".join(f"read_liberty -overwrite -ignore_miss_func {path}\n" for path in liberty_files)
+    script += f"write_verilog -noattr {work}/liberty_models.v\n"
+    with open(f"{work}/models.ys", "w") as handle:
+        handle.write(script)
+    result = subprocess.run(["yosys", "-q", "-s", f"{work}/models.ys"], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"cell models: Liberty reader failed: {result.stderr.strip()[-300:]}")
+    with open(f"{work}/liberty_models.v") as handle:
+        text = handle.read()
+    blocks = {m.group(1): m.group(0) for m in re.finditer(r"^module (\S+?)\(.*?^endmodule\n", text, re.S | re.M)}
+    missing = sorted(m for m in masters if m not in blocks)
+    if missing:
+        fail(f"cell models: no Liberty function for {', '.join(missing[:8])}")
+    with open(f"{work}/cells.v", "w") as handle:
+        for master in sorted(masters):
+            handle.write(blocks[master])

@@ -125,25 +125,6 @@ def stimulus(chain, length):
     return bits[:length]
 
 
-def cell_models(masters, liberty_files, work):
-    script = "".join(f"read_liberty -overwrite -ignore_miss_func {path}\n" for path in liberty_files)
-    script += f"write_verilog -noattr {work}/liberty_models.v\n"
-    with open(f"{work}/models.ys", "w") as handle:
-        handle.write(script)
-    result = subprocess.run(["yosys", "-q", "-s", f"{work}/models.ys"], capture_output=True, text=True)
-    if result.returncode != 0:
-        netlist.fail(f"cell models: Liberty reader failed: {result.stderr.strip()[-300:]}")
-    with open(f"{work}/liberty_models.v") as handle:
-        text = handle.read()
-    blocks = {m.group(1): m.group(0) for m in re.finditer(r"^module (\S+?)\(.*?^endmodule\n", text, re.S | re.M)}
-    missing = sorted(m for m in masters if m not in blocks)
-    if missing:
-        netlist.fail(f"cell models: no Liberty function for {', '.join(missing[:8])}")
-    with open(f"{work}/cells.v", "w") as handle:
-        for master in sorted(masters):
-            handle.write(blocks[master])
-
-
 def write_bench(design, chains, cycles, work):
     """A flat netlist with nets and instances renumbered, driven and sampled by an initial block."""
     net_ids = {net: index for index, net in enumerate(sorted(design.nets))}
@@ -291,7 +272,7 @@ def main():
     masters, skipped = write_bench(design, chains, cycles, args.work)
     for master, count in sorted(skipped.items()):
         print(f"note: {count} x {master} left out of the simulation (a macro: shift mode reads none of its outputs)")
-    cell_models(masters, args.liberty, args.work)
+    netlist.cell_models(masters, args.liberty, args.work)
     samples = run_simulator(args.work, args.timeout)
     if len(samples) != cycles or any(len(s) != len(chains) or set(s) - {"0", "1"} for s in samples):
         netlist.fail(f"scan flush {design.name}: {len(samples)} samples of {cycles}, or samples not 0/1")
