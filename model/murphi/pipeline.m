@@ -129,49 +129,6 @@ begin
   return e.list_head;
 end;
 
--- Walks the store list, NIL when it is broken
-function in_list(var e : engine_t; q : qp_t) : 0..QPS + 1;
-var p : pointer_t;
-var n : 0..QPS + 1;
-var done : boolean;
-begin
-  n := 0;
-  p := list_start(e);
-  done := !e.list_valid;
-  for i : 0..QPS do
-    if !done then
-      if p = NIL then return QPS + 1; endif;
-      if p = q then n := n + 1; endif;
-      if p = e.list_tail then
-        done := true;
-      else
-        p := next_of(e, p);
-      endif;
-    endif;
-  endfor;
-  if !done then return QPS + 1; endif;
-  return n;
-end;
-
-function list_well_formed(var e : engine_t) : boolean;
-begin
-  for q : qp_t do
-    if in_list(e, q) > 1 then return false; endif;
-  endfor;
-  return true;
-end;
-
-function places(var e : engine_t; q : qp_t) : 0..QPS + 6;
-var n : 0..QPS + 6;
-begin
-  n := in_list(e, q);
-  if e.head.valid & e.head.qp = q then n := n + 1; endif;
-  if e.waiting.valid & e.waiting.qp = q then n := n + 1; endif;
-  if e.r1.valid & e.r1.qp = q then n := n + 1; endif;
-  if e.landing.valid & e.landing.qp = q then n := n + 1; endif;
-  return n;
-end;
-
 function enqueue_in_flight(var e : engine_t; q : qp_t) : boolean;
 begin
   return (e.e0.valid & e.e0.qp = q) | (e.e1.valid & e.e1.qp = q) | (e.e2.valid & e.e2.qp = q);
@@ -193,11 +150,62 @@ begin
   return e.sram[q];
 end;
 
-function data_matches(var e : engine_t; q : qp_t) : boolean;
+-- Every check in one pass, with one walk of the store list, because the
+-- checks take most of the run time.
+function checks(var e : engine_t) : boolean;
+var count : array [qp_t] of 0..QPS + 6;
+var p : pointer_t;
+var done : boolean;
 var c : context_t;
 begin
-  c := newest(e, q);
-  return c.bytes = e.owed[q] & c.queued = (places(e, q) = 1);
+  for q : qp_t do
+    count[q] := 0;
+    if e.head.valid & e.head.qp = q then count[q] := count[q] + 1; endif;
+    if e.waiting.valid & e.waiting.qp = q then count[q] := count[q] + 1; endif;
+    if e.r1.valid & e.r1.qp = q then count[q] := count[q] + 1; endif;
+    if e.landing.valid & e.landing.qp = q then count[q] := count[q] + 1; endif;
+  endfor;
+
+  -- OWNERSHIP
+  p := list_start(e);
+  done := !e.list_valid;
+  for i : 0..QPS do
+    if !done then
+      assert p != NIL "store list well formed";
+      count[p] := count[p] + 1;
+      if p = e.list_tail then
+        done := true;
+      else
+        p := next_of(e, p);
+      endif;
+    endif;
+  endfor;
+  assert done "store list well formed";
+  for q : qp_t do
+    assert count[q] <= 1 "QP in at most one list place";
+    if e.owed[q] > 0 & !enqueue_in_flight(e, q) then
+      assert count[q] = 1 "QP with bytes never lost";
+    endif;
+  endfor;
+  for i : wb_index_t do
+    for j : wb_index_t do
+      if i < j & j < e.wb_count then
+        if e.wb[i].qp != NIL then
+          assert e.wb[i].qp != e.wb[j].qp "write-back buffer holds at most one copy of a QP";
+        endif;
+      endif;
+    endfor;
+  endfor;
+
+  -- DATA
+  -- for every QP without an enqueue in flight
+  for q : qp_t do
+    if !enqueue_in_flight(e, q) then
+      c := newest(e, q);
+      assert c.bytes = e.owed[q] & c.queued = (count[q] = 1) "bytes conserved";
+    endif;
+  endfor;
+  return true;
 end;
 
 procedure push(var n : engine_t; q : pointer_t; bytes : bytes_t; queued : boolean;
@@ -604,29 +612,8 @@ begin
   state.other_turn := false;
 end;
 
--- OWNERSHIP
-invariant "store list well formed"
-  list_well_formed(state);
-
-invariant "QP in at most one list place"
-  forall q : qp_t do places(state, q) <= 1 endforall;
-
-invariant "QP with bytes never lost"
-  forall q : qp_t do
-    state.owed[q] > 0 -> (places(state, q) = 1 | enqueue_in_flight(state, q))
-  endforall;
-
-invariant "write-back buffer holds at most one copy of a QP"
-  forall i : wb_index_t do forall j : wb_index_t do
-    (i < j & j < state.wb_count & state.wb[i].qp != NIL) -> state.wb[i].qp != state.wb[j].qp
-  endforall endforall;
-
--- DATA
--- Checked for every QP without an enqueue in flight.
-invariant "bytes conserved"
-  forall q : qp_t do
-    enqueue_in_flight(state, q) | data_matches(state, q)
-  endforall;
+invariant "ownership and data"
+  checks(state);
 
 -- DEADLOCK
 liveness "every QP drains"
