@@ -16,8 +16,8 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
-checks: check-slvt check-scan check-xprop
-checks-negative: check-slvt-negative check-scan-negative check-xprop-negative
+checks: check-slvt check-scan check-xprop report-skew flat-timing
+checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -116,7 +116,9 @@ flat-timing-negative:
 # CLOCK LATENCY AND SKEW AT PORT REGISTERS
 # Figures for the run records at the slow and fast corners of each level after its
 # clock tree, with parasitics estimated from placement. The specification sets no
-# limit of its own here, so the target fails only when it can't measure.
+# limit of its own here, so the target fails only when it can't measure. The top
+# is read without the partitions' timing views: with the stand-in views the timer
+# crashed on their bus pins, which their LEF names apart.
 CLOCK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DIR=$(CHECKS)/clock OPENROAD=$(OPENROAD)
 
 .PHONY: report-skew report-skew-negative
@@ -125,7 +127,7 @@ report-skew:
 		lane_engine "$(LANE_ENGINE_CHECK_DEF)" "$(call macro_lefs,$(lane_engine_MACROS))" "$(call macro_libs,$(lane_engine_MACROS))" \
 		vl_arbiter "$(VL_ARBITER_CHECK_DEF)" "$(call macro_lefs,$(vl_arbiter_MACROS))" "$(call macro_libs,$(vl_arbiter_MACROS))" \
 		wateree "$(WATEREE_CHECK_DEF)" "$(call macro_lefs,$(wateree_MACROS)) $(LANE_ENGINE_LEF) $(VL_ARBITER_LEF)" \
-		"$(call macro_libs,$(wateree_MACROS)) $(LANE_ENGINE_LIB) $(VL_ARBITER_LIB)"
+		"$(call macro_libs,$(wateree_MACROS))"
 
 # A placed lane engine without a clock tree
 report-skew-negative:

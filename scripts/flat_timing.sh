@@ -55,6 +55,8 @@ else
     done
 fi
 
+echo "note: the macros have one timing view, read at both corners"
+
 # SESSIONS
 # One mode and corner a session, at most four at once, one thread each
 for mode in func shift; do
