@@ -32,6 +32,7 @@ model-pipeline:
 	$(MODEL_CHECK) model/murphi/pipeline.m 6 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 7 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 8 "bytes conserved" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/pipeline.m 9 "write-back buffer overflow" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1
 
 model-ref:
-	python3 -m pytest -q model/test_wateree_ref.py
+	python3 -m pytest -q -p no:cacheprovider model/test_wateree_ref.py

@@ -4,14 +4,14 @@
 -- (s) and writes their next values (n).
 
 const
-  VARIANT : 0;        -- 0 is the design, 1 to 8 are rejected rules that must fail
+  VARIANT : 0;        -- 0 is the design, 1 to 9 are rejected rules that must fail
 
   QPS : 3;
   MAX_BYTES : 2;
-  WB_DEPTH : 8;       -- watermark, 2 entries of each of two lanes, 2 for the enqueue pipeline
+  WB_DEPTH : 5;       -- least that holds, 4 overflows with the other lanes
   WATERMARK : 2;
   STARVE : 2;         -- enqueue wait that pauses refills
-  WAIT_BOUND : 7;
+  WAIT_BOUND : 7;     -- least that holds, 6 fails with the other lanes
   OTHER_LANES : 0;    -- 1 adds the other lanes, run with QPS at 2
   OTHER_OFFERS : 2;   -- offers of the other lanes, every one of them returned
 
@@ -289,7 +289,8 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
     bank_read := false;
     e0_done := false;
 
-    wb_high := s.wb_count >= WATERMARK;
+    -- variant 9 has no watermark, so reads always go first
+    wb_high := s.wb_count >= WATERMARK & VARIANT != 9;
     starving := VARIANT != 4 & s.wait >= STARVE;
     paused := wb_high | starving;
 
