@@ -845,12 +845,13 @@ Six rejected rules are kept as variants that must fail on the check named:
      - every QP drains
 
 The pipeline model follows one lane engine cycle by cycle, each rule firing one clock, on the stages of this specification (R0, R1, landing, E0 to E2, the write-back buffer with its links, one bank read a cycle) and with only the stalls and forwarding that it states.
-It has one lane of three QPs in full, payload of up to 2 units per QP, a write-back buffer of 8 entries with a watermark of 2, and a refill pause after an enqueue has waited 2 cycles.
+It has one lane of three QPs in full, payload of up to 2 units per QP, a write-back buffer of 5 entries with a watermark of 2, and a refill pause after an enqueue has waited 2 cycles.
+Both the buffer depth and the enqueue wait bound of 7 cycles are the least that hold: with the other lanes, 4 entries overflow and a bound of 6 fails.
 A second configuration adds the other lanes as a source of refill reads and returns (two offers, every one returned), with two QPs in the full lane.
 It checks a well-formed store list, a QP in at most one list place, no QP lost with bytes left, at most one copy of a QP in the write-back buffer, bytes conserved, a bounded enqueue wait, and deadlock (every QP drains).
 It leaves out DRR and packet sizes, which the message model covers, the other lanes' own lists, all banks but one, and errors.
 
-Eight rejected rules are kept as variants that must fail:
+Nine rejected rules are kept as variants that must fail:
 
 .. list-table::
    :header-rows: 1
@@ -874,6 +875,8 @@ Eight rejected rules are kept as variants that must fail:
      - bytes conserved
    * - an enqueue reads the bank past a copy in the write-back buffer
      - bytes conserved
+   * - no watermark: refills and enqueues go on however full the write-back buffer is (second configuration)
+     - write-back buffer overflow
 
 The second rejected rule is why every return writes the QP's context back: an enqueue may have changed the cached copy while the QP waited for its outcome.
 The sixth and seventh are the two orders in which a refill and an enqueue of one QP can collide.
