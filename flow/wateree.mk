@@ -44,10 +44,10 @@ $(WATEREE_BUILD)/2_place.odb: $(WATEREE_BUILD)/2_place.stamp
 
 # CLOCK TREE
 $(WATEREE_BUILD)/3_cts.stamp: $(WATEREE_BUILD)/2_place.odb FORCE
-	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/clock.tcl)
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/clock.tcl flow/wateree/partition_clock.tcl)
 $(WATEREE_BUILD)/3_cts.odb: $(WATEREE_BUILD)/3_cts.stamp
 	$(WATEREE_ENV) $(call pnr,flow/wateree/clock.tcl,$(WATEREE_BUILD)/3_cts.log)
-	@grep -E "^stage" $(WATEREE_BUILD)/3_cts.log
+	@grep -E "^(stage|clock)" $(WATEREE_BUILD)/3_cts.log
 
 # ROUTING
 $(WATEREE_BUILD)/4_route.stamp: $(WATEREE_BUILD)/3_cts.odb FORCE
@@ -60,6 +60,74 @@ $(WATEREE_BUILD)/4_route.odb: $(WATEREE_BUILD)/4_route.stamp
 $(WATEREE_BUILD)/reports/ir.txt: $(WATEREE_BUILD)/2_place.odb flow/wateree/ir.tcl flow/wateree/bumps.tcl
 	$(WATEREE_ENV) $(call pnr,flow/wateree/ir.tcl,$(WATEREE_BUILD)/ir.log)
 	@grep -E "^(Net|Worstcase IR|Average IR|Percentage)" $(WATEREE_BUILD)/ir.log | tee $@
+
+# FILL
+WATEREE_ROUTED ?= 4_route
+$(WATEREE_BUILD)/5_fill.stamp: $(WATEREE_BUILD)/$(WATEREE_ROUTED).odb FORCE
+	$(call stamp,$< $(WATEREE_SCRIPTS) flow/wateree/fill.tcl,$(WATEREE_ROUTED))
+$(WATEREE_BUILD)/5_fill.odb: $(WATEREE_BUILD)/5_fill.stamp
+	$(WATEREE_ENV) WATEREE_ROUTED=$(WATEREE_ROUTED) $(call pnr,flow/wateree/fill.tcl,$(WATEREE_BUILD)/5_fill.log)
+	@grep -E "^stage" $(WATEREE_BUILD)/5_fill.log
+
+# FINAL DATABASE, NETLIST AND PARASITICS
+WATEREE_FINAL = $(addprefix $(WATEREE_BUILD)/final/wateree,.odb .def .v .spef)
+$(WATEREE_BUILD)/final/stamp: $(WATEREE_BUILD)/5_fill.odb FORCE
+	$(call stamp,$< $(WATEREE_SCRIPTS) flow/wateree/final.tcl)
+$(WATEREE_FINAL) &: $(WATEREE_BUILD)/final/stamp
+	$(WATEREE_ENV) $(call pnr,flow/wateree/final.tcl,$(WATEREE_BUILD)/final/final.log)
+	@grep -E "^stage" $(WATEREE_BUILD)/final/final.log
+
+# GDS
+# The partitions' own GDS once their views are in use; with the stand-in
+# abstracts the partition cells stay empty, and the merge says so.
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+WATEREE_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(call macro_lefs,$(wateree_MACROS)) $(LANE_ENGINE_LEF) $(VL_ARBITER_LEF)
+block_gds = $(if $(filter build/$(1)/views/%,$(2)),build/$(1)/final/$(1).gds)
+WATEREE_BLOCK_GDS = $(call block_gds,lane_engine,$(LANE_ENGINE_LEF)) $(call block_gds,vl_arbiter,$(VL_ARBITER_LEF))
+WATEREE_EMPTY = fakeram.*$(if $(call block_gds,lane_engine,$(LANE_ENGINE_LEF)),,|lane_engine)$(if $(call block_gds,vl_arbiter,$(VL_ARBITER_LEF)),,|vl_arbiter)
+$(WATEREE_BUILD)/final/gds.stamp: $(WATEREE_BUILD)/final/wateree.def $(WATEREE_BLOCK_GDS) FORCE
+	$(call stamp,$< $(WATEREE_BLOCK_GDS) $(WATEREE_LEFS) flow/wateree/merge_gds.py,$(WATEREE_BLOCK_GDS) $(WATEREE_EMPTY))
+$(WATEREE_BUILD)/final/wateree.gds: $(WATEREE_BUILD)/final/gds.stamp
+	$(PYTHON_EXE) flow/wateree/merge_gds.py --def $(WATEREE_BUILD)/final/wateree.def --top wateree \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(WATEREE_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+		$(foreach gds,$(WATEREE_BLOCK_GDS),--block $(basename $(notdir $(gds)))=$(gds)) \
+		--allow-empty '$(WATEREE_EMPTY)' --out $@ > $(WATEREE_BUILD)/final/gds.log 2>&1 || { tail $(WATEREE_BUILD)/final/gds.log; exit 1; }
+	@grep -E "^merge" $(WATEREE_BUILD)/final/gds.log
+
+# TIMING
+# Both modes at the slow and fast corners, one session each, on the extracted parasitics
+WATEREE_TIMING_RUNS = func_SS func_FF shift_SS shift_FF
+$(WATEREE_BUILD)/reports/timing.txt: $(WATEREE_BUILD)/final/wateree.spef flow/wateree/timing.tcl flow/wateree/partition_clock.tcl
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for run in $(WATEREE_TIMING_RUNS); do \
+		$(WATEREE_ENV) WATEREE_MODE=$${run%_*} WATEREE_CORNER=$${run#*_} \
+			$(call pnr,flow/wateree/timing.tcl,$(WATEREE_BUILD)/final/timing_$$run.log); \
+		grep -E "^(timing|clock pins)" $(WATEREE_BUILD)/final/timing_$$run.log >> $@.new || { tail $(WATEREE_BUILD)/final/timing_$$run.log; exit 1; }; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+# HAND-OFF VIEWS
+# Liberty one corner a session; LEF and netlist from the slow one
+WATEREE_VIEWS_DIR = $(WATEREE_BUILD)/views
+$(WATEREE_VIEWS_DIR)/stamp: $(WATEREE_FINAL) $(WATEREE_BUILD)/final/wateree.gds $(WATEREE_BUILD)/reports/timing.txt flow/wateree/views.tcl
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+		$(WATEREE_ENV) WATEREE_CORNER=$$corner $(call pnr,flow/wateree/views.tcl,$(@D)/views_$$corner.log); \
+		grep -E "^views" $(@D)/views_$$corner.log || { tail $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(WATEREE_BUILD)/final/wateree.gds $(WATEREE_BUILD)/final/wateree_func.sdc $(WATEREE_BUILD)/final/wateree_shift.sdc $(@D)/
+	@touch $@
+
+.PHONY: wateree-fill wateree-final wateree-gds wateree-timing wateree-views handoff
+wateree-fill: $(WATEREE_BUILD)/5_fill.odb
+wateree-final: $(WATEREE_FINAL) $(WATEREE_BUILD)/final/wateree.gds
+wateree-gds: $(WATEREE_BUILD)/final/wateree.gds
+wateree-timing: $(WATEREE_BUILD)/reports/timing.txt
+wateree-views: $(WATEREE_VIEWS_DIR)/stamp
+handoff: lane_engine-views vl_arbiter-views wateree-views
 
 runs/wateree_placed.png: $(WATEREE_BUILD)/2_place.odb flow/wateree/picture.tcl
 	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/2_place.def PICTURE_PNG=$@ \

@@ -149,8 +149,10 @@ write_lef $outdir/vl_arbiter.lef vl_arbiter $va_width $va_height $va_pins $va_in
 # Every partition port is registered inside, so an input has a setup check
 # and an output a clock-to-output arc, both against the partition's clk pin.
 # The partition's planned power stands as its leakage, so that a drop
-# analysis of the top draws it at the partition's supply pins.
-proc write_lib {file cell area power_mw inputs outputs} {
+# analysis of the top draws it at the partition's supply pins. The clock pin
+# carries the partition's own tree as its insertion delay, which the top's
+# tree balances against.
+proc write_lib {file cell area power_mw insertion inputs outputs} {
   set out [open $file w]
   puts $out "library (${cell}_abstract) {"
   puts $out "  delay_model : table_lookup ;\n  time_unit : \"1ps\" ;\n  voltage_unit : \"1V\" ;"
@@ -159,27 +161,37 @@ proc write_lib {file cell area power_mw inputs outputs} {
   puts $out "  default_max_transition : 320 ;"
   puts $out "  cell ($cell) {\n    area : $area ;\n    is_macro_cell : true ;\n    dont_touch : true ;"
   puts $out "    cell_leakage_power : [expr {$power_mw * 1e6}] ;"
-  puts $out "    pin (clk) {\n      direction : input ;\n      clock : true ;\n      capacitance : 2.0 ;\n    }"
+  puts $out "    pin (clk) {\n      direction : input ;\n      clock : true ;\n      capacitance : 2.0 ;"
+  foreach {kind delay} [list min_clock_tree_path [lindex $insertion 0] max_clock_tree_path [lindex $insertion 1]] {
+    puts $out "      timing () {\n        related_pin : \"clk\" ;\n        timing_type : $kind ;\n        timing_sense : positive_unate ;"
+    puts $out "        cell_rise (scalar) { values (\"$delay\") ; }\n        cell_fall (scalar) { values (\"$delay\") ; }\n      }"
+  }
+  puts $out "    }"
+  # Arcs count from the clock pin, with the partition's own tree inside them
+  lassign $insertion early late
+  set setup [expr {120 - $early}]
+  set hold [expr {-60 + $late}]
+  set clock_to_output [expr {200 + $late}]
   foreach pin $inputs {
     if {$pin eq "clk"} continue
     puts $out "    pin ($pin) {\n      direction : input ;\n      capacitance : 0.8 ;"
     puts $out "      timing () {\n        related_pin : \"clk\" ;\n        timing_type : setup_rising ;"
-    puts $out "        rise_constraint (scalar) { values (\"120\") ; }\n        fall_constraint (scalar) { values (\"120\") ; }\n      }"
+    puts $out "        rise_constraint (scalar) { values (\"$setup\") ; }\n        fall_constraint (scalar) { values (\"$setup\") ; }\n      }"
     puts $out "      timing () {\n        related_pin : \"clk\" ;\n        timing_type : hold_rising ;"
-    puts $out "        rise_constraint (scalar) { values (\"-60\") ; }\n        fall_constraint (scalar) { values (\"-60\") ; }\n      }\n    }"
+    puts $out "        rise_constraint (scalar) { values (\"$hold\") ; }\n        fall_constraint (scalar) { values (\"$hold\") ; }\n      }\n    }"
   }
   foreach pin $outputs {
     puts $out "    pin ($pin) {\n      direction : output ;\n      max_capacitance : 40 ;"
     puts $out "      timing () {\n        related_pin : \"clk\" ;\n        timing_type : rising_edge ;"
-    puts $out "        cell_rise (scalar) { values (\"200\") ; }\n        cell_fall (scalar) { values (\"200\") ; }"
+    puts $out "        cell_rise (scalar) { values (\"$clock_to_output\") ; }\n        cell_fall (scalar) { values (\"$clock_to_output\") ; }"
     puts $out "        rise_transition (scalar) { values (\"30\") ; }\n        fall_transition (scalar) { values (\"30\") ; }\n      }\n    }"
   }
   puts $out "  }\n}"
   close $out
 }
 
-write_lib $outdir/lane_engine.lib lane_engine [expr {$le_width * $le_height}] $le_power_mw $le_inputs $le_outputs
-write_lib $outdir/vl_arbiter.lib vl_arbiter [expr {$va_width * $va_height}] $va_power_mw $va_inputs $va_outputs
+write_lib $outdir/lane_engine.lib lane_engine [expr {$le_width * $le_height}] $le_power_mw $le_insertion_ps $le_inputs $le_outputs
+write_lib $outdir/vl_arbiter.lib vl_arbiter [expr {$va_width * $va_height}] $va_power_mw $va_insertion_ps $va_inputs $va_outputs
 
 # STUB TOP NETLIST
 # Ports of the top, the five partitions and the two attribute SRAMs, with the

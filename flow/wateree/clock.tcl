@@ -4,6 +4,19 @@ read_sdc $::env(WATEREE_SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# ATTRIBUTE SRAM CLOCKS
+# The tree builder would put the SRAMs on the partitions' macro tree, which
+# arrives a partition's insertion delay early. Their clock pins are taken off
+# before the tree is built and hung on the nearest leaf of the register tree.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $attr_sram_master} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
 
 # CLOCK TREES
 # clk rises from its pin in the channel between LE1 and LE3 to the partition
@@ -12,6 +25,26 @@ set_wire_rc -clock -layer M5
 # insertion delay that their timing views give.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
   -max_skew 30
+
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance inf
+  foreach inst [$block getInsts] {
+    if {![regexp "^clkbuf_leaf_\\d+_${root}\$" [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} { error "no leaf buffer of $root for [[$iterm getInst] getName]" }
+  set leaf_net [[$nearest findITerm Y] getNet]
+  $iterm connect $leaf_net
+  puts "clock: [[$iterm getInst] getName]/clk on [$leaf_net getName]"
+}
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS
@@ -35,9 +68,11 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
-report_clock_latency -digits 1 >> $report
+report_clock_skew -include_internal_latency -digits 1 >> $report
+report_clock_latency -include_internal_latency -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 puts "stage 3_cts: [join [split [exec grep -E {worst slack|tns} $report] \n] {, }]"
+source $flow_dir/partition_clock.tcl
 
 save_stage 3_cts

@@ -75,6 +75,12 @@ set le_power_mw 42.0                   ;# 11.0 macros, 4,226 flops, 26,371 other
 set va_power_mw 32.0                   ;# 1.5 macros, 5,299 flops, 22,026 other cells
 set supply_volts 0.70
 
+# PARTITION CLOCK INSERTION
+# Stand-in figures, min and max in ps, from the partitions' first clock trees
+# (lane engine 300 to 370 ps, arbiter 260 to 320 ps at the slow corner)
+set le_insertion_ps {300 370}
+set va_insertion_ps {260 320}
+
 # BUMPS
 # VDD and VSS bumps in a checkerboard of 21.6 um, so each rail's bumps are
 # 43.2 um apart. Every bump is centred on an M9 strap of its own rail.

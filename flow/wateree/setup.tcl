@@ -13,19 +13,31 @@ read_lef $platform/lef/$attr_sram_master.lef
 read_lef $::env(LANE_ENGINE_LEF)
 read_lef $::env(VL_ARBITER_LEF)
 
-# LIBERTY, SLOW CORNER
-if {![info exists skip_liberty]} {
+# LIBERTY
+# One corner a session: SS unless the stage names another. The partitions'
+# views come one file a corner; a stand-in serves every corner.
+proc corner_view {lib corner} {
+  set view [regsub {_ss\.lib$} $lib "_[string tolower $corner].lib"]
+  if {[file exists $view]} { return $view }
+  return $lib
+}
+proc read_corner_liberty {corner} {
+  global platform attr_sram_master
   foreach vt {R L SL} {
     foreach group {AO INVBUF OA SIMPLE} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
         read_liberty $lib
       }
     }
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
   }
   read_liberty $platform/lib/NLDM/$attr_sram_master.lib
-  read_liberty $::env(LANE_ENGINE_LIB)
-  read_liberty $::env(VL_ARBITER_LIB)
+  read_liberty [corner_view $::env(LANE_ENGINE_LIB) $corner]
+  read_liberty [corner_view $::env(VL_ARBITER_LIB) $corner]
+}
+if {![info exists skip_liberty]} {
+  set corner [expr {[info exists ::env(WATEREE_CORNER)] ? $::env(WATEREE_CORNER) : "SS"}]
+  read_corner_liberty $corner
 }
 
 # stage database and DEF

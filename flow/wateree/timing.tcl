@@ -1,0 +1,19 @@
+# Setup and hold of the final top in one mode at one corner, from its extracted parasitics
+source [file dirname [file normalize [info script]]]/setup.tcl
+set mode $::env(WATEREE_MODE)
+read_db $build/final/wateree.odb
+read_spef $build/final/wateree.spef
+set ::clock_tree_built 1
+read_sdc constraints/wateree_$mode.sdc
+set_propagated_clock [all_clocks]
+if {$corner eq "SS"} { write_sdc $build/final/wateree_$mode.sdc }
+
+set report $build/reports/final_${mode}_$corner.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -digits 1 >> $report
+report_clock_latency -include_internal_latency -digits 1 >> $report
+puts [format "timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode $corner \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+source $flow_dir/partition_clock.tcl
