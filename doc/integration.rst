@@ -9,6 +9,8 @@ These notes give what the chip needs to place, connect and time the block.
 Views
 -----
 
+``make handoff`` builds the views of the top in ``build/wateree/views`` and those of each partition in ``build/lane_engine/views`` and ``build/vl_arbiter/views``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -16,22 +18,20 @@ Views
    * - view
      - contents
    * - GDS
-     - the whole block with its five partitions merged, macros included
+     - the whole block, merged with the kit's cells, the macros and the partitions' own GDS
    * - LEF
-     - outline, pins, obstructions on M1 to M7 and supply pins on M9
+     - abstract with outline, pins and the occupied layers (M1 to M7) as obstructions, and supply pins on M9
    * - Liberty
-     - timing models at the kit's slow (SS, 0.63 V, 100 C), typical and fast corners
+     - timing models at the kit's slow (SS, 0.63 V, 100 C), typical and fast corners, from the ``func`` constraints and without the ports' driving cell
    * - netlist
-     - Verilog with the partitions as modules, for simulation and equivalence
+     - Verilog of the top, with the partitions as instances, and each partition's own
    * - SPEF
-     - parasitics of the top and of each partition, at each corner
+     - the top's parasitics, and each partition's at each corner
    * - SDC
-     - one file for ``func`` and one for ``shift``, as used for sign-off
+     - ``wateree_func.sdc`` and ``wateree_shift.sdc``, as used for sign-off
 
-The macros have a typical view only and are derated by 10% in every corner, so the block's Liberty figures that pass through them are estimates.
-All views are built by the Makefile from a clean checkout.
-
-.. note:: value from the first hand-off build: the make target, the file names and the corners' exact conditions.
+The macros have a typical view only and are derated by 10% at every corner, so the block's Liberty figures that pass through them are estimates.
+The top's parasitics come from one extraction, written under each corner's name.
 
 Pins
 ----
