@@ -6,10 +6,11 @@ WATEREE_SCRIPTS = flow/wateree/settings.tcl flow/wateree/setup.tcl flow/common/p
 # Partition views: the partition flows' own once they are written, else the
 # stand-in abstracts of the planned outlines.
 LANE_ENGINE_LEF ?= $(firstword $(wildcard build/lane_engine/views/lane_engine.lef) $(WATEREE_BUILD)/abstract/lane_engine.lef)
-LANE_ENGINE_LIB ?= $(firstword $(wildcard build/lane_engine/views/lane_engine_ss.lib) $(WATEREE_BUILD)/abstract/lane_engine.lib)
+LANE_ENGINE_LIB ?= $(firstword $(wildcard build/lane_engine/views/lane_engine_ss.lib) $(WATEREE_BUILD)/abstract/lane_engine_ss.lib)
 VL_ARBITER_LEF ?= $(firstword $(wildcard build/vl_arbiter/views/vl_arbiter.lef) $(WATEREE_BUILD)/abstract/vl_arbiter.lef)
-VL_ARBITER_LIB ?= $(firstword $(wildcard build/vl_arbiter/views/vl_arbiter_ss.lib) $(WATEREE_BUILD)/abstract/vl_arbiter.lib)
-WATEREE_VIEWS = $(LANE_ENGINE_LEF) $(LANE_ENGINE_LIB) $(VL_ARBITER_LEF) $(VL_ARBITER_LIB)
+VL_ARBITER_LIB ?= $(firstword $(wildcard build/vl_arbiter/views/vl_arbiter_ss.lib) $(WATEREE_BUILD)/abstract/vl_arbiter_ss.lib)
+WATEREE_VIEWS = $(LANE_ENGINE_LEF) $(LANE_ENGINE_LIB) $(VL_ARBITER_LEF) $(VL_ARBITER_LIB) \
+	$(wildcard $(foreach lib,$(LANE_ENGINE_LIB) $(VL_ARBITER_LIB),$(subst _ss.lib,_tt.lib,$(lib)) $(subst _ss.lib,_ff.lib,$(lib))))
 
 WATEREE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) WATEREE_BUILD=$(WATEREE_BUILD) WATEREE_NETLIST=$(WATEREE_NETLIST) \
 	WATEREE_SDC=constraints/wateree_func.sdc LANE_ENGINE_LEF=$(LANE_ENGINE_LEF) LANE_ENGINE_LIB=$(LANE_ENGINE_LIB) \
@@ -18,8 +19,9 @@ WATEREE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) WATEREE_BUILD=$(WATEREE_BUILD) WATERE
 # STAND-IN ABSTRACTS
 $(WATEREE_BUILD)/abstract/stamp: FORCE
 	$(call stamp,flow/wateree/abstracts.tcl flow/wateree/settings.tcl flow/common/plan.tcl)
-$(WATEREE_BUILD)/abstract/lane_engine.lef $(WATEREE_BUILD)/abstract/lane_engine.lib \
-$(WATEREE_BUILD)/abstract/vl_arbiter.lef $(WATEREE_BUILD)/abstract/vl_arbiter.lib &: $(WATEREE_BUILD)/abstract/stamp
+$(WATEREE_BUILD)/abstract/lane_engine.lef $(WATEREE_BUILD)/abstract/vl_arbiter.lef \
+$(foreach corner,ss tt ff,$(WATEREE_BUILD)/abstract/lane_engine_$(corner).lib $(WATEREE_BUILD)/abstract/vl_arbiter_$(corner).lib) &: \
+		$(WATEREE_BUILD)/abstract/stamp
 	tclsh flow/wateree/abstracts.tcl $(WATEREE_BUILD)/abstract
 
 # FLOOR PLAN AND POWER GRID
@@ -46,14 +48,14 @@ $(WATEREE_BUILD)/2_place.odb: $(WATEREE_BUILD)/2_place.stamp
 $(WATEREE_BUILD)/3_cts.stamp: $(WATEREE_BUILD)/2_place.odb FORCE
 	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/clock.tcl flow/wateree/partition_clock.tcl)
 $(WATEREE_BUILD)/3_cts.odb: $(WATEREE_BUILD)/3_cts.stamp
-	$(WATEREE_ENV) $(call pnr,flow/wateree/clock.tcl,$(WATEREE_BUILD)/3_cts.log)
+	$(WATEREE_ENV) WATEREE_CORNERS="SS FF" $(call pnr,flow/wateree/clock.tcl,$(WATEREE_BUILD)/3_cts.log)
 	@grep -E "^(stage|clock)" $(WATEREE_BUILD)/3_cts.log
 
 # ROUTING
 $(WATEREE_BUILD)/4_route.stamp: $(WATEREE_BUILD)/3_cts.odb FORCE
 	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/route.tcl)
 $(WATEREE_BUILD)/4_route.odb: $(WATEREE_BUILD)/4_route.stamp
-	$(WATEREE_ENV) $(call pnr,flow/wateree/route.tcl,$(WATEREE_BUILD)/4_route.log)
+	$(WATEREE_ENV) WATEREE_CORNERS="SS FF" $(call pnr,flow/wateree/route.tcl,$(WATEREE_BUILD)/4_route.log)
 	@grep -E "^stage|^Total" $(WATEREE_BUILD)/4_route.log
 
 # DROP ESTIMATE
@@ -61,8 +63,17 @@ $(WATEREE_BUILD)/reports/ir.txt: $(WATEREE_BUILD)/2_place.odb flow/wateree/ir.tc
 	$(WATEREE_ENV) $(call pnr,flow/wateree/ir.tcl,$(WATEREE_BUILD)/ir.log)
 	@grep -E "^(Net|Worstcase IR|Average IR|Percentage)" $(WATEREE_BUILD)/ir.log | tee $@
 
+# ECO
+# Setup and hold repaired on the routed top with extracted parasitics at both
+# corners, and only the touched nets routed again
+$(WATEREE_BUILD)/5_eco.stamp: $(WATEREE_BUILD)/4_route.odb FORCE
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/eco.tcl)
+$(WATEREE_BUILD)/5_eco.odb: $(WATEREE_BUILD)/5_eco.stamp
+	$(WATEREE_ENV) WATEREE_CORNERS="SS FF" $(call pnr,flow/wateree/eco.tcl,$(WATEREE_BUILD)/5_eco.log)
+	@grep -E "^(stage|eco)" $(WATEREE_BUILD)/5_eco.log
+
 # FILL
-WATEREE_ROUTED ?= 4_route
+WATEREE_ROUTED ?= 5_eco
 $(WATEREE_BUILD)/5_fill.stamp: $(WATEREE_BUILD)/$(WATEREE_ROUTED).odb FORCE
 	$(call stamp,$< $(WATEREE_SCRIPTS) flow/wateree/fill.tcl,$(WATEREE_ROUTED))
 $(WATEREE_BUILD)/5_fill.odb: $(WATEREE_BUILD)/5_fill.stamp
@@ -121,7 +132,8 @@ $(WATEREE_VIEWS_DIR)/stamp: $(WATEREE_FINAL) $(WATEREE_BUILD)/final/wateree.gds 
 	cp $(WATEREE_BUILD)/final/wateree.gds $(WATEREE_BUILD)/final/wateree_func.sdc $(WATEREE_BUILD)/final/wateree_shift.sdc $(@D)/
 	@touch $@
 
-.PHONY: wateree-fill wateree-final wateree-gds wateree-timing wateree-views handoff
+.PHONY: wateree-eco wateree-fill wateree-final wateree-gds wateree-timing wateree-views handoff
+wateree-eco: $(WATEREE_BUILD)/5_eco.odb
 wateree-fill: $(WATEREE_BUILD)/5_fill.odb
 wateree-final: $(WATEREE_FINAL) $(WATEREE_BUILD)/final/wateree.gds
 wateree-gds: $(WATEREE_BUILD)/final/wateree.gds

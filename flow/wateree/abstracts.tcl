@@ -152,7 +152,7 @@ write_lef $outdir/vl_arbiter.lef vl_arbiter $va_width $va_height $va_pins $va_in
 # analysis of the top draws it at the partition's supply pins. The clock pin
 # carries the partition's own tree as its insertion delay, which the top's
 # tree balances against.
-proc write_lib {file cell area power_mw insertion inputs outputs} {
+proc write_lib {file cell area power_mw insertion scale inputs outputs} {
   set out [open $file w]
   puts $out "library (${cell}_abstract) {"
   puts $out "  delay_model : table_lookup ;\n  time_unit : \"1ps\" ;\n  voltage_unit : \"1V\" ;"
@@ -169,9 +169,9 @@ proc write_lib {file cell area power_mw insertion inputs outputs} {
   puts $out "    }"
   # Arcs count from the clock pin, with the partition's own tree inside them
   lassign $insertion early late
-  set setup [expr {120 - $early}]
-  set hold [expr {-60 + $late}]
-  set clock_to_output [expr {200 + $late}]
+  set setup [expr {round(120 * $scale) - $early}]
+  set hold [expr {round(-60 * $scale) + $late}]
+  set clock_to_output [expr {round(200 * $scale) + $late}]
   foreach pin $inputs {
     if {$pin eq "clk"} continue
     puts $out "    pin ($pin) {\n      direction : input ;\n      capacitance : 0.8 ;"
@@ -190,8 +190,16 @@ proc write_lib {file cell area power_mw insertion inputs outputs} {
   close $out
 }
 
-write_lib $outdir/lane_engine.lib lane_engine [expr {$le_width * $le_height}] $le_power_mw $le_insertion_ps $le_inputs $le_outputs
-write_lib $outdir/vl_arbiter.lib vl_arbiter [expr {$va_width * $va_height}] $va_power_mw $va_insertion_ps $va_inputs $va_outputs
+# One file a corner, with delays scaled from the slow corner's as the top's own
+# tree scales (its mean latency at FF is about 0.55 of that at SS)
+foreach {corner scale} {ss 1.0 tt 0.75 ff 0.55} {
+  set le_corner [lmap delay $le_insertion_ps {expr {round($delay * $scale)}}]
+  set va_corner [lmap delay $va_insertion_ps {expr {round($delay * $scale)}}]
+  write_lib $outdir/lane_engine_$corner.lib lane_engine [expr {$le_width * $le_height}] $le_power_mw $le_corner \
+    $scale $le_inputs $le_outputs
+  write_lib $outdir/vl_arbiter_$corner.lib vl_arbiter [expr {$va_width * $va_height}] $va_power_mw $va_corner \
+    $scale $va_inputs $va_outputs
+}
 
 # STUB TOP NETLIST
 # Ports of the top, the five partitions and the two attribute SRAMs, with the

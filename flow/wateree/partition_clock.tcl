@@ -10,7 +10,8 @@ proc view_insertion {lib_file kind} {
   if {![regexp -start $start {values\s*\(\s*"([-0-9.eE+]+)} $text -> value]} { return 0.0 }
   return [expr {$value * $scale}]
 }
-set view_libs [dict create lane_engine $::env(LANE_ENGINE_LIB) vl_arbiter $::env(VL_ARBITER_LIB)]
+set view_libs [dict create lane_engine [corner_view $::env(LANE_ENGINE_LIB) $corner] \
+  vl_arbiter [corner_view $::env(VL_ARBITER_LIB) $corner]]
 set register_arrivals {}
 foreach pin [get_pins -hierarchical */CLK -filter "direction == input"] {
   set arrival [get_property $pin arrival_max_rise]

@@ -21,23 +21,33 @@ proc corner_view {lib corner} {
   if {[file exists $view]} { return $view }
   return $lib
 }
-proc read_corner_liberty {corner} {
+proc read_corner_liberty {corner {scene {}}} {
   global platform attr_sram_master
+  set libs {}
   foreach vt {R L SL} {
     foreach group {AO INVBUF OA SIMPLE} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
-        read_liberty $lib
-      }
+      lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]
     }
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
+    lappend libs [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
   }
-  read_liberty $platform/lib/NLDM/$attr_sram_master.lib
-  read_liberty [corner_view $::env(LANE_ENGINE_LIB) $corner]
-  read_liberty [corner_view $::env(VL_ARBITER_LIB) $corner]
+  lappend libs $platform/lib/NLDM/$attr_sram_master.lib
+  lappend libs [corner_view $::env(LANE_ENGINE_LIB) $corner] [corner_view $::env(VL_ARBITER_LIB) $corner]
+  foreach lib $libs {
+    if {$scene eq ""} { read_liberty $lib } else { read_liberty -corner $scene $lib }
+  }
 }
+
+# Repair stages hold the slow and fast corners together; reports and views
+# take one corner a session.
 if {![info exists skip_liberty]} {
-  set corner [expr {[info exists ::env(WATEREE_CORNER)] ? $::env(WATEREE_CORNER) : "SS"}]
-  read_corner_liberty $corner
+  if {[info exists ::env(WATEREE_CORNERS)]} {
+    define_corners {*}$::env(WATEREE_CORNERS)
+    foreach corner $::env(WATEREE_CORNERS) { read_corner_liberty $corner $corner }
+    set corner [lindex $::env(WATEREE_CORNERS) 0]
+  } else {
+    set corner [expr {[info exists ::env(WATEREE_CORNER)] ? $::env(WATEREE_CORNER) : "SS"}]
+    read_corner_liberty $corner
+  }
 }
 
 # stage database and DEF

@@ -1,0 +1,49 @@
+source [file dirname [file normalize [info script]]]/setup.tcl
+read_db $build/4_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(WATEREE_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Both corners read the same extraction, the kit having one set of rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco_before.spef
+foreach scene $::env(WATEREE_CORNERS) { read_spef -corner $scene $build/5_eco_before.spef }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Cells are marked where they stand, so that the nets of every new or moved
+# cell can be found and rerouted after legalization.
+set places [dict create]
+foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 15
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 20 -verbose 0
+set violations [llength [regexp -all -inline {violation type} [exec cat $build/reports/5_eco_drc.rpt]]]
+puts "stage 5_eco: $violations router violations"
+save_stage 5_eco
