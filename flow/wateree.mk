@@ -132,14 +132,50 @@ $(WATEREE_VIEWS_DIR)/stamp: $(WATEREE_FINAL) $(WATEREE_BUILD)/final/wateree.gds 
 	cp $(WATEREE_BUILD)/final/wateree.gds $(WATEREE_BUILD)/final/wateree_func.sdc $(WATEREE_BUILD)/final/wateree_shift.sdc $(@D)/
 	@touch $@
 
-.PHONY: wateree-eco wateree-fill wateree-final wateree-gds wateree-timing wateree-views handoff
+# FLAT TIMING
+# The routed top with each partition instance's netlist and extracted SPEF
+# (read_spef -path), both modes at the slow and fast corners, one session each
+FLAT_TOP_DIR = $(WATEREE_BUILD)/flat
+flat_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
+	$(call macro_libs,$(lane_engine_MACROS) $(vl_arbiter_MACROS) $(wateree_MACROS))
+FLAT_CORNER_slow = SS
+FLAT_CORNER_fast = FF
+FLAT_SPEF_slow = ss
+FLAT_SPEF_fast = ff
+FLAT_PARTITION_FILES = $(foreach level,lane_engine vl_arbiter,build/$(level)/final/$(level).v \
+	build/$(level)/views/$(level)_ss.spef build/$(level)/views/$(level)_ff.spef)
+$(FLAT_TOP_DIR)/summary.txt: $(WATEREE_BUILD)/final/wateree.v $(WATEREE_BUILD)/final/wateree.spef $(FLAT_PARTITION_FILES) \
+		scripts/flat_timing.tcl $(call sdc_files,wateree,func) constraints/wateree_shift.sdc
+	@mkdir -p $(@D)
+	@for mode in func shift; do for corner in slow fast; do \
+		case $$corner in slow) libs="$(call flat_cell_libs,SS)"; spef=ss ;; fast) libs="$(call flat_cell_libs,FF)"; spef=ff ;; esac; \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=extracted FLAT_LIBS="$$libs" FLAT_TOP=wateree \
+		FLAT_NETLISTS="$(WATEREE_BUILD)/final/wateree.v build/lane_engine/final/lane_engine.v build/vl_arbiter/final/vl_arbiter.v" \
+		FLAT_SPEF_TOP=$(WATEREE_BUILD)/final/wateree.spef FLAT_SPEF_lane_engine=build/lane_engine/views/lane_engine_$$spef.spef \
+		FLAT_SPEF_vl_arbiter=build/vl_arbiter/views/vl_arbiter_$$spef.spef FLAT_SDC=constraints/wateree_$$mode.sdc \
+		timeout 2400 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(@D)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@for run in func_slow func_fast shift_slow shift_fast; do \
+		grep -E "^(PASS|FAIL|note|paths )|^  " $(@D)/$$run.log | head -30; \
+	done > $@
+	@cat $@
+	@test $$(grep -cE "^(PASS|FAIL) flat timing .* (setup|hold):" $@) -eq 8
+
+.PHONY: wateree-eco wateree-fill wateree-final wateree-flat-timing wateree-routed-picture wateree-gds wateree-timing wateree-views handoff
 wateree-eco: $(WATEREE_BUILD)/5_eco.odb
 wateree-fill: $(WATEREE_BUILD)/5_fill.odb
 wateree-final: $(WATEREE_FINAL) $(WATEREE_BUILD)/final/wateree.gds
 wateree-gds: $(WATEREE_BUILD)/final/wateree.gds
 wateree-timing: $(WATEREE_BUILD)/reports/timing.txt
 wateree-views: $(WATEREE_VIEWS_DIR)/stamp
+wateree-flat-timing: $(FLAT_TOP_DIR)/summary.txt
+wateree-routed-picture: runs/wateree_routed.png
 handoff: lane_engine-views vl_arbiter-views wateree-views
+
+runs/wateree_routed.png: $(WATEREE_BUILD)/5_eco.odb flow/wateree/picture.tcl
+	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/5_eco.def PICTURE_PNG=$@ \
+		$(call picture,flow/wateree/picture.tcl,$(WATEREE_BUILD)/picture_routed.log)
 
 runs/wateree_placed.png: $(WATEREE_BUILD)/2_place.odb flow/wateree/picture.tcl
 	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/2_place.def PICTURE_PNG=$@ \
