@@ -257,6 +257,22 @@ def test_short_credits_return_and_keep_the_context():
     assert descriptor.blocks == 65 and top.arbiter.fctbs[0] == 65
 
 
+def test_credit_monitor():
+    top, monitor = Wateree(), ref.CreditMonitor()
+    top.set_attribute(7, 0, 1, 5)
+    top.doorbell(Doorbell(7, HEADER, 10 * 4096))
+    for limit in (64, 65, 200, 4090, 4095, 100, 300):
+        top.arbiter.credit_update(0, limit)
+        monitor.credit_update(0, limit)
+        for _ in range(3):
+            descriptor = top.step()
+            if descriptor:
+                monitor.descriptor(descriptor)
+    assert monitor.fctbs[0] == top.arbiter.fctbs[0] == 260
+    with pytest.raises(StreamError, match="VL 0"):
+        monitor.descriptor(ref.Descriptor(7, 4096, 65, 0, False, 0))
+
+
 def test_credit_updates_for_vl15_ignored():
     arbiter = ref.VlArbiter()
     arbiter.credit_update(15, 100)

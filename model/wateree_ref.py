@@ -502,3 +502,27 @@ class DescriptorChecker:
 
     def drained(self):
         return all(self.posted[qp] == self.described[qp] for qp in self.posted)
+
+
+class CreditMonitor:
+    """Checks each data descriptor against the newest credit limit of its VL.
+
+    The newest limit is the loosest that a decision may have seen, so this
+    check never refuses a legal stream.
+    """
+
+    def __init__(self):
+        self.fccl = [0] * LANES
+        self.fctbs = [0] * LANES
+
+    def credit_update(self, vl, fccl):
+        if vl < LANES:
+            self.fccl[vl] = fccl & 0xFFF
+
+    def descriptor(self, descriptor):
+        if descriptor.vl == VL15:
+            return
+        vl = descriptor.vl
+        if not credit_covers(self.fccl[vl], self.fctbs[vl], descriptor.blocks):
+            raise StreamError(f"VL {vl}: {descriptor.blocks} blocks at FCTBS {self.fctbs[vl]}, FCCL {self.fccl[vl]}")
+        self.fctbs[vl] = (self.fctbs[vl] + descriptor.blocks) % CREDIT_MODULUS
