@@ -343,6 +343,23 @@ def test_high_limit():
     assert high_low_pattern(255) == "HHHHHHHHH"
 
 
+def test_high_count_clears_while_low_has_nothing():
+    top = Wateree()
+    top.arbiter.high.entries[0] = (0, 255)
+    top.arbiter.low.entries = [(1, 255)] + [(0, 0)] * 63
+    top.arbiter.high_limit = 2
+    for qp, sl, bytes_posted in ((7, 0, 8_000_000), (11, 1, 4096)):
+        top.set_attribute(qp, sl, 255, 5)
+        top.doorbell(Doorbell(qp, HEADER, bytes_posted))
+    pattern = ""
+    for step in range(11):
+        if step == 8:
+            top.doorbell(Doorbell(11, HEADER, 4096))
+        open_credits(top)
+        pattern += "HL"[top.step().vl]
+    assert pattern == "HHLHHHHHHHL"
+
+
 def test_empty_entry_skipped_without_a_lost_step():
     top, checker = Wateree(), DescriptorChecker()
     top.arbiter.low.entries = [(2, 64), (0, 64), (5, 64)] + [(0, 0)] * 61
