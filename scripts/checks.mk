@@ -90,8 +90,9 @@ check-xprop-negative:
 
 # FLAT TIMING
 # Both modes at the slow and fast corners with every level's parasitics. The
-# plain target needs the sign-off runs' routed netlists and extracted SPEF files;
-# flat-timing-estimate times the newest placed DEFs with estimated parasitics.
+# plain target needs each level's routed netlist and extracted SPEF from its flow;
+# flat-timing-estimate times a level that has none from its newest placed DEF,
+# with parasitics estimated from placement.
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_DIR=$(CHECKS)/flat OPENROAD=$(OPENROAD)
 
 .PHONY: flat-timing flat-timing-estimate flat-timing-negative

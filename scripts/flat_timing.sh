@@ -1,8 +1,8 @@
 #!/bin/sh
 # Flat timing of the top and its partitions in both modes at the slow and fast corners.
-# With FLAT_ESTIMATE=1 the netlists and parasitics are written from each level's placed
-# DEF, with parasitics estimated from placement; otherwise the sign-off runs' routed
-# netlists and extracted SPEF files are read, and a missing one fails.
+# Each level's routed netlist and extracted SPEF are read, and a missing one fails.
+# With FLAT_ESTIMATE=1 a level without them is timed from its newest placed DEF,
+# with parasitics estimated from placement, and the results say so.
 folder=${FLAT_DIR:-build/checks/flat}
 platform=${PLATFORM_DIR:?}
 lib_dir=$platform/lib/NLDM
@@ -21,40 +21,47 @@ slow_libs=$(corner_libs SS | tr '\n' ' ')
 fast_libs=$(corner_libs FF | tr '\n' ' ')
 
 # NETLISTS AND PARASITICS
-if [ "${FLAT_ESTIMATE:-0}" = 1 ]; then
-    parasitics=estimated
-    echo "note: estimate run: netlists from the placed DEFs, parasitics estimated from placement"
-    failed=0
-    for level in lane_engine vl_arbiter wateree; do
-        eval def=\$FLAT_DEF_$level
-        case $level in
-            lane_engine) lefs="$platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_128x64.lef"; libs="" ;;
-            vl_arbiter) lefs="$platform/lef/fakeregfile_64x64.lef"; libs="" ;;
-            wateree) lefs="$platform/lef/fakeram_256x128.lef $FLAT_PARTITION_LEFS"; libs="$FLAT_PARTITION_LIBS" ;;
-        esac
-        [ -s "$def" ] || { echo "FAIL flat timing: DEF of $level ${def:-(none)} missing or empty"; failed=1; continue; }
-        echo "note: $level from $def"
-        PLATFORM_DIR=$platform VIEW_LEFS="$lefs" VIEW_DEF=$def VIEW_NETLIST=$folder/$level.v \
-            VIEW_SPEF=$folder/${level}_estimate.spef VIEW_LIBS="$slow_libs $libs" \
-            timeout 900 ${OPENROAD:-openroad} -no_init -no_splash -threads 1 -exit scripts/level_views.tcl \
-            > $folder/views_$level.log 2>&1 &
-    done
-    wait
-    [ $failed = 0 ] || exit 1
-    for level in lane_engine vl_arbiter wateree; do
-        grep -q "^views: estimated parasitics" $folder/views_$level.log ||
-            { echo "FAIL flat timing: views of $level not written, see $folder/views_$level.log"; exit 1; }
-        eval netlist_$level=$folder/$level.v
-        for corner in slow fast; do eval spef_${level}_$corner=$folder/${level}_estimate.spef; done
-    done
-else
-    parasitics=extracted
-    for level in lane_engine vl_arbiter wateree; do
-        eval netlist_$level=build/signoff/$level/layout/final.v
-        for corner in slow fast; do eval spef_${level}_$corner=build/signoff/$level/parasitics/$corner.spef; done
-    done
-fi
+# A level's routed netlist and extracted SPEF are the flow's hand-off views in
+# build/LEVEL/final. ASAP7 has one set of extraction rules, so the one SPEF serves
+# both corners.
+routed() {
+    [ -s build/$1/final/$1.v ] && [ -s build/$1/final/$1.spef ]
+}
+parasitics=extracted
+failed=0
+for level in lane_engine vl_arbiter wateree; do
+    if routed $level || [ "${FLAT_ESTIMATE:-0}" != 1 ]; then
+        echo "note: $level: routed netlist and extracted SPEF from build/$level/final"
+        eval netlist_$level=build/$level/final/$level.v
+        eval spef_$level=build/$level/final/$level.spef
+        continue
+    fi
 
+    # Estimate run: netlist and parasitics from the newest placed DEF
+    parasitics=estimated
+    eval def=\$FLAT_DEF_$level
+    case $level in
+        lane_engine) lefs="$platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_128x64.lef"; libs="" ;;
+        vl_arbiter) lefs="$platform/lef/fakeregfile_64x64.lef"; libs="" ;;
+        wateree) lefs="$platform/lef/fakeram_256x128.lef $FLAT_PARTITION_LEFS"; libs="$FLAT_PARTITION_LIBS" ;;
+    esac
+    [ -s "$def" ] || { echo "FAIL flat timing: DEF of $level ${def:-(none)} missing or empty"; failed=1; continue; }
+    echo "note: $level: estimate run, netlist from $def and parasitics estimated from its placement"
+    PLATFORM_DIR=$platform VIEW_LEFS="$lefs" VIEW_DEF=$def VIEW_NETLIST=$folder/$level.v \
+        VIEW_SPEF=$folder/${level}_estimate.spef VIEW_LIBS="$slow_libs $libs" \
+        timeout 900 ${OPENROAD:-openroad} -no_init -no_splash -threads 1 -exit scripts/level_views.tcl \
+        > $folder/views_$level.log 2>&1 &
+    eval netlist_$level=$folder/$level.v
+    eval spef_$level=$folder/${level}_estimate.spef
+    eval estimated_$level=1
+done
+wait
+[ $failed = 0 ] || exit 1
+for level in lane_engine vl_arbiter wateree; do
+    eval estimated=\${estimated_$level:-0}
+    [ $estimated = 0 ] || grep -q "^views: estimated parasitics" $folder/views_$level.log ||
+        { echo "FAIL flat timing: views of $level not written, see $folder/views_$level.log"; exit 1; }
+done
 echo "note: the macros have one timing view, read at both corners"
 
 # SESSIONS
@@ -62,12 +69,9 @@ echo "note: the macros have one timing view, read at both corners"
 for mode in func shift; do
     for corner in slow fast; do
         eval libs=\$${corner}_libs
-        eval spef_top=\$spef_wateree_$corner
-        eval spef_engine=\$spef_lane_engine_$corner
-        eval spef_arbiter=\$spef_vl_arbiter_$corner
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_PARASITICS=$parasitics FLAT_LIBS="$libs" \
             FLAT_NETLISTS="$netlist_wateree $netlist_lane_engine $netlist_vl_arbiter" FLAT_TOP=wateree \
-            FLAT_SPEF_TOP=$spef_top FLAT_SPEF_lane_engine=$spef_engine FLAT_SPEF_vl_arbiter=$spef_arbiter \
+            FLAT_SPEF_TOP=$spef_wateree FLAT_SPEF_lane_engine=$spef_lane_engine FLAT_SPEF_vl_arbiter=$spef_vl_arbiter \
             FLAT_SDC=constraints/wateree_$mode.sdc \
             timeout ${FLAT_TIMEOUT:-2400} ${STA:-sta} -no_init -no_splash -exit scripts/flat_timing.tcl \
             > $folder/${mode}_$corner.log 2>&1 &

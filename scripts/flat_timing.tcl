@@ -27,7 +27,7 @@ link_design $::env(FLAT_TOP)
 # The top's own nets, then each partition instance's from its level's file
 switch $parasitics {
   extracted { }
-  estimated { puts "note: parasitics estimated from placement by the router's model, not extracted" }
+  estimated { puts "note: parasitics estimated from placement, not extracted" }
   default { puts "FAIL flat timing: parasitics '$parasitics' is neither extracted nor estimated"; exit 1 }
 }
 need $::env(FLAT_SPEF_TOP) "SPEF of $::env(FLAT_TOP)"
