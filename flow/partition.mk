@@ -11,6 +11,10 @@ wateree_RTL ?= $(wildcard rtl/*.sv)
 wateree_MACROS = fakeram_256x128
 wateree_BLACKBOXES = lane_engine vl_arbiter
 
+# Fast and typical libraries beside the slow ones of synthesis
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+
 # Constraints of a level and mode, with the files they source
 sdc_files = constraints/$(1)_$(2).sdc constraints/$(1).sdc constraints/margins.sdc
 
@@ -27,7 +31,8 @@ FLOOR_PLAN_SCRIPTS = $(addprefix flow/common/,load.tcl plan.tcl macros.tcl track
 define partition_rules
 $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_NETLIST=build/$(1)/synth/synth.v FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS))" \
-	FLOW_LIBS="$(SLOW_LIBS) $(call macro_libs,$($(1)_MACROS))"
+	FLOW_LIBS="$(SLOW_LIBS) $(call macro_libs,$($(1)_MACROS))" \
+	FLOW_FAST_LIBS="$(FAST_LIBS) $(call macro_libs,$($(1)_MACROS))"
 
 # SYNTHESIS
 build/$(1)/synth/stamp: FORCE
@@ -54,7 +59,7 @@ build/$(1)/3_place.odb: build/$(1)/3_place.stamp
 	@grep -E "^stage" build/$(1)/3_place.log
 
 build/$(1)/4_repair.stamp: build/$(1)/3_place.odb FORCE
-	$$(call stamp,$$< flow/common/run_repair.tcl flow/common/load.tcl flow/$(1)/eco.tcl)
+	$$(call stamp,$$< flow/common/run_repair.tcl flow/common/load.tcl flow/$(1)/repair.tcl)
 build/$(1)/4_repair.odb: build/$(1)/4_repair.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_repair.tcl,build/$(1)/4_repair.log)
 	@grep -E "^stage" build/$(1)/4_repair.log
@@ -158,3 +163,105 @@ $(1)-timing: build/$(1)/$$(STAGE).odb
 	done
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call timing_rules,$(partition))))
+
+# ROUTING AND HAND-OFF
+# From the tree on, both corners are loaded in one session: repair after the tree, global
+# route (which stops on overflow), detailed route, the routed ECO, fillers and the final
+# database. Each view and SPEF comes from a session with one corner.
+view_libs_ss = $(SLOW_LIBS)
+view_libs_tt = $(TYPICAL_LIBS)
+view_libs_ff = $(FAST_LIBS)
+VIEW_CORNERS = ss tt ff
+CORNER_SCRIPTS = flow/common/corners.tcl flow/common/plan.tcl
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KLAYOUT ?= klayout
+PYTHON ?= python3
+
+define route_rules
+build/$(1)/7_repair.stamp: build/$(1)/6_clock.odb FORCE
+	$$(call stamp,$$< flow/common/run_clock_repair.tcl $(CORNER_SCRIPTS) flow/$(1)/setup.tcl $$(call sdc_files,$(1),func))
+build/$(1)/7_repair.odb: build/$(1)/7_repair.stamp
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_clock_repair.tcl,build/$(1)/7_repair.log) || { tail -20 build/$(1)/7_repair.log; exit 1; }
+	@grep -E "^stage" build/$(1)/7_repair.log
+
+build/$(1)/8_groute.stamp: build/$(1)/7_repair.odb FORCE
+	$$(call stamp,$$< flow/common/run_groute.tcl $(CORNER_SCRIPTS))
+build/$(1)/8_groute.odb: build/$(1)/8_groute.stamp
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_groute.tcl,build/$(1)/8_groute.log) || \
+		{ grep -E "^stage|GRT-0116|overflow" build/$(1)/8_groute.log; tail -5 build/$(1)/8_groute.log; exit 1; }
+	@grep -E "^stage" build/$(1)/8_groute.log
+
+build/$(1)/9_1_route.stamp: build/$(1)/8_groute.odb FORCE
+	$$(call stamp,$$< flow/common/run_route.tcl $(CORNER_SCRIPTS))
+build/$(1)/9_1_route.odb: build/$(1)/9_1_route.stamp
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_route.tcl,build/$(1)/9_1_route.log) || { tail -20 build/$(1)/9_1_route.log; exit 1; }
+	@grep -E "^stage" build/$(1)/9_1_route.log
+
+build/$(1)/9_2_eco.stamp: build/$(1)/9_1_route.odb FORCE
+	$$(call stamp,$$< flow/common/run_eco.tcl flow/common/eco.tcl flow/$(1)/eco.tcl $(CORNER_SCRIPTS))
+build/$(1)/9_2_eco.odb: build/$(1)/9_2_eco.stamp
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_eco.tcl,build/$(1)/9_2_eco.log) || { tail -20 build/$(1)/9_2_eco.log; exit 1; }
+	@grep -E "^(stage|eco)" build/$(1)/9_2_eco.log
+
+build/$(1)/9_3_fill.stamp: build/$(1)/9_2_eco.odb FORCE
+	$$(call stamp,$$< flow/common/run_fill.tcl $(CORNER_SCRIPTS))
+build/$(1)/9_3_fill.odb: build/$(1)/9_3_fill.stamp
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_fill.tcl,build/$(1)/9_3_fill.log) || { tail -20 build/$(1)/9_3_fill.log; exit 1; }
+	@grep -E "^stage" build/$(1)/9_3_fill.log
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).sdc: build/$(1)/9_3_fill.odb ;
+
+# GDS
+# Streamed by KLayout from the final DEF with the platform's layer map, cells kept as
+# instances. The stores have no layout in the kit, so their cells may stay empty.
+build/$(1)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+		--lef-files $(TECH_LEF) $(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)) --reference-dir build/$(1)/final
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def build/$(1)/final/klayout.lyt
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$< -rd in_files="$(CELL_GDS)" \
+		-rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/final/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > build/$(1)/final/stream.log 2>&1 || { tail -20 build/$(1)/final/stream.log; rm -f $$@; exit 1; }
+	@grep -E "ERROR|WARNING|All LEF|orphan" build/$(1)/final/stream.log | sort | uniq -c
+
+# PARASITICS AND TIMING VIEWS
+build/$(1)/final/$(1)_%.spef: build/$(1)/final/$(1).odb build/$(1)/views/sdc/$(1)_func.sdc flow/common/run_view.tcl
+	@$$($(1)_ENV) VIEW_STEP=spef VIEW_CORNER=$$* VIEW_SDC=build/$(1)/views/sdc/$(1)_func.sdc \
+		VIEW_LIBS="$$(view_libs_$$*) $$(call macro_libs,$$($(1)_MACROS))" \
+		$$(call pnr,flow/common/run_view.tcl,build/$(1)/final/spef_$$*.log) || { tail -20 build/$(1)/final/spef_$$*.log; exit 1; }
+
+build/$(1)/views/$(1)_%.lib: build/$(1)/final/$(1)_%.spef build/$(1)/views/sdc/$(1)_func.sdc flow/common/run_view.tcl
+	@$$($(1)_ENV) VIEW_STEP=lib VIEW_CORNER=$$* VIEW_SDC=build/$(1)/views/sdc/$(1)_func.sdc \
+		VIEW_LIBS="$$(view_libs_$$*) $$(call macro_libs,$$($(1)_MACROS))" \
+		$$(call pnr,flow/common/run_view.tcl,build/$(1)/views/lib_$$*.log) || { tail -20 build/$(1)/views/lib_$$*.log; exit 1; }
+	@grep -E "^view" build/$(1)/views/lib_$$*.log
+
+# The functional constraints with the port drivers taken out
+build/$(1)/views/sdc/$(1)_func.sdc: $$(call sdc_files,$(1),func)
+	@mkdir -p $$(@D)
+	@sed -e '/set_driving_cell/d' constraints/margins.sdc > $$(@D)/margins.sdc
+	@sed -e 's#constraints/margins.sdc#$$(@D)/margins.sdc#' constraints/$(1).sdc > $$(@D)/$(1).sdc
+	@sed -e 's#constraints/$(1).sdc#$$(@D)/$(1).sdc#' constraints/$(1)_func.sdc > $$@
+	@! grep -l set_driving_cell $$(@D)/*.sdc
+
+build/$(1)/views/$(1).lef: build/$(1)/final/$(1).odb flow/common/run_abstract.tcl
+	@$$($(1)_ENV) $$(call pnr,flow/common/run_abstract.tcl,build/$(1)/views/abstract.log) || { tail -20 build/$(1)/views/abstract.log; exit 1; }
+build/$(1)/views/$(1).v: build/$(1)/final/$(1).v
+	@cp $$< $$@
+build/$(1)/views/$(1)_%.spef: build/$(1)/final/$(1)_%.spef
+	@cp $$< $$@
+
+# Picture of the routed layout
+runs/$(1)_routed.png: build/$(1)/final/$(1).def
+	@PICTURE_DEF=$$< PICTURE_PNG=$$@ $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/final/picture.log)
+
+.PHONY: $(1)-repair $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-views $(1)-routed-picture
+$(1)-repair: build/$(1)/7_repair.odb
+$(1)-groute: build/$(1)/8_groute.odb
+$(1)-route: build/$(1)/9_1_route.odb
+$(1)-eco: build/$(1)/9_2_eco.odb
+$(1)-final: build/$(1)/final/$(1).def build/$(1)/final/$(1).gds build/$(1)/final/$(1).v \
+	$(foreach corner,$(VIEW_CORNERS),build/$(1)/final/$(1)_$(corner).spef)
+$(1)-routed-picture: runs/$(1)_routed.png
+$(1)-views: $(1)-final build/$(1)/views/$(1).lef build/$(1)/views/$(1).v \
+	$(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef)
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call route_rules,$(partition))))

@@ -3,7 +3,7 @@ read_stage 3_place
 read_constraints
 estimate_parasitics -placement
 
-source flow/$design/eco.tcl
+source flow/$design/repair.tcl
 detailed_placement
 report_stage 4_repair
 save_stage 4_repair

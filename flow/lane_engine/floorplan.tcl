@@ -24,9 +24,22 @@ foreach {west east} $contexts {
     set x [snap [expr {$x + 16.72}] 0.432]
     lappend slivers $x
 }
-place_macro -macro_name [lindex $pointers 0] -location [list $x $pointer_y] -orientation MY -exact
-set x [snap [expr {$x + 8.36 + $pointer_channel}] 0.432]
-place_macro -macro_name [lindex $pointers 1] -location [list $x $pointer_y] -orientation R0 -exact
+set west_file $x
+place_macro -macro_name [lindex $pointers 0] -location [list $west_file $pointer_y] -orientation MY -exact
+# The east file's pins are 24 nm squares at its west edge, with supply rails 24 nm inside
+# them. Its origin 0.108 um past the 0.432 um grid puts their centres on M5 tracks, so the
+# router can drop straight onto them; on the grid it left 50 to 70 violations there.
+set east_file [expr {[snap [expr {$west_file + 8.36 + $pointer_channel}] 0.432] + 0.108}]
+place_macro -macro_name [lindex $pointers 1] -location [list $east_file $pointer_y] -orientation R0 -exact
+
+# Several pins of one write-data or address net lie along each pointer file's pin edge, so
+# those nets run beside the edge. A strip kept clear of cells by the placer leaves them the
+# lower layers; without it the router left 70 to 90 violations at the two edges. The strip
+# is soft, since the end caps of the rows stand in it.
+set pin_room 3.24
+foreach {x1 x2} [list [expr {$west_file + 8.36}] [expr {$west_file + 8.36 + $pin_room}] [expr {$east_file - $pin_room}] $east_file] {
+    [block_cells $x1 $pointer_y $x2 [expr {$pointer_y + 33.6}]] setSoft
+}
 
 # Back-to-back macros leave slivers under 0.432 um between them
 foreach {x1 x2} $slivers {

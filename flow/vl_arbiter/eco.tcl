@@ -1,4 +1,4 @@
-# TIMING REPAIR
-# Ideal clocks: setup and slew are repaired here, hold once the tree is built
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# ROUTED TIMING ECO
+# One round at both corners on extracted wires, with the flow's margins
+source flow/common/eco.tcl
+eco_round 9_2_eco $setup_margin $hold_margin

@@ -1,0 +1,134 @@
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)
+source flow/common/plan.tcl
+source flow/$design/setup.tcl
+
+# LIBRARIES
+# Slow and fast corners in one session from the clock tree on. The macros have one
+# typical view, which both corners take.
+foreach lef $::env(FLOW_LEFS) { read_lef $lef }
+define_corners slow fast
+foreach lib $::env(FLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FLOW_FAST_LIBS) { read_liberty -corner fast $lib }
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*_ASAP7*}
+
+# MARGINS
+# Setup margin for what routing and extraction add, hold margin for the 4 to 6 ps that flat
+# timing at the top reads worse, and more at the stores (below)
+set setup_margin 20
+set hold_margin 10
+set macro_hold_margin 30
+
+proc read_stage {name} {
+    global build
+    read_db $build/$name.odb
+
+    # Signals stop at M6, where the partition's own straps and pins end; the clock starts on M4
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    set_global_routing_layer_adjustment M2-M6 0.25
+}
+
+proc save_stage {name} {
+    global build
+    global_connect
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}
+
+# Constraints behind the built tree: port budgets count from the register nearest the mean
+# arrival of the tree, so the wires are estimated or extracted first, as sign-off does. With
+# ideal wires the register chosen came out 30 ps early once routed. scan_en is left free so
+# that shift paths get hold repair too.
+proc read_constraints {parasitics} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {$parasitics eq "extracted"} {
+        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    } else {
+        estimate_parasitics -$parasitics
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+}
+
+# The hold uncertainty of constraints/margins.sdc, in ps
+set hold_uncertainty 8
+
+# HOLD MARGIN AT THE STORES
+# The flow asks for extra hold slack at the macros' clock pins, because their inputs sit at
+# the left edge close to the launching flops, and sign-off times the stores with a 10%
+# derate on a typical view. This holds only in the flow's own sessions.
+proc macro_hold_margin {margin} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin {clk rclk wclk} {
+            lappend pins {*}[get_pins -quiet [$inst getName]/$pin]
+        }
+    }
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] $pins
+    return [llength $pins]
+}
+
+# Timing at both corners and size, into the log and reports/
+proc report_corners {name {parasitics placement}} {
+    global build
+    file mkdir $build/reports
+    set report $build/reports/$name.rpt
+    if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
+    set summary {}
+    close [open $report w]
+    foreach corner {slow fast} {
+        set setup [format %.1f [sta::worst_slack -max -corner $corner]]
+        set tns [format %.1f [sta::total_negative_slack -max -corner $corner]]
+        set hold [format %.1f [sta::worst_slack -min -corner $corner]]
+        set hold_tns [format %.1f [sta::total_negative_slack -min -corner $corner]]
+        set line "$corner setup $setup tns $tns hold $hold tns $hold_tns"
+        set channel [open $report a]
+        puts $channel $line
+        close $channel
+        lappend summary $line
+        report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout slew cap} -digits 1 >> $report
+        report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+    }
+    report_design_area >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    puts "stage $name: [join $summary {; }]; [exec grep {Design area} $report]"
+}
+
+# Fillers, taps and other cells with no timing view
+proc physical_only_masters {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    return $masters
+}
+
+# Router violations of a report from detailed_route -output_drc
+proc count_violations {report} {
+    if {![file exists $report]} { error "no router report $report" }
+    set count 0
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $channel
+    return $count
+}
+
+# Timing of a routed stage on extracted parasitics, after the database is saved, since
+# extraction drops the router's patches
+proc report_route {name {drc_report ""}} {
+    global build
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    report_corners $name none
+    if {$drc_report ne ""} {
+        puts "stage $name: [count_violations $drc_report] router violations"
+    }
+}

@@ -1,0 +1,15 @@
+source flow/common/corners.tcl
+read_stage 6_clock
+read_constraints placement
+macro_hold_margin $macro_hold_margin
+
+
+# TIMING REPAIR AT BOTH CORNERS
+# Setup is repaired with margin for routing, and hold at the fast corner, where it binds
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+report_corners 7_repair
+save_stage 7_repair

@@ -1,0 +1,34 @@
+# One corner in a session of its own, since with several corners loaded every view takes the
+# slow clock-to-output
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)
+set corner $::env(VIEW_CORNER)
+foreach lef $::env(FLOW_LEFS) { read_lef $lef }
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+read_db $build/final/$design.odb
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so each corner's file holds the same wires
+if {$::env(VIEW_STEP) eq "spef"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/final/${design}_$corner.spef
+    puts "view $corner: [file size $build/final/${design}_$corner.spef] bytes of parasitics"
+    exit
+}
+read_spef $build/final/${design}_$corner.spef
+
+# CONSTRAINTS
+# The functional constraints without set_driving_cell, which would count the port's driver
+# into every arc of the view. They are read after the parasitics, so that the port budgets
+# count from the register nearest the mean arrival of the routed tree.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# TIMING VIEW
+file mkdir $build/views
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+if {$corner eq "ss"} { write_sdc $build/views/$design.sdc }
+puts "view $corner: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]"
