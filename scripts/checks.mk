@@ -6,7 +6,7 @@ CHECKS = build/checks
 PYTHON ?= python3
 
 # Newest database of a level: its final DEF, else its last numbered stage
-level_def = $(firstword $(wildcard build/$(1)/final/$(1).def) $(lastword $(sort $(wildcard build/$(1)/[1-9]_*.def))))
+level_def = $(firstword $(wildcard build/$(1)/final/$(1).def) $(lastword $(shell ls -v build/$(1)/[0-9]*_*.def 2>/dev/null)))
 LANE_ENGINE_CHECK_DEF ?= $(call level_def,lane_engine)
 VL_ARBITER_CHECK_DEF ?= $(call level_def,vl_arbiter)
 WATEREE_CHECK_DEF ?= $(call level_def,wateree)

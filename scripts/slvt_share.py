@@ -63,7 +63,7 @@ def main():
         failed |= verdict == "FAIL"
         print(f"{verdict} slvt {level} {stage}: {share:.1f}% SLVT of {total} cells "
               f"(RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']}; limit {args.limit:g}%; "
-              f"{physical} tap cells and {len(other)} macro or partition masters not counted) {path}")
+              f"{physical} tap and fill cells and {len(other)} macro or partition masters not counted) {path}")
     sys.exit(1 if failed else 0)
 
 
