@@ -122,6 +122,15 @@ proc count_violations {report} {
     return $count
 }
 
+# The router report of the wires in hand
+proc route_report {} {
+    global build
+    foreach stage {9_2_eco 9_1_route} {
+        if {[file exists $build/reports/${stage}_drc.rpt]} { return $build/reports/${stage}_drc.rpt }
+    }
+    error "no router report"
+}
+
 # Timing of a routed stage on extracted parasitics, after the database is saved, since
 # extraction drops the router's patches
 proc report_route {name {drc_report ""}} {

@@ -26,10 +26,12 @@ foreach {west east} $contexts {
 }
 set west_file $x
 place_macro -macro_name [lindex $pointers 0] -location [list $west_file $pointer_y] -orientation MY -exact
-# The east file's pins are 24 nm squares at its west edge, with supply rails 24 nm inside
-# them. Its origin 0.108 um past the 0.432 um grid puts their centres on M5 tracks, so the
-# router can drop straight onto them; on the grid it left 50 to 70 violations there.
-set east_file [expr {[snap [expr {$west_file + 8.36 + $pointer_channel}] 0.432] + 0.108}]
+# The east file's pins are 24 nm squares at its west edge, with supply rails starting 24 nm
+# inside them. With its origin 0.108 um short of the 0.432 um grid, each pin centre lies
+# midway between two M5 tracks, as the west file's do, and the router reaches them from
+# outside the file. With pin centres 12 nm off a track it left 50 to 70 violations there,
+# and with centres on the tracks 350.
+set east_file [expr {[snap [expr {$west_file + 8.36 + $pointer_channel}] 0.432] - 0.108}]
 place_macro -macro_name [lindex $pointers 1] -location [list $east_file $pointer_y] -orientation R0 -exact
 
 # Several pins of one write-data or address net lie along each pointer file's pin edge, so
