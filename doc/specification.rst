@@ -552,8 +552,8 @@ Its enqueue pins sit at the outer end of the same edge, followed by the reset, e
 
 Inside the engine the data flows from the enqueue pins past the stores to the candidate pins.
 The context SRAMs stand along the outer edge in pairs, the two of a pair mirrored so that their pin edges face a shared channel (18.14 um) that opens to the logic below, and the pointer files follow as a pair with a 21.6 um channel.
-The pointer files' pins are small squares along their pin edges, so the east file stands 0.108 um off the 0.432 um grid to put their centres on M5 tracks, and a soft 3.24 um strip beside each pin edge is kept clear of cells for the nets that run along it.
-Without these the router left 50 to 90 violations at those edges (commit bb07378).
+The pointer files' pins are small squares along their pin edges, so the east file stands 0.108 um short of the 0.432 um grid, which puts their centres midway between M5 tracks, and a soft 3.24 um strip beside each pin edge is kept clear of cells for the nets that run along it.
+On the grid the router left 59 violations at the east file, and none with the offset (commit 2a02704).
 
 The arbiter keeps R0 and is centred under the gap between the engines of a row.
 Its pins for each engine stand exactly across the channel from that engine's, mirrored for engines 2 and 3.
