@@ -48,9 +48,15 @@ module top_attr_store (
   // READ-MODIFY-WRITE
   assign cfg_word = cfg_qp[11] ? rdata1 : rdata0;
 
+  // The record goes in through constant slices. A variable-offset slice as target is
+  // written out by synthesis as a negative-base part-select, which the simulator misreads.
   always_comb begin
     merged_word = cfg_word;
-    merged_word[16 * cfg_qp[2:0] +: 16] = cfg_record;
+    for (int r = 0; r < 8; r++) begin
+      if (cfg_qp[2:0] == 3'(r)) begin
+        merged_word[16*r +: 16] = cfg_record;
+      end
+    end
   end
 
   // PORT
