@@ -30,10 +30,15 @@ routed() {
 parasitics=extracted
 failed=0
 for level in lane_engine vl_arbiter wateree; do
-    if routed $level || [ "${FLAT_ESTIMATE:-0}" != 1 ]; then
+    if routed $level; then
         echo "note: $level: routed netlist and extracted SPEF from build/$level/final"
         eval netlist_$level=build/$level/final/$level.v
         eval spef_$level=build/$level/final/$level.spef
+        continue
+    fi
+    if [ "${FLAT_ESTIMATE:-0}" != 1 ]; then
+        echo "FAIL flat timing: $level has no routed netlist and extracted SPEF in build/$level/final"
+        failed=1
         continue
     fi
 
