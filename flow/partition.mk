@@ -249,6 +249,14 @@ build/$(1)/views/$(1).v: build/$(1)/final/$(1).v
 build/$(1)/views/$(1)_%.spef: build/$(1)/final/$(1)_%.spef
 	@cp $$< $$@
 
+# Timing of the final database by mode, both corners, extracted
+.PHONY: $(1)-final-timing
+$(1)-final-timing: build/$(1)/final/$(1).odb
+	@for mode in func shift; do \
+		$$($(1)_ENV) FLOW_MODE=$$$$mode $$(call pnr,flow/common/report_final.tcl,build/$(1)/final/timing_$$$$mode.log); \
+		grep -E "^stage" build/$(1)/final/timing_$$$$mode.log || { tail -5 build/$(1)/final/timing_$$$$mode.log; exit 1; }; \
+	done
+
 # Picture of the routed layout
 runs/$(1)_routed.png: build/$(1)/final/$(1).def
 	@PICTURE_DEF=$$< PICTURE_PNG=$$@ $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/final/picture.log)

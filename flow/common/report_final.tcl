@@ -1,0 +1,23 @@
+# Timing of the final database in one mode at both corners, on extracted wires, with that
+# mode's constraints as sign-off reads them
+source flow/common/corners.tcl
+read_db $build/final/$design.odb
+set mode $::env(FLOW_MODE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$mode.sdc
+set_propagated_clock [all_clocks]
+report_corners final_$mode none
+report_clock_skew >> $build/reports/final_$mode.rpt
+
+# Hold at the stores' inputs
+set store_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend store_pins {*}[get_pins -quiet [$inst getName]/*_in*] }
+}
+foreach corner {slow fast} {
+    with_output_to_variable text { report_checks -corner $corner -path_delay min -to $store_pins -format slack_only }
+    regexp {clk\s+(-?[0-9.]+)} $text -> slack
+    puts "stage final_$mode: $corner hold at the stores [format %.1f $slack]"
+}
