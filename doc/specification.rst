@@ -42,7 +42,8 @@ The design has three levels and five hardened partition instances.
      - 18,000
      - 1 x ``fakeregfile_64x64`` (descriptor FIFO)
 
-This makes about 118,000 cells and 27 macros.
+The estimates make about 118,000 cells and 27 macros.
+At commit 35a1c89 synthesis gives 9,946 cells of the top's own, 28,474 in each lane engine and 20,870 in the arbiter, 144,712 in all, and the routed databases hold 169,529 with scan, repair and buffers (run record Project checks on the routed databases).
 The fakeram macros are single-port, with one read or one write a cycle and no write mask.
 The fakeregfile macros are 1R1W with a bit write mask and separate read and write clocks, which we tie to ``clk``.
 Every macro gives its read data in the cycle after the address.
@@ -495,8 +496,6 @@ The partitions start at 56% because the die is cost-bound.
 The engine's height holds the 42 um context SRAMs and a strip of logic along its inner edge, and the arbiter's holds the 28 um FIFO macro with its halos and rows of logic above and below.
 The top's own cells (12,000 estimated) and its two attribute SRAMs (2,809 um2) sit in the middle row, the channels and the west column.
 
-.. note:: value from the first synthesis of the top: its own cell count, and the total of the three levels.
-
 The die follows from the rows and columns.
 
 .. list-table::
@@ -667,7 +666,10 @@ The attribute SRAMs' clock pins hang on the nearest leaves of the register tree,
 
 In the first routed trial of the top, with the partitions as abstracts, the clock reached the top's own registers with 344 to 422 ps of latency (run record Top power grid, commit 6a8f023).
 
-.. note:: value from the clock tree runs: each partition's insertion delay, and the skew between partition clock pins.
+With placement-estimated parasitics, the top's tree reaches the partitions' clock pins at 138 to 186 ps at the slow corner, and the engines add 348 to 365 ps of their own, so their port registers are clocked at about 490 to 520 ps, close to the top's own port registers at 533 to 622 ps (run record Project checks on the routed databases).
+The top was then still placed against stand-in abstracts of the partitions.
+
+.. note:: value from the clock tree runs on the partitions' own views: the skew between partition port registers across each channel.
 
 Port budgets
 ------------
@@ -735,7 +737,9 @@ Every partition input has a minimum delay of 0, so hold at the inputs is repaire
 The inside shares are the 1,176 ps cycle less the 35 ps setup uncertainty and the outside share.
 A source partition's output reaches its pin by 400 ps and the destination takes it from 500 ps, so 100 ps remain for the channel wire and the clock skew between the two partitions' pins.
 
-.. note:: value from the first top-level timing: the channel wire delay and the skew between partition clock pins against the 100 ps allowance.
+In the first flat timing estimate (routed top with extracted parasitics, partitions' routed netlists with parasitics estimated from placement), the worst setup path across a partition edge keeps 84.9 ps of slack at the slow corner, and no path across a partition edge is among the worst 2,000 hold endpoints (run record Project checks on the routed databases).
+
+.. note:: value from flat timing on every level's extracted parasitics: the worst paths across partition edges in both modes and at both corners.
 
 Scan
 ----
@@ -754,7 +758,34 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 * The design has no clock gates, so ``scan_en`` reaches only the scan flops.
 * The four reset synchronizer flops are not in any chain.
 
-.. note:: value from scan stitching: the length of each chain.
+The chains as stitched (run record Project checks on the routed databases, commit 35a1c89):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 30 25
+
+   * - level
+     - chains
+     - flops per chain
+     - lockup latches per chain
+   * - lane engine
+     - 2
+     - 2,224 and 2,225
+     - 1
+   * - VL arbiter
+     - 2
+     - 2,064 and 2,065
+     - 1
+   * - top, ``clk``
+     - 10
+     - 2,340 to 2,501
+     - 2
+   * - top, ``apb_pclk``
+     - 1
+     - 88
+     - 0
+
+The project's scan check traces every chain in the stitched netlist and shifts patterns through it in the simulator, and every chain came out after exactly its traced length.
 
 Verification
 ------------
