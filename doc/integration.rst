@@ -125,10 +125,10 @@ The block has full scan in eleven chains.
    * - chain
      - clock
      - ports
-   * - ten core chains
+   * - ten core chains, 2,340 to 2,501 flops each
      - ``clk``
      - ``scan_in[9:0]``, ``scan_out[9:0]``
-   * - APB chain
+   * - APB chain, 88 flops
      - ``apb_pclk``
      - ``scan_apb_in``, ``scan_apb_out``
 
@@ -137,7 +137,7 @@ In ``func`` both are 0, and ``scan_out`` and ``scan_apb_out`` are gated by ``sca
 The four reset synchronizer flops are outside the chains and follow the reset pins, so the tester holds ``rst_n`` and ``apb_presetn`` high during shift and capture, once the reset before the test has ended.
 Every partition chain ends in a lockup latch, so skew between the partitions and the top needs no further care at the chip.
 
-.. note:: value from scan stitching: the length of each chain.
+The chain lengths are those of the routed databases at commit 35a1c89 (run record Project checks on the routed databases).
 
 Known limitations
 -----------------
@@ -148,5 +148,6 @@ The list will be completed as the runs report.
 * The block cannot tell two messages of one QP apart, so the queue manager must keep one outstanding.
 * With ready QPs of an active lane on only some of the engines, one lane gets less than 0.8 descriptor a cycle, and two lanes split across engine pairs less than 1.0.
 * The SRAMs are the kit's abstract macros with a typical timing view only, so their timing is an estimate at every corner.
+* The top's parasitics are extracted once and written under each corner's name.
 
 .. note:: value from the sign-off runs: every sign-off item still pending, with its figure.

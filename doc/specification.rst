@@ -494,7 +494,7 @@ The outlines were widened, and the arbiter's made taller, then lowered twice as 
 Utilization counts the cells and macros inside each outline, and the project's floorplan check measures it.
 The partitions start at 56% because the die is cost-bound.
 The engine's height holds the 42 um context SRAMs and a strip of logic along its inner edge, and the arbiter's holds the 28 um FIFO macro with its halos and rows of logic above and below.
-The top's own cells (12,000 estimated) and its two attribute SRAMs (2,809 um2) sit in the middle row, the channels and the west column.
+The top's own cells (12,000 estimated, 9,946 synthesized) and its two attribute SRAMs (2,809 um2) sit in the middle row, the channels and the west column.
 
 The die follows from the rows and columns.
 
