@@ -67,7 +67,7 @@ The status column says open until the run that covers a row has been made and pa
      - misses the clock
      - two stages with eligibility registered, bypass for the VL granted last, SLVT for the cone only if placed timing needs it
      - placed timing of the arbiter at SS, ``workload`` at full rate
-     - open
+     - open: +35.6 ps at SS after placement and the first clock tree (run record Partition outlines and placed timing), routed timing not recorded
    * - Macro derate: the macros have a typical view only and need 10%, not 5%
      - fails the constraint check at every level
      - 10% early and late in every mode, 240 ps clock-to-output in budgets
@@ -76,13 +76,13 @@ The status column says open until the run that covers a row has been made and pa
    * - Ports take transfers after the reset pin falls: ``db_ready`` stays 1 for three or four edges and is random at power-up
      - breaks the reset rule
      - asynchronous-clear synchronizers outside scan gate the pin handshakes, ``set_max_delay`` from each reset pin
-     - ``reset_core``, ``reset_apb``, ``reset_both`` (mid-traffic, minimum length, random start)
-     - open
+     - ``reset_core``, ``reset_apb``, ``reset_both`` (mid-traffic, minimum length, random start), four-state reset check
+     - open: the four-state check found ``db_ready`` and ``desc_valid`` 0 throughout reset from an unknown state (run record Project checks on the routed databases), testbench runs not recorded
    * - Mirrored engines' pins off track: a 165 um engine with an 8 um gap puts the mirrored copies' pins off the M5 tracks
      - floorplan re-spin
      - M5 tracks moved by half a pitch at every level, engine pins on M5 only, widths and origins on 4.32 um, heights odd multiples of 2.16 um
      - floorplan check in CI, pins on track in four orientations
-     - open
+     - open: passes on both placed partitions (run record Partition outlines and placed timing), top not recorded
    * - Pointer files not swept, and read-during-write and double errors undefined, so an unwritten entry can decode as a good pointer
      - minor
      - both files swept, same-cycle read returns the old value and the engine forwards, double error fatal until ``rst_n``
