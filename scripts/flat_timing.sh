@@ -21,23 +21,29 @@ slow_libs=$(corner_libs SS | tr '\n' ' ')
 fast_libs=$(corner_libs FF | tr '\n' ' ')
 
 # NETLISTS AND PARASITICS
-# A level's routed netlist and extracted SPEF are the flow's hand-off views in
-# build/LEVEL/final. ASAP7 has one set of extraction rules, so the one SPEF serves
-# both corners.
+# A level's routed netlist is its flow's build/LEVEL/final/LEVEL.v, and its SPEF the
+# corner's view (build/LEVEL/views/LEVEL_ss.spef, _ff) or else the one extracted file
+# build/LEVEL/final/LEVEL.spef, since ASAP7 has one set of extraction rules.
+spef_file() {
+    case $2 in slow) view=ss ;; fast) view=ff ;; esac
+    for file in build/$1/views/$1_$view.spef build/$1/final/$1.spef; do
+        [ -s $file ] && { echo $file; return; }
+    done
+}
 routed() {
-    [ -s build/$1/final/$1.v ] && [ -s build/$1/final/$1.spef ]
+    [ -s build/$1/final/$1.v ] && [ -n "$(spef_file $1 slow)" ] && [ -n "$(spef_file $1 fast)" ]
 }
 parasitics=extracted
 failed=0
 for level in lane_engine vl_arbiter wateree; do
     if routed $level; then
-        echo "note: $level: routed netlist and extracted SPEF from build/$level/final"
         eval netlist_$level=build/$level/final/$level.v
-        eval spef_$level=build/$level/final/$level.spef
+        for corner in slow fast; do eval spef_${level}_$corner=$(spef_file $level $corner); done
+        eval echo "note: $level: routed netlist build/$level/final/$level.v, SPEF \$spef_${level}_slow and \$spef_${level}_fast"
         continue
     fi
     if [ "${FLAT_ESTIMATE:-0}" != 1 ]; then
-        echo "FAIL flat timing: $level has no routed netlist and extracted SPEF in build/$level/final"
+        echo "FAIL flat timing: $level has no routed netlist and SPEF in build/$level/final or build/$level/views"
         failed=1
         continue
     fi
@@ -57,7 +63,8 @@ for level in lane_engine vl_arbiter wateree; do
         timeout 900 ${OPENROAD:-openroad} -no_init -no_splash -threads 1 -exit scripts/level_views.tcl \
         > $folder/views_$level.log 2>&1 &
     eval netlist_$level=$folder/$level.v
-    eval spef_$level=$folder/${level}_estimate.spef
+    eval spef_${level}_slow=$folder/${level}_estimate.spef
+    eval spef_${level}_fast=$folder/${level}_estimate.spef
     eval estimated_$level=1
 done
 wait
@@ -74,9 +81,12 @@ echo "note: the macros have one timing view, read at both corners"
 for mode in func shift; do
     for corner in slow fast; do
         eval libs=\$${corner}_libs
+        eval spef_top=\$spef_wateree_$corner
+        eval spef_engine=\$spef_lane_engine_$corner
+        eval spef_arbiter=\$spef_vl_arbiter_$corner
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_PARASITICS=$parasitics FLAT_LIBS="$libs" \
             FLAT_NETLISTS="$netlist_wateree $netlist_lane_engine $netlist_vl_arbiter" FLAT_TOP=wateree \
-            FLAT_SPEF_TOP=$spef_wateree FLAT_SPEF_lane_engine=$spef_lane_engine FLAT_SPEF_vl_arbiter=$spef_vl_arbiter \
+            FLAT_SPEF_TOP=$spef_top FLAT_SPEF_lane_engine=$spef_engine FLAT_SPEF_vl_arbiter=$spef_arbiter \
             FLAT_SDC=constraints/wateree_$mode.sdc \
             timeout ${FLAT_TIMEOUT:-2400} ${STA:-sta} -no_init -no_splash -exit scripts/flat_timing.tcl \
             > $folder/${mode}_$corner.log 2>&1 &
