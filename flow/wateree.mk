@@ -5,10 +5,29 @@ WATEREE_SCRIPTS = flow/wateree/settings.tcl flow/wateree/setup.tcl flow/common/p
 
 # Partition views: the partition flows' own once they are written, else the
 # stand-in abstracts of the planned outlines.
-LANE_ENGINE_LEF ?= $(firstword $(wildcard build/lane_engine/views/lane_engine.lef) $(WATEREE_BUILD)/abstract/lane_engine.lef)
+LANE_ENGINE_VIEW_LEF ?= $(firstword $(wildcard build/lane_engine/views/lane_engine.lef) $(WATEREE_BUILD)/abstract/lane_engine.lef)
 LANE_ENGINE_LIB ?= $(firstword $(wildcard build/lane_engine/views/lane_engine_ss.lib) $(WATEREE_BUILD)/abstract/lane_engine_ss.lib)
-VL_ARBITER_LEF ?= $(firstword $(wildcard build/vl_arbiter/views/vl_arbiter.lef) $(WATEREE_BUILD)/abstract/vl_arbiter.lef)
+VL_ARBITER_VIEW_LEF ?= $(firstword $(wildcard build/vl_arbiter/views/vl_arbiter.lef) $(WATEREE_BUILD)/abstract/vl_arbiter.lef)
 VL_ARBITER_LIB ?= $(firstword $(wildcard build/vl_arbiter/views/vl_arbiter_ss.lib) $(WATEREE_BUILD)/abstract/vl_arbiter_ss.lib)
+
+# PIN ACCESS
+# A partition's own abstract obstructs M1 to M6 over its whole outline, its edge
+# pins included, so the top's wires to those pins short to the obstruction. The
+# top places and routes against a copy whose M4 to M6 obstructions within 1 um
+# of the outline follow the partition's own metal in its GDS, grown by the
+# spacing.
+pin_access_lef = $(if $(filter build/$(1)/views/%,$(2)),$(WATEREE_BUILD)/partitions/$(1).lef,$(2))
+LANE_ENGINE_LEF = $(call pin_access_lef,lane_engine,$(LANE_ENGINE_VIEW_LEF))
+VL_ARBITER_LEF = $(call pin_access_lef,vl_arbiter,$(VL_ARBITER_VIEW_LEF))
+# The partitions' files are never prerequisites here, so that no rule of theirs
+# runs from the top's targets; their content enters the stamps instead.
+define pin_access_rule
+$(WATEREE_BUILD)/partitions/$(1).stamp: FORCE
+	$$(call stamp,build/$(1)/views/$(1).lef build/$(1)/final/$(1).gds flow/wateree/pin_access_lef.py)
+$(WATEREE_BUILD)/partitions/$(1).lef: $(WATEREE_BUILD)/partitions/$(1).stamp
+	$(PYTHON_EXE) flow/wateree/pin_access_lef.py --lef build/$(1)/views/$(1).lef --gds build/$(1)/final/$(1).gds --out $$@
+endef
+$(foreach partition,lane_engine vl_arbiter,$(eval $(call pin_access_rule,$(partition))))
 WATEREE_VIEWS = $(LANE_ENGINE_LEF) $(LANE_ENGINE_LIB) $(VL_ARBITER_LEF) $(VL_ARBITER_LIB) \
 	$(wildcard $(foreach lib,$(LANE_ENGINE_LIB) $(VL_ARBITER_LIB),$(subst _ss.lib,_tt.lib,$(lib)) $(subst _ss.lib,_ff.lib,$(lib))))
 
@@ -25,7 +44,7 @@ $(foreach corner,ss tt ff,$(WATEREE_BUILD)/abstract/lane_engine_$(corner).lib $(
 	tclsh flow/wateree/abstracts.tcl $(WATEREE_BUILD)/abstract
 
 # FLOOR PLAN AND POWER GRID
-$(WATEREE_BUILD)/1_floorplan.stamp: $(WATEREE_NETLIST) $(WATEREE_VIEWS) FORCE
+$(WATEREE_BUILD)/1_floorplan.stamp: $(WATEREE_NETLIST) $(filter $(WATEREE_BUILD)/%,$(WATEREE_VIEWS)) FORCE
 	$(call stamp,$(WATEREE_NETLIST) $(WATEREE_VIEWS) $(call sdc_files,wateree,func) $(WATEREE_SCRIPTS) \
 		flow/wateree/floorplan.tcl flow/wateree/pdn.tcl,$(WATEREE_VIEWS))
 $(WATEREE_BUILD)/1_floorplan.odb: $(WATEREE_BUILD)/1_floorplan.stamp
@@ -67,7 +86,7 @@ $(WATEREE_BUILD)/reports/ir.txt: $(WATEREE_BUILD)/2_place.odb flow/wateree/ir.tc
 # Setup and hold repaired on the routed top with extracted parasitics at both
 # corners, and only the touched nets routed again
 $(WATEREE_BUILD)/5_eco.stamp: $(WATEREE_BUILD)/4_route.odb FORCE
-	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/eco.tcl)
+	$(call stamp,$< $(WATEREE_BUILD)/reports/4_route_drc.rpt $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/eco.tcl)
 $(WATEREE_BUILD)/5_eco.odb: $(WATEREE_BUILD)/5_eco.stamp
 	$(WATEREE_ENV) WATEREE_CORNERS="SS FF" $(call pnr,flow/wateree/eco.tcl,$(WATEREE_BUILD)/5_eco.log)
 	@grep -E "^(stage|eco)" $(WATEREE_BUILD)/5_eco.log
@@ -95,9 +114,9 @@ KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 WATEREE_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(call macro_lefs,$(wateree_MACROS)) $(LANE_ENGINE_LEF) $(VL_ARBITER_LEF)
 block_gds = $(if $(filter build/$(1)/views/%,$(2)),build/$(1)/final/$(1).gds)
-WATEREE_BLOCK_GDS = $(call block_gds,lane_engine,$(LANE_ENGINE_LEF)) $(call block_gds,vl_arbiter,$(VL_ARBITER_LEF))
-WATEREE_EMPTY = fakeram.*$(if $(call block_gds,lane_engine,$(LANE_ENGINE_LEF)),,|lane_engine)$(if $(call block_gds,vl_arbiter,$(VL_ARBITER_LEF)),,|vl_arbiter)
-$(WATEREE_BUILD)/final/gds.stamp: $(WATEREE_BUILD)/final/wateree.def $(WATEREE_BLOCK_GDS) FORCE
+WATEREE_BLOCK_GDS = $(call block_gds,lane_engine,$(LANE_ENGINE_VIEW_LEF)) $(call block_gds,vl_arbiter,$(VL_ARBITER_VIEW_LEF))
+WATEREE_EMPTY = fake.*$(if $(call block_gds,lane_engine,$(LANE_ENGINE_VIEW_LEF)),,|lane_engine)$(if $(call block_gds,vl_arbiter,$(VL_ARBITER_VIEW_LEF)),,|vl_arbiter)
+$(WATEREE_BUILD)/final/gds.stamp: $(WATEREE_BUILD)/final/wateree.def FORCE
 	$(call stamp,$< $(WATEREE_BLOCK_GDS) $(WATEREE_LEFS) flow/wateree/merge_gds.py,$(WATEREE_BLOCK_GDS) $(WATEREE_EMPTY))
 $(WATEREE_BUILD)/final/wateree.gds: $(WATEREE_BUILD)/final/gds.stamp
 	$(PYTHON_EXE) flow/wateree/merge_gds.py --def $(WATEREE_BUILD)/final/wateree.def --top wateree \
@@ -145,8 +164,10 @@ FLAT_SPEF_slow = ss
 FLAT_SPEF_fast = ff
 FLAT_PARTITION_FILES = $(foreach level,lane_engine vl_arbiter,build/$(level)/final/$(level).v \
 	build/$(level)/views/$(level)_ss.spef build/$(level)/views/$(level)_ff.spef)
-$(FLAT_TOP_DIR)/summary.txt: $(WATEREE_BUILD)/final/wateree.v $(WATEREE_BUILD)/final/wateree.spef $(FLAT_PARTITION_FILES) \
-		scripts/flat_timing.tcl $(call sdc_files,wateree,func) constraints/wateree_shift.sdc
+$(FLAT_TOP_DIR)/stamp: $(WATEREE_BUILD)/final/wateree.spef FORCE
+	$(call stamp,$< $(WATEREE_BUILD)/final/wateree.v $(FLAT_PARTITION_FILES) scripts/flat_timing.tcl \
+		$(call sdc_files,wateree,func) constraints/wateree_shift.sdc)
+$(FLAT_TOP_DIR)/summary.txt: $(FLAT_TOP_DIR)/stamp
 	@mkdir -p $(@D)
 	@for mode in func shift; do for corner in slow fast; do \
 		case $$corner in slow) libs="$(call flat_cell_libs,SS)"; spef=ss ;; fast) libs="$(call flat_cell_libs,FF)"; spef=ff ;; esac; \

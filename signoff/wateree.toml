@@ -38,15 +38,18 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# The partitions' abstracts obstruct M1 to M6 over the whole outline, pins included. The top is
+# placed and routed against copies whose M4 to M6 obstructions near the edge are the partition's
+# own metal from its GDS, so these are the LEFs that the layout was made with.
 [[macro]]
 name = "lane_engine"
-lef = "build/lane_engine/views/lane_engine.lef"
+lef = "build/wateree/partitions/lane_engine.lef"
 gds = "build/lane_engine/final/lane_engine.gds"
 lib = { slow = "build/lane_engine/views/lane_engine_ss.lib", typical = "build/lane_engine/views/lane_engine_tt.lib", fast = "build/lane_engine/views/lane_engine_ff.lib" }
 
 [[macro]]
 name = "vl_arbiter"
-lef = "build/vl_arbiter/views/vl_arbiter.lef"
+lef = "build/wateree/partitions/vl_arbiter.lef"
 gds = "build/vl_arbiter/final/vl_arbiter.gds"
 lib = { slow = "build/vl_arbiter/views/vl_arbiter_ss.lib", typical = "build/vl_arbiter/views/vl_arbiter_tt.lib", fast = "build/vl_arbiter/views/vl_arbiter_ff.lib" }
 

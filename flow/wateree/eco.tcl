@@ -34,16 +34,24 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# Nets that the router left with violations are routed afresh too
+set faulty 0
+foreach {line name} [regexp -all -inline -line {srcs: net:(\S+)} [exec cat $build/reports/4_route_drc.rpt]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched $name]} continue
+  dict set touched $name $net
+  incr faulty
+}
 foreach {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets rerouted, $faulty of them for router violations"
 global_route -end_incremental
 check_placement
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 20 -verbose 0
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 0
 set violations [llength [regexp -all -inline {violation type} [exec cat $build/reports/5_eco_drc.rpt]]]
 puts "stage 5_eco: $violations router violations"
 save_stage 5_eco

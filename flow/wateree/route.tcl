@@ -23,7 +23,8 @@ report_worst_slack -min -digits 1 >> $report
 puts "stage 4_route global: [join [split [exec grep -E {worst slack|tns} $report] \n] {, }]"
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/4_route_drc.rpt -droute_end_iter 20 -verbose 0
+detailed_route -output_drc $build/reports/4_route_drc.rpt -droute_end_iter 64 -verbose 0 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M4
 set violations [llength [regexp -all -inline {violation type} [exec cat $build/reports/4_route_drc.rpt]]]
 puts "stage 4_route detailed: $violations router violations"
 save_stage 4_route
