@@ -32,9 +32,9 @@ endef
 # SLVT SHARE
 # The specification's limit: at most 35% of the cells of every level are SLVT
 SLVT_LIMIT = 35
-SLVT_NETLISTS = lane_engine:synth:build/lane_engine/synth/synth.v lane_engine:placed:$(LANE_ENGINE_CHECK_DEF) \
-	vl_arbiter:synth:build/vl_arbiter/synth/synth.v vl_arbiter:placed:$(VL_ARBITER_CHECK_DEF) \
-	wateree:synth:build/synth/wateree/synth.v wateree:placed:$(WATEREE_CHECK_DEF)
+SLVT_NETLISTS = lane_engine:synth:build/lane_engine/synth/synth.v lane_engine:layout:$(LANE_ENGINE_CHECK_DEF) \
+	vl_arbiter:synth:build/vl_arbiter/synth/synth.v vl_arbiter:layout:$(VL_ARBITER_CHECK_DEF) \
+	wateree:synth:build/synth/wateree/synth.v wateree:layout:$(WATEREE_CHECK_DEF)
 
 check-slvt:
 	@mkdir -p $(CHECKS)
@@ -116,7 +116,8 @@ flat-timing-negative:
 
 # CLOCK LATENCY AND SKEW AT PORT REGISTERS
 # Figures for the run records at the slow and fast corners of each level after its
-# clock tree, with parasitics estimated from placement. The specification sets no
+# clock tree, with the extracted parasitics of its final database, or else with
+# parasitics estimated from placement. The specification sets no
 # limit of its own here, so the target fails only when it can't measure. The top
 # is read without the partitions' timing views: with the stand-in views the timer
 # crashed on their bus pins, which their LEF names apart.

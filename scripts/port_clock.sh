@@ -1,6 +1,7 @@
 #!/bin/sh
 # scripts/port_clock.sh LEVEL DEF LEFS LIBS [LEVEL DEF LEFS LIBS]..
-# Clock figures at the port registers of each level, slow and fast corners side by side
+# Clock figures at the port registers of each level, slow and fast corners side by side,
+# with the level's extracted parasitics when its final database is read
 folder=${CLOCK_DIR:-build/checks/clock}
 platform=${PLATFORM_DIR:?}
 lib_dir=$platform/lib/NLDM
@@ -22,8 +23,14 @@ while [ $# -ge 4 ]; do
     shift 4
     for corner in slow fast; do
         eval corner_set=\$${corner}_libs
+
+        # The corner's extracted SPEF of the level's final database, if that is the one read
+        case $corner in slow) view=ss ;; fast) view=ff ;; esac
+        spef=""
+        [ "$def" = build/$level/final/$level.def ] && [ -s build/$level/views/${level}_$view.spef ] &&
+            spef=build/$level/views/${level}_$view.spef
         PLATFORM_DIR=$platform CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_SDC=constraints/${level}_func.sdc \
-            CLOCK_DEF=$def CLOCK_LEFS="$lefs" CLOCK_LIBS="$corner_set $libs" \
+            CLOCK_DEF=$def CLOCK_LEFS="$lefs" CLOCK_LIBS="$corner_set $libs" CLOCK_SPEF=$spef \
             timeout ${CLOCK_TIMEOUT:-1200} ${OPENROAD:-openroad} -no_init -no_splash -threads 1 -exit scripts/port_clock.tcl \
             > $folder/${level}_$corner.log 2>&1 &
     done

@@ -33,8 +33,17 @@ if {[llength [get_cells -quiet -filter "ref_name =~ *clkbuf* || name =~ clkbuf*"
 # The functional constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# Extracted parasitics where the level has them, else an estimate from placement
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  need $::env(CLOCK_SPEF) "SPEF of $level"
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted, $::env(CLOCK_SPEF)"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "note: $level $corner: parasitics $parasitics"
 set_propagated_clock [all_clocks]
 
 # PORT REGISTERS
