@@ -224,6 +224,7 @@ module wateree_tb;
   int unsigned win_descs = 0;
   int unsigned win_vl_descs  [16];
   int unsigned win_vl_blocks [16];
+  int unsigned win_engine_vl [4][16];
   int unsigned win_start_cycle = 0;
   realtime     win_start_time = 0;
   realtime     win_end_time = 0;
@@ -530,6 +531,7 @@ module wateree_tb;
       win_descs++;
       win_vl_descs[vl]++;
       win_vl_blocks[vl] += blocks;
+      win_engine_vl[qp >> 10][vl]++;
     end
     vl_descs[vl]++;
     vl_blocks[vl] += blocks;
@@ -890,6 +892,8 @@ module wateree_tb;
     foreach (win_vl_descs[i]) begin
       win_vl_descs[i]  = 0;
       win_vl_blocks[i] = 0;
+      for (int e = 0; e < 4; e++)
+        win_engine_vl[e][i] = 0;
     end
     win_done        = 1'b0;
     win_start_cycle = cycle + 1;
@@ -1543,6 +1547,13 @@ module wateree_tb;
       fail($sformatf("VL0 weight 128 against VL1 weight 64 came out %0.3f:1", r));
     if (win_vl_descs[2] != 0 || win_vl_descs[3] != 0)
       fail("VL2 or VL3 served with no table entry");
+    for (int e = 0; e < 4; e++) begin
+      real share;
+      share = ratio(win_engine_vl[e][0] * 4, win_vl_descs[0]);
+      if (share < 0.85 || share > 1.15)
+        fail($sformatf("engine %0d had %0d of %0d VL0 packets, the engines do not take turns", e, win_engine_vl[e][0],
+                       win_vl_descs[0]));
+    end
     if (rate < 1.0)
       fail($sformatf("two VLs on all four engines gave %0.4f descriptors a cycle", rate));
 
@@ -2426,13 +2437,41 @@ module wateree_tb;
     void'($urandom(seed));
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.176;
-    for (int e = 0; e < 4; e++)
-      for (int v = 0; v < 8; v++)
-        run_qp[e][v] = -1;
-    for (int q = 0; q < 4096; q++) begin
-      qp_hdr[q] = 0;
-      backlog_since[q] = '1;
+    for (int e = 0; e < 4; e++) begin
+      engine_descs[e] = 0;
+      for (int v = 0; v < 8; v++) begin
+        run_qp[e][v]  = -1;
+        run_len[e][v] = 0;
+        lane_qps[e][v].delete();
+      end
     end
+    for (int q = 0; q < 4096; q++) begin
+      qp_hdr[q]        = 0;
+      backlog_since[q] = '1;
+      outstanding[q]   = 0;
+      msg_vl[q]        = 0;
+      msg_mtu[q]       = 256;
+      msg_hdr[q]       = 0;
+      msg_weight[q]    = 1;
+      tainted[q]       = 1'b0;
+      qp_descs[q]      = 0;
+      qp_blocks[q]     = 0;
+      refill_set[q]    = 1'b0;
+      attr_rec[q]      = '0;
+      attr_bad[q]      = 1'b0;
+      recent[q].delete();
+    end
+    for (int v = 0; v < 16; v++) begin
+      vl_descs[v]  = 0;
+      vl_blocks[v] = 0;
+    end
+    for (int v = 0; v < 8; v++) begin
+      fctbs[v]     = 0;
+      fccl_last[v] = 0;
+      cr_hist[v].delete();
+    end
+    foreach (exp_cnt[i])
+      exp_cnt[i] = 0;
     $display("RUN %s seed %0d clk period %0.3f ns", test, seed, clk_period);
     run_test();
     finish_run();
