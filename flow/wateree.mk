@@ -153,7 +153,8 @@ $(WATEREE_VIEWS_DIR)/stamp: $(WATEREE_FINAL) $(WATEREE_BUILD)/final/wateree.gds 
 
 # FLAT TIMING
 # The routed top with each partition instance's netlist and extracted SPEF
-# (read_spef -path), both modes at the slow and fast corners, one session each
+# (read_spef -path), both modes at the slow and fast corners, one session each.
+# A failing session still leaves its log; the summary must hold all eight lines.
 FLAT_TOP_DIR = $(WATEREE_BUILD)/flat
 flat_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
@@ -175,8 +176,8 @@ $(FLAT_TOP_DIR)/summary.txt: $(FLAT_TOP_DIR)/stamp
 		FLAT_NETLISTS="$(WATEREE_BUILD)/final/wateree.v build/lane_engine/final/lane_engine.v build/vl_arbiter/final/vl_arbiter.v" \
 		FLAT_SPEF_TOP=$(WATEREE_BUILD)/final/wateree.spef FLAT_SPEF_lane_engine=build/lane_engine/views/lane_engine_$$spef.spef \
 		FLAT_SPEF_vl_arbiter=build/vl_arbiter/views/vl_arbiter_$$spef.spef FLAT_SDC=constraints/wateree_$$mode.sdc \
-		timeout 2400 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(@D)/$${mode}_$$corner.log 2>&1 & \
-	done; done; wait
+		$(call pnr,scripts/flat_timing.tcl,$(@D)/$${mode}_$$corner.log) || true; \
+	done; done
 	@for run in func_slow func_fast shift_slow shift_fast; do \
 		grep -E "^(PASS|FAIL|note|paths )|^  " $(@D)/$$run.log | head -30; \
 	done > $@

@@ -14,6 +14,12 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.588]
 
+# The APB chain's scan input in func: the constraints time it as an APB input
+[[timing.port]]
+name = ["scan_apb_in"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wateree_func.sdc"]
@@ -59,8 +65,30 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "outside reset pins, each into its own two-stage synchronizer with an asynchronous clear"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.core_ack", "u_regs.core_busy", "u_regs.core_ready"]
+reason = "APB handshake: the request into the core and the acknowledge, busy and ready flags back, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.write", "u_apb.wdata", "u_apb.addr"]
+to = ["u_regs.write_q", "u_regs.wdata_q", "u_regs.addr_q"]
+reason = "APB command words, held by the slave while its request is up and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_err"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "core read data and error, held while the core's acknowledge is up and taken by the slave on the synchronized acknowledge"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_in_*"]
+reason = "lockup latches between the top's clk chain halves and each partition's own chain, added by the scan stitching"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "scan_apb_in", "scan_apb_out"]
+ports = ["scan_in*", "scan_out*", "scan_apb_in", "scan_apb_out", "u_le*/scan_in*", "u_va/scan_in*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floor plan, and the chains are stitched after global placement"
+reason = "scan flops replace the plain flops after the floor plan, and the chains are stitched after global placement, through lockup latches into each partition's scan inputs"

@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 # ATTRIBUTE SRAM CLOCKS
 # The tree builder would put the SRAMs on the partitions' macro tree, which
 # arrives a partition's insertion delay early. Their clock pins are taken off
-# before the tree is built and hung on the nearest leaf of the register tree.
+# before the tree is built, and each is driven by a buffer of its own beside
+# the nearest leaf buffer of the register tree, from the same net, so that the
+# leaf keeps its load and its registers' slew.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $attr_sram_master} continue
@@ -41,10 +43,20 @@ foreach entry $sram_clock_pins {
     }
   }
   if {$nearest eq ""} { error "no leaf buffer of $root for [[$iterm getInst] getName]" }
-  set leaf_net [[$nearest findITerm Y] getNet]
-  $iterm connect $leaf_net
-  puts "clock: [[$iterm getInst] getName]/clk on [$leaf_net getName]"
+  set parent_net [[$nearest findITerm A] getNet]
+  set sram [[$iterm getInst] getName]
+  set name [regsub -all {\W} $sram _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [[$nearest getMaster] getName]] clkbuf_sram_$name]
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block clknet_sram_$name]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  puts "clock: $sram/clk from [$buffer getName] on [$parent_net getName], beside [$nearest getName]"
 }
+global_connect
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS

@@ -28,8 +28,10 @@ inner = outline.enlarged(-band, -band)
 
 # PIN SHAPES
 pins = {}
+signal_pins = {}
 for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
     layer = None
+    signal = not re.search(r"USE (POWER|GROUND)", pin.group(2))
     for line in pin.group(2).splitlines():
         match = re.match(r"\s*LAYER (\S+) ;", line)
         if match:
@@ -37,6 +39,8 @@ for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
         match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;", line)
         if match and layer:
             pins.setdefault(layer, db.Region()).insert(to_box(match.groups()))
+            if signal:
+                signal_pins.setdefault(pin.group(1), {}).setdefault(layer, db.Region()).insert(to_box(match.groups()))
 
 # PARTITION METAL
 # Within the band along the outline, a traced layer is obstructed only where
@@ -49,6 +53,7 @@ if top is None:
     raise SystemExit(f"pin access: no cell {name} in {args.gds}")
 scale = layout.dbu * dbu
 traced = {}
+extensions = {}
 for entry in args.layers.split(","):
     layer, source = entry.split("=")
     source, spacing = source.split(":")
@@ -57,6 +62,17 @@ for entry in args.layers.split(","):
     metal = db.Region()
     if index is not None:
         metal = db.Region(top.begin_shapes_rec(index)).transformed(db.ICplxTrans(scale))
+    metal = (metal & db.Region(outline.enlarged(band, band)) - db.Region(inner)).merged()
+
+    # Metal that touches a signal pin is that pin's own net: it joins the pin,
+    # so that the top's wire may end on it and no other net comes near it.
+    for name, shapes in signal_pins.items():
+        if layer not in shapes:
+            continue
+        own = metal.interacting(shapes[layer]) - shapes[layer]
+        if not own.is_empty():
+            extensions.setdefault(name, []).append((layer, own))
+            metal = metal - own
     metal = (metal - pins.get(layer, db.Region())).merged()
     grown = metal.sized(round(float(spacing) * dbu))
     # The pins themselves stay open: the partition already keeps its metal
@@ -89,6 +105,24 @@ for layer in order:
             rect = part.bbox()
             lines.append(f"     RECT  {rect.left / dbu:g} {rect.bottom / dbu:g} {rect.right / dbu:g} {rect.top / dbu:g} ;")
 lines.append("  END\n")
-open(args.out, "w").write(text[:obs.start()] + "\n".join(lines) + text[obs.end():])
+text = text[:obs.start()] + "\n".join(lines) + text[obs.end():]
+
+# PIN EXTENSIONS
+def extend(match):
+    name = match.group(1)
+    added = []
+    for layer, region in extensions.get(name, []):
+        added.append(f"      LAYER {layer} ;")
+        for polygon in region.merged().each():
+            for part in polygon.decompose_trapezoids():
+                rect = part.bbox()
+                added.append(f"        RECT  {rect.left / dbu:g} {rect.bottom / dbu:g} {rect.right / dbu:g} {rect.top / dbu:g} ;")
+    body = match.group(2)
+    if added:
+        body = body[:body.rindex("    END")] + "\n".join(added) + "\n" + body[body.rindex("    END"):]
+    return f"  PIN {name}\n{body}  END {name}"
+text = re.sub(r"^  PIN (\S+)\n(.*?)^  END \1$", extend, text, flags=re.S | re.M)
+open(args.out, "w").write(text)
 free = {layer: (db.Region(outline) - traced[layer]).area() / dbu / dbu for layer in traced}
-print(f"pin access: {args.out}, traced " + ", ".join(f"{layer} ({area:.1f} um2 open)" for layer, area in free.items()))
+print(f"pin access: {args.out}, {len(extensions)} pins extended over their own metal, traced "
+      + ", ".join(f"{layer} ({area:.1f} um2 open)" for layer, area in free.items()))

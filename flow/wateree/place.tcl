@@ -27,6 +27,10 @@ global_placement -incremental -timing_driven -density $place_density -pad_left 1
 # Built on the final places, in place of the placement's repeater chains
 build_enable_tree 24
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, clear of the logic behind it
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -31,21 +31,38 @@ proc iterm_xy {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Drops what drove a port in the netlist (a tie cell), and gives the port a new net
+# The constant that drove a scan output in the netlist (a tie cell, or a buffer
+# from a shared one) is removed with the net, back to the first net that still
+# has loads, so that no cell is left driving a net of the port's old name.
+proc sweep_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] { lappend drivers [$iterm getInst] }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set inputs {}
+    set driving 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set driving 1 }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    if {$driving} continue
+    odb::dbInst_destroy $driver
+    foreach input $inputs { sweep_unloaded $input }
+  }
+}
+
+# Drops what drove a port in the netlist, and gives the port a new net
 proc free_port {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-        $iterm disconnect
-        if {[llength [$old getITerms]] == 0} { odb::dbInst_destroy $driver }
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    sweep_unloaded $old
   }
   set net [odb::dbNet_create $block "${name}_scan_net"]
   $bterm connect $net
