@@ -661,7 +661,7 @@ Clock tree
 ``clk`` enters at the south edge in the gap between LE1 and LE3 and rises in that gap to the die centre.
 All five partition clock pins sit near the centre: each engine's at the inner corner of the edge that faces the middle row, and the arbiter's at the middle of its south edge.
 The top's tree balances those pins against each partition's own insertion delay, read from the partition's timing views, so that a port register in one partition and the register it faces in another see the same edge within the skew allowance of the port budgets.
-The attribute SRAMs' clock pins hang on the nearest leaves of the register tree, not on the tree that feeds the partition pins, which arrives a partition's insertion delay early.
+The attribute SRAMs' clocks come from the register tree, not from the tree that feeds the partition pins, which arrives a partition's insertion delay early, and each SRAM has a buffer of its own beside the nearest leaf buffer, so that the leaf keeps its load and slew.
 ``apb_pclk`` reaches only the APB slave and its synchronizers in the south-west, with a small tree of its own.
 
 In the first routed trial of the top, with the partitions as abstracts, the clock reached the top's own registers with 344 to 422 ps of latency (run record Top power grid, commit 6a8f023).
