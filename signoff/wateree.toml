@@ -88,7 +88,7 @@ names = ["scan_lockup_in_*"]
 reason = "lockup latches between the top's clk chain halves and each partition's own chain, added by the scan stitching"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "scan_apb_in", "scan_apb_out", "u_le*/scan_in*", "u_va/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_le0/scan_in" = 0, "u_le1/scan_in" = 0, "u_le2/scan_in" = 0, "u_le3/scan_in" = 0, "u_va/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*", "scan_apb_in", "scan_apb_out"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floor plan, and the chains are stitched after global placement, through lockup latches into each partition's scan inputs"
+reason = "scan flops replace the plain flops after the floor plan, and the chains are stitched after global placement, through lockup latches into each partition's scan inputs; with scan_en at 0 the partitions take nothing from those inputs, so they are held in the functional comparison"

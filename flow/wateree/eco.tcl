@@ -24,6 +24,38 @@ foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocat
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 15
+
+# PORT BUFFERS
+# Repair can bypass the placement's port buffers, so every switching port that
+# meets logic gets its own buffer again.
+proc is_buffer {iterm} {
+  string match {[BH][UB]*} [[[$iterm getInst] getMaster] getName]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk apb_pclk scan_mode}} continue
+  set bare 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] { if {![is_buffer $iterm]} { set bare 1 } }
+    if {$bare} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net
+      incr port_buffers
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || ![is_buffer $iterm]} { set bare 1 }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
+        -buffer_name port_buffer -net_name port_net
+      incr port_buffers
+    }
+  }
+}
+puts "eco: $port_buffers port buffers inserted"
 detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {

@@ -13,13 +13,15 @@ proc view_insertion {lib_file kind} {
 set view_libs [dict create lane_engine [corner_view $::env(LANE_ENGINE_LIB) $corner] \
   vl_arbiter [corner_view $::env(VL_ARBITER_LIB) $corner]]
 set register_arrivals {}
-foreach pin [get_pins -hierarchical */CLK -filter "direction == input"] {
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master in {lane_engine vl_arbiter} || [string match fakeram* $master]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival ne "" && [string is double $arrival]} { lappend register_arrivals $arrival }
 }
 if {[llength $register_arrivals]} {
   set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-  puts [format "clock pins: top registers %d, arrival %.1f to %.1f ps, mean %.1f ps" [llength $register_arrivals] \
+  puts [format "clock pins: top clk registers %d, arrival %.1f to %.1f ps, mean %.1f ps" [llength $register_arrivals] \
     [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals] $mean]
 }
 set totals {}
