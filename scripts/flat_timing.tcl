@@ -86,7 +86,7 @@ foreach {check kind} {setup max hold min} {
 }
 
 # PATHS ACROSS PARTITION EDGES
-# Among the worst path of each endpoint, those that start and end in different levels
+# Among the worst path of every endpoint, those that start and end in different levels
 proc region {pin} {
   set name [get_full_name $pin]
   if {[regexp {^(u_le[0-3]|u_va)/} $name -> instance]} { return $instance }
@@ -95,13 +95,14 @@ proc region {pin} {
 
 foreach {check kind} {setup max hold min} {
   set crossing {}
-  foreach path [find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1] {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1]
+  foreach path $paths {
     set from [region [get_property $path startpoint]]
     set to [region [get_property $path endpoint]]
     if {$from ne $to} { lappend crossing [list [get_property $path slack] $from $to $path] }
   }
   set crossing [lsort -real -index 0 $crossing]
-  puts "paths $mode $corner $check across partition edges: [llength $crossing] of the worst 2000 endpoints"
+  puts "paths $mode $corner $check across partition edges: [llength $crossing] of [llength $paths] endpoints"
   foreach entry [lrange $crossing 0 9] {
     lassign $entry slack from to path
     puts [format "  %8.1f ps  %s -> %s  %s -> %s" $slack $from $to \
