@@ -4,25 +4,30 @@ Project checks on the routed databases
 The sign-off command leaves five checks to the project: the scan flush, the
 four-state reset run, flat timing across the levels, the SLVT share and the clock
 figures at the port registers. They are make targets in ``scripts/checks.mk``
-(``make checks``, and ``make checks-negative`` for the bad cases). We ran them at
-commit 35a1c89 on copies of the newest databases, taken at 05:13 so that the
-flows running beside them could not change their inputs:
+(``make checks``, and ``make checks-negative`` for the bad cases). We ran them
+between 05:32 and 06:00 with the scripts of commit da12304 (flat timing with the
+next commit's report of every endpoint) on each level's final database. The
+flows rebuilt the top twice in that time, so the checks read these databases:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - database
-     - netlist
-   * - lane engine
-     - ``9_1_route.def`` (routed, partition flow)
-     - ``synth/synth.v``
-   * - VL arbiter
-     - ``9_2_eco.def`` (routed, after its ECO)
-     - ``synth/synth.v``
-   * - top
-     - ``final/wateree.def`` (routed, with fill), placed against the stand-in partition abstracts
-     - ``build/synth/wateree/synth.v``
+   * - check
+     - lane engine
+     - VL arbiter
+     - top
+   * - scan flush, flat timing
+     - final of 05:29
+     - final of 05:19
+     - final of 05:48
+   * - clock figures, SLVT share
+     - final of 05:29
+     - final of 05:19
+     - final of 05:38
+   * - four-state run, SLVT share
+     - synthesized at 04:56
+     - synthesized at 04:34
+     - synthesized at 04:34
 
 Scan flush
 ----------
@@ -63,9 +68,9 @@ after exactly its traced length, with the traced polarity.
      - pass
 
 The top is simulated with the partitions' routed netlists in place of their
-abstracts, 169,529 cells in all, and the three levels took under five minutes. The SRAMs are left out of
-the simulation, since no chain passes through them and shift mode reads none of
-their outputs.
+abstracts, 169,529 cells in all, and the three levels took five minutes. The
+SRAMs are left out of the simulation, since no chain passes through them and
+shift mode reads none of their outputs.
 
 Four-state reset
 ----------------
@@ -95,13 +100,13 @@ SLVT share
      - routed
    * - lane engine
      - 0.0% of 28,474 cells
-     - 0.0% of 32,282 cells
+     - 0.0% of 32,112 cells
    * - VL arbiter
      - 0.0% of 20,870 cells
      - 0.0% of 25,402 cells
    * - top
      - 0.0% of 9,946 cells
-     - 3.2% of 14,999 cells (483 SLVT)
+     - 3.1% of 15,644 cells (479 SLVT)
 
 The limit is 35% at every level. Tap and fill cells, SRAMs and partitions are
 not counted.
@@ -109,12 +114,11 @@ not counted.
 Flat timing
 -----------
 
-Neither partition has routed hand-off views yet (``build/NAME/final``), so
-``make flat-timing`` fails, as it must. ``make flat-timing-estimate`` read the
-top's routed netlist and extracted SPEF and both partitions' routed netlists
-with parasitics estimated from their placement, so every figure below is an
-estimate. The top's own SDC was read in each mode, with the clock trees
-propagated, 5% OCV and one timing view for the SRAMs at both corners.
+``make flat-timing`` read the routed netlists of all three levels and each
+level's extracted SPEF of the corner (``read_spef -path`` for each partition
+instance), and the top's SDC of each mode, with the clock trees propagated, 5%
+OCV and one timing view for the SRAMs at both corners. Every loaded net was
+annotated.
 
 .. list-table::
    :header-rows: 1
@@ -126,45 +130,51 @@ propagated, 5% OCV and one timing view for the SRAMs at both corners.
      - TNS
    * - func
      - slow
-     - 11.7
-     - 32.2
+     - 50.8
+     - 30.8
      - 0
    * - func
      - fast
-     - 287.0
-     - 4.5
+     - 331.7
+     - 10.8
      - 0
    * - shift
      - slow
-     - 881.9
-     - 32.2
+     - 858.2
+     - 30.8
      - 0
    * - shift
      - fast
-     - 1,038.0
-     - 4.5
+     - 1,019.9
+     - 10.8
      - 0
 
-The worst setup path across a partition edge has 84.9 ps of slack at the slow
-corner, from the top's reset synchronizer into ``u_le0``. No path across a
-partition edge was among the worst 2,000 hold endpoints.
+Of the 52,430 setup endpoints in ``func``, 2,071 have their worst path across a
+partition edge, and the worst of these has 211.7 ps of slack at the slow corner
+(``u_le2/scan_lockup_0`` into a scan input of the top's dispatch queue). Of the
+52,344 hold endpoints, 1,225 cross an edge. The worst crossing hold paths have
+59.6 ps at the fast corner, from ``u_le0``'s parity event register into the top's
+counter, and 60.9 ps from the arbiter's return register into ``u_le3``. The worst
+paths of the design lie inside the levels. The same run on the top of 05:38
+gave 17.4 ps of setup and the same hold figures.
 
 An earlier run at 04:50, on the top routed before its latest clock tree and the
-partitions after their first clock tree, all with estimated parasitics, missed
-hold by up to 175 ps on paths from the top's registers into the engines
-(``u_regs.err_inject`` into ``u_le1/inject_q``), with 1,730 of the worst 2,000
-hold endpoints crossing a partition edge. The top's clock then reached the
-partition pins at 470 to 520 ps, and the engines add 340 to 365 ps of their own,
-so their registers were clocked about 330 ps after the top's. That points at the
-top's tree being balanced against the stand-in abstracts' insertion delay. The
-rebuilt top clears these paths in this run.
+partitions after their first clock tree, all with parasitics estimated from
+placement (``make flat-timing-estimate``), missed hold by up to 175 ps on paths
+from the top's registers into the engines (``u_regs.err_inject`` into
+``u_le1/inject_q``), with 1,730 of the worst 2,000 hold endpoints crossing a
+partition edge. The top's clock then reached the partition pins at 470 to
+520 ps, and the engines add 340 to 365 ps of their own, so their registers were
+clocked about 330 ps after the top's. That points at the top's tree being
+X
+partitions' views clears these paths.
 
 Clock figures at the port registers
 -----------------------------------
 
 ``make report-skew`` gives the clock arrival at every register on a data port's
-path (clocks, resets and scan ports left out), with parasitics estimated from
-placement. The specification sets no limit of its own here, so these are
+path (clocks, resets and scan ports left out), with each level's extracted SPEF
+of the corner. The specification sets no limit of its own here, so these are
 figures for the records.
 
 .. list-table::
@@ -180,35 +190,37 @@ figures for the records.
    * - lane engine
      - ``clk``
      - 429
-     - 348 to 365
-     - 16.9
-     - 209 to 229
-     - 20.2
+     - 285 to 298
+     - 12.3
+     - 156 to 168
+     - 11.9
    * - VL arbiter
      - ``clk``
      - 1,239
-     - 310 to 327
-     - 17.0
-     - 165 to 184
-     - 19.6
+     - 299 to 310
+     - 11.2
+     - 152 to 160
+     - 7.5
    * - top
      - ``clk``
      - 240
-     - 533 to 622
-     - 89.7
-     - 301 to 379
-     - 78.2
+     - 379 to 411
+     - 31.8
+     - 200 to 217
+     - 17.4
    * - top
      - ``apb_pclk``
      - 81
-     - 164 to 169
-     - 4.4
-     - 99 to 104
-     - 4.5
+     - 130 to 133
+     - 3.0
+     - 70 to 73
+     - 2.9
 
-The top's ``clk`` reaches the partitions' clock pins at 138 to 186 ps (slow) and
-72 to 107 ps (fast). Added to the engines' own figures, their port registers are
-clocked at about 490 to 520 ps at the slow corner, close to the top's own.
+The top's ``clk`` reaches the partitions' clock pins at 129 to 134 ps (slow) and
+68 to 74 ps (fast). Added to the partitions' own figures, their port registers
+are clocked at about 415 to 440 ps at the slow corner, against 379 to 411 ps for
+the top's. With parasitics estimated from placement the lane engine read 348 to
+365 ps at the slow corner, about 60 ps above its extracted figure.
 
 Bad cases
 ---------
@@ -241,9 +253,9 @@ Each check fails on a bad input in ``tests/cases/``, and
 Open
 ----
 
-- Flat timing with extracted parasitics at every level waits for the partitions'
-  routed hand-off views. Until then the figures above rest on estimated
-  partition parasitics.
-- The top is placed and routed against the stand-in abstracts of the partitions,
-  and the clock figures at its level are read without any timing view of them.
+- The top's database changed twice during these runs, so the clock figures and
+  the SLVT share read an earlier top than the scan flush and flat timing. All
+  checks should be run again on one frozen set of final databases.
+- The clock figures at the top are read without the partitions' timing views,
+  since the timer crashed on the stand-in views' bus pins.
 - The SRAMs have one timing view, used at both corners.
