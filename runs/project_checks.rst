@@ -166,8 +166,8 @@ from the top's registers into the engines (``u_regs.err_inject`` into
 partition edge. The top's clock then reached the partition pins at 470 to
 520 ps, and the engines add 340 to 365 ps of their own, so their registers were
 clocked about 330 ps after the top's. That points at the top's tree being
-X
-partitions' views clears these paths.
+balanced against the stand-in abstracts' insertion delay. The later tops, with
+their rebuilt trees, clear these paths.
 
 Clock figures at the port registers
 -----------------------------------
