@@ -97,6 +97,42 @@ proc report_corners {name {parasitics placement}} {
     puts "stage $name: [join $summary {; }]; [exec grep {Design area} $report]"
 }
 
+# PORT BUFFERS
+# Every switching input meets a buffer of its own; outputs come from flops. Repair removes some of those that synthesis
+# put in, so the bare ones get one here, kept from later repair by dont_touch.
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc bare_ports {} {
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set name [$bterm getName]
+        if {$name eq "clk"} continue
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
+        lappend bare $bterm
+    }
+    return $bare
+}
+
+proc buffer_bare_ports {} {
+    set count 0
+    foreach bterm [bare_ports] {
+        set net [$bterm getNet]
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+        incr count
+    }
+    puts "ports: $count bare ports buffered"
+    return $count
+}
+
 # Fillers, taps and other cells with no timing view
 proc physical_only_masters {} {
     set masters {}

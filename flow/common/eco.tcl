@@ -53,3 +53,42 @@ proc eco_round {name setup_margin hold_margin} {
     detailed_route -output_drc $build/reports/${name}_drc.rpt -verbose 1
     return $changed
 }
+
+# REROUTE OF VIOLATIONS
+# The signal nets named in a router report lose their wires and are routed again from new
+# guides. At the pointer files of the lane engine some pins stand beside the files' own
+# supply rails, and a second start on those nets mostly clears them.
+proc violation_nets {report} {
+    set names {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] { lappend names $name }
+    }
+    close $channel
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc reroute_violations {name report rounds} {
+    global build
+    set count [count_violations $report]
+    for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
+        set nets [violation_nets $report]
+        global_route -start_incremental
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        set report $build/reports/${name}_drc.rpt
+        detailed_route -output_drc $report -verbose 1
+        set count [count_violations $report]
+        puts "eco $name: round $round routed [llength $nets] nets again, $count violations left"
+    }
+    return $count
+}

@@ -2,6 +2,7 @@ source flow/common/corners.tcl
 read_stage 6_clock
 read_constraints placement
 macro_hold_margin $macro_hold_margin
+buffer_bare_ports
 
 
 # TIMING REPAIR AT BOTH CORNERS

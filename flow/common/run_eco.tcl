@@ -4,12 +4,11 @@ read_constraints extracted
 file delete $build/reports/9_2_eco_drc.rpt
 macro_hold_margin $macro_hold_margin
 
+source flow/common/eco.tcl
 source flow/$design/eco.tcl
 
-# Violations that the route left are routed once more, where the ECO did not route
-if {![file exists $build/reports/9_2_eco_drc.rpt] && [count_violations $build/reports/9_1_route_drc.rpt]} {
-    detailed_route -output_drc $build/reports/9_2_eco_drc.rpt -verbose 1
-}
+# Violations that the route left are routed again, net by net
+reroute_violations 9_2_eco [route_report] 4
 
 save_stage 9_2_eco
 report_route 9_2_eco [route_report]

@@ -48,6 +48,29 @@ proc swap_scan_flops {} {
     puts "scan: $count flops swapped"
 }
 
+# A net that drives nothing goes, with the cells that only drive it and, behind them, any
+# net left driving nothing. Synthesis drives an unused scan output from a tie cell through
+# a port buffer, whose net keeps the port's name and would stand beside the new one.
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        set used 0
+        foreach other [$driver getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[$other isInputSignal]} { lappend inputs $other_net } elseif {$other_net ne $net} { set used 1 }
+        }
+        if {!$used} { odb::dbInst_destroy $driver }
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    foreach input [lsort -unique $inputs] { remove_dead_net $input }
+}
+
 # CHAINS
 # Flops are ordered along a serpentine of bands 5.4 um high, from the south edge upwards, and
 # cut into chains of equal length. Each chain ends in a lockup latch on the low phase of the
@@ -80,18 +103,12 @@ proc stitch_scan_chains {chains clock} {
             set previous [[$flop findITerm QN] getNet]
         }
 
-        # Scan output from the lockup latch; a constant that held the port is dropped
+        # Scan output from the lockup latch; the constant that held the port is dropped
         set bterm [$block findBTerm "scan_out\[$chain\]"]
         set old [$bterm getNet]
         if {$old ne "NULL"} {
             $bterm disconnect
-            foreach iterm [$old getITerms] {
-                set driver [$iterm getInst]
-                if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+            remove_dead_net $old
         }
         set output [odb::dbNet_create $block "scan_out_${chain}_net"]
         $bterm connect $output

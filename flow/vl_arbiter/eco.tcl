@@ -1,4 +1,3 @@
 # ROUTED TIMING ECO
 # One round at both corners on extracted wires, with the flow's margins
-source flow/common/eco.tcl
 eco_round 9_2_eco $setup_margin $hold_margin
