@@ -43,7 +43,7 @@ The design has three levels and five hardened partition instances.
      - 1 x ``fakeregfile_64x64`` (descriptor FIFO)
 
 The estimates make about 118,000 cells and 27 macros.
-At commit 35a1c89 synthesis gives 9,946 cells of the top's own, 28,474 in each lane engine and 20,870 in the arbiter, 144,712 in all, and the routed databases hold 169,529 with scan, repair and buffers (run record Project checks on the routed databases).
+Synthesis now gives 9,946 cells of the top's own, 28,474 in each lane engine and 20,870 in the arbiter, 144,712 in all, and the final routed databases hold 15,644, 32,112 and 25,402, 169,494 in all with scan, repair and buffers (run record Project checks on the routed databases).
 The fakeram macros are single-port, with one read or one write a cycle and no write mask.
 The fakeregfile macros are 1R1W with a bit write mask and separate read and write clocks, which we tie to ``clk``.
 Every macro gives its read data in the cycle after the address.
@@ -666,10 +666,9 @@ The attribute SRAMs' clocks come from the register tree, not from the tree that 
 
 In the first routed trial of the top, with the partitions as abstracts, the clock reached the top's own registers with 344 to 422 ps of latency (run record Top power grid, commit 6a8f023).
 
-With placement-estimated parasitics, the top's tree reaches the partitions' clock pins at 138 to 186 ps at the slow corner, and the engines add 348 to 365 ps of their own, so their port registers are clocked at about 490 to 520 ps, close to the top's own port registers at 533 to 622 ps (run record Project checks on the routed databases).
-The top was then still placed against stand-in abstracts of the partitions.
-
-.. note:: value from the clock tree runs on the partitions' own views: the skew between partition port registers across each channel.
+On the final databases with extracted parasitics, at the slow corner, the top's tree reaches the partitions' clock pins at 129 to 134 ps.
+The lane engine's own tree reaches its port registers at 285 to 298 ps and the arbiter's at 299 to 310 ps, so partition port registers are clocked at about 415 to 440 ps, against 379 to 411 ps for the top's own (run record Project checks on the routed databases).
+The top's figures were read without the partitions' timing views, and the sums stand in for a direct measurement.
 
 Port budgets
 ------------
@@ -737,9 +736,9 @@ Every partition input has a minimum delay of 0, so hold at the inputs is repaire
 The inside shares are the 1,176 ps cycle less the 35 ps setup uncertainty and the outside share.
 A source partition's output reaches its pin by 400 ps and the destination takes it from 500 ps, so 100 ps remain for the channel wire and the clock skew between the two partitions' pins.
 
-In the first flat timing estimate (routed top with extracted parasitics, partitions' routed netlists with parasitics estimated from placement), the worst setup path across a partition edge keeps 84.9 ps of slack at the slow corner, and no path across a partition edge is among the worst 2,000 hold endpoints (run record Project checks on the routed databases).
-
-.. note:: value from flat timing on every level's extracted parasitics: the worst paths across partition edges in both modes and at both corners.
+Flat timing over the routed netlists of all three levels with each level's extracted parasitics meets in both modes at both corners, with 50.8 ps of setup and 10.8 ps of hold slack in ``func`` at worst (run record Project checks on the routed databases).
+Of the 52,430 setup endpoints in ``func``, 2,071 have their worst path across a partition edge, and the worst of these keeps 211.7 ps at the slow corner.
+The worst crossing hold paths keep about 60 ps at the fast corner, so the channel and the skew between partitions stay well inside the 100 ps allowance.
 
 Scan
 ----
