@@ -738,7 +738,7 @@ A source partition's output reaches its pin by 400 ps and the destination takes 
 
 Flat timing over the routed netlists of all three levels with each level's extracted parasitics meets in both modes at both corners, with 50.8 ps of setup and 10.8 ps of hold slack in ``func`` at worst (run record Project checks on the routed databases).
 Of the 52,430 setup endpoints in ``func``, 2,071 have their worst path across a partition edge, and the worst of these keeps 211.7 ps at the slow corner.
-The worst crossing hold paths keep about 60 ps at the fast corner, so the channel and the skew between partitions stay well inside the 100 ps allowance.
+The worst crossing hold path keeps 59.6 ps at the fast corner.
 
 Scan
 ----
