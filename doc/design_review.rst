@@ -67,7 +67,7 @@ The status column says open until the run that covers a row has been made and pa
      - misses the clock
      - two stages with eligibility registered, bypass for the VL granted last, SLVT for the cone only if placed timing needs it
      - placed timing of the arbiter at SS, ``workload`` at full rate
-     - open: +35.6 ps at SS after placement and the first clock tree (run record Partition outlines and placed timing), routed timing not recorded
+     - open: +35.6 ps at SS after placement (run record Partition outlines and placed timing), and flat timing of the routed design meets at SS with 50.8 ps (run record Project checks on the routed databases), sign-off timing not recorded
    * - Macro derate: the macros have a typical view only and need 10%, not 5%
      - fails the constraint check at every level
      - 10% early and late in every mode, 240 ps clock-to-output in budgets
