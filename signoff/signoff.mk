@@ -25,15 +25,17 @@ early-vl_arbiter: $(VL_ARBITER_PLACED_DEF)
 early-wateree: $(WATEREE_EARLY_INPUT)
 	signoff run signoff/wateree.toml --early $(WATEREE_EARLY_INPUT)
 
-# Whole runs, one level at a time, partitions first
+# Whole runs, one level at a time
 signoff-lane_engine: lane_engine-final
 	signoff run signoff/lane_engine.toml
 
 signoff-vl_arbiter: vl_arbiter-final
 	signoff run signoff/vl_arbiter.toml
 
-signoff-wateree: wateree-final signoff-lane_engine signoff-vl_arbiter
+signoff-wateree: wateree-final
 	signoff run signoff/wateree.toml
 
-signoff: signoff-wateree
+# Every level from its sources to GDS, then every whole run and the project's own checks
+signoff: lane_engine-final vl_arbiter-final wateree-final
+	scripts/signoff_all.sh
 -include scripts/checks.mk

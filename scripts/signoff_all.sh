@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+# Whole sign-off of every level, partitions first, then the project's own checks; exits 1 if any of them failed.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff
+status=0
+
+for level in lane_engine vl_arbiter wateree; do
+  signoff run "signoff/$level.toml" 2>&1 | tee "build/signoff/$level.log"
+  verdict=$(tail -n 1 "build/signoff/$level.log")
+  echo "$level: $verdict"
+  case $verdict in
+    "SIGNOFF PASS"*) ;;
+    *) status=1 ;;
+  esac
+done
+
+make checks || status=1
+exit $status
