@@ -1,0 +1,91 @@
+Runs
+====
+
+One row a run that decided something. Setup WNS and TNS are at the slow corner,
+hold WNS at the fast one, in the functional mode, in ps; area is standard-cell
+area in um2. Flow rows are the flow's own reports; sign-off rows are the sign-off
+command's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC count
+     - area
+   * - first detailed route
+     - lane engine
+     - bb07378, pointer files on the 0.432 um grid
+     - 9_1_route
+     - +57.4
+     - 0
+     - +12.9
+     - 0
+     - 72 router violations
+     - 8,041 (with macros)
+   * - east pointer file pins on M5 tracks
+     - lane engine
+     - bb07378
+     - 9_1_route
+     - +73.3
+     - 0
+     - +6.4
+     - 0
+     - 350 router violations
+     - 8,039 (with macros)
+   * - east pointer file pins between tracks
+     - lane engine
+     - 2a02704
+     - views
+     - +71.2
+     - 0
+     - +10.5
+     - 0
+     - 0 router violations
+     - 8,043 (with macros)
+   * - first routed arbiter, constraints read after extraction
+     - VL arbiter
+     - 2a02704
+     - views
+     - +46.7
+     - 0
+     - +5.0
+     - 0
+     - 0 router violations
+     - 3,895 (with macro)
+   * - first whole sign-off
+     - VL arbiter
+     - 2a02704
+     - SIGNOFF FAIL
+     - +62.4
+     - 0
+     - +7.2
+     - 0
+     - 0 DRC, 0 router
+     - 3,634
+   * - port buffers, scan output net, reroute of violations
+     - lane engine
+     - fa0959c
+     - views
+     - +48.5
+     - 0
+     - +10.9
+     - 0
+     - 38, then 0 after two reroute rounds
+     - 8,058 (with macros)
+   * - port buffers, scan output net
+     - VL arbiter
+     - fa0959c
+     - views
+     - +43.6
+     - 0
+     - +10.4
+     - 0
+     - 0 router violations
+     - 3,884 (with macro)
