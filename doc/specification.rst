@@ -552,7 +552,7 @@ Its enqueue pins sit at the outer end of the same edge, followed by the reset, e
 Inside the engine the data flows from the enqueue pins past the stores to the candidate pins.
 The context SRAMs stand along the outer edge in pairs, the two of a pair mirrored so that their pin edges face a shared channel (18.14 um) that opens to the logic below, and the pointer files follow as a pair with a 21.6 um channel.
 The pointer files' pins are small squares along their pin edges, so the east file stands 0.108 um short of the 0.432 um grid, which puts their centres midway between M5 tracks, and a soft 3.24 um strip beside each pin edge is kept clear of cells for the nets that run along it.
-On the grid the router left 59 violations at the east file, and none with the offset (commit 2a02704).
+On the grid the strip alone left 59 router violations, the east file 0.108 um east of the grid (pin centres on M5 tracks) 350, and 0.108 um short of it none (run record Partition routing and hand-off views).
 
 The arbiter keeps R0 and is centred under the gap between the engines of a row.
 Its pins for each engine stand exactly across the channel from that engine's, mirrored for engines 2 and 3.
@@ -734,6 +734,7 @@ Every partition input has a minimum delay of 0, so hold at the inputs is repaire
      -
 
 The inside shares are the 1,176 ps cycle less the 35 ps setup uncertainty and the outside share.
+The budgets count from the mean clock arrival at the partition's registers, so the flow reads them only once the tree is built and the wires are estimated or extracted; read on ideal wires, the reference register was one clocked 30 ps early, and the arbiter's inputs read up to -26 ps of hold (run record Partition routing and hand-off views).
 A source partition's output reaches its pin by 400 ps and the destination takes it from 500 ps, so 100 ps remain for the channel wire and the clock skew between the two partitions' pins.
 
 Flat timing over the routed netlists of all three levels with each level's extracted parasitics meets in both modes at both corners, with 50.8 ps of setup and 10.8 ps of hold slack in ``func`` at worst (run record Project checks on the routed databases).
