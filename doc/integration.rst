@@ -56,7 +56,7 @@ Pins
      - ``clk``
      - clock generator
 
-.. note:: value from the first top-level floorplan: the pin order along each edge.
+Within each region the pin placer sets the order, so the hand-off LEF gives every pin's position.
 
 Each ``clk`` port group is timed against budgets that give the outside its share of the cycle: 530 ps for ``db_*`` and 470 ps for ``desc_*``, both in and out, and 590 ps in for ``cr_*``.
 ``apb_*`` has 4.0 ns in and out, and in ``shift`` every port has 4.0 ns at 100 MHz.
