@@ -18,7 +18,10 @@ set first_y [expr {($die_height - ($rows - 1) * $step) / 2.0}]
 
 # POINTS
 # A bump feeds the one strap of its rail under its centre, at points spread
-# over the pad's height.
+# over the pad's height, where the strap runs: the straps end with the core,
+# inside the north and south margins.
+set strap_low [expr {$edge_margin + 0.4}]
+set strap_high [expr {$die_height - $edge_margin - 0.4}]
 set points {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 for {set row 0} {$row < $rows} {incr row} {
@@ -30,7 +33,9 @@ for {set row 0} {$row < $rows} {incr row} {
     dict incr bumps $net
     for {set offset -$half_pad} {$offset <= $half_pad + 1e-6} {set offset [expr {$offset + $bump_point_step}]} {
       if {abs($offset) > $half_pad - 0.4} continue
-      dict lappend points $net [list $x [expr {$y + $offset}]]
+      set point_y [expr {$y + $offset}]
+      if {$point_y < $strap_low || $point_y > $strap_high} continue
+      dict lappend points $net [list $x $point_y]
     }
   }
 }
