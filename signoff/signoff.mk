@@ -7,14 +7,13 @@ LEVELS := lane_engine vl_arbiter wateree
 ci:
 	scripts/ci_checks.sh
 
-# Early checks of constraints and taps on the placed partitions and the placed top
+# Early checks of constraints and taps on the placed partitions, and of constraints on the synthesized top
 LANE_ENGINE_PLACED_DEF = build/lane_engine/3_place.def
 VL_ARBITER_PLACED_DEF = build/vl_arbiter/3_place.def
-WATEREE_EARLY_INPUT = build/wateree/2_place.def
+WATEREE_EARLY_INPUT = build/synth/wateree/synth.v
 
 $(LANE_ENGINE_PLACED_DEF): build/lane_engine/3_place.odb
 $(VL_ARBITER_PLACED_DEF): build/vl_arbiter/3_place.odb
-$(WATEREE_EARLY_INPUT): build/wateree/2_place.odb
 
 early-lane_engine: $(LANE_ENGINE_PLACED_DEF)
 	signoff run signoff/lane_engine.toml --early $(LANE_ENGINE_PLACED_DEF)
