@@ -30,6 +30,43 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"merge: no cell {args.top} in {args.def_file}")
 
+# BLOCK PLACEMENTS
+# The DEF reader places a partition that is mirrored or turned at its DEF
+# location without the shift by its outline, where the SRAMs come out right.
+# Each block instance is set from its DEF orientation and its LEF size.
+sizes = {}
+for path in args.lef:
+    for macro in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1", open(path).read(), re.S | re.M):
+        body = macro.group(2)
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        if size and re.search(r"CLASS\s+BLOCK", body):
+            sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+placements = {}
+components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", open(args.def_file).read(), re.S | re.M)
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.def_file).read(2000)).group(1))
+for entry in re.finditer(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", components.group(1), re.M):
+    name, master, x, y, orient = entry.groups()
+    if master in sizes:
+        placements.setdefault(master, []).append((int(x) / units, int(y) / units, orient))
+orientations = {"N": (0, False, 0, 0), "S": (180, False, 1, 1), "FN": (180, True, 1, 0), "FS": (0, True, 0, 1)}
+corrected = 0
+for master, places in placements.items():
+    cell = layout.cell(master)
+    width, height = sizes[master]
+    expected = {}
+    for x, y, orient in places:
+        angle, mirror, shift_x, shift_y = orientations[orient]
+        expected[(round(x, 3), round(y, 3))] = db.DCplxTrans(1.0, angle, mirror, x + shift_x * width, y + shift_y * height)
+    for instance in list(top.each_inst()):
+        if instance.cell_index != cell.cell_index():
+            continue
+        trans = instance.dcplx_trans
+        key = (round(trans.disp.x, 3), round(trans.disp.y, 3))
+        if key in expected and expected[key] != trans:
+            instance.dcplx_trans = expected[key]
+            corrected += 1
+print(f"merge: {corrected} mirrored or turned block instances set from their DEF orientation")
+
 # Every cell drawn from LEF is emptied, so that only the libraries' layout remains
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
