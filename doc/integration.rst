@@ -149,5 +149,6 @@ The list will be completed as the runs report.
 * With ready QPs of an active lane on only some of the engines, one lane gets less than 0.8 descriptor a cycle, and two lanes split across engine pairs less than 1.0.
 * The SRAMs are the kit's abstract macros with a typical timing view only, so their timing is an estimate at every corner.
 * The top's parasitics are extracted once and written under each corner's name.
+* The block is not signed off yet, and every item still open stands in ``signoff/pending`` with its reason.
 
 .. note:: value from the sign-off runs: every sign-off item still pending, with its figure.
