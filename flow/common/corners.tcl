@@ -98,8 +98,10 @@ proc report_corners {name {parasitics placement}} {
 }
 
 # PORT BUFFERS
-# Every switching input meets a buffer of its own; outputs come from flops. Repair removes some of those that synthesis
-# put in, so the bare ones get one here, kept from later repair by dont_touch.
+# Every switching input meets a buffer of its own, and every output that does not come
+# from a flop, such as a scan output behind its lockup latch, leaves through one. Repair
+# removes some of those that synthesis put in, so the bare ports get one here, kept from
+# later repair by dont_touch.
 proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -111,10 +113,15 @@ proc bare_ports {} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         set name [$bterm getName]
         if {$name eq "clk"} continue
-        if {[$bterm getIoType] ne "INPUT"} continue
         set iterms [$net getITerms]
         if {![llength $iterms]} continue
-        if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
+        } else {
+            set driver ""
+            foreach iterm $iterms { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq "" || [regexp {^(BUF|HB|INV|DFF|SDF)} [[$driver getMaster] getName]]} continue
+        }
         lappend bare $bterm
     }
     return $bare
