@@ -1514,6 +1514,21 @@ module wateree_tb;
   endtask
 
   // ARBITRATION
+  // Within a VL with ready QPs on all four engines, the engines take turns
+  task automatic check_engine_turns(string what);
+    for (int v = 0; v < 8; v++) begin
+      if (win_vl_descs[v] < 200)
+        continue;
+      for (int e = 0; e < 4; e++) begin
+        real share;
+        share = ratio(win_engine_vl[e][v] * 4, win_vl_descs[v]);
+        if (share < 0.85 || share > 1.15)
+          fail($sformatf("%s: engine %0d had %0d of %0d VL%0d packets, the engines do not take turns", what, e,
+                         win_engine_vl[e][v], win_vl_descs[v], v));
+      end
+    end
+  endtask
+
   task automatic run_arbitration();
     int          set[$];
     real         rate;
@@ -1547,13 +1562,7 @@ module wateree_tb;
       fail($sformatf("VL0 weight 128 against VL1 weight 64 came out %0.3f:1", r));
     if (win_vl_descs[2] != 0 || win_vl_descs[3] != 0)
       fail("VL2 or VL3 served with no table entry");
-    for (int e = 0; e < 4; e++) begin
-      real share;
-      share = ratio(win_engine_vl[e][0] * 4, win_vl_descs[0]);
-      if (share < 0.85 || share > 1.15)
-        fail($sformatf("engine %0d had %0d of %0d VL0 packets, the engines do not take turns", e, win_engine_vl[e][0],
-                       win_vl_descs[0]));
-    end
+    check_engine_turns("low table 128:64");
     if (rate < 1.0)
       fail($sformatf("two VLs on all four engines gave %0.4f descriptors a cycle", rate));
 
@@ -1574,6 +1583,7 @@ module wateree_tb;
       fail($sformatf("low table sent %0d packets with HIGH_LIMIT 255 and the high table busy", win_vl_descs[0]));
     if (win_vl_descs[1] != 0)
       fail("VL1 served with no table entry");
+    check_engine_turns("HIGH_LIMIT 255");
 
     // Limit 0: one high packet between low packets
     wr(REG_HIGH_LIMIT, 0);
@@ -1583,6 +1593,7 @@ module wateree_tb;
     note($sformatf("HIGH_LIMIT 0: high %0d low %0d packets", win_vl_descs[2] + win_vl_descs[3], win_vl_descs[0]));
     if (r < 0.8 || r > 1.25)
       fail($sformatf("HIGH_LIMIT 0 gave %0.3f high packets per low packet, expected 1", r));
+    check_engine_turns("HIGH_LIMIT 0");
 
     // Limit 1: 4,096 bytes of high packets, then one low packet
     wr(REG_HIGH_LIMIT, 1);
@@ -1612,6 +1623,7 @@ module wateree_tb;
                    win_vl_blocks[1], r, rate));
     if (r < 1.8 || r > 2.2)
       fail($sformatf("VL0 weight 64 against VL1 weight 32 among skipped entries came out %0.3f:1", r));
+    check_engine_turns("skipped entries");
     if (rate < 1.0)
       fail($sformatf("skipped table entries cost cycles: %0.4f descriptors a cycle", rate));
 
