@@ -174,7 +174,7 @@ A lane asks for a refill while its list is not empty and its entries plus refill
 
 When a QP becomes the head, the lane works out its offer from the cached context: the packet of ``min(remaining, MTU)`` bytes, its blocks on the wire, the last flag, the deficit for this visit (with the quantum added if needed) and the remaining bytes and deficit after the packet.
 The offer is frozen until its grant or return.
-A doorbell for that QP updates the cached remaining bytes, before and after the packet, but not the offer.
+A doorbell for that QP updates the cached remaining bytes (before and after the packet), weight, MTU and header, but not the offer.
 The largest packet is 4,096 bytes with 127 header bytes, which is 66 blocks, so the slot's 7-bit field holds every count.
 
 Grants and returns are registered at the engine's pins one-hot by lane, which keeps a decoder off the grant-to-slot path.
