@@ -61,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floor plan, and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "lockup latches at the ends of the two scan chains, where each chain leaves the partition for the top's clock tree"
