@@ -366,7 +366,7 @@ Refill reads come before enqueue reads and the drain, so they lose no cycle to a
 With ``PREFETCH_DEPTH`` = 1 there is no waiting entry, every visit that ends waits three cycles for the store, and the loop is missed, so the depth is at least 2.
 
 The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal at least 1.0) and ``desc_per_cycle_one_lane`` (goal at least 0.6666) over windows of 3,072 cycles in steady state, with the packet builder always ready, credits never short, every active lane on all four engines, and weights from 1 to 255.
-The measured figures are in the run records.
+In the lane engine's sign-off run of 06:36 on the RTL, the testbench measured 1.0 with two or more lanes, 0.8001 with one lane, and 0.8001 with two lanes split over engine pairs, as the loop predicts (run record Partition sign-off runs).
 
 Clocks and modes
 ----------------
@@ -653,7 +653,9 @@ That is 11.0 mW per lane engine, 1.5 mW for the arbiter and 6.0 mW for the top's
 Cell power comes from the activity of the testbench's ``workload`` run.
 The planning abstracts carry 42 mW for each lane engine and 32 mW for the arbiter, estimates from the slow libraries at 10% input activity.
 
-.. note:: value from the first signed-off power run: total power, and the worst static drop of each level.
+The sign-off power check gives 37.0 mW for one lane engine at the workload's activity, and its drop check passes (run record Partition sign-off runs, lane engine run of 06:36).
+
+.. note:: value from the sign-off runs of the arbiter and the top: their power and the worst static drop of each level.
 
 Clock tree
 ----------
