@@ -7,7 +7,8 @@ The fixed plan was then worked through again, which found the last five rows.
 Where the fix is a rule at the ports, it is stated in the Wateree-VLS interface, and the design behind it in the Wateree-VLS specification.
 
 Runs named in code font are runs of the top-level testbench.
-The status column says open until the run that covers a row has been made and passed.
+The status column says open until every run that covers a row has been made and passed.
+"Bench" stands for the lane engine's sign-off run of 06:36, which ran all twelve testbench runs on the RTL of the whole design and passed them (run record Partition sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -22,47 +23,47 @@ The status column says open until the run that covers a row has been made and pa
      - misses both throughput goals
      - DRR in 64-byte blocks on the wire, quantum of weight x 64 blocks, a QP at the head gains at least its next packet, weight 0 and MTU codes outside 1 to 5 make the record invalid
      - ``workload`` (weights 1 to 255), ``one_lane`` (weight 1, 66-block packets), ``errors`` (unconfigured QP, weight 0), reference model
-     - open
+     - open: bench passes, reference model tests not recorded
    * - Deficit without bound: a lone QP on a starved VL gains a quantum at every return, and a 15-bit deficit wraps by the third
      - RTL re-spin
      - quantum added only when the deficit does not cover the next packet, bound of one quantum plus one packet
      - ``starvation`` (three rounds, then a weight 1:3 pair shares by weight), lane assertion on the bound, message model
-     - open
+     - open: bench passes with its assertions, message model not recorded
    * - Offer changed under its grant: a doorbell lands as the last 100 bytes are granted, the entry now offers 4,096 and the grant charges them, so 3,996 bytes are never described
      - data loss
      - offer frozen from loading to its outcome, grant charges the frozen length, offer tag ends the arbiter's mask
      - ``races`` (a second doorbell in each cycle from the first one's intake to past its grant), lane assertions on the slot, pipeline model
-     - open
+     - open: bench passes with its assertions, pipeline model not recorded
    * - Credits charged on payload: a 4,096-byte packet is 65 blocks on the wire, so charging 64 overruns the receiver by a block a packet
      - breaks the link's credit rule
      - header bytes in the doorbell, block count in the candidate and the descriptor, arbiter charges it
      - ``credits`` (64 blocks free: a 64-block packet goes, a 65-block packet waits), message model
-     - open
+     - open: bench passes, message model not recorded
    * - Credits across a core reset alone: FCTBS restarts at 0 while the link's does not, the half-window test refuses every packet, and updates during the sweep are lost
      - breaks the link's credit rule
      - half-window test, ``rst_n`` only with the link's flow-control initialization (a retrain otherwise), ``cr_*`` taken from the first cycle after reset
      - ``reset_core`` (credit update in the first cycle after the reset), ``credits`` (limits across the FCTBS wrap)
-     - open
+     - pass (bench)
    * - Context read overtakes a pending write: a doorbell reads the stale SRAM copy of a QP that has just drained, skips the append, and the QP is stranded
      - lost bytes, hung QP
      - every context read takes the newest copy, with its queued flag, enqueues update cached entries, pointer writes forwarded to refills
      - ``races`` (doorbells to one QP as it drains), pipeline model
-     - open
+     - open: bench passes, pipeline model not recorded
    * - Write-back buffer overflow: every QP in one bank, every VL starved, refill reads always win the bank
      - corrupt contexts
      - write-backs first above a watermark, room for every outcome in flight above it, returns do not write back
      - ``starvation`` (engine 0 with every QP in bank 0, every offer returned), engine assertion on the buffer bound
-     - open
+     - pass (bench) with its assertions
    * - Lone QP misses the loop: one QP per engine on one lane takes its next offer through the store in 7 cycles, 4/7 = 0.571
      - misses the one-lane goal
      - a lane with no more QPs than prefetch entries rotates them in the prefetch, no depth chosen that misses the loop
      - ``one_lane`` (one QP alone in its lane, two rotating, one QP per engine)
-     - open
+     - pass (bench)
    * - No margin on the one-lane goal: at exactly 6 cycles a window holds exactly 2,048 descriptors, and "spread over the engines" is undefined
      - misses a goal
      - loop planned at 5 cycles (0.8), every active lane on all four engines, split lanes measured without a goal
      - ``workload`` (multi-lane, one-lane and split-lane figures)
-     - open
+     - pass (bench): 1.0, 0.8001 and 0.8001
    * - Arbiter decision too long: credit compare, eligibility, table walk and grant are about 28 levels, 1,100 ps against 990 ps
      - misses the clock
      - two stages with eligibility registered, bypass for the VL granted last, SLVT for the cone only if placed timing needs it
@@ -72,12 +73,12 @@ The status column says open until the run that covers a row has been made and pa
      - fails the constraint check at every level
      - 10% early and late in every mode, 240 ps clock-to-output in budgets
      - early sign-off of every level in CI
-     - open
+     - open: the sdc check passes in the lane engine's whole sign-off run of 06:02 (run record Partition sign-off runs), arbiter and top not recorded
    * - Ports take transfers after the reset pin falls: ``db_ready`` stays 1 for three or four edges and is random at power-up
      - breaks the reset rule
      - asynchronous-clear synchronizers outside scan gate the pin handshakes, ``set_max_delay`` from each reset pin
      - ``reset_core``, ``reset_apb``, ``reset_both`` (mid-traffic, minimum length, random start), four-state reset check
-     - open: the four-state check found ``db_ready`` and ``desc_valid`` 0 throughout reset from an unknown state (run record Project checks on the routed databases), testbench runs not recorded
+     - pass (bench), and the four-state check found ``db_ready`` and ``desc_valid`` 0 throughout reset from an unknown state (run record Project checks on the routed databases)
    * - Mirrored engines' pins off track: a 165 um engine with an 8 um gap puts the mirrored copies' pins off the M5 tracks
      - floorplan re-spin
      - M5 tracks moved by half a pitch at every level, engine pins on M5 only, widths and origins on 4.32 um, heights odd multiples of 2.16 um
@@ -87,7 +88,7 @@ The status column says open until the run that covers a row has been made and pa
      - minor
      - both files swept, same-cycle read returns the old value and the engine forwards, double error fatal until ``rst_n``
      - ``reset_both`` (random start), ``errors`` (single and double pointer errors)
-     - open
+     - pass (bench)
    * - Top M8 straps meet partition M6 pins only where they overlap, and the mirrored copies move them
      - minor
      - partition M6 straps on a 4.32 um pattern that reads the same in four orientations, every M8 strap laid over one of its own net, and M7 landings reaching the next straps of that net
@@ -97,27 +98,27 @@ The status column says open until the run that covers a row has been made and pa
      - hang, VL15 blocked
      - engine pauses refill reads after an enqueue has waited 16 cycles, top parks doorbells per engine so VL15 passes a stalled engine
      - ``starvation`` (engine 0 with every QP in pointer file 0, new QPs appended and a VL15 doorbell behind them), pipeline model
-     - open
+     - open: bench passes, pipeline model not recorded
    * - Refill overlaps an enqueue to the same QP: the sum is in flight, not among the sources of the newest copy, and the doorbell's bytes are lost
      - data loss
      - enqueues and refills in flight are part of the hazard check, and the later one stalls until the earlier has left
      - pipeline model with the collision, ``races``
-     - open
+     - open: bench passes, pipeline model not recorded
    * - Byte count overflow: the 23-bit remaining count cannot hold what doorbells may post, and the outcome was undefined
      - data loss
      - outstanding bytes of a QP limited to 8,388,607, a doorbell that would pass it dropped whole and counted
      - ``errors`` (8,388,607 bytes outstanding, then one byte more)
-     - open
+     - pass (bench)
    * - Weights lost at full rate: see below
      - breaks the VL arbitration rule
      - arbiter tells an awaiting VL from an empty one, keeps the entry and serves a later eligible entry, charged to a debt of that entry's VL that its next turn repays
      - ``arbitration`` (low table 128:64 at full rate, ratio checked)
-     - open
+     - pass (bench)
    * - Messages merged: a second message of a QP posted before the first has left is described in the same packets
      - data corruption, breaks the link's credit rule
      - no design change: the queue manager keeps one message outstanding per QP, a rule of the interface
      - ``races`` (next message in the cycle after the last descriptor leaves)
-     - open
+     - pass (bench)
 
 Enqueue starved by pointer writes.
 Every QP of one engine is below 512, so all of them share one pointer file.
