@@ -8,7 +8,7 @@ Where the fix is a rule at the ports, it is stated in the Wateree-VLS interface,
 
 Runs named in code font are runs of the top-level testbench.
 The status column says open until every run that covers a row has been made and passed.
-"Bench" stands for the lane engine's sign-off run of 06:36, which ran all twelve testbench runs on the RTL of the whole design and passed them (run record Partition sign-off runs).
+"Bench" stands for the lane engine's sign-off run of 06:36, which ran the testbench on the RTL of the whole design, and whose bench check passed all 15 of its items, the twelve runs among them (run record Partition sign-off runs).
 
 .. list-table::
    :header-rows: 1
