@@ -31,7 +31,7 @@ Views
      - ``wateree_func.sdc`` and ``wateree_shift.sdc``, as used for sign-off
 
 The macros have a typical view only and are derated by 10% at every corner, so the block's Liberty figures that pass through them are estimates.
-The top's parasitics come from one extraction, written under each corner's name.
+The kit has one set of extraction rules, so the top's parasitics are the same file under each corner's name.
 
 Pins
 ----
@@ -149,7 +149,7 @@ The list will be completed as the runs report.
 * The block cannot tell two messages of one QP apart, so the queue manager must keep one outstanding.
 * With ready QPs of an active lane on only some of the engines, one lane gets less than 0.8 descriptor a cycle, and two lanes split across engine pairs less than 1.0.
 * The SRAMs are the kit's abstract macros with a typical timing view only, so their timing is an estimate at every corner.
-* The top's parasitics are extracted once and written under each corner's name.
+* The kit has one set of extraction rules, so the parasitics are the same at every corner.
 * The block is not signed off yet, and every item still open stands in ``signoff/pending`` with its reason.
 
 .. note:: value from the sign-off runs: every sign-off item still pending, with its figure.

@@ -610,7 +610,7 @@ The 4.32 um gap carries the clock and a few top nets north and south.
 
 The first global route trial of the top, with the partitions as abstracts, left one gcell edge over capacity by one track, in the 4.3 um channel between the lower attribute SRAM and LE1, where the SRAM's east pins turn towards the middle row.
 With the present placement the top routes there without overflow, and detailed routing ends with no violation, 193,517 um of wire on M1 to M7 (run record Top power grid, section Placement, tree and routing, commit 6a8f023).
-These routes use the partitions' planning abstracts, so the partitions' own pin access is judged when their views are written.
+Routed on the partitions' own views, the top met 7,101 router violations against their abstracts, which obstruct M1 to M6 over the whole outline up to the pins. It now routes against copies whose obstructions within 1 um of the outline are the partitions' own metal, read from their GDS, with no violation (run record Top to GDS on the partitions' own views).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -668,9 +668,8 @@ The attribute SRAMs' clocks come from the register tree, not from the tree that 
 
 In the first routed trial of the top, with the partitions as abstracts, the clock reached the top's own registers with 344 to 422 ps of latency (run record Top power grid, commit 6a8f023).
 
-On the final databases with extracted parasitics, at the slow corner, the top's tree reaches the partitions' clock pins at 129 to 134 ps.
-The lane engine's own tree reaches its port registers at 285 to 298 ps and the arbiter's at 299 to 310 ps, so partition port registers are clocked at about 415 to 440 ps, against 379 to 411 ps for the top's own (run record Project checks on the routed databases).
-The top's figures were read without the partitions' timing views, and the sums stand in for a direct measurement.
+On the final layout, with the partitions' registers taken at their pin arrival plus their views' largest insertion delay, the top's registers are clocked at 389 to 407 ps and the partitions' at 408 to 416 ps at the slow corner, and at 209 to 224 ps against 225 to 237 ps at the fast corner (run record Top to GDS on the partitions' own views).
+Hung directly on a leaf, the SRAMs had raised that leaf's slew to 107 ps at TT, against a limit of 60 ps, which is why each has its own buffer.
 
 Port budgets
 ------------
@@ -739,6 +738,7 @@ The inside shares are the 1,176 ps cycle less the 35 ps setup uncertainty and th
 The budgets count from the mean clock arrival at the partition's registers, so the flow reads them only once the tree is built and the wires are estimated or extracted; read on ideal wires, the reference register was one clocked 30 ps early, and the arbiter's inputs read up to -26 ps of hold (run record Partition routing and hand-off views).
 A source partition's output reaches its pin by 400 ps and the destination takes it from 500 ps, so 100 ps remain for the channel wire and the clock skew between the two partitions' pins.
 
+The top's own timing on its final layout, with the partitions by their views, meets with 41.2 ps of setup slack at SS and 16.8 ps of hold slack at FF in ``func`` (run record Top to GDS on the partitions' own views).
 Flat timing over the routed netlists of all three levels with each level's extracted parasitics meets in both modes at both corners, with 50.8 ps of setup and 10.8 ps of hold slack in ``func`` at worst (run record Project checks on the routed databases).
 Of the 52,430 setup endpoints in ``func``, 2,071 have their worst path across a partition edge, and the worst of these keeps 211.7 ps at the slow corner.
 The worst crossing hold path keeps 59.6 ps at the fast corner.
