@@ -610,7 +610,8 @@ The 4.32 um gap carries the clock and a few top nets north and south.
 
 The first global route trial of the top, with the partitions as abstracts, left one gcell edge over capacity by one track, in the 4.3 um channel between the lower attribute SRAM and LE1, where the SRAM's east pins turn towards the middle row.
 With the present placement the top routes there without overflow, and detailed routing ends with no violation, 193,517 um of wire on M1 to M7 (run record Top power grid, section Placement, tree and routing, commit 6a8f023).
-Routed on the partitions' own views, the top met 7,101 router violations against their abstracts, which obstruct M1 to M6 over the whole outline up to the pins. It now routes against copies whose obstructions within 1 um of the outline are the partitions' own metal, read from their GDS, with no violation (run record Top to GDS on the partitions' own views).
+Routed on the partitions' own views, the top met 7,101 router violations against their abstracts, which obstruct M1 to M6 over the whole outline up to the pins.
+It now routes against copies whose obstructions within 1 um of the outline are the partitions' own metal, read from their GDS, with no violation (run record Top to GDS on the partitions' own views).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -665,8 +666,6 @@ All five partition clock pins sit near the centre: each engine's at the inner co
 The top's tree balances those pins against each partition's own insertion delay, read from the partition's timing views, so that a port register in one partition and the register it faces in another see the same edge within the skew allowance of the port budgets.
 The attribute SRAMs' clocks come from the register tree, not from the tree that feeds the partition pins, which arrives a partition's insertion delay early, and each SRAM has a buffer of its own beside the nearest leaf buffer, so that the leaf keeps its load and slew.
 ``apb_pclk`` reaches only the APB slave and its synchronizers in the south-west, with a small tree of its own.
-
-In the first routed trial of the top, with the partitions as abstracts, the clock reached the top's own registers with 344 to 422 ps of latency (run record Top power grid, commit 6a8f023).
 
 On the final layout, with the partitions' registers taken at their pin arrival plus their views' largest insertion delay, the top's registers are clocked at 389 to 407 ps and the partitions' at 408 to 416 ps at the slow corner, and at 209 to 224 ps against 225 to 237 ps at the fast corner (run record Top to GDS on the partitions' own views).
 Hung directly on a leaf, the SRAMs had raised that leaf's slew to 107 ps at TT, against a limit of 60 ps, which is why each has its own buffer.
