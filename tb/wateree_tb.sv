@@ -28,7 +28,6 @@ module wateree_tb;
   localparam int MAX_BYTES     = 8388607;
   localparam int SWEEP_CYCLES  = 256;
   localparam real APB_PERIOD   = 10.0;
-  localparam real RESET_MIN_NS = 40.0;   // 8 clk and 4 apb_pclk cycles, the longer of the two
 
   // PORTS
   logic        clk = 1'b0;
@@ -93,6 +92,7 @@ module wateree_tb;
   string       test = "workload";
   int          seed = 1;
   real         clk_period = 1.176;
+  real         reset_min_ns = 40.0;         // 8 clk and 4 apb_pclk cycles for rst_n, 4 of each for apb_presetn
   int unsigned cycle = 0;
   int unsigned watchdog_cycles = 150000;
   int          errors = 0;
@@ -947,7 +947,7 @@ module wateree_tb;
   task automatic power_up();
     #0.3;
     pins_low(1'b1, 1'b1);
-    #(RESET_MIN_NS + 20.0 + $urandom_range(1000) / 100.0);
+    #(reset_min_ns + 20.0 + $urandom_range(1000) / 100.0);
     apb_presetn = 1'b1;
     #(1.37 + $urandom_range(500) / 100.0);
     release_core();
@@ -1922,7 +1922,7 @@ module wateree_tb;
 
     // The core reset clears the held error
     pins_low(1'b1, 1'b0);
-    #(RESET_MIN_NS + 0.13);
+    #(reset_min_ns + 0.13);
     release_core();
     wait_sweep();
     rd_check(REG_STATUS, 32'h1, "STATUS after the core reset");
@@ -2268,7 +2268,7 @@ module wateree_tb;
       #(clk_period * 0.4);
       fall_time = $realtime;
       pins_low(1'b1, with_apb_reset);
-      #(RESET_MIN_NS + 0.1);
+      #(reset_min_ns + 0.1);
       if (with_apb_reset)
         apb_presetn = 1'b1;
       #(clk_period * 0.37);
@@ -2295,9 +2295,9 @@ module wateree_tb;
   task automatic run_reset_core();
     power_up();
     check_reset_values(1'b1);
-    core_reset_mid_traffic(RESET_MIN_NS + 0.05, 1'b0);
+    core_reset_mid_traffic(reset_min_ns + 0.05, 1'b0);
     short_traffic("after a minimum core reset");
-    core_reset_mid_traffic(RESET_MIN_NS + 0.05 + $urandom_range(100), 1'b0);
+    core_reset_mid_traffic(reset_min_ns + 0.05 + $urandom_range(100), 1'b0);
     short_traffic("after a longer core reset");
 
     // A held descriptor is withdrawn by the reset pin
@@ -2313,7 +2313,7 @@ module wateree_tb;
         fail("no descriptor waiting with desc_ready 0");
       #(clk_period * 0.3);
       pins_low(1'b1, 1'b0);
-      #(RESET_MIN_NS + 0.05);
+      #(reset_min_ns + 0.05);
       desc_ready_pct = 100;
       release_core();
       wait_sweep();
@@ -2335,7 +2335,7 @@ module wateree_tb;
     cycles(offset);
     #(clk_period * 0.45);
     pins_low(1'b0, 1'b1);
-    #(RESET_MIN_NS + 0.1 + $urandom_range(40) / 10.0);
+    #(reset_min_ns + 0.1 + $urandom_range(40) / 10.0);
     apb_presetn = 1'b1;
 
     // An access in the first APB cycle after the reset
@@ -2400,7 +2400,7 @@ module wateree_tb;
     db_valid = 1'b0;
     #(clk_period * $urandom_range(90, 10) / 100.0);
     pins_low(1'b1, 1'b1);
-    #(RESET_MIN_NS + 0.05);
+    #(reset_min_ns + 0.05);
     if ($urandom_range(1)) begin
       apb_presetn = 1'b1;
       #(clk_period * 2.3);
@@ -2415,7 +2415,7 @@ module wateree_tb;
     short_traffic("after a random start");
 
     // Both together in mid-traffic at minimum length
-    core_reset_mid_traffic(RESET_MIN_NS + 0.05, 1'b1);
+    core_reset_mid_traffic(reset_min_ns + 0.05, 1'b1);
     short_traffic("after both resets");
     core_reset_sweep(1'b1, 2);
     short_traffic("after the sweep of both resets");
@@ -2484,6 +2484,7 @@ module wateree_tb;
     end
     foreach (exp_cnt[i])
       exp_cnt[i] = 0;
+    reset_min_ns = (8.0 * clk_period > 4.0 * APB_PERIOD) ? 8.0 * clk_period : 4.0 * APB_PERIOD;
     $display("RUN %s seed %0d clk period %0.3f ns", test, seed, clk_period);
     run_test();
     finish_run();
