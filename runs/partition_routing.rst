@@ -90,3 +90,58 @@ cells that only drive it. Repair had removed the input buffers of synthesis on
 30 ports; ``7_repair`` now puts a ``BUFx2`` on every input whose net has
 anything but one buffer, under ``dont_touch`` (25 in the lane engine, 33 in
 the arbiter).
+
+The fixed arbiter still had ``scan_out[1]`` straight behind its lockup latch
+(``fail port_buffers: 1 ports meet logic with no buffer or pad between:
+scan_out[1]``), so outputs that no flop, inverter or buffer drives now get a
+port buffer as well. ``--only structure,electrical`` then passed electrical.
+
+Sign-off state
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, func)
+     - lane engine
+     - VL arbiter
+   * - cells placed (synthesized)
+     - 28,474 synthesized
+     - 25,402 placed (20,870 synthesized)
+   * - cell area, utilization
+     - 4,630 um2
+     - 3,634 um2, 62.8%
+   * - setup WNS SS / TT / FF
+     - +67.5 ps at the worst corner
+     - +62.4 / +177.1 / +201.7 ps
+   * - hold WNS SS / TT / FF
+     - +10.6 ps at the worst corner
+     - +24.1 / +15.2 / +7.2 ps
+   * - router violations, DRC, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - power
+     - 36.96 mW
+     - 12.94 mW
+
+The arbiter's figures are from its whole run of 05:20 on commit 2a02704; its
+layout has since gained 34 port buffers and lost the scan output's old net, and
+the flow reads +57.3 ps of setup and +9.0 ps of fast hold on it. The lane
+engine's are from its whole run of 06:02 on commit fa0959c. The sign-off
+excerpts are in the partition sign-off notes beside this record.
+
+Left open:
+
+- Gate simulation fails in all 24 items for both partitions, on the
+  synthesized and the final netlist alike, from random and all-ones start
+  states: an RTL assertion of the other partition fires (``va_vl_credit.sv:162``
+  and ``lane_engine.sv:336``). Since the synthesized netlist fails the same way,
+  the layout is not the cause.
+- Mutant scores are under the bars: 83.3% (lane engine, bar 85%), 56.7% and
+  65% of the control mutants (arbiter, bars 85% and 70%).
+- No whole sign-off of the arbiter has run on its current database. The second
+  one was stopped because a whole run of the top was going, and the top's run
+  ended too late for another before the deadline. Its record row is missing
+  for that reason.
+- Flow timing is within 16 ps of sign-off on setup (the flow is pessimistic)
+  and 2 ps on hold.

@@ -155,3 +155,30 @@ two lockup latches.
 .. code-block:: text
 
    PASS  structure    7 of 7 items passed, 19 s
+
+VL arbiter, function, power and drop at 06:50
+---------------------------------------------
+
+``--only function,power,ir`` on the databases of commit 549baab. The
+``pending/run`` items are the rows of the 05:20 run, which were removed after
+this run.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 1 s
+   FAIL  bench        15 of 16 items passed, 358 s
+           fail pending/run: nothing fails under the pending row vl_arbiter:bench:run: remove the row
+   FAIL  coverage     3 of 4 items passed, 363 s
+           fail pending/run: nothing fails under the pending row vl_arbiter:coverage:run: remove the row
+   OPEN  gatesim      0 of 24 items passed, 367 s
+           fail synth/test=workload,seed=1: fails from seed1, seed2, seed3, ones: %Error: lane_engine.sv:336: Assertion failed in wateree_tb.dut.u_le0: 'assert' failed. [open: the bench did not build in the whole run of 05:
+   FAIL  power        3 of 4 items passed, 423 s
+           fail pending/run: nothing fails under the pending row vl_arbiter:power:run: remove the row
+   FAIL  ir           2 of 3 items passed, 477 s
+           fail pending/run: nothing fails under the pending row vl_arbiter:ir:run: remove the row
+   FAIL  mutants      0 of 3 items passed, 781 s
+           fail all: 56.667 % (at least 85), 17 of 30 caught (0 others proved equivalent)
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+           fail pending/run: nothing fails under the pending row vl_arbiter:mutants:run: remove the row
+   figures: bench_workload_window_start_ns=23082 bench_workload_window_end_ns=26695 bench_desc_per_cycle_multi_lane=1 bench_desc_per_cycle_one_lane=0.8001 bench_desc_per_cycle_split_lanes=0.8001 bench_cycles=27601 power_mw=12.942
+   SIGNOFF FAIL vl_arbiter (not signed off): 1 passed; failed: bench, coverage, mutants, power, ir; open: gatesim; not run: lock, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record

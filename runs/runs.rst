@@ -89,3 +89,73 @@ command's figures.
      - 0
      - 0 router violations
      - 3,884 (with macro)
+   * - top on the stand-in abstracts, ECO, fill, GDS merge, views
+     - top
+     - 80c21a7
+     - views
+     - +19.6
+     - 0
+     - +19.0
+     - 0
+     - 0 router violations
+     - 2,277 (with taps)
+   * - top on the partitions' own abstracts
+     - top
+     - 80c21a7
+     - 4_route
+     - -33.4 (global route, scan enable free)
+     - -2,239
+     - +1.0
+     - 0
+     - 1,115 router violations (arbiter view only), 7,101 with both
+     - not recorded
+   * - top on copies of the abstracts traced from the partitions' metal
+     - top
+     - 52fd9a0, partition views of fa0959c
+     - views
+     - +41.2
+     - 0
+     - +16.8
+     - 1 (global route)
+     - 0 router violations
+     - 2,314 (with taps)
+   * - whole sign-off (configuration before the other levels' macro models)
+     - lane engine
+     - fa0959c
+     - SIGNOFF FAIL
+     - +67.5
+     - 0
+     - +10.6
+     - 0
+     - 0 DRC, 0 router
+     - 4,630
+   * - sign-off of function, power and drop
+     - lane engine
+     - fa0959c
+     - SIGNOFF FAIL (gatesim, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,630
+   * - scan output buffer
+     - VL arbiter
+     - 549baab
+     - views
+     - +57.3
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations
+     - 3,887 (with macro)
+   * - sign-off of structure, electrical, function, power and drop
+     - VL arbiter
+     - 549baab
+     - SIGNOFF FAIL (gatesim, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
