@@ -110,7 +110,7 @@ The analysis models each bump as source points every 3.6 um along the M9 strap u
 The chip's own drop down to the bumps comes on top of that.
 
 The planning estimate of the block's power is 211 mW, from planning abstracts and the slow libraries at 10% input activity (run record Top power grid).
-The sign-off power check gives 37.0 mW for one lane engine at the workload's activity (run record Partition sign-off runs).
+The sign-off power check gives 37.0 mW for one lane engine and 12.9 mW for the arbiter at the workload's activity (run record Partition sign-off runs).
 
 .. note:: value from the first signed-off power run: total power at the workload's activity.
 

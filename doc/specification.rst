@@ -654,9 +654,9 @@ That is 11.0 mW per lane engine, 1.5 mW for the arbiter and 6.0 mW for the top's
 Cell power comes from the activity of the testbench's ``workload`` run.
 The planning abstracts carry 42 mW for each lane engine and 32 mW for the arbiter, estimates from the slow libraries at 10% input activity.
 
-The sign-off power check gives 37.0 mW for one lane engine at the workload's activity, and its drop check passes (run record Partition sign-off runs, lane engine run of 06:36).
+The sign-off power check gives 37.0 mW for one lane engine and 12.9 mW for the arbiter at the workload's activity, and both partitions' drop checks pass (run record Partition sign-off runs, runs of 06:36 and 06:50).
 
-.. note:: value from the sign-off runs of the arbiter and the top: their power and the worst static drop of each level.
+.. note:: value from the sign-off run of the top: its power, and the worst static drop of each level.
 
 Clock tree
 ----------
