@@ -270,7 +270,7 @@ A write to a table entry, ``SL2VL``, ``HIGH_LIMIT`` or an attribute record under
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition, apart from ``clk`` and ``rst_n``. The top drives each partition's ``rst_n`` from a register of its own reset tree, placed beside the partition.
+Every partition port is registered inside the partition, apart from ``clk`` and ``rst_n``. The top drives each partition's ``rst_n`` straight from a register of its own reset tree.
 
 ``lane_engine``
 ~~~~~~~~~~~~~~~
