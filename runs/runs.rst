@@ -159,3 +159,13 @@ command's figures.
      - n/a
      - n/a
      - n/a
+   * - whole sign-off of the top, SIGNOFF FAIL on mutants, gatesim, levels
+     - top
+     - 52fd9a0, partition views of fa0959c
+     - SIGNOFF FAIL
+     - +48.2
+     - 0
+     - +16.8
+     - 1 (global route)
+     - 0 DRC, 0 router
+     - 2,173

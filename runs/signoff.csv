@@ -10,3 +10,22 @@ lane_engine,setup_slack_ns,0.067515
 lane_engine,synth_cells,28474
 lane_engine,timed_endpoints,19498
 lane_engine,wire_length_um,337993
+wateree,bench_cycles,27601
+wateree,bench_desc_per_cycle_multi_lane,1
+wateree,bench_desc_per_cycle_one_lane,0.8001
+wateree,bench_desc_per_cycle_split_lanes,0.8001
+wateree,bench_workload_window_end_ns,26695
+wateree,bench_workload_window_start_ns,23082
+wateree,cell_area_um2,2172.92
+wateree,core_area_um2,81941.9
+wateree,die_area_um2,83742.9
+wateree,excepted_endpoints,344
+wateree,exceptions,10
+wateree,hold_slack_ns,0.016758
+wateree,max_delays_ns,6.176
+wateree,period_ns,1.176
+wateree,power_mw,15.3091
+wateree,setup_slack_ns,0.048233
+wateree,synth_cells,9946
+wateree,timed_endpoints,14977
+wateree,wire_length_um,199294
