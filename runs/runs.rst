@@ -169,3 +169,13 @@ command's figures.
      - 1 (global route)
      - 0 DRC, 0 router
      - 2,173
+   * - top rebuilt on the partition views of 549baab
+     - top
+     - 9ac4d98, partition views of 549baab
+     - views
+     - +55.9
+     - 0
+     - +16.7
+     - 3 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 2,332 (with taps)

@@ -138,9 +138,41 @@ the partitions by their views:
      - +16.8
      - 0
 
+The partitions wrote new GDS and views at 06:43 and 06:51 (commit 549baab).
+The top was rebuilt on them at 07:10 with the same flow, and timed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - TNS
+     - hold WNS (ps)
+     - TNS
+   * - func SS
+     - +55.9
+     - 0
+     - +40.0
+     - 0
+   * - func FF
+     - +320.9
+     - 0
+     - +16.7
+     - 0
+   * - shift SS
+     - +887.6
+     - 0
+     - +40.0
+     - 0
+   * - shift FF
+     - +1035.9
+     - 0
+     - +16.7
+     - 0
+
 Flat timing (``scripts/flat_timing.tcl`` through ``make wateree-flat-timing``,
-with each partition instance's SPEF read by ``read_spef -path``) on the same
-final layout, with the partitions' netlists and SPEF views of that time:
+with each partition instance's SPEF read by ``read_spef -path``) on that
+rebuilt layout, with the partitions' netlists and SPEF views of 549baab:
 
 .. code-block:: text
 
@@ -180,13 +212,14 @@ Other fixes in this run
 Sign-off
 --------
 
-The whole run of 06:25 on this layout is summarized in
-``runs/wateree_signoff.rst``: 26 checks passed, drc and lvs among them, and
-mutants, gatesim and levels failed, none of them on the layout.
+The whole run of 06:25 on the layout built at 06:23 (partition views of
+fa0959c) is summarized in ``runs/wateree_signoff.rst``: 26 checks passed, drc
+and lvs among them, and mutants, gatesim and levels failed, none of them on the
+layout.
 
 Not checked here
 ----------------
 
-The partitions wrote new GDS and views at 06:43 and 06:51, after this layout
-was built, so the top's merged GDS holds their earlier layouts until it is
-rebuilt. The routing copies of the abstracts do not trace the cut layers.
+No whole sign-off run has judged the rebuild of 07:10, whose merged GDS holds
+the partitions' layouts of 549baab. The routing copies of the abstracts do not
+trace the cut layers. The picture ``runs/wateree_routed.png`` is of the rebuild.
