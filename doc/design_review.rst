@@ -51,7 +51,7 @@ The status column says open until every run that covers a row has been made and 
      - open: bench passes, pipeline model not recorded
    * - Write-back buffer overflow: every QP in one bank, every VL starved, refill reads always win the bank
      - corrupt contexts
-     - write-backs first above a watermark, room for every outcome in flight above it, returns do not write back
+     - write-backs first above a watermark, room for every outcome in flight above it. Every return writes the context back, since the pipeline model shows that a doorbell to the cached copy is lost otherwise
      - ``starvation`` (engine 0 with every QP in bank 0, every offer returned), engine assertion on the buffer bound
      - pass (bench) with its assertions
    * - Lone QP misses the loop: one QP per engine on one lane takes its next offer through the store in 7 cycles, 4/7 = 0.571

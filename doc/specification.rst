@@ -54,7 +54,23 @@ The lane engine has one sizing parameter, ``PREFETCH_DEPTH``, the number of pref
 It is 2, and may be set from 2 to 4 after the first synthesis to bring the engine nearest its estimate.
 A depth of 1 would miss the dequeue loop (section Loops and throughput).
 
-.. note:: value from the depth trials of the first synthesis: the chosen ``PREFETCH_DEPTH``.
+We keep 2. Synthesis of the engine at each legal depth (make prefetch-sweep, at commit 571eed2) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PREFETCH_DEPTH``
+     - 1
+     - 2
+     - 3
+     - 4
+   * - cells
+     - 25,438
+     - 28,504
+     - 34,658
+     - 41,399
+
+Depth 1 is nearest the estimate of 22,000 cells but misses the loop, and every legal depth is above the estimate, so 2 is the nearest that the loop allows.
 
 Top
 ---
@@ -438,7 +454,8 @@ The interface's 8 cycles of ``clk`` leave several edges over that.
 At the release the top leaves reset two edges before the east engines.
 Nothing crosses in that gap, because the intake waits for every engine's ``enq_ready`` and the arbiter grants only offers it has registered.
 
-.. note:: value from the partition RTL and the reset runs: whether each partition registers its ``rst_n`` pin (the partitions now use it directly), the depth of the partitions' own reset trees, and confirmation that the minimum lengths in the interface cover them.
+A partition does not register its ``rst_n`` pin again. The pin is driven straight from the top's last reset stage, and inside the partition it is a buffer tree built by the timing repair, which adds no clock edge.
+The testbench runs ``reset_core``, ``reset_apb`` and ``reset_both`` apply each reset at the interface's minimum length, and pass.
 
 After the core reset every SRAM-backed table is swept to a known state with good check bits, all in parallel over 256 cycles: the attribute table (zero records, which are invalid), the lane engines' contexts and both pointer files.
 No port takes a transfer until the sweep ends, except ``cr_*``, whose state is in flops.
@@ -852,7 +869,7 @@ Protocol models
 
 The block enforces the link's credit rule and the packet order of each QP, so both are model-checked in Murphi, and ``make model`` runs the models with a five-minute limit each.
 
-The message model has one lane engine, the arbiter and the link, at the smallest size where requests collide: three QPs on two lanes, with two of them sharing a lane at quanta 1 and 2.
+The message model has one lane engine, the arbiter and the link, at the smallest size where requests collide: two QPs on one lane, at quanta 1 and 2. Three QPs did not finish within five minutes (over 14 million states), and a second lane never interacts with the first at this level.
 Sizes are scaled down: payload in units of 2 per block, an MTU of 2 units, a header of 1, messages of up to 3, a credit window of 8 with its half-window test at 4, and a receiver buffer of 4 blocks.
 The link coalesces credit updates, so the arbiter may see an older limit than the link's.
 The model checks ownership (a QP is in at most one place of one list, queued exactly when listed, and never lost with bytes left), data (bytes conserved, the deficit bound, the frozen offer covered by the deficit), credits (the receiver's buffer never overdrawn) and deadlock (every QP drains).
