@@ -69,3 +69,12 @@ The failures:
 The power of the partitions enters only as their Liberty views state it, so the
 power figure (15.3 mW) and the drop are estimates that leave most of the
 partitions' current out. The figures were written to ``runs/signoff.csv``.
+
+Rebuild on the partition views of 549baab
+-----------------------------------------
+
+The top rebuilt at 07:10 on the partitions' newer views was checked with
+``--only lvs,routing,macros,timing,structure,equiv,placement,grid`` from 07:14
+to 07:21: all 15 checks passed (``SIGNOFF PARTIAL``), with 68.6 ps of setup
+slack, 16.6 ps of hold slack, 0 router violations and a clock skew of 26.8 ps.
+drc, ir, the function checks and levels were not run on the rebuild.
