@@ -142,6 +142,8 @@ Left open:
 - No whole sign-off of the arbiter has run on its current database. The second
   one was stopped because a whole run of the top was going, and the top's run
   ended too late for another before the deadline. Its record row is missing
-  for that reason.
+  for that reason. On the current database, ``--only timing,layout,decks,logic``
+  passed all 21 checks (setup +65.6 ps, hold +10.0 ps), and function, power and
+  drop ran apart (see the open items above).
 - Flow timing is within 16 ps of sign-off on setup (the flow is pessimistic)
   and 2 ps on hold.

@@ -182,3 +182,37 @@ this run.
            fail pending/run: nothing fails under the pending row vl_arbiter:mutants:run: remove the row
    figures: bench_workload_window_start_ns=23082 bench_workload_window_end_ns=26695 bench_desc_per_cycle_multi_lane=1 bench_desc_per_cycle_one_lane=0.8001 bench_desc_per_cycle_split_lanes=0.8001 bench_cycles=27601 power_mw=12.942
    SIGNOFF FAIL vl_arbiter (not signed off): 1 passed; failed: bench, coverage, mutants, power, ir; open: gatesim; not run: lock, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+VL arbiter, timing, layout, decks and logic at 07:10
+----------------------------------------------------
+
+``--only timing,layout,decks,logic`` on the databases of commit 549baab, the
+current ones.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 19 s
+   PASS  grid         7 of 7 items passed, 22 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  lvs          7 of 7 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 219 s
+   PASS  rtl          6 of 6 items passed, 264 s
+   PASS  crossings    2 of 2 items passed, 282 s
+   PASS  electrical   13 of 13 items passed, 291 s
+   PASS  parasitics   3 of 3 items passed, 292 s
+   PASS  corners      11 of 11 items passed, 292 s
+   PASS  slack        36 of 36 items passed, 292 s
+   PASS  routing      6 of 6 items passed, 296 s
+   PASS  macros       7 of 7 items passed, 296 s
+   PASS  power        3 of 3 items passed, 366 s
+   PASS  ir           2 of 2 items passed, 513 s
+   PASS  exceptions   3 of 3 items passed, 680 s
+   PASS  constrained  19 of 19 items passed, 681 s
+   PASS  clocks       10 of 10 items passed, 681 s
+   PASS  sdc          20 of 20 items passed, 682 s
+   PASS  drc          3 of 3 items passed, 726 s
+   figures: synth_cells=20870 die_area_um2=6205.2 core_area_um2=6205.2 cell_area_um2=3625.4 wire_length_um=1.8071e+05 power_mw=12.942 period_ns=1.176 setup_slack_ns=0.065635 hold_slack_ns=0.009987 timed_endpoints=16942 exceptions=1 excepted_endpoints=0
+   SIGNOFF PARTIAL vl_arbiter (not signed off): 21 passed; not applicable: frozen, antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record

@@ -179,3 +179,13 @@ command's figures.
      - 3 gcell edges over the adjusted capacity, all with free tracks
      - 0 router violations
      - 2,332 (with taps)
+   * - sign-off of timing, layout, decks and logic
+     - VL arbiter
+     - 549baab
+     - SIGNOFF PARTIAL, 21 passed
+     - +65.6
+     - 0
+     - +10.0
+     - 0
+     - 0 DRC, 0 router
+     - 3,625
