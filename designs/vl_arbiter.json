@@ -73,7 +73,7 @@
       "+test=races +seed=9",
       "+test=reset_core +seed=10",
       "+test=reset_apb +seed=11",
-      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+noassert"
+      "+test=reset_both +seed=12 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -952,6 +952,7 @@ module wateree_tb;
     #(1.37 + $urandom_range(500) / 100.0);
     release_core();
     wait_sweep();
+    $asserton;
   endtask
 
   // END OF RUN
@@ -2443,7 +2444,10 @@ module wateree_tb;
 
 
   // MAIN
+  // The design's assertions are off until both resets have acted, because from a random start
+  // their own reset terms are random too.
   initial begin
+    $assertoff;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
