@@ -934,4 +934,4 @@ The second rejected rule is why every return writes the QP's context back: an en
 The sixth and seventh are the two orders in which a refill and an enqueue of one QP can collide.
 
 With the specification's rules the message model explores 1,973,440 states in 40 s and the collisions configuration of the pipeline model 1,448,523 states in 113 s, with no error (run record Protocol models).
-Neither model found a fault in these rules. The counterexamples of the rejected rules became testbench cases: a doorbell in each cycle around its QP's last grant, a lone QP returned three times, 64 blocks free against a 65-block packet, back-to-back doorbells for a new QP, a doorbell one or two cycles after its QP's refill, a doorbell to the head entry followed by a return, and starvation with every QP in one bank.
+Neither model found a fault in these rules. The counterexamples of the rejected rules are covered by the testbench runs ``races`` (second doorbells to a QP at every offset around its offer and outcome), ``starvation`` (a lone QP returned for three rounds, every QP of an engine in one bank), ``credits`` (64 blocks free against a 65-block packet) and ``one_lane``.

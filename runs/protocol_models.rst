@@ -46,4 +46,4 @@ Some lines of the log:
 
 The collisions configuration took 113 s here and up to 160 s on a loaded machine, so it has less
 than a factor of two on its limit. Neither model found a fault in the specification's rules. The
-counterexamples of the rejected rules are the testbench cases listed in the specification.
+counterexamples of the rejected rules map to testbench runs as the specification lists.
