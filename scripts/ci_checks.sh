@@ -25,7 +25,7 @@ step() {
 }
 
 # FUNCTION
-groups=lock,design,bench
+groups=lock,design,bench,coverage,mutants
 for level in wateree lane_engine vl_arbiter; do
   step "function_$level" signoff run "signoff/$level.toml" --only "$groups"
 done
