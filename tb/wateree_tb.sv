@@ -502,6 +502,24 @@ module wateree_tb;
     return m * $urandom_range(refill_max_pkts, refill_min_pkts) + $urandom_range(m - 1, 0) + 1;
   endfunction
 
+  // Packets of a QP after its marked packet, until the other QP of its lane is described
+  int          follow_other [int];
+  int          follow_len   [int];
+  int          follow_state [int];              // 1 before the marked packet, 2 counting, 3 done
+  int          follow_count [int];
+
+  function automatic void follow_step(int qp, int len);
+    if (follow_state.exists(qp)) begin
+      if (follow_state[qp] == 1 && len == follow_len[qp])
+        follow_state[qp] = 2;
+      else if (follow_state[qp] == 2)
+        follow_count[qp]++;
+    end
+    foreach (follow_other[x])
+      if (follow_other[x] == qp && follow_state[x] == 2)
+        follow_state[x] = 3;
+  endfunction
+
   function automatic void sb_desc(logic [63:0] d);
     int qp;
     int len;
@@ -559,6 +577,8 @@ module wateree_tb;
 
     // Data VLs
     data_out_total++;
+    if (follow_other.size() > 0)
+      follow_step(qp, len);
     engine_descs[qp >> 10]++;
     if (vl > 7) begin
       fail($sformatf("descriptor %h on VL %0d", d, vl));
@@ -1300,6 +1320,94 @@ module wateree_tb;
       fail($sformatf("one lane with four QPs per engine gave %0.4f descriptors a cycle, below 0.6666", rate));
     stop_refill();
     drain(8000, "four QPs per engine");
+
+    // Three QPs in every lane of one engine, all in one context bank, at weight 1 and 65- or 66-block packets:
+    // each packet ends a visit, so the contexts pass through the write-back buffer and come back soon. The
+    // doorbells for the whole engine arrive at once, and more bytes follow for the queued QPs.
+    for (int e = 0; e < 4; e++) begin
+      set.delete();
+      for (int v = 0; v < 8; v++)
+        for (int k = 0; k < 3; k++) begin
+          q = qp_on(e, v, 20 + k, (e + 1) & 3);
+          setup_qp(q, v, 1, 5, $urandom_range(127, 1));
+          set.push_back(q);
+        end
+      foreach (set[i])
+        post(set[i], 4096 * $urandom_range(12, 6) + $urandom_range(4095, 1));
+      cycles(300);
+      for (int i = 0; i < 40; i++) begin
+        post(set[$urandom_range(23)], $urandom_range(9000, 1));
+        cycles($urandom_range(12, 1));
+      end
+      drain(12000, $sformatf("three QPs in every lane of engine %0d", e));
+    end
+
+    // Three QPs in every lane at weights 64, 1 and 1: 65-block packets for the first, 4-block packets for the
+    // others. The first is returned for a while at the start of its visit, with its quantum gained. The QPs that
+    // land behind it keep their own deficits, so each sends one quantum a visit once credits come.
+    cr_auto = '0;
+    for (int v = 0; v < 8; v++)
+      credit(v, fctbs[v]);
+    for (int e = 0; e < 4; e++)
+      for (int v = 0; v < 8; v++) begin
+        q = qp_on(e, v, 24);
+        setup_qp(q, v, 64, 5, $urandom_range(64, 1));
+        post(q, 4096 * 70);
+      end
+    cycles(300);
+    for (int e = 0; e < 4; e++)
+      for (int v = 0; v < 8; v++)
+        for (int k = 1; k < 3; k++) begin
+          q = qp_on(e, v, 24 + k);
+          setup_qp(q, v, 1, 1, 0);
+          post(q, 256 * 60);
+        end
+    cycles(300);
+    cr_auto = 8'hff;
+    drain(16000, "weights 64, 1 and 1 in every lane");
+
+    // Two QPs in every lane at weights 1 and 3 with 4-block packets: they share by weight, so neither runs dry
+    // while the other still has more than a visit's worth
+    begin
+      int          pair_a [32];
+      int          pair_b [32];
+      bit          seen [32];
+      int          left;
+      int unsigned start;
+      for (int e = 0; e < 4; e++)
+        for (int v = 0; v < 8; v++) begin
+          pair_a[e * 8 + v] = qp_on(e, v, 28);
+          pair_b[e * 8 + v] = qp_on(e, v, 29);
+          setup_qp(pair_a[e * 8 + v], v, 1, 1, 0);
+          setup_qp(pair_b[e * 8 + v], v, 3, 1, 0);
+          seen[e * 8 + v] = 1'b0;
+        end
+      for (int i = 0; i < 32; i++) begin
+        post(pair_a[i], 256 * 64);
+        post(pair_b[i], 256 * 192);
+      end
+      while (db_queue.size() != 0 || db_valid)
+        @(posedge clk);
+      cycles(2);
+      left  = 32;
+      start = cycle;
+      while (left > 0 && cycle - start < 20000) begin
+        @(posedge clk);
+        for (int i = 0; i < 32; i++) begin
+          if (!seen[i] && (outstanding[pair_a[i]] == 0 || outstanding[pair_b[i]] == 0)) begin
+            seen[i] = 1'b1;
+            left--;
+            if (outstanding[pair_a[i]] == 0 && outstanding[pair_b[i]] > 256 * 60)
+              fail($sformatf("engine %0d lane %0d: weight 1 QP done with %0d bytes left on the weight 3 QP", i / 8,
+                             i % 8, outstanding[pair_b[i]]));
+            if (outstanding[pair_b[i]] == 0 && outstanding[pair_a[i]] > 256 * 20)
+              fail($sformatf("engine %0d lane %0d: weight 3 QP done with %0d bytes left on the weight 1 QP", i / 8,
+                             i % 8, outstanding[pair_a[i]]));
+          end
+        end
+      end
+      drain(8000, "pairs at weights 1 and 3");
+    end
     check_counters("one lane");
   endtask
 
@@ -1406,6 +1514,8 @@ module wateree_tb;
   endtask
 
   // CREDITS
+  int lone_lanes_first [6] = '{7, 0, 1, 2, 3, 6};
+
   task automatic exact_packets(int vl, int count, int timeout, string what);
     int unsigned mark;
     int unsigned start;
@@ -1418,6 +1528,35 @@ module wateree_tb;
       fail($sformatf("%s: %0d packets on VL %0d, expected %0d", what, vl_descs[vl] - mark, vl, count));
   endtask
 
+  // One lane of every engine short of credits while no other lane is: its offer is returned again and again,
+  // and the QP queued behind it on that lane is served with the credits that remain
+  task automatic lone_return(int lane);
+    int          long_qp[4];
+    int          short_qp[4];
+    int unsigned mark;
+    for (int e = 0; e < 4; e++) begin
+      long_qp[e]  = qp_on(e, lane, 30, e);
+      short_qp[e] = qp_on(e, lane, 31, e);
+      setup_qp(long_qp[e], lane, 10, 5, 0);
+      setup_qp(short_qp[e], lane, 10, 1, 0);
+    end
+    credit(lane, fctbs[lane] + 16);
+    for (int e = 0; e < 4; e++)
+      post(long_qp[e], 4096);
+    cycles(120);
+    mark = vl_descs[lane];
+    for (int e = 0; e < 4; e++)
+      post(short_qp[e], 256);
+    cycles(300);
+    if (vl_descs[lane] != mark + 4)
+      fail($sformatf("lane %0d short of credits alone: %0d packets behind the returned offers, expected 4", lane,
+                     vl_descs[lane] - mark));
+    credit(lane, fctbs[lane] + 256);
+    exact_packets(lane, 4, 400, "returned offers once credits came");
+    credit(lane, fctbs[lane]);
+    cycles(20);
+  endtask
+
   task automatic run_credits();
     int q64;
     int q65;
@@ -1427,6 +1566,10 @@ module wateree_tb;
     power_up();
     desc_ready_pct = 100;
     cr_auto = '0;
+
+    // Lone returns, lane 7 first while every engine's return pointer still has its reset value
+    foreach (lone_lanes_first[i])
+      lone_return(lone_lanes_first[i]);
 
     // 64 blocks free: a 64-block packet goes, a 65-block packet waits
     q65 = qp_on(1, 4, 0);
@@ -1510,6 +1653,8 @@ module wateree_tb;
       cr_auto = '0;
       cycles(20);
     end
+    lone_return(4);
+    lone_return(5);
     check_credit_regs("end of run");
     check_counters("credits");
   endtask
@@ -1527,6 +1672,98 @@ module wateree_tb;
           fail($sformatf("%s: engine %0d had %0d of %0d VL%0d packets, the engines do not take turns", what, e,
                          win_engine_vl[e][v], win_vl_descs[v], v));
       end
+    end
+  endtask
+
+  // TABLE WALKS
+  // Every entry outside the pair is a decoy: weight 0, a VL above 7, or a data VL without offers. All decoys
+  // name a VL with bit 2 set, so a walk that picks a decoy's VL picks one that the traffic never uses.
+  logic [31:0] decoy_entry [2][64];
+
+  function automatic logic [31:0] table_decoy();
+    int vl;
+    vl = 4 + $urandom_range(3);
+    case ($urandom_range(2))
+      0:       return {16'd0, 8'd0, 4'd0, 4'(vl)};
+      1:       return {16'd0, 8'($urandom_range(255, 1)), 4'd0, 4'(vl + 8)};
+      default: return {16'd0, 8'($urandom_range(255, 1)), 4'd0, 4'(vl)};
+    endcase
+  endfunction
+
+  // Traffic VLs at the given entries, each the only entry of its VL: blocks follow the weights at full rate
+  task automatic walk(bit high, int entries[$], int vls[$], int weights[$]);
+    logic [11:0] base;
+    real         rate;
+    int unsigned served;
+    int          total_weight;
+    string       where;
+    base  = high ? REG_HIGH_BASE : REG_LOW_BASE;
+    where = $sformatf("%s table entries", high ? "high" : "low");
+    total_weight = 0;
+    foreach (entries[i]) begin
+      wr(base + 12'(entries[i] * 4), {16'd0, 8'(weights[i]), 4'd0, 4'(vls[i])});
+      where = $sformatf("%s %0d (VL%0d weight %0d)", where, entries[i], vls[i], weights[i]);
+      total_weight += weights[i];
+    end
+    cycles(64);
+    measure(384, rate);
+    served = 0;
+    foreach (entries[i]) begin
+      real expect_blocks;
+      int unsigned total_blocks;
+      total_blocks = 0;
+      foreach (vls[j])
+        total_blocks += win_vl_blocks[vls[j]];
+      expect_blocks = real'(total_blocks) * real'(weights[i]) / real'(total_weight);
+      if (real'(win_vl_blocks[vls[i]]) < 0.88 * expect_blocks - 16.0
+          || real'(win_vl_blocks[vls[i]]) > 1.12 * expect_blocks + 16.0)
+        fail($sformatf("%s: VL%0d sent %0d of %0d blocks", where, vls[i], win_vl_blocks[vls[i]], total_blocks));
+      served += win_vl_descs[vls[i]];
+    end
+    if (served != win_descs)
+      fail($sformatf("%s: %0d of %0d packets on other VLs", where, win_descs - served, win_descs));
+    if (rate < 0.97)
+      fail($sformatf("%s: %0d descriptors in 384 cycles, decoys cost cycles", where, win_descs));
+    foreach (entries[i])
+      wr(base + 12'(entries[i] * 4), decoy_entry[high][entries[i]]);
+  endtask
+
+  task automatic walk_pair(bit high, int first, int second);
+    int vl_a;
+    vl_a = $urandom_range(3);
+    walk(high, '{first, second}, '{vl_a, (vl_a + $urandom_range(3, 1)) % 4},
+         '{4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1)});
+  endtask
+
+  task automatic table_walks();
+    int pairs [$][3];
+    wr(REG_HIGH_LIMIT, 255);
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < 64; i++) begin
+        decoy_entry[t][i] = table_decoy();
+        wr((t == 1 ? REG_HIGH_BASE : REG_LOW_BASE) + 12'(i * 4), decoy_entry[t][i]);
+      end
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < 64; i++)
+        rd_check((t == 1 ? REG_HIGH_BASE : REG_LOW_BASE) + 12'(i * 4), decoy_entry[t][i], "table entry");
+
+    // Pairs across the find-first's halves and its 32-entry span
+    pairs = '{'{0, 43, 60}, '{0, 43, 44}, '{0, 24, 57}, '{1, 24, 57}, '{1, 0, 57}, '{1, 20, 58}, '{1, 26, 59},
+              '{1, 43, 50}, '{0, 0, 63}, '{1, 31, 32}, '{0, 7, 40}, '{1, 15, 48}};
+    foreach (pairs[i])
+      walk_pair(pairs[i][0] == 1, pairs[i][1], pairs[i][2]);
+
+    // Every entry first in its walk once, in one table or the other, with a random later one
+    for (int first = 0; first < 63; first++)
+      walk_pair(first[0], first, $urandom_range(63, first + 1));
+
+    // Four VLs a quarter of the table apart, every entry once
+    for (int offset = 0; offset < 16; offset++) begin
+      int vls[$];
+      vls = '{0, 1, 2, 3};
+      vls.shuffle();
+      walk(offset[0], '{offset, offset + 16, offset + 32, offset + 48}, vls,
+           '{4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1)});
     end
   endtask
 
@@ -1627,6 +1864,15 @@ module wateree_tb;
     check_engine_turns("skipped entries");
     if (rate < 1.0)
       fail($sformatf("skipped table entries cost cycles: %0.4f descriptors a cycle", rate));
+
+    // Two entries of one table among decoys, in both tables
+    table_walks();
+    wr(REG_HIGH_LIMIT, 0);
+    for (int i = 0; i < 64; i++) begin
+      if (i >= 8)
+        set_table(1'b0, i, 0, 0);
+      set_table(1'b1, i, 0, 0);
+    end
 
     // Every VL back in the low table, then drain
     stop_refill();
@@ -1865,9 +2111,22 @@ module wateree_tb;
     post(qov, 388607);
     post(qov, 1);
     post(qov, 100000);
+
+    // Overflowing doorbells to QPs that wait in a lane's list on a VL with no credits, in every context bank:
+    // the dropped doorbell leaves the stored context as it was
+    for (int k = 0; k < 12; k++) begin
+      q = qp_on(0, 7, 12 + k, k & 3);
+      setup_qp(q, 7, 3, 1 + (k % 3), $urandom_range(64));
+      post(q, 700 + 37 * k);
+    end
+    cycles(200);
+    for (int k = 0; k < 12; k++)
+      post(qp_on(0, 7, 12 + k, k & 3), MAX_BYTES - 300);
     cycles(100);
     check_counters("drops");
     cr_auto = 8'hff;
+    for (int k = 0; k < 12; k++)
+      drain_qp(qp_on(0, 7, 12 + k, k & 3), 2000, "QP behind overflowing doorbells");
 
     // Single-bit errors are corrected and counted
     wr(REG_ERR_INJECT, 32'h10);
@@ -2131,6 +2390,52 @@ module wateree_tb;
     desc_ready_pct = 100;
     stop_refill();
     drain(20000, "random mix");
+
+    // A short last packet whose deficit test meets header bytes 32 to 57: a QP at weight 1 with 5-block packets
+    // ends its first visit with 4 blocks, and its short packet of 230 bytes needs 5, so it gains its quantum.
+    // The packet is returned and frozen with SCHED_EN 0, more bytes arrive, and once granted the QP goes on
+    // with the 63 blocks left before the other QP of its lane is served.
+    cr_auto = '0;
+    for (int e = 0; e < 4; e++) begin
+      int short_qp [8];
+      int other_qp [8];
+      for (int v = 0; v < 8; v++) begin
+        short_qp[v] = qp_on(e, v, 40, v & 3);
+        other_qp[v] = qp_on(e, v, 41, v & 3);
+        setup_qp(short_qp[v], v, 1, 1, 32 + $urandom_range(25));
+        setup_qp(other_qp[v], v, 1, 1, 40);
+        credit(v, fctbs[v] + 12 * 5 + 5);
+      end
+      cycles(10);
+      for (int v = 0; v < 8; v++) begin
+        post(short_qp[v], 12 * 256 + 230);
+        post(other_qp[v], 256);
+      end
+      cycles(500);
+      wr(REG_CTRL, 32'h1);
+      cycles(60);
+      for (int v = 0; v < 8; v++) begin
+        post(other_qp[v], 256 * 8);
+        post(short_qp[v], 256 * 30);
+        follow_other[short_qp[v]] = other_qp[v];
+        follow_len[short_qp[v]]   = 230;
+        follow_state[short_qp[v]] = 1;
+        follow_count[short_qp[v]] = 0;
+      end
+      cycles(100);
+      for (int v = 0; v < 8; v++)
+        credit(v, fctbs[v] + 2048);
+      cycles(10);
+      wr(REG_CTRL, 32'h3);
+      drain(4000, "short packets with header bytes 32 to 57");
+      for (int v = 0; v < 8; v++) begin
+        if (follow_state[short_qp[v]] != 3 || follow_count[short_qp[v]] < 10)
+          fail($sformatf("engine %0d lane %0d: %0d packets after the 230-byte packet before the other QP, expected 12",
+                         e, v, follow_count[short_qp[v]]));
+        follow_other.delete(short_qp[v]);
+      end
+    end
+    cr_auto = 8'hff;
     check_counters("races");
   endtask
 
