@@ -935,3 +935,34 @@ The sixth and seventh are the two orders in which a refill and an enqueue of one
 
 With the specification's rules the message model explores 1,973,440 states in 40 s and the collisions configuration of the pipeline model 1,448,523 states in 113 s, with no error (run record Protocol models).
 Neither model found a fault in these rules. The counterexamples of the rejected rules are covered by the testbench runs ``races`` (second doorbells to a QP at every offset around its offer and outcome), ``starvation`` (a lone QP returned for three rounds, every QP of an engine in one bank), ``credits`` (64 blocks free against a 65-block packet) and ``one_lane``.
+
+RTL freeze
+----------
+
+We froze the RTL at commit 1a89e39. Every level was built from it to GDS and through a whole sign-off run, and every RTL change since the first synthesis answered a run's finding (the run records name them).
+Later changes to the function go as ECOs on the frozen databases, with the RTL change as a patch.
+The floorplan at the freeze gives these outlines (figures of the whole sign-off runs of 07:48 to 08:10 on commit f3274bc, and of the top's run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width (um)
+     - height (um)
+     - area (um2)
+     - utilization
+   * - ``wateree`` (die)
+     - 416.88
+     - 200.88
+     - 83,743
+     - 81.5% with the partitions and SRAMs, 23.6% of the top's own area
+   * - ``lane_engine``
+     - 194.40
+     - 71.28
+     - 13,857
+     - 58.2%
+   * - ``vl_arbiter``
+     - 151.20
+     - 41.04
+     - 6,205
+     - 62.6%
