@@ -939,7 +939,7 @@ Neither model found a fault in these rules. The counterexamples of the rejected 
 RTL freeze
 ----------
 
-We froze the RTL at commit 1a89e39. Every level was built from it to GDS and through a whole sign-off run, and every RTL change since the first synthesis answered a run's finding (the run records name them).
+We froze the RTL at commit 1a89e39. Every level was built from it to GDS and through a whole sign-off run.
 Later changes to the function go as ECOs on the frozen databases, with the RTL change as a patch.
 The floorplan at the freeze gives these outlines (figures of the whole sign-off runs of 07:48 to 08:10 on commit f3274bc, and of the top's run record):
 
