@@ -410,9 +410,11 @@ if {$level eq "wateree"} {
   set bad_place {}
   set expected {}
   foreach engine $engines {
+    # The top's repair may buffer some bits of the bus, so any bit wired straight across names it
     set index {}
-    set iterm [$engine findITerm "cand_data\[0\]"]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    foreach iterm [$engine getITerms] {
+      if {$index ne ""} break
+      if {![string match "cand_*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
         if {[master_of [$load getInst]] eq "vl_arbiter"} { regexp {^le([0-3])_cand} [[$load getMTerm] getName] -> index }
       }
