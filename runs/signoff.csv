@@ -1,4 +1,10 @@
 name,figure,value
+lane_engine,bench_cycles,27601
+lane_engine,bench_desc_per_cycle_multi_lane,1
+lane_engine,bench_desc_per_cycle_one_lane,0.8001
+lane_engine,bench_desc_per_cycle_split_lanes,0.8001
+lane_engine,bench_workload_window_end_ns,26695
+lane_engine,bench_workload_window_start_ns,23082
 lane_engine,cell_area_um2,4630.1
 lane_engine,core_area_um2,13856.8
 lane_engine,die_area_um2,13856.8
@@ -6,6 +12,7 @@ lane_engine,excepted_endpoints,0
 lane_engine,exceptions,1
 lane_engine,hold_slack_ns,0.010642
 lane_engine,period_ns,1.176
+lane_engine,power_mw,36.9622
 lane_engine,setup_slack_ns,0.067515
 lane_engine,synth_cells,28474
 lane_engine,timed_endpoints,19498
