@@ -17,6 +17,24 @@ lane_engine,setup_slack_ns,0.067515
 lane_engine,synth_cells,28474
 lane_engine,timed_endpoints,19498
 lane_engine,wire_length_um,337993
+vl_arbiter,bench_cycles,27601
+vl_arbiter,bench_desc_per_cycle_multi_lane,1
+vl_arbiter,bench_desc_per_cycle_one_lane,0.8001
+vl_arbiter,bench_desc_per_cycle_split_lanes,0.8001
+vl_arbiter,bench_workload_window_end_ns,26695
+vl_arbiter,bench_workload_window_start_ns,23082
+vl_arbiter,cell_area_um2,3625.39
+vl_arbiter,core_area_um2,6205.25
+vl_arbiter,die_area_um2,6205.25
+vl_arbiter,excepted_endpoints,0
+vl_arbiter,exceptions,1
+vl_arbiter,hold_slack_ns,0.009987
+vl_arbiter,period_ns,1.176
+vl_arbiter,power_mw,12.942
+vl_arbiter,setup_slack_ns,0.065635
+vl_arbiter,synth_cells,20870
+vl_arbiter,timed_endpoints,16942
+vl_arbiter,wire_length_um,180714
 wateree,bench_cycles,27601
 wateree,bench_desc_per_cycle_multi_lane,1
 wateree,bench_desc_per_cycle_one_lane,0.8001
