@@ -189,3 +189,53 @@ command's figures.
      - 0
      - 0 DRC, 0 router
      - 3,625
+   * - clean rebuild from an empty build folder
+     - lane engine
+     - e4ebe44
+     - views
+     - +48.5
+     - 0
+     - +10.9
+     - 0
+     - 0 router violations
+     - 8,058 (with macros)
+   * - clean rebuild from an empty build folder
+     - VL arbiter
+     - e4ebe44
+     - views
+     - +57.3
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations
+     - 3,887 (with macro)
+   * - clean rebuild from an empty build folder
+     - top
+     - e4ebe44, partition views of the same build
+     - views
+     - +55.9
+     - 0
+     - +16.7
+     - 3 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 2,332 (with taps)
+   * - whole sign-off, SIGNOFF PASS (27 checks)
+     - lane engine
+     - 15a25e3
+     - SIGNOFF PASS
+     - +67.5
+     - 0
+     - +10.6
+     - 0
+     - 0 DRC, 0 router
+     - 4,630
+   * - whole sign-off, SIGNOFF OPEN on mutants (23 of 30)
+     - VL arbiter
+     - 43e0c12
+     - SIGNOFF OPEN
+     - +65.6
+     - 0
+     - +10.0
+     - 0
+     - 0 DRC, 0 router
+     - 3,625

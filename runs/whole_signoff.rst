@@ -1,0 +1,139 @@
+Whole sign-off runs on a clean rebuild
+======================================
+
+We rebuilt every level from an empty build folder at commit e4ebe44, with
+``make lane_engine-views vl_arbiter-views`` (the two partitions side by side, four
+threads each) and then ``make wateree-views``. The partitions took about six
+minutes each and the top four. The lane engine's sign-off figures equal those
+that runs/signoff.csv held from the earlier build of the same design files, and
+the arbiter's equal its run record of 07:10 (setup 65.6 ps, hold 10.0 ps), so the
+flow repeated exactly on this machine. The whole
+sign-off runs below read these databases, one run at a time, with ``--record``.
+Paths under build/signoff are cut from the lines.
+
+Lane engine, 08:43 to 09:05
+---------------------------
+
+Commit 15a25e3 (the design files are those of 43e0c12). All 27 checks that
+apply passed, so the partition is signed off on its own.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  grid         7 of 7 items passed, 121 s
+   PASS  crossings    2 of 2 items passed, 167 s
+   PASS  equiv        6 of 6 items passed, 205 s
+   PASS  lvs          7 of 7 items passed, 207 s
+   PASS  placement    4 of 4 items passed, 437 s
+   PASS  coverage     3 of 3 items passed, 517 s
+   PASS  electrical   13 of 13 items passed, 582 s
+   PASS  parasitics   3 of 3 items passed, 584 s
+   PASS  slack        36 of 36 items passed, 585 s
+   PASS  corners      11 of 11 items passed, 585 s
+   PASS  macros       11 of 11 items passed, 764 s
+   PASS  bench        15 of 15 items passed, 767 s
+   PASS  rtl          7 of 7 items passed, 791 s
+   PASS  routing      6 of 6 items passed, 994 s
+   PASS  drc          3 of 3 items passed, 1154 s
+   PASS  gatesim      24 of 24 items passed, 1230 s
+   PASS  exceptions   3 of 3 items passed, 1235 s
+   PASS  constrained  19 of 19 items passed, 1235 s
+   PASS  clocks       10 of 10 items passed, 1235 s
+   PASS  sdc          20 of 20 items passed, 1236 s
+   PASS  power        3 of 3 items passed, 1271 s
+   PASS  mutants      2 of 2 items passed, 1388 s
+   PASS  ir           2 of 2 items passed, 1447 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+Items that bear on the layout and the function:
+
+.. code-block:: text
+
+   slack     setup/func/SS 0.067515 ns, g_lane[0].u_lane.head_rem_after[22] to g_lane[0].u_lane.slot_blocks[5]
+   slack     hold/func/FF 0.010642 ns, u_intake.out_data[37] to u_writeback.held_context[23][47]/SI
+   clocks    port_skew/func/SS/clk 0.0077299 ns (at most 0.0588); slew/func/TT 26.678 ps (at most 60)
+   ir        drop/VDD 0.39614 % (at most 1), drop/VSS 0.40857 % (at most 1), 2.86 mV at u_ptr_store.g_file[0].u_file.u_ram
+   routing   0 of 33370 signal nets open; 0 violations; 0 shorts; 0 nets above M6
+   drc       ran 258 rules (21153 markers in 9 rules that stock blocks break too, not judged)
+   coverage  lines 99.607 % (507 of 509), branches 99.517 % (206 of 207); not rtl/le_event_pulse.sv:28-29
+   mutants   all 90 % (27 of 30 caught, 1 proved equivalent, 1 set aside); control 85 % (17 of 20)
+   power     36.96 mW on the run test=workload,seed=1, mode func, corner TT
+   SIGNOFF PASS lane_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The lines are not a full proof in one place: the rtl check notes that 133 of
+14,202 compare points, at the write data of the pointer files, rest on 20,000
+random cycles.
+
+VL arbiter, 09:06 to 09:30
+--------------------------
+
+Commit 43e0c12. 26 checks passed and the mutant check is open under its pending
+row, so the verdict is SIGNOFF OPEN.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  grid         7 of 7 items passed, 35 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  lvs          7 of 7 items passed, 152 s
+   PASS  macros       7 of 7 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 318 s
+   PASS  rtl          6 of 6 items passed, 375 s
+   PASS  bench        15 of 15 items passed, 384 s
+   PASS  routing      6 of 6 items passed, 425 s
+   PASS  coverage     3 of 3 items passed, 427 s
+   PASS  power        3 of 3 items passed, 602 s
+   PASS  crossings    2 of 2 items passed, 613 s
+   PASS  parasitics   3 of 3 items passed, 672 s
+   PASS  electrical   13 of 13 items passed, 672 s
+   PASS  slack        36 of 36 items passed, 673 s
+   PASS  corners      11 of 11 items passed, 673 s
+   PASS  ir           2 of 2 items passed, 682 s
+   PASS  drc          3 of 3 items passed, 729 s
+   PASS  gatesim      24 of 24 items passed, 735 s
+   OPEN  mutants      1 of 2 items passed, 963 s
+   PASS  exceptions   3 of 3 items passed, 1404 s
+   PASS  clocks       10 of 10 items passed, 1404 s
+   PASS  constrained  19 of 19 items passed, 1404 s
+   PASS  sdc          20 of 20 items passed, 1405 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+Items that bear on the layout and the function:
+
+.. code-block:: text
+
+   slack     setup/func/SS 0.065635 ns, sequence_count[2] to sequence_count[26]
+   slack     hold/func/FF 0.009987 ns, le0_cand[253] to g_offer[0].u_offer.slot[7][29]
+   clocks    port_skew/func/SS/clk 0.0068877 ns (at most 0.0588); slew/func/TT 26.233 ps (at most 60)
+   ir        drop/VDD 0.77814 % (at most 1), 5.45 mV at u_fifo.u_store.u_ram; drop/VSS 0.74129 %
+   routing   0 of 26998 signal nets open; 0 violations; 0 shorts; 0 nets above M6
+   drc       ran 258 rules (17126 markers in 9 rules that stock blocks break too, not judged)
+   coverage  lines 100 % (349 of 349), branches 99.194 % (123 of 124); not rtl/va_select.sv:42
+   mutants   all 76.667 % (at least 85), 23 of 30 caught; control 80 % (16 of 20)
+   power     12.94 mW on the run test=workload,seed=1, mode func, corner TT
+   SIGNOFF OPEN vl_arbiter (not signed off): 26 passed; open: mutants
+
+The seven survivors of the arbiter's draw sit in the high table's VL decode
+(mutants 9, 16, 24), the low table's pointer decode (18) and VL debt (12), the
+high table's read-back address (25) and the reset value of the last granted
+engine (22). The view session of the arbiter reads a hold slack of -16.5 ps at
+SS, from port budgets without a driving cell; the flat timing of the whole
+design, which has the real drivers, meets hold with 10.9 ps at FF.
