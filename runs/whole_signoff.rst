@@ -137,3 +137,70 @@ high table's read-back address (25) and the reset value of the last granted
 engine (22). The view session of the arbiter reads a hold slack of -16.5 ps at
 SS, from port budgets without a driving cell; the flat timing of the whole
 design, which has the real drivers, meets hold with 10.9 ps at FF.
+
+Top, 09:30 to 10:12
+-------------------
+
+Commit 5f7e644, on the partitions of the same build. 27 checks passed, ``levels``
+is open because the arbiter's own run is open, and ``ir`` failed on the VSS
+drop.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 81 s
+   PASS  equiv        6 of 6 items passed, 171 s
+   PASS  grid         7 of 7 items passed, 305 s
+   PASS  parasitics   3 of 3 items passed, 332 s
+   PASS  electrical   13 of 13 items passed, 343 s
+   PASS  slack        42 of 42 items passed, 343 s
+   PASS  placement    4 of 4 items passed, 343 s
+   PASS  crossings    6 of 6 items passed, 349 s
+   PASS  corners      11 of 11 items passed, 356 s
+   PASS  bench        16 of 16 items passed, 499 s
+   PASS  rtl          6 of 6 items passed, 505 s
+   PASS  constrained  19 of 19 items passed, 577 s
+   PASS  clocks       16 of 16 items passed, 580 s
+   PASS  exceptions   3 of 3 items passed, 611 s
+   PASS  sdc          21 of 21 items passed, 634 s
+   PASS  coverage     3 of 3 items passed, 638 s
+   PASS  routing      6 of 6 items passed, 673 s
+   PASS  macros       15 of 15 items passed, 698 s
+   PASS  gatesim      24 of 24 items passed, 723 s
+   PASS  power        4 of 4 items passed, 795 s
+   PASS  lvs          7 of 7 items passed, 901 s
+   FAIL  ir           1 of 2 items passed, 977 s
+   PASS  mutants      2 of 2 items passed, 1712 s
+   PASS  drc          3 of 3 items passed, 2138 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+Items that bear on the layout and the function:
+
+.. code-block:: text
+
+   slack     setup/func/SS 0.068623 ns, db_valid to u_intake.u_skid.entry[0][40]
+   slack     hold/func/FF 0.016629 ns, u_apb.prdata[15] to u_apb.prdata[16]/SI
+   clocks    port_skew/func/SS/clk 0.0081622 ns (at most 0.0588); slew/func/TT 22.962 ps; latency 381 ps, skew 26.8 ps
+   ir        drop/VDD 1.6164 % (at most 2), 11.3 mV at u_le1 (155.913, 43.161)
+   ir        fail drop/VSS: 2.2741 % (at most 2), 15.9 mV at u_le3 (280.494, 43.251)
+   power     176.1 mW on the run test=workload,seed=1, mode func, corner TT (171.6 mW of it in the partitions and SRAMs)
+   routing   0 of 17675 signal nets open; 0 violations; 0 shorts; 0 nets above M7
+   drc       ran 258 rules (112641 markers in 16 rules that stock blocks break too, not judged)
+   mutants   all 86.667 % (26 of 30 caught, 2 proved equivalent); control 100 % (20 of 20)
+   coverage  lines 99.655 % (1155 of 1159), branches 99.187 % (488 of 492)
+   levels    lane_engine: report.json says PASS; vl_arbiter: report.json says OPEN
+   SIGNOFF FAIL wateree (not signed off): 27 passed; failed: ir; open: levels
+
+This version of the sign-off command counts each partition at the power of its
+own run (36.96 mW an engine, 12.94 mW the arbiter), where the run of 06:25 had
+only their Liberty views and read 1.62% on VSS. The drop analysis draws each
+partition's whole current at one point of its pins, so the worst nodes are those
+points, and the VSS rail, with 36 bumps against VDD's 50, drops most.
