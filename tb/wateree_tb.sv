@@ -1735,9 +1735,24 @@ module wateree_tb;
          '{4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1)});
   endtask
 
+  // Weights differ across both tables, and each entry's VL differs from that of every entry one index bit away
+  function automatic logic [31:0] readback_entry(int high, int index);
+    logic [5:0] i;
+    logic [3:0] vl;
+    i  = 6'(index);
+    vl = i[3:0] ^ {i[5:4], i[5:4]} ^ (high == 1 ? 4'h9 : 4'h0);
+    return {16'd0, 8'(index * 37 + 11 + (high == 1 ? 0 : 128)), 4'd0, vl};
+  endfunction
+
   task automatic table_walks();
     int pairs [$][3];
     wr(REG_HIGH_LIMIT, 255);
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < 64; i++)
+        wr((t == 1 ? REG_HIGH_BASE : REG_LOW_BASE) + 12'(i * 4), readback_entry(t, i));
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < 64; i++)
+        rd_check((t == 1 ? REG_HIGH_BASE : REG_LOW_BASE) + 12'(i * 4), readback_entry(t, i), "table entry");
     for (int t = 0; t < 2; t++)
       for (int i = 0; i < 64; i++) begin
         decoy_entry[t][i] = table_decoy();
@@ -1765,6 +1780,17 @@ module wateree_tb;
       walk(offset[0], '{offset, offset + 16, offset + 32, offset + 48}, vls,
            '{4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1)});
     end
+
+    // An odd VL reached only by the wrap from the last entry, with VL0 and VL2 offered but in neither table
+    walk(1'b1, '{38, 63}, '{1, 3}, '{16, 8});
+
+    // VLs one bit apart from an offered VL that is in neither table
+    walk(1'b1, '{31, 40}, '{2, 1}, '{8, 16});
+    walk(1'b0, '{59, 12}, '{2, 0}, '{8, 16});
+
+    // Weights that a 4-block packet overdraws: each VL repays its overdraft at its next turn
+    walk(1'b0, '{9, 33}, '{2, 1}, '{5, 4});
+    walk(1'b1, '{5, 50}, '{1, 3}, '{5, 4});
   endtask
 
   task automatic run_arbitration();
