@@ -1557,6 +1557,47 @@ module wateree_tb;
     cycles(20);
   endtask
 
+  // Every lane of every engine short at once: the lanes are returned in turn, so the QP queued behind the
+  // returned offer on the last lane is served with the credits that remain there
+  task automatic all_lanes_return();
+    int          blocked_qp[4];
+    int          behind_qp[4];
+    int          lane_set[$];
+    int unsigned mark;
+    for (int v = 0; v < 8; v++)
+      credit(v, fctbs[v]);
+    for (int e = 0; e < 4; e++) begin
+      for (int v = 0; v < 7; v++)
+        for (int k = 24; k < 26; k++) begin
+          int q;
+          q = qp_on(e, v, k);
+          setup_qp(q, v, 8, 2, 0);
+          lane_set.push_back(q);
+        end
+      blocked_qp[e] = qp_on(e, 7, 26);
+      behind_qp[e]  = qp_on(e, 7, 27);
+      setup_qp(blocked_qp[e], 7, 10, 5, 0);
+      setup_qp(behind_qp[e], 7, 10, 1, 0);
+    end
+    credit(7, fctbs[7] + 16);
+    foreach (lane_set[i])
+      post(lane_set[i], 2048);
+    for (int e = 0; e < 4; e++)
+      post(blocked_qp[e], 4096);
+    cycles(200);
+    mark = vl_descs[7];
+    for (int e = 0; e < 4; e++)
+      post(behind_qp[e], 256);
+    cycles(300);
+    if (vl_descs[7] != mark + 4)
+      fail($sformatf("every lane short of credits: %0d packets behind the returned offers on lane 7, expected 4",
+                     vl_descs[7] - mark));
+    cr_auto = 8'hff;
+    drain(15000, "every lane short of credits");
+    cr_auto = '0;
+    cycles(20);
+  endtask
+
   task automatic run_credits();
     int q64;
     int q65;
@@ -1655,6 +1696,7 @@ module wateree_tb;
     end
     lone_return(4);
     lone_return(5);
+    all_lanes_return();
     check_credit_regs("end of run");
     check_counters("credits");
   endtask
@@ -1790,7 +1832,32 @@ module wateree_tb;
 
     // Weights that a 4-block packet overdraws: each VL repays its overdraft at its next turn
     walk(1'b0, '{9, 33}, '{2, 1}, '{5, 4});
-    walk(1'b1, '{5, 50}, '{1, 3}, '{5, 4});
+    walk(1'b1, '{5, 50}, '{1, 3}, '{5, 8});
+  endtask
+
+  // VL0 from one engine-lane against VL1 and VL2 on every engine: the VL0 entry is kept while its one offer is
+  // in flight, so each new offer is granted as it arrives until the entry's 63 packets are sent
+  task automatic one_engine_lane(int set[$], int engine);
+    int  subset[$];
+    real rate;
+    foreach (set[i]) begin
+      int vl;
+      vl = sl2vl_of(int'(attr_rec[set[i]][3:0]));
+      if (vl == 1 || vl == 2 || (vl == 0 && (set[i] >> 10) == engine))
+        subset.push_back(set[i]);
+    end
+    start_refill(subset);
+    cycles(300);
+    measure(2048, rate);
+    note($sformatf("VL0 from engine %0d alone at weight 252 against VL1 and VL2 at 64: %0d, %0d and %0d packets",
+                   engine, win_vl_descs[0], win_vl_descs[1], win_vl_descs[2]));
+    if (win_vl_descs[0] < 2048 / 6)
+      fail($sformatf("VL0 from engine %0d alone sent %0d packets in 2048 cycles, expected one at least every 6 cycles",
+                     engine, win_vl_descs[0]));
+    if (win_engine_vl[engine][0] != win_vl_descs[0])
+      fail($sformatf("VL0 served from an engine other than %0d", engine));
+    stop_refill();
+    drain(15000, "one engine-lane");
   endtask
 
   task automatic run_arbitration();
@@ -1880,6 +1947,7 @@ module wateree_tb;
     set_table(1'b0, 4, 15, 200);
     set_table(1'b0, 5, 1, 32);
     set_table(1'b0, 6, 6, 10);
+    set_table(1'b0, 7, 8, 64);
     cycles(300);
     measure(2048, rate);
     r = ratio(win_vl_blocks[0], win_vl_blocks[1]);
@@ -1900,6 +1968,15 @@ module wateree_tb;
       set_table(1'b1, i, 0, 0);
     end
 
+    // VL0 offered by one engine-lane alone against VL1 and VL2 on every engine
+    stop_refill();
+    set_table(1'b0, 0, 0, 252);
+    for (int i = 1; i < 8; i++)
+      set_table(1'b0, i, i & 3, (i < 4) ? 64 : 0);
+    drain(15000, "arbitration before one engine-lane");
+    for (int e = 0; e < 4; e++)
+      one_engine_lane(set, e);
+
     // Every VL back in the low table, then drain
     stop_refill();
     for (int i = 0; i < 8; i++)
@@ -1912,6 +1989,38 @@ module wateree_tb;
   endtask
 
   // CONFIGURATION UNDER TRAFFIC
+  // Two neighbouring entries at a time, swept over one table, at VL0 and VL3 by index parity: the walk past the
+  // pointer finds the later entry and the wrap finds the earlier one, and only those two VLs are served
+  task automatic entry_pair_sweep(bit high, int even_vl);
+    logic [11:0] base;
+    real         rate;
+    int          odd_vl;
+    int unsigned others;
+    string       where;
+    base   = high ? REG_HIGH_BASE : REG_LOW_BASE;
+    odd_vl = 3 - even_vl;
+    wr(base, {16'd0, 8'd4, 4'd0, 4'(even_vl)});
+    cycles(8);
+    others = data_out_total - vl_descs[0] - vl_descs[3];
+    for (int i = 0; i < 63; i++) begin
+      wr(base + 12'((i + 1) * 4), {16'd0, 8'd4, 4'd0, 4'((i % 2 == 1) ? even_vl : odd_vl)});
+      if (i > 0)
+        wr(base + 12'((i - 1) * 4), 32'h0);
+      cycles(8);
+      measure(24, rate);
+      where = $sformatf("%s entries %0d (VL%0d) and %0d (VL%0d)", high ? "high" : "low", i,
+                        (i % 2 == 0) ? even_vl : odd_vl, i + 1, (i % 2 == 1) ? even_vl : odd_vl);
+      if (win_vl_descs[0] < 4 || win_vl_descs[3] < 4)
+        fail($sformatf("%s: %0d VL0 and %0d VL3 packets in 24 cycles", where, win_vl_descs[0], win_vl_descs[3]));
+    end
+    wr(base + 12'(62 * 4), 32'h0);
+    wr(base + 12'(63 * 4), 32'h0);
+    cycles(8);
+    if (data_out_total - vl_descs[0] - vl_descs[3] != others)
+      fail($sformatf("%s table sweep at VL%0d and VL%0d: %0d packets on other VLs", high ? "high" : "low", even_vl,
+                     odd_vl, data_out_total - vl_descs[0] - vl_descs[3] - others));
+  endtask
+
   task automatic run_config();
     int          set[$];
     int          z1;
@@ -2012,6 +2121,15 @@ module wateree_tb;
     cycles(100);
     if (data_out_total == mark)
       fail("data did not resume after SCHED_EN was set");
+
+    // Table sweeps under traffic, then every VL back in the low table
+    for (int i = 0; i < 12; i++)
+      set_table(1'b0, i, 0, 0);
+    for (int t = 0; t < 2; t++)
+      for (int even_vl = 0; even_vl < 4; even_vl += 3)
+        entry_pair_sweep(t == 1, even_vl);
+    for (int i = 0; i < 8; i++)
+      set_table(1'b0, i, i, 64);
 
     // Counters clear on any write
     check_counters("configuration");
