@@ -837,13 +837,13 @@ The self-checking testbench is written from the specification, independently of 
      - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound
      - testbench
    * - ``credits``
-     - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps
+     - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps, returns to one lane alone and to every lane at once
      - testbench
    * - ``arbitration``
-     - table weights at full rate, ``HIGH_LIMIT`` at 0, 1 and no limit, skipped entries
+     - table weights at full rate, also where packets overdraw an entry, ``HIGH_LIMIT`` at 0, 1 and no limit, skipped entries, every entry read back, a VL offered by one engine-lane alone
      - testbench
    * - ``config``
-     - tables, map, attributes and enables written under traffic
+     - tables, map, attributes and enables written under traffic, each table swept two neighbouring entries at a time
      - testbench
    * - ``errors``
      - malformed doorbells, invalid records, VL above 7, byte overflow, injected ECC errors
