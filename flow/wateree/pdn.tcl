@@ -97,9 +97,52 @@ proc cut_m7_to_landings {net_name reach} {
   }
   puts "$net_name: [llength $m7_boxes] M7 straps cut to landings, $kept V6 via stacks kept"
 }
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set dbu $::dbu
 set reach [expr {round(($m6_strap_pitch + $m6_width / 2 + 0.05) * $dbu)}]
 cut_m7_to_landings VDD $reach
 cut_m7_to_landings VSS $reach
 #check_power_grid -net VDD
 #check_power_grid -net VSS
+
+# SECOND M8 SET
+# pdngen keeps one stripe set a layer, so each M8 strap is copied 3.24 um
+# south with its V7 and V8 vias. The copy sits inside the landings of its own
+# net and halves the mesh's east-west resistance, since the drop analysis draws
+# each partition's current at one point of its pins.
+proc add_shifted_m8 {net_name shift} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set core [$block getCoreArea]
+  set copies 0
+  foreach swire [$net getSWires] {
+    set boxes {}
+    set straps {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom eq "M7" || $bottom eq "M8"} { lappend boxes $box }
+      } elseif {[[$box getTechLayer] getName] eq "M8"} {
+        lappend straps $box
+      }
+    }
+    foreach box $straps {
+      if {[$box yMin] - $shift < [$core yMin]} continue
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] - $shift}] \
+        [$box xMax] [expr {[$box yMax] - $shift}] [$box getWireShapeType]
+      incr copies
+    }
+    foreach box $boxes {
+      if {[$box yMin] - $shift < [$core yMin]} continue
+      lassign [$box getViaXY] x y
+      odb::dbSBox_create $swire [$box getBlockVia] $x [expr {$y - $shift}] [$box getWireShapeType]
+    }
+  }
+  puts "$net_name: $copies M8 straps copied [expr {$shift / double($::dbu)}] um south"
+}
+set shift [expr {round($m8_pitch / 4 * $dbu)}]
+add_shifted_m8 VDD $shift
+add_shifted_m8 VSS $shift
+

@@ -57,9 +57,9 @@ set partition_max_layer M6
 set m6_strap_pitch 4.32
 set m6_vdd_offset 1.08
 set m6_width 0.288
-set m8_width 1.6
+set m8_width 2.0
 set m8_pitch 12.96                     ;# same net; VSS 6.48 above VDD
-set m9_width 1.6
+set m9_width 2.0
 set m9_pitch 8.64                      ;# same net; VSS 4.32 east of VDD
 set m9_first 4.32                      ;# centre of the first VDD strap
 set m7_width 0.544
