@@ -104,7 +104,7 @@ Power
 -----
 
 The block's supply is a mesh on M8 and M9 over the whole die, with its pins on M9.
-The M9 straps are 1.6 um wide and run north-south, on an 8.64 um pitch for each net with VSS 4.32 um east of VDD.
+The M9 straps are 2.0 um wide and run north-south, on an 8.64 um pitch for each net with VSS 4.32 um east of VDD.
 The chip feeds them from 16 um bumps in a checkerboard of 21.6 um (43.2 um between bumps of one net), each centred on an M9 strap of its own net, which is what the block's IR analysis assumed.
 The analysis models each bump as source points every 3.6 um along the M9 strap under it, and holds the static drop to 3% of the supply in all, 2.0% in the top's mesh and 1.0% in each partition.
 The chip's own drop down to the bumps comes on top of that.

@@ -651,12 +651,15 @@ Power grid and IR drop
 ----------------------
 
 Each partition has M5 strap pairs and M6 straps on a 4.32 um pitch, with its supply pins on M6.
-The top's M8 straps (1.6 um wide) run east-west on a 12.96 um pitch for each net, VDD on 3.24 + 12.96j and VSS 6.48 um above.
+The top's M8 straps (2.0 um wide, the widest the rules allow) run east-west on a 12.96 um pitch for each net, VDD on 3.24 + 12.96j and VSS 6.48 um above.
 Because every partition's lower edge is on the same phase of the 4.32 um pattern, each M8 strap lies directly over a partition M6 strap of its own net, in all four orientations.
 They are joined by via stacks through M7 landings (0.544 um wide, every 10.8 um for each net).
 A landing reaches from under its M8 strap to the M6 straps of its own net 4.32 um above and below (9.03 um in all), so every partition strap of that net is joined in every landing column, and 3.9 um of M7 stays open between the landings of a column for the top's signals.
 Landings only as long as the M8 strap's footprint joined one partition strap in three and, in the planning drop estimate, left 3.55% on VDD and 9.41% on VSS, against 0.96% and 1.36% with the present landings (run record Top power grid, estimates on planning abstracts at 211 mW).
-The M9 straps (1.6 um wide) run north-south on an 8.64 um pitch for each net, VSS 4.32 um east of VDD.
+A second M8 set copies each of these straps 3.24 um south, with its vias to M7 and M9. It lies inside the landings of its own net, so it needs no more M7, and it halves the east-west resistance of the mesh.
+The M9 straps (2.0 um wide) run north-south on an 8.64 um pitch for each net, VSS 4.32 um east of VDD.
+The sign-off drop analysis draws each partition's whole current at one point of its pins.
+With 1.6 um M8 and M9 straps and one M8 set it read 2.27% on VSS, against 2.0%, and with both changes 1.52% (run record Whole sign-off runs on a clean rebuild).
 In its own area the top has M5 pairs and M6 straps under the M8 straps.
 
 The mesh is fed from 16 um bumps in a checkerboard of 21.6 um, so the bumps of each net are 43.2 um apart, and every bump is centred on an M9 strap of its own net.

@@ -204,3 +204,47 @@ own run (36.96 mW an engine, 12.94 mW the arbiter), where the run of 06:25 had
 only their Liberty views and read 1.62% on VSS. The drop analysis draws each
 partition's whole current at one point of its pins, so the worst nodes are those
 points, and the VSS rail, with 36 bumps against VDD's 50, drops most.
+
+Top power mesh for the partitions' current
+------------------------------------------
+
+The failing node is the point where the analysis draws a lane engine's
+36.96 mW, and the drop follows the VSS bump count (36 against 50) almost
+exactly. We ran the flow's own drop analysis on the routed top with the
+partitions' power set by instance, and halved one layer's resistance at a time:
+M9 took the worst node down by 23%, M8 by 20%, M6 by 9% and each via layer by
+under 2%. So the mesh's top layers set the figure, and we made two changes to
+them. M8 and M9 straps went from 1.6 um to 2.0 um, the widest that the rules
+allow, and every M8 strap got a copy 3.24 um to its south, with its vias to M7
+and M9, inside the landings of its own net. A second ``add_pdn_stripe`` on M8
+made no change to the database, since the generator keeps one set of straps a
+layer, so the copies are made in odb after the landings are cut.
+
+Each variant was rebuilt to GDS in a separate working copy and judged with
+``signoff run signoff/wateree.toml --only ir``, with the partitions' reports of
+their whole runs in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top mesh
+     - run
+     - VDD drop
+     - VSS drop
+   * - M8 and M9 1.6 um, one M8 set
+     - whole run of 09:30
+     - 1.62%
+     - 2.27% (fails)
+   * - M8 and M9 2.0 um, one M8 set
+     - ``--only ir`` at 10:22
+     - 1.43%
+     - 1.99%
+   * - M8 and M9 2.0 um, two M8 sets
+     - ``--only ir`` at 11:02
+     - 1.10%, 7.71 mV at u_le1
+     - 1.52%, 10.7 mV at u_le3
+
+A first ``--only ir`` run of the wider straps found no partition reports in its
+build folder, took the partitions at no power and read 0.77% and 1.45%. It is
+left out of the table. The routed top with both changes has 0 router violations
+and 6 more cells than before.
