@@ -8,7 +8,8 @@ Where the fix is a rule at the ports, it is stated in the Wateree-VLS interface,
 
 Runs named in code font are runs of the top-level testbench.
 The status column says open until every run that covers a row has been made and passed.
-"Bench" stands for the lane engine's sign-off run of 06:36, which ran the testbench on the RTL of the whole design, and whose bench check passed all 15 of its items, the twelve runs among them (run record Partition sign-off runs).
+"Bench" stands for the whole sign-off runs of the arbiter at 10:30 and of the lane engine at 11:02, which ran the testbench on the RTL of the whole design, and whose bench checks passed all 15 of their items, the twelve runs among them (run record Whole sign-off runs on a clean rebuild).
+"Models" stands for the run of both protocol models at commit fb7f00f, whose model files are unchanged since (run record Protocol models), and "reference model" for its 35 tests, which passed at 09:35 on commit 43e0c12.
 
 .. list-table::
    :header-rows: 1
@@ -23,22 +24,22 @@ The status column says open until every run that covers a row has been made and 
      - misses both throughput goals
      - DRR in 64-byte blocks on the wire, quantum of weight x 64 blocks, a QP at the head gains at least its next packet, weight 0 and MTU codes outside 1 to 5 make the record invalid
      - ``workload`` (weights 1 to 255), ``one_lane`` (weight 1, 66-block packets), ``errors`` (unconfigured QP, weight 0), reference model
-     - open: bench passes, reference model tests not recorded
+     - pass (bench, reference model)
    * - Deficit without bound: a lone QP on a starved VL gains a quantum at every return, and a 15-bit deficit wraps by the third
      - RTL re-spin
      - quantum added only when the deficit does not cover the next packet, bound of one quantum plus one packet
      - ``starvation`` (three rounds, then a weight 1:3 pair shares by weight), lane assertion on the bound, message model
-     - open: bench passes with its assertions, message model not recorded
+     - pass (bench with its assertions, models)
    * - Offer changed under its grant: a doorbell lands as the last 100 bytes are granted, the entry now offers 4,096 and the grant charges them, so 3,996 bytes are never described
      - data loss
      - offer frozen from loading to its outcome, grant charges the frozen length, offer tag ends the arbiter's mask
      - ``races`` (a second doorbell in each cycle from the first one's intake to past its grant), lane assertions on the slot, pipeline model
-     - open: bench passes with its assertions, pipeline model not recorded
+     - pass (bench with its assertions, models)
    * - Credits charged on payload: a 4,096-byte packet is 65 blocks on the wire, so charging 64 overruns the receiver by a block a packet
      - breaks the link's credit rule
      - header bytes in the doorbell, block count in the candidate and the descriptor, arbiter charges it
      - ``credits`` (64 blocks free: a 64-block packet goes, a 65-block packet waits), message model
-     - open: bench passes, message model not recorded
+     - pass (bench, models)
    * - Credits across a core reset alone: FCTBS restarts at 0 while the link's does not, the half-window test refuses every packet, and updates during the sweep are lost
      - breaks the link's credit rule
      - half-window test, ``rst_n`` only with the link's flow-control initialization (a retrain otherwise), ``cr_*`` taken from the first cycle after reset
@@ -48,7 +49,7 @@ The status column says open until every run that covers a row has been made and 
      - lost bytes, hung QP
      - every context read takes the newest copy, with its queued flag, enqueues update cached entries, pointer writes forwarded to refills
      - ``races`` (doorbells to one QP as it drains), pipeline model
-     - open: bench passes, pipeline model not recorded
+     - pass (bench, models)
    * - Write-back buffer overflow: every QP in one bank, every VL starved, refill reads always win the bank
      - corrupt contexts
      - write-backs first above a watermark, room for every outcome in flight above it. Every return writes the context back, since the pipeline model shows that a doorbell to the cached copy is lost otherwise
@@ -68,12 +69,12 @@ The status column says open until every run that covers a row has been made and 
      - misses the clock
      - two stages with eligibility registered, bypass for the VL granted last, SLVT for the cone only if placed timing needs it
      - placed timing of the arbiter at SS, ``workload`` at full rate
-     - open: +35.6 ps at SS after placement (run record Partition outlines and placed timing), and flat timing of the routed design meets at SS with 50.8 ps (run record Project checks on the routed databases), sign-off timing not recorded
+     - pass: setup slack of 65.6 ps at SS in the arbiter's whole sign-off runs of 09:06 and 10:30, and 51.9 ps in the flat timing of the whole design at 08:48 (run record Whole sign-off runs on a clean rebuild)
    * - Macro derate: the macros have a typical view only and need 10%, not 5%
      - fails the constraint check at every level
      - 10% early and late in every mode, 240 ps clock-to-output in budgets
      - early sign-off of every level in CI
-     - open: the sdc check passes in the lane engine's whole sign-off run of 06:02 (run record Partition sign-off runs), arbiter and top not recorded
+     - pass: the sdc check passes in the whole sign-off runs of all three levels (run record Whole sign-off runs on a clean rebuild)
    * - Ports take transfers after the reset pin falls: ``db_ready`` stays 1 for three or four edges and is random at power-up
      - breaks the reset rule
      - asynchronous-clear synchronizers outside scan gate the pin handshakes, ``set_max_delay`` from each reset pin
@@ -83,7 +84,7 @@ The status column says open until every run that covers a row has been made and 
      - floorplan re-spin
      - M5 tracks moved by half a pitch at every level, engine pins on M5 only, widths and origins on 4.32 um, heights odd multiples of 2.16 um
      - floorplan check in CI, pins on track in four orientations
-     - open: passes on both placed partitions (run record Partition outlines and placed timing), top not recorded
+     - pass: the floor plan check passes on all three placed levels, with 2,477 partition pins on the top's tracks, in the CI run of 11:48 on a clean checkout of commit 06b2319
    * - Pointer files not swept, and read-during-write and double errors undefined, so an unwritten entry can decode as a good pointer
      - minor
      - both files swept, same-cycle read returns the old value and the engine forwards, double error fatal until ``rst_n``
@@ -93,17 +94,17 @@ The status column says open until every run that covers a row has been made and 
      - minor
      - partition M6 straps on a 4.32 um pattern that reads the same in four orientations, every M8 strap laid over one of its own net, and M7 landings reaching the next straps of that net
      - grid and IR checks at the top
-     - open: planning estimate 0.96% VDD, 1.36% VSS against the top's 2.0% (run record Top power grid), sign-off not run
+     - pass: 1.10% on VDD and 1.52% on VSS against the top's 2.0%, with the partitions' current, in the top's whole sign-off run of 11:46 after the mesh was widened and given a second M8 set (run record Whole sign-off runs on a clean rebuild)
    * - Enqueue starved by pointer writes: see below
      - hang, VL15 blocked
      - engine pauses refill reads after an enqueue has waited 16 cycles, top parks doorbells per engine so VL15 passes a stalled engine
      - ``starvation`` (engine 0 with every QP in pointer file 0, new QPs appended and a VL15 doorbell behind them), pipeline model
-     - open: bench passes, pipeline model not recorded
+     - pass (bench, models)
    * - Refill overlaps an enqueue to the same QP: the sum is in flight, not among the sources of the newest copy, and the doorbell's bytes are lost
      - data loss
      - enqueues and refills in flight are part of the hazard check, and the later one stalls until the earlier has left
      - pipeline model with the collision, ``races``
-     - open: bench passes, pipeline model not recorded
+     - pass (bench, models)
    * - Byte count overflow: the 23-bit remaining count cannot hold what doorbells may post, and the outcome was undefined
      - data loss
      - outstanding bytes of a QP limited to 8,388,607, a doorbell that would pass it dropped whole and counted

@@ -239,3 +239,53 @@ command's figures.
      - 0
      - 0 DRC, 0 router
      - 3,625
+   * - whole sign-off on the extended testbench, SIGNOFF PASS (27 checks)
+     - VL arbiter
+     - 1769015
+     - SIGNOFF PASS
+     - +65.6
+     - 0
+     - +10.0
+     - 0
+     - 0 DRC, 0 router
+     - 3,625
+   * - whole sign-off on the extended testbench, SIGNOFF PASS (27 checks)
+     - lane engine
+     - 1769015
+     - SIGNOFF PASS
+     - +67.5
+     - 0
+     - +10.6
+     - 0
+     - 0 DRC, 0 router
+     - 4,630
+   * - top mesh with 2.0 um M8 and M9 straps, drop only (VSS 1.99%)
+     - top
+     - working copy of 1769015
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - 3 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 2,332 (with taps)
+   * - top mesh with a second M8 set, drop only (VSS 1.52%)
+     - top
+     - 080bf02
+     - views
+     - +43.4
+     - 0
+     - +16.7
+     - 3 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 2,332 (with taps)
+   * - whole sign-off on the new mesh, SIGNOFF PASS (29 checks)
+     - top
+     - 06b2319, partitions of 1769015
+     - SIGNOFF PASS
+     - +55.7
+     - 0
+     - +16.6
+     - 3 gcell edges over the adjusted capacity, all with free tracks
+     - 0 DRC, 0 router
+     - 2,191

@@ -248,3 +248,69 @@ A first ``--only ir`` run of the wider straps found no partition reports in its
 build folder, took the partitions at no power and read 0.77% and 1.45%. It is
 left out of the table. The routed top with both changes has 0 router violations
 and 6 more cells than before.
+
+Top on the new mesh, 11:46 to 12:21
+-----------------------------------
+
+Commit 06b2319, on the partitions whose whole runs of 10:30 and 11:02 passed.
+Every check that applies passed, so all three levels now have SIGNOFF PASS.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  equiv        6 of 6 items passed, 143 s
+   PASS  crossings    6 of 6 items passed, 175 s
+   PASS  grid         7 of 7 items passed, 266 s
+   PASS  parasitics   3 of 3 items passed, 318 s
+   PASS  electrical   13 of 13 items passed, 321 s
+   PASS  slack        42 of 42 items passed, 323 s
+   PASS  placement    4 of 4 items passed, 325 s
+   PASS  corners      11 of 11 items passed, 329 s
+   PASS  rtl          6 of 6 items passed, 371 s
+   PASS  bench        16 of 16 items passed, 446 s
+   PASS  constrained  19 of 19 items passed, 588 s
+   PASS  clocks       16 of 16 items passed, 588 s
+   PASS  exceptions   3 of 3 items passed, 589 s
+   PASS  sdc          21 of 21 items passed, 590 s
+   PASS  routing      6 of 6 items passed, 606 s
+   PASS  macros       15 of 15 items passed, 633 s
+   PASS  coverage     3 of 3 items passed, 633 s
+   PASS  gatesim      24 of 24 items passed, 662 s
+   PASS  power        4 of 4 items passed, 710 s
+   PASS  lvs          7 of 7 items passed, 862 s
+   PASS  ir           2 of 2 items passed, 924 s
+   PASS  mutants      2 of 2 items passed, 1522 s
+   PASS  drc          3 of 3 items passed, 2117 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+Items that bear on the layout and the function:
+
+.. code-block:: text
+
+   slack     setup/func/SS 0.055714 ns, db_valid to u_intake.u_skid.entry[0][40]
+   slack     hold/func/FF 0.016632 ns, u_apb.prdata[15] to u_apb.prdata[16]/SI
+   clocks    port_skew/func/SS/clk 0.0051415 ns (at most 0.0588); slew/func/TT 23.013 ps; latency 384 ps, skew 22.5 ps
+   ir        drop/VDD 1.1016 % (at most 2), 7.71 mV at u_le1; drop/VSS 1.5216 % (at most 2), 10.7 mV at u_le3
+   power     176.1 mW on the run test=workload,seed=1, mode func, corner TT
+   routing   0 of 17681 signal nets open; 0 violations; 0 shorts; 0 nets above M7
+   drc       ran 258 rules (165376 markers in 16 rules that stock blocks break too, not judged)
+   mutants   all 86.667 % (26 of 30 caught, 2 proved equivalent); control 100 % (20 of 20)
+   coverage  lines 99.655 % (1155 of 1159), branches 99.39 % (489 of 492)
+   levels    lane_engine: report.json says PASS; vl_arbiter: report.json says PASS
+   SIGNOFF PASS wateree: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack at SS fell from 68.6 ps to 55.7 ps with the new mesh, on the same
+input path. The markers in the 16 rules that stock blocks break too, which the
+command does not judge, went from 112,641 to 165,376; we did not look into which
+rules grew. The partitions' runs of 10:30 and 11:02 were made with the extended
+testbench (arbiter mutants 29 of 30 and 20 of 20, lane engine 27 of 30 and 17 of
+20), and their figures equal those of their earlier runs.
