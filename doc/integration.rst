@@ -112,7 +112,8 @@ The chip's own drop down to the bumps comes on top of that.
 The planning estimate of the block's power is 211 mW, from planning abstracts and the slow libraries at 10% input activity (run record Top power grid).
 The sign-off power check gives 37.0 mW for one lane engine and 12.9 mW for the arbiter at the workload's activity (run record Partition sign-off runs).
 
-.. note:: value from the first signed-off power run: total power at the workload's activity.
+At the workload's activity and the typical corner, the top's sign-off power check gives 176.1 mW for the whole block: 147.8 mW in the four lane engines, 12.9 mW in the arbiter, 10.8 mW in the attribute SRAMs and 4.5 mW in the top's own cells (whole sign-off run of the top at 11:46 on commit 06b2319).
+The SRAM figures are those of their Liberty views, so the total is an estimate.
 
 Scan
 ----
@@ -143,13 +144,11 @@ The chain lengths are those of the routed databases at commit 35a1c89 (run recor
 Known limitations
 -----------------
 
-The list will be completed as the runs report.
-
 * A core reset with the link up needs a link retrain.
 * The block cannot tell two messages of one QP apart, so the queue manager must keep one outstanding.
 * With ready QPs of an active lane on only some of the engines, one lane gets less than 0.8 descriptor a cycle, and two lanes split across engine pairs less than 1.0.
 * The SRAMs are the kit's abstract macros with a typical timing view only, so their timing is an estimate at every corner.
 * The kit has one set of extraction rules, so the parasitics are the same at every corner.
-* The block is not signed off yet, and every item still open stands in ``signoff/pending`` with its reason.
+* The static drop analysis draws each partition's current at one point of its pins, and the SRAMs' power comes from their Liberty views, so the drop figures are estimates.
 
-.. note:: value from the sign-off runs: every sign-off item still pending, with its figure.
+Every level passed its last whole sign-off run (SIGNOFF PASS: the arbiter at 10:30 and the lane engine at 11:02 on commit 1769015, the top at 11:46 on commit 06b2319), and no sign-off item is pending.

@@ -944,7 +944,8 @@ RTL freeze
 
 We froze the RTL at commit 1a89e39. Every level was built from it to GDS and through a whole sign-off run.
 Later changes to the function go as ECOs on the frozen databases, with the RTL change as a patch.
-The floorplan at the freeze gives these outlines (figures of the whole sign-off runs of 07:48 to 08:10 on commit f3274bc, and of the top's run record):
+The top's power mesh was strengthened after the freeze, which changed no outline and no RTL.
+The floorplan gives these outlines (figures of the whole sign-off runs of the arbiter and the lane engine at 10:30 and 11:02 on commit 1769015, and of the top at 11:46 on commit 06b2319):
 
 .. list-table::
    :header-rows: 1
