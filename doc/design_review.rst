@@ -69,7 +69,7 @@ The status column says open until every run that covers a row has been made and 
      - misses the clock
      - two stages with eligibility registered, bypass for the VL granted last, SLVT for the cone only if placed timing needs it
      - placed timing of the arbiter at SS, ``workload`` at full rate
-     - pass: setup slack of 65.6 ps at SS in the arbiter's whole sign-off runs of 09:06 and 10:30, and 51.9 ps in the flat timing of the whole design at 08:48 (run record Whole sign-off runs on a clean rebuild)
+     - pass: setup slack of 65.6 ps at SS in the arbiter's whole sign-off runs of 09:06 and 10:30, and 39.3 ps in the flat timing of the whole design at 12:22 on commit 06b2319 (run record Whole sign-off runs on a clean rebuild)
    * - Macro derate: the macros have a typical view only and need 10%, not 5%
      - fails the constraint check at every level
      - 10% early and late in every mode, 240 ps clock-to-output in budgets

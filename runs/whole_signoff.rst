@@ -314,3 +314,28 @@ command does not judge, went from 112,641 to 165,376; we did not look into which
 rules grew. The partitions' runs of 10:30 and 11:02 were made with the extended
 testbench (arbiter mutants 29 of 30 and 20 of 20, lane engine 27 of 30 and 17 of
 20), and their figures equal those of their earlier runs.
+
+Project checks on the final databases
+-------------------------------------
+
+``make -k checks`` ran from 12:22 to 12:40 on the databases of commit 06b2319
+(the partitions unchanged since e4ebe44). Every line passed:
+
+.. code-block:: text
+
+   PASS slvt wateree layout: 3.7% SLVT of 15750 cells (RVT 14342, LVT 831, SLVT 577; limit 35%)
+   PASS scan flush wateree scan_in[0] -> scan_out[0]: 2500 flops, non-inverting, 2 lockup latches, 65 bits compared
+   PASS scan flush wateree scan_apb_in -> scan_apb_out: 88 flops, non-inverting, 0 lockup latches, 2477 bits compared
+   PASS xprop reset: db_ready and desc_valid 0 in all 34 samples during reset
+   PASS flat timing func slow setup: WNS 39.3 ps, TNS 0.0 ps (extracted parasitics)
+   PASS flat timing func fast hold: WNS 10.9 ps, TNS 0.0 ps (extracted parasitics)
+   PASS flat timing shift slow setup: WNS 883.2 ps, TNS 0.0 ps (extracted parasitics)
+   PASS flat timing shift fast hold: WNS 10.9 ps, TNS 0.0 ps (extracted parasitics)
+   FIGURE clock wateree slow clk: 240 port registers, late latency 400.3 to 415.0 ps (mean 406.0), skew 14.7 ps
+
+All 15 chains of the three levels flushed, and the SLVT share is 0.0% in both
+partitions. Flat setup at SS fell from 51.9 ps (run of 08:48 on the old mesh) to
+39.3 ps, in line with the top's own 12.9 ps loss; flat hold did not move.
+
+``make -k checks-negative`` then ran at 12:40: the bad case of each of the five
+checks failed as expected.
