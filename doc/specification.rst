@@ -812,7 +812,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification, independently of the RTL, in twelve runs planned at about 15 s in all.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46.
 
 .. list-table::
    :header-rows: 1
@@ -866,6 +866,15 @@ The self-checking testbench is written from the specification, independently of 
    * - sign-off
      - everything else, at every level
      - ``signoff``
+
+The testbench has these known limits:
+
+* Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives. By our reading of the RTL, every use of that register is gated by flags that are 0 in reset and in the first cycle after it, so no port differs, but the sign-off command did not prove it equivalent.
+* Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
+* Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
+* The table sweeps use VLs 0 to 3 only, so a table VL bit 2 stuck at 0 is not reached by them, and decoy entries that are usable but name VLs with no offers are not swept.
+* The lone engine-lane case of ``arbitration`` expects a packet at least every 6 cycles, which holds for the planned 5-cycle loop; a design at the 6-cycle bound of the interface could fail it.
+* The ``arbitration`` run takes about 131,000 cycles against the testbench's watchdog of 150,000.
 
 Protocol models
 ~~~~~~~~~~~~~~~
