@@ -35,7 +35,7 @@ Still open or unchecked:
 - `make signoff` has not been run end to end as one command. Its steps were run one at a time on this commit's sources: every level rebuilt from an empty build folder, then the three whole runs and `make checks`.
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
 - The GDS files are not byte for byte reproducible, because the writer stamps the time.
-- CI (`.ci/run` on a clean checkout) passed its 11 steps in 33 minutes on 7 cores, against an aim of 20.
+- CI (`.ci/run` on a clean checkout with an empty HOME) passed its 11 steps in 22 minutes on 15 cores at commit 08f4e91, against an aim of 20.
 
 The RTL is frozen at commit 1a89e39 (the specification's section RTL freeze), and every later change has been to the testbench, the top's power mesh, the project's checks and the records.
 
