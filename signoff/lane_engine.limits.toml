@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE AT RTL FREEZE
+# 194.40 x 71.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 13857.0

@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE AT RTL FREEZE
+# 151.20 x 41.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 6205.3

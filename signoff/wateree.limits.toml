@@ -82,3 +82,9 @@ min = 1.0
 [[goal]]
 figure = "bench_desc_per_cycle_one_lane"
 min = 0.6666
+
+# OUTLINE AT RTL FREEZE
+# 416.88 x 200.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 83743.0
