@@ -34,7 +34,12 @@ signoff-vl_arbiter: vl_arbiter-final
 signoff-wateree: wateree-final
 	signoff run signoff/wateree.toml
 
-# Every level from its sources to GDS, then every whole run and the project's own checks
-signoff: lane_engine-final vl_arbiter-final wateree-final
-	scripts/signoff_all.sh
+# Every level from its sources to GDS, then every whole run and the project's own checks.
+# The top is made by a second make, since its partition views are found when make reads the
+# makefiles, and from an empty build folder it would otherwise take the stand-in abstracts.
+SIGNOFF_FLAGS ?= --record
+signoff:
+	$(MAKE) -j 2 lane_engine-views vl_arbiter-views
+	$(MAKE) wateree-views
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh
 -include scripts/checks.mk
