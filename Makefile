@@ -16,6 +16,6 @@ help:
 	@echo "make NAME-detail       a partition through repair and detailed placement"
 	@echo "make NAME-equiv        the placed netlist of a partition against its RTL"
 	@echo "make prefetch-sweep    lane engine cell counts at PREFETCH_DEPTH 1 to 4"
-	@echo "make pictures          layout pictures of the placed partitions in runs/"
+	@echo "make pictures          layout pictures of every level in runs/  "
 	@echo "make ci-flow           the lane engine through global placement and its checks"
 	@echo "make ci-equiv          its netlist against the RTL"

@@ -26,6 +26,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+PICTURE_SCRIPTS = flow/common/picture.tcl flow/common/picture_view.tcl
 FLOOR_PLAN_SCRIPTS = $(addprefix flow/common/,load.tcl plan.tcl macros.tcl tracks.tcl power.tcl run_floorplan.tcl)
 
 define partition_rules
@@ -95,8 +96,8 @@ $(1)-check-negative: build/$(1)/3_place.odb
 	@echo "check fails on faulty constraints, as it must"
 
 # PICTURE
-runs/$(1)_placed.png: build/$(1)/5_detail.odb
-	@PICTURE_DEF=build/$(1)/5_detail.def PICTURE_PNG=$$@ $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/picture.log)
+runs/$(1)_placed.png: build/$(1)/5_detail.odb $(PICTURE_SCRIPTS)
+	@PICTURE_DEF=build/$(1)/5_detail.def PICTURE_PNG=$$@ PICTURE_WIDTH=1000 $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/picture.log)
 $(1)-picture: runs/$(1)_placed.png
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
@@ -110,7 +111,7 @@ build/synth/wateree/synth.v: build/synth/wateree/stamp
 
 .PHONY: synth pictures prefetch-sweep ci-flow
 synth: build/synth/wateree/synth.v build/lane_engine/synth/synth.v build/vl_arbiter/synth/synth.v
-pictures: runs/lane_engine_placed.png runs/vl_arbiter_placed.png
+pictures: $(foreach level,lane_engine vl_arbiter wateree,runs/$(level)_placed.png runs/$(level)_routed.png)
 
 # PREFETCH DEPTH
 # The lane engine at each legal depth, synthesis only
@@ -258,8 +259,8 @@ $(1)-final-timing: build/$(1)/final/$(1).odb
 	done
 
 # Picture of the routed layout
-runs/$(1)_routed.png: build/$(1)/final/$(1).def
-	@PICTURE_DEF=$$< PICTURE_PNG=$$@ $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/final/picture.log)
+runs/$(1)_routed.png: build/$(1)/final/$(1).def $(PICTURE_SCRIPTS)
+	@PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=1000 $$($(1)_ENV) $$(call picture,flow/common/picture.tcl,build/$(1)/final/picture.log)
 
 .PHONY: $(1)-repair $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-views $(1)-routed-picture
 $(1)-repair: build/$(1)/7_repair.odb

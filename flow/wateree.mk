@@ -195,12 +195,12 @@ wateree-flat-timing: $(FLAT_TOP_DIR)/summary.txt
 wateree-routed-picture: runs/wateree_routed.png
 handoff: lane_engine-views vl_arbiter-views wateree-views
 
-runs/wateree_routed.png: $(WATEREE_BUILD)/5_eco.odb flow/wateree/picture.tcl
-	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/5_eco.def PICTURE_PNG=$@ \
+runs/wateree_routed.png: $(WATEREE_BUILD)/final/wateree.def flow/wateree/picture.tcl flow/common/picture_view.tcl
+	$(WATEREE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 		$(call picture,flow/wateree/picture.tcl,$(WATEREE_BUILD)/picture_routed.log)
 
-runs/wateree_placed.png: $(WATEREE_BUILD)/2_place.odb flow/wateree/picture.tcl
-	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/2_place.def PICTURE_PNG=$@ \
+runs/wateree_placed.png: $(WATEREE_BUILD)/2_place.odb flow/wateree/picture.tcl flow/common/picture_view.tcl
+	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/2_place.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 		$(call picture,flow/wateree/picture.tcl,$(WATEREE_BUILD)/picture.log)
 
 .PHONY: wateree-abstracts wateree-floorplan wateree-place wateree-cts wateree-picture wateree-route wateree-ir
