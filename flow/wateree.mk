@@ -230,6 +230,9 @@ check-floorplan: build/lane_engine/3_place.odb build/vl_arbiter/3_place.odb $(WA
 # left unmirrored and a signal wire on M8: each must fail, and the check must
 # exit non-zero.
 NEGATIVE_CASE = tests/cases/floorplan_bad
+# The outline case is a lane engine 77.76 um tall, checked against the
+# specification and against a copy of its table without the height column.
+OUTLINE_CASE = tests/cases/floorplan_outline
 check-floorplan-negative:
 	@mkdir -p $(WATEREE_BUILD)
 	@if $(CHECK_ENV) CHECK_LEVEL=wateree CHECK_DEF=$(NEGATIVE_CASE)/top.def \
@@ -241,3 +244,14 @@ check-floorplan-negative:
 	@grep -q "^FAIL macro_orientation: .*u_attr_sram1 R0" $(WATEREE_BUILD)/check_negative.log
 	@grep -q "^FAIL layers: .*signal wire on M8" $(WATEREE_BUILD)/check_negative.log
 	@echo "bad case refused on the off-track pin, the unmirrored SRAM and the M8 signal wire, as expected"
+	@if $(CHECK_ENV) CHECK_LEVEL=lane_engine CHECK_DEF=$(OUTLINE_CASE)/lane_engine.def \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(WATEREE_BUILD)/check_outline_negative.log 2>&1; then \
+		echo "the floor plan check passed a lane engine 6.48 um too tall"; exit 1; fi
+	@grep -E "^(PASS|FAIL) outline" $(WATEREE_BUILD)/check_outline_negative.log
+	@grep -q "^FAIL outline_freeze: 194.400 x 77.760 um, RTL freeze 194.40 x 71.28" $(WATEREE_BUILD)/check_outline_negative.log
+	@if $(CHECK_ENV) CHECK_LEVEL=lane_engine CHECK_DEF=$(OUTLINE_CASE)/lane_engine.def CHECK_SPEC=$(OUTLINE_CASE)/specification.rst \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(WATEREE_BUILD)/check_table_negative.log 2>&1; then \
+		echo "the floor plan check passed without a height in the outline table"; exit 1; fi
+	@grep -E "^FAIL outline_freeze" $(WATEREE_BUILD)/check_table_negative.log
+	@grep -q "^FAIL outline_freeze: specification table unreadable: .*lacks" $(WATEREE_BUILD)/check_table_negative.log
+	@echo "wrong outline and unreadable outline table refused, as expected"

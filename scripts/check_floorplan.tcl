@@ -136,6 +136,58 @@ if {$level ne "wateree"} {
 }
 result outline $ok "[um $die_w] x [um $die_h] um, plan [format %.3f $plan_w] x [format %.3f $plan_h]"
 
+# OUTLINE AT RTL FREEZE
+# Width and height of each level from the table in the specification's
+# section RTL freeze. A table that can't be read fails the item.
+proc freeze_outline {file level} {
+  if {![file readable $file]} { return [list 0 "cannot read $file"] }
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set start [lsearch -exact $lines "RTL freeze"]
+  if {$start < 0 || ![regexp {^-{3,}$} [lindex $lines $start+1]]} { return [list 0 "no section RTL freeze"] }
+  set rows {}
+  set in_table 0
+  foreach line [lrange $lines $start+2 end] {
+    if {[regexp {^[-=~^]{3,}$} $line]} break
+    if {[regexp {^\.\. list-table::} $line]} { set in_table 1; continue }
+    if {!$in_table} continue
+    if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+      lappend rows [list [string trim $cell]]
+    } elseif {[regexp {^\s+- (.*)$} $line -> cell] && [llength $rows] > 0} {
+      lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
+    } elseif {[llength $rows] > 0 && ![regexp {^\s} $line] && $line ne ""} {
+      break
+    }
+  }
+  if {[llength $rows] < 2} { return [list 0 "no outline table in section RTL freeze"] }
+  set header [lindex $rows 0]
+  set width_column [lsearch -exact $header "width (um)"]
+  set height_column [lsearch -exact $header "height (um)"]
+  if {[lindex $header 0] ne "level" || $width_column < 0 || $height_column < 0} {
+    return [list 0 "table header [join $header {, }] lacks level, width (um) or height (um)"]
+  }
+  foreach row [lrange $rows 1 end] {
+    if {![regexp "^``$level``" [lindex $row 0]]} continue
+    set width [lindex $row $width_column]
+    set height [lindex $row $height_column]
+    if {![string is double -strict $width] || ![string is double -strict $height]} {
+      return [list 0 "row $level has width '$width' and height '$height'"]
+    }
+    return [list 1 $width $height]
+  }
+  return [list 0 "no row for $level"]
+}
+set spec [expr {[info exists ::env(CHECK_SPEC)] ? $::env(CHECK_SPEC) : "$root/doc/specification.rst"}]
+set frozen [freeze_outline $spec $level]
+if {[lindex $frozen 0]} {
+  lassign $frozen -> spec_w spec_h
+  result outline_freeze [expr {$die_w == [dbu $spec_w] && $die_h == [dbu $spec_h]}] \
+    "[um $die_w] x [um $die_h] um, RTL freeze $spec_w x $spec_h"
+} else {
+  result outline_freeze 0 "specification table unreadable: [lindex $frozen 1]"
+}
+
 # UTILIZATION
 # Cells and macros inside the outline over its area. At the top the outline
 # is the die less the partitions.
