@@ -30,5 +30,14 @@ set_propagated_clock [all_clocks]
 # TIMING VIEW
 file mkdir $build/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+set bare "setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]"
+
+# BUDGET CONDITION
+# Without a driver the inputs switch with an ideal edge, and at the 0 ps minimum input delay the
+# arbiter's candidate inputs then read up to 17 ps short of hold, which sign-off, with the budget's
+# driver, never sees. The figures and the hand-off SDC are therefore taken from the full functional
+# constraints, read again once the model is written.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 if {$corner eq "ss"} { write_sdc $build/views/$design.sdc }
-puts "view $corner: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]"
+puts "view $corner: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]] with the budget's drivers; $bare with ideal inputs"
