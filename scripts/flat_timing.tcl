@@ -114,4 +114,11 @@ foreach {check kind} {setup max hold min} {
       -format full_clock_expanded -fields {fanout cap slew} -digits 1
   }
 }
+
+# PATH CLASSES
+# Worst path of each class across the levels, for the hand-off's comparison with the views
+if {[info exists ::env(FLAT_CLASSES)]} {
+  source scripts/path_classes.tcl
+  report_path_classes $::env(FLAT_CLASSES) "flat $mode $corner"
+}
 exit $failed
