@@ -166,7 +166,7 @@ FLAT_SPEF_fast = ff
 FLAT_PARTITION_FILES = $(foreach level,lane_engine vl_arbiter,build/$(level)/final/$(level).v \
 	build/$(level)/views/$(level)_ss.spef build/$(level)/views/$(level)_ff.spef)
 $(FLAT_TOP_DIR)/stamp: $(WATEREE_BUILD)/final/wateree.spef FORCE
-	$(call stamp,$< $(WATEREE_BUILD)/final/wateree.v $(FLAT_PARTITION_FILES) scripts/flat_timing.tcl \
+	$(call stamp,$< $(WATEREE_BUILD)/final/wateree.v $(FLAT_PARTITION_FILES) scripts/flat_timing.tcl scripts/path_classes.tcl \
 		$(call sdc_files,wateree,func) constraints/wateree_shift.sdc)
 $(FLAT_TOP_DIR)/summary.txt: $(FLAT_TOP_DIR)/stamp
 	@mkdir -p $(@D)
@@ -176,6 +176,7 @@ $(FLAT_TOP_DIR)/summary.txt: $(FLAT_TOP_DIR)/stamp
 		FLAT_NETLISTS="$(WATEREE_BUILD)/final/wateree.v build/lane_engine/final/lane_engine.v build/vl_arbiter/final/vl_arbiter.v" \
 		FLAT_SPEF_TOP=$(WATEREE_BUILD)/final/wateree.spef FLAT_SPEF_lane_engine=build/lane_engine/views/lane_engine_$$spef.spef \
 		FLAT_SPEF_vl_arbiter=build/vl_arbiter/views/vl_arbiter_$$spef.spef FLAT_SDC=constraints/wateree_$$mode.sdc \
+		FLAT_CLASSES=$(@D)/classes_$${mode}_$$corner.rpt \
 		$(call pnr,scripts/flat_timing.tcl,$(@D)/$${mode}_$$corner.log) || true; \
 	done; done
 	@for run in func_slow func_fast shift_slow shift_fast; do \
@@ -193,7 +194,6 @@ wateree-timing: $(WATEREE_BUILD)/reports/timing.txt
 wateree-views: $(WATEREE_VIEWS_DIR)/stamp
 wateree-flat-timing: $(FLAT_TOP_DIR)/summary.txt
 wateree-routed-picture: runs/wateree_routed.png
-handoff: lane_engine-views vl_arbiter-views wateree-views
 
 runs/wateree_routed.png: $(WATEREE_BUILD)/5_eco.odb flow/wateree/picture.tcl
 	$(WATEREE_ENV) PICTURE_DEF=$(WATEREE_BUILD)/5_eco.def PICTURE_PNG=$@ \
@@ -241,3 +241,81 @@ check-floorplan-negative:
 	@grep -q "^FAIL macro_orientation: .*u_attr_sram1 R0" $(WATEREE_BUILD)/check_negative.log
 	@grep -q "^FAIL layers: .*signal wire on M8" $(WATEREE_BUILD)/check_negative.log
 	@echo "bad case refused on the off-track pin, the unmirrored SRAM and the M8 signal wire, as expected"
+
+# HAND-OFF FOLDER
+# One folder that chip integration takes as it is: the views of every level, the
+# top's SDC of both modes, the partitions' budgets, pin orders, the flat timing
+# reports with the views' figures beside them, and a manifest
+HANDOFF = build/handoff
+HANDOFF_CELL_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_PARTS = $(HANDOFF)/pins/stamp $(HANDOFF)/budgets/stamp $(HANDOFF)/timing/classes.txt $(HANDOFF)/gds/hierarchy.txt
+
+.PHONY: handoff handoff-gather
+handoff: lane_engine-views vl_arbiter-views wateree-views
+	@$(MAKE) --no-print-directory handoff-gather
+handoff-gather: $(HANDOFF_PARTS)
+	@sh scripts/handoff_gather.sh $(HANDOFF)
+
+# Pin orders, from each level's final DEF
+partition_pins = @PIN_LEFS="$(HANDOFF_CELL_LEFS) $(call macro_lefs,$($(1)_MACROS))" PIN_DEF=build/$(1)/final/$(1).def \
+	PIN_OUT=$(@D)/$(1)_pins.csv $(OPENROAD) -no_init -no_splash -exit scripts/pin_order.tcl > $(@D)/$(1).log 2>&1 \
+	|| { tail $(@D)/$(1).log; exit 1; }; grep "^pin order" $(@D)/$(1).log
+$(HANDOFF)/pins/stamp: build/lane_engine/final/lane_engine.def build/vl_arbiter/final/vl_arbiter.def \
+		$(WATEREE_BUILD)/final/wateree.def scripts/pin_order.tcl
+	@mkdir -p $(@D)
+	$(call partition_pins,lane_engine)
+	$(call partition_pins,vl_arbiter)
+	@PIN_LEFS="$(HANDOFF_CELL_LEFS) $(call macro_lefs,$(wateree_MACROS)) $(LANE_ENGINE_LEF) $(VL_ARBITER_LEF)" \
+		PIN_DEF=$(WATEREE_BUILD)/final/wateree.def PIN_OUT=$(@D)/wateree_pins.csv PIN_FACING=$(@D)/wateree_facing.csv \
+		$(OPENROAD) -no_init -no_splash -exit scripts/pin_order.tcl > $(@D)/wateree.log 2>&1 || { tail $(@D)/wateree.log; exit 1; }
+	@grep "^pin order" $(@D)/wateree.log
+	@touch $@
+
+# Port budgets of each partition as SDC, both modes, and their table
+partition_budgets = @for mode in func shift; do \
+	BUDGET_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS))" BUDGET_LIBS="$(SLOW_LIBS) $(call macro_libs,$($(1)_MACROS))" \
+	BUDGET_ODB=build/$(1)/final/$(1).odb BUDGET_SPEF=build/$(1)/final/$(1)_ss.spef \
+	BUDGET_SDC=constraints/$(1)_$$mode.sdc BUDGET_OUT=$(@D)/$(1)_$$mode.sdc BUDGET_MODE=$$mode \
+	$(call pnr,scripts/budget_sdc.tcl,$(@D)/$(1)_$$mode.log) || { tail $(@D)/$(1)_$$mode.log; exit 1; }; \
+	grep "^budget" $(@D)/$(1)_$$mode.log; done
+$(HANDOFF)/budgets/stamp: build/lane_engine/views/lane_engine_ss.lib build/vl_arbiter/views/vl_arbiter_ss.lib \
+		$(foreach level,lane_engine vl_arbiter,$(call sdc_files,$(level),func) constraints/$(level)_shift.sdc signoff/$(level).toml) \
+		scripts/budget_sdc.tcl scripts/handoff_budgets.py
+	@mkdir -p $(@D)
+	$(call partition_budgets,lane_engine)
+	$(call partition_budgets,vl_arbiter)
+	@$(PYTHON) scripts/handoff_budgets.py --level lane_engine --level vl_arbiter --views 'build/{level}/views' \
+		--commit $$(git rev-parse --short HEAD) $(foreach log,lane_engine_func vl_arbiter_func,--budget-log $(@D)/$(log).log) \
+		--out $(@D)/budgets.rst
+	@touch $@
+
+# Worst path of each class on the views and in flat timing, both modes at the slow and fast corners
+HANDOFF_TIMING_RUNS = func_SS func_FF shift_SS shift_FF
+$(HANDOFF)/timing/views.txt: $(WATEREE_VIEWS_DIR)/stamp flow/wateree/path_classes.tcl scripts/path_classes.tcl
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for run in $(HANDOFF_TIMING_RUNS); do \
+		$(WATEREE_ENV) WATEREE_MODE=$${run%_*} WATEREE_CORNER=$${run#*_} CLASS_REPORT=$(@D)/views_$$run.rpt \
+			$(call pnr,flow/wateree/path_classes.tcl,$(@D)/views_$$run.log); \
+		grep "^class" $(@D)/views_$$run.log >> $@.new || { tail $(@D)/views_$$run.log; exit 1; }; \
+	done
+	@mv $@.new $@
+$(HANDOFF)/timing/flat.txt: $(FLAT_TOP_DIR)/summary.txt
+	@mkdir -p $(@D)
+	@for run in func_slow func_fast shift_slow shift_fast; do \
+		cp $(FLAT_TOP_DIR)/classes_$$run.rpt $(@D)/flat_$$run.rpt; \
+		grep -E "^(PASS|FAIL|note)" $(FLAT_TOP_DIR)/$$run.log > $(@D)/flat_$$run.txt; \
+		grep "^class" $(FLAT_TOP_DIR)/$$run.log || { echo "no path classes in $(FLAT_TOP_DIR)/$$run.log"; exit 1; }; \
+	done > $@
+	@cp $(FLAT_TOP_DIR)/summary.txt $(@D)/flat_summary.txt
+$(HANDOFF)/timing/classes.txt: $(HANDOFF)/timing/views.txt $(HANDOFF)/timing/flat.txt scripts/class_table.py
+	@$(PYTHON) scripts/class_table.py $(HANDOFF)/timing/views.txt $(HANDOFF)/timing/flat.txt $@ > /dev/null
+	@cat $@
+
+# The merged top GDS must hold the partitions as references to their own cells
+$(HANDOFF)/gds/hierarchy.txt: $(WATEREE_BUILD)/final/wateree.gds build/lane_engine/final/lane_engine.gds \
+		build/vl_arbiter/final/vl_arbiter.gds scripts/gds_hierarchy.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/gds_hierarchy.py --gds $< --top wateree --out $@ \
+		--partition lane_engine=4=build/lane_engine/final/lane_engine.gds \
+		--partition vl_arbiter=1=build/vl_arbiter/final/vl_arbiter.gds

@@ -1,0 +1,35 @@
+#!/bin/sh
+# Gathers the views of every level into the hand-off folder and writes its
+# manifest: every file with its size, checksum and the commit of the sources
+set -e
+folder=${1:?hand-off folder}
+mkdir -p $folder/gds $folder/lef $folder/lib $folder/netlist $folder/spef $folder/sdc
+
+# LAYOUT
+cp -p build/wateree/views/wateree.gds $folder/gds/
+for level in lane_engine vl_arbiter; do
+    cp -p build/$level/final/$level.gds $folder/gds/
+done
+
+# VIEWS
+for level in wateree lane_engine vl_arbiter; do
+    cp -p build/$level/views/$level.lef $folder/lef/
+    cp -p build/$level/views/$level.v $folder/netlist/
+    for corner in ss tt ff; do
+        cp -p build/$level/views/${level}_$corner.lib $folder/lib/
+        cp -p build/$level/views/${level}_$corner.spef $folder/spef/
+    done
+done
+cp -p build/wateree/views/wateree_func.sdc build/wateree/views/wateree_shift.sdc $folder/sdc/
+
+# MANIFEST
+commit=$(git rev-parse HEAD)
+git diff --quiet HEAD -- || commit="$commit with uncommitted changes"
+{
+    echo "commit $commit"
+    echo "size_bytes sha256 file"
+    (cd $folder && find . -type f ! -name MANIFEST.txt ! -name stamp | sed 's#^\./##' | sort | while read file; do
+        echo "$(stat -c %s "$file") $(sha256sum "$file" | cut -c1-16) $file"
+    done)
+} > $folder/MANIFEST.txt
+echo "handoff: $(($(wc -l < $folder/MANIFEST.txt) - 2)) files in $folder, commit $commit"
