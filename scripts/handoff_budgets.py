@@ -95,7 +95,7 @@ for level in args.level:
         ("input", f"{receiver:.0f} from the pin", f"{func['input_budget']:.0f}",
          f"sender {sender:.0f} and channel {channel:.0f}"),
         ("``scan_out``, launched on the falling edge", f"{period / 2 - func['scan_output_budget'] - setup_uncertainty:.0f} to the pin",
-         f"{func['scan_output_budget']:.0f}", "the next chain's lockup latch or flop"),
+         f"{func['scan_output_budget']:.0f}", "the top's next flop of the chain"),
     ]
     for row in rows:
         out.append("   * - " + row[0])
