@@ -1,154 +1,293 @@
 Wateree-VLS integration notes
 =============================
 
-Wateree-VLS is the QP-to-VL transmit scheduler of one port of the host channel adapter, so the chip holds two copies.
-Each copy is a hard block in ASAP7 for 850 MHz, 416.88 x 200.88 um, with its power on M8 and M9.
-Its ports, formats, registers and resets are given in the Wateree-VLS interface, and its design in the Wateree-VLS specification.
-These notes give what the chip needs to place, connect and time the block.
+Wateree-VLS is the QP-to-VL transmit scheduler of one port of the host channel adapter, so the chip holds two copies,
+one for each 400 Gb/s port. Each copy is a hard block in ASAP7 for 850 MHz, 416.88 x 200.88 um, with signals up to M7
+and its supply on M8 and M9. Its ports, formats, registers and resets are given in the Wateree-VLS interface, and its
+design in the Wateree-VLS specification. These notes give what the chip needs to place, connect and time the block.
 
-Views
------
+Hand-off folder
+---------------
 
-``make handoff`` builds the views of the top in ``build/wateree/views`` and those of each partition in ``build/lane_engine/views`` and ``build/vl_arbiter/views``.
+``make handoff`` writes the views of every level and gathers them, with the figures below, into ``build/handoff``.
+Its ``MANIFEST.txt`` lists every file with its size and checksum and the commit it was built from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 82
 
-   * - view
+   * - folder
      - contents
-   * - GDS
-     - the whole block, merged with the kit's cells, the macros and the partitions' own GDS
-   * - LEF
-     - abstract with outline, pins and the occupied layers (M1 to M7) as obstructions, and supply pins on M9
-   * - Liberty
-     - timing models at the kit's slow (SS, 0.63 V, 100 C), typical and fast corners, from the ``func`` constraints and without the ports' driving cell
-   * - netlist
-     - Verilog of the top, with the partitions as instances, and each partition's own
-   * - SPEF
-     - the top's parasitics, and each partition's at each corner
-   * - SDC
-     - ``wateree_func.sdc`` and ``wateree_shift.sdc``, as used for sign-off
+   * - ``gds``
+     - the whole block (``wateree.gds``), in which the four lane engines and the arbiter are references to the cells of
+       their own GDS, also given (``lane_engine.gds``, ``vl_arbiter.gds``); ``hierarchy.txt`` is the check of this
+   * - ``lef``
+     - the block's abstract, with outline, pins and the occupied layers (M1 to M7) as obstructions and its supply
+       pins on M9, and each partition's
+   * - ``lib``
+     - timing models of every level at the kit's SS (0.63 V, 100 C), TT and FF corners, written without the ports'
+       driving cell
+   * - ``netlist``, ``spef``
+     - routed Verilog of every level, the top's with the partitions as instances, and each level's parasitics
+   * - ``sdc``
+     - ``wateree_func.sdc`` and ``wateree_shift.sdc``, as the block's own timing read them
+   * - ``budgets``
+     - port budgets of the lane engine (one set for all four positions) and the arbiter, as SDC of both modes and as a
+       table with their derivation and each partition's clock insertion
+   * - ``pins``
+     - every port of every level with its edge, layer, position and order along the edge, and the partition pins
+       that face each other at the top, side by side
+   * - ``timing``
+     - flat timing of all levels with extracted parasitics, both modes at the slow and fast corners, with the worst
+       path of each class, and the same classes read on the views (``classes.txt``)
 
-The macros have a typical view only and are derated by 10% at every corner, so the block's Liberty figures that pass through them are estimates.
-The kit has one set of extraction rules, so the top's parasitics are the same file under each corner's name.
+The only file the chip needs for placement and routing is ``lef/wateree.lef``, and for timing ``lib/wateree_*.lib``.
+The partitions' files are given so that the block can be timed flat.
 
-Pins
-----
+Outline and pins
+----------------
+
+The block is a rectangle with the long side east-west. Every signal pin is on its edge, in these groups (the order
+inside each group is in ``pins/wateree_pins.csv``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 52 32
+   :widths: 14 30 8 28 20
 
    * - edge
      - ports
+     - layer
+     - span
      - faces
-   * - west, within the middle row (y from 73.44 to 127.44 um), M6
-     - ``db_*``
+   * - west
+     - ``db_*`` (66)
+     - M6
+     - y 98.45 to 112.14 um
      - host queue manager
-   * - east, within the middle row, M6
-     - ``desc_*``, ``cr_*``
+   * - east
+     - ``desc_*`` (66), then ``cr_*`` (17) to the north
+     - M6
+     - y 93.46 to 107.54 um
      - packet builder, link layer
-   * - south, under the west column (x up to 21.1 um)
-     - ``apb_*`` (with ``apb_pclk`` and ``apb_presetn``), ``scan_*``, ``rst_n``
-     - configuration bus, test controller, reset controller
-   * - south, at x = 218.2 um (the centre of the gap between the south engines), M5
+   * - south
+     - ``scan_*`` (24), ``rst_n``, ``apb_*`` with ``apb_pclk`` and ``apb_presetn`` (83)
+     - M5
+     - x 0.79 to 21.05 um
+     - test controller, reset controller, configuration bus
+   * - south
      - ``clk``
+     - M5
+     - x 218.18 um
      - clock generator
 
-Within each region the pin placer sets the order, so the hand-off LEF gives every pin's position.
-
-Each ``clk`` port group is timed against budgets that give the outside its share of the cycle: 530 ps for ``db_*`` and 470 ps for ``desc_*``, both in and out, and 590 ps in for ``cr_*``.
-``apb_*`` has 4.0 ns in and out, and in ``shift`` every port has 4.0 ns at 100 MHz.
-The block's ports were timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load, and the chip's wiring to them must stay within those budgets.
-
-Clocks and resets
------------------
-
-``clk`` runs at 850 MHz in ``func`` and 100 MHz in ``shift``, and ``apb_pclk`` at 100 MHz, asynchronous to ``clk``.
-The block balances its own tree, so the chip delivers ``clk`` to the one pin at the south edge.
-
-Both resets are asynchronous at the pins and synchronized inside, so the chip may drive them from any clean level source.
-Each must be held for its minimum length, given in the Wateree-VLS interface, section Resets.
-
-``rst_n`` must be asserted together with the flow-control initialization of the link, because the block restarts FCTBS of every data VL at 0.
-A core reset while the link stays up leaves the block's credit state and the receiver's apart, so the link must be retrained after it.
-After ``rst_n`` rises the block sweeps its tables for 256 cycles, and ``db_ready`` and ``desc_valid`` stay 0 until the sweep ends.
-Credit updates on ``cr_*`` are taken from the first cycle after the reset, so the link layer may send its first updates at once.
-Software should wait for ``STATUS`` bit 0 before it writes the attribute table.
-
-Queue manager
--------------
-
-The queue manager drives ``db_*`` under these rules of the Wateree-VLS interface, section Doorbell:
-
-* The QP's attribute record is written before its first doorbell, or the doorbell is dropped and counted.
-* One message of a QP is outstanding at a time, so the next doorbell of a QP waits for the descriptor with ``last`` = 1 of the one before.
-* ``bytes`` is at most 8,388,607, a QP 0 doorbell at most 256, and ``header`` is the QP's header and CRC bytes per packet.
-
-A doorbell that breaks a rule is dropped and counted, except a merged second message, which the block cannot detect and describes with the first.
-``db_ready`` also falls while the doorbell at the head of the intake belongs to an engine whose queue places are full, so the queue manager must not assume a fixed rate.
-
-Packet builder
---------------
-
-The packet builder builds one packet for each descriptor, on the descriptor's VL, with ``length`` bytes of payload.
-The ``blocks`` field is binding: the link's credits were charged with it, so the packet on the wire must come to exactly that many 64-byte blocks, headers and CRCs included.
-The header bytes come from the doorbell, and the packet builder must build the same headers that the queue manager declared.
-``sequence`` counts every descriptor since the core reset, so a gap shows a lost descriptor.
-
-The link layer sends each FCCL update on ``cr_*``, which has no back-pressure.
-VL15 packets take no credits.
-
-Power
------
-
-The block's supply is a mesh on M8 and M9 over the whole die, with its pins on M9.
-The M9 straps are 2.0 um wide and run north-south, on an 8.64 um pitch for each net with VSS 4.32 um east of VDD.
-The chip feeds them from 16 um bumps in a checkerboard of 21.6 um (43.2 um between bumps of one net), each centred on an M9 strap of its own net, which is what the block's IR analysis assumed.
-The analysis models each bump as source points every 3.6 um along the M9 strap under it, and holds the static drop to 3% of the supply in all, 2.0% in the top's mesh and 1.0% in each partition.
-The chip's own drop down to the bumps comes on top of that.
-
-The planning estimate of the block's power is 211 mW, from planning abstracts and the slow libraries at 10% input activity (run record Top power grid).
-The sign-off power check gives 37.0 mW for one lane engine and 12.9 mW for the arbiter at the workload's activity (run record Partition sign-off runs).
-
-At the workload's activity and the typical corner, the top's sign-off power check gives 176.1 mW for the whole block: 147.8 mW in the four lane engines, 12.9 mW in the arbiter, 10.8 mW in the attribute SRAMs and 4.5 mW in the top's own cells (whole sign-off run of the top at 11:46 on commit 06b2319).
-The SRAM figures are those of their Liberty views, so the total is an estimate.
-
-Scan
-----
-
-The block has full scan in eleven chains.
+The top's ports are timed against budgets that leave the outside its share of the cycle. Each is driven by
+``BUFx2_ASAP7_75t_R`` and loaded with 4 fF, and the chip's wiring must stay within these figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
 
+   * - ports
+     - clock
+     - outside share in ``func``
+   * - ``db_*``
+     - ``clk``
+     - 530 ps in and out
+   * - ``desc_*``
+     - ``clk``
+     - 470 ps in and out
+   * - ``cr_*``
+     - ``clk``
+     - 590 ps in
+   * - ``apb_*``
+     - ``apb_pclk``
+     - 4.0 ns in and out
+   * - ``scan_in``
+     - ``clk``
+     - 588 ps in (timed in ``shift`` at 4.0 ns)
+
+In ``shift`` every port has 4.0 ns in and out at 100 MHz.
+
+Clocks
+------
+
+``clk`` runs at 850 MHz in ``func`` and 100 MHz in ``shift``, and ``apb_pclk`` at 100 MHz, asynchronous to ``clk``.
+The block balances its own tree, so the chip delivers ``clk`` to the one pin at the south edge, between the south
+lane engines. The block's port budgets count from the mean clock arrival at its registers, so the chip's flops that
+talk to the block must be clocked at that arrival, not at the pin. The insertion from the pin, as the top's views
+give it at an ideal clock edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, pin to registers
+     - ``apb_pclk``, pin to registers
+   * - SS
+     - 350.2 to 434.6 ps
+     - 105.6 to 112.8 ps
+   * - TT
+     - 246.4 to 305.1 ps
+     - 76.9 to 82.4 ps
+   * - FF
+     - 186.0 to 233.0 ps
+     - 60.4 to 65.1 ps
+
+On the final layout the top's own registers are clocked at 400.1 to 422.2 ps at SS (mean 409.5 ps) and 211.6 to
+221.7 ps at FF, and the partitions' registers, taken at their clock pin's arrival plus their view's largest insertion,
+at 403.4 to 410.2 ps and 218.1 to 230.8 ps (``make wateree-timing`` in the hand-off run, run record Hand-off folder).
+The whole sign-off run of the top (11:46, commit 06b2319) reads 384 ps of latency and 22.5 ps of skew.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins and released through a two-stage synchronizer in their own
+domain, so the chip may drive them from any clean level source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - reset
+     - minimum length
+     - note
+   * - ``rst_n``
+     - 8 cycles of ``clk`` and 4 of ``apb_pclk``
+     - asserted together with the link's flow-control initialization, because the block restarts FCTBS of every data
+       VL at 0; a core reset while the link stays up needs a link retrain
+   * - ``apb_presetn``
+     - 4 cycles of ``apb_pclk`` and 4 of ``clk``
+     - resets the APB slave and its half of the handshake only
+
+While ``rst_n`` is 0, ``db_ready`` and ``desc_valid`` are 0 within gate delays of the pin, also at power-up.
+After it rises the block sweeps its tables for 256 cycles, and both stay 0 until the sweep ends.
+Credit updates on ``cr_*`` are taken from the first cycle after the reset, so the link layer may send its first
+updates at once. Software should wait for ``STATUS`` bit 0 before it writes the attribute table.
+
+Scan
+----
+
+The block has full scan in eleven chains, stitched through the partitions, with a lockup latch wherever a chain
+enters or leaves a partition. The chain lengths are those of the routed databases at commit 35a1c89 (run record
+Project checks on the routed databases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 20 30
+
    * - chain
      - clock
+     - lockup latches
      - ports
-   * - ten core chains, 2,340 to 2,501 flops each
+   * - ten core chains, 2,340 to 2,501 flops each, two through each partition
      - ``clk``
+     - 2 a chain
      - ``scan_in[9:0]``, ``scan_out[9:0]``
    * - APB chain, 88 flops
      - ``apb_pclk``
+     - none
      - ``scan_apb_in``, ``scan_apb_out``
 
-The test controller holds ``scan_mode`` at 1 for the whole test, and ``scan_en`` at 1 while shifting, at 100 MHz.
-In ``func`` both are 0, and ``scan_out`` and ``scan_apb_out`` are gated by ``scan_mode``, so they stay constant and need no isolation at the chip.
-The four reset synchronizer flops are outside the chains and follow the reset pins, so the tester holds ``rst_n`` and ``apb_presetn`` high during shift and capture, once the reset before the test has ended.
-Every partition chain ends in a lockup latch, so skew between the partitions and the top needs no further care at the chip.
+The tester holds these ports in each mode:
 
-The chain lengths are those of the routed databases at commit 35a1c89 (run record Project checks on the routed databases).
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - port
+     - ``func``
+     - test
+   * - ``scan_mode``
+     - 0
+     - 1 for the whole test
+   * - ``scan_en``
+     - 0
+     - 1 while shifting, 0 for capture
+   * - ``rst_n``, ``apb_presetn``
+     - as the system drives them
+     - 1 during shift and capture, once the reset before the test has ended
+   * - ``clk``, ``apb_pclk``
+     - 850 and 100 MHz
+     - both 100 MHz, still asynchronous to each other
+
+The four reset synchronizer flops are outside the chains and follow the reset pins, which is why the resets are held.
+``scan_out`` and ``scan_apb_out`` are gated by ``scan_mode``, so in ``func`` they stay constant and need no isolation.
+Every partition chain ends in a lockup latch, so skew between the partitions and the top needs no further care.
+
+Power
+-----
+
+The block's supply is a mesh on M8 and M9 over the whole die, with its pins on M9. The M9 straps are 2.0 um wide and run
+north-south, on an 8.64 um pitch for each net with VSS 4.32 um east of VDD. The chip feeds them from 16 um bumps in a
+checkerboard of 21.6 um (43.2 um between bumps of one net), each centred on an M9 strap of its own net, which is what
+the block's drop analysis assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - power at the workload's activity, TT
+     - 176.1 mW: 147.8 mW in the four lane engines, 12.9 mW in the arbiter, 10.8 mW in the attribute SRAMs and
+       4.5 mW in the top's own cells
+   * - current per rail at that power
+     - 252 mA into VDD and out of VSS at 0.70 V
+   * - static drop in the top's mesh (share 2.0%)
+     - VDD 1.10% (7.7 mV), VSS 1.52% (10.7 mV)
+   * - static drop inside a lane engine (share 1.0%)
+     - VDD 0.40%, VSS 0.41%
+   * - static drop inside the arbiter (share 1.0%)
+     - VDD 0.78%, VSS 0.74%
+
+The top's figures come from its whole sign-off run of 11:46 on commit 06b2319, and the partitions' drop from their
+runs of 08:43 and 09:06, whose figures the runs of 10:30 and 11:02 repeated (run record Whole sign-off runs on a
+clean rebuild). The current is that power over
+the TT supply. The drop figures are estimates, because the top's analysis draws each partition's whole current at one
+point of its pins and the SRAMs' power comes from their Liberty views. The chip's own drop down to the bumps comes on
+top of the block's 3%.
+
+Timing views
+------------
+
+Each view was written in a session of its own corner, from the functional constraints without the ports' driving
+cell, so that the model does not count the driver into its arcs. Its hold tables are indexed by the input's
+transition, so the chip must time the block with its real drivers. The arbiter's inputs need the budget's driver or
+a slower edge: at an ideal edge their hold requirement lies up to 16.5 ps past the budget's 0 ps minimum (run record
+Hand-off folder).
+
+On every path across a partition edge the views agree with flat timing within 3 ps, and are never more than 0.2 ps
+optimistic. The top's port paths read 9.6 ps (SS) to 12.4 ps (FF) less setup slack in flat timing, because there the
+mean clock arrival that the budgets count from also takes in the partitions' registers. Worst slack of the block in
+``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup at SS
+     - hold at FF
+   * - top's sign-off, partitions by their views (11:46, commit 06b2319)
+     - +55.7 ps
+     - +16.6 ps
+   * - flat timing, all levels with extracted parasitics (run record Hand-off folder)
+     - +33.8 ps
+     - +10.9 ps
+
+The 27 SRAMs are the kit's abstract macros with a typical timing view only, derated by 10% at every corner. Every
+figure on a path through an SRAM, the SRAMs' share of the power and the drop figures are therefore estimates.
 
 Known limitations
 -----------------
 
 * A core reset with the link up needs a link retrain.
 * The block cannot tell two messages of one QP apart, so the queue manager must keep one outstanding.
-* With ready QPs of an active lane on only some of the engines, one lane gets less than 0.8 descriptor a cycle, and two lanes split across engine pairs less than 1.0.
-* The SRAMs are the kit's abstract macros with a typical timing view only, so their timing is an estimate at every corner.
-* The kit has one set of extraction rules, so the parasitics are the same at every corner.
-* The static drop analysis draws each partition's current at one point of its pins, and the SRAMs' power comes from their Liberty views, so the drop figures are estimates.
+* With ready QPs of an active lane on only some of the engines, one lane gets less than 0.8 descriptor a cycle, and
+  two lanes split across engine pairs less than 1.0.
+* The SRAMs have a typical timing view only, so their timing is an estimate at every corner.
+* ASAP7 has one set of extraction rules, so each level's parasitics are the same at every corner.
+* The drop figures are estimates (see Power).
+* The GDS files are not reproducible byte for byte, because the writer stamps the time.
 
-Every level passed its last whole sign-off run (SIGNOFF PASS: the arbiter at 10:30 and the lane engine at 11:02 on commit 1769015, the top at 11:46 on commit 06b2319), and no sign-off item is pending.
+Every level passed its last whole sign-off run (SIGNOFF PASS: the arbiter at 10:30 and the lane engine at 11:02 on
+commit 1769015, the top at 11:46 on commit 06b2319), and no sign-off item is pending.

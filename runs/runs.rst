@@ -289,3 +289,13 @@ command's figures.
      - 3 gcell edges over the adjusted capacity, all with free tracks
      - 0 DRC, 0 router
      - 2,191
+   * - hand-off folder, flat timing by path class against the views (record Hand-off folder)
+     - all levels
+     - d188fea, databases of a582f6e
+     - hand-off
+     - +33.8 (flat)
+     - 0
+     - +10.9 (flat)
+     - n/a
+     - n/a
+     - n/a

@@ -1,0 +1,205 @@
+Hand-off folder
+===============
+
+``make THREADS=2 handoff`` gathered ``build/handoff`` from copies of the final databases of every level, rebuilt
+from an empty build folder on commit a582f6e. The views of both partitions were written again with the view script
+of commit 49e6010, and their Liberty files came out equal byte for byte to the earlier ones, so the top was not
+rebuilt. The folder holds 66 files and 653 MB, listed in its ``MANIFEST.txt`` with size and checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - folder
+     - contents
+   * - ``gds``
+     - the merged top (164 MB), each partition's own GDS, and ``hierarchy.txt``
+   * - ``lef``, ``lib``, ``netlist``, ``spef``
+     - every level's abstract, Liberty at SS, TT and FF, routed netlist and parasitics at each corner
+   * - ``sdc``
+     - the top's constraints of ``func`` and ``shift``, as read by its timing sessions
+   * - ``budgets``
+     - each partition's port budgets as a self-contained SDC of both modes, and ``budgets.rst``
+   * - ``pins``
+     - the pin order of every level, and ``wateree_facing.csv`` with each partition pin pair joined at the top
+   * - ``timing``
+     - flat timing of both modes at the slow and fast corners, the views' sessions, and ``classes.txt``
+
+Arbiter view hold
+-----------------
+
+The arbiter's view sessions had printed negative hold (-16.5 ps at SS, -12.2 at TT, -11.2 at FF), where the lane
+engine's printed +32.7, +20.6 and +10.9. The worst path at SS runs from the input ``le1_cand[222]`` through one hold
+buffer to an offer slot register:
+
+.. code-block:: text
+
+   Startpoint: le1_cand[222] (input port clocked by clk)
+   Endpoint: g_offer[1].u_offer.slot[6][30]$_DFF_P_
+     174.5   clock network delay of the budget's register, input external delay 0.0
+     179.5 v hold4777/A (BUFx2_ASAP7_75t_R)          slew 16.7
+     206.9 v g_offer[1].u_offer.slot[6][30]$_DFF_P_/D
+     223.4   data required time (register clock 206.5, uncertainty 8.0, hold 8.9)
+     -16.5   slack (VIOLATED)
+
+All 28 failing endpoints start at input ports. The view sessions read the constraints without
+``set_driving_cell``, so that the model does not count the port's driver into its arcs, and the inputs then switch
+with an ideal edge at the 0 ps minimum delay. With the budget's ``BUFx2_ASAP7_75t_R`` on every input, as sign-off
+times the arbiter, the same session reads +31.9 ps.
+
+The Liberty view itself does not mislead: its hold tables are indexed by the input's transition (183.0 ps at an ideal
+fall, 176.2 ps at 20 ps, for this pin), so a top that times it with real drivers gets the right figure. What misled
+was the session's printed figure, and the hand-off SDC written in the same session (``views/vl_arbiter.sdc``),
+which lacked the drivers. An integrator timing the arbiter alone against that SDC would have read hold failing by
+16.5 ps. The view script now reads the full functional constraints again once the model is written, and prints and
+writes the SDC under them, with the bare figure beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arbiter view session
+     - SS
+     - TT
+     - FF
+   * - hold, constraints without drivers (before)
+     - -16.5 ps
+     - -12.2 ps
+     - -11.2 ps
+   * - hold, with the budget's drivers (after)
+     - +31.9 ps
+     - +19.2 ps
+     - +9.1 ps
+   * - setup, with the budget's drivers
+     - +57.3 ps
+     - +144.6 ps
+     - +173.1 ps
+
+The lane engine's hold is the same either way (+32.7, +20.6, +10.9 ps). The arbiter's inputs still need the budget's
+driver or one slower: at an ideal edge their hold requirement is up to 16.5 ps past the budget's 0 ps minimum.
+
+Views against flat timing
+-------------------------
+
+Each class is the worst path over the worst path of every endpoint, taken once over all endpoints and once each
+through the partitions' inputs, their outputs, the top's ports and between the two clocks. The views sessions hold
+the final top with the partitions' Liberty views; the flat sessions hold the routed netlists of all levels with each
+level's extracted parasitics. Both ran in the router's timer. ``func``, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup SS, views
+     - setup SS, flat
+     - hold FF, views
+     - hold FF, flat
+     - hold SS, views
+     - hold SS, flat
+   * - engine to arbiter
+     - 649.3
+     - 652.3
+     - 63.0
+     - 63.6
+     - 138.5
+     - 139.7
+   * - arbiter to engine
+     - 632.8
+     - 634.5
+     - 53.7
+     - 53.7
+     - 133.8
+     - 133.8
+   * - top to partition
+     - 175.5
+     - 175.6
+     - 68.3
+     - 68.3
+     - 165.5
+     - 165.5
+   * - partition to top
+     - 202.7
+     - 203.1
+     - 48.7
+     - 49.5
+     - 106.6
+     - 106.4
+   * - port paths
+     - 43.4
+     - 33.8
+     - 17.2
+     - 17.2
+     - 45.8
+     - 45.8
+   * - APB crossing (bound of 1,176 ps, no hold check)
+     - 883.2
+     - 883.2
+     -
+     -
+     -
+     -
+   * - inside the top
+     - 100.1
+     - 100.1
+     - 16.7
+     - 16.7
+     - 40.0
+     - 40.0
+   * - inside a partition
+     -
+     - 48.5
+     -
+     - 10.9
+     -
+     - 32.7
+
+Setup at FF is 300 ps or more in every class. In ``shift`` the classes read the same hold and at least 883 ps of setup.
+The views agree with flat timing within 3 ps on every path across a partition edge, and no view is optimistic there
+by more than 0.2 ps (partition to top, hold at SS).
+
+The port paths differ by 9.6 ps at SS and 12.4 ps at FF in setup. The path (``db_valid`` to the intake's skid
+register) is the same; the budget's register is not. The top's port budgets count from the register nearest the
+mean clock arrival of every register that the session sees, and the flat session also sees the partitions' registers.
+Its reference arrives at 419.4 ps, against 409.8 ps (``u_apb.u_ready_sync.sync_out``) on the views, so the 530 ps
+input budget ends 9.6 ps later. The figure of record for the ports is the top's sign-off on the views (+55.7 ps at
+SS). The project's flat check in the standalone timer read +39.3 ps on the same databases; we did not trace why the
+two timers differ by 5.5 ps there.
+
+GDS hierarchy
+-------------
+
+``scripts/gds_hierarchy.py`` read the merged top with KLayout:
+
+.. code-block:: text
+
+   note: lane_engine at (21.600, 127.440) um, rotation 0, not mirrored
+   note: lane_engine at (21.600, 73.440) um, rotation 0, mirrored
+   note: lane_engine at (414.720, 127.440) um, rotation 180, mirrored
+   note: lane_engine at (414.720, 73.440) um, rotation 180, not mirrored
+   PASS gds lane_engine: 4 references in wateree to the one cell lane_engine
+   PASS gds lane_engine: the cell holds the 692838 instances and 469489 shapes of build/lane_engine/final/lane_engine.gds
+   note: vl_arbiter at (142.560, 79.920) um, rotation 0, not mirrored
+   PASS gds vl_arbiter: 1 references in wateree to the one cell vl_arbiter
+   PASS gds vl_arbiter: the cell holds the 393915 instances and 280148 shapes of build/vl_arbiter/final/vl_arbiter.gds
+
+Given five engines expected and the engine's GDS as the arbiter's, it printed
+``FAIL gds lane_engine: 4 references in wateree, 5 expected`` and
+``FAIL gds vl_arbiter: cell missing in build/lane_engine/final/lane_engine.gds``, and exited 1.
+
+Pins and budgets
+----------------
+
+``scripts/pin_order.tcl`` found 258 top ports (66 west, 83 east, 109 south), 355 engine ports (all south) and 1,228
+arbiter ports. At the top, 1,056 partition pin pairs are joined: 256 candidate bits from each engine and 8 grant and
+return lines to each. 577 pairs are a bare wire and the rest pass through the top's buffers. Every pair faces
+exactly (no x offset) across 6.9 to 7.5 um.
+
+The budget sessions found the reference registers ``g_lane[5].u_lane.head_mtu[0]`` (engine, 274.3 ps after the clock
+pin at SS) and ``u_low.entry_weight[45][3]`` (arbiter, 198.0 ps), and the constraints agree with both sign-off
+configurations.
+
+Not checked
+-----------
+
+* No integration tool read the folder. Its SDC and Liberty were read back only by the sessions above.
+* The manifest names the commit of the checkout that gathered it, not the older commit of the databases.
+* ASAP7 has one set of extraction rules, so each level's SPEF is the same wires under three corner names.
