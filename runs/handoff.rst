@@ -4,7 +4,9 @@ Hand-off folder
 ``make THREADS=2 handoff`` gathered ``build/handoff`` from copies of the final databases of every level, rebuilt
 from an empty build folder on commit a582f6e. The views of both partitions were written again with the view script
 of commit 49e6010, and their Liberty files came out equal byte for byte to the earlier ones, so the top was not
-rebuilt. The folder holds 66 files and 653 MB, listed in its ``MANIFEST.txt`` with size and checksum.
+rebuilt. The folder holds 66 files and 653 MB, listed in its ``MANIFEST.txt`` with size and checksum. A second run
+from an empty hand-off folder and flat timing folder, at commit 3ac7311, took 4 minutes 16 seconds on 2 threads and
+gave the same figures, and its manifest names that commit.
 
 .. list-table::
    :header-rows: 1

@@ -291,7 +291,7 @@ command's figures.
      - 2,191
    * - hand-off folder, flat timing by path class against the views (record Hand-off folder)
      - all levels
-     - d188fea, databases of a582f6e
+     - 3ac7311, databases of a582f6e
      - hand-off
      - +33.8 (flat)
      - 0
