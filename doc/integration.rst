@@ -41,8 +41,8 @@ Its ``MANIFEST.txt`` lists every file with its size and checksum and the commit 
      - flat timing of all levels with extracted parasitics, both modes at the slow and fast corners, with the worst
        path of each class, and the same classes read on the views (``classes.txt``)
 
-The only file the chip needs for placement and routing is ``lef/wateree.lef``, and for timing ``lib/wateree_*.lib``.
-The partitions' files are given so that the block can be timed flat.
+The chip places and routes the block from ``lef/wateree.lef``, times it with ``lib/wateree_*.lib`` and merges
+``gds/wateree.gds``. The partitions' files are given so that the block can be timed flat.
 
 Outline and pins
 ----------------
