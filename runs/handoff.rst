@@ -163,8 +163,11 @@ register) is the same; the budget's register is not. The top's port budgets coun
 mean clock arrival of every register that the session sees, and the flat session also sees the partitions' registers.
 Its reference arrives at 419.4 ps, against 409.8 ps (``u_apb.u_ready_sync.sync_out``) on the views, so the 530 ps
 input budget ends 9.6 ps later. The figure of record for the ports is the top's sign-off on the views (+55.7 ps at
-SS). The project's flat check in the standalone timer read +39.3 ps on the same databases; we did not trace why the
-two timers differ by 5.5 ps there.
+SS). The project's flat check in the standalone timer read +39.3 ps on the same databases, and again at 16:42 on the
+copies used here; we did not trace why the two timers differ by 5.5 ps there. Run with the path classes, the
+standalone timer printed its slack lines and then aborted on an assertion inside its path search (exit 134), so the
+class figures rest on the router's timer alone. The project's flat check does not ask for the classes and is not
+affected.
 
 GDS hierarchy
 -------------
