@@ -5,6 +5,7 @@ import itertools
 import os
 import re
 import sys
+import time
 from collections import Counter, defaultdict
 
 import klayout.db as db
@@ -19,6 +20,9 @@ parser.add_argument("--bumps", required=True, help="the [power.sources] file of 
 parser.add_argument("--lef", action="append", default=[], help="cell and macro LEFs, for the cells under a marker")
 parser.add_argument("--band", type=float, default=1.0, help="um either side of a partition outline counted as its edge")
 parser.add_argument("--bump-size", type=float, default=16.0)
+parser.add_argument("--matched", action="store_true",
+                    help="count every marker of the lyrdb files, in the windows that all runs have finished, "
+                         "for runs that have not all ended")
 parser.add_argument("--windows", type=int, nargs=2, default=(42, 21), help="columns and rows of the die's windows")
 args = parser.parse_args()
 
@@ -180,22 +184,24 @@ class Lookup:
 
 
 def window_of(path, die):
-    """The window that a window GDS holds, from the extent of its small shapes."""
+    """The window that a window GDS holds: the window where most of its small
+    vias lie, since the shapes that cross its edge come whole."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     columns, rows = args.windows
     width, height = die.width() / columns, die.height() / rows
-    for number, datatype in ((21, 0), (25, 0), (35, 0), (45, 0), (18, 0), (55, 0), (65, 0), (75, 0)):
-        index = layout.find_layer(number, datatype)
+    votes = Counter()
+    for number in (18, 21, 25, 35, 45, 55, 65, 75):
+        index = layout.find_layer(number, 0)
         if index is None:
             continue
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        centre = region.bbox().to_dtype(layout.dbu).center()
-        return (int(centre.x // width), int(centre.y // height))
-    fail(f"no via in {path} to place its window")
+        for shape in top.begin_shapes_rec(index).each():
+            centre = shape.shape().dbbox().transformed(shape.dtrans()).center()
+            votes[(int(centre.x // width), int(centre.y // height))] += 1
+    if not votes:
+        fail(f"no via in {path} to place its window")
+    return votes.most_common(1)[0][0]
 
 
 def find_listed(listed, rule, box):
@@ -234,11 +240,28 @@ def region_areas(die, windows, inner, outer, west):
             for key, region in (("partition", partition), ("edge", edge), ("west", west_column), ("channel", channel))}
 
 
-def read_run(name, folder, def_path):
+def finished_windows(folder, die):
+    """Each window that a run has checked, with its lyrdb file."""
     reports = sorted(glob.glob(os.path.join(folder, "window*.lyrdb")))
     if not reports:
         fail(f"no window*.lyrdb in {folder}")
+    found = []
+    for report in reports:
+        # a report still being written is left for the next call
+        if args.matched and time.time() - os.path.getmtime(report) < 60:
+            continue
+        gds = report[:-len(".lyrdb")] + ".gds"
+        if not os.path.exists(gds):
+            fail(f"no {gds} beside its report")
+        found.append((window_of(gds, die), report))
+    return found
+
+
+def read_run(name, folder, def_path, only=None):
     die, blocks, cells, straps = read_def(def_path)
+    found = finished_windows(folder, die)
+    if only is not None:
+        found = [(window, report) for window, report in found if window in only]
     first, second = m8_sets(straps)
     lookups = {"m8_first": Lookup(first), "m8_second": Lookup(second),
                "m9": Lookup([box for boxes in straps["M9"].values() for box in boxes]), "bump": Lookup(bumps)}
@@ -250,24 +273,22 @@ def read_run(name, folder, def_path):
     # of a window's lyrdb that it leaves out, which lie where the window's clip
     # cuts a shape, are counted apart.
     violations = os.path.join(folder, "violations.txt")
-    if not os.path.exists(violations):
+    if not args.matched and not os.path.exists(violations):
         fail(f"no violations.txt in {folder}")
     listed = Counter()
-    for line in open(violations):
+    for line in open(violations) if not args.matched else ():
         fields = line.split()
         if len(fields) != 5:
             fail(f"unread line in {violations}: {line.strip()}")
         listed[(fields[0],) + tuple(round(float(value) * 1000) for value in fields[1:])] += 1
-    windows = set()
+    windows = Counter()
     counts = Counter()
     unlisted = Counter()
     regions = defaultdict(Counter)
     on_straps = defaultdict(Counter)
     masters = defaultdict(Counter)
-    for report in reports:
-        gds = report[:-len(".lyrdb")] + ".gds"
-        if os.path.exists(gds):
-            windows.add(window_of(gds, die))
+    for window, report in found:
+        windows[window] += 1
         database = rdb.ReportDatabase("")
         database.load(report)
         names = {category.rdb_id(): rule_name(category) for category in database.each_category()}
@@ -279,11 +300,12 @@ def read_run(name, folder, def_path):
             if not boxes:
                 fail(f"marker with no shape in {report}")
             box = boxes[0]
-            key = find_listed(listed, rule, box)
-            if key is None:
-                unlisted[rule] += 1
-                continue
-            listed[key] -= 1
+            if not args.matched:
+                key = find_listed(listed, rule, box)
+                if key is None:
+                    unlisted[rule] += 1
+                    continue
+                listed[key] -= 1
             centre = box.center()
             counts[rule] += 1
             if any(outline.contains(centre) for outline in inner):
@@ -308,11 +330,11 @@ def read_run(name, folder, def_path):
                             master = cell
                 masters[rule][master] += 1
     total = sum(counts.values())
-    missing = sum(listed.values())
+    missing = sum(listed.values()) if not args.matched else 0
     if missing:
         fail(f"{missing} markers of violations.txt not found in the lyrdb files of {folder}")
     return {"name": name, "counts": counts, "regions": regions, "straps": on_straps, "masters": masters,
-            "windows": windows, "reports": len(reports), "total": total, "unlisted": unlisted,
+            "windows": windows, "reports": len(found), "total": total, "unlisted": unlisted,
             "m8": (len(first), len(second)), "areas": region_areas(die, windows, inner, outer, west)}
 
 
@@ -334,17 +356,26 @@ def table(header, rows, widths=None):
     return "\n".join(lines) + "\n"
 
 
-runs = [read_run(*entry) for entry in args.run]
+only = None
+if args.matched:
+    for entry in args.run:
+        die = read_def(entry[2])[0]
+        windows = {window for window, _ in finished_windows(entry[1], die)}
+        only = windows if only is None else only & windows
+runs = [read_run(*entry, only=only) for entry in args.run]
 partitions = [(name, partition_counts(folder)) for name, folder in args.partition_run]
 rules = sorted({rule for run in runs for rule in run["counts"]},
-               key=lambda rule: -max(run["counts"][rule] for run in runs))
+               key=lambda rule: (-max(run["counts"][rule] for run in runs), rule))
 
 # WINDOWS
 print("Windows and markers")
 print("-------------------\n")
+if args.matched:
+    print(f"Every marker of the lyrdb files is counted, in the {len(only)} windows that all runs had finished, "
+          "including those that the sign-off leaves out where a window's clip cuts a shape.\n")
 for run in runs:
     print(f"* {run['name']}: {run['total']:,} markers in {len(run['counts'])} rules, "
-          f"{run['reports']} windows checked, M8 straps {run['m8'][0]} drawn and {run['m8'][1]} copied; "
+          f"{run['reports']} windows checked ({len(run['windows'])} placed apart), M8 straps {run['m8'][0]} drawn and {run['m8'][1]} copied; "
           f"{sum(run['unlisted'].values()):,} markers of the lyrdb files left out of the count "
           f"({', '.join(f'{rule} {count:,}' for rule, count in run['unlisted'].most_common())}).")
 if len(runs) > 1:
