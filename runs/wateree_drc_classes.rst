@@ -22,11 +22,11 @@ Runs
   partitions' GDS files equal those of their own whole runs, whose drc folders
   give the partition columns. A repeat ``--only drc -j 4`` on a copy of the same
   GDS was stopped after 56 windows to free the cores for the run below.
-* Before: a scratch branch with the power-mesh change of commit 080bf02
-  reverted (M8 and M9 straps 1.6 um, one M8 set), rebuilt from placement to
-  GDS with ``make THREADS=4 wateree-final`` on the partitions of the main build,
-  then ``signoff run signoff/wateree.toml --only drc -j 4``. The revert is not
-  part of this branch.
+* Before: commit c135b77 with ``git revert 080bf02`` in a scratch working copy
+  (M8 and M9 straps 1.6 um, one M8 set), rebuilt from placement to GDS with
+  ``make THREADS=4 wateree-final`` on the partitions of the main build, then
+  ``signoff run signoff/wateree.toml --only drc -j 4``. The revert is not part
+  of the flow.
 
 The before run passed with 0 judged markers and the same figure as the last
 whole run on the old mesh (09:30, commit 5f7e644):
@@ -79,7 +79,8 @@ vias along horizontal M6 wires (read against the special nets of their DEF).
 
 Kit cells (M1.S.2, LIG.S.4-5, LIG.LISD.S.7, V0.S.1, GATE.S.1, V1.S.4,
 LIG.SDT.S.8). Outside the partitions every front-end marker lies in a kit cell
-(table of cells below).
+of the top, or in the partitions' own cells within the 1 um band (the rows
+named none in the table of cells below).
 
 * M1.S.2 and LIG.S.4-5 are in the scan flops (SDFHx1 to SDFHx3), as in both
   partitions.
@@ -132,6 +133,9 @@ Open and unchecked
   the two runs, since the top was routed again for the before run.
 * The cause of the four V1.S.4 markers in DFFASRHQNx1 was not traced further
   than the cell.
+* The script stops when a line of violations.txt has no marker in the lyrdb
+  files. It did so on its first runs, on the deck's blank category name for
+  M1.S.2, until the rule was read from the category's description.
 * The partitions' drc was not run again: their GDS files equal those that their
   whole runs checked, by SHA-256.
 
