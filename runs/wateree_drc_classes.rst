@@ -91,16 +91,16 @@ named none in the table of cells below).
   64 TIEHIx1 of the same layout, but all of them sit in windows that its run
   did not draw, so its count shows none.
 * LIG.SDT.S.8, V1.S.4 and two V0.S.1 markers are in the four DFFASRHQNx1 of
-  the reset synchronizers in the west column; that cell's own LIG touches its
-  SDT. The partitions have no such cell.
+  the reset synchronizers in the west column; that cell's own LIG lies 3 nm from
+  its SDT (14 nm is asked). The partitions have no such cell.
 * GATE.S.1 lies across a FILLERxp5 between two TIELOx1 cells in the outermost
   row of a row channel (74.52 and 126.09 um), where no row lies beyond the
   cells' edge. The tie cell's gates reach 0.5 nm further past that edge than
   the filler's (5.5 against 5.0 nm), so in that sliver the deck sees 88 nm
-  between gates. Inside a block the next row's gates cover the sliver.
+  between gates. Where another row follows, its gates cover the sliver.
 
 Router spacing (M4.S.3, M4.S.4, M4.S.5, M5.S.5). Parallel runs and tips on
-adjacent tracks, which both partitions break at the same density.
+adjacent tracks, which both partitions break at a similar density.
 
 The density tables show no concentration at the partition edges. In the after
 run no rule has more markers per um2 in the 1 um band on either side of an
