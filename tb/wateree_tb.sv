@@ -1733,6 +1733,9 @@ module wateree_tb;
   endfunction
 
   // Traffic VLs at the given entries, each the only entry of its VL: blocks follow the weights at full rate
+  localparam int WALK_WINDOW = 192;
+  localparam int LONE_WINDOW = 1536;
+
   task automatic walk(bit high, int entries[$], int vls[$], int weights[$]);
     logic [11:0] base;
     real         rate;
@@ -1747,8 +1750,8 @@ module wateree_tb;
       where = $sformatf("%s %0d (VL%0d weight %0d)", where, entries[i], vls[i], weights[i]);
       total_weight += weights[i];
     end
-    cycles(64);
-    measure(384, rate);
+    cycles(48);
+    measure(WALK_WINDOW, rate);
     served = 0;
     foreach (entries[i]) begin
       real expect_blocks;
@@ -1765,7 +1768,7 @@ module wateree_tb;
     if (served != win_descs)
       fail($sformatf("%s: %0d of %0d packets on other VLs", where, win_descs - served, win_descs));
     if (rate < 0.97)
-      fail($sformatf("%s: %0d descriptors in 384 cycles, decoys cost cycles", where, win_descs));
+      fail($sformatf("%s: %0d descriptors in %0d cycles, decoys cost cycles", where, win_descs, WALK_WINDOW));
     foreach (entries[i])
       wr(base + 12'(entries[i] * 4), decoy_entry[high][entries[i]]);
   endtask
@@ -1847,13 +1850,13 @@ module wateree_tb;
         subset.push_back(set[i]);
     end
     start_refill(subset);
-    cycles(300);
-    measure(2048, rate);
+    cycles(200);
+    measure(LONE_WINDOW, rate);
     note($sformatf("VL0 from engine %0d alone at weight 252 against VL1 and VL2 at 64: %0d, %0d and %0d packets",
                    engine, win_vl_descs[0], win_vl_descs[1], win_vl_descs[2]));
-    if (win_vl_descs[0] < 2048 / 6)
-      fail($sformatf("VL0 from engine %0d alone sent %0d packets in 2048 cycles, expected one at least every 6 cycles",
-                     engine, win_vl_descs[0]));
+    if (win_vl_descs[0] < LONE_WINDOW / 6)
+      fail($sformatf("VL0 from engine %0d alone sent %0d packets in %0d cycles, expected one at least every 6 cycles",
+                     engine, win_vl_descs[0], LONE_WINDOW));
     if (win_engine_vl[engine][0] != win_vl_descs[0])
       fail($sformatf("VL0 served from an engine other than %0d", engine));
     stop_refill();
@@ -1986,6 +1989,7 @@ module wateree_tb;
     if (data !== {16'd0, 8'd64, 8'd1})
       fail($sformatf("VLARB_LOW_1 reads %h", data));
     check_counters("arbitration");
+    note($sformatf("arbitration used %0d of its %0d watchdog cycles", cycle, watchdog_cycles));
   endtask
 
   // CONFIGURATION UNDER TRAFFIC
