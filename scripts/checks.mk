@@ -135,3 +135,20 @@ report-skew:
 report-skew-negative:
 	$(call expect_failure,clock,$(CLOCK_ENV) CLOCK_DIR=$(CHECKS)/clock/negative sh scripts/port_clock.sh \
 		lane_engine tests/cases/scan_broken/lane_engine.def "" "",^FAIL clock lane_engine slow: no clock tree)
+
+# RESET VALUE OF THE LAST GRANTED ENGINE
+# A miter of the arbiter against a copy whose register of the last granted
+# engine resets to 2 instead of 0, proved to agree on every port. The negative
+# case changes the reset value of the last granted VL, which does reach a port.
+RESET_PROOF = $(PYTHON) scripts/reset_value_proof.py --file rtl/va_select.sv
+
+.PHONY: prove-engine-reset prove-engine-reset-negative
+prove-engine-reset:
+	@mkdir -p $(CHECKS)
+	@$(RESET_PROOF) --old "granted_engine_q <= 4'd0;" --new "granted_engine_q <= 4'd2;" \
+		--keep u_select.granted_engine_q --work $(CHECKS)/engine_reset > $(CHECKS)/engine_reset.log 2>&1; \
+		status=$$?; cat $(CHECKS)/engine_reset.log; exit $$status
+
+prove-engine-reset-negative:
+	$(call expect_failure,engine_reset,$(RESET_PROOF) --old "granted_vl_q     <= 8'd0;" --new "granted_vl_q     <= 8'd1;" \
+		--keep u_select.granted_vl_q --work $(CHECKS)/engine_reset_negative,^FAIL reset value proof: sby search ended with FAIL)
