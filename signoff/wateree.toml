@@ -92,3 +92,14 @@ hold = { scan_en = 0, scan_mode = 0, "u_le0/scan_in" = 0, "u_le1/scan_in" = 0, "
 ports = ["scan_in*", "scan_out*", "scan_apb_in", "scan_apb_out"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floor plan, and the chains are stitched after global placement, through lockup latches into each partition's scan inputs; with scan_en at 0 the partitions take nothing from those inputs, so they are held in the functional comparison"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "le_event_pulse"
+text = ["else if (total > 4'd8)"]
+reason = "the backlog grows only in a cycle where both overflow drops of an engine fire (E0 and E2), and E0 passes at most one enqueue a cycle, so at most two such cycles can follow each other and the backlog stays below 3; a total above 8 needs a backlog of 7 and is never reached"
+
+[[coverage.exclude]]
+module = "top_counter"
+text = ["end else if (sum[16]) begin"]
+reason = "saturation needs 65,535 counted events without a clearing write; the fastest source is one malformed doorbell a cycle, so at least 65,536 cycles, half of the longest run's watchdog and about 4.8 s of simulation at the bench's rate of about 13,600 cycles a second, over the time the bench can spend; the bench may not preload a counter from inside the design"
