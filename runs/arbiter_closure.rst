@@ -36,12 +36,15 @@ stay in step for ever, and no port differs.
 * sby with ``smtbmc yices`` and k-induction to depth 3 did not decide within
   15 minutes on the same miter, nor within 28 minutes on an earlier miter with
   two separate register sets. Those runs count for nothing.
-* The negative case, ``make prove-engine-reset-negative``, changes the reset
-  value of the last granted VL (``granted_vl_q`` to 1), which makes a
-  descriptor and a charge after every reset, and must fail. It has not yet
-  been seen to fail: the bounded search (``abc bmc3`` to 6 cycles) had not
-  ended after 8 minutes at 17:52, nor ``smtbmc yices`` to 3 cycles after 4.
-  Until it fails as it must, the proof is not a closed check.
+* The negative case, ``make prove-engine-reset-negative``, sets the VL15 flag
+  of the last grant at reset (``vl15_q`` to 1). A first choice, the reset value
+  of the last granted VL (``granted_vl_q`` to 1), did not decide within 8 minutes
+  in the bounded search (``abc bmc3`` to 6 cycles), so it was replaced. With
+  ``vl15_q`` the search ends with FAIL and names the sequence count, the
+  descriptor FIFO's first word and its write pointer as differing, so the check
+  is seen to fail on a change that reaches a port. A further trial, the reset
+  value of the last grant's block count (``granted_blocks_q`` to 1), was proved
+  equivalent too, so that register's reset value also reaches no port.
 
 The sign-off command's mutant check still counts the mutant as a survivor,
 since it does not read this proof.

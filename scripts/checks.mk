@@ -16,8 +16,8 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
-checks: check-slvt check-scan check-xprop report-skew flat-timing
-checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative
+checks: check-slvt check-scan check-xprop report-skew flat-timing prove-engine-reset
+checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -139,7 +139,7 @@ report-skew-negative:
 # RESET VALUE OF THE LAST GRANTED ENGINE
 # A miter of the arbiter against a copy whose register of the last granted
 # engine resets to 2 instead of 0, proved to agree on every port. The negative
-# case changes the reset value of the last granted VL, which does reach a port.
+# case sets the VL15 flag of the last grant at reset, which does reach a port.
 RESET_PROOF = $(PYTHON) scripts/reset_value_proof.py --file rtl/va_select.sv
 
 .PHONY: prove-engine-reset prove-engine-reset-negative
@@ -150,5 +150,5 @@ prove-engine-reset:
 		status=$$?; cat $(CHECKS)/engine_reset.log; exit $$status
 
 prove-engine-reset-negative:
-	$(call expect_failure,engine_reset,$(RESET_PROOF) --old "granted_vl_q     <= 8'd0;" --new "granted_vl_q     <= 8'd1;" \
-		--keep u_select.granted_vl_q --work $(CHECKS)/engine_reset_negative,^FAIL reset value proof: sby search ended with FAIL)
+	$(call expect_failure,engine_reset,$(RESET_PROOF) --old "vl15_q           <= 1'b0;" --new "vl15_q           <= 1'b1;" \
+		--keep u_select.vl15_q --work $(CHECKS)/engine_reset_negative,^FAIL reset value proof: sby search ended with FAIL)
