@@ -299,3 +299,13 @@ command's figures.
      - n/a
      - n/a
      - n/a
+   * - top drc before and after the mesh change, stock rules by cause (record Top DRC classes)
+     - top
+     - 4806e24, before: 080bf02's grid change reverted in a scratch build
+     - drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged; 112,641 stock markers before, 165,376 after, the growth all V7.M8.AUX.2
+     - n/a
