@@ -299,7 +299,7 @@ command's figures.
      - n/a
      - n/a
      - n/a
-   * - top drc before and after the mesh change, stock rules by cause (record Top DRC classes)
+   * - top drc before and after the mesh change, stock rules by cause (record Top DRC markers by class)
      - top
      - 4806e24, before: 080bf02's grid change reverted in a scratch build
      - drc only
