@@ -980,6 +980,7 @@ module wateree_tb;
     if (finished)
       return;
     finished = 1'b1;
+    loop_report();
     $display("SUMMARY [%s] cycles %0d, doorbells taken %0d, data descriptors %0d, VL15 descriptors %0d, longest APB access %0d cycles",
              test, cycle, db_taken_total, data_out_total, vl15_out_total, apb_max_cycles);
     if (errors == 0) begin
@@ -1408,6 +1409,7 @@ module wateree_tb;
       end
       drain(8000, "pairs at weights 1 and 3");
     end
+    loop_burst();
     check_counters("one lane");
   endtask
 
@@ -2871,6 +2873,8 @@ module wateree_tb;
     short_traffic("after the sweep of both resets");
     check_counters("reset_both");
   endtask
+
+  `include "wateree_tb_loops.svh"
 
   // DISPATCH
   task automatic run_test();
