@@ -834,7 +834,7 @@ The self-checking testbench is written from the specification, independently of 
      - the throughput figures (multi-lane, one-lane, split lanes) at weights 1 to 255, and the activity for power
      - testbench
    * - ``one_lane``
-     - a QP alone in its lane, two rotating in the prefetch, visits of one packet from the store
+     - a QP alone in its lane, two rotating in the prefetch, visits of one packet from the store, a burst of outcomes on every lane of one engine
      - testbench
    * - ``starvation``
      - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound
@@ -867,7 +867,11 @@ The self-checking testbench is written from the specification, independently of 
      - everything else, at every level
      - ``signoff``
 
+Every run also measures both loops of section Loops and throughput at the partition pins and fails when one is missed (run record Loop monitors).
+
 The testbench has these known limits:
+
+* The loop monitors fail on the RTL in ``one_lane``, ``starvation`` and ``credits``. The dequeue loop reaches 6 cycles and the grant loop 7, after grants with credits available, while the write-back buffer at its watermark holds back refills (run record Loop monitors).
 
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives. By our reading of the RTL, every use of that register is gated by flags that are 0 in reset and in the first cycle after it, so no port differs, but the sign-off command did not prove it equivalent.
 * Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
