@@ -135,4 +135,9 @@ After returns the grant loop reaches 7 as well, in starvation (every QP of engin
 The specification includes returns in the grant loop, while the requirements name only the grant.
 
 The RTL is unchanged, and the failing checks stay in the testbench.
-Still unchecked: the sign-off command's bench check with the monitors (in particular its item on places where the bench reaches inside the design), the simulator (Poppy), gate-level runs, coverage and mutants, and the bench time.
+The sign-off command's run ``--only design,bench`` at the arbiter on commit 3e81387 (17:34) fails two ways.
+Its item ``bench/inside`` counts 68 places where the bench reaches inside the design, which are the monitors' references to the partition pins, so the monitors cannot stand in the sign-off bench as written.
+Its runs one_lane, starvation and credits fail on the loop misses above, and the other nine pass, with the same loop maxima.
+It gave 29.5 s of simulation against 38.2 s before the monitors (15:47, commit a582f6e), on a machine shared with other runs, so the added time is not known from these two figures.
+
+Still unchecked: the simulator (Poppy), gate-level runs, coverage and mutants, the bench at the lane engine and the top, and a deliberately wrong bound, since the checks already fail on the RTL.
