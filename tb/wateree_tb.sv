@@ -980,7 +980,9 @@ module wateree_tb;
     if (finished)
       return;
     finished = 1'b1;
+`ifdef LOOP_MONITORS
     loop_report();
+`endif
     $display("SUMMARY [%s] cycles %0d, doorbells taken %0d, data descriptors %0d, VL15 descriptors %0d, longest APB access %0d cycles",
              test, cycle, db_taken_total, data_out_total, vl15_out_total, apb_max_cycles);
     if (errors == 0) begin
@@ -2874,7 +2876,10 @@ module wateree_tb;
     check_counters("reset_both");
   endtask
 
+`ifdef LOOP_MONITORS
   `include "wateree_tb_loops.svh"
+`endif
+  `include "wateree_tb_burst.svh"
 
   // DISPATCH
   task automatic run_test();

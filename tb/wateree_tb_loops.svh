@@ -320,40 +320,6 @@
                    what, loop_part_dequeue_max, loop_part_grant_max, loop_part_run_max, loop_part_pairs));
   endfunction
 
-  // BURST ON ONE ENGINE
-  // Every lane of one engine holds three QPs at weight 1 with packets of 65 or 66 blocks, so each grant ends a
-  // visit and asks for a refill, and the arbiter grants that engine's lanes in consecutive cycles. In the second
-  // part half the lanes are short of credits, so a return and a grant can reach the engine in one cycle.
-  task automatic loop_burst();
-    int set[$];
-    int q;
-    int engine;
-    engine = 2;
-    for (int v = 0; v < 8; v++)
-      for (int k = 8; k < 11; k++) begin
-        q = qp_on(engine, v, k);
-        setup_qp(q, v, 1, 5, $urandom_range(127, 1));
-        set.push_back(q);
-      end
-    cr_auto = 8'hff;
-    start_refill(set);
-    cycles(300);
-    loop_part_start();
-    cycles(2000);
-    loop_part_note($sformatf("burst on engine %0d, every lane granted", engine));
-
-    cr_auto = 8'h0f;
-    for (int v = 4; v < 8; v++)
-      credit(v, fctbs[v]);
-    cycles(100);
-    loop_part_start();
-    cycles(1500);
-    loop_part_note($sformatf("burst on engine %0d, lanes 4 to 7 returned", engine));
-    cr_auto = 8'hff;
-    stop_refill();
-    drain(8000, "burst on one engine");
-  endtask
-
   function automatic void loop_report();
     $display("FIGURE loop_dequeue_max_cycles %0d", loop_dequeue_max);
     $display("FIGURE loop_grant_max_cycles %0d", loop_grant_max);
