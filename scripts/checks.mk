@@ -135,3 +135,18 @@ report-skew:
 report-skew-negative:
 	$(call expect_failure,clock,$(CLOCK_ENV) CLOCK_DIR=$(CHECKS)/clock/negative sh scripts/port_clock.sh \
 		lane_engine tests/cases/scan_broken/lane_engine.def "" "",^FAIL clock lane_engine slow: no clock tree)
+
+# LOOP MONITORS
+# Every run of the top's bench with LOOP_MONITORS defined, which adds the white-box
+# monitors at the partition pins. The bounds are those of the specification's loop
+# table. Not part of checks, because both loops are missed on the frozen RTL.
+LOOP_CHECK = $(PYTHON) scripts/loop_check.py --design design.json --dequeue-bound 5 --grant-bound 6 \
+	--macros $(wildcard tb/macros/*.v)
+
+.PHONY: check-loops check-loops-negative
+check-loops:
+	@THREADS=$(THREADS) $(LOOP_CHECK) --work $(CHECKS)/loops
+
+# The workload run stopped after one second, before any loop line
+check-loops-negative:
+	$(call expect_failure,loops,LOOPSIM_TIMEOUT=1 $(LOOP_CHECK) --work $(CHECKS)/loops/negative --runs workload,^FAIL loops test=workload.seed=1: unread. stopped at the time limit)
