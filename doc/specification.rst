@@ -812,7 +812,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d.
 
 .. list-table::
    :header-rows: 1
@@ -863,15 +863,19 @@ The self-checking testbench is written from the specification, independently of 
    * - own scripts
      - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
      - ``scripts/``, CI and ``make signoff``
+   * - loop monitors
+     - both loops of section Loops and throughput at the partition pins, in every run of the testbench, with its maxima per run
+     - ``make check-loops``, outside ``make checks``
    * - sign-off
      - everything else, at every level
      - ``signoff``
 
-Every run also measures both loops of section Loops and throughput at the partition pins and fails when one is missed (run record Loop monitors).
+The loop monitors reach inside the top, which the sign-off bench must not do, so they are built only with ``LOOP_MONITORS`` defined, and ``make check-loops`` runs the twelve runs that way in the simulator (run record Loop monitors).
+The sign-off bench is built without them.
 
 The testbench has these known limits:
 
-* The loop monitors fail on the RTL in ``one_lane``, ``starvation`` and ``credits``. The dequeue loop reaches 6 cycles and the grant loop 7, after grants with credits available, while the write-back buffer at its watermark holds back refills (run record Loop monitors).
+* Both loops are missed on the RTL, so ``make check-loops`` fails. In its run of 17:54 on commit 2bdeca8 the grant loop reached 7 cycles in ``workload``, ``one_lane``, ``starvation``, ``credits`` and ``races``, and the dequeue loop 6 in ``workload`` and ``one_lane``. The misses traced in ``one_lane`` come after grants with credits available, while the write-back buffer at its watermark holds back refills, and those of ``starvation`` and ``credits`` after returns (run record Loop monitors). The sign-off bench does not measure the loops.
 
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives. By our reading of the RTL, every use of that register is gated by flags that are 0 in reset and in the first cycle after it, so no port differs, but the sign-off command did not prove it equivalent.
 * Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.

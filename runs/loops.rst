@@ -1,7 +1,7 @@
 Loop monitors
 =============
 
-The testbench watches both loops of the specification's section Loops and throughput at the partition pins, in every run.
+The testbench has white-box monitors for both loops of the specification's section Loops and throughput, which watch the partition pins inside the top.
 A dequeue is a grant on an engine's ``grant_valid`` and ``grant_lane``, and its loop is held to 5 cycles.
 A grant or return on the arbiter's ``leN_grant_*`` or ``leN_ret_*`` outputs starts the other loop, which is held to 6 cycles.
 Each loop ends at the lane's next valid slot after its tag has flipped, on ``cand_data`` at the engine and on ``leN_cand`` at the arbiter, plus the 3 cycles that the arbiter needs to register and judge it, as the loop table counts.
@@ -13,10 +13,26 @@ The one_lane run ends with a burst on engine 2.
 Every lane holds three QPs at weight 1 with 65- or 66-block packets, so every grant ends a visit and asks for a refill, and the other engines are idle.
 For 2,000 cycles every lane is granted, and for 1,500 more lanes 4 to 7 are short of credits and returned.
 
+How the check runs
+------------------
+
+The sign-off bench must not reach inside the design, so the monitors are compiled only when ``LOOP_MONITORS`` is defined (``tb/wateree_tb_loops.svh``).
+The sign-off command builds the bench without it.
+The burst is in its own include (``tb/wateree_tb_burst.svh``), touches only the top's ports and runs in both builds, so the sign-off bench keeps the contended case, although without the loop figures.
+
+``make check-loops`` is our own check and is not part of ``make checks``.
+It runs every entry of the bench list in ``design.json`` in the simulator with the define (``tools/loopsim.sh``, 300 s per run), and ``scripts/loop_check.py`` reads each log.
+A run passes only with both loop maxima within their bounds, the count of loops measured, a ``BENCH PASS`` line and no other error.
+A run that is stopped at the time limit, exits with any status other than 0 or 1, or lacks one of its loop lines fails as unread.
+The table goes to ``build/checks/loops/summary.txt``, and the workload run's maxima are printed as ``FIGURE loop_dequeue_max_cycles`` and ``FIGURE loop_grant_max_cycles``.
+
+``make check-loops-negative`` runs the workload entry with a one-second limit, so the run is stopped before any loop line, and passes only when the check fails with ``FAIL loops test=workload,seed=1: unread, stopped at the time limit``.
+A scratch run (not committed) fed the script a log with ``BENCH PASS`` and no loop lines, which failed the same way, and a log within both bounds, which passed.
+
 Results
 -------
 
-Our own Verilator build of the bench at commit f241ecd (the sign-off command's build line with its own output folder), seeds as in the design files:
+``make check-loops THREADS=2`` at 17:54 on commit 2bdeca8 took 24 s and exited with the listed miss:
 
 .. list-table::
    :header-rows: 1
@@ -27,69 +43,84 @@ Our own Verilator build of the bench at commit f241ecd (the sign-off command's b
      - dequeues, grants, returns measured
      - verdict
    * - workload
-     - 5
-     - 5
-     - 18,722, 18,722, 0
-     - pass
+     - 6
+     - 7
+     - 18,472, 18,472, 0
+     - miss, 45 errors
    * - one_lane
      - 6
      - 7
-     - 28,690, 28,690, 32,913
-     - fail, 14,750 errors
+     - 28,495, 28,495, 32,886
+     - miss, 14,728 errors
    * - starvation
      - 5
      - 7
-     - 1,922, 1,922, 8,937
-     - fail, 1,256 errors
+     - 1,990, 1,990, 8,892
+     - miss, 1,255 errors
    * - credits
      - 5
      - 7
-     - 1,962, 1,962, 11,946
-     - fail, 1 error
+     - 1,859, 1,859, 12,349
+     - miss, 1 error
    * - arbitration
      - 5
      - 5
-     - 101,375, 101,375, 0
+     - 101,188, 101,188, 0
      - pass
    * - config
      - 5
      - 5
-     - 38,184, 38,184, 0
+     - 38,375, 38,375, 0
      - pass
    * - errors
      - 5
      - 6
-     - 3,277, 3,277, 261
+     - 3,335, 3,335, 261
      - pass
    * - vl15
      - 5
      - 6
-     - 3,011, 3,011, 2,903
+     - 3,078, 3,078, 2,706
      - pass
    * - races
      - 5
-     - 6
-     - 4,651, 4,651, 2,343
-     - pass
+     - 7
+     - 4,625, 4,625, 3,269
+     - miss, 2 errors
    * - reset_core
      - 5
      - 5
-     - 2,865, 2,865, 0
+     - 2,754, 2,754, 0
      - pass
    * - reset_apb
      - 5
      - 5
-     - 14,757, 14,757, 0
+     - 14,747, 14,747, 0
      - pass
    * - reset_both
      - 5
      - 5
-     - 1,964, 1,964, 0
+     - 2,045, 2,045, 0
      - pass
 
-The figures of all runs but one_lane, starvation, credits and workload come from the build at the commit before the burst and the QP numbers in the messages, which changed no loop.
+Every error line that these runs printed is a loop miss (a run prints its first 40), and the check printed:
 
-The burst gave these figures (one_lane run):
+.. code-block:: text
+
+   FIGURE loop_dequeue_max_cycles 6
+   FIGURE loop_grant_max_cycles 7
+   FAIL loops test=workload,seed=1: miss, loop over its bound
+   FAIL loops test=one_lane,seed=2: miss, loop over its bound
+   FAIL loops test=starvation,seed=3: miss, loop over its bound
+   FAIL loops test=credits,seed=4: miss, loop over its bound
+   FAIL loops test=races,seed=9: miss, loop over its bound
+
+The random stream of the simulator differs from Verilator's, so the traffic differs as well.
+Our Verilator build of the same monitors at commit f241ecd missed the loops in one_lane, starvation and credits only, with the same maxima there, while workload (18,722 dequeues) and races stayed within 5 and 6.
+Workload in the simulator misses both loops on engine 3 lane 1 with QP 135 from cycle 15330 on, and races misses the grant loop after returns on lane 4 of engines 0 and 3 (cycles 11426 and 11435).
+These two cases were not traced further.
+
+The burst gave these figures in the same one_lane run, with the Verilator build's in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -100,20 +131,21 @@ The burst gave these figures (one_lane run):
      - longest run of cycles with an outcome on engine 2
      - cycles with a grant and a return together
    * - every lane granted
-     - 6
-     - 7
-     - 29
-     - 0
+     - 6 (6)
+     - 7 (7)
+     - 26 (29)
+     - 0 (0)
    * - lanes 4 to 7 returned
-     - 6
-     - 7
-     - 34
-     - 3
+     - 6 (6)
+     - 7 (7)
+     - 24 (34)
+     - 3 (3)
 
 Both bounds are missed on the RTL
 ---------------------------------
 
-The misses come with credits available and the packet builder always ready, after grants, where the specification states both loops without exception:
+The misses come with credits available and the packet builder always ready, after grants, where the specification states both loops without exception.
+These lines are from the Verilator build at commit f241ecd:
 
 .. code-block:: text
 
@@ -131,13 +163,36 @@ In most of those cycles the write-back buffer was at its watermark of 4 entries,
 Every visit that ends writes its context back, so grants on several lanes in a row fill the buffer faster than a bank read by the refills lets it drain, and the pause then delays the next refill past the loop.
 The burst on engine 2 was not traced this way.
 
-After returns the grant loop reaches 7 as well, in starvation (every QP of engine 0 in one bank, every VL short of credits) and in credits (engine 1 lane 7, QP 1002, cycle 32390).
+After returns the grant loop reaches 7 as well, in starvation (every QP of engine 0 in one bank, every VL short of credits), in credits (engine 1 lane 7, QP 1002) and in races.
 The specification includes returns in the grant loop, while the requirements name only the grant.
 
-The RTL is unchanged, and the failing checks stay in the testbench.
-The sign-off command's run ``--only design,bench`` at the arbiter on commit 3e81387 (17:34) fails two ways.
-Its item ``bench/inside`` counts 68 places where the bench reaches inside the design, which are the monitors' references to the partition pins, so the monitors cannot stand in the sign-off bench as written.
-Its runs one_lane, starvation and credits fail on the loop misses above, and the other nine pass, with the same loop maxima.
-It gave 29.5 s of simulation against 38.2 s before the monitors (15:47, commit a582f6e), on a machine shared with other runs, so the added time is not known from these two figures.
+The RTL is unchanged, so ``make check-loops`` fails and stays a listed miss.
 
-Still unchecked: the simulator (Poppy), gate-level runs, coverage and mutants, the bench at the lane engine and the top, and a deliberately wrong bound, since the checks already fail on the RTL.
+Sign-off bench
+--------------
+
+Before the split, the sign-off command's run ``--only design,bench`` at the arbiter on commit 3e81387 (17:34) failed its item ``bench/inside`` on 68 references to the partition pins, and its runs one_lane, starvation and credits on the loop misses.
+
+On commit 59ff46d, with the monitors left out of the sign-off build, both runs pass every item, with ``bench/inside`` at 0 places and all twelve runs at ``BENCH PASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - bench
+     - simulation (limit 40 s)
+   * - arbiter, 17:47
+     - 14 of 14
+     - 15 of 15
+     - 31.1 s
+   * - top, 17:50
+     - 14 of 14
+     - 16 of 16
+     - 31.0 s
+
+The bench took 30.4 s in the top's whole sign-off run of 11:46, before the burst, and 38.2 s at the arbiter at 15:47 (commit a582f6e).
+The machine was shared with other runs each time, so the time that the burst adds is not known from these figures.
+
+Still unchecked: the monitors at gate level, under coverage and mutants, and against a deliberately wrong bound, since the check already fails on the RTL.
+The burst's own result in the sign-off build is the bench's drain and descriptor checks, which passed in both runs above.

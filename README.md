@@ -34,6 +34,7 @@ Every level has SIGNOFF PASS in its last whole sign-off run, and the project's o
 Still open or unchecked:
 - `make signoff` has not been run end to end as one command. Its steps were run one at a time on this commit's sources: every level rebuilt from an empty build folder, then the three whole runs and `make checks`.
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
+- Both loops of the specification's section Loops and throughput are missed on the RTL (dequeue 6 cycles against 5, grant 7 against 6), so our own `make check-loops` fails (`runs/loops.rst`). The sign-off bench does not measure them.
 - The GDS files are not byte for byte reproducible, because the writer stamps the time.
 - CI (`.ci/run` on a clean checkout with an empty HOME) passed its 11 steps in 22 minutes on 15 cores at commit 08f4e91, against an aim of 20.
 
