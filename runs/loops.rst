@@ -119,6 +119,7 @@ The random stream of the simulator differs from Verilator's, so the traffic diff
 Our Verilator build of the same monitors at commit f241ecd missed the loops in one_lane, starvation and credits only, with the same maxima there, while workload (18,722 dequeues) and races stayed within 5 and 6.
 Workload in the simulator misses both loops on engine 3 lane 1 with QP 135 from cycle 15330 on, and races misses the grant loop after returns on lane 4 of engines 0 and 3 (cycles 11426 and 11435).
 These two cases were not traced further.
+A scratch Verilator build with the define at commit 7af482e (not committed) repeated workload (5 and 5, 18,722 dequeues) and races (5 and 6, 4,651 dequeues) with ``BENCH PASS``, as at commit f241ecd, so the split left the monitors as they were.
 
 The burst gave these figures in the same one_lane run, with the Verilator build's in parentheses:
 
