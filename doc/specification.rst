@@ -812,7 +812,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d.
 
 .. list-table::
    :header-rows: 1
@@ -834,7 +834,7 @@ The self-checking testbench is written from the specification, independently of 
      - the throughput figures (multi-lane, one-lane, split lanes) at weights 1 to 255, and the activity for power
      - testbench
    * - ``one_lane``
-     - a QP alone in its lane, two rotating in the prefetch, visits of one packet from the store
+     - a QP alone in its lane, two rotating in the prefetch, visits of one packet from the store, a burst of outcomes on every lane of one engine
      - testbench
    * - ``starvation``
      - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound
@@ -863,12 +863,19 @@ The self-checking testbench is written from the specification, independently of 
    * - own scripts
      - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
      - ``scripts/``, CI and ``make signoff``
+   * - loop monitors
+     - both loops of section Loops and throughput at the partition pins, in every run of the testbench, with its maxima per run
+     - ``make check-loops``, outside ``make checks``
    * - sign-off
      - everything else, at every level
      - ``signoff``
 
+The loop monitors reach inside the top, which the sign-off bench must not do, so they are built only with ``LOOP_MONITORS`` defined, and ``make check-loops`` runs the twelve runs that way in the simulator (run record Loop monitors).
+The sign-off bench is built without them.
+
 The testbench has these known limits:
 
+* Both loops are missed on the RTL, so ``make check-loops`` fails. In its run of 17:54 on commit 2bdeca8 the grant loop reached 7 cycles in ``workload``, ``one_lane``, ``starvation``, ``credits`` and ``races``, and the dequeue loop 6 in ``workload`` and ``one_lane``. The misses traced in ``one_lane`` come after grants with credits available, while the write-back buffer at its watermark holds back refills, and those of ``starvation`` and ``credits`` after returns (run record Loop monitors). The sign-off bench does not measure the loops.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.

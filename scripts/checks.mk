@@ -17,7 +17,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
 checks: check-slvt check-scan check-xprop report-skew flat-timing prove-engine-reset
-checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative
+checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative check-loops-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -152,3 +152,18 @@ prove-engine-reset:
 prove-engine-reset-negative:
 	$(call expect_failure,engine_reset,$(RESET_PROOF) --old "vl15_q           <= 1'b0;" --new "vl15_q           <= 1'b1;" \
 		--keep u_select.vl15_q --work $(CHECKS)/engine_reset_negative,^FAIL reset value proof: sby search ended with FAIL)
+
+# LOOP MONITORS
+# Every run of the top's bench with LOOP_MONITORS defined, which adds the white-box
+# monitors at the partition pins. The bounds are those of the specification's loop
+# table. Not part of checks, because both loops are missed on the frozen RTL.
+LOOP_CHECK = $(PYTHON) scripts/loop_check.py --design design.json --dequeue-bound 5 --grant-bound 6 \
+	--macros $(wildcard tb/macros/*.v)
+
+.PHONY: check-loops check-loops-negative
+check-loops:
+	@THREADS=$(THREADS) $(LOOP_CHECK) --work $(CHECKS)/loops
+
+# The workload run stopped after one second, before any loop line
+check-loops-negative:
+	$(call expect_failure,loops,LOOPSIM_TIMEOUT=1 $(LOOP_CHECK) --work $(CHECKS)/loops/negative --runs workload,^FAIL loops test=workload.seed=1: unread. stopped at the time limit)
