@@ -1,0 +1,117 @@
+Causes of the loop misses
+=========================
+
+The loop monitors miss both bounds on the RTL in the one_lane, starvation and credits runs (run record Loop monitors).
+We traced the lane engine cycle by cycle in a scratch build of the bench, with prints of every lane's head, waiting entries, refills in flight, list and request, the refill pick and issue, the pause terms, the enqueue stages, the write-back count and the drain.
+The RTL was not changed.
+In the excerpts each line is one cycle: ``G`` and ``R`` are the registered grants and returns one-hot by lane, ``hv`` the head valid bits, ``lv`` the list valid bits, ``r0`` the picked lane, ``wb`` the write-back pause, ``iss`` a refill issued, ``lr`` the landing register and ``drain`` valid and go.
+A grant registered in the engine in cycle ``t`` must find its next head loaded in ``t`` (slot valid in ``t + 1``), or the dequeue loop is 6.
+
+Two QPs in one engine-lane
+--------------------------
+
+Engine 1 lane 2 holds QP 259 alone in its head, and QP 260 is enqueued when its previous bytes have gone.
+The enqueue reads its bank (E0 in 2864), appends QP 260 at E2, and the list is valid from 2867.
+The lane is then no longer alone, so the grant of 2869, which ends QP 259's visit, moves it to the list tail instead of rotating it in the head.
+The refill of QP 260 was picked in 2867 and popped in 2868, so it lands in 2870 and the slot is empty for one cycle.
+
+.. code-block:: text
+
+   c2864 G04 hv00000100 lv00000000 rq00000000 | pick 0/0 r0 0/2 iss0 | e0 act1 iss1 q260
+   c2867 G00 hv00000100 lv00000100 rq00000100 | pick 1/2 r0 0/2 iss0 | e1 0 e2 0 | lr 0/2 | wb 1
+   c2868 G00 hv00000100 lv00000100 rq00000100 | pick 0/0 r0 1/2 iss1 | lr 0/2
+   c2869 G04 hv00000100 lv00000000 inf00000100 | lr 0/2
+   c2870 G00 hv00000000 lv00000100 inf00000100 | lr 1/2
+   c2871 G00 hv00000100
+
+No stage waited on a pause, a bank or the round-robin.
+The next QP entered the list only two cycles before the outcome, and the refill needs the list head three cycles ahead (pick, R0, R1).
+Every one of the six misses near cycle 2870 had this shape.
+The architecture can hold the bound here, because the granted QP still has bytes and could be offered again at once.
+The smallest change is to treat a lane as alone for the rotation when its only other QP is still in flight (no waiting entry, no landing this cycle), so the head rotates and the refill lands in the waiting entry.
+This is a few gates in the rotation term of the lane, but it gives the granted QP one more visit ahead of a QP that has just been queued, which the DRR order of the Wateree-VLS interface, section Scheduling, would have to allow.
+The pipeline model, the bench's DRR reference and the lane's rotation and landing assertions would need to be run again.
+
+Three QPs a lane, every context in one bank
+-------------------------------------------
+
+Every QP of engine 0 maps to bank 1 (QP bits [1:0] = 01), four or five lanes are active, and every grant ends a visit.
+The write-back count stays between 3 and 5, so refills pause in every other cycle, and in each cycle that a refill issues it reads bank 1 and the drain waits.
+Refills and drains therefore alternate, and four lanes share one refill every two cycles.
+
+.. code-block:: text
+
+   c24859 G00 hv00000101 rq00001011 | pick 1/3 r0 1/1 qp209 b1 pause wb1 iss0 | wb 5 drain 0/0 b1
+   c24860 G00 hv00000101 rq00001011 | pick 1/0 r0 1/3 qp465 b1 pause wb1 iss0 | wb 4 drain 1/1 b1
+   c24861 G04 hv00000101 rq00001011 | pick 1/1 r0 1/0 qp81  b1 pause wb0 iss1 | wb 3 drain 1/0 b1
+   c24862 G00 hv00000101 rq00001110 | pick 1/2 r0 1/1 qp209 b1 pause wb1 iss0 | wb 4 drain 1/1 b1
+   c24863 G01 hv00000101 rq00001110 | pick 1/3 r0 1/2 qp345 b1 pause wb0 iss1 | wb 3 drain 1/0 b1
+
+A picked lane that meets the pause is not popped, and the round-robin moves past it, so a lane waits up to 19 cycles for its refill (lane 1 from its grant in 24850 to its head in 24869).
+Each visit that ends costs one read of the bank (its refill) and one write (its drain).
+Four lanes at one dequeue every 5 cycles need 4/5 x 2 = 1.6 bank cycles a cycle from a single-port bank that gives 1.
+One bank carries at most 0.5 dequeue a cycle, which is 2.5 lanes at the 5-cycle loop, so the bound is not attainable by the architecture when three or more lanes of one engine keep every QP in one bank and end every visit.
+The RTL still wastes bank cycles, because a refill reads its bank even when it takes the QP from the write-back buffer.
+Skipping that read (the bank read enable gated by the buffer hit, a few cells and no new hazard, since the buffer copy is the newest) frees the drain's cycle whenever the QP is still in the buffer, but it cannot reach 1.6 cycles a cycle.
+Only a second context port or banks by lane would meet the bound here, at the cost of macros the floorplan does not hold.
+
+Burst on engine 2, contexts over the banks
+------------------------------------------
+
+The burst was not traced cycle by cycle in the time given.
+The scratch run counted, for every engine, how many cycles the head stayed empty after an outcome with work left in the lane.
+Engine 2 alone shows 1,233 grants with 3 empty cycles and 1,068 with 7 or more, against at most 100 on the other engines over the whole run, which places those figures in the burst.
+With eight lanes and every grant ending a visit, a refill and a drain are needed for each of up to one dequeue a cycle, 8 x 2 / 5 = 3.2 bank cycles a cycle against 4 banks, so the banks are not over-subscribed on average, and the watermark pause is the likely limit.
+This is not shown by a trace and stays open.
+
+Returns in starvation and credits
+---------------------------------
+
+In the starvation run every QP of engine 0 is in bank 0 and every VL is short of credits, so the arbiter returns one lane a cycle.
+Each return writes a context back, the count rises to 6, and refills pause from 7063 to 7070 while the drain writes one entry a cycle.
+All heads are empty from 7069 until the first refill lands in 7073.
+
+.. code-block:: text
+
+   c7063 R04 hv00000111 rq00000011 | r0 1/0 qp8  b0 pause wb1 iss0 | wb 5 drain 1/1 b0
+   c7066 R01 hv00000111 rq00001111 | r0 1/3 qp52 b0 pause wb1 iss0 | wb 5 drain 1/1 b0
+   c7069 R00 hv00000000 rq00001111 | r0 1/2 qp44 b0 pause wb1 iss0 | wb 5 drain 1/1 b0
+   c7071 R00 hv00000000 rq00001111 | r0 1/0 qp8  b0 pause wb0 iss1 | wb 3 drain 1/0 b0
+   c7074 R00 hv00000001            | r0 1/3 qp52 b0 pause wb0 iss1 | lr 1/1 | wb 3
+
+This is the bank arithmetic of the one-bank case, with returns in place of grants, so it is not attainable in one bank either.
+The single miss in the credits run (engine 1 lane 7, QP 1002, cycle 32390) was not traced.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+     - attainable
+     - proposed change
+   * - two QPs in one lane (one_lane, near cycle 2870)
+     - the second QP is appended two cycles before the outcome, so the exiting QP leaves the head and the refill lands a cycle late
+     - yes, by the RTL
+     - rotate in the head while the only other QP is still in flight, if the DRR order allows it
+   * - three QPs a lane in one bank (one_lane, cycles 24823 to 24933)
+     - refill reads and drain writes share one single-port bank, the watermark pauses refills every other cycle
+     - no, 1.6 bank cycles a cycle needed
+     - skip the bank read on a buffer hit, which only narrows the miss
+   * - burst on engine 2 over the banks (one_lane)
+     - not traced, the watermark pause is likely
+     - open
+     - none until traced
+   * - returns in one bank (starvation)
+     - returns fill the buffer, refills pause for 8 cycles
+     - no, as in one bank
+     - as above
+   * - return in credits (cycle 32390)
+     - not traced
+     - open
+     - none until traced
+
+Not run: the pipeline model on any change, gate-level runs, the simulator (Poppy), and traces of the burst and of the credits miss.
+The scratch build and its logs are outside the repository, and no figure here is a sign-off result.
