@@ -58,11 +58,29 @@ Only a second context port or banks by lane would meet the bound here, at the co
 Burst on engine 2, contexts over the banks
 ------------------------------------------
 
-The burst was not traced cycle by cycle in the time given.
-The scratch run counted, for every engine, how many cycles the head stayed empty after an outcome with work left in the lane.
-Engine 2 alone shows 1,233 grants with 3 empty cycles and 1,068 with 7 or more, against at most 100 on the other engines over the whole run, which places those figures in the burst.
-With eight lanes and every grant ending a visit, a refill and a drain are needed for each of up to one dequeue a cycle, 8 x 2 / 5 = 3.2 bank cycles a cycle against 4 banks, so the banks are not over-subscribed on average, and the watermark pause is the likely limit.
-This is not shown by a trace and stays open.
+A second scratch run printed engine 2 from cycle 66,000, and its first misses come near cycle 68312, with lanes 0 to 4 listed and contexts in banks 1, 2 and 3.
+A grant comes almost every cycle and ends a visit, so almost every cycle brings one write into the buffer.
+The drain goes in every cycle of the pause, because no refill reads a bank then, but it only matches the writes, and the count stays at 4 or 5.
+Refills pause from 68311 to 68317, and every head but one is empty by 68317.
+
+.. code-block:: text
+
+   c68311 G08 hv00001111 rq00010101 | pick 1/0 r0 1/4 qp545 b1 pause wb1 iss0 | wb 5 drain 1/1 b2
+   c68313 G02 hv00001110 rq00011101 | pick 1/3 r0 1/2 qp297 b1 pause wb1 iss0 | wb 5 drain 1/1 b1
+   c68315 G04 hv00001110 rq00011111 | pick 1/0 r0 1/4 qp545 b1 pause wb1 iss0 | wb 4 drain 1/1 b2
+   c68317 G00 hv00000010 rq00011111 | pick 1/2 r0 1/1 qp167 b3 pause wb1 iss0 | wb 4 drain 1/1 b3
+   c68318 G02 hv00000010 rq00011111 | pick 1/3 r0 1/2 qp297 b1 pause wb0 iss1 | wb 3 drain 1/1 b0
+   c68321 G00 hv00000100 rq00001111 | pick 1/1 r0 1/0 qp33  b1 pause wb0 iss1 | wb 1 drain 1/1 b2
+
+Here the banks are not the limit.
+One dequeue a cycle needs one refill read and one drain write, 2 bank cycles a cycle against 4 banks, and the drain is blocked only by a read of its own bank.
+The watermark is the limit, because it stops every refill, also those whose bank differs from the drain's, while the writes keep the count at the watermark.
+The bound is attainable here by the architecture.
+The smallest change is to let a refill issue above the watermark when its bank differs from the bank of the entry at the drain's head, so that the drain still goes in that cycle, with a second, higher mark at which every refill stops.
+That is a 2-bit compare in the pause term and no new hazard, since the drain and the read use different banks.
+The buffer's depth then has to be derived again from the higher mark, because a grant and a return together write two entries a cycle while the drain takes one, and the depth assertion and the pipeline model must be run again with it.
+The per-engine count of empty-head cycles in the whole one_lane run gives engine 2 1,233 grants with 3 empty cycles and 1,068 with 7 or more, against at most 100 on the other engines.
+The part of the burst with returns (lanes 4 to 7) was not traced.
 
 Returns in starvation and credits
 ---------------------------------
@@ -100,10 +118,10 @@ Summary
      - refill reads and drain writes share one single-port bank, the watermark pauses refills every other cycle
      - no, 1.6 bank cycles a cycle needed
      - skip the bank read on a buffer hit, which only narrows the miss
-   * - burst on engine 2 over the banks (one_lane)
-     - not traced, the watermark pause is likely
-     - open
-     - none until traced
+   * - burst on engine 2 over the banks (one_lane, near cycle 68312)
+     - one write a cycle holds the buffer at the watermark, and the pause stops refills to every bank
+     - yes, 2 bank cycles a cycle over 4 banks
+     - refill above the watermark when its bank differs from the drain's, up to a higher mark, with the depth derived again
    * - returns in one bank (starvation)
      - returns fill the buffer, refills pause for 8 cycles
      - no, as in one bank
@@ -113,5 +131,5 @@ Summary
      - open
      - none until traced
 
-Not run: the pipeline model on any change, gate-level runs, the simulator (Poppy), and traces of the burst and of the credits miss.
+Not run: the pipeline model on any change, gate-level runs, the simulator (Poppy), and traces of the burst part with returns and of the credits miss.
 The scratch build and its logs are outside the repository, and no figure here is a sign-off result.
