@@ -1813,19 +1813,6 @@ module wateree_tb;
     foreach (pairs[i])
       walk_pair(pairs[i][0] == 1, pairs[i][1], pairs[i][2]);
 
-    // Every entry first in its walk once, in one table or the other, with a random later one
-    for (int first = 0; first < 63; first++)
-      walk_pair(first[0], first, $urandom_range(63, first + 1));
-
-    // Four VLs a quarter of the table apart, every entry once
-    for (int offset = 0; offset < 16; offset++) begin
-      int vls[$];
-      vls = '{0, 1, 2, 3};
-      vls.shuffle();
-      walk(offset[0], '{offset, offset + 16, offset + 32, offset + 48}, vls,
-           '{4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1)});
-    end
-
     // An odd VL reached only by the wrap from the last entry, with VL0 and VL2 offered but in neither table
     walk(1'b1, '{38, 63}, '{1, 3}, '{16, 8});
 
@@ -1836,6 +1823,79 @@ module wateree_tb;
     // Weights that a 4-block packet overdraws: each VL repays its overdraft at its next turn
     walk(1'b0, '{9, 33}, '{2, 1}, '{5, 4});
     walk(1'b1, '{5, 50}, '{1, 3}, '{5, 8});
+  endtask
+
+  // PARITY SWEEPS
+  // Traffic on the VLs of one parity and usable decoys on the other, then the two swapped: one wrong bit of a
+  // table VL turns a traffic entry into one without offers, or a decoy into an entry that sends. Decoys above 7
+  // name a traffic VL plus 8, so a lost bit 3 sends too.
+  function automatic int vl_of_parity(bit odd);
+    logic [2:0] vl;
+    do
+      vl = 3'($urandom_range(7));
+    while (^vl != odd);
+    return int'(vl);
+  endfunction
+
+  function automatic logic [31:0] parity_decoy(bit traffic_odd);
+    if ($urandom_range(1) == 1)
+      return {16'd0, 8'($urandom_range(255, 1)), 4'd0, 4'(vl_of_parity(!traffic_odd))};
+    return {16'd0, 8'($urandom_range(255, 1)), 4'd0, 4'(vl_of_parity(traffic_odd) + 8)};
+  endfunction
+
+  task automatic drain_through_low(int vls[$], string what);
+    stop_refill();
+    foreach (vls[i])
+      set_table(1'b0, i, vls[i], 64);
+    drain(15000, what);
+    foreach (vls[i])
+      wr(REG_LOW_BASE + 12'(i * 4), decoy_entry[0][i]);
+  endtask
+
+  task automatic parity_sweep(bit odd, int qps[$]);
+    int traffic_vls[$];
+    for (int v = 0; v < 8; v++)
+      if (^3'(v) == odd)
+        traffic_vls.push_back(v);
+
+    // Weight-0 decoys stay, the others move to the other set
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < 64; i++)
+        if (decoy_entry[t][i][15:8] != 8'd0) begin
+          decoy_entry[t][i] = parity_decoy(odd);
+          wr((t == 1 ? REG_HIGH_BASE : REG_LOW_BASE) + 12'(i * 4), decoy_entry[t][i]);
+        end
+    start_refill(qps);
+    cycles(200);
+
+    // Four VLs a quarter of the table apart, every entry of both tables once over the two sets
+    for (int offset = 0; offset < 16; offset++) begin
+      int vls[$];
+      vls = traffic_vls;
+      vls.shuffle();
+      walk(offset[0] ^ odd, '{offset, offset + 16, offset + 32, offset + 48}, vls,
+           '{4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1), 4 * $urandom_range(4, 1)});
+    end
+    drain_through_low(traffic_vls, $sformatf("%s VL sweep", odd ? "odd" : "even"));
+  endtask
+
+  task automatic parity_sweeps(int set[$]);
+    int qps [2][$];
+    for (int v = 4; v < 8; v++)
+      for (int e = 0; e < 4; e++)
+        for (int k = 0; k < 2; k++) begin
+          int q;
+          q = qp_on(e, v, k);
+          setup_qp(q, v, 255, 1, 0);
+          set.push_back(q);
+        end
+    foreach (set[i])
+      qps[^3'(sl2vl_of(int'(attr_rec[set[i]][3:0])))].push_back(set[i]);
+    drain_through_low('{0, 1, 2, 3}, "VL 0 to 3 walks");
+    cr_auto = 8'hff;
+    parity_sweep(1'b0, qps[0]);
+    parity_sweep(1'b1, qps[1]);
+    cr_auto = 8'h0f;
   endtask
 
   // VL0 from one engine-lane against VL1 and VL2 on every engine: the VL0 entry is kept while its one offer is
@@ -1962,8 +2022,9 @@ module wateree_tb;
     if (rate < 1.0)
       fail($sformatf("skipped table entries cost cycles: %0.4f descriptors a cycle", rate));
 
-    // Two entries of one table among decoys, in both tables
+    // Two entries of one table among decoys, in both tables, then all eight VLs by parity
     table_walks();
+    parity_sweeps(set);
     wr(REG_HIGH_LIMIT, 0);
     for (int i = 0; i < 64; i++) begin
       if (i >= 8)
