@@ -843,7 +843,7 @@ The self-checking testbench is written from the specification, independently of 
      - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps, returns to one lane alone and to every lane at once
      - testbench
    * - ``arbitration``
-     - table weights at full rate, also where packets overdraw an entry, ``HIGH_LIMIT`` at 0, 1 and no limit, skipped entries, every entry read back, a VL offered by one engine-lane alone. Table walks are measured over 192 cycles and the lone engine-lane over 1,536. The run takes 108,562 of its 150,000 watchdog cycles (bench run of 17:34 on commit c003abd)
+     - table weights at full rate, also where packets overdraw an entry, ``HIGH_LIMIT`` at 0, 1 and no limit, skipped entries, every entry read back, table walks over all eight VLs with usable decoys, a VL offered by one engine-lane alone. Table walks are measured over 192 cycles and the lone engine-lane over 1,536. The run takes 106,649 of its 150,000 watchdog cycles (bench run ended 18:16 on commit f99b922)
      - testbench
    * - ``config``
      - tables, map, attributes and enables written under traffic, each table swept two neighbouring entries at a time
@@ -872,7 +872,7 @@ The testbench has these known limits:
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
-* The table sweeps use VLs 0 to 3 only, so a table VL bit 2 stuck at 0 is not reached by them, and decoy entries that are usable but name VLs with no offers are not swept.
+* The table walks of ``arbitration`` run traffic on the VLs of even parity (0, 3, 5 and 6) with usable decoys on the others, then the two sets swapped, so any one wrong bit of a table VL is seen. Since they replaced the walks that put every entry first in a pair with a random later entry, each entry is first in a walk only as one of four entries a quarter of the table apart. The ``config`` run's sweeps under traffic still use VL0 and VL3 only.
 * The lone engine-lane case of ``arbitration`` expects a packet at least every 6 cycles, which holds for the planned 5-cycle loop; a design at the 6-cycle bound of the interface could fail it.
 * The two counter saturation branches (``top_counter`` and ``le_event_pulse``) are excluded from coverage in the top's sign-off configuration, with their reasons. A counter needs 65,535 events to saturate, and the event pulse's backlog cannot reach its limit.
 

@@ -134,9 +134,47 @@ the exclusions) reaches 100% of 1,152 lines and 99.8% of 488 branches, against
 The third line, the core side of the APB handshake going back to idle, was
 not part of these runs and stays uncovered. Coverage passes with it.
 
+Table walks over all eight VLs
+------------------------------
+
+The table walks of the ``arbitration`` run named VLs 0 to 3 only, and their
+decoys named VLs 4 to 7 without offers. A table VL bit 2 stuck at 0 then
+turned every walked entry into itself, so nothing saw it. We added two parity
+sweeps after the old walks. The first runs traffic on VLs 0, 3, 5 and 6 (even
+parity) with usable decoys (weights of 1 to 255) on VLs 1, 2, 4 and 7, and the
+second swaps the sets. Any one wrong bit of a table VL changes its parity, so a
+walked entry loses its offers or a decoy sends on a traffic VL. Decoys above 7
+name a traffic VL plus 8, so a lost bit 3 sends too, and the weight-0 decoys
+are kept. Each sweep does the 16 quarter walks (four VLs a quarter of the
+table apart) in the other table from the first sweep, so every entry of both
+tables is walked once.
+
+To stay inside the cycle budget we removed the 63 walks that put every entry
+first in a pair with a random later entry at VLs 0 to 3, and moved the 16
+quarter walks into the sweeps. The 12 fixed pairs and the wrap, one-bit and
+overdraw walks are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before (bench run ended 17:34, commit c003abd)
+     - after (bench run ended 18:16, commit f99b922)
+   * - cycles of ``arbitration`` (``SUMMARY`` line)
+     - 108,562
+     - 106,649
+   * - bench simulation time, all twelve runs (``rtl_simulation_s``)
+     - 26.0 s
+     - 25.75 s
+
+To show that the check fails, a scratch copy cleared VL bit 2 of every entry
+that the parity sweeps walk. The ``arbitration`` run then failed with 128
+errors, the first at cycle 63,836::
+
+    low table entries 0 (VL6 weight 8) 16 (VL3 weight 16) 32 (VL5 weight 16) 48 (VL0 weight 8): VL6 sent 0 of 757 blocks
+
 Not done
 --------
 
-* The table sweeps still use VLs 0 to 3 only, so a table VL bit 2 stuck at 0
-  is still not reached, and there are still no swept decoys that are usable but
-  name VLs with no offers.
+* The ``config`` run's table sweeps under traffic still use VL0 and VL3 only.
+* No walk now puts every entry first in a pair with a random later entry.
