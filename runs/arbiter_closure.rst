@@ -167,6 +167,9 @@ overdraw walks are unchanged.
      - 26.0 s
      - 25.75 s
 
+The arbiter's mutant draw rerun on commit f99b922 (ended 18:31) still catches 29 of 30
+(all) and 20 of 20 (control), with mutant 22 the one survivor.
+
 To show that the check fails, a scratch copy cleared VL bit 2 of every entry
 that the parity sweeps walk. The ``arbitration`` run then failed with 128
 errors, the first at cycle 63,836::
