@@ -2872,6 +2872,8 @@ module wateree_tb;
     check_counters("reset_both");
   endtask
 
+  `include "wateree_tb_ecc.svh"
+
   // DISPATCH
   task automatic run_test();
     case (test)
@@ -2881,7 +2883,7 @@ module wateree_tb;
       "credits":     run_credits();
       "arbitration": run_arbitration();
       "config":      run_config();
-      "errors":      run_errors();
+      "errors":      begin run_errors(); run_ecc_sweep(); end
       "vl15":        run_vl15();
       "races":       run_races();
       "reset_core":  run_reset_core();
