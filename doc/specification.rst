@@ -849,7 +849,7 @@ The self-checking testbench is written from the specification, independently of 
      - tables, map, attributes and enables written under traffic, each table swept two neighbouring entries at a time
      - testbench
    * - ``errors``
-     - malformed doorbells, invalid records, VL above 7, byte overflow, injected ECC errors
+     - malformed doorbells, invalid records, VL above 7, byte overflow, injected ECC errors, then a store error sweep: the swept stores read back, and single errors at every context and pointer bit and double errors, flipped through a backdoor into lanes held with scheduling off and checked packet by packet
      - testbench
    * - ``vl15``
      - VL15 ahead of data, behind a full FIFO, with scheduling off and every data VL returning
@@ -870,7 +870,8 @@ The self-checking testbench is written from the specification, independently of 
 The testbench has these known limits:
 
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives. By our reading of the RTL, every use of that register is gated by flags that are 0 in reset and in the first cycle after it, so no port differs, but the sign-off command did not prove it equivalent.
-* Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
+* Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46, and the mutant runs of 15:36 and 15:47 on commit a582f6e), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
+* The store error sweep at the end of ``errors`` is aimed at those survivors (run record Mutant closure), but it has not yet been run, so its bench time and the mutant scores after it are not known.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
 * The table sweeps use VLs 0 to 3 only, so a table VL bit 2 stuck at 0 is not reached by them, and decoy entries that are usable but name VLs with no offers are not swept.
 * The lone engine-lane case of ``arbitration`` expects a packet at least every 6 cycles, which holds for the planned 5-cycle loop; a design at the 6-cycle bound of the interface could fail it.
