@@ -871,7 +871,7 @@ The testbench has these known limits:
 
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives. By our reading of the RTL, every use of that register is gated by flags that are 0 in reset and in the first cycle after it, so no port differs, but the sign-off command did not prove it equivalent.
 * Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46, and the mutant runs of 15:36 and 15:47 on commit a582f6e), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
-* The store error sweep at the end of ``errors`` is aimed at those survivors (run record Mutant closure), but it has not yet been run, so its bench time and the mutant scores after it are not known.
+* The store error sweep at the end of ``errors`` is aimed at those survivors (run record Mutant closure), and passes in Verilator (run of 17:40 on commit 2bfe124, 32,644 cycles and 1.72 s against 17,822 and 1.13 s), but the sign-off command's bench, coverage and mutant runs have not been made with it, so the scores after it are not known.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
 * The table sweeps use VLs 0 to 3 only, so a table VL bit 2 stuck at 0 is not reached by them, and decoy entries that are usable but name VLs with no offers are not swept.
 * The lone engine-lane case of ``arbitration`` expects a packet at least every 6 cycles, which holds for the planned 5-cycle loop; a design at the 6-cycle bound of the interface could fail it.

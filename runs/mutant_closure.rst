@@ -72,14 +72,37 @@ testbench would not compile.
 Results
 -------
 
-Not measured by the deadline. The testbench build with the new cases had not finished compiling
-when the work stopped, so the new cases have not been run, the bench time is not measured, and the
-mutant scores after are not known. No check of the sweep has yet been seen to fail on a bad input.
-The survivors above stand until these runs are made:
+The ``errors`` run (seed 7) passes in Verilator with the sweep, built outside the sign-off command from
+the sources of commit 2bfe124 and run at 17:40. The sweep's rounds gave:
 
-* ``signoff run signoff/vl_arbiter.toml --only bench -j 3`` for the bench time (30.4 s before, 3.0 s
-  allowed on top),
-* ``--only mutants`` at the lane engine and the top, and ``--only coverage`` at the lane engine.
+.. code-block:: text
+
+   NOTE cycle 28043 [errors] ECC round 1: 48 single and 0 uncorrectable errors, 976 packets followed
+   NOTE cycle 29727 [errors] ECC round 2: 48 single and 0 uncorrectable errors, 1952 packets followed
+   NOTE cycle 31011 [errors] ECC round 3: 12 single and 16 uncorrectable errors, 2444 packets followed
+   NOTE cycle 32168 [errors] ECC round 4: 0 single and 0 uncorrectable errors, 2444 packets followed
+   BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``errors`` cycles
+     - 17,822
+     - 32,644
+   * - ``errors`` simulation time
+     - 1.13 s (sign-off bench run of 11:02)
+     - 1.72 s (run of 17:40, another build)
+
+Not done by the deadline:
+
+* the sign-off command's bench, coverage and mutant runs with the sweep, so the scores after and the
+  bench time under the sign-off command are not known, and the survivors above stand,
+* a run of the sweep in the simulator (only the bound backdoor was tried there, on a small case),
+* a scratch run with a wrong expectation or a forced bad value, so no check of the sweep has yet been
+  seen to fail.
 
 Control mutant 105 cannot be reached from the top's pins, since the top always drives good enqueue
 parity.
