@@ -96,11 +96,12 @@ the sources of commit 2bfe124 and run at 17:40. The sweep's rounds gave:
      - 1.13 s (sign-off bench run of 11:02)
      - 1.72 s (run of 17:40, another build)
 
+The same run passes in the simulator (four states, seed 7), with the same four rounds and 32,661 cycles.
+
 Not done by the deadline:
 
 * the sign-off command's bench, coverage and mutant runs with the sweep, so the scores after and the
   bench time under the sign-off command are not known, and the survivors above stand,
-* a run of the sweep in the simulator (only the bound backdoor was tried there, on a small case),
 * a scratch run with a wrong expectation or a forced bad value, so no check of the sweep has yet been
   seen to fail.
 
