@@ -66,7 +66,6 @@
   "bench": {
     "top": "wateree_tb",
     "files": [
-      "tb/wateree_tb_backdoor.sv",
       "tb/wateree_tb.sv"
     ],
     "inc": [],

@@ -54,7 +54,6 @@
       "rtl/va_vl_credit.sv",
       "rtl/vl_arbiter.sv",
       "rtl/wateree.sv",
-      "tb/wateree_tb_backdoor.sv",
       "tb/wateree_tb.sv"
     ],
     "inc": [],

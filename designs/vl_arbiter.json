@@ -54,7 +54,6 @@
       "rtl/top_reset.sv",
       "rtl/lane_engine.sv",
       "rtl/wateree.sv",
-      "tb/wateree_tb_backdoor.sv",
       "tb/wateree_tb.sv"
     ],
     "inc": [],

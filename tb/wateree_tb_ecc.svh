@@ -1,4 +1,6 @@
-  // STORE ERROR SWEEP
+  // STORE BACKDOOR
+  // White-box only: the sign-off testbench reaches the design through its ports alone
+`ifdef ECC_BACKDOOR
   // Requests served by the copies of the backdoor bound into the store macros
   int          bd_seq = 0;
   int          bd_hits = 0;
@@ -86,6 +88,7 @@
     if (swept_word[0] === swept_word[1])
       fail($sformatf("%s: swept pointer entries hold %h at both index parities", what, swept_word[0]));
   endtask
+`endif
 
   task automatic ecc_wait_posted(int timeout);
     int unsigned start;
@@ -309,6 +312,11 @@
     ecc_wait_posted(3000);
     cycles(60);
 
+    singles = 0;
+    fatals  = 0;
+    n       = 0;
+
+`ifdef ECC_BACKDOOR
     // Links written by normal operation
     bd_request(1, 1'b1, 0, 0, 0, '0, 8, "dump of every pointer file");
     foreach (lanes[i])
@@ -326,9 +334,6 @@
 
     // Flips: single context errors on slots 2 and 3 and single pointer errors on the link of slot 2, each
     // at the next bit of the round's range, or double errors where the round asks for them
-    singles = 0;
-    fatals  = 0;
-    n       = 0;
     foreach (lanes[i])
       for (int e = 0; e < 4; e++) begin
         int q2;
@@ -363,6 +368,7 @@
         end
         n++;
       end
+`endif
 
     // Release and follow every lane to its end
     for (int e = 0; e < 4; e++)
@@ -425,15 +431,18 @@
     #(reset_min_ns + 0.29);
     release_core();
     wait_sweep();
+`ifdef ECC_BACKDOOR
     check_swept_stores("sweep");
+`endif
     merge_window = 20000;
     cr_auto = 8'hff;
     desc_ready_pct = 100;
     for (int q = 0; q < 4096; q++)
       ecc_member[q] = 1'b0;
     ecc_setup();
-
     all_lanes = '{0, 1, 2, 3, 4};
+
+`ifdef ECC_BACKDOOR
     ecc_round(1, all_lanes, 0, 0, -1, -1);
     ecc_round(2, all_lanes, 32, 2, -1, -1);
 
@@ -446,6 +455,10 @@
     ecc_round(4, one_lane, -1, -1, -1, 0);
     stop_refill();
     drain(4000, "after the pointer errors");
+`else
+    // Lane cases alone, without flips
+    ecc_round(1, all_lanes, -1, -1, -1, -1);
+`endif
     pins_low(1'b1, 1'b0);
     #(reset_min_ns + 0.41);
     release_core();
