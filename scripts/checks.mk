@@ -135,3 +135,15 @@ report-skew:
 report-skew-negative:
 	$(call expect_failure,clock,$(CLOCK_ENV) CLOCK_DIR=$(CHECKS)/clock/negative sh scripts/port_clock.sh \
 		lane_engine tests/cases/scan_broken/lane_engine.def "" "",^FAIL clock lane_engine slow: no clock tree)
+
+# STORE ERROR SWEEP
+# White-box, so not part of checks: the errors run (seed 7) with the backdoor bound into the store
+# macro models, which flips and reads stored words. ECC_RTL_DIR points it at another copy of the RTL.
+ECC_RTL_DIR ?= rtl
+ECC_DIR = $(CHECKS)/ecc/$(subst /,_,$(ECC_RTL_DIR))
+
+.PHONY: check-ecc
+check-ecc:
+	@mkdir -p $(CHECKS)/ecc
+	@THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(ECC_DIR) $(ECC_RTL_DIR) > $(ECC_DIR).log 2>&1; \
+		status=$$?; cat $(ECC_DIR).log; exit $$status
