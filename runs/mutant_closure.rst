@@ -51,37 +51,39 @@ Scores before: the lane engine's draws caught 27 of 30 and 17 of 20, the top's 2
 Cases added
 -----------
 
-The ``errors`` run now ends with a store error sweep (``tb/wateree_tb_ecc.svh``).
-A backdoor (``tb/wateree_tb_backdoor.sv``) is bound into the two store macro models and flips or reads
-stored words. Each copy finds its engine, bank or file in its own instance name, since the hierarchy
-above the macros is flattened in the mutant and netlist builds, where a hierarchical path from the
-testbench would not compile.
+The ``errors`` run of the sign-off testbench now ends with lane cases held with ``SCHED_EN`` at 0
+(``tb/wateree_tb_ecc.svh``), which work through the ports only. The test lanes (VL 1, 2, 5, 6 and 3 on
+every engine, four QPs each, all in one context bank per engine) are filled while scheduling is off,
+so their order and every visit follow from the DRR rule, and each descriptor of the test QPs is
+checked against that lane model.
+
+* The head has a short offer with more bytes posted under it (aimed at lane engine 31).
+* The waiting entry gets a second doorbell at weight 64 (aimed at lane engine 22 and 103).
+* Lane 3 has four QPs of one packet a visit, so write-backs are refilled while still buffered
+  (aimed at top 0).
+* The ECC errors of the sign-off testbench are the ones injected through ``ERR_INJECT`` earlier in
+  the run.
+
+Everything that flips or reads a stored word is compiled only with ``ECC_BACKDOOR`` and runs as the
+project's white-box check ``make check-ecc``, since the sign-off command fails a testbench that
+reaches inside the design. The check builds the testbench with the backdoor
+(``tb/wateree_tb_backdoor.sv``), which is bound into the two store macro models and finds its engine,
+bank or file in its own instance name. It runs ``errors`` (seed 7) in the simulator and fails on a
+nonzero exit, an error line or a missing ``BENCH PASS``.
 
 * After a core reset every context word must be zero and every pointer entry must hold one word per
   index parity. Pointer 0 written by normal operation behind a QP of each parity must give those words.
-* The test lanes (VL 1, 2, 5, 6 and 3 on every engine, four QPs each, all in one context bank per
-  engine) are filled while ``SCHED_EN`` is 0, so their order and every visit follow from the DRR rule.
-  The head has a short offer with more bytes posted under it, the waiting entry gets a second doorbell
-  at weight 64, and the two QPs in the store have their words and links flipped. Lane 3 has four QPs of
-  one packet a visit, so write-backs are refilled while still buffered.
-* Rounds 1 and 2 flip every one of the 64 context bits and every one of the 16 pointer bits, rounds 3
-  and 4 flip pairs (12 context words and one pointer entry per engine). Each descriptor of the test QPs
-  is checked against the lane model, and ``CNT_ECC_CORRECTED``, ``CNT_ECC_FATAL`` and ``STATUS``
-  against the flips, with a doorbell to a QP whose word stays uncorrectable.
+* Rounds 1 and 2 flip every one of the 64 context bits and every one of the 16 pointer bits in the
+  held lanes, rounds 3 and 4 flip pairs (12 context words and one pointer entry per engine).
+  ``CNT_ECC_CORRECTED``, ``CNT_ECC_FATAL`` and ``STATUS`` are checked against the flips, with a
+  doorbell to a QP whose word stays uncorrectable.
 
 Results
 -------
 
-The ``errors`` run (seed 7) passes in Verilator with the sweep, built outside the sign-off command from
-the sources of commit 2bfe124 and run at 17:40. The sweep's rounds gave:
-
-.. code-block:: text
-
-   NOTE cycle 28043 [errors] ECC round 1: 48 single and 0 uncorrectable errors, 976 packets followed
-   NOTE cycle 29727 [errors] ECC round 2: 48 single and 0 uncorrectable errors, 1952 packets followed
-   NOTE cycle 31011 [errors] ECC round 3: 12 single and 16 uncorrectable errors, 2444 packets followed
-   NOTE cycle 32168 [errors] ECC round 4: 0 single and 0 uncorrectable errors, 2444 packets followed
-   BENCH PASS
+The sign-off command's design and bench checks pass on commit 3dc0824 (``signoff run
+signoff/vl_arbiter.toml --only design,bench -j 3``, run of 17:57). The design check finds 0 places
+where the testbench reaches inside the design.
 
 .. list-table::
    :header-rows: 1
@@ -91,19 +93,63 @@ the sources of commit 2bfe124 and run at 17:40. The sweep's rounds gave:
      - after
    * - ``errors`` cycles
      - 17,822
-     - 32,644
+     - 28,460
    * - ``errors`` simulation time
      - 1.13 s (sign-off bench run of 11:02)
-     - 1.72 s (run of 17:40, another build)
+     - 1.65 s (run of 17:57)
+   * - bench time, twelve runs
+     - 30.4 s
+     - 29.1 s (run of 17:57), limit 40 s
 
-The same run passes in the simulator (four states, seed 7), with the same four rounds and 32,661 cycles.
+The lane engine's mutant run of 18:00 on commit 3dc0824 (``--only mutants -j 3``, 479 s) caught
+28 of 30 of the draw of all and 17 of 20 of the control draw, against 27 of 30 and 17 of 20 before.
+Mutant 22 is now caught. Mutants 18 and 31 (all) and 97, 103 and 105 (control) survive. We repeated
+the ``errors`` run of mutants 31 and 103 by hand: every one of the 976 descriptors of the held lanes
+matched the lane model, so the short offer and the second doorbell at weight 64 do not reach them, and
+we have not found why. The top's mutant run with these cases has not been made.
+
+``make check-ecc`` was run on the RTL and on four scratch copies of it, each with the change of one
+survivor in the engine the draw names (made outside the repository, pointed at with
+``ECC_RTL_DIR``), between 18:00 and 18:05 on commit d7a0094. The same copies were also run through
+``errors`` of the sign-off testbench, without the backdoor, in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - change
+     - ``make check-ecc``
+     - ``errors`` without backdoor
+   * - as committed
+     - none
+     - pass, rounds 1 to 4, 32,661 cycles
+     - pass
+   * - lane engine 18
+     - engine 0, correction term of code bit 29 inverted
+     - fail, 48 descriptor errors from round 1
+     - pass
+   * - top 7
+     - engine 2, context decoder corrects nothing
+     - fail, 572 errors from round 1
+     - pass
+   * - top 13
+     - engine 1, pointer decoder's syndrome bit 1 inverted in the term of data bit 3
+     - fail, 71 errors (an RTL assertion of ``le_lane.sv``, descriptors of drained QPs)
+     - pass
+   * - top 21
+     - engine 0, pointer file 0's sweep with word bit 2 at 0 in the index parity
+     - fail, 8 swept pointer entries wrong
+     - pass
+
+So the white-box check kills all four of the store survivors it aims at, and the sign-off testbench
+kills none of them. A first set of copies changed the decoder in every engine at once, and the
+injections through ``ERR_INJECT`` already caught top 7 and 13 there, so a fault in one engine is
+what the sweep is needed for.
 
 Not done by the deadline:
 
-* the sign-off command's bench, coverage and mutant runs with the sweep, so the scores after and the
-  bench time under the sign-off command are not known, and the survivors above stand,
-* a scratch run with a wrong expectation or a forced bad value, so no check of the sweep has yet been
-  seen to fail.
+* the top's sign-off mutant run and the coverage runs with the new cases,
+* a diagnosis of why the lane cases miss lane engine 31 and 103.
 
 Control mutant 105 cannot be reached from the top's pins, since the top always drives good enqueue
 parity.

@@ -42,7 +42,7 @@ The RTL is frozen at commit 1a89e39 (the specification's section RTL freeze), an
 ## Using it
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off command's function checks (lock, design, bench, coverage and mutants) at every level, the reference model's tests, the lane engine through global placement with its equivalence check, early sign-off of every level and the floor plan and scan targets.
-`make signoff` builds every level from its sources to GDS and runs every whole sign-off and the project's own checks (`make checks`). `make model` runs the two protocol models, and `make handoff` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) of all three levels.
+`make signoff` builds every level from its sources to GDS and runs every whole sign-off and the project's own checks (`make checks`). `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. `make model` runs the two protocol models, and `make handoff` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) of all three levels.
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, place-and-route, simulation and equivalence tools with OpenROAD, Yosys, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts; `tools/README.rst` gives their versions and which one runs each step. `make model` needs Debian's `rumur`.
 
