@@ -812,7 +812,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46. With the lane cases at the end of ``errors`` they took 29.1 s in the arbiter's bench run of 17:57 on commit 3dc0824, where ``errors`` took 28,460 cycles and 1.65 s.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +849,7 @@ The self-checking testbench is written from the specification, independently of 
      - tables, map, attributes and enables written under traffic, each table swept two neighbouring entries at a time
      - testbench
    * - ``errors``
-     - malformed doorbells, invalid records, VL above 7, byte overflow, injected ECC errors, then a store error sweep: the swept stores read back, and single errors at every context and pointer bit and double errors, flipped through a backdoor into lanes held with scheduling off and checked packet by packet
+     - malformed doorbells, invalid records, VL above 7, byte overflow, ECC errors injected through ``ERR_INJECT``, then lanes filled with scheduling off and checked packet by packet, with a short head offer under more posted bytes, a second doorbell to the waiting entry at weight 64 and refills from the write-back buffer
      - testbench
    * - ``vl15``
      - VL15 ahead of data, behind a full FIFO, with scheduling off and every data VL returning
@@ -860,6 +860,9 @@ The self-checking testbench is written from the specification, independently of 
    * - ``reset_core``, ``reset_apb``, ``reset_both``
      - each reset alone in mid-traffic, both together, at minimum length, from a random start and in each cycle of an APB access, with every port used in the first cycle after
      - testbench
+   * - store error sweep
+     - the swept stores read back, and single errors at every context and pointer bit and double errors, flipped through a backdoor in the store macro models into the held lanes of ``errors``
+     - white-box, ``make check-ecc`` (simulator), outside the sign-off testbench
    * - own scripts
      - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
      - ``scripts/``, CI and ``make signoff``
@@ -870,8 +873,8 @@ The self-checking testbench is written from the specification, independently of 
 The testbench has these known limits:
 
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives. By our reading of the RTL, every use of that register is gated by flags that are 0 in reset and in the first cycle after it, so no port differs, but the sign-off command did not prove it equivalent.
-* Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46, and the mutant runs of 15:36 and 15:47 on commit a582f6e), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
-* The store error sweep at the end of ``errors`` is aimed at those survivors (run record Mutant closure), and passes in Verilator (run of 17:40 on commit 2bfe124, 32,644 cycles and 1.72 s against 17,822 and 1.13 s), but the sign-off command's bench, coverage and mutant runs have not been made with it, so the scores after it are not known.
+* In the lane engine's mutant run of 18:00 on commit 3dc0824 (28 of 30 and 17 of 20), mutants 18 and 31 of the draw of all and 97, 103 and 105 of the control draw survive: a correction term of the context decoder, one bit of the deficit gained by a short packet, a refill stall, one lane's waiting weight and the enqueue parity check. The lane cases at the end of ``errors`` aim at 31 and 103 but miss them, for a reason not yet found. The top's draw had four survivors (mutant run of 15:47 on commit a582f6e) and has not been run since: the decoder and pointer sweep mutants 7, 13 and 21 and the write-back buffer's forwarding, 0.
+* The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip fixed bits. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
 * The table sweeps use VLs 0 to 3 only, so a table VL bit 2 stuck at 0 is not reached by them, and decoy entries that are usable but name VLs with no offers are not swept.
 * The lone engine-lane case of ``arbitration`` expects a packet at least every 6 cycles, which holds for the planned 5-cycle loop; a design at the 6-cycle bound of the interface could fail it.

@@ -98,7 +98,7 @@ where the testbench reaches inside the design.
      - 1.13 s (sign-off bench run of 11:02)
      - 1.65 s (run of 17:57)
    * - bench time, twelve runs
-     - 30.4 s
+     - 30.4 s (the top's whole sign-off run of 11:46)
      - 29.1 s (run of 17:57), limit 40 s
 
 The lane engine's mutant run of 18:00 on commit 3dc0824 (``--only mutants -j 3``, 479 s) caught
