@@ -103,7 +103,13 @@ where the testbench reaches inside the design.
 
 The lane engine's mutant run of 18:00 on commit 3dc0824 (``--only mutants -j 3``, 479 s) caught
 28 of 30 of the draw of all and 17 of 20 of the control draw, against 27 of 30 and 17 of 20 before.
-Mutant 22 is now caught. Mutants 18 and 31 (all) and 97, 103 and 105 (control) survive. We repeated
+Mutant 22 is now caught by the lane cases, which shows their packet check failing:
+
+.. code-block:: text
+
+   ERROR cycle 27184 (31968972) [errors] ECC sweep: engine 0 VL 6 gave QP 848 256 bytes 5 blocks last 0, expected QP 832 4096 bytes 64 blocks last 0
+
+Mutants 18 and 31 (all) and 97, 103 and 105 (control) survive. We repeated
 the ``errors`` run of mutants 31 and 103 by hand: every one of the 976 descriptors of the held lanes
 matched the lane model, so the short offer and the second doorbell at weight 64 do not reach them, and
 we have not found why. The top's mutant run with these cases has not been made.
