@@ -112,7 +112,8 @@ Mutant 22 is now caught by the lane cases, which shows their packet check failin
 Mutants 18 and 31 (all) and 97, 103 and 105 (control) survive. We repeated
 the ``errors`` run of mutants 31 and 103 by hand: every one of the 976 descriptors of the held lanes
 matched the lane model, so the short offer and the second doorbell at weight 64 do not reach them, and
-we have not found why. The top's mutant run with these cases has not been made.
+we have not found why. The top's mutant run of 18:23 on the same commit (887 s) still caught 26 of 30 and
+20 of 20, with the same survivors 0, 7, 13 and 21, so the refill case misses top 0 as well.
 
 ``make check-ecc`` was run on the RTL and on four scratch copies of it, each with the change of one
 survivor in the engine the draw names (made outside the repository, pointed at with
@@ -154,7 +155,8 @@ what the sweep is needed for.
 
 Not done by the deadline:
 
-* the top's sign-off mutant run and the coverage runs with the new cases,
+* the coverage runs with the new cases,
+* a diagnosis of why the refill case misses top 0,
 * a diagnosis of why the lane cases miss lane engine 31 and 103.
 
 Control mutant 105 cannot be reached from the top's pins, since the top always drives good enqueue
