@@ -812,7 +812,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d. With the lane cases at the end of ``errors`` they took 29.1 s in the arbiter's bench run of 17:57 on commit 3dc0824, where ``errors`` took 28,460 cycles and 1.65 s.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +849,7 @@ The self-checking testbench is written from the specification, independently of 
      - tables, map, attributes and enables written under traffic, each table swept two neighbouring entries at a time
      - testbench
    * - ``errors``
-     - malformed doorbells, invalid records, VL above 7, byte overflow, injected ECC errors
+     - malformed doorbells, invalid records, VL above 7, byte overflow, ECC errors injected through ``ERR_INJECT``, then lanes filled with scheduling off and checked packet by packet, with a short head offer under more posted bytes, a second doorbell to the waiting entry at weight 64 and refills from the write-back buffer
      - testbench
    * - ``vl15``
      - VL15 ahead of data, behind a full FIFO, with scheduling off and every data VL returning
@@ -860,6 +860,9 @@ The self-checking testbench is written from the specification, independently of 
    * - ``reset_core``, ``reset_apb``, ``reset_both``
      - each reset alone in mid-traffic, both together, at minimum length, from a random start and in each cycle of an APB access, with every port used in the first cycle after
      - testbench
+   * - store error sweep
+     - the swept stores read back, and single errors at every context and pointer bit and double errors, flipped through a backdoor in the store macro models into the held lanes of ``errors``
+     - white-box, ``make check-ecc`` (simulator), outside the sign-off testbench
    * - own scripts
      - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
      - ``scripts/``, CI and ``make signoff``
@@ -877,7 +880,8 @@ The testbench has these known limits:
 
 * Both loops are missed on the RTL, so ``make check-loops`` fails. In its run of 17:54 on commit 2bdeca8 the grant loop reached 7 cycles in ``workload``, ``one_lane``, ``starvation``, ``credits`` and ``races``, and the dequeue loop 6 in ``workload`` and ``one_lane``. The misses traced in ``one_lane`` come after grants with credits available, while the write-back buffer at its watermark holds back refills, and those of ``starvation`` and ``credits`` after returns (run record Loop monitors). The sign-off bench does not measure the loops.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
-* Three mutants survive at the lane engine and four at the top (sign-off runs of 11:02 and 11:46), three of the seven in the SEC-DED decoders, whose injected errors flip fixed bits, and the others in the pointer sweep's check bits, one lane's stored weight, one bit of the deficit gained by a short packet and the write-back buffer's forwarding to a refill.
+* In the lane engine's mutant run of 18:00 on commit 3dc0824 (28 of 30 and 17 of 20), mutants 18 and 31 of the draw of all and 97, 103 and 105 of the control draw survive: a correction term of the context decoder, one bit of the deficit gained by a short packet, a refill stall, one lane's waiting weight and the enqueue parity check. The lane cases at the end of ``errors`` aim at 31 and 103 but miss them, for a reason not yet found. At the top (mutant run of 18:23 on the same commit, 26 of 30 and 20 of 20) the decoder and pointer sweep mutants 7, 13 and 21 and the write-back buffer's forwarding, 0, survive, which the refill case also misses.
+* The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip fixed bits. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
 * The table walks of ``arbitration`` run traffic on the VLs of even parity (0, 3, 5 and 6) with usable decoys on the others, then the two sets swapped, so any one wrong bit of a table VL is seen. Since they replaced the walks that put every entry first in a pair with a random later entry, each entry is first in a walk only as one of four entries a quarter of the table apart. The ``config`` run's sweeps under traffic still use VL0 and VL3 only.
 * The lone engine-lane case of ``arbitration`` expects a packet at least every 6 cycles, which holds for the planned 5-cycle loop; a design at the 6-cycle bound of the interface could fail it.

@@ -167,3 +167,15 @@ check-loops:
 # The workload run stopped after one second, before any loop line
 check-loops-negative:
 	$(call expect_failure,loops,LOOPSIM_TIMEOUT=1 $(LOOP_CHECK) --work $(CHECKS)/loops/negative --runs workload,^FAIL loops test=workload.seed=1: unread. stopped at the time limit)
+
+# STORE ERROR SWEEP
+# White-box, so not part of checks: the errors run (seed 7) with the backdoor bound into the store
+# macro models, which flips and reads stored words. ECC_RTL_DIR points it at another copy of the RTL.
+ECC_RTL_DIR ?= rtl
+ECC_DIR = $(CHECKS)/ecc/$(subst /,_,$(ECC_RTL_DIR))
+
+.PHONY: check-ecc
+check-ecc:
+	@mkdir -p $(CHECKS)/ecc
+	@THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(ECC_DIR) $(ECC_RTL_DIR) > $(ECC_DIR).log 2>&1; \
+		status=$$?; cat $(ECC_DIR).log; exit $$status

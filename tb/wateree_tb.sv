@@ -2945,6 +2945,7 @@ module wateree_tb;
   `include "wateree_tb_loops.svh"
 `endif
   `include "wateree_tb_burst.svh"
+  `include "wateree_tb_ecc.svh"
 
   // DISPATCH
   task automatic run_test();
@@ -2955,7 +2956,7 @@ module wateree_tb;
       "credits":     run_credits();
       "arbitration": run_arbitration();
       "config":      run_config();
-      "errors":      run_errors();
+      "errors":      begin run_errors(); run_ecc_sweep(); end
       "vl15":        run_vl15();
       "races":       run_races();
       "reset_core":  run_reset_core();
