@@ -35,11 +35,12 @@ signoff-wateree: wateree-final
 	signoff run signoff/wateree.toml
 
 # Every level from its sources to GDS, then every whole run and the project's own checks.
-# The top is made by a second make, since its partition views are found when make reads the
+# The partitions are made by two makes side by side, since one make with -j races on
+# their stage folders. The top is made by a further make, since its partition views are found when make reads the
 # makefiles, and from an empty build folder it would otherwise take the stand-in abstracts.
 SIGNOFF_FLAGS ?= --record
 signoff:
-	$(MAKE) -j 2 lane_engine-views vl_arbiter-views
+	$(MAKE) lane_engine-views & engine=$$!; $(MAKE) vl_arbiter-views; arbiter=$$?; wait $$engine && [ $$arbiter -eq 0 ]
 	$(MAKE) wateree-views
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh
 -include scripts/checks.mk
