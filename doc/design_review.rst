@@ -58,8 +58,8 @@ The status column says open until every run that covers a row has been made and 
    * - Lone QP misses the loop: one QP per engine on one lane takes its next offer through the store in 7 cycles, 4/7 = 0.571
      - misses the one-lane goal
      - a lane with no more QPs than prefetch entries rotates them in the prefetch, no depth chosen that misses the loop
-     - ``one_lane`` (one QP alone in its lane, two rotating, one QP per engine)
-     - pass (bench)
+     - ``one_lane`` (one QP alone in its lane, two rotating, one QP per engine), ``make check-loops``
+     - pass (bench rates); open for the loop itself, which ``make check-loops`` shows one cycle late where a new QP joins a rotating pair, and later under write-back buffer and bank contention
    * - No margin on the one-lane goal: at exactly 6 cycles a window holds exactly 2,048 descriptors, and "spread over the engines" is undefined
      - misses a goal
      - loop planned at 5 cycles (0.8), every active lane on all four engines, split lanes measured without a goal
