@@ -26,8 +26,11 @@ step() {
 # FUNCTION
 # Each level's function groups in a lane of its own, with its own output folder.
 groups=lock,design,bench,coverage,mutants
+# The top's mutants take longest, so it gets two more cores.
 for level in wateree lane_engine vl_arbiter; do
-  step "function_$level" signoff run "signoff/$level.toml" --only "$groups" -j "$CI_CORES" \
+  cores=$CI_CORES
+  [ "$level" = wateree ] && cores=$((CI_CORES + 2))
+  step "function_$level" signoff run "signoff/$level.toml" --only "$groups" -j "$cores" \
     --out "build/ci/signoff_$level" &
 done
 
@@ -46,12 +49,11 @@ flow_lane=$!
 arbiter_lane=$!
 wait "$flow_lane" "$arbiter_lane"
 
-step equivalence_lane_engine make THREADS="$CI_CORES" ci-equiv &
-(
-  step early_lane_engine make THREADS="$CI_CORES" early-lane_engine
-  step floorplan_check make THREADS="$CI_CORES" check-floorplan
-  step floorplan_check_negative make THREADS="$CI_CORES" check-floorplan-negative
-) &
+# One make at a time from here, since two makes that meet at a stage's stamp race on it.
+step equivalence_lane_engine make THREADS="$CI_CORES" ci-equiv
+step early_lane_engine make THREADS="$CI_CORES" early-lane_engine
+step floorplan_check make THREADS="$CI_CORES" check-floorplan
+step floorplan_check_negative make THREADS="$CI_CORES" check-floorplan-negative
 wait
 
 # SUMMARY
