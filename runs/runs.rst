@@ -309,3 +309,13 @@ command's figures.
      - n/a
      - 0 judged; 112,641 stock markers before, 165,376 after, the growth all V7.M8.AUX.2
      - n/a
+   * - release 1.0, whole runs under the release bars on a clean clone (record Release 1.0)
+     - all levels
+     - e6ff2cd
+     - SIGNOFF PASS at every level, make checks passed
+     - +67.5 / +65.6 / +55.7
+     - 0
+     - +10.6 / +10.0 / +16.6
+     - n/a
+     - 0 DRC at every level
+     - n/a
