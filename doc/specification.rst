@@ -384,6 +384,8 @@ With ``PREFETCH_DEPTH`` = 1 there is no waiting entry, every visit that ends wai
 The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal at least 1.0) and ``desc_per_cycle_one_lane`` (goal at least 0.6666) over windows of 3,072 cycles in steady state, with the packet builder always ready, credits never short, every active lane on all four engines, and weights from 1 to 255.
 In the lane engine's sign-off run of 06:36 on the RTL, the testbench measured 1.0 with two or more lanes, 0.8001 with one lane, and 0.8001 with two lanes split over engine pairs, as the loop predicts (run record Partition sign-off runs).
 
+The loops themselves are measured by white-box monitors at the partition pins (``make check-loops``), which the sign-off testbench may not hold. In its run of 17:54 on commit 2bdeca8 the workload run printed ``FIGURE loop_dequeue_max_cycles 6`` and ``FIGURE loop_grant_max_cycles 7``, so both bounds are missed by one cycle, with the rates still met (run records Loop monitors and Causes of the loop misses).
+
 Clocks and modes
 ----------------
 
