@@ -272,7 +272,7 @@ module lane_engine #(
   // the pop. Whether the pop reads the next pointer is decided at the pop,
   // because an append may have moved the tail meanwhile. A pop stalls while
   // an enqueue of the same QP is in flight, and an enqueue waits for a pop of
-  // its QP. The bank is read even when the write-back buffer holds the QP.
+  // its QP. The bank is not read when the write-back buffer holds the QP.
   logic       enq_starving;
   logic       refill_pause;
   logic [7:0] pick_requests;
@@ -289,7 +289,13 @@ module lane_engine #(
   logic [9:0] e1_qp;
   logic       e2_valid;
 
-  assign refill_pause  = !sweep_done || wb_high || enq_starving;
+  // Above the watermark a refill still issues when the drain writes in the
+  // same cycle: it takes the buffer's copy or reads another bank. Held entries
+  // and prefetched QPs together then do not grow, so the depth still holds.
+  logic wb_drain_free;
+
+  assign wb_drain_free = wb_drain_valid && sweep_done && (wb_refill_hit || r0_qp[1:0] != wb_drain_qp[1:0]);
+  assign refill_pause  = !sweep_done || (wb_high && !wb_drain_free) || enq_starving;
   assign pick_requests = lane_request & ~lane_pop;
 
   always_comb begin
@@ -303,7 +309,12 @@ module lane_engine #(
     end
   end
 
+  // A picked lane that cannot pop yet stays in R0, so that a pause does not
+  // send it to the back of the round-robin.
   logic       r0_picked;
+  logic       r0_hold;
+
+  assign r0_hold = r0_picked && !r0_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,8 +323,8 @@ module lane_engine #(
       r0_lane      <= '0;
       r0_qp        <= '0;
     end else begin
-      r0_picked <= pick_valid;
-      if (pick_valid) begin
+      r0_picked <= pick_valid || r0_hold;
+      if (pick_valid && !r0_hold) begin
         pick_pointer <= pick_lane + 3'd1;
         r0_lane      <= pick_lane;
         r0_qp        <= lane_head_qp[pick_lane];
@@ -326,7 +337,7 @@ module lane_engine #(
   assign r0_stall = (e1_valid && e1_qp == r0_qp) || (e2_valid && e2_qp == r0_qp);
   assign r0_issue = r0_valid && !r0_stall;
   assign r0_take  = r0_issue && wb_refill_hit;
-  assign r0_sram  = r0_issue;
+  assign r0_sram  = r0_issue && !wb_refill_hit;
 
   for (genvar l = 0; l < 8; l++) begin : g_pop
     assign lane_pop[l] = r0_issue && (r0_lane == 3'(l));

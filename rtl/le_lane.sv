@@ -104,6 +104,7 @@ module le_lane #(
   logic        go_on;
   logic        end_visit;
   logic        lone;
+  logic        hold;
   logic        rotate;
   logic        rotate_in_head;
   logic        rotate_in_wait;
@@ -136,6 +137,10 @@ module le_lane #(
   // after such a doorbell ends the visit, with the deficit kept.
   logic covered_ahead;
   logic covered_fresh;
+  logic extended;
+  logic replacement;
+
+  assign replacement = (wait_count != '0) || land_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,15 +152,31 @@ module le_lane #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      extended <= 1'b0;
+    else if (hold)
+      extended <= !lone;
+    else if (take_b)
+      extended <= 1'b0;
+  end
+
   assign emptied   = grant && (head_rem_after == '0);
-  assign go_on     = grant && !emptied && covered_ahead && covered_fresh;
+  assign go_on     = grant && !emptied && covered_ahead && covered_fresh && !(extended && replacement);
   assign end_visit = outcome && !emptied && !go_on;
 
   // A lane whose QPs all sit in the prefetch rotates them there, with no store round trip
-  assign lone           = !list_valid && (inflight == '0);
-  assign rotate         = end_visit && lone;
-  assign rotate_in_head = rotate && grant && (wait_count == '0);
-  assign rotate_in_wait = rotate && !rotate_in_head;
+  assign lone = !list_valid && (inflight == '0);
+
+  // With nothing to take its place in the next cycle the head is offered
+  // again at once, rather than leave the slot empty until a refill lands. A
+  // returned head keeps its offer. While other QPs wait, the visit is only
+  // extended: its packets draw on the QP's next quantum, and it ends at the
+  // first grant that finds a QP to take its place.
+  assign hold           = end_visit && (wait_count == '0) && !land_valid;
+  assign rotate_in_head = hold && grant;
+  assign rotate_in_wait = end_visit && lone && !hold;
+  assign rotate         = hold || rotate_in_wait;
 
   // NEXT HEAD FROM THE WAITING ENTRIES OR THE LANDING REFILL
   logic        b_from_wait;
@@ -204,7 +225,7 @@ module le_lane #(
 
   assign take_a       = go_on || rotate_in_head;
   assign promote_idle = !head_valid && b_valid;
-  assign take_b       = ((emptied || (end_visit && !rotate_in_head)) && b_valid) || promote_idle;
+  assign take_b       = ((emptied || (end_visit && !hold)) && b_valid) || promote_idle;
 
   // ENQUEUE LOOKUP
 
@@ -327,7 +348,7 @@ module le_lane #(
         head_weight        <= b_weight;
         head_mtu           <= b_mtu;
         head_header        <= b_header;
-      end else if (outcome) begin
+      end else if (outcome && !hold) begin
         head_valid <= 1'b0;
       end
 
