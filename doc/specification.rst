@@ -203,7 +203,11 @@ The lane decides from the precomputed figures in the cycle its outcome is regist
   The QP's cached context is written back with its deficit and bytes, the QP is linked at its list's tail, and the next entry becomes the head.
 * A lane with nothing in its list and no refill in flight instead rotates its QPs inside the entries, with no store round trip.
   Without this, one QP alone in its lane would take its next offer through the store, about 7 cycles, and miss the 6-cycle loop.
-  The head's own next packet is worked out for a grant only, to keep that path short, so a granted QP alone in its lane is offered again at once, while a returned one passes through a waiting entry and is offered a cycle later.
+* When a grant ends a visit and nothing can take the head's place in the next cycle (no waiting entry and no refill landing), the QP stays at the head rather than leave the slot empty, and is offered its next packet at once, as a new visit that gains its quantum if its deficit does not cover that packet.
+  If other QPs of the lane are listed or in flight, this visit is only an extension: it ends at the first grant that finds a waiting entry or a landing refill, even with deficit left, and the QP then moves to the tail keeping its deficit.
+  The packets of an extension draw on the QP's next quantum, so its share over several rounds is unchanged, and the next QP waits at most for the outcome of one extension packet, which is the deviation from strict DRR order that the Wateree-VLS interface, section Scheduling, allows.
+  Without the hold, a QP queued just before the head's visit ends, or a refill delayed by the banks, leaves the slot empty for one to three cycles and misses the dequeue loop.
+* A returned QP is held the same way only when it is alone in its lane, with its offer unchanged. Otherwise the requirements requeue it behind the others, and the slot waits for the next QP's refill.
 
 The lane engine's worst path after placement runs within a lane, from the cached bytes after the offered packet to the visit's deficit, through 23 cells, with 40.7 ps of slack at SS after the first clock tree (run record Partition outlines and placed timing).
 
@@ -219,9 +223,9 @@ The engine issues one refill a cycle.
    * - stage
      - work
    * - pick
-     - a round-robin over the lanes that ask and are not being popped picks one, and registers it with its list head. The head cannot change before the pop
+     - a round-robin over the lanes that ask and are not being popped picks one, and registers it with its list head. The head cannot change before the pop. No lane is picked while R0 holds one that has not popped
    * - R0
-     - pop the list head, unless refills are paused or an enqueue of the same QP is in flight. Its bank is read in any case, and its context is taken from the write-back buffer instead when the buffer holds it (the refill then owns that copy). Whether the next pointer is read is decided here, since an append may have moved the tail since the pick. The pointer is read from its file, or taken from a pending link in the write-back buffer
+     - pop the list head, unless refills are paused or an enqueue of the same QP is in flight, in which case the lane stays in R0 and tries again in the next cycle. When the write-back buffer holds the QP, its context is taken from there and its bank is not read (the refill then owns that copy), and otherwise the bank is read. Whether the next pointer is read is decided here, since an append may have moved the tail since the pick. The pointer is read from its file, or taken from a pending link in the write-back buffer
    * - R1
      - SRAM read data and SEC-DED decode, into the landing register. The next pointer becomes the list head, so the lane may pop again from the third cycle
    * - land
@@ -272,9 +276,11 @@ The buffer drains one entry a cycle into its bank, together with its pointer wri
 
 The engine reads one context a cycle, for a refill or an enqueue, through one SEC-DED decoder, and refill reads come first.
 The drain writes its bank in any cycle where that bank is not read.
-Above a watermark of 4 entries the engine issues no refills and no new enqueues, so the drain has the banks to itself.
-The buffer must then still take every write that can arrive, one for each entry of every lane and four for the enqueue pipeline, so it holds 4 + 8 x ``PREFETCH_DEPTH`` + 4 entries (24 at a depth of 2) besides the three of the input stage.
+Above a watermark of 4 entries the engine issues no new enqueues, and a refill only in a cycle where the drain writes as well, because the refill takes its QP from the buffer or reads another bank than the drain's.
+Above the watermark every refill is then matched by a drained entry, so the entries held plus the QPs in the lanes' entries and refills never grow there.
+The buffer must therefore still take every write that can arrive, one for each entry of every lane and four for the enqueue pipeline, so it holds 4 + 8 x ``PREFETCH_DEPTH`` + 4 entries (24 at a depth of 2) besides the three of the input stage.
 An assertion checks that it never holds more.
+Stopping every refill at the watermark, as first planned, emptied the heads of a busy engine for several cycles while the drain only kept pace with the outcomes.
 
 Because refill reads go first, an enqueue can lose the read every cycle to refills under heavy return churn, and the enqueue bus of that engine would stop.
 After an enqueue has waited 16 cycles, the engine stops issuing refills until it has gone in.
@@ -379,12 +385,24 @@ That one cycle covers the round-robin among lanes or a stall behind an enqueue o
 A lane that asks alone pops again three cycles after its pop, which an assertion in the engine checks, and under contention the round-robin adds at most one turn of the other lanes.
 Contention stays low at full rate, because the arbiter grants one packet a cycle across all four engines.
 Refill reads come before enqueue reads and the drain, so they lose no cycle to a bank conflict.
+A refill that is paused keeps its place in R0, so the round-robin does not send its lane to the back, and a head with nothing to replace it is held (section Lanes), so a QP queued late or a delayed refill does not leave the slot empty.
+
+The loops hold only while the engine's store keeps up with the visits that end, since each costs a refill and a write-back, and a refill that misses the write-back buffer reads its bank.
+Two kinds of traffic ask for more than the engine has, and both loops are then missed by a cycle or more:
+
+* Every QP of a busy engine in one context bank, with every grant ending a visit. One dequeue a cycle then needs a read and a write of that bank each cycle, where a single-port bank gives one access, and only the refills that find their QP still in the write-back buffer save both.
+* Grants and returns on one engine in the same cycles, each ending a visit. That needs two refills a cycle, and the engine issues one.
+
+Holding the loops there would take a second context port or banks by lane, and a second refill pipeline, which the floorplan does not hold.
 With ``PREFETCH_DEPTH`` = 1 there is no waiting entry, every visit that ends waits three cycles for the store, and the loop is missed, so the depth is at least 2.
 
 The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal at least 1.0) and ``desc_per_cycle_one_lane`` (goal at least 0.6666) over windows of 3,072 cycles in steady state, with the packet builder always ready, credits never short, every active lane on all four engines, and weights from 1 to 255.
 In the lane engine's sign-off run of 06:36 on the RTL, the testbench measured 1.0 with two or more lanes, 0.8001 with one lane, and 0.8001 with two lanes split over engine pairs, as the loop predicts (run record Partition sign-off runs).
 
-The loops themselves are measured by white-box monitors at the partition pins (``make check-loops``), which the sign-off testbench may not hold. In its run of 17:54 on commit 2bdeca8 the workload run printed ``FIGURE loop_dequeue_max_cycles 6`` and ``FIGURE loop_grant_max_cycles 7``, so both bounds are missed by one cycle, with the rates still met (run records Loop monitors and Causes of the loop misses).
+The loops themselves are measured by white-box monitors at the partition pins (``make check-loops``), which the sign-off testbench may not hold.
+In its run of 21:52 on commit 95b8b51 the workload run printed ``FIGURE loop_dequeue_max_cycles 5`` and ``FIGURE loop_grant_max_cycles 5``, and eleven of the twelve runs kept both bounds.
+The ``one_lane`` run misses them, by one or two cycles, in exactly the two kinds of traffic above: its part with three QPs in every lane of one engine and one bank, and the part of its burst where lanes 4 to 7 are returned (run records Loop monitors and Causes of the loop misses).
+Before the head hold, the R0 hold and the refills above the watermark, on commit 2bdeca8, the workload run gave 6 and 7 cycles and five runs missed.
 
 Clocks and modes
 ----------------
@@ -880,7 +898,7 @@ The sign-off bench is built without them.
 
 The testbench has these known limits:
 
-* Both loops are missed on the RTL, so ``make check-loops`` fails. In its run of 17:54 on commit 2bdeca8 the grant loop reached 7 cycles in ``workload``, ``one_lane``, ``starvation``, ``credits`` and ``races``, and the dequeue loop 6 in ``workload`` and ``one_lane``. The misses traced in ``one_lane`` come after grants with credits available, while the write-back buffer at its watermark holds back refills, and those of ``starvation`` and ``credits`` after returns (run record Loop monitors). The sign-off bench does not measure the loops.
+* The loops are missed in ``one_lane``, so ``make check-loops`` fails. In its run of 21:52 on commit 95b8b51 that run reached 6 cycles on the dequeue loop and 7 on the grant loop, in its part with every QP of an engine in one bank and in the returned part of its burst, the two kinds of traffic that section Loops and throughput names as beyond the engine's store. The other eleven runs kept both bounds, ``workload`` at 5 and 5. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * In the lane engine's mutant run of 18:00 on commit 3dc0824 (28 of 30 and 17 of 20), mutants 18 and 31 of the draw of all and 97, 103 and 105 of the control draw survive: a correction term of the context decoder, one bit of the deficit gained by a short packet, a refill stall, one lane's waiting weight and the enqueue parity check. The lane cases at the end of ``errors`` aim at 31 and 103 but miss them, for a reason not yet found. At the top (mutant run of 18:23 on the same commit, 26 of 30 and 20 of 20) the decoder and pointer sweep mutants 7, 13 and 21 and the write-back buffer's forwarding, 0, survive, which the refill case also misses.
 * The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip fixed bits. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.

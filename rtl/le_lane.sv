@@ -168,12 +168,13 @@ module le_lane #(
   // A lane whose QPs all sit in the prefetch rotates them there, with no store round trip
   assign lone = !list_valid && (inflight == '0);
 
-  // With nothing to take its place in the next cycle the head is offered
-  // again at once, rather than leave the slot empty until a refill lands. A
-  // returned head keeps its offer. While other QPs wait, the visit is only
-  // extended: its packets draw on the QP's next quantum, and it ends at the
-  // first grant that finds a QP to take its place.
-  assign hold           = end_visit && (wait_count == '0) && !land_valid;
+  // With nothing to take its place in the next cycle a granted head is
+  // offered again at once, rather than leave the slot empty until a refill
+  // lands. While other QPs wait, the visit is only extended: its packets draw
+  // on the QP's next quantum, and it ends at the first grant that finds a QP
+  // to take its place. A returned head is requeued behind the others, so it
+  // keeps its offer only when it is alone.
+  assign hold           = end_visit && (wait_count == '0) && !land_valid && (grant || lone);
   assign rotate_in_head = hold && grant;
   assign rotate_in_wait = end_visit && lone && !hold;
   assign rotate         = hold || rotate_in_wait;
