@@ -10,6 +10,7 @@ LOOP_LINES = {
     "dequeue": re.compile(r"^FIGURE loop_dequeue_max_cycles (\d+)$"),
     "grant": re.compile(r"^FIGURE loop_grant_max_cycles (\d+)$"),
     "measured": re.compile(r"^NOTE cycle \d+ \[\w+\] loops measured: (\d+) dequeues, (\d+) grants and (\d+) returns$"),
+    "after_return": re.compile(r"^NOTE cycle \d+ \[\w+\] grant loops after returns: at most (\d+) cycles$"),
 }
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)(?: (\d+) errors)?")
 LOOP_ERROR = re.compile(r"^ERROR .* (dequeue|grant) loop of engine \d lane \d: ")
@@ -41,6 +42,7 @@ def read_log(path, bounds):
             elif line != "ERROR further errors not printed":
                 other_errors.append(line)
     row = {"dequeue": found.get("dequeue", [None])[0], "grant": found.get("grant", [None])[0],
+           "after_return": found.get("after_return", [None])[0],
            "measured": found.get("measured"), "bench": bench, "errors": errors, "loop_errors": loop_errors,
            "other_errors": len(other_errors)}
     missing = [key for key in LOOP_LINES if key not in found]
@@ -119,11 +121,12 @@ def main():
     width = max(len(row["name"]) for row in rows)
     lines = [f"bounds: dequeue loop {bounds['dequeue']} cycles, grant loop {bounds['grant']} cycles",
              "errors: the run's own count; loop and other lines: its printed ERROR lines (at most 40)",
-             f"{'run':<{width}} {'dequeue max':>11} {'grant max':>9} {'dequeues':>9} {'grants':>9} {'returns':>8} "
+             f"{'run':<{width}} {'dequeue max':>11} {'grant max':>9} {'after returns':>13} {'dequeues':>9} {'grants':>9} {'returns':>8} "
              f"{'errors':>6} {'loop lines':>10} {'other lines':>11}  verdict"]
     for row in rows:
         measured = row["measured"] or [None, None, None]
-        lines.append(f"{row['name']:<{width}} {cell(row['dequeue']):>11} {cell(row['grant']):>9} {cell(measured[0]):>9} "
+        lines.append(f"{row['name']:<{width}} {cell(row['dequeue']):>11} {cell(row['grant']):>9} "
+                     f"{cell(row['after_return']):>13} {cell(measured[0]):>9} "
                      f"{cell(measured[1]):>9} {cell(measured[2]):>8} {row['errors']:>6} {row['loop_errors']:>10} "
                      f"{row['other_errors']:>11}  {row['verdict']}" + (f" ({row['reason']})" if row["reason"] else ""))
     (work / "summary.txt").write_text("\n".join(lines) + "\n")

@@ -110,6 +110,7 @@
   int          dq_qp     [4][8];
   int          loop_dequeue_max = 0;
   int          loop_grant_max = 0;
+  int          loop_return_max = 0;             // grant loops that a return started
   int unsigned loop_dequeue_count = 0;
   int unsigned loop_grant_count = 0;
   int unsigned loop_return_count = 0;
@@ -225,6 +226,8 @@
             gl_wait[e][l] = 1'b0;
             if (loop > loop_grant_max)
               loop_grant_max = loop;
+            if (gl_return[e][l] && loop > loop_return_max)
+              loop_return_max = loop;
             if (loop > loop_part_grant_max)
               loop_part_grant_max = loop;
             if (loop > loop_grant_bound)
@@ -325,4 +328,5 @@
     $display("FIGURE loop_grant_max_cycles %0d", loop_grant_max);
     note($sformatf("loops measured: %0d dequeues, %0d grants and %0d returns", loop_dequeue_count, loop_grant_count,
                    loop_return_count));
+    note($sformatf("grant loops after returns: at most %0d cycles", loop_return_max));
   endfunction
