@@ -385,7 +385,8 @@ That one cycle covers the round-robin among lanes or a stall behind an enqueue o
 A lane that asks alone pops again three cycles after its pop, which an assertion in the engine checks, and under contention the round-robin adds at most one turn of the other lanes.
 Contention stays low at full rate, because the arbiter grants one packet a cycle across all four engines.
 Refill reads come before enqueue reads and the drain, so they lose no cycle to a bank conflict.
-A refill that is paused keeps its place in R0, so the round-robin does not send its lane to the back, and a head with nothing to replace it is held (section Lanes), so a QP queued late or a delayed refill does not leave the slot empty.
+A refill that is paused keeps its place in R0, so the round-robin does not send its lane to the back, and a granted head with nothing to replace it is held (section Lanes), so a QP queued late or a delayed refill does not leave the slot empty.
+A returned QP with other QPs in its lane is requeued behind them, as the requirements ask, so after a return the lane's slot waits for the next QP's refill, and the loop from a return can take 7 cycles when that QP was not yet in the lane's entries.
 
 The loops hold only while the engine's store keeps up with the visits that end, since each costs a refill and a write-back, and a refill that misses the write-back buffer reads its bank.
 Two kinds of traffic ask for more than the engine has, and both loops are then missed by a cycle or more:
@@ -400,9 +401,10 @@ The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal a
 In the lane engine's sign-off run of 06:36 on the RTL, the testbench measured 1.0 with two or more lanes, 0.8001 with one lane, and 0.8001 with two lanes split over engine pairs, as the loop predicts (run record Partition sign-off runs).
 
 The loops themselves are measured by white-box monitors at the partition pins (``make check-loops``), which the sign-off testbench may not hold.
-In its run of 21:52 on commit 95b8b51 the workload run printed ``FIGURE loop_dequeue_max_cycles 5`` and ``FIGURE loop_grant_max_cycles 5``, and eleven of the twelve runs kept both bounds.
-The ``one_lane`` run misses them, by one or two cycles, in exactly the two kinds of traffic above: its part with three QPs in every lane of one engine and one bank, and the part of its burst where lanes 4 to 7 are returned (run records Loop monitors and Causes of the loop misses).
-Before the head hold, the R0 hold and the refills above the watermark, on commit 2bdeca8, the workload run gave 6 and 7 cycles and five runs missed.
+In its run of 22:12 on commit 656ac22 the workload run printed ``FIGURE loop_dequeue_max_cycles 5`` and ``FIGURE loop_grant_max_cycles 5``.
+Loops that start at a grant kept both bounds in every run but ``one_lane``, which misses them by one or two cycles in exactly the two kinds of traffic above: its part with three QPs in every lane of one engine and one bank, and the part of its burst where lanes 4 to 7 are returned.
+Loops that start at a return reach 7 cycles in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, for the requeue above, so ``make check-loops`` fails in those five runs (run records Loop monitors and Causes of the loop misses).
+Before the head hold, the R0 hold and the refills above the watermark, on commit 2bdeca8, the workload run itself gave 6 and 7 cycles.
 
 Clocks and modes
 ----------------
@@ -898,7 +900,7 @@ The sign-off bench is built without them.
 
 The testbench has these known limits:
 
-* The loops are missed in ``one_lane``, so ``make check-loops`` fails. In its run of 21:52 on commit 95b8b51 that run reached 6 cycles on the dequeue loop and 7 on the grant loop, in its part with every QP of an engine in one bank and in the returned part of its burst, the two kinds of traffic that section Loops and throughput names as beyond the engine's store. The other eleven runs kept both bounds, ``workload`` at 5 and 5. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
+* ``make check-loops`` fails. In its run of 22:12 on commit 656ac22 the grant loop reached 7 cycles after returns in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, where a returned QP is requeued behind a QP whose refill has not landed, and both loops were missed after grants in ``one_lane``, in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). ``workload`` kept 5 and 5. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * In the lane engine's mutant run of 18:00 on commit 3dc0824 (28 of 30 and 17 of 20), mutants 18 and 31 of the draw of all and 97, 103 and 105 of the control draw survive: a correction term of the context decoder, one bit of the deficit gained by a short packet, a refill stall, one lane's waiting weight and the enqueue parity check. The lane cases at the end of ``errors`` aim at 31 and 103 but miss them, for a reason not yet found. At the top (mutant run of 18:23 on the same commit, 26 of 30 and 20 of 20) the decoder and pointer sweep mutants 7, 13 and 21 and the write-back buffer's forwarding, 0, survive, which the refill case also misses.
 * The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip fixed bits. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.
