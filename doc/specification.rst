@@ -401,7 +401,7 @@ The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal a
 In the lane engine's sign-off run of 06:36 on the RTL, the testbench measured 1.0 with two or more lanes, 0.8001 with one lane, and 0.8001 with two lanes split over engine pairs, as the loop predicts (run record Partition sign-off runs).
 
 The loops themselves are measured by white-box monitors at the partition pins (``make check-loops``), which the sign-off testbench may not hold.
-In its run of 22:12 on commit 656ac22 the workload run printed ``FIGURE loop_dequeue_max_cycles 5`` and ``FIGURE loop_grant_max_cycles 5``.
+In its run of 22:08 on commit 656ac22 the workload run printed ``FIGURE loop_dequeue_max_cycles 5`` and ``FIGURE loop_grant_max_cycles 5``.
 Loops that start at a grant kept both bounds in every run but ``one_lane``, which misses them by one or two cycles in exactly the two kinds of traffic above: its part with three QPs in every lane of one engine and one bank, and the part of its burst where lanes 4 to 7 are returned.
 Loops that start at a return reach 7 cycles in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, for the requeue above, so ``make check-loops`` fails in those five runs (run records Loop monitors and Causes of the loop misses).
 Before the head hold, the R0 hold and the refills above the watermark, on commit 2bdeca8, the workload run itself gave 6 and 7 cycles.
@@ -900,7 +900,7 @@ The sign-off bench is built without them.
 
 The testbench has these known limits:
 
-* ``make check-loops`` fails. In its run of 22:12 on commit 656ac22 the grant loop reached 7 cycles after returns in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, where a returned QP is requeued behind a QP whose refill has not landed, and both loops were missed after grants in ``one_lane``, in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). ``workload`` kept 5 and 5. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
+* ``make check-loops`` fails. In its run of 22:08 on commit 656ac22 the grant loop reached 7 cycles after returns in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, where a returned QP is requeued behind a QP whose refill has not landed, and both loops were missed after grants in ``one_lane``, in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). ``workload`` kept 5 and 5. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * In the lane engine's mutant run of 18:00 on commit 3dc0824 (28 of 30 and 17 of 20), mutants 18 and 31 of the draw of all and 97, 103 and 105 of the control draw survive: a correction term of the context decoder, one bit of the deficit gained by a short packet, a refill stall, one lane's waiting weight and the enqueue parity check. The lane cases at the end of ``errors`` aim at 31 and 103 but miss them, for a reason not yet found. At the top (mutant run of 18:23 on the same commit, 26 of 30 and 20 of 20) the decoder and pointer sweep mutants 7, 13 and 21 and the write-back buffer's forwarding, 0, survive, which the refill case also misses.
 * The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip fixed bits. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.
