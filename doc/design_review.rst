@@ -136,3 +136,79 @@ An arbiter that takes this as an empty VL moves to the next entry, and both VLs 
 Messages merged.
 The engine keeps one remaining count per QP, so a second message posted early is added to the first, packets are cut across the message boundary, and the packet builder cannot build them with the block count that was charged.
 The block cannot tell two messages from one, so the rule stays with the queue manager.
+
+Review of the loop change
+-------------------------
+
+The lane engine was changed after the RTL freeze so that both loops are held in more traffic: a granted head with nothing to replace it is offered again, a picked lane that cannot pop stays in R0, a refill that finds its QP in the write-back buffer reads no bank, and above the watermark a refill issues while the drain writes in the same cycle.
+The change was reviewed from the requirements and the changed sections of the specification alone.
+Each finding was then checked against the RTL, and the rows below give what that showed.
+"Loop run" stands for ``make check-loops`` at 22:08 on the sources of commit 656ac22, and "function run" for the sign-off command's lock, design, bench, coverage and mutant groups of the lane engine and the top on the same RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 30 22 10
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - A returned head held while another QP of its lane is listed or in flight is offered again before that QP, although the requirements requeue a returned QP at its lane's tail
+     - breaks a requirement
+     - a returned head is held only when alone in its lane (commit 6051452), so loops that start at a return reach 7 cycles where the next QP has not landed
+     - loop run (returns column), ``starvation``, ``credits``
+     - closed; the loop after returns is open
+   * - The loops are not held by construction: a doorbell to the list head stalls its refill for up to two cycles, and if the current head empties meanwhile the slot is empty
+     - breaks a requirement in rare traffic
+     - none in this change; the specification's section Loops and throughput names the traffic that the store cannot serve, and this case is listed beside it
+     - loop run (not seen in any run)
+     - open
+   * - A refill held in R0 for the drain's bank blocks every other lane, also those whose refill would hit the buffer or read another bank
+     - performance only
+     - none; with every QP in one bank the others conflict too, and the pause ends when the drain brings the buffer to the watermark
+     - loop run, ``one_lane`` part with one bank
+     - open
+   * - The enqueue starvation pause and a refill of the same QP held in R0 wait on each other
+     - deadlock, if it happened
+     - none needed: a paused R0 is not valid, so it does not hold back an enqueue of its QP, which goes in and ends the pause; R0 then stalls behind E1 and E2 and takes the new copy from the buffer
+     - ``races``, ``starvation``, pipeline model
+     - pass (function run)
+   * - A held QP's new visit after a doorbell to it uses the stale registered covered test and gains no quantum
+     - unfairness without bound
+     - none needed: the held visit's deficit comes from the live offer logic, and only the decision to go on uses the registered test
+     - lane assertion on the deficit bound, ``races``
+     - pass (function run)
+   * - A pop that empties the list and an append in the same cycle, or an append and a visit's end in the same cycle, strand a QP or a link
+     - data loss
+     - none needed: the appended QP becomes the list head without a link, and the append is ordered before the head's move to the tail
+     - pipeline model, ``races``
+     - pass (function run)
+   * - A refill that takes the buffer's copy leaves the entry's link pending
+     - lost or doubled link
+     - none needed: the whole entry is dropped, and its link is dead once the QP's predecessor has popped; one match per QP and per link is asserted
+     - write-back buffer assertions, pipeline model
+     - pass (function run)
+   * - A dropped landing (uncorrectable context) leaves its refill counted in flight, and the hold would count it as a landing
+     - lane stops
+     - none needed: a dropped landing leaves the count of refills in flight, and the hold tests only a valid landing
+     - ``errors``
+     - pass (function run)
+   * - The extension's precedence over a covered next packet is not stated
+     - documentation
+     - the specification's section Lanes says that an extension ends at the first grant that finds a replacement, even with deficit left
+     - lane RTL
+     - closed
+   * - The index parity of a pointer entry was said to make any read from a wrong address uncorrectable
+     - documentation
+     - the specification now says that it is compared after decoding and catches addresses wrong in an odd number of bits only
+     - none
+     - closed
+   * - The paths into the context SRAM's enable and the pick now pass the buffer look-up, the drain's bank and the R0 hold
+     - timing
+     - none needed if sign-off timing meets: the lane engine routed with 60.8 ps of setup slack at SS at commit 95b8b51, against 48.5 ps before
+     - whole sign-off runs on the final commit
+     - open until those runs
+
+The review also raised points outside the change, on which the changed sections are silent: the deficit rule when one quantum does not cover a packet (stated in the Wateree-VLS interface, section Scheduling), a queued QP whose VL changes, the ports after a fatal pointer error, and the reset state.
+They were not checked again here.

@@ -172,7 +172,7 @@ Each engine serves 1,024 QPs (QP bits [9:0]) on eight lanes, one per data VL.
 
 These 57 bits take 7 check bits in a (64, 57) SEC-DED code, so a swept all-zero word is a good code word.
 A pointer entry holds the next QP in bits [9:0] and, in bit [10], the parity of the entry's own index, in a (16, 11) SEC-DED code.
-The index parity makes a word read from a wrong address decode as an uncorrectable error.
+The index parity is compared after decoding, so a word read from an address wrong in an odd number of bits, every single-bit address fault among them, is reported as an uncorrectable error. An address wrong in two bits keeps the parity and is not seen.
 The end of a list is not stored, since each lane keeps its tail, and the sweep writes every entry as pointer 0 with its index parity.
 
 Single-bit errors are corrected and counted in both stores.
