@@ -167,7 +167,80 @@ The burst on engine 2 was not traced this way.
 After returns the grant loop reaches 7 as well, in starvation (every QP of engine 0 in one bank, every VL short of credits), in credits (engine 1 lane 7, QP 1002) and in races.
 The specification includes returns in the grant loop, while the requirements name only the grant.
 
-The RTL is unchanged, so ``make check-loops`` fails and stays a listed miss.
+These figures are from the RTL frozen at commit 1a89e39.
+
+After the loop change
+---------------------
+
+The lane engine was then changed at the causes that the RTL could mend (record Causes of the loop misses, section Changes to the RTL).
+``make check-loops THREADS=2`` at 22:08 on the sources of commit 656ac22, whose monitors also print the most cycles of the grant loops that a return started, took about 25 s and exited with the listed miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - dequeue loop max (bound 5)
+     - grant loop max (bound 6)
+     - of it after returns
+     - errors
+     - verdict
+   * - workload
+     - 5
+     - 5
+     - none
+     - 0
+     - pass
+   * - one_lane
+     - 6
+     - 7
+     - 7
+     - 7,103
+     - miss
+   * - starvation
+     - 5
+     - 7
+     - 7
+     - 1,275
+     - miss
+   * - credits
+     - 5
+     - 7
+     - 7
+     - 1
+     - miss
+   * - errors
+     - 5
+     - 7
+     - 7
+     - 1
+     - miss
+   * - races
+     - 5
+     - 7
+     - 7
+     - 1
+     - miss
+   * - arbitration, config, vl15, reset_core, reset_apb, reset_both
+     - 5
+     - 5
+     - 5 or none
+     - 0
+     - pass
+
+.. code-block:: text
+
+   FIGURE loop_dequeue_max_cycles 5
+   FIGURE loop_grant_max_cycles 5
+   FAIL loops test=one_lane,seed=2: miss, loop over its bound
+   FAIL loops test=starvation,seed=3: miss, loop over its bound
+   FAIL loops test=credits,seed=4: miss, loop over its bound
+   FAIL loops test=errors,seed=7: miss, loop over its bound
+   FAIL loops test=races,seed=9: miss, loop over its bound
+
+Every printed error of starvation, credits, errors and races is a grant loop after a return.
+In one_lane the first 40 printed errors are 20 after grants, in the part with three QPs in every lane of one engine and one bank (cycles 24,623 to 33,840), and 20 after returns (cycles 38,041 to 39,305), after which printing stops. The run of commit 95b8b51 below also missed after grants in the returned part of the burst (from cycle 70,377).
+At commit 95b8b51, where a returned head was held as well, only one_lane missed (53 errors), and every other run kept 5 and 5, but that order broke the requirements' requeue of a returned QP at its lane's tail.
+``make check-loops`` therefore still fails, and stays a listed miss.
 
 Sign-off bench
 --------------

@@ -133,3 +133,45 @@ Summary
 
 Not run: the pipeline model on any change, gate-level runs, the simulator (Poppy), and traces of the burst part with returns and of the credits miss.
 The scratch build and its logs are outside the repository, and no figure here is a sign-off result.
+
+Changes to the RTL
+------------------
+
+The lane engine was changed at each cause that it could mend, one step at a time, with ``make check-loops`` (about 25 s) after each step and a scratch trace of the first remaining miss.
+The traces printed every lane's head, waiting count, list, refills in flight and request, the pick and R0, the pause terms and the drain, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - runs that missed, and their errors
+   * - RTL at the freeze
+     - none
+     - workload 45, one_lane 14,728, starvation 1,255, credits 1, races 2
+   * - 1
+     - a refill that hits the write-back buffer reads no bank, and above the watermark a refill issues when the drain writes in the same cycle (buffer hit, or another bank than the drain's)
+     - workload 45, one_lane 17,000, starvation 1,263, credits 1, races 1
+   * - 2
+     - a head whose visit ends, with no waiting entry and no landing, stays at the head while its lane's other QPs are all in flight
+     - as step 1, and errors 1; the workload miss moved to a QP queued two cycles before the head's visit ended, still in the list
+   * - 3
+     - the same with the list not empty, as an extension that ends at the first grant that finds a replacement
+     - one_lane 64
+   * - 4
+     - a picked lane that cannot pop stays in R0 (commit 95b8b51)
+     - one_lane 53
+   * - 5
+     - a returned head held only when alone in its lane, for the requirements' requeue at the tail (commit 6051452)
+     - one_lane 7,103, starvation 1,275, credits 1, errors 1, races 1, all after returns but 20 of one_lane's
+
+Step 1 alone changed little, because the workload's misses were of the first kind (engine 3 lane 1, QP 130 queued again at cycle 15325 while QP 135 rotated alone, its visit ending at 15328 with the refill landing at 15329).
+Step 3 removed every miss after grants outside one_lane.
+The trace of step 3's remaining burst miss (engine 2 lane 0, cycle 68328) showed the lane picked at 68319, its pop paused at 68320 because the refill's bank was the drain's, and the round-robin back at the lane only at 68327. Step 4 removed it.
+
+What remains after grants is the part of one_lane with three QPs in every lane of one engine, all in one bank (cycles 24,623 to 33,840), where one dequeue a cycle needs a read and a write of one single-port bank each cycle, and the part of its burst where lanes 4 to 7 are returned, where a grant and a return end a visit on one engine in most cycles and the engine issues one refill a cycle.
+The trace of engine 2 at cycle 70,360 shows a refill issued in nearly every cycle with a grant and a return in each, so the refill pipeline itself is full.
+After returns, a returned QP goes behind the lane's next QP, whose refill may land a cycle or two after the return, and the grant loop from the return then reads 7.
+
+The lane engine with step 4 was placed and routed from a clean build folder (branch build of 21:51): 28,916 cells after synthesis against 28,480 on the frozen RTL, 8 more registers, and 60.8 ps of setup slack at SS after fill against 48.5 ps, both with no router violations.
+The scratch trace build and its logs are outside the repository.
