@@ -153,8 +153,8 @@ The traces printed every lane's head, waiting count, list, refills in flight and
      - a refill that hits the write-back buffer reads no bank, and above the watermark a refill issues when the drain writes in the same cycle (buffer hit, or another bank than the drain's)
      - workload 45, one_lane 17,000, starvation 1,263, credits 1, races 1
    * - 2
-     - a head whose visit ends, with no waiting entry and no landing, stays at the head while its lane's other QPs are all in flight
-     - as step 1, and errors 1; the workload miss moved to a QP queued two cycles before the head's visit ended, still in the list
+     - a head whose visit ends on a grant or a return, with no waiting entry and no landing, stays at the head while its lane's other QPs are all in flight
+     - workload 54, one_lane 16,669, starvation 1,274, credits 1, errors 1, races 1; the workload's first miss moved to a QP queued a cycle before the head's visit ended, still in the list
    * - 3
      - the same with the list not empty, as an extension that ends at the first grant that finds a replacement
      - one_lane 64
