@@ -1,23 +1,23 @@
 name,figure,value
-lane_engine,bench_cycles,27601
+lane_engine,bench_cycles,27516
 lane_engine,bench_desc_per_cycle_multi_lane,1
 lane_engine,bench_desc_per_cycle_one_lane,0.8001
 lane_engine,bench_desc_per_cycle_split_lanes,0.8001
 lane_engine,bench_workload_window_end_ns,26695
 lane_engine,bench_workload_window_start_ns,23082
-lane_engine,cell_area_um2,4630.1
+lane_engine,cell_area_um2,4661.62
 lane_engine,core_area_um2,13856.8
 lane_engine,die_area_um2,13856.8
 lane_engine,excepted_endpoints,0
 lane_engine,exceptions,1
-lane_engine,hold_slack_ns,0.010642
+lane_engine,hold_slack_ns,0.010075
 lane_engine,period_ns,1.176
-lane_engine,power_mw,36.9622
-lane_engine,setup_slack_ns,0.067515
-lane_engine,synth_cells,28474
-lane_engine,timed_endpoints,19498
-lane_engine,wire_length_um,337993
-vl_arbiter,bench_cycles,27601
+lane_engine,power_mw,36.9744
+lane_engine,setup_slack_ns,0.058153
+lane_engine,synth_cells,28970
+lane_engine,timed_endpoints,19530
+lane_engine,wire_length_um,333076
+vl_arbiter,bench_cycles,27516
 vl_arbiter,bench_desc_per_cycle_multi_lane,1
 vl_arbiter,bench_desc_per_cycle_one_lane,0.8001
 vl_arbiter,bench_desc_per_cycle_split_lanes,0.8001
@@ -30,27 +30,27 @@ vl_arbiter,excepted_endpoints,0
 vl_arbiter,exceptions,1
 vl_arbiter,hold_slack_ns,0.009987
 vl_arbiter,period_ns,1.176
-vl_arbiter,power_mw,12.942
+vl_arbiter,power_mw,12.9412
 vl_arbiter,setup_slack_ns,0.065635
 vl_arbiter,synth_cells,20870
 vl_arbiter,timed_endpoints,16942
 vl_arbiter,wire_length_um,180714
-wateree,bench_cycles,27601
+wateree,bench_cycles,27516
 wateree,bench_desc_per_cycle_multi_lane,1
 wateree,bench_desc_per_cycle_one_lane,0.8001
 wateree,bench_desc_per_cycle_split_lanes,0.8001
 wateree,bench_workload_window_end_ns,26695
 wateree,bench_workload_window_start_ns,23082
-wateree,cell_area_um2,2191.4
+wateree,cell_area_um2,2265.95
 wateree,core_area_um2,81941.9
 wateree,die_area_um2,83742.9
 wateree,excepted_endpoints,344
 wateree,exceptions,10
-wateree,hold_slack_ns,0.016632
+wateree,hold_slack_ns,0.016863
 wateree,max_delays_ns,6.176
 wateree,period_ns,1.176
-wateree,power_mw,176.095
-wateree,setup_slack_ns,0.055714
+wateree,power_mw,176.416
+wateree,setup_slack_ns,0.052465
 wateree,synth_cells,9946
 wateree,timed_endpoints,14977
-wateree,wire_length_um,203305
+wateree,wire_length_um,206543

@@ -1,0 +1,89 @@
+Whole sign-off after the loop change
+====================================
+
+The lane engine changed for the loops on commits 95b8b51 and 6051452 (records Loop monitors and Causes of the loop misses).
+We cloned commit c834daf into an empty folder with an empty build folder and ran ``make signoff`` there once, on this machine's 15 cores with the flow's pinned four threads a stage and the sign-off command's default core count.
+The command built every level to GDS and views, ran the three whole sign-off runs with ``--record`` and then ``make checks``.
+It started at 22:09:59 and exited 0 after 3,868 s, at 23:14:27.
+The record it wrote, runs/signoff.csv, is committed as it came out of that run.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   lane_engine: SIGNOFF PASS lane_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (923 s)
+   vl_arbiter: SIGNOFF PASS vl_arbiter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (622 s)
+   wateree: SIGNOFF PASS wateree: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record (1230 s)
+   checks: passed (852 s)
+   make signoff exit 0 after 3868 s at 23:14:27
+
+With ``--record`` the record check has nothing to compare and is not applicable, which is why each level counts one check fewer than a release run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane engine
+     - VL arbiter
+     - top
+   * - setup slack, SS, func
+     - +58.2 ps (+67.5)
+     - +65.6 ps (+65.6)
+     - +52.5 ps (+55.7)
+   * - hold slack, FF, func
+     - +10.1 ps (+10.6)
+     - +10.0 ps (+10.0)
+     - +16.9 ps (+16.6)
+   * - power at the workload, TT
+     - 36.97 mW (36.96)
+     - 12.94 mW (12.94)
+     - 176.4 mW (176.1)
+   * - static drop, VDD / VSS
+     - 0.40% / 0.41%
+     - 0.78% / 0.74%
+     - 1.10% / 1.52%
+   * - cells after synthesis
+     - 28,970 (28,474)
+     - 20,870
+     - 9,946
+   * - coverage, lines / branches
+     - 99.2% / 99.1% (99.6 / 99.5)
+     - 100% / 100%
+     - 99.8% / 99.6% (100 / 99.8)
+   * - mutants, all / control
+     - 29 of 30 / 16 of 20 (28 / 17)
+     - 29 of 30 / 20 of 20
+     - 26 of 30 / 19 of 20 (26 / 20)
+   * - die area at the RTL freeze outline
+     - 13,856.8 um2
+     - 6,205.2 um2
+     - 83,742.9 um2
+   * - DRC, stock markers not judged
+     - 0, 21,032
+     - 0, 17,126
+     - 0, 165,158
+
+Figures in parentheses are those of Release 1.0 (commit e6ff2cd) where they differ.
+The arbiter's RTL did not change, and its figures are the same.
+``make checks``: SLVT share 0% in both partitions and 4.5% at the top's layout, scan flush of all chains, the four-state reset run, the clock figures, flat timing (func SS setup +35.9 ps, FF hold +10.7 ps; shift SS setup +818.7 ps) and the arbiter's reset value proof.
+
+The lane engine's worst setup path is now inside a lane, from a head's cached header to its deficit after the packet (+58.2 ps).
+Lines 297 and 298 of the lane (an exit in the cycle where a pop empties the list and an append arrives) are no longer reached: a head leaves now only when a waiting entry or a landing replaces it, and a lane with a replacement is full, so it is not popped in that cycle. They stay reachable at a prefetch depth above 2.
+
+Survivors of the mutant draws:
+
+.. code-block:: text
+
+   lane_engine: 19 (all, context decoder term), 95 and 98 (control, refill stall against E2 and E1), 101 (control, a waiting entry's reset), 103 (control, enqueue parity check)
+   wateree: 0 (refill takeover of the buffer's copy), 7, 13, 21 (decoder and pointer sweep terms), 93 (control, a landed QP's deficit into the waiting entry)
+
+What was not run
+----------------
+
+* ``make check-loops`` is not part of ``make checks``; its run on the same RTL fails as listed (record Loop monitors).
+* The protocol models were run on their own branch (record Protocol models), not in this clone.
+* No release run (``--release``) was made on this commit.
