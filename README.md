@@ -8,43 +8,43 @@ It is built in ASAP7 at 850 MHz as a top level (`wateree`) with four `lane_engin
 
 ## Targets and results
 
-Release 1.0 is commit e6ff2cd. Its figures come from `make signoff` on a clean clone of that commit: every level built from an empty build folder (18:49, 5 min 25 s), then the three whole sign-off runs under the release bars and the project's checks (`make signoff SIGNOFF_FLAGS=--release`, 19:02 to 20:39). The record is `runs/release.rst`.
+The figures come from `make signoff` on a clean clone of commit c834daf, which holds the lane engine's loop change: every level built from an empty build folder, the three whole sign-off runs with `--record` and the project's checks (22:09 to 23:14, 3,868 s, record `runs/loop_signoff.rst`). Release 1.0 (commit e6ff2cd, `runs/release.rst`) predates the change.
 
 | target | limit | lane engine | VL arbiter | top |
 |---|---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
-| setup slack at SS, func, 1.176 ns | >= 0 | +67.5 ps | +65.6 ps | +55.7 ps |
-| hold slack at FF, func | >= 0 | +10.6 ps | +10.0 ps | +16.6 ps |
-| flat timing across the levels, func SS setup / FF hold | >= 0 | | | +39.3 / +10.9 ps |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks |
+| setup slack at SS, func, 1.176 ns | >= 0 | +58.2 ps | +65.6 ps | +52.5 ps |
+| hold slack at FF, func | >= 0 | +10.1 ps | +10.0 ps | +16.9 ps |
+| flat timing across the levels, func SS setup / FF hold | >= 0 | | | +35.9 / +10.7 ps |
 | descriptors a cycle, two or more lanes | >= 1.0 | | | 1.0000 |
 | descriptors a cycle, one lane | >= 0.6666 | | | 0.8001 |
-| dequeue loop / grant loop, most cycles in any run | 5 / 6 | | | 6 / 7, missed (`make check-loops`) |
-| power at the workload's activity, TT | | 36.96 mW | 12.94 mW | 176.1 mW (whole block) |
+| dequeue loop / grant loop, most cycles | 5 / 6 | | | 5 / 5 in `workload`; missed in 5 runs (`make check-loops`, below) |
+| power at the workload's activity, TT | | 36.97 mW | 12.94 mW | 176.4 mW (whole block) |
 | static IR drop, worst rail | 1.0%, 1.0%, 2.0% | 0.41% | 0.78% | 1.52% (VSS) |
-| SLVT share of cells | <= 35% | 0.0% | 0.0% | 3.7% |
+| SLVT share of cells | <= 35% | 0.0% | 0.0% | 4.5% |
 | outline at RTL freeze (goal on die area) | 13,857 / 6,205.3 / 83,743 um2 | 194.40 x 71.28 um | 151.20 x 41.04 um | 416.88 x 200.88 um |
-| cells, synthesized (planned) | 1.5 x planned | 28,474 (44,000) | 20,870 (36,000) | 9,946 of its own (24,000) |
+| cells, synthesized (planned) | 1.5 x planned | 28,970 (44,000) | 20,870 (36,000) | 9,946 of its own (24,000) |
 | DRC markers, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
-| line / branch coverage | >= 90% | 99.6% / 99.5% | 100% / 100% | 100% / 99.8% |
-| mutants caught, all / control | >= 85% / 70% | 93.3% / 85% | 96.7% / 100% | 86.7% / 100% |
+| line / branch coverage | >= 90% | 99.2% / 99.1% | 100% / 100% | 99.8% / 99.6% |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | 96.7% / 100% | 86.7% / 95% |
 
 ## Status
 
-Every level has SIGNOFF PASS under the release bars, with nothing pending, and the project's own checks in `make checks` pass. CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 16 min 37 s on 15 cores at commit 6c57c01, beside a whole sign-off run of the arbiter.
+Every level has SIGNOFF PASS on commit c834daf, with nothing pending, and the project's own checks in `make checks` pass. CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 16 min 37 s on 15 cores at commit 6c57c01, before the loop change.
 
 Still open or unchecked:
-- Both loops of the specification's section Loops and throughput are missed on the RTL: the dequeue loop reaches 6 cycles against 5 and the grant loop 7 against 6, in `workload`, `one_lane`, `starvation`, `credits` and `races`, so our own `make check-loops` fails. The rates still meet their goals. Two of the causes (a QP that joins a rotating pair, refills held at the write-back watermark with banks free) can be mended in the RTL, and two (every context of busy lanes in one bank) cannot with single-port banks (`runs/loops.rst`, `runs/loops_cause.rst`). The RTL is unchanged.
-- Surviving mutants in the sign-off draws: lane engine 18 and 31 of the draw of all and 97, 103 and 105 of the control draw, top 0, 7, 13 and 21. The white-box `make check-ecc` kills lane engine 18 and top 7, 13 and 21 on copies of the RTL with their changes, which the sign-off command does not count. The arbiter's mutant 22 is proved to reach no port (`make prove-engine-reset`).
+- The loops of the specification's section Loops and throughput, measured by `make check-loops` (22:08, commit 656ac22). Loops that start at a grant hold in every run but `one_lane`, which misses them where the store cannot keep up: every QP of a busy engine in one single-port context bank, and grants with returns ending a visit on one engine in the same cycles, which ask for two refills a cycle. Loops that start at a return reach 7 cycles in five runs, because the requirements requeue a returned QP behind a QP whose refill may not have landed. The requirements name the grant loop only; the specification also counts returns. `runs/loops.rst`, `runs/loops_cause.rst`.
+- Surviving mutants in the sign-off draws: lane engine 19 of the draw of all and 95, 98, 101 and 103 of the control draw, top 0, 7, 13, 21 and 93. The white-box `make check-ecc` kills the decoder and sweep mutants on copies of the RTL, which the sign-off command does not count. The arbiter's mutant 22 is proved to reach no port (`make prove-engine-reset`).
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
-- The top's drc report holds 165,376 markers in rules that the kit's own cells and grids also break, which the sign-off command does not judge (`runs/wateree_drc_classes.rst`).
+- The top's drc report holds 165,158 markers in rules that the kit's own cells and grids also break, which the sign-off command does not judge (`runs/wateree_drc_classes.rst`).
 - The GDS files are not byte for byte reproducible, because the writer stamps the time.
 
-The RTL is frozen at commit 1a89e39 (the specification's section RTL freeze), and every later change has been to the testbench, the top's power mesh, the project's checks, the flow's scripts and the records.
+The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops only, with a plan review entered in the review table, and the outlines are unchanged.
 
 ## Using it
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off command's function checks (lock, design, bench, coverage and mutants) at every level, the reference model's tests, the lane engine through global placement with its equivalence check, early sign-off of every level and the floor plan and scan targets.
-`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and the project's own checks (`make checks`). A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF), the top's SDC of both modes, the partitions' budgets, pin orders, flat timing by path class and a manifest (`runs/handoff.rst`).
+`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and the project's own checks (`make checks`). A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF), the top's SDC of both modes, the partitions' budgets, pin orders, flat timing by path class and a manifest (`runs/handoff.rst`).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, place-and-route, simulation and equivalence tools with OpenROAD, Yosys, sby, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts; `tools/README.rst` gives their versions and which one runs each step. `make model` needs Debian's `rumur`.
 
