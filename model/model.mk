@@ -24,7 +24,7 @@ model-pipeline:
 	@command -v rumur > /dev/null || { echo "FAIL model: rumur not installed (apt package rumur)"; exit 1; }
 	$(MODEL_CHECK) model/murphi/pipeline.m 0 "" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 0 "" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1
-	$(MODEL_CHECK) model/murphi/pipeline.m 1 "QP in at most one list place" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/pipeline.m 1 "write-back buffer holds at most one copy of a QP" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 2 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 3 "store list well formed" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 4 "enqueue waits without bound" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1 WAIT_BOUND=16
@@ -33,6 +33,9 @@ model-pipeline:
 	$(MODEL_CHECK) model/murphi/pipeline.m 7 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 8 "bytes conserved" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 9 "write-back buffer overflow" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1
+	$(MODEL_CHECK) model/murphi/pipeline.m 10 "write-back buffer overflow" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1
+	$(MODEL_CHECK) model/murphi/pipeline.m 11 "enqueue waits without bound" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/pipeline.m 12 "picked lane still requests with the same head" $(MODEL_BUILD)
 
 model-ref:
 	python3 -m pytest -q -p no:cacheprovider model/test_wateree_ref.py

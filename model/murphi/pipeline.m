@@ -4,7 +4,7 @@
 -- (s) and writes their next values (n).
 
 const
-  VARIANT : 0;        -- 0 is the design, 1 to 9 are rejected rules that must fail
+  VARIANT : 0;        -- 0 is the design, 1 to 12 are rejected rules that must fail
 
   QPS : 3;
   MAX_BYTES : 2;
@@ -38,6 +38,8 @@ type
   end;
 
   write_back_t : record
+    hole : boolean;     -- taken by a refill, still holds its place until the drain passes it
+    picked : boolean;   -- holds the QP that the other lanes' pick will pop
     qp : pointer_t;     -- NIL for another lane's QP
     context : context_t;
     has_context : boolean;
@@ -60,12 +62,16 @@ type
     -- lane: head entry, one waiting entry, list ends
     head : entry_t;
     waiting : entry_t;
+    extended : boolean;   -- held head's visit goes on while other QPs wait
     list_valid : boolean;
     head_pending : boolean;
     list_head : pointer_t;
     list_tail : pointer_t;
 
-    -- refill R1 and landing register
+    -- refill pick register (R0), R1 and landing register
+    r0_picked : boolean;
+    r0_other : boolean;   -- one of the other lanes
+    r0_qp : qp_t;
     r1 : stage_t;
     r1_reads : boolean;
     r1_next : pointer_t;
@@ -87,13 +93,17 @@ var
   state : engine_t;
 
 -- LOOK-UPS
+-- A hole is a copy that a refill has taken. It keeps its place in the buffer
+-- until the drain passes it, and no look-up finds it.
 function wb_copy(var e : engine_t; q : qp_t) : wb_find_t;
 var found : wb_find_t;
 begin
   found := WB_DEPTH;
   for i : wb_index_t do
     if i < e.wb_count then
-      if e.wb[i].qp = q then found := i; endif;
+      if !e.wb[i].hole then
+        if e.wb[i].qp = q then found := i; endif;
+      endif;
     endif;
   endfor;
   return found;
@@ -105,12 +115,54 @@ begin
   found := WB_DEPTH;
   for i : wb_index_t do
     if i < e.wb_count then
-      if e.wb[i].link_valid then
-        if e.wb[i].link_from = q then found := i; endif;
+      if !e.wb[i].hole then
+        if e.wb[i].link_valid then
+          if e.wb[i].link_from = q then found := i; endif;
+        endif;
       endif;
     endif;
   endfor;
   return found;
+end;
+
+-- the other lanes' write-back that their pick will take
+function wb_picked(var e : engine_t) : wb_find_t;
+var found : wb_find_t;
+begin
+  found := WB_DEPTH;
+  for i : wb_index_t do
+    if i < e.wb_count then
+      if !e.wb[i].hole then
+        if e.wb[i].picked then found := i; endif;
+      endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+-- The entry that holds the QP of a new pick of the other lanes: the oldest
+-- (1) or the newest (2) of their write-backs, or none (0).
+function other_copy(var e : engine_t; choice : 0..2) : wb_find_t;
+var found : wb_find_t;
+begin
+  found := WB_DEPTH;
+  if choice = 0 then return found; endif;
+  for i : wb_index_t do
+    if i < e.wb_count then
+      if !e.wb[i].hole then
+        if e.wb[i].qp = NIL & !e.wb[i].picked then
+          if choice = 2 | found = WB_DEPTH then found := i; endif;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+function drain_valid(var e : engine_t) : boolean;
+begin
+  if e.wb_count = 0 then return false; endif;
+  return !e.wb[0].hole;
 end;
 
 function next_of(var e : engine_t; q : qp_t) : pointer_t;
@@ -129,6 +181,11 @@ begin
   return e.list_head;
 end;
 
+function occupancy(var e : engine_t) : 0..4;
+begin
+  return (e.head.valid ? 1 : 0) + (e.waiting.valid ? 1 : 0) + (e.r1.valid ? 1 : 0) + (e.landing.valid ? 1 : 0);
+end;
+
 function enqueue_in_flight(var e : engine_t; q : qp_t) : boolean;
 begin
   return (e.e0.valid & e.e0.qp = q) | (e.e1.valid & e.e1.qp = q) | (e.e2.valid & e.e2.qp = q);
@@ -136,17 +193,17 @@ end;
 
 function newest(var e : engine_t; q : qp_t) : context_t;
 var c : context_t;
+var i : wb_find_t;
 begin
   c.queued := true;
   if e.head.valid & e.head.qp = q then c.bytes := e.head.bytes; return c; endif;
   if e.waiting.valid & e.waiting.qp = q then c.bytes := e.waiting.bytes; return c; endif;
   if e.landing.valid & e.landing.qp = q then return e.landing.context; endif;
   if e.r1.valid & e.r1.qp = q then return e.r1.context; endif;
-  for j : wb_index_t do
-    if j < e.wb_count then
-      if e.wb[j].qp = q & e.wb[j].has_context then return e.wb[j].context; endif;
-    endif;
-  endfor;
+  i := wb_copy(e, q);
+  if i != WB_DEPTH then
+    if e.wb[i].has_context then return e.wb[i].context; endif;
+  endif;
   return e.sram[q];
 end;
 
@@ -190,8 +247,10 @@ begin
   for i : wb_index_t do
     for j : wb_index_t do
       if i < j & j < e.wb_count then
-        if e.wb[i].qp != NIL then
-          assert e.wb[i].qp != e.wb[j].qp "write-back buffer holds at most one copy of a QP";
+        if !e.wb[i].hole & !e.wb[j].hole then
+          if e.wb[i].qp != NIL then
+            assert e.wb[i].qp != e.wb[j].qp "write-back buffer holds at most one copy of a QP";
+          endif;
         endif;
       endif;
     endfor;
@@ -211,6 +270,8 @@ end;
 procedure push(var n : engine_t; q : pointer_t; bytes : bytes_t; queued : boolean;
                has_context : boolean; link_valid : boolean; link_from : pointer_t);
 begin
+  n.wb[n.wb_count].hole := false;
+  n.wb[n.wb_count].picked := false;
   n.wb[n.wb_count].qp := q;
   n.wb[n.wb_count].context.bytes := bytes;
   n.wb[n.wb_count].context.queued := queued;
@@ -233,30 +294,54 @@ begin
   undefine n.wb[n.wb_count];
 end;
 
+procedure make_hole(var n : engine_t; index : wb_index_t);
+begin
+  undefine n.wb[index];
+  n.wb[index].hole := true;
+end;
+
 -- ONE CLOCK CYCLE
 -- Inputs: a doorbell for E0 (NIL for none), the arbiter's outcome for the
--- lane's offer with the DRR choice to keep the head, and the other lanes.
+-- lane's offer with the DRR choice to keep the head, and the other lanes:
+-- a return, a refill request, and for a new pick of theirs the write-back
+-- that holds its QP, if any (other_copy). The other lanes' inputs take one
+-- value when they are left out, which keeps the rule count of the first
+-- configuration down.
 ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
-        other_return : boolean; other_refill : boolean do
+        other_return_in : 0..OTHER_LANES; other_refill_in : 0..OTHER_LANES;
+        other_take_in : 0..OTHER_LANES * 2 do
   rule "cycle"
     (enqueue_qp = NIL | state.owed[enqueue_qp] < MAX_BYTES)
     & (outcome = NO_OUTCOME | (state.head.valid & !state.head.fresh))
     & (outcome = GRANT_IN | !keep_head)
-    & (!other_return | state.other_offers > 0)
-    & ((!other_return & !other_refill) | OTHER_LANES = 1)
+    & (other_return_in = 0 | state.other_offers > 0)
+    & (other_refill_in = 0 | state.other_offers < OTHER_OFFERS | (state.r0_picked & state.r0_other))
+    & (other_take_in = 0 | (other_refill_in = 1 & state.other_offers < OTHER_OFFERS
+                            & other_copy(state, other_take_in) != WB_DEPTH))
+    & (other_take_in != 2 | other_copy(state, 1) != other_copy(state, 2))
   ==>
   var s : engine_t;
   var n : engine_t;
   var wb_high : boolean;
   var starving : boolean;
+  var hit : boolean;
   var paused : boolean;
+  var r0_valid : boolean;
+  var r0_stall : boolean;
+  var r0_issue : boolean;
+  var r0_hold : boolean;
+  var own_issue : boolean;
+  var r0_qp : qp_t;
+  var r0_reads : boolean;
   var q : qp_t;
   var bytes_after : bytes_t;
   var emptied : boolean;
   var go_on : boolean;
   var end_visit : boolean;
   var lone : boolean;
-  var rotate : boolean;
+  var replacement : boolean;
+  var hold : boolean;
+  var rotate_in_wait : boolean;
   var exit_move : boolean;
   var exit_qp : qp_t;
   var exit_bytes : bytes_t;
@@ -265,14 +350,12 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
   var other_request : boolean;
   var lane_selected : boolean;
   var other_selected : boolean;
-  var r0_issue : boolean;
-  var r0_qp : qp_t;
-  var r0_reads : boolean;
   var bank_read : boolean;
   var hazard : boolean;
-  var hit : boolean;
+  var enqueue_hit : boolean;
   var e0_done : boolean;
   var slot : wb_find_t;
+  var drained : boolean;
   var append : boolean;
   var append_link : boolean;
   var popped_valid : boolean;
@@ -280,21 +363,64 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
   var mid_tail : pointer_t;
   var landed : boolean;
   var pushes : 0..3;
+  var other_return : boolean;
+  var other_refill : boolean;
+  var other_take : wb_find_t;
   begin
+    other_return := other_return_in = 1;
+    other_refill := other_refill_in = 1;
+    other_take := other_copy(state, other_take_in);
     pushes := 0;
     s := state;
     n := state;
     if s.head.valid then n.head.fresh := false; endif;
     if s.waiting.valid then n.waiting.fresh := false; endif;
-    bank_read := false;
     e0_done := false;
 
-    -- variant 9 has no watermark, so reads always go first
+    if s.r0_picked & !s.r0_other then
+      assert s.list_valid & !s.head_pending & s.list_head = s.r0_qp & occupancy(s) < 2
+        "picked lane still requests with the same head";
+    endif;
+
+    -- REFILL PAUSE
+    -- Above the watermark a refill still issues when the drain writes in the
+    -- same cycle. With one bank that needs the refill to take its QP from the
+    -- buffer. Variant 9 has no watermark, variant 10 leaves out the bank test.
     wb_high := s.wb_count >= WATERMARK & VARIANT != 9;
     starving := VARIANT != 4 & s.wait >= STARVE;
-    paused := wb_high | starving;
+    hit := false;
+    if s.r0_picked then
+      if s.r0_other then
+        hit := wb_picked(s) != WB_DEPTH;
+      else
+        hit := wb_copy(s, s.r0_qp) != WB_DEPTH & VARIANT != 5;
+      endif;
+    endif;
+    paused := (wb_high & !(drain_valid(s) & (hit | VARIANT = 10))) | starving;
+
+    -- REFILL ISSUE (R0)
+    -- A pick that does not issue stays in R0 and is tried again next cycle.
+    r0_valid := s.r0_picked & !paused;
+    r0_stall := false;
+    if r0_valid & !s.r0_other & VARIANT != 1 & VARIANT != 6 then
+      r0_stall := (s.e1.valid & s.e1.qp = s.r0_qp) | (s.e2.valid & s.e2.qp = s.r0_qp);
+      cover "refill waits for an enqueue of its QP" r0_stall;
+    endif;
+    r0_issue := r0_valid & !r0_stall;
+    r0_hold := s.r0_picked & !r0_issue;
+    own_issue := r0_issue & !s.r0_other;
+    if own_issue then r0_qp := s.r0_qp; endif;
+    bank_read := r0_issue & !hit;
+    if r0_issue & s.r0_other then
+      n.other_offers := n.other_offers + 1;
+    endif;
+    cover "refill goes on above the watermark" r0_issue & wb_high;
+    cover "pick held in R0" r0_hold & !s.r0_other;
 
     -- OUTCOME ON THE HEAD ENTRY
+    -- A visit that ends with nothing to take the head's place is held: the
+    -- head is offered again, and while other QPs wait the visit is marked
+    -- extended, which ends it at the first grant that finds a replacement.
     emptied := false;
     go_on := false;
     end_visit := false;
@@ -302,6 +428,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
       bytes_after := s.head.bytes;
       exit_qp := s.head.qp;
     endif;
+    replacement := s.waiting.valid | s.landing.valid;
     if outcome = GRANT_IN then
       q := s.head.qp;
       assert s.head.bytes > 0 "grant charges an empty context";
@@ -309,64 +436,42 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
       n.owed[q] := n.owed[q] - 1;
       bytes_after := s.head.bytes - 1;
       emptied := bytes_after = 0;
-      go_on := !emptied & keep_head;
+      go_on := !emptied & keep_head & !(s.extended & replacement);
+      cover "extended visit ended by a replacement" !emptied & keep_head & s.extended & replacement;
     endif;
     end_visit := outcome != NO_OUTCOME & !emptied & !go_on;
     lone := !s.list_valid & !s.r1.valid & !s.landing.valid;
-    rotate := end_visit & lone;
-    exit_move := end_visit & !rotate;
+    hold := end_visit & !replacement;
+    rotate_in_wait := end_visit & lone & !hold;
+    exit_move := end_visit & !hold & !rotate_in_wait;
     if end_visit then
       exit_bytes := bytes_after;
     endif;
-
-    -- REFILL ISSUE (R0)
-    lane_request := s.list_valid & !s.head_pending & !paused
-      & (s.head.valid ? 1 : 0) + (s.waiting.valid ? 1 : 0) + (s.r1.valid ? 1 : 0) + (s.landing.valid ? 1 : 0) < 2;
-    other_request := other_refill & s.other_offers < OTHER_OFFERS & !paused;
-    lane_selected := lane_request & (!other_request | !s.other_turn);
-    other_selected := other_request & !lane_selected;
-    if lane_request & other_request then
-      n.other_turn := !s.other_turn;
-    endif;
-
-    r0_issue := false;
-    if lane_selected then
-      r0_qp := s.list_head;
-      r0_issue := true;
-      if VARIANT != 1 & VARIANT != 6 then
-        if (s.e1.valid & s.e1.qp = r0_qp) | (s.e2.valid & s.e2.qp = r0_qp) then
-          r0_issue := false;
-          cover "refill waits for an enqueue of its QP" true;
-        endif;
-      endif;
-    endif;
-    if other_selected then
-      n.other_offers := n.other_offers + 1;
-      bank_read := true;
-    endif;
+    cover "head held while other QPs wait" hold & !lone;
 
     undefine n.e1;
     n.e1.valid := false;
 
     -- ENQUEUE ISSUE (E0)
     -- Variant 1 checks nothing in flight, variant 7 only the enqueue stages,
-    -- variant 8 reads the bank past a copy in the write-back buffer.
+    -- variant 8 reads the bank past a copy in the write-back buffer, and
+    -- variant 11 also waits for a pick of its QP that refills may not pop.
     if s.e0.valid then
       q := s.e0.qp;
       hazard := false;
       if VARIANT != 1 & VARIANT != 7 then
-        hazard := (lane_selected & r0_qp = q) | (s.r1.valid & s.r1.qp = q)
-                | (s.landing.valid & s.landing.qp = q);
+        hazard := ((r0_valid | VARIANT = 11) & s.r0_picked & !s.r0_other & s.r0_qp = q)
+                | (s.r1.valid & s.r1.qp = q) | (s.landing.valid & s.landing.qp = q);
       endif;
       if VARIANT != 1 then
         hazard := hazard | (s.e1.valid & s.e1.qp = q) | (s.e2.valid & s.e2.qp = q);
       endif;
-      hit := (s.head.valid & s.head.qp = q) | (s.waiting.valid & s.waiting.qp = q);
+      enqueue_hit := (s.head.valid & s.head.qp = q) | (s.waiting.valid & s.waiting.qp = q);
       busy := outcome != NO_OUTCOME | (!s.head.valid & (s.waiting.valid | s.landing.valid));
       if hazard then
         cover "enqueue waits for a refill of its QP"
-          (lane_selected & r0_qp = q) | (s.r1.valid & s.r1.qp = q) | (s.landing.valid & s.landing.qp = q);
-      elsif hit then
+          (s.r0_picked & !s.r0_other & s.r0_qp = q) | (s.r1.valid & s.r1.qp = q) | (s.landing.valid & s.landing.qp = q);
+      elsif enqueue_hit then
         if !busy then
           if s.head.valid & s.head.qp = q then
             assert s.head.bytes < MAX_BYTES "context bytes above range";
@@ -377,8 +482,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
           endif;
           e0_done := true;
         endif;
-      elsif !wb_high & (wb_copy(s, q) = WB_DEPTH | VARIANT = 8) & !bank_read
-            & !(r0_issue & (wb_copy(s, r0_qp) = WB_DEPTH | VARIANT = 5)) then
+      elsif !wb_high & (wb_copy(s, q) = WB_DEPTH | VARIANT = 8) & !bank_read then
         n.e1.valid := true;
         n.e1.qp := q;
         n.e1.context := s.sram[q];
@@ -392,17 +496,17 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
     endif;
 
     -- REFILL READ
-    -- The refill takes over a copy in the write-back buffer, and a link
-    -- still pending there stands in for the pointer file (not in variant 3).
-    if r0_issue then
+    -- The refill takes over a copy in the write-back buffer and then reads no
+    -- bank, and a link still pending there stands in for the pointer file
+    -- (not in variant 3).
+    if own_issue then
       slot := wb_copy(s, r0_qp);
       n.r1.valid := true;
       n.r1.qp := r0_qp;
-      if slot != WB_DEPTH & VARIANT != 5 then
+      if hit then
         n.r1.context := s.wb[slot].context;
       else
         n.r1.context := s.sram[r0_qp];
-        bank_read := true;
       endif;
       r0_reads := r0_qp != s.list_tail;
       n.r1_reads := r0_reads;
@@ -440,19 +544,18 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
 
     -- HEAD AND WAITING ENTRIES
     landed := false;
-    if go_on then
+    if go_on | (hold & outcome = GRANT_IN) then
       n.head.bytes := bytes_after;
       n.head.fresh := true;
-    elsif rotate then
-      cover "rotation inside the prefetch" s.waiting.valid;
-      if s.waiting.valid then
-        n.head := n.waiting;
-        n.waiting := s.head;
-        n.waiting.bytes := bytes_after;
-      else
-        n.head.bytes := bytes_after;
-      endif;
+    elsif hold then
       n.head.fresh := true;
+    elsif rotate_in_wait then
+      cover "rotation inside the prefetch" true;
+      n.head := n.waiting;
+      n.head.fresh := true;
+      n.waiting := s.head;
+      n.waiting.bytes := bytes_after;
+      n.waiting.fresh := false;
     elsif emptied | exit_move | !s.head.valid then
       if s.waiting.valid then
         n.head := n.waiting;
@@ -481,25 +584,81 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
       assert s.landing.context.queued "refill of a QP that is not queued";
     endif;
 
-    -- DRAIN
-    -- The bank is written in any cycle where it is not read.
-    if s.wb_count > 0 & !bank_read then
-      if s.wb[0].qp != NIL & s.wb[0].has_context then
-        n.sram[s.wb[0].qp] := s.wb[0].context;
-      endif;
-      if s.wb[0].link_valid then
-        n.pointer[s.wb[0].link_from] := s.wb[0].qp;
-      endif;
-      remove_wb(n, 0);
+    -- The flag clears when a new head is loaded, and means nothing while the
+    -- head is empty, so it is cleared then too.
+    if hold then
+      n.extended := !lone;
+    elsif !n.head.valid | (n.head.valid & (!s.head.valid | n.head.qp != s.head.qp)) then
+      n.extended := false;
     endif;
-    if r0_issue & VARIANT != 5 then
+
+    -- DRAIN
+    -- A hole leaves in any cycle. A copy is written to the bank in any cycle
+    -- where the bank is not read.
+    drained := false;
+    if s.wb_count > 0 then
+      if s.wb[0].hole then
+        remove_wb(n, 0);
+        drained := true;
+      elsif !bank_read then
+        if s.wb[0].qp != NIL & s.wb[0].has_context then
+          n.sram[s.wb[0].qp] := s.wb[0].context;
+        endif;
+        if s.wb[0].link_valid then
+          n.pointer[s.wb[0].link_from] := s.wb[0].qp;
+        endif;
+        remove_wb(n, 0);
+        drained := true;
+      endif;
+    endif;
+    cover "write-back drains as a refill takes a copy above the watermark" drained & wb_high & r0_issue;
+
+    -- a copy taken by this cycle's refill becomes a hole, unless just drained
+    if own_issue & hit then
       slot := wb_copy(n, r0_qp);
-      if slot != WB_DEPTH then remove_wb(n, slot); endif;
+      if slot != WB_DEPTH then make_hole(n, slot); endif;
+    endif;
+    cover "other lanes' refill takes a copy" (r0_issue & s.r0_other & hit) | OTHER_LANES = 0;
+    if r0_issue & s.r0_other & hit then
+      slot := wb_picked(n);
+      if slot != WB_DEPTH then make_hole(n, slot); endif;
+    endif;
+
+    -- PICK
+    -- From the lanes that request and are not popped in this cycle, one a
+    -- cycle, and none while a pick is held in R0. Variant 12 may pick the
+    -- lane that is popped in this cycle.
+    cover "pick held in R0 while its write-back drains"
+      (r0_hold & s.r0_other & hit & wb_picked(n) = WB_DEPTH) | OTHER_LANES = 0;
+    if !r0_hold then
+      lane_request := s.list_valid & !s.head_pending & occupancy(s) < 2 & (!own_issue | VARIANT = 12);
+      other_request := other_refill & n.other_offers < OTHER_OFFERS;
+      lane_selected := lane_request & (!other_request | !s.other_turn);
+      other_selected := other_request & !lane_selected;
+      if lane_request & other_request then
+        n.other_turn := !s.other_turn;
+      endif;
+      n.r0_picked := lane_selected | other_selected;
+      if lane_selected then
+        n.r0_other := false;
+        n.r0_qp := s.list_head;
+      elsif other_selected then
+        n.r0_other := true;
+        undefine n.r0_qp;
+        if other_take != WB_DEPTH then
+          if !(drained & other_take = 0) then
+            n.wb[drained ? other_take - 1 : other_take].picked := true;
+          endif;
+        endif;
+      else
+        undefine n.r0_other;
+        undefine n.r0_qp;
+      endif;
     endif;
 
     -- LIST UPDATE
     -- A pop, then the enqueue's append, then the head's move to the tail.
-    popped_valid := s.list_valid & !(r0_issue & !r0_reads);
+    popped_valid := s.list_valid & !(own_issue & !r0_reads);
     append := false;
     if s.e2.valid then
       assert s.e2.context.bytes < MAX_BYTES "context bytes above range";
@@ -540,7 +699,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
       n.list_tail := s.e2.qp;
       if !popped_valid then
         n.list_head := s.e2.qp;
-        cover "append as a refill takes the last store entry" r0_issue;
+        cover "append as a refill takes the last store entry" own_issue;
       endif;
     else
       n.list_valid := popped_valid;
@@ -581,9 +740,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
     assert s.wb_count + pushes <= WB_DEPTH "write-back buffer overflow";
     cover "write-backs drain above the watermark" wb_high & s.list_valid & !s.head_pending;
     cover "exit linked behind an append of the same cycle" (exit_move & append & mid_valid) | OTHER_LANES = 1;
-    cover "append and exit as a refill takes the last store entry"
-      (exit_move & append & !popped_valid & r0_issue) | OTHER_LANES = 1;
-    cover "other lanes' refills take every bank read" (s.e0.valid & other_selected) | OTHER_LANES = 0;
+    cover "other lanes' refills take every bank read" (s.e0.valid & r0_issue & s.r0_other & !hit) | OTHER_LANES = 0;
     state := n;
   end;
 end;
@@ -599,10 +756,12 @@ begin
   state.wb_count := 0;
   state.head.valid := false;
   state.waiting.valid := false;
+  state.extended := false;
   state.list_valid := false;
   state.head_pending := false;
   state.list_head := NIL;
   state.list_tail := NIL;
+  state.r0_picked := false;
   state.r1.valid := false;
   state.landing.valid := false;
   state.e0.valid := false;
