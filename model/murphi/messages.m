@@ -49,6 +49,7 @@ var
   list_count : array [lane_t] of count_t;
   list_entry : array [lane_t] of array [pos_t] of qp_t;
   slot : array [lane_t] of slot_t;
+  extended : array [lane_t] of boolean;
 
   -- VL ARBITER
   view : array [lane_t] of slot_t;
@@ -288,9 +289,14 @@ ruleset lane : lane_t do
 end;
 
 -- OUTCOME AT THE ENGINE
-ruleset lane : lane_t do
+-- A visit that ends keeps its QP at the head when nothing can take its place
+-- yet. Whether a waiting entry or a landing refill is there (ready) is the
+-- pipeline's timing, so it is a free input here, and a lane with one QP never
+-- has one. While other QPs wait the held visit is extended, and it ends at
+-- the first grant that finds a replacement, with the deficit kept.
+ruleset lane : lane_t; ready : boolean do
   rule "engine takes grant"
-    outcome[lane] = GRANTED & seen(lane)
+    outcome[lane] = GRANTED & seen(lane) & (!ready | list_count[lane] > 1)
   ==>
   var q : qp_t;
   var next_blocks : blocks_t;
@@ -312,14 +318,22 @@ ruleset lane : lane_t do
       pop(lane);
       queued[q] := false;
       deficit[q] := 0;
+      extended[lane] := false;
       load_offer(lane, !slot[lane].tag, true);
     else
       next_blocks := wire_blocks_of(packet_length(q));
       cover "grant that keeps the head" deficit[q] >= next_blocks;
-      if deficit[q] >= next_blocks then
+      if deficit[q] >= next_blocks & !(extended[lane] & ready) then
         load_offer(lane, !slot[lane].tag, false);
-      else
+      elsif ready then
+        cover "extended visit ends with its deficit covering the next packet"
+          extended[lane] & deficit[q] >= next_blocks;
         rotate(lane);
+        extended[lane] := false;
+        load_offer(lane, !slot[lane].tag, true);
+      else
+        cover "granted head held while another QP waits" list_count[lane] > 1;
+        extended[lane] := list_count[lane] > 1;
         load_offer(lane, !slot[lane].tag, true);
       endif;
     endif;
@@ -327,7 +341,7 @@ ruleset lane : lane_t do
 
   -- Variant 6 re-offers a QP alone in its lane without a new tag.
   rule "engine takes return"
-    outcome[lane] = RETURNED & seen(lane)
+    outcome[lane] = RETURNED & seen(lane) & (!ready | list_count[lane] > 1)
   ==>
   begin
     if !slot[lane].valid then
@@ -338,9 +352,14 @@ ruleset lane : lane_t do
     endif;
     outcome[lane] := NONE;
     cover "return of a QP alone in its lane" list_count[lane] = 1;
-    if VARIANT != 6 | list_count[lane] > 1 then
+    if ready then
       rotate(lane);
+      extended[lane] := false;
       load_offer(lane, !slot[lane].tag, true);
+    elsif VARIANT != 6 | list_count[lane] > 1 then
+      cover "returned head held while another QP waits" list_count[lane] > 1;
+      extended[lane] := list_count[lane] > 1;
+      slot[lane].tag := !slot[lane].tag;
     endif;
   end;
 end;
@@ -401,6 +420,7 @@ begin
     slot[lane].valid := false;
     slot[lane].tag := false;
     view[lane] := slot[lane];
+    extended[lane] := false;
     masked[lane] := false;
     fctbs[lane] := 0;
     fccl[lane] := 0;
