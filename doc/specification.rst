@@ -897,8 +897,15 @@ The block enforces the link's credit rule and the packet order of each QP, so bo
 The message model has one lane engine, the arbiter and the link, at the smallest size where requests collide: two QPs on one lane, at quanta 1 and 2. Three QPs did not finish within five minutes (over 14 million states), and a second lane never interacts with the first at this level.
 Sizes are scaled down: payload in units of 2 per block, an MTU of 2 units, a header of 1, messages of up to 3, a credit window of 8 with its half-window test at 4, and a receiver buffer of 4 blocks.
 The link coalesces credit updates, so the arbiter may see an older limit than the link's.
+
+Since the lane engine change of commit 95b8b51 a visit that ends with no waiting entry and no landing refill keeps its QP at the head.
+A held grant starts a new visit of the same QP, with the quantum added if its deficit does not cover the next packet, and a held return offers the same packet again under a new tag.
+While another QP waits, the held visit is extended, and it ends at the first grant that finds a replacement, with the deficit kept.
+Whether a replacement is there depends on the pipeline's timing, which this model does not have, so it is a free input at every outcome of a lane with two QPs. A lane with one QP never has one.
+
 The model checks ownership (a QP is in at most one place of one list, queued exactly when listed, and never lost with bytes left), data (bytes conserved, the deficit bound, the frozen offer covered by the deficit), credits (the receiver's buffer never overdrawn) and deadlock (every QP drains).
 It leaves out the other engines, the arbitration tables, VL15, errors and resets, which the testbench covers.
+Because the replacement may stay away for any number of outcomes, the model also bounds neither the length of an extended visit nor how long the other QP waits behind it.
 
 Six rejected rules are kept as variants that must fail on the check named:
 
@@ -921,14 +928,29 @@ Six rejected rules are kept as variants that must fail on the check named:
    * - a QP alone in its lane offered again without a new tag
      - every QP drains
 
-The pipeline model follows one lane engine cycle by cycle, each rule firing one clock, on the stages of this specification (R0, R1, landing, E0 to E2, the write-back buffer with its links, one bank read a cycle) and with only the stalls and forwarding that it states.
-It has one lane of three QPs in full, payload of up to 2 units per QP, a write-back buffer of 5 entries with a watermark of 2, and a refill pause after an enqueue has waited 2 cycles.
-Both the buffer depth and the enqueue wait bound of 7 cycles are the least that hold: with the other lanes, 4 entries overflow and a bound of 6 fails.
+The pipeline model follows one lane engine cycle by cycle, each rule firing one clock, on the stages of this specification (pick, R0, R1, landing, E0 to E2, the write-back buffer with its links, one bank read a cycle) and with only the stalls and forwarding that it states.
+It has one lane of three QPs in full at a prefetch depth of 2, payload of up to 2 units per QP, a write-back buffer of 5 entries with a watermark of 2, and a refill pause after an enqueue has waited 2 cycles.
 A second configuration adds the other lanes as a source of refill reads and returns (two offers, every one returned), with two QPs in the full lane.
-It checks a well-formed store list, a QP in at most one list place, no QP lost with bytes left, at most one copy of a QP in the write-back buffer, bytes conserved, a bounded enqueue wait, and deadlock (every QP drains).
-It leaves out DRR and packet sizes, which the message model covers, the other lanes' own lists, all banks but one, and errors.
 
-Nine rejected rules are kept as variants that must fail:
+The model follows the lane engine RTL of commit 95b8b51, which changed four rules against the sections above:
+
+* A visit that ends with no waiting entry and no landing refill keeps its QP at the head, and while other QPs wait the visit is extended until the first grant that finds a replacement. The model has no DRR, so whether a grant keeps the head is a free input, which an extended visit with a replacement overrides.
+* A pick that cannot pop, because refills are paused or an enqueue of its QP is in E1 or E2, stays in R0 and is tried again in the next cycle, and no new pick is made meanwhile. An enqueue waits for the pick of its QP only while refills may pop.
+* A refill whose QP has a copy in the write-back buffer takes that copy and reads no bank. The copy becomes a hole, which keeps its place and its count until the drain passes it in a cycle of its own.
+* Above the watermark a refill still issues when the drain holds a valid entry and writes it in the same cycle. With one bank this is a refill that takes its copy from the buffer. Enqueues still stop at the watermark.
+
+In the second configuration a pick of the other lanes may find its QP in the write-back buffer, as the oldest or the newest of their write-backs there, and then takes it like a refill of the full lane.
+Both the buffer depth and the enqueue wait bound of 7 cycles are still the least that hold: with the other lanes, 4 entries overflow (8,520 states) and a bound of 6 fails (64,250 states), in runs of 23:06 on commit 72ca1b9 with those constants changed.
+
+The model checks a well-formed store list, a QP in at most one list place, no QP lost with bytes left, at most one copy of a QP in the write-back buffer, a picked lane that still requests with the same head, bytes conserved, a bounded enqueue wait, and deadlock (every QP drains).
+It leaves out DRR and packet sizes, which the message model covers, the other lanes' own lists, all banks but one, the input stage of the write-back buffer, errors, and prefetch depths other than 2, with these consequences:
+
+* With one bank, a refill above the watermark never reads a bank other than the drain's, so that half of the new watermark rule is not modelled.
+* Without the input stage a write-back can drain in the cycle after it is made, one cycle earlier than in the RTL.
+* The other lanes' picks take only the oldest or the newest of their write-backs in the buffer.
+* At a prefetch depth of 2 a head now leaves only when a replacement is in the lane, so the lane is never popped in the same cycle. The case of an exit, an append and the pop of the last store entry in one cycle is therefore no longer reached.
+
+Twelve rejected rules are kept as variants that must fail:
 
 .. list-table::
    :header-rows: 1
@@ -937,7 +959,7 @@ Nine rejected rules are kept as variants that must fail:
    * - rejected rule
      - fails on
    * - no check of the enqueue and refill pipelines against each other
-     - QP in at most one list place
+     - write-back buffer holds at most one copy of a QP
    * - a return does not write its context back
      - bytes conserved
    * - no forwarding of a pending link to a refill's pointer read
@@ -954,12 +976,50 @@ Nine rejected rules are kept as variants that must fail:
      - bytes conserved
    * - no watermark: refills and enqueues go on however full the write-back buffer is (second configuration)
      - write-back buffer overflow
+   * - above the watermark a refill issues whenever the drain holds an entry, also when it reads the drain's bank (second configuration)
+     - write-back buffer overflow
+   * - an enqueue waits for the pick of its QP also while refills are paused
+     - enqueue waits without bound
+   * - the pick may take the lane that is popped in the same cycle
+     - picked lane still requests with the same head
 
-The second rejected rule is why every return writes the QP's context back: an enqueue may have changed the cached copy while the QP waited for its outcome.
+The first rejected rule failed on a QP in two list places before the pick stage was modelled.
+With the pick stage, the refill that takes the first enqueue's copy comes a cycle later, so the second enqueue's copy reaches the buffer first.
+The second rejected rule is why a return that moves its QP to the tail writes the context back: an enqueue may have changed the cached copy while the QP waited for its outcome. A held return leaves the QP in its entry, which stays the newest copy.
 The sixth and seventh are the two orders in which a refill and an enqueue of one QP can collide.
+The tenth is the bank test of the new watermark rule. A refill that reads the drain's bank stops the drain, and outcomes then fill the buffer past its depth.
+The eleventh is why the enqueue's hazard takes the pick only while refills may pop. Once an enqueue has waited long enough to pause the refills, a held pick of its own QP and the enqueue would otherwise wait for each other for ever.
 
-With the specification's rules the message model explores 1,973,440 states in 40 s and the collisions configuration of the pipeline model 1,448,523 states in 113 s, with no error (run record Protocol models).
-Neither model found a fault in these rules. The counterexamples of the rejected rules are covered by the testbench runs ``races`` (second doorbells to a QP at every offset around its offer and outcome), ``starvation`` (a lone QP returned for three rounds, every QP of an engine in one bank), ``credits`` (64 blocks free against a 65-block packet) and ``one_lane``.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - model and rules
+     - states
+     - time
+   * - message model, the specification's rules
+     - 3,057,600
+     - 67 s
+   * - message model, six rejected rules
+     - 822 to 3,104,640
+     - 0 to 109 s
+   * - pipeline model, collisions (3 QPs, one lane, one bank)
+     - 1,610,109
+     - 142 s
+   * - pipeline model, other lanes (2 QPs and the other lanes' reads and returns)
+     - 611,932
+     - 155 s
+   * - pipeline model, twelve rejected rules
+     - 217 to 332,201
+     - 0 to 57 s
+
+The figures come from the ``make model`` run of 22:54 to 23:05 on commit 72ca1b9, on two threads, which took 11 min 5 s in all while other jobs loaded the machine.
+Each run stayed within its limit, the specification's rules gave no error with every cover point hit, and every rejected rule failed on the check it is kept for.
+More than half of each pipeline run with no error goes to the proof of deadlock freedom, which the checker makes on one thread after it has explored the states (78 s of 142 s and 93 s of 155 s).
+Both pipeline configurations therefore have about a factor of two on their limit.
+
+Neither model found a fault in these rules. The counterexamples of the message model's rejected rules and of the pipeline model's first nine are covered by the testbench runs ``races`` (second doorbells to a QP at every offset around its offer and outcome), ``starvation`` (a lone QP returned for three rounds, every QP of an engine in one bank), ``credits`` (64 blocks free against a 65-block packet) and ``one_lane``.
+The counterexamples of rejected rules 10 to 12, and the first rule's new one (two doorbells for an idle QP in consecutive cycles), have not been matched to a testbench case.
 
 RTL freeze
 ----------
