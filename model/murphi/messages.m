@@ -294,6 +294,7 @@ end;
 -- pipeline's timing, so it is a free input here, and a lane with one QP never
 -- has one. While other QPs wait the held visit is extended, and it ends at
 -- the first grant that finds a replacement, with the deficit kept.
+-- Only a granted head is held while others wait.
 ruleset lane : lane_t; ready : boolean do
   rule "engine takes grant"
     outcome[lane] = GRANTED & seen(lane) & (!ready | list_count[lane] > 1)
@@ -339,9 +340,10 @@ ruleset lane : lane_t; ready : boolean do
     endif;
   end;
 
-  -- Variant 6 re-offers a QP alone in its lane without a new tag.
+  -- Variant 6 re-offers a QP alone in its lane without a new tag. A returned
+  -- QP is requeued behind the others, so only one alone in its lane is held.
   rule "engine takes return"
-    outcome[lane] = RETURNED & seen(lane) & (!ready | list_count[lane] > 1)
+    outcome[lane] = RETURNED & seen(lane) & !ready
   ==>
   begin
     if !slot[lane].valid then
@@ -352,14 +354,10 @@ ruleset lane : lane_t; ready : boolean do
     endif;
     outcome[lane] := NONE;
     cover "return of a QP alone in its lane" list_count[lane] = 1;
-    if ready then
+    if VARIANT != 6 | list_count[lane] > 1 then
       rotate(lane);
       extended[lane] := false;
       load_offer(lane, !slot[lane].tag, true);
-    elsif VARIANT != 6 | list_count[lane] > 1 then
-      cover "returned head held while another QP waits" list_count[lane] > 1;
-      extended[lane] := list_count[lane] > 1;
-      slot[lane].tag := !slot[lane].tag;
     endif;
   end;
 end;

@@ -421,6 +421,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
     -- A visit that ends with nothing to take the head's place is held: the
     -- head is offered again, and while other QPs wait the visit is marked
     -- extended, which ends it at the first grant that finds a replacement.
+    -- A returned head is requeued behind the others, so it is held only alone.
     emptied := false;
     go_on := false;
     end_visit := false;
@@ -441,7 +442,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
     endif;
     end_visit := outcome != NO_OUTCOME & !emptied & !go_on;
     lone := !s.list_valid & !s.r1.valid & !s.landing.valid;
-    hold := end_visit & !replacement;
+    hold := end_visit & !replacement & (outcome = GRANT_IN | lone);
     rotate_in_wait := end_visit & lone & !hold;
     exit_move := end_visit & !hold & !rotate_in_wait;
     if end_visit then
