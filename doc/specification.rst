@@ -918,8 +918,8 @@ The message model has one lane engine, the arbiter and the link, at the smallest
 Sizes are scaled down: payload in units of 2 per block, an MTU of 2 units, a header of 1, messages of up to 3, a credit window of 8 with its half-window test at 4, and a receiver buffer of 4 blocks.
 The link coalesces credit updates, so the arbiter may see an older limit than the link's.
 
-Since the lane engine change of commit 95b8b51 a visit that ends with no waiting entry and no landing refill keeps its QP at the head.
-A held grant starts a new visit of the same QP, with the quantum added if its deficit does not cover the next packet, and a held return offers the same packet again under a new tag.
+Since the lane engine change of commits 95b8b51 and 6051452 a visit that a grant ends with no waiting entry and no landing refill keeps its QP at the head.
+A held grant starts a new visit of the same QP, with the quantum added if its deficit does not cover the next packet. A return is held only for a QP alone in its lane, and otherwise moves its QP to the tail as before.
 While another QP waits, the held visit is extended, and it ends at the first grant that finds a replacement, with the deficit kept.
 Whether a replacement is there depends on the pipeline's timing, which this model does not have, so it is a free input at every outcome of a lane with two QPs. A lane with one QP never has one.
 
@@ -960,7 +960,7 @@ The model follows the lane engine RTL of commit 95b8b51, which changed four rule
 * Above the watermark a refill still issues when the drain holds a valid entry and writes it in the same cycle. With one bank this is a refill that takes its copy from the buffer. Enqueues still stop at the watermark.
 
 In the second configuration a pick of the other lanes may find its QP in the write-back buffer, as the oldest or the newest of their write-backs there, and then takes it like a refill of the full lane.
-Both the buffer depth and the enqueue wait bound of 7 cycles are still the least that hold: with the other lanes, 4 entries overflow (8,520 states) and a bound of 6 fails (64,250 states), in runs of 23:06 on commit 72ca1b9 with those constants changed.
+Both the buffer depth and the enqueue wait bound of 7 cycles are still the least that hold: with the other lanes, 4 entries overflow (8,520 states) and a bound of 6 fails (64,250 states), in runs of 23:06 on commit 72ca1b9 with those constants changed, which were not repeated with the return rule of commit b585c4f.
 
 The model checks a well-formed store list, a QP in at most one list place, no QP lost with bytes left, at most one copy of a QP in the write-back buffer, a picked lane that still requests with the same head, bytes conserved, a bounded enqueue wait, and deadlock (every QP drains).
 It leaves out DRR and packet sizes, which the message model covers, the other lanes' own lists, all banks but one, the input stage of the write-back buffer, errors, and prefetch depths other than 2, with these consequences:
@@ -1005,7 +1005,7 @@ Twelve rejected rules are kept as variants that must fail:
 
 The first rejected rule failed on a QP in two list places before the pick stage was modelled.
 With the pick stage, the refill that takes the first enqueue's copy comes a cycle later, so the second enqueue's copy reaches the buffer first.
-The second rejected rule is why a return that moves its QP to the tail writes the context back: an enqueue may have changed the cached copy while the QP waited for its outcome. A held return leaves the QP in its entry, which stays the newest copy.
+The second rejected rule is why a return that moves its QP to the tail writes the context back: an enqueue may have changed the cached copy while the QP waited for its outcome. A held QP stays in its entry, which stays the newest copy.
 The sixth and seventh are the two orders in which a refill and an enqueue of one QP can collide.
 The tenth is the bank test of the new watermark rule. A refill that reads the drain's bank stops the drain, and outcomes then fill the buffer past its depth.
 The eleventh is why the enqueue's hazard takes the pick only while refills may pop. Once an enqueue has waited long enough to pause the refills, a held pick of its own QP and the enqueue would otherwise wait for each other for ever.
@@ -1018,24 +1018,24 @@ The eleventh is why the enqueue's hazard takes the pick only while refills may p
      - states
      - time
    * - message model, the specification's rules
-     - 3,057,600
-     - 67 s
+     - 2,990,400
+     - 64 s
    * - message model, six rejected rules
-     - 822 to 3,104,640
-     - 0 to 109 s
+     - 339 to 3,037,440
+     - 0 to 111 s
    * - pipeline model, collisions (3 QPs, one lane, one bank)
-     - 1,610,109
-     - 142 s
+     - 1,709,589
+     - 144 s
    * - pipeline model, other lanes (2 QPs and the other lanes' reads and returns)
-     - 611,932
-     - 155 s
+     - 716,788
+     - 161 s
    * - pipeline model, twelve rejected rules
-     - 217 to 332,201
-     - 0 to 57 s
+     - 217 to 475,364
+     - 0 to 71 s
 
-The figures come from the ``make model`` run of 22:54 to 23:05 on commit 72ca1b9, on two threads, which took 11 min 5 s in all while other jobs loaded the machine.
+The figures come from the ``make model`` run of 23:10 to 23:21 on commit b585c4f, whose models hold a returned head only when it is alone, on two threads, which took 11 min 20 s in all while sign-off runs loaded the machine.
 Each run stayed within its limit, the specification's rules gave no error with every cover point hit, and every rejected rule failed on the check it is kept for.
-More than half of each pipeline run with no error goes to the proof of deadlock freedom, which the checker makes on one thread after it has explored the states (78 s of 142 s and 93 s of 155 s).
+More than half of each pipeline run with no error goes to the proof of deadlock freedom, which the checker makes on one thread after it has explored the states (78 s of 142 s and 93 s of 155 s in a run of 23:05 on commit 72ca1b9, before the return rule).
 Both pipeline configurations therefore have about a factor of two on their limit.
 
 Neither model found a fault in these rules. The counterexamples of the message model's rejected rules and of the pipeline model's first nine are covered by the testbench runs ``races`` (second doorbells to a QP at every offset around its offer and outcome), ``starvation`` (a lone QP returned for three rounds, every QP of an engine in one bank), ``credits`` (64 blocks free against a 65-block packet) and ``one_lane``.
