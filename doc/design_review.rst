@@ -9,7 +9,7 @@ Where the fix is a rule at the ports, it is stated in the Wateree-VLS interface,
 Runs named in code font are runs of the top-level testbench.
 The status column says open until every run that covers a row has been made and passed.
 "Bench" stands for the whole sign-off runs of the arbiter at 10:30 and of the lane engine at 11:02, which ran the testbench on the RTL of the whole design, and whose bench checks passed all 15 of their items, the twelve runs among them (run record Whole sign-off runs on a clean rebuild).
-"Models" stands for the run of both protocol models at commit fb7f00f, whose model files are unchanged since (run record Protocol models), and "reference model" for its 35 tests, which passed at 09:35 on commit 43e0c12.
+"Models" stands for the run of both protocol models at commit fb7f00f (run record Protocol models), and for the rows of the loop change their run on commit b585c4f, and "reference model" for its 35 tests, which passed at 09:35 on commit 43e0c12.
 
 .. list-table::
    :header-rows: 1

@@ -47,3 +47,27 @@ Some lines of the log:
 The collisions configuration took 113 s here and up to 160 s on a loaded machine, so it has less
 than a factor of two on its limit. Neither model found a fault in the specification's rules. The
 counterexamples of the rejected rules map to testbench runs as the specification lists.
+
+After the loop change
+---------------------
+
+Both models were brought to the lane engine of commits 95b8b51 and 6051452: the head hold with its extended visit (a returned head held only when alone), the pick stage with a paused pick held in R0, a refill that takes its copy from the write-back buffer without a bank read and leaves a hole that the drain passes, and refills above the watermark while the drain writes.
+Three rejected rules were added: a refill above the watermark on the drain's bank (write-back buffer overflow), an enqueue that also waits for a paused pick of its own QP (enqueue waits without bound), and a pick of the lane popped in that cycle (picked lane still requests with the same head).
+The first rejected rule now first fails on a second copy of a QP in the write-back buffer, a cycle before its old failure, because of the pick stage.
+
+``make model`` at 23:10 to 23:21 on commit b585c4f, on two threads beside sign-off runs, passed all 21 of its runs in 11 min 20 s:
+
+.. code-block:: text
+
+   PASS messages_v0: 2990400 states, 12246080 rules fired in 64 s
+   PASS messages_v6: fails as expected, liveness property "every QP drains" violated:, 3037440 states, 12333440 rules fired in 111 s
+   PASS pipeline_v0: 1709589 states, 8767623 rules fired in 144 s
+   PASS pipeline_others_v0: 716788 states, 8834942 rules fired in 161 s
+   PASS pipeline_v1: fails as expected, Assertion failed: ...: write-back buffer holds at most one copy of a QP, 217 states, 218 rules fired in 0 s
+   PASS pipeline_others_v10: fails as expected, Assertion failed: ...: write-back buffer overflow, 11380 states, 46801 rules fired in 1 s
+   PASS pipeline_v11: fails as expected, Assertion failed: ...: enqueue waits without bound, 1960 states, 3967 rules fired in 1 s
+   PASS pipeline_v12: fails as expected, Assertion failed: ...: picked lane still requests with the same head, 764 states, 1284 rules fired in 0 s
+
+Neither model found a fault in the changed rules.
+They leave out the timing of a replacement (a free input of the message model, so neither the length of an extended visit nor the wait behind it is bounded there), the bank test of the watermark rule against another bank, the write-back buffer's input stage and prefetch depths other than 2.
+The counterexamples of the three new rejected rules have no testbench case yet.
