@@ -1514,6 +1514,8 @@ module wateree_tb;
       fail($sformatf("DRR share after starvation: %0.2f and %0.2f quanta for weights 1 and 3", norm_a, norm_b));
     drain(10000, "DRR pair");
     drr_check = 1'b0;
+    landing_deficits();
+    refill_under_enqueues();
     check_counters("starvation");
   endtask
 
@@ -2649,6 +2651,7 @@ module wateree_tb;
       end
     end
     cr_auto = 8'hff;
+    refill_behind_enqueue();
     check_counters("races");
   endtask
 
@@ -2946,6 +2949,7 @@ module wateree_tb;
 `endif
   `include "wateree_tb_burst.svh"
   `include "wateree_tb_ecc.svh"
+  `include "wateree_tb_lanes.svh"
 
   // DISPATCH
   task automatic run_test();
@@ -2956,7 +2960,7 @@ module wateree_tb;
       "credits":     run_credits();
       "arbitration": run_arbitration();
       "config":      run_config();
-      "errors":      begin run_errors(); run_ecc_sweep(); end
+      "errors":      begin run_errors(); run_ecc_sweep(); lane_updates(); end
       "vl15":        run_vl15();
       "races":       run_races();
       "reset_core":  run_reset_core();
