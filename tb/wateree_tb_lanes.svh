@@ -53,7 +53,8 @@
   // REFILL UNDER AN ENQUEUE STREAM
   // Enqueues of other QPs of an engine must not hold up its refills. Lane 1 of engine 0 has eight QPs with one
   // packet a visit, so every visit needs a refill, while doorbells stream to QPs of lane 7 of the same engine,
-  // which has no credits and keeps them in its list.
+  // which has no credits and keeps them in its list. Refill reads go before enqueue reads, so the lane keeps its
+  // 5-cycle loop, and the window of 800 cycles may lose at most one of its 160 packets.
   task automatic refill_under_enqueues();
     int          busy[$];
     int          listed[$];
@@ -78,20 +79,20 @@
     foreach (busy[i])
       post(busy[i], 4096 * 40);
     cycles(300);
-    for (int n = 0; n < 600; n++)
+    for (int n = 0; n < 900; n++)
       post(listed[n % 24], 64);
     cycles(60);
     descs_at_start = vl_descs[1];
     start  = cycle;
-    cycles(400);
+    cycles(800);
     rate = real'(vl_descs[1] - descs_at_start) / real'(cycle - start);
     note($sformatf("engine 0 lane 1 under an enqueue stream to lane 7: %0.4f descriptors a cycle, %0d doorbells unsent",
                    rate, db_queue.size()));
     if (db_queue.size() == 0)
       fail("enqueue stream ended before the window did");
-    if (rate < 1.0 / 6.0)
-      fail($sformatf("engine 0 lane 1 sent %0.4f descriptors a cycle under an enqueue stream, below one in 6 cycles",
-                     rate));
+    if (vl_descs[1] - descs_at_start < 159)
+      fail($sformatf("engine 0 lane 1 sent %0d packets in 800 cycles under an enqueue stream, below one in 5 cycles",
+                     vl_descs[1] - descs_at_start));
     cr_auto = 8'hff;
     drain(12000, "refills under an enqueue stream");
   endtask
