@@ -834,7 +834,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d. With the lane cases at the end of ``errors`` they took 29.1 s in the arbiter's bench run of 17:57 on commit 3dc0824, where ``errors`` took 28,460 cycles and 1.65 s.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d. With the lane cases at the end of ``errors`` they took 29.1 s in the arbiter's bench run of 17:57 on commit 3dc0824, where ``errors`` took 28,460 cycles and 1.65 s. With the lane cases added to ``starvation``, ``races`` and ``errors`` they took 27.1 s in the top's bench run of 23:11 on commit 9c64383, where these runs took 23,043, 27,678 and 33,382 cycles. The runs of commit 83b530a, which differ only in a shorter stream and window in the refill case of ``starvation``, took 37.5 s in the top's bench run of 22:59 on a more heavily loaded machine, so the figure moves with the load and the margin to the limit of 40 s is small.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +859,7 @@ The self-checking testbench is written from the specification, independently of 
      - a QP alone in its lane, two rotating in the prefetch, visits of one packet from the store, a burst of outcomes on every lane of one engine
      - testbench
    * - ``starvation``
-     - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound
+     - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound, a QP that lands in the waiting entry while the head is deep in its visit (its visits counted packet by packet), refills of one lane while doorbells stream to listed QPs of another lane of its engine
      - testbench
    * - ``credits``
      - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps, returns to one lane alone and to every lane at once
@@ -871,13 +871,13 @@ The self-checking testbench is written from the specification, independently of 
      - tables, map, attributes and enables written under traffic, each table swept two neighbouring entries at a time
      - testbench
    * - ``errors``
-     - malformed doorbells, invalid records, VL above 7, byte overflow, ECC errors injected through ``ERR_INJECT``, then lanes filled with scheduling off and checked packet by packet, with a short head offer under more posted bytes, a second doorbell to the waiting entry at weight 64 and refills from the write-back buffer
+     - malformed doorbells, invalid records, VL above 7, byte overflow, ECC errors injected through ``ERR_INJECT``, then lanes filled with scheduling off and checked packet by packet, with a short head offer under more posted bytes, a second doorbell to the waiting entry at weight 64 and refills from the write-back buffer, then lanes 1 and 4 of every engine filled the same way, with a doorbell that raises the waiting entry's weight from 2 to 64 and a single context error in a word that waits in the store
      - testbench
    * - ``vl15``
      - VL15 ahead of data, behind a full FIFO, with scheduling off and every data VL returning
      - testbench
    * - ``races``
-     - doorbells to one QP in every cycle around its grant and as it drains, back-to-back messages
+     - doorbells to one QP in every cycle around its grant and as it drains, back-to-back messages, small doorbells in every cycle to three QPs of one lane that each pop from the store at every visit
      - testbench
    * - ``reset_core``, ``reset_apb``, ``reset_both``
      - each reset alone in mid-traffic, both together, at minimum length, from a random start and in each cycle of an APB access, with every port used in the first cycle after
@@ -902,8 +902,10 @@ The testbench has these known limits:
 
 * ``make check-loops`` fails. In its run of 22:08 on commit 656ac22 the grant loop reached 7 cycles after returns in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, where a returned QP is requeued behind a QP whose refill has not landed, and both loops were missed after grants in ``one_lane``, in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). ``workload`` kept 5 and 5. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
-* In the lane engine's mutant run of 18:00 on commit 3dc0824 (28 of 30 and 17 of 20), mutants 18 and 31 of the draw of all and 97, 103 and 105 of the control draw survive: a correction term of the context decoder, one bit of the deficit gained by a short packet, a refill stall, one lane's waiting weight and the enqueue parity check. The lane cases at the end of ``errors`` aim at 31 and 103 but miss them, for a reason not yet found. At the top (mutant run of 18:23 on the same commit, 26 of 30 and 20 of 20) the decoder and pointer sweep mutants 7, 13 and 21 and the write-back buffer's forwarding, 0, survive, which the refill case also misses.
-* The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip fixed bits. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.
+* In the lane engine's mutant run of 23:10 on commit 9c64383 (30 of 30 and 18 of 20), mutants 95 and 103 of the control draw survive. Mutant 103 removes the enqueue byte parity check. The top builds that parity from the payload it sends, and no ``ERR_INJECT`` bit reaches the enqueue bus, so no port can give an engine a bad enqueue. Mutant 95 makes a refill wait while any enqueue is in E2, not only one of its own QP. That costs a cycle at the ports only when it pushes a pop past the one cycle of slack in the dequeue loop, which we expect to need enqueues in E2 in consecutive cycles around the pop. Under the stream of doorbells to listed QPs in ``starvation``, which the ports took at about 0.45 doorbells a cycle, the lane kept one packet every 5 cycles with the mutant as without it.
+* At the top (mutant run of 23:20 on commit 9c64383, 26 of 30 and 19 of 20), mutant 0 of the draw of all and 93 of the control draw survive besides the decoder and sweep mutants below. Mutant 0 leaves the write-back buffer's copy in place when a refill takes it. That copy is older than any later write-back of the QP and drains first, so the bank still ends with the newest copy, and a difference needs a second refill of the QP while the old copy is still held, which the bench's traffic did not give in this run. Mutant 93, in lane 4 of engine 0, changes the deficit that a QP takes when it lands in the waiting entry. The landing case in ``starvation`` lands a QP with a deficit of 0 beside a head deep in its visit and does not see it. A first reading of the mutated netlist suggests that the mutant keeps the entry's previous deficit rather than the head's, which would be 0 here as well, but this was not traced in simulation. A QP whose stored deficit lies between one packet and its quantum (left by a return, or by a visit ended with deficit left) would send a different number of packets in its next visit, and the bench has no such case yet.
+* Mutant 98 of the lane engine's control draw (a refill that does not wait for an enqueue of its QP in E1) is caught by the refill case under an enqueue stream in ``starvation``, which loses bytes with it. The case in ``races`` with doorbells around refills was written for it, but runs later, so the command's run does not show whether it catches it alone.
+* The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip bit 0, or bits 0 and 1, of the next word written. Top mutants 7, 13 and 21 therefore survive. Mutant 7 changes only the correction of context bit 42, and mutant 13 only that of one pointer bit under a syndrome other than that of bit 0, so neither differs under an injection, and a double error is never corrected. Mutant 21 changes the check bits that the sweep writes into pointer entries, and an entry is read only after an append has written its link, so a swept entry is never read. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
 * The table walks of ``arbitration`` run traffic on the VLs of even parity (0, 3, 5 and 6) with usable decoys on the others, then the two sets swapped, so any one wrong bit of a table VL is seen. Since they replaced the walks that put every entry first in a pair with a random later entry, each entry is first in a walk only as one of four entries a quarter of the table apart. The ``config`` run's sweeps under traffic still use VL0 and VL3 only.
 * The lone engine-lane case of ``arbitration`` expects a packet at least every 6 cycles, which holds for the planned 5-cycle loop; a design at the 6-cycle bound of the interface could fail it.
