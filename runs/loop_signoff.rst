@@ -81,6 +81,8 @@ Survivors of the mutant draws:
    lane_engine: 19 (all, context decoder term), 95 and 98 (control, refill stall against E2 and E1), 101 (control, a waiting entry's reset), 103 (control, enqueue parity check)
    wateree: 0 (refill takeover of the buffer's copy), 7, 13, 21 (decoder and pointer sweep terms), 93 (control, a landed QP's deficit into the waiting entry)
 
+In the same clone, ``make pictures`` (23:20:58 to 23:21:14) redrew every level's placed and routed pictures from the new databases, and ``make THREADS=2 handoff`` (to 23:22:45) gathered the hand-off folder again: 66 files, with a manifest naming c834daf with uncommitted changes, which were the record and the pictures that these steps had just written.
+
 What was not run
 ----------------
 
