@@ -1047,7 +1047,7 @@ RTL freeze
 ----------
 
 We froze the RTL at commit 1a89e39. Every level was built from it to GDS and through a whole sign-off run.
-Later changes to the function go as ECOs on the frozen databases, with the RTL change as a patch.
+Later changes to the function go as ECOs on the frozen databases, with the RTL change as a patch, unless a change is needed for a failing test. The lane engine changed once that way, for the loops (commits 95b8b51 and 6051452, with the review of the loop change in the review table), and was rebuilt from its RTL inside its frozen outline.
 The top's power mesh was strengthened after the freeze, which changed no outline and no RTL.
 The floorplan gives these outlines (figures of the whole sign-off runs of the arbiter and the lane engine at 10:30 and 11:02 on commit 1769015, and of the top at 11:46 on commit 06b2319):
 
