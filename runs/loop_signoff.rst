@@ -72,7 +72,7 @@ The arbiter's RTL did not change, and its figures are the same.
 ``make checks``: SLVT share 0% in both partitions and 4.5% at the top's layout, scan flush of all chains, the four-state reset run, the clock figures, flat timing (func SS setup +35.9 ps, FF hold +10.7 ps; shift SS setup +818.7 ps) and the arbiter's reset value proof.
 
 The lane engine's worst setup path is now inside a lane, from a head's cached header to its deficit after the packet (+58.2 ps).
-Lines 297 and 298 of the lane (an exit in the cycle where a pop empties the list and an append arrives) are no longer reached: a head leaves now only when a waiting entry or a landing replaces it, and a lane with a replacement is full, so it is not popped in that cycle. They stay reachable at a prefetch depth above 2.
+Lines 297 and 298 of the lane (an exit whose list was empty before an append in the same cycle) were not reached by this run's bench. They need a head that leaves for a landing refill while its list is empty and an enqueue appends to it, and the traffic of this run did not give that. The bench with the later lane cases reaches them (CI at 23:27 on commit 41a194d: lines 99.61%, branches 99.53% at the lane engine, and 100% and 99.8% at the top).
 
 Survivors of the mutant draws:
 
