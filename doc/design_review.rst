@@ -206,9 +206,9 @@ Each finding was then checked against the RTL, and the rows below give what that
      - closed
    * - The paths into the context SRAM's enable and the pick now pass the buffer look-up, the drain's bank and the R0 hold
      - timing
-     - none needed if sign-off timing meets: the lane engine routed with 60.8 ps of setup slack at SS at commit 95b8b51, against 48.5 ps before
-     - whole sign-off runs on the final commit
-     - open until those runs
+     - none needed: the lane engine routed with 60.8 ps of setup slack at SS at commit 95b8b51, against 48.5 ps before, and its whole sign-off run on commit c834daf met setup with 58.2 ps, on a path inside a lane
+     - whole sign-off runs on commit c834daf (run record Whole sign-off after the loop change)
+     - pass
 
 The review also raised points outside the change, on which the changed sections are silent: the deficit rule when one quantum does not cover a packet (stated in the Wateree-VLS interface, section Scheduling), a queued QP whose VL changes, the ports after a fatal pointer error, and the reset state.
 They were not checked again here.
