@@ -89,3 +89,50 @@ What was not run
 * ``make check-loops`` is not part of ``make checks``; its run on the same RTL fails as listed (record Loop monitors).
 * The protocol models were run on their own branch (record Protocol models), not in this clone.
 * No release run (``--release``) was made on this commit.
+
+Again on the final testbench
+----------------------------
+
+The lane cases added after that run (commits 83b530a, 9c64383) changed the testbench only.
+We cloned commit 467fb17 into another empty folder with an empty build folder and ran ``make signoff`` once more, from 23:38:19.
+It exited 0 after 2,933 s, at 00:27:12, and the record it wrote was equal to the committed one, so runs/signoff.csv is unchanged.
+
+.. code-block:: text
+
+   lane_engine: SIGNOFF PASS lane_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (619 s)
+   vl_arbiter: SIGNOFF PASS vl_arbiter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (507 s)
+   wateree: SIGNOFF PASS wateree: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record (837 s)
+   checks: passed (778 s)
+   make signoff exit 0 after 2933 s at 00:27:12
+
+Every layout figure equals that of the run on c834daf, down to the last digit of the slacks, power, drop, wire length and DRC counts, and so do flat timing (func SS setup +35.9 ps, FF hold +10.7 ps, shift SS setup +818.7 ps) and the SLVT shares.
+The function figures moved with the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane engine
+     - VL arbiter
+     - top
+   * - coverage, lines / branches
+     - 99.61% / 99.53%
+     - 100% / 100%
+     - 100% / 99.8%
+   * - mutants, all / control
+     - 30 of 30 / 18 of 20
+     - 29 of 30 / 20 of 20
+     - 26 of 30 / 19 of 20
+   * - simulation of the twelve runs (limit 40 s)
+     - 28.5 s
+     - 25.4 s
+     - 26.3 s
+
+.. code-block:: text
+
+   lane_engine survivors: 95 (control, refill stall against any E2), 103 (control, enqueue parity check)
+   vl_arbiter survivor: 22 (reset value of the last granted engine, proved to reach no port)
+   wateree survivors: 0 (refill takeover of the buffer's copy), 7, 13, 21 (decoder and pointer sweep terms), 93 (control, a landed QP's deficit)
+
+``make check-ecc`` ran at 23:38 on commit 467fb17 and passed (``PASS ecc: errors run with the store backdoor on rtl``); its kills of mutants on scratch RTL copies were not repeated.
+

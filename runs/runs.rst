@@ -329,3 +329,13 @@ command's figures.
      - n/a
      - 0 DRC at every level
      - n/a
+   * - whole runs on the final testbench, make signoff on a clean clone (record Whole sign-off after the loop change)
+     - all levels
+     - 467fb17
+     - SIGNOFF PASS at every level, make checks passed
+     - +58.2 / +65.6 / +52.5
+     - 0
+     - +10.1 / +10.0 / +16.9
+     - n/a
+     - 0 DRC at every level
+     - n/a

@@ -8,7 +8,7 @@ It is built in ASAP7 at 850 MHz as a top level (`wateree`) with four `lane_engin
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean clone of commit c834daf, which holds the lane engine's loop change: every level built from an empty build folder, the three whole sign-off runs with `--record` and the project's checks (22:09 to 23:14, 3,868 s, record `runs/loop_signoff.rst`). Release 1.0 (commit e6ff2cd, `runs/release.rst`) predates the change.
+The figures come from `make signoff` on a clean clone of commit 467fb17, which holds the lane engine's loop change and the final testbench: every level built from an empty build folder, the three whole sign-off runs with `--record` and the project's checks (23:38 to 00:27, 2,933 s, record `runs/loop_signoff.rst`). Release 1.0 (commit e6ff2cd, `runs/release.rst`) predates the change.
 
 | target | limit | lane engine | VL arbiter | top |
 |---|---|---|---|---|
@@ -25,16 +25,16 @@ The figures come from `make signoff` on a clean clone of commit c834daf, which h
 | outline at RTL freeze (goal on die area) | 13,857 / 6,205.3 / 83,743 um2 | 194.40 x 71.28 um | 151.20 x 41.04 um | 416.88 x 200.88 um |
 | cells, synthesized (planned) | 1.5 x planned | 28,970 (44,000) | 20,870 (36,000) | 9,946 of its own (24,000) |
 | DRC markers, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
-| line / branch coverage | >= 90% | 99.2% / 99.1% | 100% / 100% | 99.8% / 99.6% |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | 96.7% / 100% | 86.7% / 95% |
+| line / branch coverage | >= 90% | 99.6% / 99.5% | 100% / 100% | 100% / 99.8% |
+| mutants caught, all / control | >= 85% / 70% | 100% / 90% | 96.7% / 100% | 86.7% / 95% |
 
 ## Status
 
-Every level has SIGNOFF PASS on commit c834daf, with nothing pending, and the project's own checks in `make checks` pass. CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 593 s on 15 cores at commit 41a194d (23:27 to 23:37), with the later testbench: the lane engine's mutants then score 30 of 30 and 18 of 20, the arbiter's 29 of 30 and 20 of 20 and the top's 26 of 30 and 19 of 20.
+Every level has SIGNOFF PASS on commit 467fb17, with nothing pending, and the project's own checks in `make checks` pass. CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 593 s on 15 cores at commit 41a194d (23:27 to 23:37), with the later testbench: the lane engine's mutants then score 30 of 30 and 18 of 20, the arbiter's 29 of 30 and 20 of 20 and the top's 26 of 30 and 19 of 20.
 
 Still open or unchecked:
 - The loops of the specification's section Loops and throughput, measured by `make check-loops` (22:08, commit 656ac22). Loops that start at a grant hold in every run but `one_lane`, which misses them where the store cannot keep up: every QP of a busy engine in one single-port context bank, and grants with returns ending a visit on one engine in the same cycles, which ask for two refills a cycle. Loops that start at a return reach 7 cycles in five runs, because the requirements requeue a returned QP behind a QP whose refill may not have landed. The requirements name the grant loop only; the specification also counts returns. `runs/loops.rst`, `runs/loops_cause.rst`.
-- Surviving mutants in the sign-off draws: lane engine 19 of the draw of all and 95, 98, 101 and 103 of the control draw, top 0, 7, 13, 21 and 93. The white-box `make check-ecc` kills the decoder and sweep mutants on copies of the RTL, which the sign-off command does not count. The arbiter's mutant 22 is proved to reach no port (`make prove-engine-reset`).
+- Surviving mutants in the sign-off draws: lane engine 95 and 103 of the control draw, top 0, 7, 13 and 21 of the draw of all and 93 of the control draw, so the top's draw of all is exactly at its bar of 26 of 30. The white-box `make check-ecc` kills the decoder and sweep mutants on copies of the RTL, which the sign-off command does not count. The arbiter's mutant 22 is proved to reach no port (`make prove-engine-reset`).
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
 - The top's drc report holds 165,158 markers in rules that the kit's own cells and grids also break, which the sign-off command does not judge (`runs/wateree_drc_classes.rst`).
 - The GDS files are not byte for byte reproducible, because the writer stamps the time.
