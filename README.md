@@ -30,7 +30,7 @@ The figures come from `make signoff` on a clean clone of commit 467fb17, which h
 
 ## Status
 
-Every level has SIGNOFF PASS on commit 467fb17, with nothing pending, and the project's own checks in `make checks` pass. CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 593 s on 15 cores at commit 41a194d (23:27 to 23:37), with the later testbench: the lane engine's mutants then score 30 of 30 and 18 of 20, the arbiter's 29 of 30 and 20 of 20 and the top's 26 of 30 and 19 of 20.
+Every level has SIGNOFF PASS on commit 467fb17, with nothing pending, and the project's own checks in `make checks` pass. CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 600 s on 15 cores at commit 1e301e9 (00:28 to 00:38), with the final testbench: the lane engine's mutants then score 30 of 30 and 18 of 20, the arbiter's 29 of 30 and 20 of 20 and the top's 26 of 30 and 19 of 20.
 
 Still open or unchecked:
 - The loops of the specification's section Loops and throughput, measured by `make check-loops` (22:08, commit 656ac22). Loops that start at a grant hold in every run but `one_lane`, which misses them where the store cannot keep up: every QP of a busy engine in one single-port context bank, and grants with returns ending a visit on one engine in the same cycles, which ask for two refills a cycle. Loops that start at a return reach 7 cycles in five runs, because the requirements requeue a returned QP behind a QP whose refill may not have landed. The requirements name the grant loop only; the specification also counts returns. `runs/loops.rst`, `runs/loops_cause.rst`.
