@@ -114,6 +114,9 @@
   int unsigned loop_dequeue_count = 0;
   int unsigned loop_grant_count = 0;
   int unsigned loop_return_count = 0;
+  int unsigned miss_dequeue_count = 0;
+  int unsigned miss_grant_count = 0;
+  int unsigned miss_return_count = 0;
   int          loop_part_dequeue_max = 0;
   int          loop_part_grant_max = 0;
   int unsigned lp_run [4] = '{default: 0};
@@ -213,6 +216,8 @@
             if (loop > loop_part_dequeue_max)
               loop_part_dequeue_max = loop;
             if (loop > loop_dequeue_bound)
+              miss_dequeue_count++;
+            if (loop > loop_dequeue_bound)
               fail($sformatf("dequeue loop of engine %0d lane %0d: next offer not on cand_data %0d cycles after the grant of QP %0d, bound %0d",
                              e, l, loop, dq_qp[e][l], loop_dequeue_bound));
           end
@@ -230,6 +235,10 @@
               loop_return_max = loop;
             if (loop > loop_part_grant_max)
               loop_part_grant_max = loop;
+            if (loop > loop_grant_bound && gl_return[e][l])
+              miss_return_count++;
+            else if (loop > loop_grant_bound)
+              miss_grant_count++;
             if (loop > loop_grant_bound)
               fail($sformatf("grant loop of engine %0d lane %0d: next candidate not at the arbiter %0d cycles after the %s of QP %0d, bound %0d",
                              e, l, loop, gl_return[e][l] ? "return" : "grant", gl_qp[e][l], loop_grant_bound));
@@ -329,4 +338,6 @@
     note($sformatf("loops measured: %0d dequeues, %0d grants and %0d returns", loop_dequeue_count, loop_grant_count,
                    loop_return_count));
     note($sformatf("grant loops after returns: at most %0d cycles", loop_return_max));
+    note($sformatf("loops over their bound: %0d dequeue loops, %0d grant loops after grants and %0d after returns",
+                   miss_dequeue_count, miss_grant_count, miss_return_count));
   endfunction
