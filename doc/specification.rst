@@ -207,7 +207,10 @@ The lane decides from the precomputed figures in the cycle its outcome is regist
   If other QPs of the lane are listed or in flight, this visit is only an extension: it ends at the first grant that finds a waiting entry or a landing refill, even with deficit left, and the QP then moves to the tail keeping its deficit.
   The packets of an extension draw on the QP's next quantum, so its share over several rounds is unchanged, and the next QP waits at most for the outcome of one extension packet, which is the deviation from strict DRR order that the Wateree-VLS interface, section Scheduling, allows.
   Without the hold, a QP queued just before the head's visit ends, or a refill delayed by the banks, leaves the slot empty for one to three cycles and misses the dequeue loop.
-* A returned QP is held the same way only when it is alone in its lane, with its offer unchanged. Otherwise the requirements requeue it behind the others, and the slot waits for the next QP's refill.
+* A returned QP is held the same way, with its offer unchanged, when it is alone in its lane, or was alone in either of the two cycles before its return was registered. Otherwise the requirements requeue it behind the others, and the slot waits for the next QP's refill.
+  A QP appended in those two cycles cannot reach the head within the 6-cycle loop, because its pick, R0, R1 and landing take four cycles from the cycle its list is valid.
+  The return is therefore ordered ahead of such an append: the returned QP was its lane's whole order when the arbiter decided, it is offered once more, and the appended QP follows it.
+  The held visit is an extension as above, so a grant of it ends the visit as soon as the appended QP is in the lane's entries.
 
 The lane engine's worst path after placement runs within a lane, from the cached bytes after the offered packet to the visit's deficit, through 23 cells, with 40.7 ps of slack at SS after the first clock tree (run record Partition outlines and placed timing).
 
@@ -387,6 +390,7 @@ Contention stays low at full rate, because the arbiter grants one packet a cycle
 Refill reads come before enqueue reads and the drain, so they lose no cycle to a bank conflict.
 A refill that is paused keeps its place in R0, so the round-robin does not send its lane to the back, and a granted head with nothing to replace it is held (section Lanes), so a QP queued late or a delayed refill does not leave the slot empty.
 A returned QP with other QPs in its lane is requeued behind them, as the requirements ask, so after a return the lane's slot waits for the next QP's refill, and the loop from a return can take 7 cycles when that QP was not yet in the lane's entries.
+A QP appended in the two cycles before a return to a lane that was alone is the exception, since the return is ordered ahead of it (section Lanes).
 
 The loops hold only while the engine's store keeps up with the visits that end, since each costs a refill and a write-back, and a refill that misses the write-back buffer reads its bank.
 Two kinds of traffic ask for more than the engine has, and both loops are then missed by a cycle or more:

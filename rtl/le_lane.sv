@@ -168,13 +168,27 @@ module le_lane #(
   // A lane whose QPs all sit in the prefetch rotates them there, with no store round trip
   assign lone = !list_valid && (inflight == '0);
 
+  // A return is ordered ahead of an append of the two cycles before it, whose
+  // refill could not land in time for the loop, so the lane counts as alone.
+  logic [1:0] lone_history;
+  logic       lone_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lone_history <= '0;
+    else
+      lone_history <= {lone_history[0], lone};
+  end
+
+  assign lone_return = lone || (lone_history != '0);
+
   // With nothing to take its place in the next cycle a granted head is
   // offered again at once, rather than leave the slot empty until a refill
   // lands. While other QPs wait, the visit is only extended: its packets draw
   // on the QP's next quantum, and it ends at the first grant that finds a QP
   // to take its place. A returned head is requeued behind the others, so it
-  // keeps its offer only when it is alone.
-  assign hold           = end_visit && (wait_count == '0) && !land_valid && (grant || lone);
+  // keeps its offer only when it is alone, or was until such an append.
+  assign hold           = end_visit && (wait_count == '0) && !land_valid && (grant || lone_return);
   assign rotate_in_head = hold && grant;
   assign rotate_in_wait = end_visit && lone && !hold;
   assign rotate         = hold || rotate_in_wait;
