@@ -162,7 +162,7 @@ Scheduling
   When a visit ends on a grant before the lane's next QP has reached the engine, the QP sends further packets until it has, drawing them from its next quantum, and then moves to the tail. The next QP thus waits for at most one such packet, and shares over several rounds are unchanged.
 * A packet that the VL's credits do not cover is returned to its engine, and its QP moves to the tail of its lane with its deficit and bytes unchanged.
   The return comes in the first decision that finds the credits, less the grants already decided, short of the packet, whichever VL the tables serve, while ``SCHED_EN`` is 1. Each engine gets at most one return a cycle, its lanes taken in turn.
-  A doorbell that makes a second QP of a lane ready while the lane's only QP has an offer out may meet that offer's return in the engine. The order of the two QPs' next offers is then free: the returned QP may be offered once more first, or move behind the new QP.
+  A doorbell that makes a second QP of a lane ready while the lane's only QP has an offer out may meet that offer's return in the engine. The order of the two QPs' next offers is then free: the returned QP may be offered once more first, or move behind the new QP. The lane engine's port rules below give the exact order at the engine.
 
 VL arbitration
 ~~~~~~~~~~~~~~
@@ -358,7 +358,7 @@ Candidate slot of one lane:
 
 An offer is frozen from the cycle it appears until its grant or return. After each grant or return of a lane, the lane's slot changes exactly once with its tag inverted, either to the next offer or to valid = 0. A lane's slot never changes otherwise while valid is 1.
 A grant and a return may arrive for different lanes of one engine in one cycle. A grant or return is never refused.
-A return of a lane whose only QP is the returned one, with no refill in flight, keeps that QP at the head with the same offer. This also holds when an enqueue adds a new QP to that lane no more than four cycles before the return is on the engine's pins, or later; the new QP is then offered after it. An enqueue taken earlier is queued ahead of the returned QP, unless the engine's enqueue wait delays it into that window.
+A return in cycle ``P`` on the engine's pins, for a lane whose only ready QP is the returned one (every other QP taken for that lane has had all its bytes granted or was dropped with ``err_ctx_fatal``), gives that QP's same offer again, with its tag inverted. This also holds when the enqueue of a new QP of that lane is taken in ``P - 4`` or later: the new QP is then offered after it. The new QP of an enqueue taken before ``P - 4`` is offered first when the enqueue did not wait in the engine, and either order may occur when it did. The repeated offer keeps its length and blocks, like any offer on ``cand_data``, whatever a doorbell changed meanwhile.
 A lane's next candidate, or its valid = 0, is on ``cand_data`` from the second rising edge of ``clk`` after its grant or return is on the engine's pins. The registered grant is thus turned into a new slot in one cycle.
 An enqueue for a QP that is already queued adds its bytes, and its weight, MTU and header apply to the packets offered after it. The QP stays on the lane it is on, whatever lane the enqueue names, and an offer already on ``cand_data`` keeps its length and blocks.
 A context word with an uncorrectable error gives an ``err_ctx_fatal`` pulse at each read. A refill that reads it drops the QP from its lane, and an enqueue that reads it is dropped. The word is not rewritten, so the QP stays out of service until ``rst_n``, unless a copy of its context that was cached before the error is written back over it.

@@ -207,10 +207,14 @@ The lane decides from the precomputed figures in the cycle its outcome is regist
   If other QPs of the lane are listed or in flight, this visit is only an extension: it ends at the first grant that finds a waiting entry or a landing refill, even with deficit left, and the QP then moves to the tail keeping its deficit.
   The packets of an extension draw on the QP's next quantum, so its share over several rounds is unchanged, and the next QP waits at most for the outcome of one extension packet, which is the deviation from strict DRR order that the Wateree-VLS interface, section Scheduling, allows.
   Without the hold, a QP queued just before the head's visit ends, or a refill delayed by the banks, leaves the slot empty for one to three cycles and misses the dequeue loop.
-* A returned QP is held the same way, with its offer unchanged, when it is alone in its lane, or was alone in either of the two cycles before its return was registered. Otherwise the requirements requeue it behind the others, and the slot waits for the next QP's refill.
+* A returned QP is held the same way, with the same offer under an inverted tag, when it is alone in its lane, or was alone in either of the two cycles before its return was registered. Otherwise the requirements requeue it behind the others, and the slot waits for the next QP's refill.
   A QP appended in those two cycles cannot reach the head within the 6-cycle loop, because its pick, R0, R1 and landing take four cycles from the cycle its list is valid.
-  The return is therefore ordered ahead of such an append: the returned QP was its lane's whole order when the arbiter decided, it is offered once more, and the appended QP follows it.
+  We therefore order the return ahead of such an append, as if the return had taken effect when the arbiter decided it: the returned QP is offered once more, and the appended QP follows it.
+  This reading of the requirements' requeue at the tail applies only to an append and a return that meet in the engine within those cycles.
   The held visit is an extension as above, so a grant of it ends the visit as soon as the appended QP is in the lane's entries.
+* A held QP, after a grant or a return, writes nothing back and is not linked, since it never leaves its entry.
+* An append and a move to the tail in one cycle are chained in that order, the appended QP linked behind the old tail and the moving QP behind the appended one.
+  A pop of the last listed QP empties the list in R0, so a QP linked in R0's or R1's cycle starts a new list.
 
 The lane engine's worst path after placement runs within a lane, from the cached bytes after the offered packet to the visit's deficit, through 23 cells, with 40.7 ps of slack at SS after the first clock tree (run record Partition outlines and placed timing).
 
@@ -240,6 +244,7 @@ Enqueue
 ~~~~~~~
 
 The enqueue bus feeds a two-entry input buffer, which opens after the engine's sweep.
+An enqueue taken on the bus in cycle ``T`` is in E0 from ``T + 1`` and appends in E2 in ``T + 3`` at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +396,7 @@ Refill reads come before enqueue reads and the drain, so they lose no cycle to a
 A refill that is paused keeps its place in R0, so the round-robin does not send its lane to the back, and a granted head with nothing to replace it is held (section Lanes), so a QP queued late or a delayed refill does not leave the slot empty.
 A returned QP with other QPs in its lane is requeued behind them, as the requirements ask, so after a return the lane's slot waits for the next QP's refill, and the loop from a return can take 7 cycles when that QP was not yet in the lane's entries.
 A QP appended in the two cycles before a return to a lane that was alone is the exception, since the return is ordered ahead of it (section Lanes).
+The monitors stop counting at 7, and an append in the cycle before the return would have taken 8 before that change.
 
 The loops hold only while the engine's store keeps up with the visits that end, since each costs a refill and a write-back, and a refill that misses the write-back buffer reads its bank.
 Two kinds of traffic ask for more than the engine has, and both loops are then missed by a cycle or more:
@@ -400,6 +406,7 @@ Two kinds of traffic ask for more than the engine has, and both loops are then m
 
 Holding the loops there would take a second context port or banks by lane, and a second refill pipeline, which the floorplan does not hold.
 With ``PREFETCH_DEPTH`` = 1 there is no waiting entry, every visit that ends waits three cycles for the store, and the loop is missed, so the depth is at least 2.
+A held head at that depth would also fill the lane's one place, so the lane would never ask for a refill and an extension would not end. The RTL is built and verified at a depth of 2 only.
 
 The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal at least 1.0) and ``desc_per_cycle_one_lane`` (goal at least 0.6666) over windows of 3,072 cycles in steady state, with the packet builder always ready, credits never short, every active lane on all four engines, and weights from 1 to 255.
 In the lane engine's sign-off run of 06:36 on the RTL, the testbench measured 1.0 with two or more lanes, 0.8001 with one lane, and 0.8001 with two lanes split over engine pairs, as the loop predicts (run record Partition sign-off runs).
