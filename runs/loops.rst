@@ -242,6 +242,92 @@ In one_lane the first 40 printed errors are 20 after grants, in the part with th
 At commit 95b8b51, where a returned head was held as well, only one_lane missed (53 errors), and every other run kept 5 and 5, but that order broke the requirements' requeue of a returned QP at its lane's tail.
 ``make check-loops`` therefore still fails, and stays a listed miss.
 
+After the return order change
+-----------------------------
+
+The monitors now also count the loops over their bound by kind (commit 62414f2).
+On the lane engine of commit 6051452 they split the misses as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - dequeue loops over 5
+     - grant loops over 6 after grants
+     - after returns
+   * - one_lane
+     - 31
+     - 25
+     - 7,047
+   * - starvation
+     - 0
+     - 0
+     - 1,275
+   * - credits, errors, races
+     - 0
+     - 0
+     - 1 each
+
+The three single misses had one shape (record Causes of the loop misses, section Returns that meet an append).
+Commit 1b83757 orders such a return ahead of the append.
+``make check-loops THREADS=2`` at 01:00 on commit 1b83757 took about 16 s and exited with the listed miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - dequeue loop max (bound 5)
+     - grant loop max (bound 6)
+     - of it after returns
+     - dequeue, grant and return loops over their bound
+     - verdict
+   * - workload
+     - 5
+     - 5
+     - none
+     - 0, 0, 0
+     - pass
+   * - one_lane
+     - 6
+     - 7
+     - 7
+     - 31, 25, 642
+     - miss
+   * - starvation
+     - 5
+     - 7
+     - 7
+     - 0, 0, 1,278
+     - miss
+   * - credits
+     - 5
+     - 6
+     - 6
+     - 0, 0, 0
+     - pass
+   * - errors, races, vl15
+     - 5
+     - 5
+     - 5
+     - 0, 0, 0
+     - pass
+   * - arbitration, config, reset_core, reset_apb, reset_both
+     - 5
+     - 5
+     - none
+     - 0, 0, 0
+     - pass
+
+.. code-block:: text
+
+   FIGURE loop_dequeue_max_cycles 5
+   FIGURE loop_grant_max_cycles 5
+   FAIL loops test=one_lane,seed=2: miss, loop over its bound
+   FAIL loops test=starvation,seed=3: miss, loop over its bound
+
+What still misses is store-bound traffic: one_lane's parts with every QP of an engine in one bank (after grants, cycles 24,623 to 33,840), its burst with grants and returns on engine 2 in the same cycles (after grants, cycles 70,369 to 71,748), and the runs of returns on one engine in one bank in one_lane and starvation.
+``make check-loops`` therefore still fails, and stays a listed miss.
+
 Sign-off bench
 --------------
 

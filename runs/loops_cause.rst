@@ -164,6 +164,9 @@ The traces printed every lane's head, waiting count, list, refills in flight and
    * - 5
      - a returned head held only when alone in its lane, for the requirements' requeue at the tail (commit 6051452)
      - one_lane 7,103, starvation 1,275, credits 1, errors 1, races 1, all after returns but 20 of one_lane's
+   * - 6
+     - a return is ordered ahead of an append of the two cycles before it, so a QP that was alone keeps its offer (commit 1b83757)
+     - one_lane 698, starvation 1,278; one_lane's 56 after grants are unchanged
 
 Step 1 alone changed little, because the workload's misses were of the first kind (engine 3 lane 1, QP 130 queued again at cycle 15325 while QP 135 rotated alone, its visit ending at 15328 with the refill landing at 15329).
 Step 3 removed every miss after grants outside one_lane.
@@ -175,3 +178,72 @@ After returns, a returned QP goes behind the lane's next QP, whose refill may la
 
 The lane engine with step 4 was placed and routed from a clean build folder (branch build of 21:51): 28,916 cells after synthesis against 28,480 on the frozen RTL, 8 more registers, and 60.8 ps of setup slack at SS after fill against 48.5 ps, both with no router violations.
 The scratch trace build and its logs are outside the repository.
+
+Returns that meet an append
+---------------------------
+
+The single misses of credits, errors and races after step 5 had one shape.
+A QP was alone in its lane and returned again and again, because its VL was short of credits.
+An enqueue appended a second QP to the lane one or two cycles before a return was registered, so the lane was no longer alone, the returned QP moved behind the new one, and the slot waited for the new QP's refill, which takes pick, R0, R1 and landing from the cycle the list is valid.
+In errors, engine 0 lane 7:
+
+.. code-block:: text
+
+   c5014 enqueue of QP 949 taken on the engine's pins
+   c5017 E2 appends QP 949 to lane 7
+   c5018 list valid, lane 7 picked
+   c5019 return of QP 944 registered, QP 944 to the tail; R0 issues QP 949 from the write-back buffer
+   c5021 QP 949 lands
+   c5022 QP 949 at the head: grant loop of 7 cycles from the return's decision
+
+Races (engine 3 lane 4, QP 635 appended at 11461, return at 11463) and credits (engine 3 lane 7, QP 1007 appended at 32696, return at 32697) were the same.
+Step 6 keeps the returned QP at the head in these cycles, as if the return had come first, and all three runs then pass.
+
+Probes of the remaining misses
+------------------------------
+
+Scratch copies of the RTL, not committed, tested the causes named above with ``make check-loops THREADS=4``.
+The figures are dequeue loops, grant loops after grants and grant loops after returns over their bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch change
+     - one_lane
+     - starvation
+     - reading
+   * - none (step 5)
+     - 31, 25, 7,047
+     - 0, 0, 1,275
+     -
+   * - context banks with a read and a write in one cycle, no pause for the drain's bank (step 5)
+     - 19, 13, 585
+     - 0, 0, 1,036
+     - the banks are only part of the cause
+   * - the same on step 6
+     - 19, 13, 579
+     - 0, 0, 1,659
+     - returns on one engine still wait for the refill round-robin
+   * - ``PREFETCH_DEPTH`` 3 (step 5)
+     - 0, 0, 9
+     - 0, 0, 1,260
+     - every miss after grants goes, because one_lane's lanes hold three QPs, which then all rotate in the entries
+   * - ``PREFETCH_DEPTH`` 4 (step 5)
+     - 0, 0, 9
+     - 0, 0, 895
+     -
+   * - drain held back until 2, 3 or 4 entries wait, unless an enqueue waits on the buffer (step 6)
+     - 28, 22, 607; 41, 30, 634; 46, 37, 10,498
+     - about 1,275 each
+     - keeping copies for refills to take does not help
+   * - watermark 6, 8 or 12 with the depth derived again (step 5)
+     - 697, 11,618 and 751 errors in all
+     - 1,287, 1,291 and 1,306 errors
+     - no trend; run before the monitors split their counts
+
+The trace of starvation on the scratch with two-access banks (engine 0, cycles 7,090 to 7,118) shows a return on one of five lanes in every cycle and a refill issued in almost every cycle.
+Lane 4, returned at 7,096 and asking from 7,097, was passed over by the round-robin for lanes 1, 2 and 3 and popped at 7,101, so its next head came at 7,104, a cycle late; from 7,110 the enqueue wait stopped every refill to the end of the trace at 7,118.
+One refill a cycle is the engine's whole supply, and a return on every cycle asks for all of it, so any wait misses the loop.
+A depth of 3 holds the bound after grants in this bench only because its lanes have three QPs; with more QPs in a lane and one bank, the bank again limits it.
+The trial synthesis of the section Sizes gave 34,658 cells at depth 3 against 28,504 at depth 2 (commit 571eed2), which the engine's outline at 56% does not hold.
+
