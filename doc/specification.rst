@@ -414,7 +414,7 @@ In the lane engine's sign-off run of 06:36 on the RTL, the testbench measured 1.
 The loops themselves are measured by white-box monitors at the partition pins (``make check-loops``), which the sign-off testbench may not hold.
 In its run of 22:08 on commit 656ac22 the workload run printed ``FIGURE loop_dequeue_max_cycles 5`` and ``FIGURE loop_grant_max_cycles 5``.
 Loops that start at a grant kept both bounds in every run but ``one_lane``, which misses them by one or two cycles in exactly the two kinds of traffic above: its part with three QPs in every lane of one engine and one bank, and the part of its burst where lanes 4 to 7 are returned.
-Loops that start at a return reach 7 cycles in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, for the requeue above, so ``make check-loops`` fails in those five runs (run records Loop monitors and Causes of the loop misses).
+Loops that start at a return still reach 7 cycles in ``one_lane`` and ``starvation``, where an engine gets a return in almost every cycle with its QPs in one bank, so its one refill a cycle cannot serve every returned lane in time, and ``make check-loops`` fails in those two runs (run records Loop monitors and Causes of the loop misses).
 Before the head hold, the R0 hold and the refills above the watermark, on commit 2bdeca8, the workload run itself gave 6 and 7 cycles.
 
 Clocks and modes
@@ -911,7 +911,7 @@ The sign-off bench is built without them.
 
 The testbench has these known limits:
 
-* ``make check-loops`` fails. In its run of 22:08 on commit 656ac22 the grant loop reached 7 cycles after returns in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, where a returned QP is requeued behind a QP whose refill has not landed, and both loops were missed after grants in ``one_lane``, in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). ``workload`` kept 5 and 5. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
+* ``make check-loops`` fails. In its run of 01:00 on commit 1b83757 the grant loop reached 7 cycles after returns in ``one_lane`` (642 loops) and ``starvation`` (1,278), where one engine gets a return in almost every cycle with its QPs in one bank, and both loops were missed after grants in ``one_lane`` (31 dequeue and 25 grant loops), in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). Every other run kept 5 and 6 or less. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * In the lane engine's mutant run of 23:10 on commit 9c64383 (30 of 30 and 18 of 20), mutants 95 and 103 of the control draw survive. Mutant 103 removes the enqueue byte parity check. The top builds that parity from the payload it sends, and no ``ERR_INJECT`` bit reaches the enqueue bus, so no port can give an engine a bad enqueue. Mutant 95 makes a refill wait while any enqueue is in E2, not only one of its own QP. That costs a cycle at the ports only when it pushes a pop past the one cycle of slack in the dequeue loop, which we expect to need enqueues in E2 in consecutive cycles around the pop. Under the stream of doorbells to listed QPs in ``starvation``, which the ports took at about 0.45 doorbells a cycle, the lane kept one packet every 5 cycles with the mutant as without it.
 * At the top (mutant run of 23:20 on commit 9c64383, 26 of 30 and 19 of 20), mutant 0 of the draw of all and 93 of the control draw survive besides the decoder and sweep mutants below. Mutant 0 leaves the write-back buffer's copy in place when a refill takes it. That copy is older than any later write-back of the QP and drains first, so the bank still ends with the newest copy, and a difference needs a second refill of the QP while the old copy is still held, which the bench's traffic did not give in this run. Mutant 93, in lane 4 of engine 0, changes the deficit that a QP takes when it lands in the waiting entry. The landing case in ``starvation`` lands a QP with a deficit of 0 beside a head deep in its visit and does not see it. A scratch copy of the RTL with the condition forced to 1 at every lane (not committed) fails this case in ``starvation`` (runs of 64, 24 and 36 packets where 64, 16, 36 and 8 are expected), while the sign-off command's own mutant passes it, so the mutant acts otherwise than that reading of the source, and how was not found. A first reading of the mutated netlist suggests that it keeps the entry's previous deficit rather than the head's, which would be 0 here as well. A QP whose stored deficit lies between one packet and its quantum (left by a return, or by a visit ended with deficit left) would send a different number of packets in its next visit, and the bench has no such case yet.
