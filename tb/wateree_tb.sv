@@ -1703,6 +1703,7 @@ module wateree_tb;
     lone_return(4);
     lone_return(5);
     all_lanes_return();
+    return_meets_append();
     check_credit_regs("end of run");
     check_counters("credits");
   endtask
@@ -2950,6 +2951,7 @@ module wateree_tb;
   `include "wateree_tb_burst.svh"
   `include "wateree_tb_ecc.svh"
   `include "wateree_tb_lanes.svh"
+  `include "wateree_tb_race.svh"
 
   // DISPATCH
   task automatic run_test();
