@@ -845,7 +845,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d. With the lane cases at the end of ``errors`` they took 29.1 s in the arbiter's bench run of 17:57 on commit 3dc0824, where ``errors`` took 28,460 cycles and 1.65 s. With the lane cases added to ``starvation``, ``races`` and ``errors`` they took 27.1 s in the top's bench run of 23:11 on commit 9c64383, where these runs took 23,043, 27,678 and 33,382 cycles. The runs of commit 83b530a, which differ only in a shorter stream and window in the refill case of ``starvation``, took 37.5 s in the top's bench run of 22:59 on a more heavily loaded machine, so the figure moves with the load and the margin to the limit of 40 s is small.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d. With the lane cases at the end of ``errors`` they took 29.1 s in the arbiter's bench run of 17:57 on commit 3dc0824, where ``errors`` took 28,460 cycles and 1.65 s. With the lane cases added to ``starvation``, ``races`` and ``errors`` they took 27.1 s in the top's bench run of 23:11 on commit 9c64383, where these runs took 23,043, 27,678 and 33,382 cycles. The runs of commit 83b530a, which differ only in a shorter stream and window in the refill case of ``starvation``, took 37.5 s in the top's bench run of 22:59 on a more heavily loaded machine, so the figure moves with the load and the margin to the limit of 40 s is small. With the case of a return that meets an append at the end of ``credits`` they took 28.7 s in the top's bench run of 01:27 on commit 151b792, where ``credits`` took 39,914 of its 150,000 watchdog cycles and 2.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -873,7 +873,7 @@ The self-checking testbench is written from the specification, independently of 
      - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound, a QP that lands in the waiting entry while the head is deep in its visit (its visits counted packet by packet), refills of one lane while doorbells stream to listed QPs of another lane of its engine
      - testbench
    * - ``credits``
-     - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps, returns to one lane alone and to every lane at once
+     - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps, returns to one lane alone and to every lane at once, and a QP alone in its lane and returned again and again while a second QP of the lane is posted at twelve consecutive offsets, on every lane of every engine, with nothing sent on a VL without credits and both messages sent whole and in order
      - testbench
    * - ``arbitration``
      - table weights at full rate, also where packets overdraw an entry, ``HIGH_LIMIT`` at 0, 1 and no limit, skipped entries, every entry read back, table walks over all eight VLs with usable decoys, a VL offered by one engine-lane alone. Table walks are measured over 192 cycles and the lone engine-lane over 1,536. The run takes 106,649 of its 150,000 watchdog cycles (bench run ended 18:16 on commit f99b922)
@@ -911,7 +911,8 @@ The sign-off bench is built without them.
 
 The testbench has these known limits:
 
-* ``make check-loops`` fails. In its run of 22:08 on commit 656ac22 the grant loop reached 7 cycles after returns in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, where a returned QP is requeued behind a QP whose refill has not landed, and both loops were missed after grants in ``one_lane``, in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). ``workload`` kept 5 and 5. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
+* ``make check-loops`` fails. In its run of 22:08 on commit 656ac22 the grant loop reached 7 cycles after returns in ``one_lane``, ``starvation``, ``credits``, ``errors`` and ``races``, where a returned QP is requeued behind a QP whose refill has not landed, and both loops were missed after grants in ``one_lane``, in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). ``workload`` kept 5 and 5. In its run of 01:28 on commit 151b792, after the return order change of section Lanes, only ``one_lane`` and ``starvation`` miss. Both reach 7 cycles after returns, and ``one_lane`` also misses both loops after grants (6 and 7 cycles). The other ten runs keep both bounds. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
+* The top's ports show neither the returns nor an order between a returned QP and a QP whose enqueue meets its return, since the interface leaves that order free. The case at the end of ``credits`` therefore checks at the ports only that nothing is sent without credits and that both messages are sent whole and in order, and sweeps the second doorbell over twelve consecutive offsets, more than a return period. The order itself shows only as the loop after the return in ``make check-loops``, whose run of 01:28 on commit 151b792 measured at most 6 cycles in the case. In runs of 01:22 on that commit, two scratch copies of the RTL (not committed) took the return order out of lane 2, one without the two cycles of history and one holding no returned QP. Each missed the loop 16 times in the case, four times on lane 2 of every engine, each read as 7 cycles. With the monitors but without the case, both kept the bounds in ``credits``, ``errors``, ``races`` and ``vl15``. A scratch copy of the case that gives the VLs credits where it should take them away fails its check of packets sent without credits.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * In the lane engine's mutant run of 23:10 on commit 9c64383 (30 of 30 and 18 of 20), mutants 95 and 103 of the control draw survive. Mutant 103 removes the enqueue byte parity check. The top builds that parity from the payload it sends, and no ``ERR_INJECT`` bit reaches the enqueue bus, so no port can give an engine a bad enqueue. Mutant 95 makes a refill wait while any enqueue is in E2, not only one of its own QP. That costs a cycle at the ports only when it pushes a pop past the one cycle of slack in the dequeue loop, which we expect to need enqueues in E2 in consecutive cycles around the pop. Under the stream of doorbells to listed QPs in ``starvation``, which the ports took at about 0.45 doorbells a cycle, the lane kept one packet every 5 cycles with the mutant as without it.
 * At the top (mutant run of 23:20 on commit 9c64383, 26 of 30 and 19 of 20), mutant 0 of the draw of all and 93 of the control draw survive besides the decoder and sweep mutants below. Mutant 0 leaves the write-back buffer's copy in place when a refill takes it. That copy is older than any later write-back of the QP and drains first, so the bank still ends with the newest copy, and a difference needs a second refill of the QP while the old copy is still held, which the bench's traffic did not give in this run. Mutant 93, in lane 4 of engine 0, changes the deficit that a QP takes when it lands in the waiting entry. The landing case in ``starvation`` lands a QP with a deficit of 0 beside a head deep in its visit and does not see it. A scratch copy of the RTL with the condition forced to 1 at every lane (not committed) fails this case in ``starvation`` (runs of 64, 24 and 36 packets where 64, 16, 36 and 8 are expected), while the sign-off command's own mutant passes it, so the mutant acts otherwise than that reading of the source, and how was not found. A first reading of the mutated netlist suggests that it keeps the entry's previous deficit rather than the head's, which would be 0 here as well. A QP whose stored deficit lies between one packet and its quantum (left by a return, or by a visit ended with deficit left) would send a different number of packets in its next visit, and the bench has no such case yet.
