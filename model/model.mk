@@ -36,6 +36,7 @@ model-pipeline:
 	$(MODEL_CHECK) model/murphi/pipeline.m 10 "write-back buffer overflow" $(MODEL_BUILD) others QPS=2 OTHER_LANES=1
 	$(MODEL_CHECK) model/murphi/pipeline.m 11 "enqueue waits without bound" $(MODEL_BUILD)
 	$(MODEL_CHECK) model/murphi/pipeline.m 12 "picked lane still requests with the same head" $(MODEL_BUILD)
+	$(MODEL_CHECK) model/murphi/pipeline.m 13 "held return overtakes only a recent append" $(MODEL_BUILD)
 
 model-ref:
 	python3 -m pytest -q -p no:cacheprovider model/test_wateree_ref.py

@@ -4,7 +4,7 @@
 -- (s) and writes their next values (n).
 
 const
-  VARIANT : 0;        -- 0 is the design, 1 to 12 are rejected rules that must fail
+  VARIANT : 0;        -- 0 is the design, 1 to 13 are rejected rules that must fail
 
   QPS : 3;
   MAX_BYTES : 2;
@@ -63,6 +63,8 @@ type
     head : entry_t;
     waiting : entry_t;
     extended : boolean;   -- held head's visit goes on while other QPs wait
+    lone_history : array [0..2] of boolean;   -- lone 1, 2 and 3 cycles ago, the last in variant 13 only
+    appended : array [0..1] of boolean;       -- check only, append 1 and 2 cycles ago
     list_valid : boolean;
     head_pending : boolean;
     list_head : pointer_t;
@@ -339,6 +341,7 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
   var go_on : boolean;
   var end_visit : boolean;
   var lone : boolean;
+  var lone_return : boolean;
   var replacement : boolean;
   var hold : boolean;
   var rotate_in_wait : boolean;
@@ -421,7 +424,10 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
     -- A visit that ends with nothing to take the head's place is held: the
     -- head is offered again, and while other QPs wait the visit is marked
     -- extended, which ends it at the first grant that finds a replacement.
-    -- A returned head is requeued behind the others, so it is held only alone.
+    -- A returned head is held only when its lane is alone, or was in one of
+    -- the two cycles before. A QP appended in those cycles is ordered behind
+    -- it, because its refill cannot land in time for the loop. Variant 13
+    -- looks three cycles back, past an append whose refill is already in R1.
     emptied := false;
     go_on := false;
     end_visit := false;
@@ -442,13 +448,23 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
     endif;
     end_visit := outcome != NO_OUTCOME & !emptied & !go_on;
     lone := !s.list_valid & !s.r1.valid & !s.landing.valid;
-    hold := end_visit & !replacement & (outcome = GRANT_IN | lone);
+    lone_return := lone | s.lone_history[0] | s.lone_history[1] | s.lone_history[2];
+    n.lone_history[0] := lone;
+    n.lone_history[1] := s.lone_history[0];
+    n.lone_history[2] := VARIANT = 13 & s.lone_history[1];
+    hold := end_visit & !replacement & (outcome = GRANT_IN | lone_return);
     rotate_in_wait := end_visit & lone & !hold;
     exit_move := end_visit & !hold & !rotate_in_wait;
     if end_visit then
       exit_bytes := bytes_after;
     endif;
     cover "head held while other QPs wait" hold & !lone;
+    cover "return held after an append" hold & outcome = RETURN_IN & !lone;
+    if hold & outcome = RETURN_IN & !lone then
+      assert s.appended[0] | s.appended[1] "held return overtakes only a recent append";
+    endif;
+    cover "return held two cycles after an append"
+      hold & outcome = RETURN_IN & !lone & !s.lone_history[0];
 
     undefine n.e1;
     n.e1.valid := false;
@@ -666,6 +682,8 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
       append := !s.e2.context.queued;
     endif;
     append_link := append & popped_valid;
+    n.appended[0] := append;
+    n.appended[1] := s.appended[0];
     mid_valid := popped_valid | append;
     mid_tail := append ? s.e2.qp : s.list_tail;
 
@@ -742,6 +760,16 @@ ruleset enqueue_qp : pointer_t; outcome : outcome_t; keep_head : boolean;
     cover "write-backs drain above the watermark" wb_high & s.list_valid & !s.head_pending;
     cover "exit linked behind an append of the same cycle" (exit_move & append & mid_valid) | OTHER_LANES = 1;
     cover "other lanes' refills take every bank read" (s.e0.valid & r0_issue & s.r0_other & !hit) | OTHER_LANES = 0;
+
+    -- A lane that is alone holds a return in the next cycles whatever came
+    -- before, so the older history is cleared in the stored state, which
+    -- keeps the state count down. The RTL's flops keep it, with the same holds.
+    if !n.list_valid & !n.r1.valid & !n.landing.valid then
+      for i : 0..2 do n.lone_history[i] := false; endfor;
+      n.appended[0] := false;
+      n.appended[1] := false;
+    endif;
+
     state := n;
   end;
 end;
@@ -758,6 +786,9 @@ begin
   state.head.valid := false;
   state.waiting.valid := false;
   state.extended := false;
+  for i : 0..2 do state.lone_history[i] := false; endfor;
+  state.appended[0] := false;
+  state.appended[1] := false;
   state.list_valid := false;
   state.head_pending := false;
   state.list_head := NIL;
