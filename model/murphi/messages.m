@@ -50,6 +50,7 @@ var
   list_entry : array [lane_t] of array [pos_t] of qp_t;
   slot : array [lane_t] of slot_t;
   extended : array [lane_t] of boolean;
+  joined : array [lane_t] of boolean;   -- a QP appended behind a lone head since its last outcome
 
   -- VL ARBITER
   view : array [lane_t] of slot_t;
@@ -206,6 +207,7 @@ ruleset q : qp_t do
     doorbell[q] := 0;
     if VARIANT = 5 | !queued[q] then
       queued[q] := true;
+      if list_count[lane] = 1 then joined[lane] := true; endif;
       append(lane, q);
     endif;
 
@@ -294,7 +296,6 @@ end;
 -- pipeline's timing, so it is a free input here, and a lane with one QP never
 -- has one. While other QPs wait the held visit is extended, and it ends at
 -- the first grant that finds a replacement, with the deficit kept.
--- Only a granted head is held while others wait.
 ruleset lane : lane_t; ready : boolean do
   rule "engine takes grant"
     outcome[lane] = GRANTED & seen(lane) & (!ready | list_count[lane] > 1)
@@ -315,6 +316,7 @@ ruleset lane : lane_t; ready : boolean do
     remaining[q] := remaining[q] - slot[lane].len;
     deficit[q] := deficit[q] - slot[lane].blocks;
     outcome[lane] := NONE;
+    joined[lane] := false;
     if remaining[q] = 0 then
       pop(lane);
       queued[q] := false;
@@ -339,11 +341,16 @@ ruleset lane : lane_t; ready : boolean do
       endif;
     endif;
   end;
+end;
 
-  -- Variant 6 re-offers a QP alone in its lane without a new tag. A returned
-  -- QP is requeued behind the others, so only one alone in its lane is held.
+-- A returned QP alone in its lane is held, and variant 6 re-offers it without
+-- a new tag. Otherwise it is requeued behind the others, except that it may
+-- stay ahead of a QP appended since its lane's last outcome (ahead), which is
+-- free here because whether the append came in the two cycles before the
+-- return is the pipeline's timing. That held visit is extended.
+ruleset lane : lane_t; ahead : boolean do
   rule "engine takes return"
-    outcome[lane] = RETURNED & seen(lane) & !ready
+    outcome[lane] = RETURNED & seen(lane) & (!ahead | (joined[lane] & list_count[lane] > 1))
   ==>
   begin
     if !slot[lane].valid then
@@ -353,8 +360,18 @@ ruleset lane : lane_t; ready : boolean do
       error "return for an old offer";
     endif;
     outcome[lane] := NONE;
+    joined[lane] := false;
     cover "return of a QP alone in its lane" list_count[lane] = 1;
-    if VARIANT != 6 | list_count[lane] > 1 then
+    if list_count[lane] = 1 then
+      if VARIANT != 6 then
+        extended[lane] := false;
+        load_offer(lane, !slot[lane].tag, true);
+      endif;
+    elsif ahead then
+      cover "return held ahead of a QP appended after the last outcome" true;
+      extended[lane] := true;
+      load_offer(lane, !slot[lane].tag, true);
+    else
       rotate(lane);
       extended[lane] := false;
       load_offer(lane, !slot[lane].tag, true);
@@ -419,6 +436,7 @@ begin
     slot[lane].tag := false;
     view[lane] := slot[lane];
     extended[lane] := false;
+    joined[lane] := false;
     masked[lane] := false;
     fctbs[lane] := 0;
     fccl[lane] := 0;
