@@ -925,12 +925,16 @@ Sizes are scaled down: payload in units of 2 per block, an MTU of 2 units, a hea
 The link coalesces credit updates, so the arbiter may see an older limit than the link's.
 
 Since the lane engine change of commits 95b8b51 and 6051452 a visit that a grant ends with no waiting entry and no landing refill keeps its QP at the head.
-A held grant starts a new visit of the same QP, with the quantum added if its deficit does not cover the next packet. A return is held only for a QP alone in its lane, and otherwise moves its QP to the tail as before.
+A held grant starts a new visit of the same QP, with the quantum added if its deficit does not cover the next packet. A returned QP alone in its lane is held with its offer unchanged.
+Since commit 1b83757 a returned QP is also held when a second QP was appended to its lane in the two cycles before the return, and it then stays ahead of that QP. Otherwise a return moves its QP to the tail as before.
 While another QP waits, the held visit is extended, and it ends at the first grant that finds a replacement, with the deficit kept.
 Whether a replacement is there depends on the pipeline's timing, which this model does not have, so it is a free input at every outcome of a lane with two QPs. A lane with one QP never has one.
+For the same reason the model does not know whether an append came within two cycles of a return. After a QP is appended to a lane of one QP, the lane's next outcome, if it is a return, holds the returned QP ahead of the new one or requeues it behind, as a free choice.
+This covers every order that the RTL allows and more. An outcome comes at least two cycles after the previous one of its lane, so an append in the window never comes before that previous outcome. One in the same cycle is reached by taking the two steps in the other order.
 
 The model checks ownership (a QP is in at most one place of one list, queued exactly when listed, and never lost with bytes left), data (bytes conserved, the deficit bound, the frozen offer covered by the deficit), credits (the receiver's buffer never overdrawn) and deadlock (every QP drains).
 It leaves out the other engines, the arbitration tables, VL15, errors and resets, which the testbench covers.
+With two QPs it has no return held ahead of two appended QPs.
 Because the replacement may stay away for any number of outcomes, the model also bounds neither the length of an extended visit nor how long the other QP waits behind it.
 
 Six rejected rules are kept as variants that must fail on the check named:
@@ -958,25 +962,33 @@ The pipeline model follows one lane engine cycle by cycle, each rule firing one 
 It has one lane of three QPs in full at a prefetch depth of 2, payload of up to 2 units per QP, a write-back buffer of 5 entries with a watermark of 2, and a refill pause after an enqueue has waited 2 cycles.
 A second configuration adds the other lanes as a source of refill reads and returns (two offers, every one returned), with two QPs in the full lane.
 
-The model follows the lane engine RTL of commit 95b8b51, which changed four rules against the sections above:
+The model follows the lane engine RTL of commit 1b83757. Commit 95b8b51 changed four rules against the sections above:
 
 * A visit that ends with no waiting entry and no landing refill keeps its QP at the head, and while other QPs wait the visit is extended until the first grant that finds a replacement. The model has no DRR, so whether a grant keeps the head is a free input, which an extended visit with a replacement overrides.
 * A pick that cannot pop, because refills are paused or an enqueue of its QP is in E1 or E2, stays in R0 and is tried again in the next cycle, and no new pick is made meanwhile. An enqueue waits for the pick of its QP only while refills may pop.
 * A refill whose QP has a copy in the write-back buffer takes that copy and reads no bank. The copy becomes a hole, which keeps its place and its count until the drain passes it in a cycle of its own.
 * Above the watermark a refill still issues when the drain holds a valid entry and writes it in the same cycle. With one bank this is a refill that takes its copy from the buffer. Enqueues still stop at the watermark.
 
-In the second configuration a pick of the other lanes may find its QP in the write-back buffer, as the oldest or the newest of their write-backs there, and then takes it like a refill of the full lane.
-Both the buffer depth and the enqueue wait bound of 7 cycles are still the least that hold: with the other lanes, 4 entries overflow (8,520 states) and a bound of 6 fails (64,250 states), in runs of 23:06 on commit 72ca1b9 with those constants changed, which were not repeated with the return rule of commit b585c4f.
+Commit 1b83757 also holds a returned head when its lane was alone (nothing listed and no refill in flight) in one of the two cycles before the return, if no waiting entry and no landing refill is there.
+The model keeps the alone condition of those two cycles in two registers, shifted in every cycle as in the RTL, and a held return that finds the lane no longer alone marks the visit extended.
+While the lane is alone the two registers decide nothing for the next two cycles, so the model clears them in the state it stores. This keeps the state count down and changes no hold.
+A held return that finds the lane not alone must come within two cycles of an append to the lane, so that a QP appended earlier stays ahead of it, as the Wateree-VLS interface, section Scheduling, requires.
+The model checks this against two more registers, which record the appends of the last two cycles and take no part in the lane's rules.
+Covers show a return held after an append, and one held when the lane was alone only two cycles before, so both registers take part.
 
-The model checks a well-formed store list, a QP in at most one list place, no QP lost with bytes left, at most one copy of a QP in the write-back buffer, a picked lane that still requests with the same head, bytes conserved, a bounded enqueue wait, and deadlock (every QP drains).
+In the second configuration a pick of the other lanes may find its QP in the write-back buffer, as the oldest or the newest of their write-backs there, and then takes it like a refill of the full lane.
+Both the buffer depth and the enqueue wait bound of 7 cycles are still the least that hold: with the other lanes, 4 entries overflow (10,530 states) and a bound of 6 fails (68,739 states), in runs of 02:03 on commit 524b38c with those constants changed.
+
+The model checks a well-formed store list, a QP in at most one list place, no QP lost with bytes left, at most one copy of a QP in the write-back buffer, a picked lane that still requests with the same head, bytes conserved, a bounded enqueue wait, a held return that overtakes only a recent append, and deadlock (every QP drains).
 It leaves out DRR and packet sizes, which the message model covers, the other lanes' own lists, all banks but one, the input stage of the write-back buffer, errors, and prefetch depths other than 2, with these consequences:
 
 * With one bank, a refill above the watermark never reads a bank other than the drain's, so that half of the new watermark rule is not modelled.
 * Without the input stage a write-back can drain in the cycle after it is made, one cycle earlier than in the RTL.
 * The other lanes' picks take only the oldest or the newest of their write-backs in the buffer.
 * At a prefetch depth of 2 a head now leaves only when a replacement is in the lane, so the lane is never popped in the same cycle. The case of an exit, an append and the pop of the last store entry in one cycle is therefore no longer reached.
+* The order check looks at the newest append only. A rule that let a held return overtake an older QP together with one appended in the window would pass it.
 
-Twelve rejected rules are kept as variants that must fail:
+Thirteen rejected rules are kept as variants that must fail:
 
 .. list-table::
    :header-rows: 1
@@ -1008,6 +1020,8 @@ Twelve rejected rules are kept as variants that must fail:
      - enqueue waits without bound
    * - the pick may take the lane that is popped in the same cycle
      - picked lane still requests with the same head
+   * - a returned head is held when its lane was alone in one of the three cycles before
+     - held return overtakes only a recent append
 
 The first rejected rule failed on a QP in two list places before the pick stage was modelled.
 With the pick stage, the refill that takes the first enqueue's copy comes a cycle later, so the second enqueue's copy reaches the buffer first.
@@ -1015,6 +1029,12 @@ The second rejected rule is why a return that moves its QP to the tail writes th
 The sixth and seventh are the two orders in which a refill and an enqueue of one QP can collide.
 The tenth is the bank test of the new watermark rule. A refill that reads the drain's bank stops the drain, and outcomes then fill the buffer past its depth.
 The eleventh is why the enqueue's hazard takes the pick only while refills may pop. Once an enqueue has waited long enough to pause the refills, a held pick of its own QP and the enqueue would otherwise wait for each other for ever.
+The thirteenth looks three cycles back. In its counterexample QP 1 is appended behind QP 0, alone at the head, and is picked and issued at once. QP 0's return in the third cycle after the append is then held while QP 1's refill is in R1, one cycle from landing, so QP 1 is overtaken although it could have been offered in time.
+
+Before the order check was added, no rule that holds more returns, or holds them otherwise, broke a check.
+We tried these on scratch copies of the model, in both configurations, in runs of 01:04 to 01:47 before commit 08af86e: a history of three cycles, a history that feeds itself once set, a history of the list alone with refills in flight left out, every return held that nothing can replace, a return held also while a refill lands or while the waiting entry is full, a held return that does not mark the visit extended, and a rotation inside the prefetch for a lane that was alone.
+Each passed every check. The run of the self-feeding history still ended in an error, because the cover of a return held two cycles after an append was never hit.
+A held return changes the lane's registers as a held grant does, less the charge, or as a grant that keeps its head, and the model allows those too, so these rules change only the order of QPs. Of the checks only the order check sees that, and of these rules only the three-cycle history was run against it.
 
 .. list-table::
    :header-rows: 1
@@ -1024,28 +1044,29 @@ The eleventh is why the enqueue's hazard takes the pick only while refills may p
      - states
      - time
    * - message model, the specification's rules
-     - 2,990,400
-     - 64 s
+     - 3,333,120
+     - 75 s
    * - message model, six rejected rules
-     - 339 to 3,037,440
-     - 0 to 111 s
+     - 339 to 3,380,160
+     - 0 to 112 s
    * - pipeline model, collisions (3 QPs, one lane, one bank)
-     - 1,709,589
-     - 144 s
+     - 2,037,036
+     - 171 s
    * - pipeline model, other lanes (2 QPs and the other lanes' reads and returns)
-     - 716,788
-     - 161 s
-   * - pipeline model, twelve rejected rules
-     - 217 to 475,364
-     - 0 to 71 s
+     - 768,900
+     - 178 s
+   * - pipeline model, thirteen rejected rules
+     - 217 to 489,706
+     - 0 to 76 s
 
-The figures come from the ``make model`` run of 23:10 to 23:21 on commit b585c4f, whose models hold a returned head only when it is alone, on two threads, which took 11 min 20 s in all while sign-off runs loaded the machine.
+The figures come from the ``make model`` run of 01:48 to 02:00 on commit 524b38c, on two threads, which took 12 min 15 s in all while sign-off runs loaded the machine (load average 14 to 16 on 15 cores).
 Each run stayed within its limit, the specification's rules gave no error with every cover point hit, and every rejected rule failed on the check it is kept for.
-More than half of each pipeline run with no error goes to the proof of deadlock freedom, which the checker makes on one thread after it has explored the states (78 s of 142 s and 93 s of 155 s in a run of 23:05 on commit 72ca1b9, before the return rule).
-Both pipeline configurations therefore have about a factor of two on their limit.
+Against the run on commit b585c4f, before the return rule of commit 1b83757, the message model has 11% more states, and the pipeline model 19% more in the collisions configuration and 7% more with the other lanes.
+More than half of each pipeline run with no error goes to the proof of deadlock freedom, which the checker makes on one thread after it has explored the states (about 94 s of 171 s and 110 s of 178 s in this run, from the last progress line of the exploration).
+At 171 s and 178 s on a loaded machine, both pipeline configurations used under 60% of their limit.
 
 Neither model found a fault in these rules. The counterexamples of the message model's rejected rules and of the pipeline model's first nine are covered by the testbench runs ``races`` (second doorbells to a QP at every offset around its offer and outcome), ``starvation`` (a lone QP returned for three rounds, every QP of an engine in one bank), ``credits`` (64 blocks free against a 65-block packet) and ``one_lane``.
-The counterexamples of rejected rules 10 to 12, and the first rule's new one (two doorbells for an idle QP in consecutive cycles), have not been matched to a testbench case.
+The counterexamples of rejected rules 10 to 13, and the first rule's new one (two doorbells for an idle QP in consecutive cycles), have not been matched to a testbench case.
 
 RTL freeze
 ----------
