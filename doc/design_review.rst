@@ -212,3 +212,111 @@ Each finding was then checked against the RTL, and the rows below give what that
 
 The review also raised points outside the change, on which the changed sections are silent: the deficit rule when one quantum does not cover a packet (stated in the Wateree-VLS interface, section Scheduling), a queued QP whose VL changes, the ports after a fatal pointer error, and the reset state.
 They were not checked again here.
+
+Review of the return order change
+---------------------------------
+
+The lane engine was changed again so that a QP alone in its lane, returned in the two cycles after another QP of the lane was appended, keeps its offer, and the appended QP follows it (commit 1b83757).
+The change was reviewed from the requirements and the changed sections of the specification and the interface alone, and each finding was then checked against the RTL.
+"Loop run" stands for ``make check-loops`` at 01:28 on commit 151b792, whose ``credits`` run holds a directed case of a return that meets an append on every lane of every engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 30 22 10
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - A return that is not held meets the pop of the last listed QP, and the return's link would go into the popped QP's pointer entry
+     - lost QP, if it happened
+     - none needed: the pop of the tail empties the list in R0, so the moving QP starts a new list; the specification's section Lanes now says so
+     - pipeline model (store list well formed, run of 01:48), loop run
+     - pass
+   * - An append and a move to the tail in one cycle would both link behind the old tail
+     - lost QP, if it happened
+     - none needed: the two are chained, append first; stated in section Lanes
+     - pipeline model, ``races``
+     - pass
+   * - Whether a held return writes its context back and links it is not stated
+     - doubled QP or buffer overflow, depending on the reading
+     - a held QP writes nothing and is not linked, since only an exit writes; stated in section Lanes
+     - lane RTL, write-back buffer assertions
+     - closed
+   * - A refill dropped for an uncorrectable context could stay counted in flight and keep the lane from being alone
+     - lane stops
+     - none needed: a dropped landing leaves the count (row of the loop change above)
+     - ``errors``
+     - pass
+   * - "With its offer unchanged" could be read as a slot whose tag does not flip, which the arbiter would mask for ever
+     - deadlock, if built from that text
+     - the specification now says the same offer under an inverted tag
+     - lane assertion on the tag, loop run
+     - closed
+   * - The requirements requeue a returned QP at its lane's tail in the engine, and the appended QP is already listed when the return is registered
+     - reading of a requirement
+     - kept: the return is taken as effective when the arbiter decided it, for an append and a return that meet within two cycles only; the specification states this reading, and the requirements' grant loop is not affected
+     - directed case in ``credits``
+     - open to the customer's reading
+   * - The loop from a return still misses 6 cycles when the refill round-robin is busy or paused
+     - the specification's bound
+     - none in this change; the bound stays, and the traffic that misses it is named in section Loops and throughput
+     - loop run (``one_lane``, ``starvation``)
+     - open
+   * - The old rule gave 8 cycles for an append in the cycle before a return, and the text said 7
+     - documentation
+     - the specification now says that the monitors stop at 7 and the old rule would have taken 8
+     - none
+     - closed
+   * - The interface's window counted cycles from the enqueue bus, but the bus-to-E0 latency was not given
+     - documentation
+     - section Enqueue now gives E0 at ``T + 1`` and the append at ``T + 3`` at the earliest, matching the trace of ``errors`` (enqueue at 5014, append at 5017)
+     - loop run
+     - closed
+   * - An earlier enqueue delayed by the engine's wait cannot be placed from the ports
+     - documentation
+     - the interface now fixes the order for an enqueue in ``P - 4`` or later and for an earlier one that did not wait, and leaves it free only for an earlier one that waited
+     - none at the ports
+     - closed
+   * - The interface's condition used "no refill in flight", which the ports do not show
+     - documentation
+     - restated in port terms (every other QP of the lane granted in full or dropped)
+     - none
+     - closed
+   * - A doorbell to the held QP changes its MTU, and the repeated offer keeps the old length
+     - documentation
+     - the interface now says that the repeated offer keeps its length and blocks
+     - none
+     - closed
+   * - The length of an extension is bounded only by the refill delay, which is not bounded under pauses
+     - fairness, documentation
+     - none in this change
+     - none
+     - open
+   * - At the top, the order is free over a wider window than the design uses
+     - documentation
+     - none; the top's doorbell-to-enqueue latency is not stated in cycles
+     - none
+     - open
+   * - The hold term gains two bits of history per lane on the outcome-to-slot path
+     - timing
+     - none needed: both bits are registers, and the lane engine routed with 57.2 ps of setup slack at SS and 12.0 ps of hold at FF at commit 1b83757 (build of 01:01, no router violations)
+     - partition build of 01:01, whole sign-off runs
+     - pass
+   * - At ``PREFETCH_DEPTH`` = 1 a held head fills the lane, which never asks for a refill, so an extension never ends
+     - starvation, at depth 1 only
+     - none in the RTL; the specification says the engine is built and verified at a depth of 2 only
+     - none
+     - open
+   * - The pipeline model does not hold the new rule, which reads lane state two cycles old and decides links and write-backs
+     - verification gap
+     - both models now hold the rule, the pipeline model with a check that a held return overtakes only an append of its two cycles and a rejected three-cycle history that fails on it
+     - ``make model`` at 01:48 on commit 524b38c (run record Protocol models)
+     - pass
+   * - The reset value of the history bits is not stated
+     - four-state simulation
+     - none needed: the RTL resets both
+     - reset runs
+     - pass
+

@@ -71,3 +71,26 @@ The first rejected rule now first fails on a second copy of a QP in the write-ba
 Neither model found a fault in the changed rules.
 They leave out the timing of a replacement (a free input of the message model, so neither the length of an extended visit nor the wait behind it is bounded there), the bank test of the watermark rule against another bank, the write-back buffer's input stage and prefetch depths other than 2.
 The counterexamples of the three new rejected rules have no testbench case yet.
+
+After the return order change
+-----------------------------
+
+Both models were brought to the return rule of commit 1b83757: a returned head with nothing to replace it is also held when its lane was alone in either of the two cycles before, which the pipeline model keeps in two registers as the lane does.
+The pipeline model gained a check that a held return which finds its lane no longer alone comes within two cycles of an append, and rejected rule 13, a history of three cycles, which fails on that check.
+The message model lets a return hold its QP ahead of a QP appended since the lane's last outcome, as a free choice, which allows every order the RTL allows and more.
+
+``make model`` at 01:48 to 02:00 on commit 524b38c, at a load of 14 to 16, passed all 22 of its runs in 12 min 15 s:
+
+.. code-block:: text
+
+   PASS messages_v0: 3333120 states, 13586720 rules fired in 75 s
+   PASS messages_v6: fails as expected, liveness property "every QP drains" violated:, 3380160 states, 13674080 rules fired in 112 s
+   PASS pipeline_v0: 2037036 states, 10694514 rules fired in 171 s
+   PASS pipeline_others_v0: 768900 states, 9430890 rules fired in 178 s
+   PASS pipeline_v13: fails as expected, Assertion failed: ...: held return overtakes only a recent append, 28950 states, 74144 rules fired in 1 s
+
+The write-back depth of 5 and the enqueue wait bound of 7 are still the least that hold: at 02:03 the other-lanes configuration failed with a depth of 4 (write-back buffer overflow, 10,530 states) and a bound of 6 (enqueue waits without bound, 68,739 states).
+Neither model found a fault in the new rule.
+While a lane is alone the pipeline model clears the history in its stored state, since it then decides no hold; that was reasoned, not proved by the tool, and it keeps the other-lanes run at 178 s against 224 s without it.
+The order check looks at the newest append only, and the message model with two QPs cannot show a return held ahead of two appended QPs.
+The counterexamples of rejected rules 10 to 13 have no testbench case.
