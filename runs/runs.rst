@@ -339,3 +339,13 @@ command's figures.
      - n/a
      - 0 DRC at every level
      - n/a
+   * - whole runs after the return order change, make signoff on a clean clone (record Whole sign-off after the return order change)
+     - all levels
+     - 86f69bd
+     - SIGNOFF PASS at every level, make checks passed
+     - +67.1 / +65.6 / +24.1
+     - 0
+     - +11.8 / +10.0 / +16.8
+     - n/a
+     - 0 DRC at every level
+     - n/a

@@ -5,18 +5,18 @@ lane_engine,bench_desc_per_cycle_one_lane,0.8001
 lane_engine,bench_desc_per_cycle_split_lanes,0.8001
 lane_engine,bench_workload_window_end_ns,26695
 lane_engine,bench_workload_window_start_ns,23082
-lane_engine,cell_area_um2,4661.62
+lane_engine,cell_area_um2,4686.87
 lane_engine,core_area_um2,13856.8
 lane_engine,die_area_um2,13856.8
 lane_engine,excepted_endpoints,0
 lane_engine,exceptions,1
-lane_engine,hold_slack_ns,0.010075
+lane_engine,hold_slack_ns,0.011824
 lane_engine,period_ns,1.176
-lane_engine,power_mw,36.9744
-lane_engine,setup_slack_ns,0.058153
-lane_engine,synth_cells,28970
-lane_engine,timed_endpoints,19530
-lane_engine,wire_length_um,333076
+lane_engine,power_mw,37.1148
+lane_engine,setup_slack_ns,0.067124
+lane_engine,synth_cells,29055
+lane_engine,timed_endpoints,19594
+lane_engine,wire_length_um,349676
 vl_arbiter,bench_cycles,27516
 vl_arbiter,bench_desc_per_cycle_multi_lane,1
 vl_arbiter,bench_desc_per_cycle_one_lane,0.8001
@@ -41,16 +41,16 @@ wateree,bench_desc_per_cycle_one_lane,0.8001
 wateree,bench_desc_per_cycle_split_lanes,0.8001
 wateree,bench_workload_window_end_ns,26695
 wateree,bench_workload_window_start_ns,23082
-wateree,cell_area_um2,2265.95
+wateree,cell_area_um2,2210.82
 wateree,core_area_um2,81941.9
 wateree,die_area_um2,83742.9
 wateree,excepted_endpoints,344
 wateree,exceptions,10
-wateree,hold_slack_ns,0.016863
+wateree,hold_slack_ns,0.016821
 wateree,max_delays_ns,6.176
 wateree,period_ns,1.176
-wateree,power_mw,176.416
-wateree,setup_slack_ns,0.052465
+wateree,power_mw,176.815
+wateree,setup_slack_ns,0.02405
 wateree,synth_cells,9946
 wateree,timed_endpoints,14977
-wateree,wire_length_um,206543
+wateree,wire_length_um,200327
