@@ -202,6 +202,18 @@ The budget sessions found the reference registers ``g_lane[5].u_lane.head_mtu[0]
 pin at SS) and ``u_low.entry_weight[45][3]`` (arbiter, 198.0 ps), and the constraints agree with both sign-off
 configurations.
 
+After the return order change
+-----------------------------
+
+``make THREADS=2 handoff`` in the clone of commit 86f69bd, after its ``make signoff`` (record Whole sign-off after the return order change), gathered the folder again in 102 s and exited 0, with its GDS checks passing:
+
+.. code-block:: text
+
+   PASS gds vl_arbiter: 1 references in wateree to the one cell vl_arbiter
+   handoff: 66 files in build/handoff, commit 86f69bd2b43d2ce59c6424e3e67b6d2ef6cc8bf8 with uncommitted changes
+
+The uncommitted changes were the record and pictures that the sign-off run and ``make pictures`` had just written.
+
 Not checked
 -----------
 

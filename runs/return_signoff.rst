@@ -101,5 +101,5 @@ What was not run
 ----------------
 
 * ``make check-loops`` is not part of ``make checks``; its run on the same RTL fails in one_lane and starvation (record Loop monitors).
-* ``make check-ecc`` and ``make handoff`` were not run on this commit.
+* ``make check-ecc`` was not run on this commit. ``make handoff`` ran in the same clone afterwards (record Hand-off folder).
 * No release run (``--release``) was made.
