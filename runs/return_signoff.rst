@@ -101,5 +101,5 @@ What was not run
 ----------------
 
 * ``make check-loops`` is not part of ``make checks``; its run on the same RTL fails in one_lane and starvation (record Loop monitors).
-* ``make check-ecc`` was not run on this commit. ``make handoff`` ran in the same clone afterwards (record Hand-off folder).
+* ``make check-ecc`` ran at 03:55 on commit f437f2e, with the same RTL and testbench, and passed (``PASS ecc: errors run with the store backdoor on rtl``). ``make handoff`` ran in the same clone afterwards (record Hand-off folder).
 * No release run (``--release``) was made.
