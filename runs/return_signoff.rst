@@ -102,4 +102,19 @@ What was not run
 
 * ``make check-loops`` is not part of ``make checks``; its run on the same RTL fails in one_lane and starvation (record Loop monitors).
 * ``make check-ecc`` ran at 03:55 on commit f437f2e, with the same RTL and testbench, and passed (``PASS ecc: errors run with the store backdoor on rtl``). ``make handoff`` ran in the same clone afterwards (record Hand-off folder).
-* No release run (``--release``) was made.
+
+Release run
+-----------
+
+We cloned commit 002eeea, which adds only documents and this record's figures to 86f69bd, into another empty folder beside the locked limits and ran ``make signoff SIGNOFF_FLAGS=--release`` once, from 03:55:17.
+It exited 0 after 3,308 s, at 04:50:25, and its record check compared every figure with the committed runs/signoff.csv:
+
+.. code-block:: text
+
+   lane_engine: SIGNOFF PASS lane_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (723 s)
+   vl_arbiter: SIGNOFF PASS vl_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (616 s)
+   wateree: SIGNOFF PASS wateree: 30 passed; not applicable: frozen, antenna, rebuilt, faults (890 s)
+   checks: passed (873 s)
+
+The record check passed 20 of 20 items at each partition and 21 of 21 at the top.
+

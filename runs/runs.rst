@@ -349,3 +349,14 @@ command's figures.
      - n/a
      - 0 DRC at every level
      - n/a
+   * - release run after the return order change, make signoff with --release on a clean clone (record Whole sign-off after the return order change)
+     - all levels
+     - 002eeea
+     - SIGNOFF PASS at every level with the record compared, make checks passed
+     - +67.1 / +65.6 / +24.1
+     - 0
+     - +11.8 / +10.0 / +16.8
+     - n/a
+     - 0 DRC at every level
+     - n/a
+

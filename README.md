@@ -30,7 +30,7 @@ The figures come from `make signoff` on a clean clone of commit 86f69bd, which h
 
 ## Status
 
-Every level has SIGNOFF PASS on commit 86f69bd, lock check and goals included, with nothing pending, and the project's own checks in `make checks` pass. The top's setup slack (+24.1 ps) and flat setup slack (+6.0 ps, a west doorbell input) are the smallest margins; both fell when the top was laid out again on the new engine views (`runs/return_signoff.rst`). CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 671 s on 15 cores at commit f437f2e (03:41 to 03:54), and `make check-ecc` passed at 03:55 on the same commit.
+Every level has SIGNOFF PASS on commit 86f69bd, lock check and goals included, with nothing pending, and the project's own checks in `make checks` pass. The top's setup slack (+24.1 ps) and flat setup slack (+6.0 ps, a west doorbell input) are the smallest margins; both fell when the top was laid out again on the new engine views (`runs/return_signoff.rst`). CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 671 s on 15 cores at commit f437f2e (03:41 to 03:54), and `make check-ecc` passed at 03:55 on the same commit. A release run (`make signoff SIGNOFF_FLAGS=--release`) on a clean clone of commit 002eeea passed at every level with its record check against the committed record (03:55 to 04:50, 3,308 s).
 
 Still open or unchecked:
 - The loops of the specification's section Loops and throughput, measured by `make check-loops` (01:00, commit 1b83757), which fails in `one_lane` and `starvation` only. Both miss where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle, which asks for more than its one refill a cycle. Scratch probes showed that a second bank access alone does not hold the bounds, and that a prefetch depth of 3 holds them after grants only for lanes of three QPs, at about 6,000 more cells than the outline takes. The requirements name the grant loop only; the specification also counts returns. `runs/loops.rst`, `runs/loops_cause.rst`.
@@ -38,7 +38,7 @@ Still open or unchecked:
 - Surviving mutants in the sign-off draws: lane engine 27 and 29 of the draw of all and 95, 103 and 108 of the control draw, top 0, 7, 13 and 21 of the draw of all and 93 of the control draw, so the top's draw of all is exactly at its bar of 26 of 30. Lane engine 27 and 108 change only the order that the top's ports leave free, and `make check-loops` catches them on scratch copies. The white-box `make check-ecc` kills the decoder and sweep mutants on copies of the RTL, which the sign-off command does not count. The arbiter's mutant 22 is proved to reach no port (`make prove-engine-reset`).
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
 - The top's drc report holds 165,967 markers in rules that the kit's own cells and grids also break, which the sign-off command does not judge (`runs/wateree_drc_classes.rst`).
-- No release run was made after the return order change, and the GDS files are not byte for byte reproducible, because the writer stamps the time.
+- The GDS files are not byte for byte reproducible, because the writer stamps the time.
 
 The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops only, in two steps, each with a plan review entered in the review table, and the outlines are unchanged.
 
