@@ -97,8 +97,8 @@ The sign-off bench sees no loop timing, because it may not reach the partition p
 
 In the same clone, ``make pictures`` redrew the lane engine's and the top's pictures from the new databases.
 
-What was not run
-----------------
+Other checks
+------------
 
 * ``make check-loops`` is not part of ``make checks``; its run on the same RTL fails in one_lane and starvation (record Loop monitors).
 * ``make check-ecc`` ran at 03:55 on commit f437f2e, with the same RTL and testbench, and passed (``PASS ecc: errors run with the store backdoor on rtl``). ``make handoff`` ran in the same clone afterwards (record Hand-off folder).
