@@ -1,7 +1,8 @@
 # PROJECT CHECKS
-# Checks that the sign-off command leaves to the project: scan flush, four-state
-# reset, flat timing, SLVT share and the clock figures at port registers. Each
-# runs on the newest database of each level and has a negative case that must fail.
+# Checks that the sign-off command leaves to the project: the loops and the store
+# error sweep on the RTL, scan flush, four-state reset, flat timing, SLVT share and
+# the clock figures at port registers. The layout checks run on the newest database
+# of each level. Every check has a negative case that must fail.
 CHECKS = build/checks
 PYTHON ?= python3
 
@@ -16,8 +17,8 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
-checks: check-slvt check-scan check-xprop report-skew flat-timing prove-engine-reset
-checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative check-loops-negative
+checks: check-loops check-ecc prove-engine-reset check-slvt check-scan check-xprop report-skew flat-timing
+checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative check-loops-negative check-ecc-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -156,7 +157,7 @@ prove-engine-reset-negative:
 # LOOP MONITORS
 # Every run of the top's bench with LOOP_MONITORS defined, which adds the white-box
 # monitors at the partition pins. The bounds are those of the specification's loop
-# table. Not part of checks, because both loops are missed on the frozen RTL.
+# table. It fails while both loops are missed on the frozen RTL (signoff/pending, row loops).
 LOOP_CHECK = $(PYTHON) scripts/loop_check.py --design design.json --dequeue-bound 5 --grant-bound 6 \
 	--macros $(wildcard tb/macros/*.v)
 
@@ -169,13 +170,22 @@ check-loops-negative:
 	$(call expect_failure,loops,LOOPSIM_TIMEOUT=1 $(LOOP_CHECK) --work $(CHECKS)/loops/negative --runs workload,^FAIL loops test=workload.seed=1: unread. stopped at the time limit)
 
 # STORE ERROR SWEEP
-# White-box, so not part of checks: the errors run (seed 7) with the backdoor bound into the store
-# macro models, which flips and reads stored words. ECC_RTL_DIR points it at another copy of the RTL.
+# The errors run (seed 7) with a backdoor bound into the store macro models, which flips and reads
+# stored words, outside the sign-off bench because it reaches inside the design. ECC_RTL_DIR points it
+# at another copy of the RTL.
 ECC_RTL_DIR ?= rtl
 ECC_DIR = $(CHECKS)/ecc/$(subst /,_,$(ECC_RTL_DIR))
 
-.PHONY: check-ecc
+.PHONY: check-ecc check-ecc-negative
 check-ecc:
 	@mkdir -p $(CHECKS)/ecc
 	@THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(ECC_DIR) $(ECC_RTL_DIR) > $(ECC_DIR).log 2>&1; \
 		status=$$?; cat $(ECC_DIR).log; exit $$status
+
+# A copy of the RTL whose context decoder corrects nothing
+ECC_BAD_RTL = $(CHECKS)/ecc/decoder_off_rtl
+check-ecc-negative:
+	@rm -rf $(ECC_BAD_RTL) && mkdir -p $(ECC_BAD_RTL) && cp rtl/*.sv $(ECC_BAD_RTL)/
+	@sed -i 's/code\[k\] ^ (parity \&\& /code[k] ^ (1'"'"'b0 \&\& /' $(ECC_BAD_RTL)/secded_64_57_decode.sv
+	@! cmp -s rtl/secded_64_57_decode.sv $(ECC_BAD_RTL)/secded_64_57_decode.sv || { echo "FAIL ecc negative: the decoder was not changed"; exit 1; }
+	$(call expect_failure,ecc,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(CHECKS)/ecc/decoder_off $(ECC_BAD_RTL),^FAIL ecc: errors in)

@@ -1,23 +1,94 @@
 #!/usr/bin/env bash
-# Whole sign-off of every level, partitions first, then the project's own checks; exits 1 if any of them failed.
+# Whole sign-off of every level and every project check, side by side where they share no input; exits 1 if any failed.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff
-status=0
+out=build/signoff
+mkdir -p "$out"
+rm -f "$out"/*.summary
+start_all=$SECONDS
 
-for level in lane_engine vl_arbiter wateree; do
-  start=$SECONDS
+# CORES
+# Pinned, so that runs repeat: two partition runs and the top's layout share the first part, the top's run and
+# its checks the second.
+PARTITION_CORES=${PARTITION_CORES:-4}
+TOP_CORES=${TOP_CORES:-6}
+FLOW_THREADS=${FLOW_THREADS:-4}
+CHECK_THREADS=${CHECK_THREADS:-2}
+
+# One whole run of a level, with its own output folder
+level_run() {
+  local level=$1 cores=$2 start=$SECONDS verdict
   # shellcheck disable=SC2086
-  signoff run "signoff/$level.toml" ${SIGNOFF_FLAGS:-} 2>&1 | tee "build/signoff/$level.log"
-  verdict=$(tail -n 1 "build/signoff/$level.log")
-  echo "$level: $verdict ($((SECONDS - start)) s)"
-  case $verdict in
-    "SIGNOFF PASS"*) ;;
+  signoff run "signoff/$level.toml" ${SIGNOFF_FLAGS:-} -j "$cores" --out "$out/$level" >"$out/$level.log" 2>&1
+  verdict=$(tail -n 1 "$out/$level.log")
+  echo "$level: $verdict ($((SECONDS - start)) s)" >"$out/$level.summary"
+  { cat "$out/$level.log" "$out/$level.summary"; } | sed "s/^/[$level] /"
+}
+
+# One project check, by its make target
+check_run() {
+  local name=$1 threads=$2 start=$SECONDS
+  if make --no-print-directory THREADS="$threads" "$name" >"$out/$name.log" 2>&1; then
+    echo "$name: passed ($((SECONDS - start)) s)" >"$out/$name.summary"
+  else
+    echo "$name: failed ($((SECONDS - start)) s)" >"$out/$name.summary"
+  fi
+  { grep -E "^(PASS|FAIL|FIGURE)" "$out/$name.log"; cat "$out/$name.summary"; } | sed "s/^/[$name] /"
+}
+
+# PARTITIONS, TOP LAYOUT AND THE CHECKS OF THE RTL
+# Each run writes its figures to the record as it ends. The two partition runs end tens of seconds apart, so
+# their writes do not meet.
+level_run lane_engine "$PARTITION_CORES" &
+engine=$!
+level_run vl_arbiter "$PARTITION_CORES" &
+arbiter=$!
+(
+  for name in check-loops check-ecc prove-engine-reset; do
+    check_run "$name" "$CHECK_THREADS"
+  done
+) &
+rtl_checks=$!
+
+top_start=$SECONDS
+if make --no-print-directory THREADS="$FLOW_THREADS" wateree-views >"$out/wateree_layout.log" 2>&1; then
+  echo "wateree layout: built ($((SECONDS - top_start)) s)" | tee "$out/wateree_layout.summary"
+
+  # TOP AND THE CHECKS OF THE LAYOUT
+  level_run wateree "$TOP_CORES" &
+  top=$!
+  for name in check-slvt check-scan check-xprop report-skew flat-timing; do
+    check_run "$name" "$CHECK_THREADS"
+  done
+  wait "$top"
+else
+  echo "wateree layout: failed ($((SECONDS - top_start)) s), last lines of $out/wateree_layout.log:" |
+    tee "$out/wateree_layout.summary"
+  tail -n 20 "$out/wateree_layout.log"
+fi
+wait "$engine" "$arbiter" "$rtl_checks"
+
+# SUMMARY
+status=0
+echo "SUMMARY"
+for name in lane_engine vl_arbiter wateree_layout wateree check-loops check-ecc prove-engine-reset \
+  check-slvt check-scan check-xprop report-skew flat-timing; do
+  if [ ! -f "$out/$name.summary" ]; then
+    echo "$name: not run"
+    status=1
+    continue
+  fi
+  line=$(cat "$out/$name.summary")
+  case $line in
+    *": SIGNOFF PASS"* | *": passed"* | *": built"*) ;;
     *) status=1 ;;
   esac
+  key=${name#check-}
+  if grep -q "^$key " signoff/pending 2>/dev/null; then
+    line="$line, open in signoff/pending as $key"
+  fi
+  echo "$line"
 done
-
-start=$SECONDS
-if make checks; then echo "checks: passed ($((SECONDS - start)) s)"; else echo "checks: failed"; status=1; fi
+echo "signoff: $([ $status -eq 0 ] && echo passed || echo failed) in $((SECONDS - start_all)) s"
 exit $status

@@ -34,13 +34,13 @@ signoff-vl_arbiter: vl_arbiter-final
 signoff-wateree: wateree-final
 	signoff run signoff/wateree.toml
 
-# Every level from its sources to GDS, then every whole run and the project's own checks.
-# The partitions are made by two makes side by side, since one make with -j races on
-# their stage folders. The top is made by a further make, since its partition views are found when make reads the
-# makefiles, and from an empty build folder it would otherwise take the stand-in abstracts.
+# Every level from its sources to GDS, every whole run and every project check. The partitions are made by two
+# makes side by side, since one make with -j races on their stage folders. The top is laid out by a further make,
+# since its partition views are found when make reads the makefiles, and from an empty build folder it would
+# otherwise take the stand-in abstracts. The script runs the partitions' whole runs, the top's layout and the
+# checks of the RTL side by side, then the top's whole run beside the checks of the layout.
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) lane_engine-views & engine=$$!; $(MAKE) vl_arbiter-views; arbiter=$$?; wait $$engine && [ $$arbiter -eq 0 ]
-	$(MAKE) wateree-views
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh
 -include scripts/checks.mk
