@@ -1,4 +1,4 @@
-"""Loop monitors over every run of the design's bench, with a table of each run's maxima."""
+"""Loop monitors over every run of the design's bench, with a table of each run's loops."""
 import argparse
 import json
 import re
@@ -6,32 +6,127 @@ import subprocess
 import sys
 from pathlib import Path
 
-LOOP_LINES = {
-    "dequeue": re.compile(r"^FIGURE loop_dequeue_max_cycles (\d+)$"),
-    "grant": re.compile(r"^FIGURE loop_grant_max_cycles (\d+)$"),
-    "measured": re.compile(r"^NOTE cycle \d+ \[\w+\] loops measured: (\d+) dequeues, (\d+) grants and (\d+) returns$"),
-    "after_return": re.compile(r"^NOTE cycle \d+ \[\w+\] grant loops after returns: at most (\d+) cycles$"),
-}
+KINDS = ("dequeue", "grant", "return")
+CUTS = ("reset", "error", "end", "restart")
+FIGURE = re.compile(r"^FIGURE loop_(dequeue|grant|return)_max_cycles (\d+|none)$")
+CLOSED = re.compile(r"^LOOP (dequeue|grant|return) started (\d+) closed (\d+) "
+                    r"max (?:none|(\d+) engine (\d) lane (\d) from (\d+) to (\d+)) over (\d+)$")
+CUT = re.compile(r"^LOOP (dequeue|grant|return) cut (reset|error|end|restart) (\d+) longest (none|\d+) over (\d+)$")
+HISTOGRAM = re.compile(r"^LOOP (dequeue|grant|return) histogram((?: \d+:\d+)+) (\d+)\+:(\d+)$")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)(?: (\d+) errors)?")
-LOOP_ERROR = re.compile(r"^ERROR .* (dequeue|grant) loop of engine \d lane \d: ")
+LOOP_ERROR = re.compile(r"^ERROR .* (dequeue|grant|return) loop of engine \d lane \d: ")
 
 
 def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
+def parse_loops(lines):
+    """Loop lines of one log by kind, and the reasons they can't be used."""
+    loops = {kind: {"figure": None, "closed": None, "cut": {}, "histogram": None} for kind in KINDS}
+    problems = []
+
+    def put(kind, key, value, line):
+        if loops[kind][key] is not None:
+            problems.append(f"line twice: {line}")
+        loops[kind][key] = value
+
+    for line in lines:
+        match = FIGURE.match(line)
+        if match:
+            put(match.group(1), "figure", None if match.group(2) == "none" else int(match.group(2)), line)
+            continue
+        if not line.startswith("LOOP "):
+            continue
+        match = CLOSED.match(line)
+        if match:
+            groups = match.groups()
+            most = None if groups[3] is None else {"cycles": int(groups[3]), "engine": int(groups[4]),
+                                                   "lane": int(groups[5]), "from": int(groups[6]),
+                                                   "to": int(groups[7])}
+            put(groups[0], "closed", {"started": int(groups[1]), "closed": int(groups[2]), "max": most,
+                                      "over": int(groups[8])}, line)
+            continue
+        match = CUT.match(line)
+        if match:
+            kind, cause = match.group(1), match.group(2)
+            if cause in loops[kind]["cut"]:
+                problems.append(f"line twice: {line}")
+            loops[kind]["cut"][cause] = {"count": int(match.group(3)),
+                                         "longest": None if match.group(4) == "none" else int(match.group(4)),
+                                         "over": int(match.group(5))}
+            continue
+        match = HISTOGRAM.match(line)
+        if match:
+            buckets = {}
+            for pair in match.group(2).split():
+                cycles, count = pair.split(":")
+                buckets[int(cycles)] = int(count)
+            put(match.group(1), "histogram", {"buckets": buckets, "top": int(match.group(3)),
+                                              "top_count": int(match.group(4))}, line)
+            continue
+        problems.append(f"unparsed line: {line}")
+
+    for kind in KINDS:
+        entry = loops[kind]
+        if entry["closed"] is None or entry["histogram"] is None:
+            problems.append(f"no {kind} loop lines")
+            continue
+        missing = [cause for cause in CUTS if cause not in entry["cut"]]
+        if missing:
+            problems.append(f"no {kind} cut lines ({', '.join(missing)})")
+    return loops, problems
+
+
+def check_loops(loops, bounds):
+    """Reasons that the loop lines of one log disagree with each other."""
+    problems = []
+    for kind in KINDS:
+        entry = loops[kind]
+        closed = entry["closed"]
+        histogram = entry["histogram"]
+        bound = bounds[kind]
+        counts = dict(histogram["buckets"])
+        counts[histogram["top"]] = histogram["top_count"]
+        cut_count = sum(cut["count"] for cut in entry["cut"].values())
+        if sum(counts.values()) != closed["closed"]:
+            problems.append(f"{kind} histogram holds {sum(counts.values())} loops, not {closed['closed']}")
+        if closed["started"] != closed["closed"] + cut_count:
+            problems.append(f"{kind} loops started {closed['started']}, closed and cut {closed['closed'] + cut_count}")
+        over = sum(count for cycles, count in counts.items() if cycles > bound)
+        if over != closed["over"]:
+            problems.append(f"{kind} loops over {bound} are {over} in the histogram, {closed['over']} in the count")
+        most = closed["max"]
+        figure = entry["figure"]
+        if most is None:
+            if closed["closed"] != 0:
+                problems.append(f"{kind} maximum missing for {closed['closed']} loops")
+        else:
+            top = max(cycles for cycles, count in counts.items() if count) if closed["closed"] else None
+            expected = most["cycles"] if most["cycles"] < histogram["top"] else histogram["top"]
+            if top != expected:
+                problems.append(f"{kind} maximum {most['cycles']} against the histogram's {top}")
+            if most["to"] - most["from"] + bounds["arbiter"] != most["cycles"]:
+                problems.append(f"{kind} maximum {most['cycles']} against its cycles {most['from']} to {most['to']}")
+        if figure != (None if most is None else most["cycles"]):
+            problems.append(f"{kind} figure {figure} against the maximum {None if most is None else most['cycles']}")
+        for cause, cut in entry["cut"].items():
+            if (cut["count"] == 0) != (cut["longest"] is None) or cut["over"] > cut["count"] or \
+                    (cut["over"] > 0 and cut["longest"] <= bound) or \
+                    (cut["longest"] is not None and cut["longest"] > bound and cut["over"] == 0):
+                problems.append(f"{kind} loops cut by {cause}: {cut['count']}, longest {cut['longest']}, "
+                                f"over {cut['over']}")
+    return problems
+
+
 def read_log(path, bounds):
-    """Maxima, counts and verdict of one run, or the reason it can't be judged."""
-    found = {}
+    """Loops and verdict of one run, or the reason it can't be judged."""
+    lines = path.read_text(errors="replace").splitlines()
     bench = None
     errors = 0
     loop_errors = 0
     other_errors = []
-    for line in path.read_text(errors="replace").splitlines():
-        for key, pattern in LOOP_LINES.items():
-            match = pattern.match(line)
-            if match:
-                found[key] = [int(group) for group in match.groups()]
+    for line in lines:
         match = VERDICT.match(line)
         if match:
             bench = match.group(1)
@@ -41,20 +136,28 @@ def read_log(path, bounds):
                 loop_errors += 1
             elif line != "ERROR further errors not printed":
                 other_errors.append(line)
-    row = {"dequeue": found.get("dequeue", [None])[0], "grant": found.get("grant", [None])[0],
-           "after_return": found.get("after_return", [None])[0],
-           "measured": found.get("measured"), "bench": bench, "errors": errors, "loop_errors": loop_errors,
+    loops, problems = parse_loops(lines)
+    if not problems:
+        problems = check_loops(loops, bounds)
+    row = {"loops": loops, "bench": bench, "errors": errors, "loop_errors": loop_errors,
            "other_errors": len(other_errors)}
-    missing = [key for key in LOOP_LINES if key not in found]
-    if missing:
+    if problems:
+        row["loops"] = None
         row["verdict"] = "unread"
-        row["reason"] = "no loop lines (" + ", ".join(missing) + ")"
-    elif bench is None:
+        row["reason"] = "; ".join(problems[:3])
+        return row
+    over = sum(loops[kind]["closed"]["over"] + sum(cut["over"] for cut in loops[kind]["cut"].values())
+               for kind in KINDS)
+    row["over"] = over
+    if bench is None:
         row["verdict"] = "unread"
         row["reason"] = "no BENCH line"
-    elif row["dequeue"] > bounds["dequeue"] or row["grant"] > bounds["grant"]:
+    elif over > errors:
+        row["verdict"] = "unread"
+        row["reason"] = f"{over} loops over their bound but {errors} errors in the BENCH line"
+    elif over:
         row["verdict"] = "miss"
-        row["reason"] = "loop over its bound"
+        row["reason"] = f"loops over their bound: {over}"
     elif other_errors or bench != "PASS":
         row["verdict"] = "fail"
         row["reason"] = other_errors[0] if other_errors else "BENCH FAIL without an error line"
@@ -64,17 +167,90 @@ def read_log(path, bounds):
     return row
 
 
+def where(most):
+    return f"e{most['engine']}.l{most['lane']} {most['from']}-{most['to']}"
+
+
+def table(rows, columns):
+    """Rows of cells under their headings, each column as wide as its widest cell."""
+    widths = [max([len(heading)] + [len(row[i]) for row in rows]) for i, heading in enumerate(columns)]
+    lines = ["  ".join(heading.ljust(width) for heading, width in zip(columns, widths)).rstrip()]
+    for row in rows:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    return lines
+
+
+def report(rows, bounds):
+    lines = [f"bounds: dequeue loop {bounds['dequeue']} cycles, grant loop {bounds['grant']} cycles from a grant "
+             f"and from a return",
+             "max: longest loop closed by its next offer, at engine.lane, from the cycle of the outcome that started "
+             "it to the cycle its next offer was seen",
+             "over: closed and cut loops over the bound; cut: loops that lost their next offer to a reset, an engine "
+             "error, the end of the run or a new outcome; longest cut: the most cycles a cut loop is known to take",
+             "errors: the run's own count; loop and other lines: its printed ERROR lines (at most 40)", ""]
+    main = []
+    histograms = []
+    cuts = []
+    for row in rows:
+        loops = row["loops"]
+        if loops is None:
+            main.append([row["name"]] + ["-"] * 9 + [str(row["errors"]), str(row["loop_errors"]),
+                         str(row["other_errors"]), f"{row['verdict']} ({row['reason']})"])
+            histograms.append([row["name"], "-"])
+            continue
+        cells = [row["name"]]
+        for kind in KINDS:
+            most = loops[kind]["closed"]["max"]
+            cells += ["none", ""] if most is None else [str(most["cycles"]), where(most)]
+        cells.append("/".join(str(loops[kind]["closed"]["over"] + sum(cut["over"] for cut in loops[kind]["cut"].values()))
+                              for kind in KINDS))
+        cut_counts = [sum(cut["count"] for cut in loops[kind]["cut"].values()) for kind in KINDS]
+        longest = [cut["longest"] for kind in KINDS for cut in loops[kind]["cut"].values() if cut["longest"] is not None]
+        cells.append("/".join(str(count) for count in cut_counts))
+        cells.append(str(max(longest)) if longest else "-")
+        cells += [str(row["errors"]), str(row["loop_errors"]), str(row["other_errors"]),
+                  row["verdict"] + (f" ({row['reason']})" if row["reason"] else "")]
+        main.append(cells)
+
+        spread = []
+        for kind in KINDS:
+            histogram = loops[kind]["histogram"]
+            buckets = [f"{cycles}:{count}" for cycles, count in sorted(histogram["buckets"].items()) if count]
+            if histogram["top_count"]:
+                buckets.append(f"{histogram['top']}+:{histogram['top_count']}")
+            spread.append(f"{kind} " + (" ".join(buckets) if buckets else "none"))
+        histograms.append([row["name"], " | ".join(spread)])
+
+        for kind in KINDS:
+            for cause in CUTS:
+                cut = loops[kind]["cut"][cause]
+                if cut["count"]:
+                    cuts.append([row["name"], kind, cause, str(cut["count"]), str(cut["longest"]), str(cut["over"])])
+
+    lines += table(main, ["run", "dequeue max", "where", "grant max", "where", "return max", "where",
+                          "over d/g/r", "cut d/g/r", "longest cut", "errors", "loop lines", "other lines",
+                          "verdict"])
+    lines += ["", "closed loops by cycles, empty buckets left out"]
+    lines += table(histograms, ["run", "histogram"])
+    lines += ["", "cut loops"]
+    lines += table(cuts, ["run", "kind", "cut by", "loops", "longest", "over"]) if cuts else ["none"]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", default="tools/loopsim.sh")
     parser.add_argument("--macros", nargs="*", default=[])
+    parser.add_argument("--rtl", default="rtl", help="another copy of the RTL folder")
     parser.add_argument("--dequeue-bound", type=int, required=True)
     parser.add_argument("--grant-bound", type=int, required=True)
     parser.add_argument("--runs", nargs="*", help="only the runs of these tests")
     args = parser.parse_args()
-    bounds = {"dequeue": args.dequeue_bound, "grant": args.grant_bound}
+
+    # The grant loop from a return has the grant loop's bound. Loops count 3 arbiter cycles past the next offer.
+    bounds = {"dequeue": args.dequeue_bound, "grant": args.grant_bound, "return": args.grant_bound, "arbiter": 3}
 
     design = json.loads(Path(args.design).read_text())
     bench = design["bench"]
@@ -82,7 +258,8 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     files = work / "files.f"
-    files.write_text("\n".join(design["files"] + args.macros + bench["files"]) + "\n")
+    sources = [str(Path(args.rtl) / Path(name).relative_to("rtl")) for name in design["files"]]
+    files.write_text("\n".join(sources + args.macros + bench["files"]) + "\n")
 
     # RUNS
     rows = []
@@ -99,8 +276,8 @@ def main():
         if log.exists():
             row = read_log(log, bounds)
         else:
-            row = {"dequeue": None, "grant": None, "measured": None, "bench": None, "errors": 0, "loop_errors": 0,
-                   "other_errors": 0, "verdict": "unread", "reason": "no log"}
+            row = {"loops": None, "bench": None, "errors": 0, "loop_errors": 0, "other_errors": 0,
+                   "verdict": "unread", "reason": "no log"}
         if status == 124:
             row["verdict"] = "unread"
             row["reason"] = "stopped at the time limit; " + row["reason"]
@@ -115,34 +292,22 @@ def main():
         return 1
 
     # TABLE
-    def cell(value):
-        return "-" if value is None else str(value)
-
-    width = max(len(row["name"]) for row in rows)
-    lines = [f"bounds: dequeue loop {bounds['dequeue']} cycles, grant loop {bounds['grant']} cycles",
-             "errors: the run's own count; loop and other lines: its printed ERROR lines (at most 40)",
-             f"{'run':<{width}} {'dequeue max':>11} {'grant max':>9} {'after returns':>13} {'dequeues':>9} {'grants':>9} {'returns':>8} "
-             f"{'errors':>6} {'loop lines':>10} {'other lines':>11}  verdict"]
-    for row in rows:
-        measured = row["measured"] or [None, None, None]
-        lines.append(f"{row['name']:<{width}} {cell(row['dequeue']):>11} {cell(row['grant']):>9} "
-                     f"{cell(row['after_return']):>13} {cell(measured[0]):>9} "
-                     f"{cell(measured[1]):>9} {cell(measured[2]):>8} {row['errors']:>6} {row['loop_errors']:>10} "
-                     f"{row['other_errors']:>11}  {row['verdict']}" + (f" ({row['reason']})" if row["reason"] else ""))
+    lines = report(rows, bounds)
     (work / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
     # VERDICT
     workload = next((row for row in rows if row["test"] == "workload"), None)
-    if workload is not None and workload["dequeue"] is not None and workload["grant"] is not None:
-        print(f"FIGURE loop_dequeue_max_cycles {workload['dequeue']}")
-        print(f"FIGURE loop_grant_max_cycles {workload['grant']}")
+    if workload is not None and workload["loops"] is not None:
+        for kind in KINDS:
+            figure = workload["loops"][kind]["figure"]
+            print(f"FIGURE loop_{kind}_max_cycles {'none' if figure is None else figure}")
     failed = [row for row in rows if row["verdict"] != "pass"]
     for row in failed:
         print(f"FAIL loops {row['name']}: {row['verdict']}, {row['reason']}")
     if failed:
         return 1
-    print(f"PASS loops: {len(rows)} runs within both bounds")
+    print(f"PASS loops: {len(rows)} runs within their bounds")
     return 0
 
 

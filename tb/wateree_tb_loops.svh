@@ -96,29 +96,36 @@
   bit          lp_off      [4] = '{default: 1'b0};   // an engine that dropped work it had taken is not judged
 
   // LOOP STATE
+  // Kinds: the dequeue loop, the grant loop from a grant and the grant loop from a return. A loop that loses its
+  // next offer to a reset, an engine error, the end of the run or a new outcome on its lane is cut, not dropped.
+  localparam int LOOP_HIST = 31;               // the last bucket holds this many cycles or more
+  string       loop_name [3] = '{"dequeue", "grant", "return"};
+  string       cut_name  [4] = '{"reset", "error", "end", "restart"};
+  string       cut_cause [4] = '{"a reset", "an engine error", "the end of the run", "a new outcome on the lane"};
+
   int unsigned lp_cycle = 0;
-  bit          dq_wait   [4][8];
-  int unsigned dq_at     [4][8];
-  bit          dq_tag    [4][8];
-  bit          dq_flip   [4][8];
-  bit          gl_wait   [4][8];
-  int unsigned gl_at     [4][8];
-  bit          gl_tag    [4][8];
-  bit          gl_flip   [4][8];
-  bit          gl_return [4][8];
-  int          gl_qp     [4][8];
-  int          dq_qp     [4][8];
-  int          loop_dequeue_max = 0;
-  int          loop_grant_max = 0;
-  int          loop_return_max = 0;             // grant loops that a return started
-  int unsigned loop_dequeue_count = 0;
-  int unsigned loop_grant_count = 0;
-  int unsigned loop_return_count = 0;
-  int unsigned miss_dequeue_count = 0;
-  int unsigned miss_grant_count = 0;
-  int unsigned miss_return_count = 0;
-  int          loop_part_dequeue_max = 0;
-  int          loop_part_grant_max = 0;
+  bit          lp_wait [2][4][8];              // side 0 watches the engine's cand_data, side 1 the arbiter's
+  int          lp_kind [2][4][8];
+  int unsigned lp_at   [2][4][8];
+  bit          lp_tag  [2][4][8];
+  bit          lp_flip [2][4][8];
+  int          lp_qp   [2][4][8];
+
+  int unsigned loop_started    [3];
+  int unsigned loop_closed     [3];
+  int unsigned loop_over       [3];
+  int          loop_max        [3];
+  int          loop_max_engine [3];
+  int          loop_max_lane   [3];
+  int unsigned loop_max_from   [3];
+  int unsigned loop_max_to     [3];
+  int unsigned loop_hist       [3][LOOP_HIST + 1];
+  int unsigned cut_count       [3][4];
+  int          cut_longest     [3][4];
+  int unsigned cut_over        [3][4];
+
+  // BURST PARTS
+  int          loop_part_max [3];
   int unsigned lp_run [4] = '{default: 0};
   int unsigned loop_part_run_max = 0;          // consecutive cycles with an outcome on one engine
   int unsigned loop_part_pairs = 0;            // cycles with a grant and a return on one engine
@@ -128,11 +135,8 @@
       lp_bytes[e][q] = 0;
       lp_lane[e][q] = 0;
     end
-    for (int l = 0; l < 8; l++) begin
+    for (int l = 0; l < 8; l++)
       lp_members[e][l].delete();
-      dq_wait[e][l] = 1'b0;
-      gl_wait[e][l] = 1'b0;
-    end
     lp_off[e] = 1'b0;
   endfunction
 
@@ -184,12 +188,90 @@
       end
   endfunction
 
+  // LOOPS
+  function automatic int loop_bound(int kind);
+    return (kind == 0) ? loop_dequeue_bound : loop_grant_bound;
+  endfunction
+
+  // A cut loop was still open in cycle seen, so it takes at least one cycle more
+  function automatic void loop_cut(int side, int e, int l, int cause, int unsigned seen);
+    int kind;
+    int waited;
+    kind   = lp_kind[side][e][l];
+    waited = int'(seen - lp_at[side][e][l]) + LOOP_ARBITER + 1;
+    lp_wait[side][e][l] = 1'b0;
+    cut_count[kind][cause]++;
+    if (waited > cut_longest[kind][cause])
+      cut_longest[kind][cause] = waited;
+    if (waited > loop_bound(kind)) begin
+      cut_over[kind][cause]++;
+      fail($sformatf("%s loop of engine %0d lane %0d: no %s %0d cycles after the %s of QP %0d in cycle %0d, cut by %s, bound %0d",
+                     loop_name[kind], e, l, (kind == 0) ? "next offer on cand_data" : "next candidate at the arbiter",
+                     waited, (kind == 2) ? "return" : "grant", lp_qp[side][e][l], lp_at[side][e][l], cut_cause[cause],
+                     loop_bound(kind)));
+    end
+  endfunction
+
+  function automatic void loop_cut_engine(int e, int cause, int unsigned seen);
+    for (int side = 0; side < 2; side++)
+      for (int l = 0; l < 8; l++)
+        if (lp_wait[side][e][l])
+          loop_cut(side, e, l, cause, seen);
+  endfunction
+
+  function automatic void loop_start(int side, int e, int l, int kind, bit tag, int q);
+    if (lp_wait[side][e][l])
+      loop_cut(side, e, l, 3, lp_cycle);
+    lp_wait[side][e][l] = 1'b1;
+    lp_kind[side][e][l] = kind;
+    lp_at[side][e][l]   = lp_cycle;
+    lp_tag[side][e][l]  = tag;
+    lp_flip[side][e][l] = 1'b0;
+    lp_qp[side][e][l]   = q;
+    loop_started[kind]++;
+  endfunction
+
+  // A loop ends at the first valid slot after its tag has flipped, however long that takes
+  function automatic void loop_watch(int side, int e, int l, logic [31:0] slot);
+    int kind;
+    int loop;
+    if (!lp_wait[side][e][l])
+      return;
+    if (slot[1] != lp_tag[side][e][l])
+      lp_flip[side][e][l] = 1'b1;
+    if (!(lp_flip[side][e][l] && slot[0]))
+      return;
+
+    kind = lp_kind[side][e][l];
+    loop = int'(lp_cycle - lp_at[side][e][l]) + LOOP_ARBITER;
+    lp_wait[side][e][l] = 1'b0;
+    loop_closed[kind]++;
+    loop_hist[kind][(loop < LOOP_HIST) ? loop : LOOP_HIST]++;
+    if (loop > loop_max[kind]) begin
+      loop_max[kind]        = loop;
+      loop_max_engine[kind] = e;
+      loop_max_lane[kind]   = l;
+      loop_max_from[kind]   = lp_at[side][e][l];
+      loop_max_to[kind]     = lp_cycle;
+    end
+    if (loop > loop_part_max[kind])
+      loop_part_max[kind] = loop;
+    if (loop > loop_bound(kind)) begin
+      loop_over[kind]++;
+      fail($sformatf("%s loop of engine %0d lane %0d: %s %0d cycles after the %s of QP %0d in cycle %0d, bound %0d",
+                     loop_name[kind], e, l, (kind == 0) ? "next offer on cand_data" : "next candidate at the arbiter",
+                     loop, (kind == 2) ? "return" : "grant", lp_qp[side][e][l], lp_at[side][e][l], loop_bound(kind)));
+    end
+  endfunction
+
   always @(posedge clk) begin
     lp_cycle++;
     for (int e = 0; e < 4; e++) begin
       if (!lp_rst_n[e]) begin
-        if (!lp_in_reset[e])
+        if (!lp_in_reset[e]) begin
+          loop_cut_engine(e, 0, lp_cycle - 1);
           lp_clear(e);
+        end
         lp_in_reset[e] = 1'b1;
         lp_armed[e]    = 1'b1;
         continue;
@@ -197,53 +279,17 @@
       lp_in_reset[e] = 1'b0;
       if (!lp_armed[e])
         continue;
-      if (lp_le_err[e])
-        lp_off[e] = 1'b1;
 
-      // Loops in flight. Each ends at the first valid slot after its tag has flipped.
+      // Loops in flight
       for (int l = 0; l < 8; l++) begin
-        logic [31:0] slot;
-        int          loop;
-        if (dq_wait[e][l]) begin
-          slot = lp_le_cand[e][32*l +: 32];
-          if (slot[1] != dq_tag[e][l])
-            dq_flip[e][l] = 1'b1;
-          loop = int'(lp_cycle - dq_at[e][l]) + LOOP_ARBITER;
-          if ((dq_flip[e][l] && slot[0]) || loop > loop_dequeue_bound) begin
-            dq_wait[e][l] = 1'b0;
-            if (loop > loop_dequeue_max)
-              loop_dequeue_max = loop;
-            if (loop > loop_part_dequeue_max)
-              loop_part_dequeue_max = loop;
-            if (loop > loop_dequeue_bound)
-              miss_dequeue_count++;
-            if (loop > loop_dequeue_bound)
-              fail($sformatf("dequeue loop of engine %0d lane %0d: next offer not on cand_data %0d cycles after the grant of QP %0d, bound %0d",
-                             e, l, loop, dq_qp[e][l], loop_dequeue_bound));
-          end
-        end
-        if (gl_wait[e][l]) begin
-          slot = lp_va_cand[e][32*l +: 32];
-          if (slot[1] != gl_tag[e][l])
-            gl_flip[e][l] = 1'b1;
-          loop = int'(lp_cycle - gl_at[e][l]) + LOOP_ARBITER;
-          if ((gl_flip[e][l] && slot[0]) || loop > loop_grant_bound) begin
-            gl_wait[e][l] = 1'b0;
-            if (loop > loop_grant_max)
-              loop_grant_max = loop;
-            if (gl_return[e][l] && loop > loop_return_max)
-              loop_return_max = loop;
-            if (loop > loop_part_grant_max)
-              loop_part_grant_max = loop;
-            if (loop > loop_grant_bound && gl_return[e][l])
-              miss_return_count++;
-            else if (loop > loop_grant_bound)
-              miss_grant_count++;
-            if (loop > loop_grant_bound)
-              fail($sformatf("grant loop of engine %0d lane %0d: next candidate not at the arbiter %0d cycles after the %s of QP %0d, bound %0d",
-                             e, l, loop, gl_return[e][l] ? "return" : "grant", gl_qp[e][l], loop_grant_bound));
-          end
-        end
+        loop_watch(0, e, l, lp_le_cand[e][32*l +: 32]);
+        loop_watch(1, e, l, lp_va_cand[e][32*l +: 32]);
+      end
+
+      // An engine that reports an error may have dropped the work that its open loops wait for
+      if (lp_le_err[e] && !lp_off[e]) begin
+        lp_off[e] = 1'b1;
+        loop_cut_engine(e, 1, lp_cycle);
       end
 
       if (lp_va_grant[e] || lp_va_ret[e]) begin
@@ -277,18 +323,8 @@
 
           // A returned QP keeps its bytes and its place in the lane, so a return always leaves work behind
           backlog = (k == 1) || lp_backlogged(e, l, q, len, slot[2]);
-          if (backlog && !lp_off[e]) begin
-            gl_wait[e][l] = 1'b1;
-            gl_at[e][l]   = lp_cycle;
-            gl_tag[e][l]  = slot[1];
-            gl_flip[e][l] = 1'b0;
-            gl_return[e][l] = (k == 1);
-            gl_qp[e][l]   = q;
-            if (k == 0)
-              loop_grant_count++;
-            else
-              loop_return_count++;
-          end
+          if (backlog && !lp_off[e])
+            loop_start(1, e, l, k + 1, slot[1], q);
         end
       end
 
@@ -304,14 +340,8 @@
         if (slot[0]) begin
           q   = int'(slot[12:3]);
           len = int'(slot[24:13]) + 1;
-          if (lp_backlogged(e, l, q, len, slot[2]) && !lp_off[e]) begin
-            dq_wait[e][l] = 1'b1;
-            dq_at[e][l]   = lp_cycle;
-            dq_tag[e][l]  = slot[1];
-            dq_flip[e][l] = 1'b0;
-            dq_qp[e][l]   = q;
-            loop_dequeue_count++;
-          end
+          if (lp_backlogged(e, l, q, len, slot[2]) && !lp_off[e])
+            loop_start(0, e, l, 0, slot[1], q);
           lp_charge(e, q, len);
         end
       end
@@ -320,24 +350,47 @@
     end
   end
 
+  // REPORT
+  function automatic string loop_most(int most, int unsigned count);
+    return (count == 0) ? "none" : $sformatf("%0d", most);
+  endfunction
+
   function automatic void loop_part_start();
-    loop_part_dequeue_max = 0;
-    loop_part_grant_max   = 0;
-    loop_part_run_max     = 0;
-    loop_part_pairs       = 0;
+    loop_part_max     = '{default: 0};
+    loop_part_run_max = 0;
+    loop_part_pairs   = 0;
   endfunction
 
   function automatic void loop_part_note(string what);
-    note($sformatf("%s: dequeue loop at most %0d cycles, grant loop at most %0d, up to %0d cycles in a row with an outcome on one engine, %0d cycles with a grant and a return together",
-                   what, loop_part_dequeue_max, loop_part_grant_max, loop_part_run_max, loop_part_pairs));
+    note($sformatf("%s: dequeue loop at most %s cycles, grant loop at most %s after grants and %s after returns, up to %0d cycles in a row with an outcome on one engine, %0d cycles with a grant and a return together",
+                   what, loop_most(loop_part_max[0], loop_part_max[0]), loop_most(loop_part_max[1], loop_part_max[1]),
+                   loop_most(loop_part_max[2], loop_part_max[2]), loop_part_run_max, loop_part_pairs));
   endfunction
 
+  // One line per kind for its closed loops, one per cause for its cut loops and one for its histogram. A cut loop
+  // is counted at the fewest cycles it can have taken, and is left out of the maximum and the histogram.
   function automatic void loop_report();
-    $display("FIGURE loop_dequeue_max_cycles %0d", loop_dequeue_max);
-    $display("FIGURE loop_grant_max_cycles %0d", loop_grant_max);
-    note($sformatf("loops measured: %0d dequeues, %0d grants and %0d returns", loop_dequeue_count, loop_grant_count,
-                   loop_return_count));
-    note($sformatf("grant loops after returns: at most %0d cycles", loop_return_max));
-    note($sformatf("loops over their bound: %0d dequeue loops, %0d grant loops after grants and %0d after returns",
-                   miss_dequeue_count, miss_grant_count, miss_return_count));
+    for (int e = 0; e < 4; e++)
+      loop_cut_engine(e, 2, lp_cycle);
+
+    $display("FIGURE loop_dequeue_max_cycles %s", loop_most(loop_max[0], loop_closed[0]));
+    $display("FIGURE loop_grant_max_cycles %s", loop_most(loop_max[1], loop_closed[1]));
+    $display("FIGURE loop_return_max_cycles %s", loop_most(loop_max[2], loop_closed[2]));
+    for (int k = 0; k < 3; k++) begin
+      string line;
+      if (loop_closed[k] == 0)
+        $display("LOOP %s started %0d closed 0 max none over 0", loop_name[k], loop_started[k]);
+      else
+        $display("LOOP %s started %0d closed %0d max %0d engine %0d lane %0d from %0d to %0d over %0d", loop_name[k],
+                 loop_started[k], loop_closed[k], loop_max[k], loop_max_engine[k], loop_max_lane[k], loop_max_from[k],
+                 loop_max_to[k], loop_over[k]);
+      for (int c = 0; c < 4; c++)
+        $display("LOOP %s cut %s %0d longest %s over %0d", loop_name[k], cut_name[c], cut_count[k][c],
+                 loop_most(cut_longest[k][c], cut_count[k][c]), cut_over[k][c]);
+      line = $sformatf("LOOP %s histogram", loop_name[k]);
+      for (int n = LOOP_ARBITER + 1; n < LOOP_HIST; n++)
+        line = {line, $sformatf(" %0d:%0d", n, loop_hist[k][n])};
+      line = {line, $sformatf(" %0d+:%0d", LOOP_HIST, loop_hist[k][LOOP_HIST])};
+      $display("%s", line);
+    end
   endfunction
