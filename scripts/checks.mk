@@ -17,7 +17,8 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
 checks: check-slvt check-scan check-xprop report-skew flat-timing prove-engine-reset
-checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative check-loops-negative
+checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative check-loops-negative \
+	check-loops-delay-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -160,13 +161,24 @@ prove-engine-reset-negative:
 LOOP_CHECK = $(PYTHON) scripts/loop_check.py --design design.json --dequeue-bound 5 --grant-bound 6 \
 	--macros $(wildcard tb/macros/*.v)
 
-.PHONY: check-loops check-loops-negative
+.PHONY: check-loops check-loops-negative check-loops-delay-negative
 check-loops:
 	@THREADS=$(THREADS) $(LOOP_CHECK) --work $(CHECKS)/loops
 
 # The workload run stopped after one second, before any loop line
 check-loops-negative:
 	$(call expect_failure,loops,LOOPSIM_TIMEOUT=1 $(LOOP_CHECK) --work $(CHECKS)/loops/negative --runs workload,^FAIL loops test=workload.seed=1: unread. stopped at the time limit)
+
+# A copy of the RTL in which lane 0 of every engine can be picked for its refill
+# only from the second cycle of its request. The credits run passes on the RTL and
+# must miss the grant loop after returns with it.
+LOOP_DELAY_RTL = $(CHECKS)/loops/delay_rtl
+check-loops-delay-negative:
+	@rm -rf $(LOOP_DELAY_RTL) && mkdir -p $(CHECKS)/loops && cp -r rtl $(LOOP_DELAY_RTL)
+	@sed -i "s/^  assign pick_requests = lane_request & ~lane_pop;$$/  logic lane0_asked;\n  always_ff @(posedge clk) lane0_asked <= rst_n \&\& lane_request[0] \&\& !lane_pop[0];\n  assign pick_requests = lane_request \& ~lane_pop \& {7'h7f, lane0_asked};/" \
+		$(LOOP_DELAY_RTL)/lane_engine.sv
+	@grep -q "lane0_asked};" $(LOOP_DELAY_RTL)/lane_engine.sv || { echo "FAIL loops delay negative: the copy was not changed"; exit 1; }
+	$(call expect_failure,loops_delay,THREADS=$(THREADS) $(LOOP_CHECK) --rtl $(LOOP_DELAY_RTL) --work $(CHECKS)/loops/delay --runs credits,^FAIL loops test=credits.seed=4: miss)
 
 # STORE ERROR SWEEP
 # White-box, so not part of checks: the errors run (seed 7) with the backdoor bound into the store
