@@ -396,7 +396,7 @@ Refill reads come before enqueue reads and the drain, so they lose no cycle to a
 A refill that is paused keeps its place in R0, so the round-robin does not send its lane to the back, and a granted head with nothing to replace it is held (section Lanes), so a QP queued late or a delayed refill does not leave the slot empty.
 A returned QP with other QPs in its lane is requeued behind them, as the requirements ask, so after a return the lane's slot waits for the next QP's refill, and the loop from a return can take 7 cycles when that QP was not yet in the lane's entries.
 A QP appended in the two cycles before a return to a lane that was alone is the exception, since the return is ordered ahead of it (section Lanes).
-The monitors stop counting at 7, and an append in the cycle before the return would have taken 8 before that change.
+Before that change, an append in the cycle before the return would have taken 8 cycles.
 
 The loops hold only while the engine's store keeps up with the visits that end, since each costs a refill and a write-back, and a refill that misses the write-back buffer reads its bank.
 Two kinds of traffic ask for more than the engine has, and both loops are then missed by a cycle or more:
@@ -412,10 +412,111 @@ The workload run of the testbench measures ``desc_per_cycle_multi_lane`` (goal a
 In the lane engine's sign-off run of 06:36 on the RTL, the testbench measured 1.0 with two or more lanes, 0.8001 with one lane, and 0.8001 with two lanes split over engine pairs, as the loop predicts (run record Partition sign-off runs).
 
 The loops themselves are measured by white-box monitors at the partition pins (``make check-loops``), which the sign-off testbench may not hold.
-In its run of 22:08 on commit 656ac22 the workload run printed ``FIGURE loop_dequeue_max_cycles 5`` and ``FIGURE loop_grant_max_cycles 5``.
-Loops that start at a grant kept both bounds in every run but ``one_lane``, which misses them by one or two cycles in exactly the two kinds of traffic above: its part with three QPs in every lane of one engine and one bank, and the part of its burst where lanes 4 to 7 are returned.
-Loops that start at a return still reach 7 cycles in ``one_lane`` and ``starvation``, where an engine gets a return in almost every cycle with its QPs in one bank, so its one refill a cycle cannot serve every returned lane in time, and ``make check-loops`` fails in those two runs (run records Loop monitors and Causes of the loop misses).
-Before the head hold, the R0 hold and the refills above the watermark, on commit 2bdeca8, the workload run itself gave 6 and 7 cycles.
+Each loop is counted to the lane's next offer, however late, and a loop that a reset or an engine error cuts short is counted apart.
+The run of 06:30 on commit 225eb5c gave these maxima, each with the engine, lane and cycle of the grant or return that started it.
+The dequeue and grant loops are seen on the same nets at the top and agree in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - dequeue loop max (bound 5)
+     - grant loop max after grants (bound 6)
+     - started at
+     - grant loop max after returns (bound 6)
+     - started at
+     - loops over the bound (dequeue, after grants, after returns)
+   * - ``workload``
+     - 5
+     - 5
+     - engine 0 lane 3, cycle 5,306
+     - none
+     -
+     - 0, 0, 0
+   * - ``one_lane``
+     - 17
+     - 17
+     - engine 1 lane 0, cycle 27,610
+     - 18
+     - engine 2 lane 4, cycle 70,606
+     - 31, 25, 642
+   * - ``starvation``
+     - 5
+     - 5
+     - engine 2 lane 0, cycle 7,729
+     - 25
+     - engine 0 lane 2, cycle 7,324
+     - 0, 0, 1,278
+   * - ``credits``
+     - 5
+     - 5
+     - engine 0 lane 7, cycle 1,344
+     - 6
+     - engine 2 lane 7, cycle 32,697
+     - 0, 0, 0
+   * - ``arbitration``
+     - 5
+     - 5
+     - engine 0 lane 0, cycle 7,508
+     - none
+     -
+     - 0, 0, 0
+   * - ``config``
+     - 5
+     - 5
+     - engine 0 lane 0, cycle 2,245
+     - none
+     -
+     - 0, 0, 0
+   * - ``errors``
+     - 5
+     - 5
+     - engine 0 lane 1, cycle 2,959
+     - 5
+     - engine 0 lane 7, cycle 4,923
+     - 0, 0, 0
+   * - ``vl15``
+     - 5
+     - 5
+     - engine 0 lane 0, cycle 3,775
+     - 5
+     - engine 0 lane 1, cycle 8,136
+     - 0, 0, 0
+   * - ``races``
+     - 5
+     - 5
+     - engine 0 lane 2, cycle 1,025
+     - 5
+     - engine 1 lane 3, cycle 2,440
+     - 0, 0, 0
+   * - ``reset_core``
+     - 5
+     - 5
+     - engine 0 lane 0, cycle 13,860
+     - none
+     -
+     - 0, 0, 0
+   * - ``reset_apb``
+     - 5
+     - 5
+     - engine 0 lane 0, cycle 2,091
+     - none
+     -
+     - 0, 0, 0
+   * - ``reset_both``
+     - 5
+     - 5
+     - engine 0 lane 0, cycle 3,461
+     - none
+     -
+     - 0, 0, 0
+
+The workload run printed ``FIGURE loop_dequeue_max_cycles 5`` and ``FIGURE loop_grant_max_cycles 5``, and has no returns.
+Loops that start at a grant kept both bounds in every run but ``one_lane``, which takes up to 17 cycles in exactly the two kinds of traffic above: its part with three QPs in every lane of one engine and one bank, and the part of its burst where lanes 4 to 7 are returned.
+Loops that start at a return take up to 18 cycles in ``one_lane`` and 25 in ``starvation``, where an engine gets a return in almost every cycle with its QPs in one bank, so its one refill a cycle cannot serve every returned lane in time.
+``make check-loops`` fails in those two runs (run records Loop monitors and Causes of the loop misses).
+The loops cut by the engine error of ``errors`` and by the core resets of ``reset_core`` and ``reset_both`` were within their bounds when cut, and no loop was left open at the end of a run.
+Before the head hold, the R0 hold and the refills above the watermark, on commit 2bdeca8, the workload run itself missed both loops.
 
 Clocks and modes
 ----------------
@@ -900,18 +1001,20 @@ The self-checking testbench is written from the specification, independently of 
      - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
      - ``scripts/``, CI and ``make signoff``
    * - loop monitors
-     - both loops of section Loops and throughput at the partition pins, in every run of the testbench, with its maxima per run
+     - both loops of section Loops and throughput at the partition pins, in every run of the testbench, with the maxima, the loops over the bound and a histogram per run
      - ``make check-loops``, outside ``make checks``
    * - sign-off
      - everything else, at every level
      - ``signoff``
 
 The loop monitors reach inside the top, which the sign-off bench must not do, so they are built only with ``LOOP_MONITORS`` defined, and ``make check-loops`` runs the twelve runs that way in the simulator (run record Loop monitors).
+Its negative cases, a workload run stopped before its loop lines and a credits run on a copy of the RTL whose lane 0 is picked for its refill a cycle late, must both fail.
 The sign-off bench is built without them.
 
 The testbench has these known limits:
 
-* ``make check-loops`` fails. In its run of 01:00 on commit 1b83757 the grant loop reached 7 cycles after returns in ``one_lane`` (642 loops) and ``starvation`` (1,278), where one engine gets a return in almost every cycle with its QPs in one bank, and both loops were missed after grants in ``one_lane`` (31 dequeue and 25 grant loops), in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). Every other run kept 5 and 6 or less. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
+* ``make check-loops`` fails. In its run of 06:30 on commit 225eb5c the grant loop after returns took up to 18 cycles in ``one_lane`` (642 loops over the bound) and 25 in ``starvation`` (1,278), where one engine gets a return in almost every cycle with its QPs in one bank, and both loops were missed after grants in ``one_lane`` (31 dequeue and 25 grant loops, up to 17 cycles), in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). Every other run kept 5 and 6 or less. The sign-off bench does not measure the loops.
+* The loop monitors measure how often a lane offers, not which QP it offers. A scratch copy of the RTL that never refills lane 0 kept every loop at 5 cycles, because the held head is offered again, and only the bench's drain checks failed it.
 * The top's ports show neither the returns nor an order between a returned QP and a QP whose enqueue meets its return, since the interface leaves that order free. The case at the end of ``credits`` therefore checks at the ports only that nothing is sent without credits and that both messages are sent whole and in order, and sweeps the second doorbell over twelve consecutive offsets, more than a return period. The order itself shows only as the loop after the return in ``make check-loops``, whose run of 01:28 on commit 151b792 measured at most 6 cycles in the case. In runs of 01:22 on that commit, two scratch copies of the RTL (not committed) took the return order out of lane 2, one without the two cycles of history and one holding no returned QP. Each missed the loop 16 times in the case, four times on lane 2 of every engine, each read as 7 cycles. With the monitors but without the case, both kept the bounds in ``credits``, ``errors``, ``races`` and ``vl15``. A scratch copy of the case that gives the VLs credits where it should take them away fails its check of packets sent without credits.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * In the lane engine's mutant run of 23:10 on commit 9c64383 (30 of 30 and 18 of 20), mutants 95 and 103 of the control draw survive. Mutant 103 removes the enqueue byte parity check. The top builds that parity from the payload it sends, and no ``ERR_INJECT`` bit reaches the enqueue bus, so no port can give an engine a bad enqueue. Mutant 95 makes a refill wait while any enqueue is in E2, not only one of its own QP. That costs a cycle at the ports only when it pushes a pop past the one cycle of slack in the dequeue loop, which we expect to need enqueues in E2 in consecutive cycles around the pop. Under the stream of doorbells to listed QPs in ``starvation``, which the ports took at about 0.45 doorbells a cycle, the lane kept one packet every 5 cycles with the mutant as without it.
