@@ -996,13 +996,13 @@ The self-checking testbench is written from the specification, independently of 
      - testbench
    * - store error sweep
      - the swept stores read back, and single errors at every context and pointer bit and double errors, flipped through a backdoor in the store macro models into the held lanes of ``errors``
-     - white-box, ``make check-ecc`` (simulator), outside the sign-off testbench
+     - white-box, ``make check-ecc`` (simulator), outside the sign-off testbench, in ``make checks``
    * - own scripts
      - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
      - ``scripts/``, CI and ``make signoff``
    * - loop monitors
      - both loops of section Loops and throughput at the partition pins, in every run of the testbench, with the maxima, the loops over the bound and a histogram per run
-     - ``make check-loops``, outside ``make checks``
+     - ``make check-loops``, in ``make checks``
    * - sign-off
      - everything else, at every level
      - ``signoff``

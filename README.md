@@ -18,7 +18,8 @@ The figures come from `make signoff` on a clean clone of commit 86f69bd, which h
 | flat timing across the levels, func SS setup / FF hold | >= 0 | | | +6.0 / +11.3 ps |
 | descriptors a cycle, two or more lanes | >= 1.0 | | | 1.0000 |
 | descriptors a cycle, one lane | >= 0.6666 | | | 0.8001 |
-| dequeue loop / grant loop, most cycles | 5 / 6 | | | 5 / 5 in `workload`; missed in 2 runs (`make check-loops`, below) |
+| dequeue loop / grant loop, most cycles | 5 / 6 | | | 5 / 5 in `workload`; **missed**: 17 / 17 in `one_lane` (`make check-loops`, 06:30 on 225eb5c) |
+| grant loop after a return, most cycles | 6 | | | **missed**: 18 in `one_lane`, 25 in `starvation` (same run) |
 | power at the workload's activity, TT | | 37.11 mW | 12.94 mW | 176.8 mW (whole block) |
 | static IR drop, worst rail | 1.0%, 1.0%, 2.0% | 0.41% | 0.78% | 1.53% (VSS) |
 | SLVT share of cells | <= 35% | 0.0% | 0.0% | 3.6% |
@@ -30,10 +31,10 @@ The figures come from `make signoff` on a clean clone of commit 86f69bd, which h
 
 ## Status
 
-Every level has SIGNOFF PASS on commit 86f69bd, lock check and goals included, with nothing pending, and the project's own checks in `make checks` pass. The top's setup slack (+24.1 ps) and flat setup slack (+6.0 ps, a west doorbell input) are the smallest margins; both fell when the top was laid out again on the new engine views (`runs/return_signoff.rst`). CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 671 s on 15 cores at commit f437f2e (03:41 to 03:54), and `make check-ecc` passed at 03:55 on the same commit. A release run (`make signoff SIGNOFF_FLAGS=--release`) on a clean clone of commit 002eeea passed at every level with its record check against the committed record (03:55 to 04:50, 3,308 s).
+The design is **not signed off**: the specification's loop targets are missed, and signoff/pending holds them under the row `loops` until they are met. Every level's own sign-off run passes (SIGNOFF PASS on commit 86f69bd, lock check and goals included), and `make signoff` now also runs `make check-loops`, which fails in `one_lane` and `starvation`, so it exits 1. The other project checks pass. The top's setup slack (+24.1 ps) and flat setup slack (+6.0 ps, a west doorbell input) are the smallest margins; both fell when the top was laid out again on the new engine views (`runs/return_signoff.rst`). CI (`.ci/run` on a clean clone with an empty HOME) passed its 11 steps in 671 s on 15 cores at commit f437f2e, and `make check-ecc` passed on the same commit.
 
 Still open or unchecked:
-- The loops of the specification's section Loops and throughput, measured by `make check-loops` (01:00, commit 1b83757), which fails in `one_lane` and `starvation` only. Both miss where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle, which asks for more than its one refill a cycle. Scratch probes showed that a second bank access alone does not hold the bounds, and that a prefetch depth of 3 holds them after grants only for lanes of three QPs, at about 6,000 more cells than the outline takes. The requirements name the grant loop only; the specification also counts returns. `runs/loops.rst`, `runs/loops_cause.rst`.
+- The loops of the specification's section Loops and throughput, measured by `make check-loops` (06:30, commit 225eb5c, every loop counted to its end), which fails in `one_lane` and `starvation` only. Both miss where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle, which asks for more than its one refill a cycle. Scratch probes showed that a second bank access alone does not hold the bounds, and that a prefetch depth of 3 holds them after grants only for lanes of three QPs, at about 6,000 more cells than the outline takes. The requirements name the grant loop only; the specification also counts returns. `runs/loops.rst`, `runs/loops_cause.rst`.
 - The return order change reads the requirements' requeue at the tail as taking effect at the arbiter's decision, for an append and a return that meet within two cycles (the review table, section Review of the return order change).
 - Surviving mutants in the sign-off draws: lane engine 27 and 29 of the draw of all and 95, 103 and 108 of the control draw, top 0, 7, 13 and 21 of the draw of all and 93 of the control draw, so the top's draw of all is exactly at its bar of 26 of 30. Lane engine 27 and 108 change only the order that the top's ports leave free, and `make check-loops` catches them on scratch copies. The white-box `make check-ecc` kills the decoder and sweep mutants on copies of the RTL, which the sign-off command does not count. The arbiter's mutant 22 is proved to reach no port (`make prove-engine-reset`).
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
@@ -45,7 +46,7 @@ The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). T
 ## Using it
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off command's function checks (lock, design, bench, coverage and mutants) at every level, the reference model's tests, the lane engine through global placement with its equivalence check, early sign-off of every level and the floor plan and scan targets.
-`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and the project's own checks (`make checks`). A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF), the top's SDC of both modes, the partitions' budgets, pin orders, flat timing by path class and a manifest (`runs/handoff.rst`).
+`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and every project check of `make checks`, the partitions' runs beside the top's layout, and ends with a summary that names each run and check with its result. A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. Both are part of `make checks`. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF), the top's SDC of both modes, the partitions' budgets, pin orders, flat timing by path class and a manifest (`runs/handoff.rst`).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, place-and-route, simulation and equivalence tools with OpenROAD, Yosys, sby, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts; `tools/README.rst` gives their versions and which one runs each step. `make model` needs Debian's `rumur`.
 
