@@ -1015,7 +1015,7 @@ The testbench has these known limits:
 
 * ``make check-loops`` fails. In its run of 06:30 on commit 225eb5c the grant loop after returns took up to 18 cycles in ``one_lane`` (642 loops over the bound) and 25 in ``starvation`` (1,278), where one engine gets a return in almost every cycle with its QPs in one bank, and both loops were missed after grants in ``one_lane`` (31 dequeue and 25 grant loops, up to 17 cycles), in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). Every other run kept 5 and 6 or less. The sign-off bench does not measure the loops.
 * The loop monitors measure how often a lane offers, not which QP it offers. A scratch copy of the RTL that never refills lane 0 kept every loop at 5 cycles, because the held head is offered again, and only the bench's drain checks failed it.
-* The top's ports show neither the returns nor an order between a returned QP and a QP whose enqueue meets its return, since the interface leaves that order free. The case at the end of ``credits`` therefore checks at the ports only that nothing is sent without credits and that both messages are sent whole and in order, and sweeps the second doorbell over twelve consecutive offsets, more than a return period. The order itself shows only as the loop after the return in ``make check-loops``, whose run of 01:28 on commit 151b792 measured at most 6 cycles in the case. In runs of 01:22 on that commit, two scratch copies of the RTL (not committed) took the return order out of lane 2, one without the two cycles of history and one holding no returned QP. Each missed the loop 16 times in the case, four times on lane 2 of every engine, each read as 7 cycles. With the monitors but without the case, both kept the bounds in ``credits``, ``errors``, ``races`` and ``vl15``. A scratch copy of the case that gives the VLs credits where it should take them away fails its check of packets sent without credits.
+* The top's ports show neither the returns nor an order between a returned QP and a QP whose enqueue meets its return, since the interface leaves that order free. The case at the end of ``credits`` therefore checks at the ports only that nothing is sent without credits and that both messages are sent whole and in order, and sweeps the second doorbell over twelve consecutive offsets, more than a return period. The order itself shows only as the loop after the return in ``make check-loops``, whose run of 01:28 on commit 151b792 measured at most 6 cycles in the case. In runs of 01:22 on that commit, two scratch copies of the RTL (not committed) took the return order out of lane 2, one without the two cycles of history and one holding no returned QP. Each missed the loop 16 times in the case, four times on lane 2 of every engine, each read as 7 cycles by the monitors of that time, which stopped counting one cycle over the bound. With the monitors but without the case, both kept the bounds in ``credits``, ``errors``, ``races`` and ``vl15``. A scratch copy of the case that gives the VLs credits where it should take them away fails its check of packets sent without credits.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * In the lane engine's mutant run of 23:10 on commit 9c64383 (30 of 30 and 18 of 20), mutants 95 and 103 of the control draw survive. Mutant 103 removes the enqueue byte parity check. The top builds that parity from the payload it sends, and no ``ERR_INJECT`` bit reaches the enqueue bus, so no port can give an engine a bad enqueue. Mutant 95 makes a refill wait while any enqueue is in E2, not only one of its own QP. That costs a cycle at the ports only when it pushes a pop past the one cycle of slack in the dequeue loop, which we expect to need enqueues in E2 in consecutive cycles around the pop. Under the stream of doorbells to listed QPs in ``starvation``, which the ports took at about 0.45 doorbells a cycle, the lane kept one packet every 5 cycles with the mutant as without it.
 * In the lane engine's draw of the whole sign-off run on commit 86f69bd (28 of 30 and 17 of 20), which changed with the return order change, mutants 27 and 29 of the draw of all and 95, 103 and 108 of the control draw survive. Mutants 27 (a held return stuck off in lane 2) and 108 (the return order history stuck off in lane 1) give an order that the interface leaves free at the top's ports, and only the loop after the return shows them, which the sign-off testbench cannot measure. ``make check-loops`` with the case in ``credits`` fails on scratch copies of both in lane 2. Mutant 29 (the R0 hold stuck off) only delays refills during pauses; a scratch copy with it in every lane raised one_lane's loops over their bounds from 31, 25 and 642 to 40, 31 and 10,695, which ``make check-loops`` cannot tell apart, since that run already fails.
