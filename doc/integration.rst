@@ -289,5 +289,8 @@ Known limitations
 * The drop figures are estimates (see Power).
 * The GDS files are not reproducible byte for byte, because the writer stamps the time.
 
-Every level passed its last whole sign-off run (SIGNOFF PASS: the arbiter at 10:30 and the lane engine at 11:02 on
-commit 1769015, the top at 11:46 on commit 06b2319), and no sign-off item is pending.
+The block is not signed off. The specification's two loops are missed in two runs of the testbench, where the
+store of one engine cannot keep up with its visits: the dequeue loop and the grant loop reach 17 cycles after a
+grant, against 5 and 6, and 25 after a return (``make check-loops``, each loop counted to its end). A single lane
+still gets its stated rate in the workload, whose loops stay at 5. The item stands in the pending list as
+``loops``. Every level's own whole sign-off run passed (SIGNOFF PASS at every level on commit 86f69bd).
