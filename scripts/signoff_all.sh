@@ -56,18 +56,22 @@ if make --no-print-directory THREADS="$FLOW_THREADS" wateree-views >"$out/watere
   echo "wateree layout: built ($((SECONDS - top_start)) s)" | tee "$out/wateree_layout.summary"
 
   # TOP AND THE CHECKS OF THE LAYOUT
+  # Flat timing loads every level's netlist and parasitics at four corners at once, so it waits for the
+  # partition runs to end, or the machine runs out of memory.
   level_run wateree "$TOP_CORES" &
   top=$!
-  for name in check-slvt check-scan check-xprop report-skew flat-timing; do
+  for name in check-slvt check-scan check-xprop report-skew; do
     check_run "$name" "$CHECK_THREADS"
   done
+  wait "$engine" "$arbiter"
+  check_run flat-timing "$CHECK_THREADS"
   wait "$top"
 else
   echo "wateree layout: failed ($((SECONDS - top_start)) s), last lines of $out/wateree_layout.log:" |
     tee "$out/wateree_layout.summary"
   tail -n 20 "$out/wateree_layout.log"
 fi
-wait "$engine" "$arbiter" "$rtl_checks"
+wait "$engine" "$arbiter" "$rtl_checks" 2>/dev/null
 
 # SUMMARY
 status=0
