@@ -1515,6 +1515,7 @@ module wateree_tb;
     drain(10000, "DRR pair");
     drr_check = 1'b0;
     landing_deficits();
+    landing_after_rotation();
     refill_under_enqueues();
     check_counters("starvation");
   endtask
@@ -2952,6 +2953,7 @@ module wateree_tb;
   `include "wateree_tb_ecc.svh"
   `include "wateree_tb_lanes.svh"
   `include "wateree_tb_race.svh"
+  `include "wateree_tb_refill.svh"
 
   // DISPATCH
   task automatic run_test();
