@@ -1516,6 +1516,7 @@ module wateree_tb;
     drr_check = 1'b0;
     landing_deficits();
     landing_after_rotation();
+    injection_after_takes();
     refill_under_enqueues();
     check_counters("starvation");
   endtask

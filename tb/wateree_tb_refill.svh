@@ -71,3 +71,65 @@
                          e, lane, qps[e][s], weights[s], shown, expect_runs[s][0], expect_runs[s][1]));
       end
   endtask
+
+  // AN INJECTED ERROR AFTER REFILLS FROM THE WRITE-BACK BUFFER
+  // A refill that finds its QP in the write-back buffer owns that copy, and the copy is never written to the bank.
+  // Lane 2 of engine 2 has three QPs at weight 1 with 66-block packets, so every grant moves a QP to the tail and
+  // the next refill often takes its copy from the buffer. Doorbells of 8,388,607 bytes stream to listed QPs of
+  // lane 6, which is never scheduled, so each reads its bank and is dropped for overflow without a write. The
+  // reads hold the buffer's drain, and copies wait there. Scheduling is then stopped, a single context error is
+  // armed for engine 2 while the stream still holds the drain, and the stream ends. The error must go into a
+  // word that is read again, a copy of a listed QP or the new context of one more QP of lane 6, so exactly one
+  // corrected error is counted once every QP has drained. A copy that a refill took, written after all, would
+  // take the error into a word that the QP's next write-back overwrites unread.
+  task automatic injection_after_takes();
+    int          engine;
+    int          bank;
+    int          busy[$];
+    int          held[$];
+    int          last_qp;
+    logic [31:0] data;
+
+    engine = 2;
+    bank   = 1;
+    cr_auto = 8'hff;
+    set_table(1'b0, 6, 6, 0);
+    for (int k = 0; k < 3; k++) begin
+      busy.push_back(qp_on(engine, 2, 40 + k, bank));
+      setup_qp(busy[k], 2, 1, 5, 127);
+    end
+    for (int k = 0; k < 8; k++) begin
+      held.push_back(qp_on(engine, 6, 40 + k, bank));
+      setup_qp(held[k], 6, 1, 1, 0);
+    end
+    last_qp = qp_on(engine, 6, 48, bank);
+    setup_qp(last_qp, 6, 1, 1, 0);
+    wr(REG_CNT_BASE + 12'(4 * CNT_CORRECTED), 32'h0);
+
+    // The first two of lane 6 fill its prefetch entries, the others stay listed
+    foreach (held[i])
+      post(held[i], 64);
+    foreach (busy[i])
+      post(busy[i], 4096 * 60 + 100 * i + 1);
+    cycles(200);
+    for (int n = 0; n < 600; n++)
+      post(held[2 + n % 6], MAX_BYTES);
+    cycles(200);
+    wr(REG_CTRL, 32'h1);
+    cycles(60);
+    wr(REG_ERR_INJECT, 32'h10 | engine);
+    if (db_queue.size() == 0)
+      fail("injection after refills from the write-back buffer: the doorbell stream ended before the error was armed");
+    db_queue.delete();
+    cycles(20);
+    post(last_qp, 64);
+    cycles(40);
+    set_table(1'b0, 6, 6, 64);
+    wr(REG_CTRL, 32'h3);
+    drain(12000, "injection after refills from the write-back buffer");
+    rd(REG_CNT_BASE + 12'(4 * CNT_CORRECTED), data);
+    if (data !== 32'h1)
+      fail($sformatf("injection after refills from the write-back buffer: CNT_ECC_CORRECTED %0d after one single error", data));
+    rd_check(REG_CNT_BASE + 12'(4 * CNT_FATAL), 32'h0, "CNT_ECC_FATAL after the injection behind refills");
+    wr(REG_CNT_BASE + 12'(4 * CNT_CORRECTED), 32'h0);
+  endtask
