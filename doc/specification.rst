@@ -946,7 +946,7 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d. With the lane cases at the end of ``errors`` they took 29.1 s in the arbiter's bench run of 17:57 on commit 3dc0824, where ``errors`` took 28,460 cycles and 1.65 s. With the lane cases added to ``starvation``, ``races`` and ``errors`` they took 27.1 s in the top's bench run of 23:11 on commit 9c64383, where these runs took 23,043, 27,678 and 33,382 cycles. The runs of commit 83b530a, which differ only in a shorter stream and window in the refill case of ``starvation``, took 37.5 s in the top's bench run of 22:59 on a more heavily loaded machine, so the figure moves with the load and the margin to the limit of 40 s is small. With the case of a return that meets an append at the end of ``credits`` they took 28.7 s in the top's bench run of 01:27 on commit 151b792, where ``credits`` took 39,914 of its 150,000 watchdog cycles and 2.2 s.
+The self-checking testbench is written from the specification, independently of the RTL, in twelve runs. They were planned at about 15 s in all and took 30.4 s of simulation in the top's whole sign-off run of 11:46, and 31.0 s with the burst of ``one_lane`` in the top's bench run of 17:50 on commit 59ff46d. With the lane cases at the end of ``errors`` they took 29.1 s in the arbiter's bench run of 17:57 on commit 3dc0824, where ``errors`` took 28,460 cycles and 1.65 s. With the lane cases added to ``starvation``, ``races`` and ``errors`` they took 27.1 s in the top's bench run of 23:11 on commit 9c64383, where these runs took 23,043, 27,678 and 33,382 cycles. The runs of commit 83b530a, which differ only in a shorter stream and window in the refill case of ``starvation``, took 37.5 s in the top's bench run of 22:59 on a more heavily loaded machine, so the figure moves with the load and the margin to the limit of 40 s is small. With the case of a return that meets an append at the end of ``credits`` they took 28.7 s in the top's bench run of 01:27 on commit 151b792, where ``credits`` took 39,914 of its 150,000 watchdog cycles and 2.2 s. With the two cases of the run record Top mutants 0 and 93 at the end of ``starvation`` they took 33.6 s in the top's bench, coverage and mutant run of 08:30 on commit 8874d91, against 33.4 s for commit 62db8d9 in a bench and coverage run at 08:23, and ``starvation`` grew from 23,196 to 28,298 cycles and from 1.7 to 2.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -971,7 +971,7 @@ The self-checking testbench is written from the specification, independently of 
      - a QP alone in its lane, two rotating in the prefetch, visits of one packet from the store, a burst of outcomes on every lane of one engine
      - testbench
    * - ``starvation``
-     - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound, a QP that lands in the waiting entry while the head is deep in its visit (its visits counted packet by packet), refills of one lane while doorbells stream to listed QPs of another lane of its engine
+     - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound, a QP that lands in the waiting entry while the head is deep in its visit (its visits counted packet by packet), a QP that lands in the waiting entry after two returned QPs rotated through it, a context error armed while refills take copies from the write-back buffer and a doorbell stream holds its drain (exactly one corrected error), refills of one lane while doorbells stream to listed QPs of another lane of its engine
      - testbench
    * - ``credits``
      - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps, returns to one lane alone and to every lane at once, and a QP alone in its lane and returned again and again while a second QP of the lane is posted at twelve consecutive offsets, on every lane of every engine, with nothing sent on a VL without credits and both messages sent whole and in order
@@ -1019,7 +1019,7 @@ The testbench has these known limits:
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
 * In the lane engine's mutant run of 23:10 on commit 9c64383 (30 of 30 and 18 of 20), mutants 95 and 103 of the control draw survive. Mutant 103 removes the enqueue byte parity check. The top builds that parity from the payload it sends, and no ``ERR_INJECT`` bit reaches the enqueue bus, so no port can give an engine a bad enqueue. Mutant 95 makes a refill wait while any enqueue is in E2, not only one of its own QP. That costs a cycle at the ports only when it pushes a pop past the one cycle of slack in the dequeue loop, which we expect to need enqueues in E2 in consecutive cycles around the pop. Under the stream of doorbells to listed QPs in ``starvation``, which the ports took at about 0.45 doorbells a cycle, the lane kept one packet every 5 cycles with the mutant as without it.
 * In the lane engine's draw of the whole sign-off run on commit 86f69bd (28 of 30 and 17 of 20), which changed with the return order change, mutants 27 and 29 of the draw of all and 95, 103 and 108 of the control draw survive. Mutants 27 (a held return stuck off in lane 2) and 108 (the return order history stuck off in lane 1) give an order that the interface leaves free at the top's ports, and only the loop after the return shows them, which the sign-off testbench cannot measure. ``make check-loops`` with the case in ``credits`` fails on scratch copies of both in lane 2. Mutant 29 (the R0 hold stuck off) only delays refills during pauses; a scratch copy with it in every lane raised one_lane's loops over their bounds from 31, 25 and 642 to 40, 31 and 10,695, which ``make check-loops`` cannot tell apart, since that run already fails.
-* At the top (mutant run of 23:20 on commit 9c64383, 26 of 30 and 19 of 20), mutant 0 of the draw of all and 93 of the control draw survive besides the decoder and sweep mutants below. Mutant 0 leaves the write-back buffer's copy in place when a refill takes it. That copy is older than any later write-back of the QP and drains first, so the bank still ends with the newest copy, and a difference needs a second refill of the QP while the old copy is still held, which the bench's traffic did not give in this run. Mutant 93, in lane 4 of engine 0, changes the deficit that a QP takes when it lands in the waiting entry. The landing case in ``starvation`` lands a QP with a deficit of 0 beside a head deep in its visit and does not see it. A scratch copy of the RTL with the condition forced to 1 at every lane (not committed) fails this case in ``starvation`` (runs of 64, 24 and 36 packets where 64, 16, 36 and 8 are expected), while the sign-off command's own mutant passes it, so the mutant acts otherwise than that reading of the source, and how was not found. A first reading of the mutated netlist suggests that it keeps the entry's previous deficit rather than the head's, which would be 0 here as well. A QP whose stored deficit lies between one packet and its quantum (left by a return, or by a visit ended with deficit left) would send a different number of packets in its next visit, and the bench has no such case yet.
+* At the top, the mutant run of 08:30 on commit 8874d91 caught 27 of 30 of the draw of all and 20 of 20 of the control draw, against 26 of 30 and 19 of 20 at 06:25 on commit 62db8d9. Only the store mutants 7, 13 and 21 below survive. Mutant 0 (engine 2's refill reads the write-back buffer's copy but leaves it to drain) and mutant 93 (a QP that lands in the waiting entry of lane 4 of engine 0 keeps the entry's previous deficit) are caught in ``starvation`` by the two cases of the run record Top mutants 0 and 93. Mutant 93 shows only after a rotation has left a deficit in the entry, which no earlier case did. Mutant 0 shows at the ports only through a lost ``ERR_INJECT`` error, since the stale copy is always overwritten before its word is read. No case makes a refill meet two copies of one QP, which the mutant would merge, and in a scratch search of 144 traffic mixes on engine 2 none did (same record).
 * Mutant 98 of the lane engine's control draw (a refill that does not wait for an enqueue of its QP in E1) is caught by the refill case under an enqueue stream in ``starvation``, which loses bytes with it. The case in ``races`` with doorbells around refills was written for it, but runs later, so the command's run does not show whether it catches it alone.
 * The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip bit 0, or bits 0 and 1, of the next word written. Top mutants 7, 13 and 21 therefore survive. Mutant 7 changes only the correction of context bit 42, and mutant 13 only that of one pointer bit under a syndrome other than that of bit 0, so neither differs under an injection, and a double error is never corrected. Mutant 21 changes the check bits that the sweep writes into pointer entries, and an entry is read only after an append has written its link, so a swept entry is never read. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
