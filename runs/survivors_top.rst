@@ -114,8 +114,8 @@ Results
      - 23,196 cycles, 1.7 s
      - 28,298 cycles, 2.1 s
 
-The before figures of coverage and bench time come from a run of ``--only design,bench,coverage -j
-4`` on a checkout of 62db8d9, the after figures from ``--only design,bench,coverage,mutants -j 4``
+The before figures of coverage and bench time come from a run of ``--only design,bench,coverage
+-j 4`` on a checkout of 62db8d9, the after figures from ``--only design,bench,coverage,mutants -j 4``
 at 08:30 (802 s for the mutants). Bench time moves with the machine's load by a few seconds, and the
 after run had the mutants beside it, so only the ``starvation`` cycles compare exactly. A bench and
 coverage run of e6d84b7 at 08:27 took 31.1 s. The two cases were first run on commit e6d84b7, before
@@ -123,5 +123,7 @@ it was rebased onto the main line with the same testbench and RTL: the top's mut
 30, 20 of 20), the lane engine's draw at 08:01 (28 of 30, 17 of 20, survivors 27, 29, 95, 103 and
 108 as before) and the arbiter's at 08:06 (29 of 30, 20 of 20, survivor 22 as before).
 
-Not done: ``make check-loops`` and gate-level simulation were not run with the new cases. The loop
-monitors will see the cases in ``starvation``, whose loops already miss their bounds.
+``make check-loops`` limited to ``starvation`` (08:46 on commit 4586863, simulator with the loop
+monitors, 28,418 cycles) counts the same 1,278 returns over their bound as before, at most 25 cycles,
+and its 1,278 errors are those loop misses alone, so the new cases add none. Gate-level simulation
+and ``make check-loops`` over the other runs were not run with the new cases.
