@@ -67,8 +67,11 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # REPAIR AND LEGALIZATION
+# Setup repair keeps every cell at least at its placed size. Its only failing
+# ends here are scan_en's paths into the APB flops, which no mode signs off,
+# and while it chased them it sized the whole top down for area.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_size_down
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
