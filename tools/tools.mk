@@ -28,7 +28,11 @@ synthesize = SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(3)" SYNTH_SDC="$(4)" SYNTH_LI
 
 # PLACE AND ROUTE
 # $(call pnr,SCRIPT,LOG)
-pnr = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+# The top's routed hold repair takes laypnr's -hold_missed_only, which pads only the
+# ends under the margin. By default laypnr also pads ends that meet it, and at the
+# doorbell ports those pads stand ahead of the port buffer, on the malformed check too.
+PNR_HOLD_OPTIONS = -hold_missed_only
+pnr = PNR_HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)" $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # PICTURES
 picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
