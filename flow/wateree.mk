@@ -86,7 +86,7 @@ $(WATEREE_BUILD)/reports/ir.txt: $(WATEREE_BUILD)/2_place.odb flow/wateree/ir.tc
 # Setup and hold repaired on the routed top with extracted parasitics at both
 # corners, and only the touched nets routed again
 $(WATEREE_BUILD)/5_eco.stamp: $(WATEREE_BUILD)/4_route.odb FORCE
-	$(call stamp,$< $(WATEREE_BUILD)/reports/4_route_drc.rpt $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/eco.tcl)
+	$(call stamp,$< $(WATEREE_BUILD)/reports/4_route_drc.rpt $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/eco.tcl,$(PNR_HOLD_OPTIONS))
 $(WATEREE_BUILD)/5_eco.odb: $(WATEREE_BUILD)/5_eco.stamp
 	$(WATEREE_ENV) WATEREE_CORNERS="SS FF" $(call pnr,flow/wateree/eco.tcl,$(WATEREE_BUILD)/5_eco.log)
 	@grep -E "^(stage|eco)" $(WATEREE_BUILD)/5_eco.log

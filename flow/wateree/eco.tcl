@@ -23,7 +23,12 @@ set places [dict create]
 foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15
+
+# Hold is padded to the margin and no further. Pads past it stand ahead of the
+# doorbell port buffers, on the malformed check's setup path too. The router's
+# own options for that come from the tool settings.
+set hold_options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin 15 {*}$hold_options
 
 # PORT BUFFERS
 # Repair can bypass the placement's port buffers, so every switching port that
