@@ -28,7 +28,9 @@ Its ``MANIFEST.txt`` lists every file with its size and checksum and the commit 
      - timing models of every level at the kit's SS (0.63 V, 100 C), TT and FF corners, written without the ports'
        driving cell
    * - ``netlist``, ``spef``
-     - routed Verilog of every level, the top's with the partitions as instances, and each level's parasitics
+     - routed Verilog of every level, the top's with the partitions as instances, and one SPEF of each level
+       (``wateree.spef``, ``lane_engine.spef``, ``vl_arbiter.spef``). The kit has one set of extraction rules, so the
+       SS, TT and FF views all use this one extraction, and flat timing reads it at every corner.
    * - ``sdc``
      - ``wateree_func.sdc`` and ``wateree_shift.sdc``, as the block's own timing read them
    * - ``budgets``

@@ -168,7 +168,8 @@ $(foreach partition,$(PARTITIONS),$(eval $(call timing_rules,$(partition))))
 # ROUTING AND HAND-OFF
 # From the tree on, both corners are loaded in one session: repair after the tree, global
 # route (which stops on overflow), detailed route, the routed ECO, fillers and the final
-# database. Each view and SPEF comes from a session with one corner.
+# database. The parasitics are extracted once, since the kit has one set of extraction rules,
+# and each corner's view comes from a session of its own that reads them.
 view_libs_ss = $(SLOW_LIBS)
 view_libs_tt = $(TYPICAL_LIBS)
 view_libs_ff = $(FAST_LIBS)
@@ -224,12 +225,12 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def build/$(1)/final/klayout.ly
 	@grep -E "ERROR|WARNING|All LEF|orphan" build/$(1)/final/stream.log | sort | uniq -c
 
 # PARASITICS AND TIMING VIEWS
-build/$(1)/final/$(1)_%.spef: build/$(1)/final/$(1).odb build/$(1)/views/sdc/$(1)_func.sdc flow/common/run_view.tcl
-	@$$($(1)_ENV) VIEW_STEP=spef VIEW_CORNER=$$* VIEW_SDC=build/$(1)/views/sdc/$(1)_func.sdc \
-		VIEW_LIBS="$$(view_libs_$$*) $$(call macro_libs,$$($(1)_MACROS))" \
-		$$(call pnr,flow/common/run_view.tcl,build/$(1)/final/spef_$$*.log) || { tail -20 build/$(1)/final/spef_$$*.log; exit 1; }
+build/$(1)/final/$(1).spef: build/$(1)/final/$(1).odb flow/common/run_view.tcl
+	@$$($(1)_ENV) VIEW_STEP=spef VIEW_LIBS="$$(view_libs_ss) $$(call macro_libs,$$($(1)_MACROS))" \
+		$$(call pnr,flow/common/run_view.tcl,build/$(1)/final/spef.log) || { tail -20 build/$(1)/final/spef.log; exit 1; }
+	@grep -E "^view" build/$(1)/final/spef.log
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/final/$(1)_%.spef build/$(1)/views/sdc/$(1)_func.sdc flow/common/run_view.tcl
+build/$(1)/views/$(1)_%.lib: build/$(1)/final/$(1).spef build/$(1)/views/sdc/$(1)_func.sdc flow/common/run_view.tcl
 	@$$($(1)_ENV) VIEW_STEP=lib VIEW_CORNER=$$* VIEW_SDC=build/$(1)/views/sdc/$(1)_func.sdc \
 		VIEW_LIBS="$$(view_libs_$$*) $$(call macro_libs,$$($(1)_MACROS))" \
 		$$(call pnr,flow/common/run_view.tcl,build/$(1)/views/lib_$$*.log) || { tail -20 build/$(1)/views/lib_$$*.log; exit 1; }
@@ -247,7 +248,7 @@ build/$(1)/views/$(1).lef: build/$(1)/final/$(1).odb flow/common/run_abstract.tc
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_abstract.tcl,build/$(1)/views/abstract.log) || { tail -20 build/$(1)/views/abstract.log; exit 1; }
 build/$(1)/views/$(1).v: build/$(1)/final/$(1).v
 	@cp $$< $$@
-build/$(1)/views/$(1)_%.spef: build/$(1)/final/$(1)_%.spef
+build/$(1)/views/$(1).spef: build/$(1)/final/$(1).spef
 	@cp $$< $$@
 
 # Timing of the final database by mode, both corners, extracted
@@ -267,10 +268,9 @@ $(1)-repair: build/$(1)/7_repair.odb
 $(1)-groute: build/$(1)/8_groute.odb
 $(1)-route: build/$(1)/9_1_route.odb
 $(1)-eco: build/$(1)/9_2_eco.odb
-$(1)-final: build/$(1)/final/$(1).def build/$(1)/final/$(1).gds build/$(1)/final/$(1).v \
-	$(foreach corner,$(VIEW_CORNERS),build/$(1)/final/$(1)_$(corner).spef)
+$(1)-final: build/$(1)/final/$(1).def build/$(1)/final/$(1).gds build/$(1)/final/$(1).v build/$(1)/final/$(1).spef
 $(1)-routed-picture: runs/$(1)_routed.png
-$(1)-views: $(1)-final build/$(1)/views/$(1).lef build/$(1)/views/$(1).v \
-	$(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef)
+$(1)-views: $(1)-final build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).spef \
+	$(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call route_rules,$(partition))))

@@ -161,21 +161,18 @@ flat_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
 	$(call macro_libs,$(lane_engine_MACROS) $(vl_arbiter_MACROS) $(wateree_MACROS))
 FLAT_CORNER_slow = SS
 FLAT_CORNER_fast = FF
-FLAT_SPEF_slow = ss
-FLAT_SPEF_fast = ff
-FLAT_PARTITION_FILES = $(foreach level,lane_engine vl_arbiter,build/$(level)/final/$(level).v \
-	build/$(level)/views/$(level)_ss.spef build/$(level)/views/$(level)_ff.spef)
+FLAT_PARTITION_FILES = $(foreach level,lane_engine vl_arbiter,build/$(level)/final/$(level).v build/$(level)/views/$(level).spef)
 $(FLAT_TOP_DIR)/stamp: $(WATEREE_BUILD)/final/wateree.spef FORCE
 	$(call stamp,$< $(WATEREE_BUILD)/final/wateree.v $(FLAT_PARTITION_FILES) scripts/flat_timing.tcl scripts/path_classes.tcl \
 		$(call sdc_files,wateree,func) constraints/wateree_shift.sdc)
 $(FLAT_TOP_DIR)/summary.txt: $(FLAT_TOP_DIR)/stamp
 	@mkdir -p $(@D)
 	@for mode in func shift; do for corner in slow fast; do \
-		case $$corner in slow) libs="$(call flat_cell_libs,SS)"; spef=ss ;; fast) libs="$(call flat_cell_libs,FF)"; spef=ff ;; esac; \
+		case $$corner in slow) libs="$(call flat_cell_libs,SS)" ;; fast) libs="$(call flat_cell_libs,FF)" ;; esac; \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=extracted FLAT_LIBS="$$libs" FLAT_TOP=wateree \
 		FLAT_NETLISTS="$(WATEREE_BUILD)/final/wateree.v build/lane_engine/final/lane_engine.v build/vl_arbiter/final/vl_arbiter.v" \
-		FLAT_SPEF_TOP=$(WATEREE_BUILD)/final/wateree.spef FLAT_SPEF_lane_engine=build/lane_engine/views/lane_engine_$$spef.spef \
-		FLAT_SPEF_vl_arbiter=build/vl_arbiter/views/vl_arbiter_$$spef.spef FLAT_SDC=constraints/wateree_$$mode.sdc \
+		FLAT_SPEF_TOP=$(WATEREE_BUILD)/final/wateree.spef FLAT_SPEF_lane_engine=build/lane_engine/views/lane_engine.spef \
+		FLAT_SPEF_vl_arbiter=build/vl_arbiter/views/vl_arbiter.spef FLAT_SDC=constraints/wateree_$$mode.sdc \
 		FLAT_CLASSES=$(@D)/classes_$${mode}_$$corner.rpt \
 		$(call pnr,scripts/flat_timing.tcl,$(@D)/$${mode}_$$corner.log) || true; \
 	done; done
@@ -288,7 +285,7 @@ $(HANDOFF)/pins/stamp: build/lane_engine/final/lane_engine.def build/vl_arbiter/
 # Port budgets of each partition as SDC, both modes, and their table
 partition_budgets = @for mode in func shift; do \
 	BUDGET_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS))" BUDGET_LIBS="$(SLOW_LIBS) $(call macro_libs,$($(1)_MACROS))" \
-	BUDGET_ODB=build/$(1)/final/$(1).odb BUDGET_SPEF=build/$(1)/final/$(1)_ss.spef \
+	BUDGET_ODB=build/$(1)/final/$(1).odb BUDGET_SPEF=build/$(1)/final/$(1).spef \
 	BUDGET_SDC=constraints/$(1)_$$mode.sdc BUDGET_OUT=$(@D)/$(1)_$$mode.sdc BUDGET_MODE=$$mode \
 	$(call pnr,scripts/budget_sdc.tcl,$(@D)/$(1)_$$mode.log) || { tail $(@D)/$(1)_$$mode.log; exit 1; }; \
 	grep "^budget" $(@D)/$(1)_$$mode.log; done

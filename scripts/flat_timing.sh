@@ -21,25 +21,24 @@ slow_libs=$(corner_libs SS | tr '\n' ' ')
 fast_libs=$(corner_libs FF | tr '\n' ' ')
 
 # NETLISTS AND PARASITICS
-# A level's routed netlist is its flow's build/LEVEL/final/LEVEL.v, and its SPEF the
-# corner's view (build/LEVEL/views/LEVEL_ss.spef, _ff) or else the one extracted file
-# build/LEVEL/final/LEVEL.spef, since ASAP7 has one set of extraction rules.
+# A level's routed netlist is its flow's build/LEVEL/final/LEVEL.v, and its SPEF the one
+# extracted file, the view build/LEVEL/views/LEVEL.spef or else build/LEVEL/final/LEVEL.spef.
+# ASAP7 has one set of extraction rules, so both corners read it.
 spef_file() {
-    case $2 in slow) view=ss ;; fast) view=ff ;; esac
-    for file in build/$1/views/$1_$view.spef build/$1/final/$1.spef; do
+    for file in build/$1/views/$1.spef build/$1/final/$1.spef; do
         [ -s $file ] && { echo $file; return; }
     done
 }
 routed() {
-    [ -s build/$1/final/$1.v ] && [ -n "$(spef_file $1 slow)" ] && [ -n "$(spef_file $1 fast)" ]
+    [ -s build/$1/final/$1.v ] && [ -n "$(spef_file $1)" ]
 }
 parasitics=extracted
 failed=0
 for level in lane_engine vl_arbiter wateree; do
     if routed $level; then
         eval netlist_$level=build/$level/final/$level.v
-        for corner in slow fast; do eval spef_${level}_$corner=$(spef_file $level $corner); done
-        eval echo "note: $level: routed netlist build/$level/final/$level.v, SPEF \$spef_${level}_slow and \$spef_${level}_fast"
+        for corner in slow fast; do eval spef_${level}_$corner=$(spef_file $level); done
+        eval echo "note: $level: routed netlist build/$level/final/$level.v, SPEF \$spef_${level}_slow at both corners"
         continue
     fi
     if [ "${FLAT_ESTIMATE:-0}" != 1 ]; then

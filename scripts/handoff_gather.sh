@@ -12,12 +12,14 @@ for level in lane_engine vl_arbiter; do
 done
 
 # VIEWS
+# SPEF files of an earlier gather removed first
+rm -f $folder/spef/*
 for level in wateree lane_engine vl_arbiter; do
     cp -p build/$level/views/$level.lef $folder/lef/
     cp -p build/$level/views/$level.v $folder/netlist/
+    cp -p build/$level/views/$level.spef $folder/spef/
     for corner in ss tt ff; do
         cp -p build/$level/views/${level}_$corner.lib $folder/lib/
-        cp -p build/$level/views/${level}_$corner.spef $folder/spef/
     done
 done
 cp -p build/wateree/views/wateree_func.sdc build/wateree/views/wateree_shift.sdc $folder/sdc/

@@ -24,11 +24,10 @@ while [ $# -ge 4 ]; do
     for corner in slow fast; do
         eval corner_set=\$${corner}_libs
 
-        # The corner's extracted SPEF of the level's final database, if that is the one read
-        case $corner in slow) view=ss ;; fast) view=ff ;; esac
+        # The level's extracted SPEF, which serves both corners, if its final database is the one read
         spef=""
-        [ "$def" = build/$level/final/$level.def ] && [ -s build/$level/views/${level}_$view.spef ] &&
-            spef=build/$level/views/${level}_$view.spef
+        [ "$def" = build/$level/final/$level.def ] && [ -s build/$level/views/$level.spef ] &&
+            spef=build/$level/views/$level.spef
         PLATFORM_DIR=$platform CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_SDC=constraints/${level}_func.sdc \
             CLOCK_DEF=$def CLOCK_LEFS="$lefs" CLOCK_LIBS="$corner_set $libs" CLOCK_SPEF=$spef \
             timeout ${CLOCK_TIMEOUT:-1200} ${OPENROAD:-openroad} -no_init -no_splash -threads 1 -exit scripts/port_clock.tcl \

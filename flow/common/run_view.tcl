@@ -2,7 +2,6 @@
 # slow clock-to-output
 set design $::env(FLOW_DESIGN)
 set build $::env(FLOW_BUILD)
-set corner $::env(VIEW_CORNER)
 foreach lef $::env(FLOW_LEFS) { read_lef $lef }
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_db $build/final/$design.odb
@@ -10,14 +9,17 @@ read_db $build/final/$design.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so each corner's file holds the same wires
+# ASAP7 has one set of extraction rules, so one file serves the views of every corner. The
+# Liberty above is read for extraction too: without it the lane engine's file came out
+# 49.9 MB against 57.7 MB, and its views 4 ps apart.
 if {$::env(VIEW_STEP) eq "spef"} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $build/final/${design}_$corner.spef
-    puts "view $corner: [file size $build/final/${design}_$corner.spef] bytes of parasitics"
+    write_spef $build/final/$design.spef
+    puts "view: [file size $build/final/$design.spef] bytes of parasitics"
     exit
 }
-read_spef $build/final/${design}_$corner.spef
+set corner $::env(VIEW_CORNER)
+read_spef $build/final/$design.spef
 
 # CONSTRAINTS
 # The functional constraints without set_driving_cell, which would count the port's driver

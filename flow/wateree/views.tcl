@@ -16,13 +16,13 @@ set_propagated_clock [all_clocks]
 
 set name [string tolower $corner]
 write_timing_model -library_name wateree_$name -cell_name wateree $views/wateree_$name.lib
-file copy -force $build/final/wateree.spef $views/wateree_$name.spef
 puts "views: $views/wateree_$name.lib"
 
-# LAYOUT AND NETLIST
-# Written once, from the slow corner's session
+# LAYOUT, NETLIST AND PARASITICS
+# Written once, from the slow corner's session. The one extraction serves every corner.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/wateree.lef
   write_verilog $views/wateree.v
-  puts "views: $views/wateree.lef, $views/wateree.v"
+  file copy -force $build/final/wateree.spef $views/wateree.spef
+  puts "views: $views/wateree.lef, $views/wateree.v, $views/wateree.spef"
 }
