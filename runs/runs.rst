@@ -359,4 +359,13 @@ command's figures.
      - n/a
      - 0 DRC at every level
      - n/a
-
+   * - top margins: clock stage repair without downsizing and routed hold repair to the margin, signoff run of the top alone (record Top setup margins after the new lane engine views)
+     - top
+     - b191b1a
+     - all top checks passed but levels (no partition runs in that build) and record (setup and power figures moved)
+     - +82.6 (was +24.1), flat +57.8 (was +6.0)
+     - 0
+     - +13.1 (was +16.8), flat +11.3
+     - n/a
+     - 0 DRC
+     - 2,377 with taps (was 2,352)
