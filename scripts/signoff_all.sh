@@ -12,7 +12,7 @@ start_all=$SECONDS
 # Pinned, so that runs repeat: two partition runs and the top's layout share the first part, the top's run and
 # its checks the second.
 PARTITION_CORES=${PARTITION_CORES:-4}
-TOP_CORES=${TOP_CORES:-6}
+TOP_CORES=${TOP_CORES:-8}
 FLOW_THREADS=${FLOW_THREADS:-4}
 CHECK_THREADS=${CHECK_THREADS:-2}
 
