@@ -77,7 +77,7 @@ Figures of the run on 467fb17 (record Whole sign-off after the loop change) are 
    PASS flat timing shift slow setup: WNS 829.7 ps, TNS 0.0 ps (extracted parasitics)
 
 The top's RTL did not change, but its layout was redone on the new engine views, and two of its margins fell.
-The flow's report gives its worst setup path, from a state register of the register block (``u_regs.state[0]``) to the address of an attribute SRAM with two hold buffers (130 ps) on it, +16.3 ps. The sign-off command's +24.1 ps belongs to another path, the doorbell's malformed check from ``db_data[38]`` into the intake skid, and it gives the SRAM path +40.4 ps (run record Top setup margins, which corrects an earlier reading of this record).
+The flow's report gives its worst setup path, from a state register of the register block (``u_regs.state[0]``) to the address of an attribute SRAM with two hold buffers (130 ps) on it, +16.3 ps. The sign-off command's +24.1 ps belongs to another path, the doorbell's malformed check from ``db_data[38]`` into the intake skid, and it gives the SRAM path +40.4 ps (run record Top setup margins after the new lane engine views, which corrects an earlier reading of this record).
 The worst flat path, read in a session of its own on the same netlists and SPEF, runs from ``db_data[38]`` to the doorbell skid buffer, with the input delay counted from the latest partition register clock (431.9 ps) and two hold buffers on the port; it meets setup by 6.0 ps against +35.9 ps before.
 Both pass, with the 35 ps setup uncertainty already taken, but they are the smallest margins of the block.
 
