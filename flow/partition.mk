@@ -245,10 +245,13 @@ build/$(1)/views/sdc/$(1)_func.sdc: $$(call sdc_files,$(1),func)
 	@! grep -l set_driving_cell $$(@D)/*.sdc
 
 build/$(1)/views/$(1).lef: build/$(1)/final/$(1).odb flow/common/run_abstract.tcl
+	@mkdir -p $$(@D)
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_abstract.tcl,build/$(1)/views/abstract.log) || { tail -20 build/$(1)/views/abstract.log; exit 1; }
 build/$(1)/views/$(1).v: build/$(1)/final/$(1).v
+	@mkdir -p $$(@D)
 	@cp $$< $$@
 build/$(1)/views/$(1).spef: build/$(1)/final/$(1).spef
+	@mkdir -p $$(@D)
 	@cp $$< $$@
 
 # Timing of the final database by mode, both corners, extracted
