@@ -9,10 +9,10 @@ rm -f "$out"/*.summary
 start_all=$SECONDS
 
 # CORES
-# Pinned, so that runs repeat: two partition runs and the top's layout share the first part, the top's run and
-# its checks the second.
-PARTITION_CORES=${PARTITION_CORES:-4}
-TOP_CORES=${TOP_CORES:-8}
+# Pinned, so that runs repeat. The partitions' runs share the first part with the top's layout and the checks; the
+# top's run reads their reports (its levels check and its power), so it comes after them, with most of the cores.
+PARTITION_CORES=${PARTITION_CORES:-6}
+TOP_CORES=${TOP_CORES:-12}
 FLOW_THREADS=${FLOW_THREADS:-4}
 CHECK_THREADS=${CHECK_THREADS:-2}
 
@@ -37,9 +37,10 @@ check_run() {
   { grep -E "^(PASS|FAIL|FIGURE)" "$out/$name.log"; cat "$out/$name.summary"; } | sed "s/^/[$name] /"
 }
 
-# PARTITIONS, TOP LAYOUT AND THE CHECKS OF THE RTL
-# Each run writes its figures to the record as it ends. The two partition runs end tens of seconds apart, so
-# their writes do not meet.
+# PARTITIONS, TOP LAYOUT AND CHECKS
+# Each partition run writes its figures to the record as it ends. The two end minutes apart, so their writes do
+# not meet. Flat timing loads every level's netlist and parasitics at four corners at once, so it waits for the
+# partition runs to end, or the machine runs out of memory.
 level_run lane_engine "$PARTITION_CORES" &
 engine=$!
 level_run vl_arbiter "$PARTITION_CORES" &
@@ -52,26 +53,28 @@ arbiter=$!
 rtl_checks=$!
 
 top_start=$SECONDS
+layout=0
 if make --no-print-directory THREADS="$FLOW_THREADS" wateree-views >"$out/wateree_layout.log" 2>&1; then
   echo "wateree layout: built ($((SECONDS - top_start)) s)" | tee "$out/wateree_layout.summary"
-
-  # TOP AND THE CHECKS OF THE LAYOUT
-  # Flat timing loads every level's netlist and parasitics at four corners at once, so it waits for the
-  # partition runs to end, or the machine runs out of memory.
-  level_run wateree "$TOP_CORES" &
-  top=$!
-  for name in check-slvt check-scan check-xprop report-skew; do
-    check_run "$name" "$CHECK_THREADS"
-  done
-  wait "$engine" "$arbiter"
-  check_run flat-timing "$CHECK_THREADS"
-  wait "$top"
+  layout=1
+  (
+    for name in check-slvt check-scan check-xprop report-skew; do
+      check_run "$name" "$CHECK_THREADS"
+    done
+    while kill -0 "$engine" 2>/dev/null || kill -0 "$arbiter" 2>/dev/null; do sleep 10; done
+    check_run flat-timing "$CHECK_THREADS"
+  ) &
+  layout_checks=$!
 else
   echo "wateree layout: failed ($((SECONDS - top_start)) s), last lines of $out/wateree_layout.log:" |
     tee "$out/wateree_layout.summary"
   tail -n 20 "$out/wateree_layout.log"
 fi
-wait "$engine" "$arbiter" "$rtl_checks" 2>/dev/null
+wait "$engine" "$arbiter"
+
+# TOP
+[ $layout -eq 1 ] && level_run wateree "$TOP_CORES"
+wait "$rtl_checks" ${layout_checks:-} 2>/dev/null
 
 # SUMMARY
 status=0
