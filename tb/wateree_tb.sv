@@ -1704,6 +1704,7 @@ module wateree_tb;
     lone_return(5);
     all_lanes_return();
     return_meets_append();
+    return_order_window();
     check_credit_regs("end of run");
     check_counters("credits");
   endtask
@@ -2952,6 +2953,7 @@ module wateree_tb;
   `include "wateree_tb_ecc.svh"
   `include "wateree_tb_lanes.svh"
   `include "wateree_tb_race.svh"
+  `include "wateree_tb_order.svh"
 
   // DISPATCH
   task automatic run_test();
