@@ -1516,6 +1516,8 @@ module wateree_tb;
     drr_check = 1'b0;
     landing_deficits();
     refill_under_enqueues();
+    refill_against_stream();
+    drr_under_bank_pauses();
     check_counters("starvation");
   endtask
 
@@ -2954,6 +2956,7 @@ module wateree_tb;
   `include "wateree_tb_lanes.svh"
   `include "wateree_tb_race.svh"
   `include "wateree_tb_order.svh"
+  `include "wateree_tb_refill.svh"
 
   // DISPATCH
   task automatic run_test();
