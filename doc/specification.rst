@@ -870,10 +870,10 @@ The self-checking testbench is written from the specification, independently of 
      - a QP alone in its lane, two rotating in the prefetch, visits of one packet from the store, a burst of outcomes on every lane of one engine
      - testbench
    * - ``starvation``
-     - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound, a QP that lands in the waiting entry while the head is deep in its visit (its visits counted packet by packet), refills of one lane while doorbells stream to listed QPs of another lane of its engine
+     - three rounds of returns, one engine with every QP in one bank and one pointer file, appends and VL15 behind them, deficit bound, a QP that lands in the waiting entry while the head is deep in its visit (its visits counted packet by packet), refills of one lane while doorbells stream to listed QPs of another lane of its engine, the DRR order of one lane while a doorbell a cycle that overflows its QP streams to the store, and the DRR order of every lane of one engine with three QPs a lane in one bank
      - testbench
    * - ``credits``
-     - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps, returns to one lane alone and to every lane at once, and a QP alone in its lane and returned again and again while a second QP of the lane is posted at twelve consecutive offsets, on every lane of every engine, with nothing sent on a VL without credits and both messages sent whole and in order
+     - block counts against the credit limit, FCTBS wrap, ignored updates, credits returned in small steps, returns to one lane alone and to every lane at once, and a QP alone in its lane and returned again and again while a second QP of the lane is posted at twelve consecutive offsets, on every lane of every engine, with nothing sent on a VL without credits and both messages sent whole and in order, and the same on each lane of engine 0 with credits for the second QP alone, where the second QP's first descriptor must come in one cycle for four consecutive offsets
      - testbench
    * - ``arbitration``
      - table weights at full rate, also where packets overdraw an entry, ``HIGH_LIMIT`` at 0, 1 and no limit, skipped entries, every entry read back, table walks over all eight VLs with usable decoys, a VL offered by one engine-lane alone. Table walks are measured over 192 cycles and the lone engine-lane over 1,536. The run takes 106,649 of its 150,000 watchdog cycles (bench run ended 18:16 on commit f99b922)
@@ -914,8 +914,8 @@ The testbench has these known limits:
 * ``make check-loops`` fails. In its run of 01:00 on commit 1b83757 the grant loop reached 7 cycles after returns in ``one_lane`` (642 loops) and ``starvation`` (1,278), where one engine gets a return in almost every cycle with its QPs in one bank, and both loops were missed after grants in ``one_lane`` (31 dequeue and 25 grant loops), in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). Every other run kept 5 and 6 or less. The monitors stop counting a wait at one cycle over its bound, so a longer wait reads as that figure. The sign-off bench does not measure the loops.
 * The top's ports show neither the returns nor an order between a returned QP and a QP whose enqueue meets its return, since the interface leaves that order free. The case at the end of ``credits`` therefore checks at the ports only that nothing is sent without credits and that both messages are sent whole and in order, and sweeps the second doorbell over twelve consecutive offsets, more than a return period. The order itself shows only as the loop after the return in ``make check-loops``, whose run of 01:28 on commit 151b792 measured at most 6 cycles in the case. In runs of 01:22 on that commit, two scratch copies of the RTL (not committed) took the return order out of lane 2, one without the two cycles of history and one holding no returned QP. Each missed the loop 16 times in the case, four times on lane 2 of every engine, each read as 7 cycles. With the monitors but without the case, both kept the bounds in ``credits``, ``errors``, ``races`` and ``vl15``. A scratch copy of the case that gives the VLs credits where it should take them away fails its check of packets sent without credits.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
-* In the lane engine's mutant run of 23:10 on commit 9c64383 (30 of 30 and 18 of 20), mutants 95 and 103 of the control draw survive. Mutant 103 removes the enqueue byte parity check. The top builds that parity from the payload it sends, and no ``ERR_INJECT`` bit reaches the enqueue bus, so no port can give an engine a bad enqueue. Mutant 95 makes a refill wait while any enqueue is in E2, not only one of its own QP. That costs a cycle at the ports only when it pushes a pop past the one cycle of slack in the dequeue loop, which we expect to need enqueues in E2 in consecutive cycles around the pop. Under the stream of doorbells to listed QPs in ``starvation``, which the ports took at about 0.45 doorbells a cycle, the lane kept one packet every 5 cycles with the mutant as without it.
-* In the lane engine's draw of the whole sign-off run on commit 86f69bd (28 of 30 and 17 of 20), which changed with the return order change, mutants 27 and 29 of the draw of all and 95, 103 and 108 of the control draw survive. Mutants 27 (a held return stuck off in lane 2) and 108 (the return order history stuck off in lane 1) give an order that the interface leaves free at the top's ports, and only the loop after the return shows them, which the sign-off testbench cannot measure. ``make check-loops`` with the case in ``credits`` fails on scratch copies of both in lane 2. Mutant 29 (the R0 hold stuck off) only delays refills during pauses; a scratch copy with it in every lane raised one_lane's loops over their bounds from 31, 25 and 642 to 40, 31 and 10,695, which ``make check-loops`` cannot tell apart, since that run already fails.
+* Mutant 103 of the lane engine's control draw removes the enqueue byte parity check, and no testbench of the top can catch it. The top builds that parity from the payload it assembles after its own record checks, every queue and stage between the lookup and the engine holds that payload with its parity, and no ``ERR_INJECT`` bit reaches the enqueue bus, so no sequence at the top's ports gives an engine a bad enqueue. The check guards only the bus between the partitions. A PDR proof that every enqueue bus has even parity whenever valid, on the top with every unit but its lookup and queues cut out, was tried and had not finished after more than an hour, so this rests on reading the RTL and is not proved. In the same run of 23:10 on commit 9c64383, mutant 95 survived too, which ``starvation`` now catches (item below).
+* In the lane engine's draw of the whole sign-off run on commit 86f69bd (28 of 30 and 17 of 20), mutants 27 and 29 of the draw of all and 95, 103 and 108 of the control draw survived. Each changed only when a lane's next candidate is offered. Since commit e88b0d9 the return order window at the end of ``credits`` catches 27 (a held return stuck off in lane 2) and 108 (the return order history stuck off in lane 1). The interface fixes the order at the engine's pins, so an enqueue taken from four cycles before a return on is offered after the returned QP's repeated offer. With the lone QP's credits short and the second QP's covered, the second QP's first descriptor then comes in one cycle for every offset of that window whose QP reaches the head in time, which is four offsets at a return period of 5 or 6 cycles. The RTL gives runs of four (41 45 45 45 45 46 50 50 50 50 51 55 cycles on every lane), scratch copies of 27 and 108 in every lane give runs of three and two. Since commit ebe71ce ``starvation`` catches 95 and 29 through the scoreboard's DRR bound on engine 0. Mutant 95 (a refill that waits for any enqueue in E2) is caught by a doorbell a cycle to QPs listed behind a QP that keeps its visit, each of which would overflow its QP and is dropped in E2, so a lane that needs a refill at every visit gets none and its held head sends 5 packets in a row, against 1 on the RTL. Mutant 29 (the R0 hold stuck off) is caught by three QPs in every lane of engine 0 in one bank at one packet a visit, where refills pause often and a pick that leaves R0 sends its lane to the back of the round-robin, so a head sends 7 packets in a row, against 3 on the RTL. The mutant run of 10:04 on commit ebe71ce, with the bench's twelve runs at 31.9 s, gives 30 of 30 and 19 of 20, and only 103 survives.
 * At the top (mutant run of 23:20 on commit 9c64383, 26 of 30 and 19 of 20), mutant 0 of the draw of all and 93 of the control draw survive besides the decoder and sweep mutants below. Mutant 0 leaves the write-back buffer's copy in place when a refill takes it. That copy is older than any later write-back of the QP and drains first, so the bank still ends with the newest copy, and a difference needs a second refill of the QP while the old copy is still held, which the bench's traffic did not give in this run. Mutant 93, in lane 4 of engine 0, changes the deficit that a QP takes when it lands in the waiting entry. The landing case in ``starvation`` lands a QP with a deficit of 0 beside a head deep in its visit and does not see it. A scratch copy of the RTL with the condition forced to 1 at every lane (not committed) fails this case in ``starvation`` (runs of 64, 24 and 36 packets where 64, 16, 36 and 8 are expected), while the sign-off command's own mutant passes it, so the mutant acts otherwise than that reading of the source, and how was not found. A first reading of the mutated netlist suggests that it keeps the entry's previous deficit rather than the head's, which would be 0 here as well. A QP whose stored deficit lies between one packet and its quantum (left by a return, or by a visit ended with deficit left) would send a different number of packets in its next visit, and the bench has no such case yet.
 * Mutant 98 of the lane engine's control draw (a refill that does not wait for an enqueue of its QP in E1) is caught by the refill case under an enqueue stream in ``starvation``, which loses bytes with it. The case in ``races`` with doorbells around refills was written for it, but runs later, so the command's run does not show whether it catches it alone.
 * The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip bit 0, or bits 0 and 1, of the next word written. Top mutants 7, 13 and 21 therefore survive. Mutant 7 changes only the correction of context bit 42, and mutant 13 only that of one pointer bit under a syndrome other than that of bit 0, so neither differs under an injection, and a double error is never corrected. Mutant 21 changes the check bits that the sweep writes into pointer entries, and an entry is read only after an append has written its link, so a swept entry is never read. The white-box ``make check-ecc`` kills lane engine 18 and top 7, 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes (run record Mutant closure), but the sign-off command's scores do not count it.
