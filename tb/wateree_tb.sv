@@ -1518,6 +1518,8 @@ module wateree_tb;
     landing_after_rotation();
     injection_after_takes();
     refill_under_enqueues();
+    refill_against_stream();
+    drr_under_bank_pauses();
     check_counters("starvation");
   endtask
 
@@ -1706,6 +1708,7 @@ module wateree_tb;
     lone_return(5);
     all_lanes_return();
     return_meets_append();
+    return_order_window();
     check_credit_regs("end of run");
     check_counters("credits");
   endtask
@@ -2954,7 +2957,9 @@ module wateree_tb;
   `include "wateree_tb_ecc.svh"
   `include "wateree_tb_lanes.svh"
   `include "wateree_tb_race.svh"
+  `include "wateree_tb_order.svh"
   `include "wateree_tb_refill.svh"
+  `include "wateree_tb_stream.svh"
 
   // DISPATCH
   task automatic run_test();
