@@ -41,16 +41,16 @@ wateree,bench_desc_per_cycle_one_lane,0.8001
 wateree,bench_desc_per_cycle_split_lanes,0.8001
 wateree,bench_workload_window_end_ns,26695
 wateree,bench_workload_window_start_ns,23082
-wateree,cell_area_um2,2210.82
+wateree,cell_area_um2,2235.87
 wateree,core_area_um2,81941.9
 wateree,die_area_um2,83742.9
 wateree,excepted_endpoints,344
 wateree,exceptions,10
-wateree,hold_slack_ns,0.016821
+wateree,hold_slack_ns,0.013084
 wateree,max_delays_ns,6.176
 wateree,period_ns,1.176
-wateree,power_mw,176.815
-wateree,setup_slack_ns,0.02405
+wateree,power_mw,176.993
+wateree,setup_slack_ns,0.082597
 wateree,synth_cells,9946
 wateree,timed_endpoints,14977
-wateree,wire_length_um,200327
+wateree,wire_length_um,199060
