@@ -214,9 +214,18 @@ After the return order change
 
 The uncommitted changes were the record and pictures that the sign-off run and ``make pictures`` had just written.
 
+Release 1.1
+-----------
+
+``make THREADS=4 handoff`` in the clone of commit f5096ec, after its release run (record Release 1.1), gathered the folder again and exited 0. It now holds one SPEF per level (``lane_engine.spef``, ``vl_arbiter.spef``, ``wateree.spef``), which the SS, TT and FF views all use, so it has 60 files against 66:
+
+.. code-block:: text
+
+   handoff: 60 files in build/handoff, commit f5096ec6cd78b3fb78de617b4490d763fcbca05f
+
 Not checked
 -----------
 
 * No integration tool read the folder. Its SDC and Liberty were read back only by the sessions above.
 * The manifest names the commit of the checkout that gathered it, not the older commit of the databases.
-* ASAP7 has one set of extraction rules, so each level's SPEF is the same wires under three corner names.
+* ASAP7 has one set of extraction rules. Before release 1.1 each level's SPEF stood three times under three corner names.
