@@ -214,15 +214,17 @@ build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v buil
 
 # GDS
 # Streamed by KLayout from the final DEF with the platform's layer map, cells kept as
-# instances. The stores have no layout in the kit, so their cells may stay empty.
+# instances. The stores have no layout in the kit, so their cells may stay empty. The
+# stream is written again without time stamps, so that one DEF gives the same bytes.
 build/$(1)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 		--lef-files $(TECH_LEF) $(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)) --reference-dir build/$(1)/final
-build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def build/$(1)/final/klayout.lyt
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def build/$(1)/final/klayout.lyt flow/common/gds_stable.py
 	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$< -rd in_files="$(CELL_GDS)" \
 		-rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/final/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > build/$(1)/final/stream.log 2>&1 || { tail -20 build/$(1)/final/stream.log; rm -f $$@; exit 1; }
 	@grep -E "ERROR|WARNING|All LEF|orphan" build/$(1)/final/stream.log | sort | uniq -c
+	@$(PYTHON_EXE) flow/common/gds_stable.py --libname $(1) --in $$@ --out $$@
 
 # PARASITICS AND TIMING VIEWS
 build/$(1)/final/$(1).spef: build/$(1)/final/$(1).odb flow/common/run_view.tcl

@@ -113,7 +113,12 @@ for cell in output.each_cell():
         print(f"merge: ERROR orphan cell {cell.name}")
         errors += 1
 
-output.write(args.out)
+# Written without time stamps and under the top's name, so that one DEF gives the same bytes
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+save.gds2_libname = args.top
+output.write(args.out, save)
 instances = sum(1 for _ in output.cell(args.top).each_inst())
 print(f"merge: {args.out} with {instances} instances in {args.top}, {errors} errors")
 sys.exit(1 if errors else 0)
