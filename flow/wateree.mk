@@ -148,12 +148,13 @@ $(WATEREE_VIEWS_DIR)/stamp: $(WATEREE_FINAL) $(WATEREE_BUILD)/final/wateree.gds 
 		$(WATEREE_ENV) WATEREE_CORNER=$$corner $(call pnr,flow/wateree/views.tcl,$(@D)/views_$$corner.log); \
 		grep -E "^views" $(@D)/views_$$corner.log || { tail $(@D)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(WATEREE_BUILD)/final/wateree.gds $(WATEREE_BUILD)/final/wateree_func.sdc $(WATEREE_BUILD)/final/wateree_shift.sdc $(@D)/
+	cp $(WATEREE_BUILD)/final/wateree.gds $(foreach run,func_ss func_ff shift_ss shift_ff,$(WATEREE_BUILD)/final/wateree_$(run).sdc) $(@D)/
 	@touch $@
 
 # FLAT TIMING
 # The routed top with each partition instance's netlist and extracted SPEF
-# (read_spef -path), both modes at the slow and fast corners, one session each.
+# (read_spef -path), both modes at the slow and fast corners, one session each,
+# under the SDC that the top's own timing wrote at that corner.
 # A failing session still leaves its log; the summary must hold all eight lines.
 FLAT_TOP_DIR = $(WATEREE_BUILD)/flat
 flat_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -162,22 +163,23 @@ flat_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
 FLAT_CORNER_slow = SS
 FLAT_CORNER_fast = FF
 FLAT_PARTITION_FILES = $(foreach level,lane_engine vl_arbiter,build/$(level)/final/$(level).v build/$(level)/views/$(level).spef)
-$(FLAT_TOP_DIR)/stamp: $(WATEREE_BUILD)/final/wateree.spef FORCE
+FLAT_SDC_FILES = $(foreach run,func_ss func_ff shift_ss shift_ff,$(WATEREE_BUILD)/final/wateree_$(run).sdc)
+$(FLAT_TOP_DIR)/stamp: $(WATEREE_BUILD)/final/wateree.spef $(WATEREE_BUILD)/reports/timing.txt FORCE
 	$(call stamp,$< $(WATEREE_BUILD)/final/wateree.v $(FLAT_PARTITION_FILES) scripts/flat_timing.tcl scripts/path_classes.tcl \
-		$(call sdc_files,wateree,func) constraints/wateree_shift.sdc)
+		$(FLAT_SDC_FILES))
 $(FLAT_TOP_DIR)/summary.txt: $(FLAT_TOP_DIR)/stamp
 	@mkdir -p $(@D)
 	@for mode in func shift; do for corner in slow fast; do \
-		case $$corner in slow) libs="$(call flat_cell_libs,SS)" ;; fast) libs="$(call flat_cell_libs,FF)" ;; esac; \
+		case $$corner in slow) libs="$(call flat_cell_libs,SS)"; sdc=ss ;; fast) libs="$(call flat_cell_libs,FF)"; sdc=ff ;; esac; \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=extracted FLAT_LIBS="$$libs" FLAT_TOP=wateree \
 		FLAT_NETLISTS="$(WATEREE_BUILD)/final/wateree.v build/lane_engine/final/lane_engine.v build/vl_arbiter/final/vl_arbiter.v" \
 		FLAT_SPEF_TOP=$(WATEREE_BUILD)/final/wateree.spef FLAT_SPEF_lane_engine=build/lane_engine/views/lane_engine.spef \
-		FLAT_SPEF_vl_arbiter=build/vl_arbiter/views/vl_arbiter.spef FLAT_SDC=constraints/wateree_$$mode.sdc \
+		FLAT_SPEF_vl_arbiter=build/vl_arbiter/views/vl_arbiter.spef FLAT_SDC=$(WATEREE_BUILD)/final/wateree_$${mode}_$$sdc.sdc \
 		FLAT_CLASSES=$(@D)/classes_$${mode}_$$corner.rpt \
 		$(call pnr,scripts/flat_timing.tcl,$(@D)/$${mode}_$$corner.log) || true; \
 	done; done
 	@for run in func_slow func_fast shift_slow shift_fast; do \
-		grep -E "^(PASS|FAIL|note|paths )|^  " $(@D)/$$run.log | head -30; \
+		grep -E "^(PASS|FAIL|note|paths )|^  " $(@D)/$$run.log | head -38; \
 	done > $@
 	@cat $@
 	@test $$(grep -cE "^(PASS|FAIL) flat timing .* (setup|hold):" $@) -eq 8

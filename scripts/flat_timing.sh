@@ -75,6 +75,18 @@ for level in lane_engine vl_arbiter wateree; do
 done
 echo "note: the macros have one timing view, read at both corners"
 
+# CONSTRAINTS
+# The routed top's SDC of each mode and corner as its own timing wrote it, whose port
+# budgets count from a register of the top's own; a top timed from placement reads the
+# committed one.
+sdc_file() {
+    if [ "${estimated_wateree:-0}" = 1 ]; then
+        echo constraints/wateree_$1.sdc
+    else
+        echo build/wateree/final/wateree_$1_$(case $2 in slow) echo ss ;; fast) echo ff ;; esac).sdc
+    fi
+}
+
 # SESSIONS
 # One mode and corner a session, at most four at once, one thread each
 for mode in func shift; do
@@ -86,7 +98,7 @@ for mode in func shift; do
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_PARASITICS=$parasitics FLAT_LIBS="$libs" \
             FLAT_NETLISTS="$netlist_wateree $netlist_lane_engine $netlist_vl_arbiter" FLAT_TOP=wateree \
             FLAT_SPEF_TOP=$spef_top FLAT_SPEF_lane_engine=$spef_engine FLAT_SPEF_vl_arbiter=$spef_arbiter \
-            FLAT_SDC=constraints/wateree_$mode.sdc \
+            FLAT_SDC=$(sdc_file $mode $corner) \
             timeout ${FLAT_TIMEOUT:-2400} ${STA:-sta} -no_init -no_splash -exit scripts/flat_timing.tcl \
             > $folder/${mode}_$corner.log 2>&1 &
     done

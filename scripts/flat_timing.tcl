@@ -70,7 +70,11 @@ if {$partial > 0 && $parasitics eq "extracted"} {
 }
 
 # CONSTRAINTS
-# The top's SDC of the mode, against the built clock trees
+# The top's SDC of the mode and corner as its own timing wrote it, so that the port
+# budgets count from the register that the top picked among its own. Read afresh
+# here, the budgets would count from the mean of every level's registers, which the
+# partitions' deeper clock trees move later.
+need $::env(FLAT_SDC) "SDC"
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -83,6 +87,27 @@ foreach {check kind} {setup max hold min} {
   if {$verdict eq "FAIL"} { set failed 1 }
   puts [format "%s flat timing %s %s %s: WNS %.1f ps, TNS %.1f ps (%s parasitics)" \
     $verdict $mode $corner $check $worst $total $parasitics]
+}
+
+# PORT PATHS
+# Worst path of each clock from the top's inputs and to its outputs, apart, since
+# a late reference favours hold on the one and setup on the other
+foreach {check kind} {setup max hold min} {
+  foreach {side option ports} [list "from the top's inputs" -from [all_inputs -no_clocks] "to the top's outputs" -to [all_outputs]] {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $kind $option $ports -group_path_count 1] {
+      set clock [get_property $path endpoint_clock]
+      if {$clock eq ""} continue
+      set clock [get_name $clock]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0]} { dict set worst $clock [list $slack $path] }
+    }
+    foreach clock [lsort [dict keys $worst]] {
+      lassign [dict get $worst $clock] slack path
+      puts [format "paths %s %s %s %s, %s: %.1f ps, %s -> %s" $mode $corner $check $side $clock $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
 }
 
 # PATHS ACROSS PARTITION EDGES
@@ -118,7 +143,7 @@ foreach {check kind} {setup max hold min} {
 # PATH CLASSES
 # Worst path of each class across the levels, for the hand-off's comparison with the views
 if {[info exists ::env(FLAT_CLASSES)]} {
-  source scripts/path_classes.tcl
+  source [file join [file dirname [file normalize [info script]]] path_classes.tcl]
   report_path_classes $::env(FLAT_CLASSES) "flat $mode $corner"
 }
 exit $failed

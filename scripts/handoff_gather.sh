@@ -22,7 +22,12 @@ for level in wateree lane_engine vl_arbiter; do
         cp -p build/$level/views/${level}_$corner.lib $folder/lib/
     done
 done
-cp -p build/wateree/views/wateree_func.sdc build/wateree/views/wateree_shift.sdc $folder/sdc/
+# One SDC of each mode and corner, since the port budgets' reference register is
+# picked at each corner; SDC files of an earlier gather removed first
+rm -f $folder/sdc/*
+for run in func_ss func_ff shift_ss shift_ff; do
+    cp -p build/wateree/views/wateree_$run.sdc $folder/sdc/
+done
 
 # MANIFEST
 commit=$(git rev-parse HEAD)

@@ -6,7 +6,9 @@ read_spef $build/final/wateree.spef
 set ::clock_tree_built 1
 read_sdc constraints/wateree_$mode.sdc
 set_propagated_clock [all_clocks]
-if {$corner eq "SS"} { write_sdc $build/final/wateree_$mode.sdc }
+# Written at each corner with the port budgets' reference register as this session
+# picked it among the top's own, for flat timing and the hand-off
+write_sdc $build/final/wateree_${mode}_[string tolower $corner].sdc
 
 set report $build/reports/final_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report
