@@ -317,7 +317,7 @@ $(HANDOFF)/timing/flat.txt: $(FLAT_TOP_DIR)/summary.txt
 	@mkdir -p $(@D)
 	@for run in func_slow func_fast shift_slow shift_fast; do \
 		cp $(FLAT_TOP_DIR)/classes_$$run.rpt $(@D)/flat_$$run.rpt; \
-		grep -E "^(PASS|FAIL|note)" $(FLAT_TOP_DIR)/$$run.log > $(@D)/flat_$$run.txt; \
+		grep -E "^(PASS|FAIL|note)|^paths .* the top's" $(FLAT_TOP_DIR)/$$run.log > $(@D)/flat_$$run.txt; \
 		grep "^class" $(FLAT_TOP_DIR)/$$run.log || { echo "no path classes in $(FLAT_TOP_DIR)/$$run.log"; exit 1; }; \
 	done > $@
 	@cp $(FLAT_TOP_DIR)/summary.txt $(@D)/flat_summary.txt

@@ -201,3 +201,35 @@ check-ecc-negative:
 	@sed -i 's/code\[k\] ^ (parity \&\& /code[k] ^ (1'"'"'b0 \&\& /' $(ECC_BAD_RTL)/secded_64_57_decode.sv
 	@! cmp -s rtl/secded_64_57_decode.sv $(ECC_BAD_RTL)/secded_64_57_decode.sv || { echo "FAIL ecc negative: the decoder was not changed"; exit 1; }
 	$(call expect_failure,ecc,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(CHECKS)/ecc/decoder_off $(ECC_BAD_RTL),^FAIL ecc: errors in)
+
+# HAND-OFF READ-BACK
+# The hand-off folder read as chip integration would, from a fresh folder that holds
+# nothing of the build: its manifest, GDS dates, library names and units, the
+# partitions as resolved references, every LEF pin at its GDS pin, the pin orders,
+# and flat timing of func at the slow and fast corners against the folder's own figures
+HANDOFF_DIR ?= build/handoff
+READBACK_ENV = PYTHON_EXE=$(PYTHON_EXE) READBACK_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt READBACK_TIMER='$(call pnr,"$$script","$$log")' \
+	READBACK_SLOW_LIBS="$(call flat_cell_libs,SS)" READBACK_FAST_LIBS="$(call flat_cell_libs,FF)"
+
+.PHONY: handoff-readback handoff-readback-negative
+handoff-readback:
+	@$(READBACK_ENV) sh scripts/handoff_readback.sh $(HANDOFF_DIR)
+
+# A linked copy of the folder with one file changed: the lane engine's LEF, whose pin
+# cand_data[0] is moved one M5 track (96 nm) east. Its manifest entry, its GDS pin and
+# its pin order must each fail, and flat timing still agree.
+READBACK_NEGATIVE = $(CHECKS)/handoff_negative
+handoff-readback-negative:
+	@rm -rf $(READBACK_NEGATIVE) && mkdir -p $(CHECKS) && cp -rl $(HANDOFF_DIR) $(READBACK_NEGATIVE)
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "cand_data[0]" && $$1 == "RECT" && !moved { $$2 += 0.096; $$4 += 0.096; moved = 1; $$0 = "        " $$0 } \
+		{ print }' $(HANDOFF_DIR)/lef/lane_engine.lef > $(READBACK_NEGATIVE)/lef/lane_engine.lef.new
+	@mv $(READBACK_NEGATIVE)/lef/lane_engine.lef.new $(READBACK_NEGATIVE)/lef/lane_engine.lef
+	@! cmp -s $(HANDOFF_DIR)/lef/lane_engine.lef $(READBACK_NEGATIVE)/lef/lane_engine.lef || \
+		{ echo "FAIL handoff readback negative: the LEF was not changed"; exit 1; }
+	$(call expect_failure,handoff_readback,$(READBACK_ENV) sh scripts/handoff_readback.sh $(READBACK_NEGATIVE),^FAIL readback pins lane_engine: .*cand_data\[0\] M5)
+	@grep -q "^FAIL readback manifest: .*lef/lane_engine.lef differs" $(CHECKS)/handoff_readback_negative.log || \
+		{ echo "FAIL handoff readback negative: the manifest did not see the change"; exit 1; }
+	@grep -q "^FAIL readback pin order lane_engine: .*cand_data\[0\]" $(CHECKS)/handoff_readback_negative.log || \
+		{ echo "FAIL handoff readback negative: the pin order did not see the change"; exit 1; }
+	@test $$(grep -c "^PASS readback flat func" $(CHECKS)/handoff_readback_negative.log) -eq 2 || \
+		{ echo "FAIL handoff readback negative: flat timing did not agree"; exit 1; }
