@@ -63,6 +63,9 @@ if make --no-print-directory THREADS="$FLOW_THREADS" wateree-views >"$out/watere
     done
     while kill -0 "$engine" 2>/dev/null || kill -0 "$arbiter" 2>/dev/null; do sleep 10; done
     check_run flat-timing "$CHECK_THREADS"
+    # The hand-off is gathered once every level's views stand, then read back from the folder alone
+    check_run handoff "$CHECK_THREADS"
+    check_run handoff-readback "$CHECK_THREADS"
   ) &
   layout_checks=$!
 else
@@ -80,7 +83,7 @@ wait "$rtl_checks" ${layout_checks:-} 2>/dev/null
 status=0
 echo "SUMMARY"
 for name in lane_engine vl_arbiter wateree_layout wateree check-loops check-ecc prove-engine-reset \
-  check-slvt check-scan check-xprop report-skew flat-timing; do
+  check-slvt check-scan check-xprop report-skew flat-timing handoff handoff-readback; do
   if [ ! -f "$out/$name.summary" ]; then
     echo "$name: not run"
     status=1
