@@ -11,6 +11,9 @@ Hand-off folder
 
 ``make handoff`` writes the views of every level and gathers them, with the figures below, into ``build/handoff``.
 Its ``MANIFEST.txt`` lists every file with its size and checksum and the commit it was built from.
+``make handoff-readback HANDOFF_DIR=...`` reads a folder back alone, from a fresh temporary folder with only the
+kit beside it, and fails on any mismatch with the manifest, between the LEF and GDS pins or the pin orders, or between
+its own flat timing and the folder's figures (run record Hand-off folder, section Read-back from the folder).
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +23,11 @@ Its ``MANIFEST.txt`` lists every file with its size and checksum and the commit 
      - contents
    * - ``gds``
      - the whole block (``wateree.gds``), in which the four lane engines and the arbiter are references to the cells of
-       their own GDS, also given (``lane_engine.gds``, ``vl_arbiter.gds``); ``hierarchy.txt`` is the check of this
+       their own GDS, also given (``lane_engine.gds``, ``vl_arbiter.gds``); ``hierarchy.txt`` is the check of this.
+       Every file is written without time stamps, so the same databases always give the same bytes
    * - ``lef``
      - the block's abstract, with outline, pins and the occupied layers (M1 to M7) as obstructions and its supply
-       pins on M9, and each partition's
+       pins on M1, M2, M6 and M8, and each partition's
    * - ``lib``
      - timing models of every level at the kit's SS (0.63 V, 100 C), TT and FF corners, written without the ports'
        driving cell
@@ -32,7 +36,9 @@ Its ``MANIFEST.txt`` lists every file with its size and checksum and the commit 
        (``wateree.spef``, ``lane_engine.spef``, ``vl_arbiter.spef``). The kit has one set of extraction rules, so the
        SS, TT and FF views all use this one extraction, and flat timing reads it at every corner.
    * - ``sdc``
-     - ``wateree_func.sdc`` and ``wateree_shift.sdc``, as the block's own timing read them
+     - the block's constraints of ``func`` and ``shift`` at SS and at FF (``wateree_func_ss.sdc`` and so on), as its
+       own timing wrote them. The files of a mode differ only in the register that the port budgets count from,
+       which the block picks among its own registers at each corner. Flat timing reads them too.
    * - ``budgets``
      - port budgets of the lane engine (one set for all four positions) and the arbiter, as SDC of both modes and as a
        table with their derivation and each partition's clock insertion
@@ -219,10 +225,10 @@ Every partition chain ends in a lockup latch, so skew between the partitions and
 Power
 -----
 
-The block's supply is a mesh on M8 and M9 over the whole die, with its pins on M9. The M9 straps are 2.0 um wide and run
-north-south, on an 8.64 um pitch for each net with VSS 4.32 um east of VDD. The chip feeds them from 16 um bumps in a
-checkerboard of 21.6 um (43.2 um between bumps of one net), each centred on an M9 strap of its own net, which is what
-the block's drop analysis assumed.
+The block's supply is a mesh on M8 and M9 over the whole die. Its LEF and GDS mark the M8 straps as supply pins, not
+the M9 ones. The M9 straps are 2.0 um wide and run north-south, on an 8.64 um pitch for each net with VSS 4.32 um
+east of VDD. The chip feeds them from 16 um bumps in a checkerboard of 21.6 um (43.2 um between bumps of one net),
+each centred on an M9 strap of its own net, which is what the block's drop analysis assumed.
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +265,9 @@ a slower edge: at an ideal edge their hold requirement lies up to 16.5 ps past t
 Hand-off folder).
 
 On every path across a partition edge the views agree with flat timing within 3 ps, and are never more than 0.2 ps
-optimistic. The top's port paths read 9.6 ps (SS) to 12.4 ps (FF) less setup slack in flat timing, because there the
-mean clock arrival that the budgets count from also takes in the partitions' registers. Worst slack of the block in
-``func``:
+optimistic. The top's port paths read the same in both on the release 1.1 databases, since flat timing reads the SDC
+that the block's own timing wrote, with the port budgets' reference register among the block's own (run record
+Hand-off folder, section Read-back from the folder). Worst slack of the block in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +295,7 @@ Known limitations
 * The SRAMs have a typical timing view only, so their timing is an estimate at every corner.
 * ASAP7 has one set of extraction rules, so each level's parasitics are the same at every corner.
 * The drop figures are estimates (see Power).
-* The GDS files are not reproducible byte for byte, because the writer stamps the time.
+* The LEF and GDS mark no supply pin on M9, where the bumps land on the straps (see Power).
 
 The block is not signed off. The specification's two loops are missed in two runs of the testbench, where the
 store of one engine cannot keep up with its visits: the dequeue loop and the grant loop reach 17 cycles after a

@@ -19,7 +19,8 @@ gave the same figures, and its manifest names that commit.
    * - ``lef``, ``lib``, ``netlist``, ``spef``
      - every level's abstract, Liberty at SS, TT and FF, routed netlist and parasitics at each corner
    * - ``sdc``
-     - the top's constraints of ``func`` and ``shift``, as read by its timing sessions
+     - the top's constraints of ``func`` and ``shift``, as its timing sessions wrote them (at SS and FF since commit
+       7c6c58a, section Read-back from the folder)
    * - ``budgets``
      - each partition's port budgets as a self-contained SDC of both modes, and ``budgets.rst``
    * - ``pins``
@@ -223,9 +224,144 @@ Release 1.1
 
    handoff: 60 files in build/handoff, commit f5096ec6cd78b3fb78de617b4490d763fcbca05f
 
+Read-back from the folder
+-------------------------
+
+Nothing had read the folder as chip integration would, and two builds of one commit gave GDS files that differed in
+their time stamps (338 bytes of ``vl_arbiter.gds`` between two streams of its DEF). Flat timing also read the top's
+SDC afresh over the flattened design, so the top's port budgets counted from the register nearest the mean clock
+arrival of every level, a lane engine register, where the top's own timing counts from a register of its own.
+
+We changed three things, all on the release 1.1 databases (commit f5096ec) copied into a build folder of their own:
+
+* Each partition's stream is written again without time stamps and under its own library name
+  (``flow/common/gds_stable.py``), and the top's merge writes none. ``strmcmp`` found the content equal to the
+  release's for all three files.
+* The top's timing writes its SDC at SS and at FF, each with the reference register that its session picked among
+  the top's own registers (partitions by their views). Flat timing and the hand-off read those files.
+* ``make handoff-readback HANDOFF_DIR=...`` reads the folder alone from a new temporary folder, with only the kit's
+  cells, SRAM views and layer map beside it. It checks the manifest, the GDS dates, library names and units, the
+  partitions as references that hold their own GDS, every LEF pin shape against a GDS pin shape of that name and
+  layer, and the pin order tables against the LEF. It then runs flat timing of ``func`` at SS and FF from the
+  folder's netlists, SPEF and SDC and compares every slack, port path and class line with the folder's own.
+
+Two builds
+~~~~~~~~~~
+
+Both partitions' GDS were streamed from their final DEF and written again, and the top was merged from its final DEF
+with them (13 s and 26 s). The three files and the top's GDS stamp were then deleted and the same targets run again.
+All three files were identical byte for byte, with every library and structure date zero:
+
+.. code-block:: text
+
+   0b0bd0aef01abdc668f41a8333811465834e32abae3f1fbb582f98d58a875441  lane_engine.gds
+   8e028fb5253de5e1a6f1a70e62df3b2723b2bfd046ec6b963cbc07001fc4af70  vl_arbiter.gds
+   1ef4b98ac00725d84873364d70e3de1d9612a9f430d459bf94ff509928297f2d  wateree.gds
+
+Only the GDS steps were rebuilt. The top's pin access LEFs were written again because their stamp reads the
+partitions' GDS bytes, and came out equal, so no layout stage ran.
+
+Port reference
+~~~~~~~~~~~~~~
+
+The budgets' reference register moved from a lane engine register to one of the top's east stage registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - before
+     - after
+     - mean of the top's registers
+   * - SS
+     - ``u_le3/g_lane[6].u_lane.lone_history[1]``, 433.0 ps
+     - ``g_east[3].u_stage_mid.entry[1][18]``, 418.8 ps
+     - 418.7 ps
+   * - FF
+     - ``u_le3/u_writeback.held_context[7][11]``, 234.4 ps
+     - ``g_east[2].u_stage_mid.entry[0][18]``, 222.0 ps
+     - 222.1 ps
+
+The worst ``clk`` port paths of flat timing in ``func``, in ps, each from a session of the router's timer with the
+new port path lines (before: the committed SDC read in the flat session, after: ``make wateree-flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - setup from inputs (``db_data[32]``)
+     - 68.8
+     - 82.9
+     - 333.4
+     - 345.8
+   * - setup to outputs (``desc_valid``)
+     - 150.4
+     - 148.3
+     - 405.1
+     - 399.8
+   * - hold from inputs
+     - 49.8
+     - 39.3
+     - 25.4
+     - 15.2
+   * - hold to outputs
+     - 146.3
+     - 160.5
+     - 60.3
+     - 72.7
+
+The late reference had been kind to hold from the inputs by about 10 ps and to setup to the outputs by 2 to 5 ps.
+The worst setup path to the outputs starts at the core reset synchronizer, and we did not trace why it moves by less
+than the reference. Flat port paths now equal the views' in every class of
+``classes.txt`` (setup +82.9 and +345.8 ps, hold +39.3 and +14.9 ps), where they had differed by up to 14.1 ps. No
+other class changed, and the worst slack of flat timing is the same (setup +57.2 ps at SS, hold +11.3 ps at FF). The
+standalone timer's ``make flat-timing`` on the new SDC read setup +57.8 ps and hold +11.3 ps, port setup from the
+inputs +83.2 and +345.9 ps, and still differs from the router's timer on some port paths (setup to ``desc_valid``
++182.5 against +148.3 ps at SS), which we did not trace. ``make flat-timing-negative`` still fails on its bad input.
+
+Read-back runs
+~~~~~~~~~~~~~~
+
+``make THREADS=4 handoff`` gathered the folder again at commit f8e2e4c (62 files, with four SDC files), and
+``make handoff-readback`` passed on it in 37 s:
+
+.. code-block:: text
+
+   PASS readback manifest: 62 files, commit f8e2e4c4f6687c9f47bdb79b5ab4f8e43f058a49
+   PASS readback gds wateree: 308 cells, every reference resolved (no layout in the kit: fakeram_256x128, ...)
+   PASS readback gds lane_engine: the cell in wateree.gds holds the 695970 instances and 473189 shapes of lane_engine.gds
+   PASS readback pins vl_arbiter: 1230 LEF pins with 1897 shapes at the GDS pins of vl_arbiter.gds
+   PASS readback pin order vl_arbiter: 1228 pins in the LEF's order (west 88, east 83, south 529, north 528)
+   PASS readback flat func slow: 29 lines equal to the folder's, 8 of port paths and 18 of classes
+   PASS readback flat func fast: 29 lines equal to the folder's, 8 of port paths and 18 of classes
+
+The same target passed from a fresh clone of that commit with no build folder, on a copy of the folder. On the
+release 1.1 folder as it was gathered, it fails on 305, 185 and 169 dated records, on the library name ``LIB`` and
+on the missing SDC of SS. ``make handoff-readback-negative`` moves ``cand_data[0]`` of the lane engine's LEF one M5
+track east in a linked copy, and the read-back failed as it must:
+
+.. code-block:: text
+
+   FAIL readback manifest: 62 files, commit f8e2e4c...; lef/lane_engine.lef differs from its entry
+   FAIL readback pins lane_engine: 3 mismatches, cand_data[0] M5 (193.5 0 193.524 0.4) not a GDS pin; ...
+   FAIL readback pin order lane_engine: 2 mismatches, cand_data[0] at (193.416, 0.200) in the table, no LEF shape there; ...
+
+Two things the read-back met are worth knowing. The stream names each pin shape by its net, so the two scan outputs
+of each partition (net ``scan_out_0_net`` on port ``scan_out[0]``) are named by their labels instead, which carry
+the port name. The partitions' layout reaches 23 nm (lane engine) and 33 nm (arbiter) past their LEF outline, where
+rails and edge wires end, and the read-back prints this as a note.
+
 Not checked
 -----------
 
-* No integration tool read the folder. Its SDC and Liberty were read back only by the sessions above.
-* The manifest names the commit of the checkout that gathered it, not the older commit of the databases.
-* ASAP7 has one set of extraction rules. Before release 1.1 each level's SPEF stood three times under three corner names.
+* The folder's Liberty views are not read back. The read-back times the partitions flat, and the views are compared
+  with flat timing only in ``classes.txt`` at gather time.
+* The top's LEF and GDS carry supply pins on M1, M2, M6 and M8. The M9 straps that the bumps land on are drawn, but
+  no pin marks them.
+* The read-back times ``func`` only. The manifest names the commit of the checkout that gathered it, not the older
+  commit of the databases.
+* The two-build comparison rebuilt the GDS steps from one set of DEFs. A whole rebuild from the sources was not run.

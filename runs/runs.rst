@@ -369,3 +369,13 @@ command's figures.
      - n/a
      - 0 DRC
      - 2,377 with taps (was 2,352)
+   * - hand-off read back from the folder alone, flat timing under the top's own port reference, GDS without time stamps (record Hand-off folder, section Read-back from the folder)
+     - all levels
+     - f8e2e4c, databases of f5096ec
+     - hand-off and read-back
+     - +57.2 flat (ports +82.9, were +68.8)
+     - 0
+     - +11.3 flat (ports +14.9)
+     - n/a
+     - n/a
+     - n/a
