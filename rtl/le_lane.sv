@@ -138,9 +138,6 @@ module le_lane #(
   logic covered_ahead;
   logic covered_fresh;
   logic extended;
-  logic replacement;
-
-  assign replacement = (wait_count != '0) || land_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +159,7 @@ module le_lane #(
   end
 
   assign emptied   = grant && (head_rem_after == '0);
-  assign go_on     = grant && !emptied && covered_ahead && covered_fresh && !(extended && replacement);
+  assign go_on     = grant && !emptied && covered_ahead && covered_fresh && !extended;
   assign end_visit = outcome && !emptied && !go_on;
 
   // A lane whose QPs all sit in the prefetch rotates them there, with no store round trip
@@ -184,11 +181,13 @@ module le_lane #(
 
   // With nothing to take its place in the next cycle a granted head is
   // offered again at once, rather than leave the slot empty until a refill
-  // lands. While other QPs wait, the visit is only extended: its packets draw
-  // on the QP's next quantum, and it ends at the first grant that finds a QP
-  // to take its place. A returned head is requeued behind the others, so it
+  // lands. While other QPs wait, the visit is only extended by one packet,
+  // drawn on the QP's next quantum: its grant ends the visit whether or not a
+  // QP has come to take its place, since under bank pauses a refill has no
+  // bound in cycles. A returned head is requeued behind the others, so it
   // keeps its offer only when it is alone, or was until such an append.
-  assign hold           = end_visit && (wait_count == '0) && !land_valid && (grant || lone_return);
+  assign hold           = end_visit && (wait_count == '0) && !land_valid
+                       && ((grant && !(extended && !lone)) || lone_return);
   assign rotate_in_head = hold && grant;
   assign rotate_in_wait = end_visit && lone && !hold;
   assign rotate         = hold || rotate_in_wait;
