@@ -204,14 +204,15 @@ The lane decides from the precomputed figures in the cycle its outcome is regist
 * A lane with nothing in its list and no refill in flight instead rotates its QPs inside the entries, with no store round trip.
   Without this, one QP alone in its lane would take its next offer through the store, about 7 cycles, and miss the 6-cycle loop.
 * When a grant ends a visit and nothing can take the head's place in the next cycle (no waiting entry and no refill landing), the QP stays at the head rather than leave the slot empty, and is offered its next packet at once, as a new visit that gains its quantum if its deficit does not cover that packet.
-  If other QPs of the lane are listed or in flight, this visit is only an extension: it ends at the first grant that finds a waiting entry or a landing refill, even with deficit left, and the QP then moves to the tail keeping its deficit.
-  The packets of an extension draw on the QP's next quantum, so its share over several rounds is unchanged, and the next QP waits at most for the outcome of one extension packet, which is the deviation from strict DRR order that the Wateree-VLS interface, section Scheduling, allows.
+  If other QPs of the lane are listed or in flight, this visit is only an extension of one packet. Its grant ends the visit, even with deficit left and whether or not a waiting entry or a landing refill is there, and the QP then moves to the tail keeping its deficit. With nothing to take its place, the slot waits for the next QP's refill.
+  The extension's packet draws on the QP's next quantum, so its share over several rounds is unchanged, and the next QP waits for at most one extension packet, which is the deviation from strict DRR order that the Wateree-VLS interface, section Scheduling, allows.
+  The bound is set in packets rather than by the refill, because a refill paused for enqueues (section Write-back buffer and banks) has no bound in cycles that the traffic cannot stretch.
   Without the hold, a QP queued just before the head's visit ends, or a refill delayed by the banks, leaves the slot empty for one to three cycles and misses the dequeue loop.
 * A returned QP is held the same way, with the same offer under an inverted tag, when it is alone in its lane, or was alone in either of the two cycles before its return was registered. Otherwise the requirements requeue it behind the others, and the slot waits for the next QP's refill.
   A QP appended in those two cycles cannot reach the head within the 6-cycle loop, because its pick, R0, R1 and landing take four cycles from the cycle its list is valid.
   We therefore order the return ahead of such an append, as if the return had taken effect when the arbiter decided it: the returned QP is offered once more, and the appended QP follows it.
   This reading of the requirements' requeue at the tail applies only to an append and a return that meet in the engine within those cycles.
-  The held visit is an extension as above, so a grant of it ends the visit as soon as the appended QP is in the lane's entries.
+  The held visit is an extension as above, so its grant ends the visit.
 * A held QP, after a grant or a return, writes nothing back and is not linked, since it never leaves its entry.
 * An append and a move to the tail in one cycle are chained in that order, the appended QP linked behind the old tail and the moving QP behind the appended one.
   A pop of the last listed QP empties the list in R0, so a QP linked in R0's or R1's cycle starts a new list.
