@@ -159,7 +159,7 @@ Scheduling
 * VL15 descriptors go first, whenever ``desc_*`` can take one.
 * Among data VLs, the VL arbitration tables choose the VL (below), and within a VL the four lane engines take turns.
 * Within one engine and VL, ready QPs are served by deficit round-robin. The quantum of a QP is ``weight`` x 64 blocks. A QP at the head of its lane whose deficit does not cover its next packet first gains its quantum, and at least that packet. It then sends packets while its deficit covers them, and moves to the tail of its lane keeping its deficit. A QP whose bytes run out leaves the lane and its deficit is cleared. A doorbell that updates a QP's offered entry in the cycle before that offer's grant ends the visit after the grant, and the QP moves to the tail keeping its deficit. Traffic that keeps the one-message rule of the doorbell interface never meets this case.
-  When a visit ends on a grant before the lane's next QP has reached the engine, the QP sends one further packet, drawn from its next quantum, and then moves to the tail. The next QP thus waits for at most one such packet, however long its own refill takes, and shares over several rounds are unchanged.
+  When a visit ends on a grant while the lane's next QP is queued in the engine but its context has not yet been fetched, the QP is offered one further packet, charged as a new visit (it gains its quantum if its deficit does not cover that packet), and then moves to the tail. The next QP thus waits for at most one such packet, however long its fetch takes. A QP can therefore send one packet more in a round than strict DRR allows, and only when the next QP's fetch is late. A QP queued after the visit has ended waits for the whole of the next visit, as in DRR.
 * A packet that the VL's credits do not cover is returned to its engine, and its QP moves to the tail of its lane with its deficit and bytes unchanged.
   The return comes in the first decision that finds the credits, less the grants already decided, short of the packet, whichever VL the tables serve, while ``SCHED_EN`` is 1. Each engine gets at most one return a cycle, its lanes taken in turn.
   A doorbell that makes a second QP of a lane ready while the lane's only QP has an offer out may meet that offer's return in the engine. The order of the two QPs' next offers is then free: the returned QP may be offered once more first, or move behind the new QP. The lane engine's port rules below give the exact order at the engine.

@@ -205,15 +205,17 @@ The lane decides from the precomputed figures in the cycle its outcome is regist
   Without this, one QP alone in its lane would take its next offer through the store, about 7 cycles, and miss the 6-cycle loop.
 * When a grant ends a visit and nothing can take the head's place in the next cycle (no waiting entry and no refill landing), the QP stays at the head rather than leave the slot empty, and is offered its next packet at once, as a new visit that gains its quantum if its deficit does not cover that packet.
   If other QPs of the lane are listed or in flight, this visit is only an extension of one packet. Its grant ends the visit, even with deficit left and whether or not a waiting entry or a landing refill is there, and the QP then moves to the tail keeping its deficit. With nothing to take its place, the slot waits for the next QP's refill.
-  The extension's packet draws on the QP's next quantum, so its share over several rounds is unchanged, and the next QP waits for at most one extension packet, which is the deviation from strict DRR order that the Wateree-VLS interface, section Scheduling, allows.
-  The bound is set in packets rather than by the refill, because a refill paused for enqueues (section Write-back buffer and banks) has no bound in cycles that the traffic cannot stretch.
+  The next QP thus waits for at most one extension packet, which is the deviation from strict DRR order that the Wateree-VLS interface, section Scheduling, allows.
+  The extension's packet is charged as a new visit, gaining the quantum when the deficit does not cover it. A QP whose deficit already covers its next packet pays for it from what it carries. Otherwise it gets one quantum more than strict DRR would give in that round, and at a quantum below one packet, where every visit is one packet, it sends one packet more.
+  The bound is set in packets, which the packet builder can check at the ports, rather than by the refill delay. That delay follows from the pause rules of section Write-back buffer and banks and the refill round-robin over eight lanes, so it depends on the mix of doorbells, grants and returns.
+  The grant that ends an extension writes the QP back and links it at the tail like any other end of a visit.
   Without the hold, a QP queued just before the head's visit ends, or a refill delayed by the banks, leaves the slot empty for one to three cycles and misses the dequeue loop.
 * A returned QP is held the same way, with the same offer under an inverted tag, when it is alone in its lane, or was alone in either of the two cycles before its return was registered. Otherwise the requirements requeue it behind the others, and the slot waits for the next QP's refill.
   A QP appended in those two cycles cannot reach the head within the 6-cycle loop, because its pick, R0, R1 and landing take four cycles from the cycle its list is valid.
   We therefore order the return ahead of such an append, as if the return had taken effect when the arbiter decided it: the returned QP is offered once more, and the appended QP follows it.
   This reading of the requirements' requeue at the tail applies only to an append and a return that meet in the engine within those cycles.
   The held visit is an extension as above, so its grant ends the visit.
-* A held QP, after a grant or a return, writes nothing back and is not linked, since it never leaves its entry.
+* A held QP, after the grant or return that holds it, writes nothing back and is not linked, since it never leaves its entry.
 * An append and a move to the tail in one cycle are chained in that order, the appended QP linked behind the old tail and the moving QP behind the appended one.
   A pop of the last listed QP empties the list in R0, so a QP linked in R0's or R1's cycle starts a new list.
 

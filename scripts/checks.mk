@@ -19,7 +19,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
 checks: check-loops check-ecc prove-engine-reset check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
-	check-loops-negative check-loops-delay-negative check-ecc-negative
+	check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -201,3 +201,21 @@ check-ecc-negative:
 	@sed -i 's/code\[k\] ^ (parity \&\& /code[k] ^ (1'"'"'b0 \&\& /' $(ECC_BAD_RTL)/secded_64_57_decode.sv
 	@! cmp -s rtl/secded_64_57_decode.sv $(ECC_BAD_RTL)/secded_64_57_decode.sv || { echo "FAIL ecc negative: the decoder was not changed"; exit 1; }
 	$(call expect_failure,ecc,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(CHECKS)/ecc/decoder_off $(ECC_BAD_RTL),^FAIL ecc: errors in)
+
+# LAYOUT AGAINST A RELEASED BUILD
+# Every level keeps the outline, pins, fixed macros and power grid of the released build,
+# and the cells that were added, removed, moved or resized are counted.
+RELEASE_BUILD ?=
+DEF_COMPARE = $(PYTHON) scripts/def_compare.py --same outline,pins,macros,grid
+
+.PHONY: compare-release compare-release-negative
+compare-release:
+	@test -n "$(RELEASE_BUILD)" || { echo "FAIL compare release: RELEASE_BUILD names no build folder"; exit 1; }
+	@for level in lane_engine vl_arbiter wateree; do echo "$$level:"; \
+		$(DEF_COMPARE) --before $(RELEASE_BUILD)/$$level/final/$$level.def --after build/$$level/final/$$level.def || exit 1; done
+
+# The lane engine's DEF against a copy with a wider outline
+compare-release-negative:
+	@mkdir -p $(CHECKS)/compare
+	@sed -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) /DIEAREA ( 0 0 ) ( 1000\1 /' build/lane_engine/final/lane_engine.def > $(CHECKS)/compare/wider.def
+	$(call expect_failure,compare_release,$(DEF_COMPARE) --before build/lane_engine/final/lane_engine.def --after $(CHECKS)/compare/wider.def,^FAIL def compare: changed or unknown: outline)
