@@ -291,9 +291,9 @@ The change was reviewed from the requirements and the changed sections of the sp
      - closed
    * - The length of an extension is bounded only by the refill delay, which is not bounded under pauses
      - fairness, documentation
-     - none in this change
-     - none
-     - open
+     - an extension is one packet since the change reviewed in section Review of the extension bound
+     - see that section
+     - closed
    * - At the top, the order is free over a wider window than the design uses
      - documentation
      - none; the top's doorbell-to-enqueue latency is not stated in cycles
@@ -320,3 +320,95 @@ The change was reviewed from the requirements and the changed sections of the sp
      - reset runs
      - pass
 
+
+Review of the extension bound
+-----------------------------
+
+Under bank pauses the lane engine sent three packets of one QP in a row at weight 1, one of the visit and two of its extension, while the interface promised the next QP at most one extension packet.
+An extension went on until a grant found the next QP's context in the lane, so its length followed the refill delay, and the refill can be paused for enqueues as long as the traffic keeps them waiting.
+Two readings were measured by ``make check-loops`` on scratch copies of the lane engine: an extension of at most one packet, which keeps the interface's sentence, and one of at most two, which would change it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - loops over their bounds in ``one_lane`` (dequeue / grant / after a return)
+     - release 1.1
+     - one packet
+     - two packets
+   * - loops over their bounds
+     - 31 / 25 / 642
+     - 271 / 225 / 639
+     - 37 / 28 / 656
+   * - longest dequeue and grant loop
+     - 17 cycles
+     - 18 cycles
+     - 17 cycles
+   * - descriptors a cycle, one lane / several lanes
+     - 0.8001 / 1.0
+     - 0.8001 / 1.0
+     - not measured
+
+Every other run of the loop check gave the same figures under both readings as at release 1.1, and ``starvation`` keeps its 1,278 loops over the bound after returns.
+We chose one packet. The loop targets are missed under either reading and stay in the pending list, the throughput does not change, and the longest loop grows by one cycle, while a bound of two packets would weaken a promise that the packet builder and the host already hold.
+The change was then reviewed from the requirements and the changed sections of the specification and the interface alone, and each finding was checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 30 22 10
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - The slot now waits for the refill after an extension, so loops over their bounds in ``one_lane`` rise from 31 and 25 to 271 and 225
+     - loops
+     - none in this change; the reading was chosen as above, and the loops stay in the pending list
+     - ``make check-loops``
+     - open
+   * - At a quantum below one packet every visit is one packet, so an extension is a whole visit more and the QP sends one packet more in that round
+     - fairness
+     - none in the RTL; the interface now says that a QP can send one packet more in a round, only when the next QP's fetch is late. Charging the extension to the next visit as a debt would remove it
+     - none
+     - open
+   * - The interface's condition (the next QP has not reached the engine) is not the specification's (listed or in flight), and a QP queued just after the hold gets no bound
+     - interface
+     - the interface now names a QP queued in the engine whose context has not been fetched, and says that a QP queued after the visit has ended waits for the next visit, as in DRR
+     - interface, section Scheduling
+     - closed
+   * - The interface says the packet is drawn from the next quantum, while the RTL charges it as a new visit
+     - interface
+     - the interface and the specification now say that the packet is charged as a new visit, gaining the quantum when the deficit does not cover it
+     - interface, section Scheduling
+     - closed
+   * - The bullet on held QPs could be read to cover the grant that ends an extension, which must write the QP back and link it
+     - documentation
+     - the specification now says that this grant writes back and links like any other end of a visit, and the held-QP bullet names only the outcome that holds
+     - specification, section Lanes
+     - closed
+   * - The reason given for a bound in packets overstates the refill delay, which the pause rules do bound
+     - documentation
+     - the specification now gives the reason as a bound that the ports can check, and the refill delay as dependent on the traffic mix; no bound in cycles was derived
+     - specification, section Lanes
+     - closed
+   * - The extension and the return order depart from the requirements' DRR order, and only the project's own interface allows them
+     - fairness
+     - both are now listed in the integration notes, section Known limitations, for the packet builder and the host to accept
+     - integration notes
+     - open
+   * - An uncorrectable context on the refill awaited after an extension is not tested
+     - verification
+     - none in this change; a dropped landing leaves the lane to its next listed QP (row above on dropped landings), but no case injects one during an extension
+     - none
+     - open
+   * - The one-lane throughput figure does not move, so it may be set by something other than the loops and would not show the misses
+     - verification
+     - none; what sets the figure was not examined in this change
+     - none
+     - open
+   * - The effect at other prefetch depths is not stated
+     - loops, at depths other than 2
+     - none; an extension now ends after one packet at any depth, but the engine is built and verified at a depth of 2 only
+     - none
+     - open

@@ -286,6 +286,10 @@ Known limitations
 * The block cannot tell two messages of one QP apart, so the queue manager must keep one outstanding.
 * With ready QPs of an active lane on only some of the engines, one lane gets less than 0.8 descriptor a cycle, and
   two lanes split across engine pairs less than 1.0.
+* Two rules of the Wateree-VLS interface, section Scheduling, depart from strict DRR order, and the packet builder
+  and the host must accept both. A QP whose visit ends before the next QP of its lane has been fetched is offered one
+  further packet, so that QP can send one packet more in a round. A returned QP can be offered again ahead of a QP
+  whose doorbell met the return in the engine.
 * The SRAMs have a typical timing view only, so their timing is an estimate at every corner.
 * ASAP7 has one set of extraction rules, so each level's parasitics are the same at every corner.
 * The drop figures are estimates (see Power).
