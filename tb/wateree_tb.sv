@@ -217,6 +217,10 @@ module wateree_tb;
   // DRR runs per engine and lane
   int          run_qp  [4][8];
   int          run_len [4][8];
+  int          ready_len    [4][8];       // packets of the run while another QP was ready
+  int          ready_blocks [4][8];       // their blocks, but for the newest packet
+  int          ready_newest [4][8];
+  int          ready_longest = 0;
 
   // Measurement window
   int unsigned win_left = 0;
@@ -335,6 +339,7 @@ module wateree_tb;
         lane_qps[e][v].delete();
         run_qp[e][v] = -1;
         run_len[e][v] = 0;
+        ready_len[e][v] = 0;
       end
     vl15_q.delete();
     foreach (exp_cnt[i])
@@ -471,27 +476,44 @@ module wateree_tb;
     return 1'b0;
   endfunction
 
+  // A QP gains its quantum only below one packet of deficit, so no visit holds more than the quantum plus one
+  // packet less a block, and an extension adds exactly one packet. Counted in blocks, the bound also holds for a
+  // short packet in mid-visit. With full packets it allows (quantum + packet - 1) / packet + 1 packets in a row.
+  function automatic int drr_visit_blocks(int qp);
+    return msg_weight[qp] * 64 + blocks_of(msg_mtu[qp], msg_hdr[qp]) - 1;
+  endfunction
+
+  function automatic int drr_limit(int qp);
+    return drr_visit_blocks(qp) / blocks_of(msg_mtu[qp], msg_hdr[qp]) + 1;
+  endfunction
+
+  // The run is counted from its first packet that finds another QP ready, since a QP alone in its lane goes on
+  // from visit to visit until the other QP reaches the engine.
   function automatic void drr_step(int qp, int vl, int blocks);
     int e;
-    int limit;
-    int quantum;
-    int pkt;
     e = qp >> 10;
     if (run_qp[e][vl] == qp) begin
       run_len[e][vl]++;
     end else begin
-      run_qp[e][vl]  = qp;
-      run_len[e][vl] = 1;
+      run_qp[e][vl]    = qp;
+      run_len[e][vl]   = 1;
+      ready_len[e][vl] = 0;
     end
-    if (!drr_check)
+    if (!drr_check || !other_backlogged(e, vl, qp)) begin
+      ready_len[e][vl] = 0;
       return;
-    quantum = msg_weight[qp] * 64;
-    pkt     = blocks_of(msg_mtu[qp], msg_hdr[qp]);
-    limit   = (quantum + 66 + pkt - 1) / pkt + 2;
-    if (run_len[e][vl] > limit && other_backlogged(e, vl, qp)) begin
-      fail($sformatf("DRR bound: QP %0d (weight %0d) sent %0d packets in a row on engine %0d VL %0d with another QP ready",
-                     qp, msg_weight[qp], run_len[e][vl], e, vl));
-      run_len[e][vl] = 0;
+    end
+    ready_blocks[e][vl] = (ready_len[e][vl] == 0) ? 0 : ready_blocks[e][vl] + ready_newest[e][vl];
+    ready_newest[e][vl] = blocks;
+    ready_len[e][vl]++;
+    if (ready_len[e][vl] > ready_longest)
+      ready_longest = ready_len[e][vl];
+    if (ready_blocks[e][vl] > drr_visit_blocks(qp)) begin
+      fail($sformatf("DRR bound: QP %0d (weight %0d) sent %0d packets in a row on engine %0d VL %0d with another QP ready%s",
+                     qp, msg_weight[qp], ready_len[e][vl], e, vl,
+                     $sformatf(", %0d blocks before the last, at most %0d (bound %0d full packets)", ready_blocks[e][vl],
+                               drr_visit_blocks(qp), drr_limit(qp))));
+      ready_len[e][vl] = 0;
     end
   endfunction
 
@@ -2996,6 +3018,7 @@ module wateree_tb;
       for (int v = 0; v < 8; v++) begin
         run_qp[e][v]  = -1;
         run_len[e][v] = 0;
+        ready_len[e][v] = 0;
         lane_qps[e][v].delete();
       end
     end

@@ -53,13 +53,15 @@
   // Three QPs in every lane of engine 0, all in one context bank, at weight 1 with 66-block packets. Every visit
   // sends one packet and costs a refill read and a write-back of that bank, so the write-back buffer passes its
   // watermark and refills pause often. A pick that cannot pop keeps its place in R0 rather than go to the back of
-  // the round-robin, so every lane's next QP arrives in time for the DRR bound of the scoreboard.
+  // the round-robin, so every lane's next QP arrives in time for the DRR bound of the scoreboard. A refill that
+  // pauses past a grant leaves the head with nothing to take its place, so its visit is extended by one packet,
+  // and the bound of two packets in a row must be reached.
   localparam int PAUSE_WINDOW = 1500;
 
   task automatic drr_under_bank_pauses();
     int set[$];
     int q;
-    int longest;
+    int limit;
 
     cr_auto = 8'hff;
     for (int v = 0; v < 8; v++)
@@ -74,15 +76,15 @@
 
     drr_check          = 1'b1;
     drr_other_min_pkts = 4;
-    longest            = 0;
-    repeat (PAUSE_WINDOW) begin
+    ready_longest      = 0;
+    repeat (PAUSE_WINDOW)
       @(negedge clk);
-      for (int v = 0; v < 8; v++)
-        if (run_len[0][v] > longest)
-          longest = run_len[0][v];
-    end
     drr_check          = 1'b0;
     drr_other_min_pkts = 12;
-    note($sformatf("DRR under bank pauses: at most %0d packets in a row on a lane of engine 0", longest));
+    limit = drr_limit(set[0]);
+    note($sformatf("DRR under bank pauses: at most %0d packets in a row on a lane of engine 0 with another QP ready, bound %0d",
+                   ready_longest, limit));
+    if (ready_longest < limit)
+      fail($sformatf("DRR under bank pauses: longest run %0d packets, short of the bound of %0d", ready_longest, limit));
     drain(12000, "DRR under bank pauses");
   endtask
