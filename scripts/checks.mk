@@ -19,7 +19,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
 checks: check-loops check-ecc prove-engine-reset check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
-	check-loops-negative check-loops-delay-negative check-ecc-negative
+	check-loops-negative check-loops-delay-negative check-ecc-negative check-drr-bound-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -201,3 +201,20 @@ check-ecc-negative:
 	@sed -i 's/code\[k\] ^ (parity \&\& /code[k] ^ (1'"'"'b0 \&\& /' $(ECC_BAD_RTL)/secded_64_57_decode.sv
 	@! cmp -s rtl/secded_64_57_decode.sv $(ECC_BAD_RTL)/secded_64_57_decode.sv || { echo "FAIL ecc negative: the decoder was not changed"; exit 1; }
 	$(call expect_failure,ecc,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(CHECKS)/ecc/decoder_off $(ECC_BAD_RTL),^FAIL ecc: errors in)
+
+# DRR BOUND
+# A copy of the RTL whose extension may take a second packet while nothing has come to
+# take the head's place. The bank pause case of the starvation run reaches the
+# scoreboard's bound of two packets in a row on the RTL and must exceed it on the copy.
+DRR_BOUND_RTL = $(CHECKS)/drr_bound/rtl
+
+.PHONY: check-drr-bound-negative
+check-drr-bound-negative:
+	@rm -rf $(CHECKS)/drr_bound && mkdir -p $(CHECKS)/drr_bound && cp -r rtl $(DRR_BOUND_RTL)
+	@sed -i -e "s/^  assign hold           = end_visit \&\& (wait_count == '0) \&\& !land_valid$$/  logic extended_again;\n  always_ff @(posedge clk) extended_again <= rst_n \&\& (hold ? extended \&\& !lone : extended_again \&\& !take_b);\n&/" \
+		-e "s/^\( *\&\& ((grant \&\& !(extended \&\& !lone\))) || lone_return);$$/\1 \&\& extended_again)) || lone_return);/" \
+		$(DRR_BOUND_RTL)/le_lane.sv
+	@grep -q "^  always_ff @(posedge clk) extended_again <= " $(DRR_BOUND_RTL)/le_lane.sv && \
+		grep -q "!lone && extended_again)) || lone_return);" $(DRR_BOUND_RTL)/le_lane.sv || \
+		{ echo "FAIL drr bound negative: the copy was not changed"; exit 1; }
+	$(call expect_failure,drr_bound,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/benchsim.sh $(CHECKS)/drr_bound/sim $(DRR_BOUND_RTL) +test=starvation +seed=3,^ERROR .*\[starvation\] DRR bound: QP [0-9]+ \(weight 1\) sent 3 packets in a row on engine 0)
