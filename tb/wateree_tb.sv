@@ -220,7 +220,9 @@ module wateree_tb;
   int          ready_len    [4][8];       // packets of the run while another QP was ready
   int          ready_blocks [4][8];       // their blocks, but for the newest packet
   int          ready_newest [4][8];
-  int          ready_longest = 0;
+  int          ready_longest [4][8];
+  int unsigned drr_last_cycle [4][8];      // of the lane's last packet under the DRR check
+  int unsigned drr_longest_gap [4][8];
 
   // Measurement window
   int unsigned win_left = 0;
@@ -499,6 +501,11 @@ module wateree_tb;
       run_len[e][vl]   = 1;
       ready_len[e][vl] = 0;
     end
+    if (drr_check) begin
+      if (drr_last_cycle[e][vl] != 0 && cycle - drr_last_cycle[e][vl] > drr_longest_gap[e][vl])
+        drr_longest_gap[e][vl] = cycle - drr_last_cycle[e][vl];
+      drr_last_cycle[e][vl] = cycle;
+    end
     if (!drr_check || !other_backlogged(e, vl, qp)) begin
       ready_len[e][vl] = 0;
       return;
@@ -506,8 +513,8 @@ module wateree_tb;
     ready_blocks[e][vl] = (ready_len[e][vl] == 0) ? 0 : ready_blocks[e][vl] + ready_newest[e][vl];
     ready_newest[e][vl] = blocks;
     ready_len[e][vl]++;
-    if (ready_len[e][vl] > ready_longest)
-      ready_longest = ready_len[e][vl];
+    if (ready_len[e][vl] > ready_longest[e][vl])
+      ready_longest[e][vl] = ready_len[e][vl];
     if (ready_blocks[e][vl] > drr_visit_blocks(qp)) begin
       fail($sformatf("DRR bound: QP %0d (weight %0d) sent %0d packets in a row on engine %0d VL %0d with another QP ready%s",
                      qp, msg_weight[qp], ready_len[e][vl], e, vl,

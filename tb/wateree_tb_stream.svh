@@ -46,6 +46,8 @@
     drr_check = 1'b0;
     note($sformatf("refills against an enqueue stream: %0d doorbells taken in %0d cycles, at most %0d packets in a row on lane 1",
                    db_taken_total - taken_before, cycle - start, longest));
+    if (longest != 1)
+      fail($sformatf("refills against an enqueue stream: %0d packets in a row on lane 1, where every visit sends one", longest));
     drain(12000, "refills against an enqueue stream");
   endtask
 
@@ -53,15 +55,18 @@
   // Three QPs in every lane of engine 0, all in one context bank, at weight 1 with 66-block packets. Every visit
   // sends one packet and costs a refill read and a write-back of that bank, so the write-back buffer passes its
   // watermark and refills pause often. A pick that cannot pop keeps its place in R0 rather than go to the back of
-  // the round-robin, so every lane's next QP arrives in time for the DRR bound of the scoreboard. A refill that
-  // pauses past a grant leaves the head with nothing to take its place, so its visit is extended by one packet,
-  // and the bound of two packets in a row must be reached.
+  // the round-robin. A refill that pauses past a grant leaves the head with nothing to take its place, so its
+  // visit is extended by one packet, and every lane must reach the DRR bound of two packets in a row.
+  // Between two refills of a lane every other lane is refilled at most once, and a refill with its write-back
+  // takes at most two cycles of the bank, so with the 6-cycle grant loop a lane sends at least once in 22 cycles.
   localparam int PAUSE_WINDOW = 1500;
+  localparam int PAUSE_GAP    = 22;
 
   task automatic drr_under_bank_pauses();
-    int set[$];
-    int q;
-    int limit;
+    int    set[$];
+    int    q;
+    int    limit;
+    string shown;
 
     cr_auto = 8'hff;
     for (int v = 0; v < 8; v++)
@@ -76,15 +81,29 @@
 
     drr_check          = 1'b1;
     drr_other_min_pkts = 4;
-    ready_longest      = 0;
+    for (int v = 0; v < 8; v++) begin
+      ready_longest[0][v]   = 0;
+      drr_last_cycle[0][v]  = 0;
+      drr_longest_gap[0][v] = 0;
+    end
     repeat (PAUSE_WINDOW)
       @(negedge clk);
     drr_check          = 1'b0;
     drr_other_min_pkts = 12;
+
     limit = drr_limit(set[0]);
-    note($sformatf("DRR under bank pauses: at most %0d packets in a row on a lane of engine 0 with another QP ready, bound %0d",
-                   ready_longest, limit));
-    if (ready_longest < limit)
-      fail($sformatf("DRR under bank pauses: longest run %0d packets, short of the bound of %0d", ready_longest, limit));
+    shown = "";
+    for (int v = 0; v < 8; v++)
+      shown = {shown, $sformatf(" %0d/%0d", ready_longest[0][v], drr_longest_gap[0][v])};
+    note($sformatf("DRR under bank pauses, engine 0 lanes 0 to 7, run with another QP ready / longest gap:%s, bounds %0d / %0d",
+                   shown, limit, PAUSE_GAP));
+    for (int v = 0; v < 8; v++) begin
+      if (ready_longest[0][v] < limit)
+        fail($sformatf("DRR under bank pauses: lane %0d of engine 0 sent at most %0d packets in a row, short of the bound of %0d", v,
+                       ready_longest[0][v], limit));
+      if (drr_longest_gap[0][v] > PAUSE_GAP)
+        fail($sformatf("DRR under bank pauses: lane %0d of engine 0 went %0d cycles between packets, over %0d", v,
+                       drr_longest_gap[0][v], PAUSE_GAP));
+    end
     drain(12000, "DRR under bank pauses");
   endtask
