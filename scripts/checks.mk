@@ -17,9 +17,9 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
-checks: check-loops check-ecc prove-engine-reset check-slvt check-scan check-xprop report-skew flat-timing
+checks: check-loops check-ecc prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
-	check-loops-negative check-loops-delay-negative check-ecc-negative
+	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -154,6 +154,24 @@ prove-engine-reset:
 prove-engine-reset-negative:
 	$(call expect_failure,engine_reset,$(RESET_PROOF) --old "vl15_q           <= 1'b0;" --new "vl15_q           <= 1'b1;" \
 		--keep u_select.vl15_q --work $(CHECKS)/engine_reset_negative,^FAIL reset value proof: sby search ended with FAIL)
+
+# ENQUEUE PARITY
+# The top cut down to its enqueue path, from the payload build to each engine's
+# intake, proved by k-induction to hand no engine an enqueue that fails its byte
+# parity check. The negative case flips the top bit of every entry that moves
+# down a queue, the stored parity of payload byte 6.
+ENQUEUE_PROOF = $(PYTHON) scripts/enqueue_parity_proof.py
+
+.PHONY: prove-enqueue-parity prove-enqueue-parity-negative
+prove-enqueue-parity:
+	@mkdir -p $(CHECKS)
+	@$(ENQUEUE_PROOF) --work $(CHECKS)/enqueue_parity > $(CHECKS)/enqueue_parity.log 2>&1; \
+		status=$$?; cat $(CHECKS)/enqueue_parity.log; exit $$status
+
+prove-enqueue-parity-negative:
+	$(call expect_failure,enqueue_parity,$(ENQUEUE_PROOF) --file rtl/top_fifo.sv --old "entry[i] <= above_data;" \
+		--new "entry[i] <= above_data ^ (WIDTH'(1) << (WIDTH - 1));" \
+		--work $(CHECKS)/enqueue_parity_negative,^FAIL enqueue parity proof: sby ended with FAIL)
 
 # LOOP MONITORS
 # Every run of the top's bench with LOOP_MONITORS defined, which adds the white-box
