@@ -2,8 +2,10 @@
 create_clock -name clk -period $clock_period [get_ports clk]
 
 # MODE
-# Scan enable is tied by mode: 0 in func, 1 in shift
-set_case_analysis $scan_state [get_ports scan_en]
+# Scan enable is held at 0 in func only. In shift it stays free and takes the shift budget
+# below like any other input, so that shift times the enable tree to every SE pin as well
+# as the shift and capture paths.
+if {$scan_state == 0} { set_case_analysis 0 [get_ports scan_en] }
 
 source constraints/margins.sdc
 

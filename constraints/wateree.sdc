@@ -3,9 +3,10 @@ create_clock -name clk -period $clock_period [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 
 # MODE
-# Scan mode and scan enable are tied by mode: 0 in func, 1 in shift
+# Scan mode is tied by mode: 0 in func, 1 in shift. Scan enable is held at 0 in func only,
+# and in shift stays free at the shift budget, so that shift times its tree too.
 set_case_analysis $scan_state [get_ports scan_mode]
-set_case_analysis $scan_state [get_ports scan_en]
+if {$scan_state == 0} { set_case_analysis 0 [get_ports scan_en] }
 
 source constraints/margins.sdc
 
@@ -68,6 +69,18 @@ set_input_delay {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# The one scan_en pin serves flops of both clocks, which stay asynchronous in shift. The
+# tester holds it to the shift budget against each clock, so it also has an apb_pclk
+# delay, and a path from one clock's delay into the other clock's flops is cut. Left in,
+# such a path would be held to the 1,176 ps crossing bound from a 4.0 ns input delay.
+if {$scan_state == 1} {
+    set_input_delay {*}$apb -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk] ;# enable on clk's delay
+    set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk] ;# enable on apb_pclk's delay
+}
+
 set_input_delay {*}$apb -max 4000 [get_ports scan_apb_in]
 set_input_delay {*}$apb -min 0 [get_ports scan_apb_in]
 set_output_delay {*}$apb -max 4000 [get_ports scan_apb_out]
