@@ -30,7 +30,7 @@ PICTURE_SCRIPTS = flow/common/picture.tcl flow/common/picture_view.tcl
 FLOOR_PLAN_SCRIPTS = $(addprefix flow/common/,load.tcl plan.tcl macros.tcl tracks.tcl power.tcl run_floorplan.tcl)
 
 define partition_rules
-$(1)_ENV = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+$(1)_ENV = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=constraints/$(1)_func.sdc FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_NETLIST=build/$(1)/synth/synth.v FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS))" \
 	FLOW_LIBS="$(SLOW_LIBS) $(call macro_libs,$($(1)_MACROS))" \
 	FLOW_FAST_LIBS="$(FAST_LIBS) $(call macro_libs,$($(1)_MACROS))"
@@ -54,13 +54,13 @@ build/$(1)/2_scan.odb: build/$(1)/2_scan.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_scan.tcl,build/$(1)/2_scan.log)
 
 build/$(1)/3_place.stamp: build/$(1)/2_scan.odb FORCE
-	$$(call stamp,$$< flow/common/scan.tcl flow/common/run_place.tcl flow/common/load.tcl flow/$(1)/setup.tcl)
+	$$(call stamp,$$< flow/common/scan.tcl flow/common/run_place.tcl flow/common/load.tcl flow/$(1)/setup.tcl $$(call sdc_files,$(1),shift))
 build/$(1)/3_place.odb: build/$(1)/3_place.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_place.tcl,build/$(1)/3_place.log)
 	@grep -E "^stage" build/$(1)/3_place.log
 
 build/$(1)/4_repair.stamp: build/$(1)/3_place.odb FORCE
-	$$(call stamp,$$< flow/common/run_repair.tcl flow/common/load.tcl flow/$(1)/repair.tcl)
+	$$(call stamp,$$< flow/common/run_repair.tcl flow/common/load.tcl flow/$(1)/repair.tcl $$(call sdc_files,$(1),shift))
 build/$(1)/4_repair.odb: build/$(1)/4_repair.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_repair.tcl,build/$(1)/4_repair.log)
 	@grep -E "^stage" build/$(1)/4_repair.log
@@ -143,7 +143,7 @@ ci-equiv: lane_engine-equiv
 # Beyond placement: the tree, then setup and hold against it
 define clock_rules
 build/$(1)/6_clock.stamp: build/$(1)/5_detail.odb FORCE
-	$$(call stamp,$$< flow/common/run_clock.tcl flow/common/load.tcl flow/$(1)/clock.tcl $$(call sdc_files,$(1),func))
+	$$(call stamp,$$< flow/common/run_clock.tcl flow/common/load.tcl flow/$(1)/clock.tcl $$(call sdc_files,$(1),func) constraints/$(1)_shift.sdc)
 build/$(1)/6_clock.odb: build/$(1)/6_clock.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_clock.tcl,build/$(1)/6_clock.log)
 	@grep -E "^stage" build/$(1)/6_clock.log
@@ -181,13 +181,13 @@ PYTHON ?= python3
 
 define route_rules
 build/$(1)/7_repair.stamp: build/$(1)/6_clock.odb FORCE
-	$$(call stamp,$$< flow/common/run_clock_repair.tcl $(CORNER_SCRIPTS) flow/$(1)/setup.tcl $$(call sdc_files,$(1),func))
+	$$(call stamp,$$< flow/common/run_clock_repair.tcl $(CORNER_SCRIPTS) flow/$(1)/setup.tcl $$(call sdc_files,$(1),func) constraints/$(1)_shift.sdc)
 build/$(1)/7_repair.odb: build/$(1)/7_repair.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_clock_repair.tcl,build/$(1)/7_repair.log) || { tail -20 build/$(1)/7_repair.log; exit 1; }
 	@grep -E "^stage" build/$(1)/7_repair.log
 
 build/$(1)/8_groute.stamp: build/$(1)/7_repair.odb FORCE
-	$$(call stamp,$$< flow/common/run_groute.tcl $(CORNER_SCRIPTS))
+	$$(call stamp,$$< flow/common/run_groute.tcl $(CORNER_SCRIPTS) $$(call sdc_files,$(1),func) constraints/$(1)_shift.sdc)
 build/$(1)/8_groute.odb: build/$(1)/8_groute.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_groute.tcl,build/$(1)/8_groute.log) || \
 		{ grep -E "^stage|GRT-0116|overflow" build/$(1)/8_groute.log; tail -5 build/$(1)/8_groute.log; exit 1; }
@@ -200,7 +200,7 @@ build/$(1)/9_1_route.odb: build/$(1)/9_1_route.stamp
 	@grep -E "^stage" build/$(1)/9_1_route.log
 
 build/$(1)/9_2_eco.stamp: build/$(1)/9_1_route.odb FORCE
-	$$(call stamp,$$< flow/common/run_eco.tcl flow/common/eco.tcl flow/$(1)/eco.tcl $(CORNER_SCRIPTS))
+	$$(call stamp,$$< flow/common/run_eco.tcl flow/common/eco.tcl flow/$(1)/eco.tcl $(CORNER_SCRIPTS) $$(call sdc_files,$(1),func) constraints/$(1)_shift.sdc)
 build/$(1)/9_2_eco.odb: build/$(1)/9_2_eco.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_eco.tcl,build/$(1)/9_2_eco.log) || { tail -20 build/$(1)/9_2_eco.log; exit 1; }
 	@grep -E "^(stage|eco)" build/$(1)/9_2_eco.log

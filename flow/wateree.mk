@@ -32,7 +32,7 @@ WATEREE_VIEWS = $(LANE_ENGINE_LEF) $(LANE_ENGINE_LIB) $(VL_ARBITER_LEF) $(VL_ARB
 	$(wildcard $(foreach lib,$(LANE_ENGINE_LIB) $(VL_ARBITER_LIB),$(subst _ss.lib,_tt.lib,$(lib)) $(subst _ss.lib,_ff.lib,$(lib))))
 
 WATEREE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) WATEREE_BUILD=$(WATEREE_BUILD) WATEREE_NETLIST=$(WATEREE_NETLIST) \
-	WATEREE_SDC=constraints/wateree_func.sdc LANE_ENGINE_LEF=$(LANE_ENGINE_LEF) LANE_ENGINE_LIB=$(LANE_ENGINE_LIB) \
+	WATEREE_SDC=constraints/wateree_func.sdc WATEREE_SHIFT_SDC=constraints/wateree_shift.sdc LANE_ENGINE_LEF=$(LANE_ENGINE_LEF) LANE_ENGINE_LIB=$(LANE_ENGINE_LIB) \
 	VL_ARBITER_LEF=$(VL_ARBITER_LEF) VL_ARBITER_LIB=$(VL_ARBITER_LIB)
 
 # STAND-IN ABSTRACTS
@@ -58,14 +58,14 @@ signoff/wateree_bumps.toml: flow/wateree/bumps.tcl flow/wateree/settings.tcl flo
 
 # PLACEMENT
 $(WATEREE_BUILD)/2_place.stamp: $(WATEREE_BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/place.tcl flow/wateree/scan.tcl flow/common/scan.tcl)
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) constraints/wateree_shift.sdc flow/wateree/place.tcl flow/wateree/scan.tcl flow/common/scan.tcl)
 $(WATEREE_BUILD)/2_place.odb: $(WATEREE_BUILD)/2_place.stamp
 	$(WATEREE_ENV) $(call pnr,flow/wateree/place.tcl,$(WATEREE_BUILD)/2_place.log)
 	@grep -E "^(stage|scan)" $(WATEREE_BUILD)/2_place.log
 
 # CLOCK TREE
 $(WATEREE_BUILD)/3_cts.stamp: $(WATEREE_BUILD)/2_place.odb FORCE
-	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/clock.tcl flow/wateree/partition_clock.tcl)
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) constraints/wateree_shift.sdc flow/wateree/clock.tcl flow/wateree/partition_clock.tcl)
 $(WATEREE_BUILD)/3_cts.odb: $(WATEREE_BUILD)/3_cts.stamp
 	$(WATEREE_ENV) WATEREE_CORNERS="SS FF" $(call pnr,flow/wateree/clock.tcl,$(WATEREE_BUILD)/3_cts.log)
 	@grep -E "^(stage|clock)" $(WATEREE_BUILD)/3_cts.log
@@ -86,7 +86,7 @@ $(WATEREE_BUILD)/reports/ir.txt: $(WATEREE_BUILD)/2_place.odb flow/wateree/ir.tc
 # Setup and hold repaired on the routed top with extracted parasitics at both
 # corners, and only the touched nets routed again
 $(WATEREE_BUILD)/5_eco.stamp: $(WATEREE_BUILD)/4_route.odb FORCE
-	$(call stamp,$< $(WATEREE_BUILD)/reports/4_route_drc.rpt $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) flow/wateree/eco.tcl,$(PNR_HOLD_OPTIONS))
+	$(call stamp,$< $(WATEREE_BUILD)/reports/4_route_drc.rpt $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) constraints/wateree_shift.sdc flow/wateree/eco.tcl,$(PNR_HOLD_OPTIONS))
 $(WATEREE_BUILD)/5_eco.odb: $(WATEREE_BUILD)/5_eco.stamp
 	$(WATEREE_ENV) WATEREE_CORNERS="SS FF" $(call pnr,flow/wateree/eco.tcl,$(WATEREE_BUILD)/5_eco.log)
 	@grep -E "^(stage|eco)" $(WATEREE_BUILD)/5_eco.log

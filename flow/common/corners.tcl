@@ -37,8 +37,8 @@ proc save_stage {name} {
 
 # Constraints behind the built tree: port budgets count from the register nearest the mean
 # arrival of the tree, so the wires are estimated or extracted first, as sign-off does. With
-# ideal wires the register chosen came out 30 ps early once routed. scan_en is left free so
-# that shift paths get hold repair too.
+# ideal wires the register chosen came out 30 ps early once routed. The functional mode holds
+# scan_en at 0, and the shift paths get their hold repair in a shift pass.
 proc read_constraints {parasitics} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     if {$parasitics eq "extracted"} {
@@ -48,7 +48,20 @@ proc read_constraints {parasitics} {
     }
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# SHIFT PASS
+# Runs a repair with the shift constraints, where scan_en is free, on the parasitics in hand,
+# then reads the functional ones back. A case set by a read outlives the next read, so the
+# functional case on scan_en is taken off by hand. Both files set the same constraints with
+# other values, so the second read restores the functional mode.
+proc in_shift {body} {
+    read_sdc $::env(FLOW_SHIFT_SDC)
     unset_case_analysis [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    uplevel 1 $body
+    read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
 }
 

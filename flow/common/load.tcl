@@ -23,13 +23,25 @@ proc read_stage {name} {
     read_db $build/$name.odb
 }
 
-# Timing as the flow sees it: the functional constraints with scan_en left free, so that
-# shift paths through the scan inputs are repaired too.
+# Timing as the flow sees it: the functional constraints, with scan_en held at 0
 proc read_constraints {} {
     global ::env
     read_sdc $::env(FLOW_SDC)
-    unset_case_analysis [get_ports scan_en]
     source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# SHIFT PASS
+# Runs a repair with the shift constraints, where scan_en is free, then reads the functional
+# ones back. A case set by a read outlives the next read, so the functional case on scan_en is
+# taken off by hand. Both files set the same constraints with other values, so the second read
+# restores the functional mode.
+proc in_shift {body} {
+    read_sdc $::env(FLOW_SHIFT_SDC)
+    unset_case_analysis [get_ports scan_en]
+    if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+    uplevel 1 $body
+    read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 }
 
 # Timing and size of a stage, into the log and reports/

@@ -13,6 +13,13 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
+
+# SHIFT HOLD
+# The scan paths and the enable tree
+in_shift {
+    repair_timing -hold -hold_margin 5
+    puts "stage 6_clock shift: hold [format %.1f [sta::worst_slack -min]]"
+}
 detailed_placement
 report_stage 6_clock
 report_clock_skew >> $build/reports/6_clock.rpt

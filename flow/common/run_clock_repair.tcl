@@ -10,6 +10,12 @@ buffer_bare_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT HOLD AT BOTH CORNERS
+in_shift {
+    repair_timing -hold -hold_margin $hold_margin
+    puts "stage 7_repair shift: hold [format %.1f [sta::worst_slack -min -corner slow]] slow, [format %.1f [sta::worst_slack -min -corner fast]] fast"
+}
 detailed_placement
 check_placement -verbose
 report_corners 7_repair

@@ -17,6 +17,10 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+in_shift {
+    repair_timing -hold -hold_margin $hold_margin
+    puts "stage 8_groute shift: hold [format %.1f [sta::worst_slack -min -corner slow]] slow, [format %.1f [sta::worst_slack -min -corner fast]] fast"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_incremental.rpt

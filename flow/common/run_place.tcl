@@ -11,6 +11,9 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 stitch_scan_chains $scan_chains clk
 estimate_parasitics -placement
 repair_design
+
+# The enable's fanout is repaired in shift, where scan_en switches
+in_shift { repair_design }
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 report_stage 3_place

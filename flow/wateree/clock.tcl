@@ -1,7 +1,6 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 read_db $build/2_place.odb
 read_sdc $::env(WATEREE_SDC)
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -63,16 +62,21 @@ set_propagated_clock [all_clocks]
 # The budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(WATEREE_SDC)
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # REPAIR AND LEGALIZATION
-# Setup repair keeps every cell at least at its placed size. Its only failing
-# ends here are scan_en's paths into the APB flops, which no mode signs off,
-# and while it chased them it sized the whole top down for area.
+# Setup repair keeps every cell at least at its placed size. When it chased
+# failing ends it also sized the whole top down for area.
 estimate_parasitics -placement
 repair_timing -setup -skip_size_down
 repair_timing -hold -hold_margin 10
+
+# SHIFT HOLD
+# The scan paths, the chains' crossings into the partitions and the enable tree
+in_shift {
+  repair_timing -hold -hold_margin 10
+  puts "stage 3_cts shift: hold [format %.1f [sta::worst_slack -min -corner SS]] SS, [format %.1f [sta::worst_slack -min -corner FF]] FF"
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -87,6 +91,7 @@ report_clock_skew -include_internal_latency -digits 1 >> $report
 report_clock_latency -include_internal_latency -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1 >> $report
 puts "stage 3_cts: [join [split [exec grep -E {worst slack|tns} $report] \n] {, }]"
 source $flow_dir/partition_clock.tcl
 

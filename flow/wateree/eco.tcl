@@ -2,7 +2,6 @@ source [file dirname [file normalize [info script]]]/setup.tcl
 read_db $build/4_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(WATEREE_SDC)
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
@@ -29,6 +28,10 @@ repair_timing -setup -skip_pin_swap
 # own options for that come from the tool settings.
 set hold_options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin 15 {*}$hold_options
+in_shift {
+  repair_timing -hold -hold_margin 15 {*}$hold_options
+  puts "eco: shift hold [format %.1f [sta::worst_slack -min -corner SS]] SS, [format %.1f [sta::worst_slack -min -corner FF]] FF"
+}
 
 # PORT BUFFERS
 # Repair can bypass the placement's port buffers, so every switching port that

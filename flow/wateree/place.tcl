@@ -3,10 +3,8 @@ source $flow_dir/scan.tcl
 read_db $build/1_floorplan.odb
 
 # CONSTRAINTS
-# The functional constraints with scan_en left free, so that the shift paths
-# through the scan inputs are repaired too.
+# The functional constraints, which hold scan_en at 0
 read_sdc $::env(WATEREE_SDC)
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_max_fanout 24 [current_design]
 
@@ -24,8 +22,10 @@ global_connect
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # SCAN ENABLE TREE
-# Built on the final places, in place of the placement's repeater chains
+# Built on the final places, in place of the placement's repeater chains. Its buffers
+# are kept from the func repairs, where scan_en is constant and they look unused.
 build_enable_tree 24
+set_dont_touch [get_cells scan_en_buffer_*]
 
 # PORT BUFFERS
 # Every switching port meets a buffer of its own, clear of the logic behind it
@@ -35,6 +35,11 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# The enable tree's slew is repaired in shift, where scan_en switches. Setup repair
+# stays out of this pass, since at the shift period it sizes cells down for area and
+# breaks the func setup.
+in_shift { repair_design }
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,10 +1,8 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 read_db $build/3_cts.odb
 read_sdc $::env(WATEREE_SDC)
-unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 read_sdc $::env(WATEREE_SDC)
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -20,6 +18,7 @@ set report $build/reports/4_route.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1 >> $report
 puts "stage 4_route global: [join [split [exec grep -E {worst slack|tns} $report] \n] {, }]"
 
 # DETAILED ROUTE
