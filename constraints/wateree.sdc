@@ -72,13 +72,16 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # The one scan_en pin serves flops of both clocks, which stay asynchronous in shift. The
 # tester holds it to the shift budget against each clock, so it also has an apb_pclk
-# delay, and a path from one clock's delay into the other clock's flops is cut. Left in,
-# such a path would be held to the 1,176 ps crossing bound from a 4.0 ns input delay.
+# delay. A path from one clock's delay into the other clock's flops is a crossing, and
+# is bounded by one shift period instead of the 1,176 ps crossing bound above, which no
+# path from a 4.0 ns input delay can meet. Hold across the clocks is not checked.
 if {$scan_state == 1} {
     set_input_delay {*}$apb -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk] ;# enable on clk's delay
-    set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk] ;# enable on apb_pclk's delay
+    set_max_delay $clock_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
+        -to [get_clocks apb_pclk] ;# enable on clk's delay
+    set_max_delay $clock_period -ignore_clock_latency -from [get_clocks apb_pclk] -through [get_ports scan_en] \
+        -to [get_clocks clk] ;# enable on apb_pclk's delay
 }
 
 set_input_delay {*}$apb -max 4000 [get_ports scan_apb_in]
