@@ -52,14 +52,16 @@ proc read_constraints {parasitics} {
 }
 
 # SHIFT PASS
-# Runs a repair with the shift constraints, where scan_en is free, on the parasitics in hand,
-# then reads the functional ones back. A case set by a read outlives the next read, so the
-# functional case on scan_en is taken off by hand. Both files set the same constraints with
-# other values, so the second read restores the functional mode.
-proc in_shift {body} {
+# Runs a repair with the shift constraints, where scan_en is free, then reads the functional
+# ones back. A case set by a read outlives the next read, so the functional case on scan_en is
+# taken off by hand. Estimated wires are estimated again, since an estimate under the
+# functional case leaves the enable's nets out; extracted ones are kept. Both files set the
+# same constraints with other values, so the second read restores the functional mode.
+proc in_shift {parasitics body} {
     read_sdc $::env(FLOW_SHIFT_SDC)
     unset_case_analysis [get_ports scan_en]
     set_propagated_clock [all_clocks]
+    if {$parasitics ne "extracted"} { estimate_parasitics -$parasitics }
     uplevel 1 $body
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]

@@ -33,12 +33,14 @@ proc read_constraints {} {
 # SHIFT PASS
 # Runs a repair with the shift constraints, where scan_en is free, then reads the functional
 # ones back. A case set by a read outlives the next read, so the functional case on scan_en is
-# taken off by hand. Both files set the same constraints with other values, so the second read
-# restores the functional mode.
-proc in_shift {body} {
+# taken off by hand. The wires are estimated again, since an estimate under the functional
+# case leaves the enable's nets out. Both files set the same constraints with other values, so
+# the second read restores the functional mode.
+proc in_shift {parasitics body} {
     read_sdc $::env(FLOW_SHIFT_SDC)
     unset_case_analysis [get_ports scan_en]
     if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+    estimate_parasitics -$parasitics
     uplevel 1 $body
     read_sdc $::env(FLOW_SDC)
     if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }

@@ -16,7 +16,7 @@ repair_timing -hold -hold_margin 5
 
 # SHIFT HOLD
 # The scan paths and the enable tree
-in_shift {
+in_shift placement {
     repair_timing -hold -hold_margin 5
     puts "stage 6_clock shift: hold [format %.1f [sta::worst_slack -min]]"
 }

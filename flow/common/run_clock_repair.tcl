@@ -12,7 +12,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # SHIFT HOLD AT BOTH CORNERS
-in_shift {
+in_shift placement {
     repair_timing -hold -hold_margin $hold_margin
     puts "stage 7_repair shift: hold [format %.1f [sta::worst_slack -min -corner slow]] slow, [format %.1f [sta::worst_slack -min -corner fast]] fast"
 }

@@ -11,7 +11,7 @@ source flow/$design/eco.tcl
 # Shift timing on the same wires, repaired the same way where it misses. The round keeps the
 # stage's name, so that its router report is the one read below.
 puts "eco 9_2_eco: shift mode"
-in_shift { eco_round 9_2_eco $setup_margin $hold_margin }
+in_shift extracted { eco_round 9_2_eco $setup_margin $hold_margin }
 
 # Violations that the route left are routed again, net by net
 reroute_violations 9_2_eco [route_report] 4

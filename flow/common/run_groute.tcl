@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-in_shift {
+in_shift global_routing {
     repair_timing -hold -hold_margin $hold_margin
     puts "stage 8_groute shift: hold [format %.1f [sta::worst_slack -min -corner slow]] slow, [format %.1f [sta::worst_slack -min -corner fast]] fast"
 }

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 repair_design
 
 # The enable's fanout is repaired in shift, where scan_en switches
-in_shift { repair_design }
+in_shift placement { repair_design }
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 report_stage 3_place

@@ -4,7 +4,7 @@ read_constraints
 estimate_parasitics -placement
 
 source flow/$design/repair.tcl
-in_shift { repair_design }
+in_shift placement { repair_design }
 detailed_placement
 report_stage 4_repair
 save_stage 4_repair

@@ -73,7 +73,7 @@ repair_timing -hold -hold_margin 10
 
 # SHIFT HOLD
 # The scan paths, the chains' crossings into the partitions and the enable tree
-in_shift {
+in_shift placement {
   repair_timing -hold -hold_margin 10
   puts "stage 3_cts shift: hold [format %.1f [sta::worst_slack -min -corner SS]] SS, [format %.1f [sta::worst_slack -min -corner FF]] FF"
 }

@@ -28,7 +28,7 @@ repair_timing -setup -skip_pin_swap
 # own options for that come from the tool settings.
 set hold_options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin 15 {*}$hold_options
-in_shift {
+in_shift extracted {
   repair_timing -hold -hold_margin 15 {*}$hold_options
   puts "eco: shift hold [format %.1f [sta::worst_slack -min -corner SS]] SS, [format %.1f [sta::worst_slack -min -corner FF]] FF"
 }

@@ -38,8 +38,9 @@ repair_timing -setup
 
 # The enable tree's slew is repaired in shift, where scan_en switches. Setup repair
 # stays out of this pass, since at the shift period it sizes cells down for area and
-# breaks the func setup.
-in_shift { repair_design }
+# breaks the func setup. The repeaters that it adds are kept from the later func repairs.
+in_shift placement { repair_design }
+set_dont_touch [get_cells [enable_buffers]]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -265,6 +265,23 @@ proc build_enable_tree {fanout} {
   puts "scan: scan_en tree built with $level levels, $removed placement repeaters replaced"
 }
 
+# Names of the buffers on the scan_en net and behind it
+proc enable_buffers {} {
+  set buffers {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      lappend buffers [$inst getName]
+      lappend nets [output_net $inst]
+    }
+  }
+  return $buffers
+}
+
 # Buffers, depth and sinks of the scan_en net, through the repair's buffers
 proc report_enable_tree {} {
   set level [list [[[ord::get_db_block] findBTerm scan_en] getNet]]

@@ -53,13 +53,15 @@ if {![info exists skip_liberty]} {
 # SHIFT PASS
 # Runs a repair with the shift constraints, where scan_en is free, then reads the functional
 # ones back. A case set by a read outlives the next read, so the functional case on scan_en is
-# taken off by hand. The second read restores the functional mode: what only the shift file
-# sets (the enable's apb_pclk delay and its cuts between the clocks) acts on scan_en alone,
-# which is constant again.
-proc in_shift {body} {
+# taken off by hand. Estimated wires are estimated again, since an estimate under the
+# functional case leaves the enable's nets out; extracted ones are kept. The second read
+# restores the functional mode: what only the shift file sets (the enable's apb_pclk delay
+# and its bounds between the clocks) acts on scan_en alone, which is constant again.
+proc in_shift {parasitics body} {
   read_sdc $::env(WATEREE_SHIFT_SDC)
   unset_case_analysis [get_ports scan_en]
   if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+  if {$parasitics ne "extracted"} { estimate_parasitics -$parasitics }
   uplevel 1 $body
   read_sdc $::env(WATEREE_SDC)
   if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
