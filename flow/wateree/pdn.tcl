@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # to the x slots that the partitions leave free of pins.
 set m8_first [expr {$south_row_y + $m6_vdd_offset - $edge_margin}]
 set m5_first [expr {$strap_centre - 0.096}]
-define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pair_pitch -offset $m5_first
