@@ -74,11 +74,50 @@ proc violation_nets {report} {
     return $nets
 }
 
+# Boxes of a router report as {layer x1 y1 x2 y2}, in microns
+proc violation_boxes {report} {
+    set boxes {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+            lappend boxes [list $layer $x1 $y1 $x2 $y2]
+        }
+    }
+    close $channel
+    return $boxes
+}
+
+# Blockages on the routing layer above each box, grown by GROW microns, so that a net whose
+# reroute repeats its violations at a pin reaches the pin another way. Returns the blockages.
+proc block_above {boxes grow} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDefUnits]
+    set blockages {}
+    foreach box $boxes {
+        lassign $box name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} continue
+        set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+        if {$above eq "NULL"} continue
+        lappend blockages [odb::dbObstruction_create $block $above \
+            [expr {round(($x1 - $grow) * $dbu)}] [expr {round(($y1 - $grow) * $dbu)}] \
+            [expr {round(($x2 + $grow) * $dbu)}] [expr {round(($y2 + $grow) * $dbu)}]]
+    }
+    return $blockages
+}
+
+# Each round routes the violating nets again. A round that leaves the same count as the one
+# before it routes them with blockages above the violations, which are taken away after the
+# round, so that the route that repeated itself is not found again.
 proc reroute_violations {name report rounds} {
     global build
     set count [count_violations $report]
+    set last -1
     for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
         set nets [violation_nets $report]
+        set blockages {}
+        if {$count == $last} { set blockages [block_above [violation_boxes $report] 0.25] }
         global_route -start_incremental
         foreach net $nets {
             set wire [$net getWire]
@@ -87,8 +126,10 @@ proc reroute_violations {name report rounds} {
         global_route -end_incremental
         set report $build/reports/${name}_drc.rpt
         detailed_route -output_drc $report -verbose 1
+        foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+        set last $count
         set count [count_violations $report]
-        puts "eco $name: round $round routed [llength $nets] nets again, $count violations left"
+        puts "eco $name: round $round routed [llength $nets] nets again[expr {[llength $blockages] ? " beside [llength $blockages] blockages" : ""}], $count violations left"
     }
     return $count
 }
