@@ -31,6 +31,29 @@ set_dont_touch [get_cells scan_en_buffer_*]
 # Every switching port meets a buffer of its own, clear of the logic behind it
 buffer_ports -inputs -outputs
 
+# SCAN MODE BUFFER
+# scan_mode is constant in both modes and the port buffers leave it out, so the port drove
+# the AND gates of all eleven scan outputs over its own wire, and the repairs left that net
+# with a slew over the limit at the gates once they spread out. One buffer at the mean place
+# of the gates drives them, kept from the repairs.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match scan_gate_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr count
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_mode] \
+  -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+  -buffer_name scan_mode_buffer -net_name scan_mode_net
+set_dont_touch [get_cells scan_mode_buffer*]
+puts "scan: scan_mode buffered once at the mean place of its $count gates"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
