@@ -260,8 +260,9 @@ build/$(1)/views/$(1).spef: build/$(1)/final/$(1).spef
 .PHONY: $(1)-final-timing
 $(1)-final-timing: build/$(1)/final/$(1).odb
 	@for mode in func shift; do \
-		$$($(1)_ENV) FLOW_MODE=$$$$mode $$(call pnr,flow/common/report_final.tcl,build/$(1)/final/timing_$$$$mode.log); \
-		grep -E "^stage" build/$(1)/final/timing_$$$$mode.log || { tail -5 build/$(1)/final/timing_$$$$mode.log; exit 1; }; \
+		$$($(1)_ENV) FLOW_MODE=$$$$mode $$(call pnr,flow/common/report_final.tcl,build/$(1)/final/timing_$$$$mode.log) || \
+			{ tail -5 build/$(1)/final/timing_$$$$mode.log; exit 1; }; \
+		grep -E "^(stage|enable)" build/$(1)/final/timing_$$$$mode.log || { tail -5 build/$(1)/final/timing_$$$$mode.log; exit 1; }; \
 	done
 
 # Picture of the routed layout

@@ -128,13 +128,15 @@ $(WATEREE_BUILD)/final/wateree.gds: $(WATEREE_BUILD)/final/gds.stamp
 # TIMING
 # Both modes at the slow and fast corners, one session each, on the extracted parasitics
 WATEREE_TIMING_RUNS = func_SS func_FF shift_SS shift_FF
-$(WATEREE_BUILD)/reports/timing.txt: $(WATEREE_BUILD)/final/wateree.spef flow/wateree/timing.tcl flow/wateree/partition_clock.tcl
+$(WATEREE_BUILD)/reports/timing.txt: $(WATEREE_BUILD)/final/wateree.spef flow/wateree/timing.tcl flow/wateree/partition_clock.tcl \
+	flow/common/enable.tcl
 	@mkdir -p $(@D)
 	@rm -f $@.new
 	@for run in $(WATEREE_TIMING_RUNS); do \
 		$(WATEREE_ENV) WATEREE_MODE=$${run%_*} WATEREE_CORNER=$${run#*_} \
-			$(call pnr,flow/wateree/timing.tcl,$(WATEREE_BUILD)/final/timing_$$run.log); \
-		grep -E "^(timing|clock pins)" $(WATEREE_BUILD)/final/timing_$$run.log >> $@.new || { tail $(WATEREE_BUILD)/final/timing_$$run.log; exit 1; }; \
+			$(call pnr,flow/wateree/timing.tcl,$(WATEREE_BUILD)/final/timing_$$run.log) || \
+			{ tail $(WATEREE_BUILD)/final/timing_$$run.log; exit 1; }; \
+		grep -E "^(timing|enable|clock pins)" $(WATEREE_BUILD)/final/timing_$$run.log >> $@.new || { tail $(WATEREE_BUILD)/final/timing_$$run.log; exit 1; }; \
 	done
 	@mv $@.new $@
 	@cat $@

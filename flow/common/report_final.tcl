@@ -21,3 +21,9 @@ foreach corner {slow fast} {
     regexp {clk\s+(-?[0-9.]+)} $text -> slack
     puts "stage final_$mode: $corner hold at the stores [format %.1f $slack]"
 }
+
+# The enable tree, where shift leaves scan_en free
+if {$mode eq "shift"} {
+    source flow/common/enable.tcl
+    foreach corner {slow fast} { report_enable "final_shift $corner" -corner $corner }
+}

@@ -18,4 +18,9 @@ report_clock_skew -digits 1 >> $report
 report_clock_latency -include_internal_latency -digits 1 >> $report
 puts [format "timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+# The enable tree, where shift leaves scan_en free
+if {$mode eq "shift"} {
+  source flow/common/enable.tcl
+  report_enable "shift $corner"
+}
 source $flow_dir/partition_clock.tcl
