@@ -114,7 +114,8 @@ The top's ports are timed against budgets that leave the outside its share of th
      - ``clk``
      - 588 ps in (timed in ``shift`` at 4.0 ns)
 
-In ``shift`` every port has 4.0 ns in and out at 100 MHz.
+In ``shift`` every port has 4.0 ns in and out at 100 MHz. ``scan_en`` is held at 0 in ``func`` and left free in
+``shift``, where it has 4.0 ns against both clocks, so the ``shift`` constraints time its tree to every scan enable pin.
 
 Clocks
 ------

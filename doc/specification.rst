@@ -539,7 +539,8 @@ Clocks and modes
      - the APB slave and its half of the handshake, asynchronous to ``clk``
 
 In ``func`` both ``scan_mode`` and ``scan_en`` are 0, set by case analysis.
-In ``shift`` both are 1, and both clocks run at 100 MHz, still asynchronous to each other.
+In ``shift`` ``scan_mode`` is 1 and ``scan_en`` is left free, with the shift budget of 4.0 ns as its input delay, so that ``shift`` times the shift paths, the capture paths at the tester's clock and the enable tree to every scan enable pin.
+Both clocks run at 100 MHz in ``shift``, still asynchronous to each other. At the top ``scan_en`` has the shift budget against each clock, and its paths from one clock's delay into the other clock's flops are bounded by one shift period, without clock latency.
 Every clock has 35 ps setup and 8 ps hold uncertainty in every mode, and cells and nets get 5% OCV.
 The macros have a typical view only (0.7 V), so every mode's constraints derate them by 10%, early and late, and budgets take 240 ps for their clock-to-output.
 
@@ -913,6 +914,7 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 * The ``apb_pclk`` flops form their own chain (``scan_apb_in``, ``scan_apb_out``).
 * ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
 * ``scan_en`` has its own buffer tree, two levels under the port, whose last buffers each drive a group of at most 24 scan enable pins, grouped by halving the area along its longer side.
+* The layout's repairs run in ``func`` with ``scan_en`` at 0, and a ``shift`` pass after each repair stage mends the enable tree's slew and the hold of the shift paths, with ``scan_en`` free as in the ``shift`` constraints.
 * The design has no clock gates, so ``scan_en`` reaches only the scan flops.
 * The four reset synchronizer flops are not in any chain.
 
