@@ -46,7 +46,7 @@ $(foreach corner,ss tt ff,$(WATEREE_BUILD)/abstract/lane_engine_$(corner).lib $(
 # FLOOR PLAN AND POWER GRID
 $(WATEREE_BUILD)/1_floorplan.stamp: $(WATEREE_NETLIST) $(filter $(WATEREE_BUILD)/%,$(WATEREE_VIEWS)) FORCE
 	$(call stamp,$(WATEREE_NETLIST) $(WATEREE_VIEWS) $(call sdc_files,wateree,func) $(WATEREE_SCRIPTS) \
-		flow/wateree/floorplan.tcl flow/wateree/pdn.tcl,$(WATEREE_VIEWS))
+		flow/wateree/floorplan.tcl flow/wateree/pin_places.tcl flow/wateree/pdn.tcl,$(WATEREE_VIEWS))
 $(WATEREE_BUILD)/1_floorplan.odb: $(WATEREE_BUILD)/1_floorplan.stamp
 	$(WATEREE_ENV) $(call pnr,flow/wateree/floorplan.tcl,$(WATEREE_BUILD)/1_floorplan.log)
 	@grep -E "^(engine|attribute|VDD|VSS|grid)" $(WATEREE_BUILD)/1_floorplan.log

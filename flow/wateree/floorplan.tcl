@@ -105,7 +105,33 @@ while {$strap_y < $die_height} {
   lappend excludes -exclude left:$low-$high -exclude right:$low-$high
   set strap_y [expr {$strap_y + $m8_pitch / 2}]
 }
-place_pins -hor_layers {M6} -ver_layers {M5} {*}$excludes
+
+# The signal pins stay where release 1.1 placed them, from the list that scripts/pin_places.py
+# wrote of that build, shape for shape; the pin placer, which reads the partitions' pin shapes, would move
+# them with every new partition view. Without the list the placer places them.
+set pin_places $flow_dir/pin_places.tcl
+if {[file exists $pin_places]} {
+  source $pin_places
+  set block [ord::get_db_block]
+  if {$pin_units != [$block getDefUnits]} { error "floorplan: $pin_places is in $pin_units units a micron" }
+  foreach shape $pin_shapes {
+    lassign $shape name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: $pin_places names pin $name, which the netlist lacks" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set placed 0
+    foreach bpin [$bterm getBPins] { if {[$bpin getPlacementStatus] ne "NONE"} { set placed 1 } }
+    if {!$placed} { error "floorplan: pin [$bterm getName] has no place in $pin_places" }
+  }
+  puts "floorplan: signal pins placed from $pin_places"
+} else {
+  place_pins -hor_layers {M6} -ver_layers {M5} {*}$excludes
+}
 
 # ROUTING LAYERS AND TAPS
 set_routing_layers -signal M1-$top_max_layer -clock M4-$top_max_layer
