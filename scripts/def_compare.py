@@ -70,7 +70,15 @@ def main():
 
     die_a, sec_a = read_def(args.before)
     die_b, sec_b = read_def(args.after)
-    pins_a, pins_b = blocks(sec_a["PINS"]), blocks(sec_b["PINS"])
+    # Signal pins are compared; supply pins, which the power grid draws, are counted apart
+    # A pin's status (placed or fixed) is not a move
+    all_pins_a, all_pins_b = (
+        {k: re.sub(r"\+ (PLACED|FIXED) \(", "+ AT (", v) for k, v in blocks(sec["PINS"]).items()} for sec in (sec_a, sec_b))
+    supply = re.compile(r"\+ USE (POWER|GROUND)")
+    pins_a = {k: v for k, v in all_pins_a.items() if not supply.search(v)}
+    pins_b = {k: v for k, v in all_pins_b.items() if not supply.search(v)}
+    supply_a = {k: v for k, v in all_pins_a.items() if supply.search(v)}
+    supply_b = {k: v for k, v in all_pins_b.items() if supply.search(v)}
     comp_a, comp_b = components(sec_a["COMPONENTS"]), components(sec_b["COMPONENTS"])
     fixed_a = {k: v for k, v in comp_a.items() if v[1] == "FIXED" and "_ASAP7_" not in v[0]}
     fixed_b = {k: v for k, v in comp_b.items() if v[1] == "FIXED" and "_ASAP7_" not in v[0]}
@@ -87,6 +95,9 @@ def main():
 
     print(f"outline: {'changed' if changed['outline'] else 'same'} ({die_b})")
     print(f"pins: {len(pins_b)} after, {len(moved_pins)} changed" + (f": {' '.join(moved_pins[:12])}" if moved_pins else ""))
+    changed_supply = sorted(p for p in set(supply_a) | set(supply_b) if supply_a.get(p) != supply_b.get(p))
+    print(f"supply pins: {len(supply_a)} before, {len(supply_b)} after" +
+          (f", changed: {' '.join(changed_supply)}" if changed_supply else ", same"))
     print(f"macros: {len(fixed_b)} fixed after, {len(moved_macros)} changed" + (f": {' '.join(moved_macros[:12])}" if moved_macros else ""))
     print(f"grid: {'changed' if changed['grid'] else 'same'} ({len(sec_a['SPECIALNETS'])} and {len(sec_b['SPECIALNETS'])} lines)")
 
