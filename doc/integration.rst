@@ -303,7 +303,7 @@ Known limitations
 * The LEF and GDS mark no supply pin on M9, where the bumps land on the straps (see Power).
 
 The block is not signed off. The specification's two loops are missed in two runs of the testbench, where the
-store of one engine cannot keep up with its visits: the dequeue loop and the grant loop reach 17 cycles after a
+store of one engine cannot keep up with its visits: the dequeue loop and the grant loop reach 18 cycles after a
 grant, against 5 and 6, and 25 after a return (``make check-loops``, each loop counted to its end). A single lane
 still gets its stated rate in the workload, whose loops stay at 5. The item stands in the pending list as
 ``loops``. Every level's own whole sign-off run passed (SIGNOFF PASS at every level on commit 86f69bd).

@@ -96,7 +96,7 @@ The top's bench (``signoff/wateree.toml``) passed with 25.4 s and the arbiter's 
 Open
 ----
 
-* 103 survives. The top builds the byte parity from the payload it assembles, and nothing between the lookup and the engine changes that payload, so no port of the top can give an engine a bad enqueue. The check guards only the bus between the partitions. We tried to prove this by PDR, on the top with every unit but the lookup and its queues cut out, and the proof had not finished after more than an hour, so the statement rests on reading the RTL.
+* 103 survives. The top builds the byte parity from the payload it assembles, and nothing between the lookup and the engine changes that payload, so no port of the top can give an engine a bad enqueue. The check guards only the bus between the partitions. A PDR proof of this on the top with every unit but the lookup and its queues cut out had not finished after more than an hour. Since release 1.2, ``make prove-enqueue-parity`` proves it by k-induction on the enqueue path alone, with every stored word's parity as the invariant (the specification, section Verification, and run record Release 1.2); the mutant is 104 in the draw since the extension change.
 * The cases run on engine 0 only, where the sign-off command draws its mutants. The other engines are not covered by them.
-* The DRR bound of the scoreboard allows the quantum's packets and two more in a row. Under bank pauses the RTL sends three packets in a row at weight 1 (one packet a visit and two of an extension), although the next QP is listed in the store. The interface, section Scheduling, says that the next QP waits for at most one extension packet once it has reached the engine, so either that sentence means the lane's entries or the RTL exceeds it. This was not resolved.
+* The DRR bound of the scoreboard allows the quantum's packets and two more in a row. Under bank pauses the RTL sends three packets in a row at weight 1 (one packet a visit and two of an extension), although the next QP is listed in the store. The interface, section Scheduling, says that the next QP waits for at most one extension packet once it has reached the engine, so either that sentence means the lane's entries or the RTL exceeds it. Settled in release 1.2: an extension is one packet, and the scoreboard's bound is exactly one visit and one extension packet (run record Extension bound).
 * The bench time before the change was not measured again on this machine, so the 31.9 s is compared only with the 40 s limit.
