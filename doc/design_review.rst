@@ -412,3 +412,13 @@ The change was then reviewed from the requirements and the changed sections of t
      - none; an extension now ends after one packet at any depth, but the engine is built and verified at a depth of 2 only
      - none
      - open
+   * - The scoreboard's DRR check let the quantum and two more packets pass in a row, so it could not see an extension of two packets
+     - verification
+     - the bound is now exactly one visit and one extension packet; the bank pause case reaches it on every lane of engine 0, and a copy of the RTL whose extension may take a second packet fails it
+     - ``starvation`` (bank pause case) and ``make check-drr-bound-negative`` (run record Extension bound)
+     - closed
+   * - The new terms of the visit's end and of the hold lie beside the engine's worst path, the deficit update
+     - timing
+     - none needed: rebuilt inside the released floorplan, the worst path is still the deficit update behind a wait count, at +52.9 ps in the flow's report, and the engine has +66.3 ps of setup at SS and +12.4 ps of hold at FF at sign-off
+     - the lane engine's whole run in the recorded run of 17:00 on commit bde6e37 (run record Extension bound)
+     - pass

@@ -226,8 +226,8 @@ Every partition chain ends in a lockup latch, so skew between the partitions and
 Power
 -----
 
-The block's supply is a mesh on M8 and M9 over the whole die. Its LEF and GDS mark the M8 straps as supply pins, not
-the M9 ones. The M9 straps are 2.0 um wide and run north-south, on an 8.64 um pitch for each net with VSS 4.32 um
+The block's supply is a mesh on M8 and M9 over the whole die. Its LEF and GDS mark the M8 and M9 straps as supply
+pins, with the edge shapes on M1, M2 and M6 (M9 since release 1.2). The M9 straps are 2.0 um wide and run north-south, on an 8.64 um pitch for each net with VSS 4.32 um
 east of VDD. The chip feeds them from 16 um bumps in a checkerboard of 21.6 um (43.2 um between bumps of one net),
 each centred on an M9 strap of its own net, which is what the block's drop analysis assumed.
 
@@ -300,7 +300,6 @@ Known limitations
 * The SRAMs have a typical timing view only, so their timing is an estimate at every corner.
 * ASAP7 has one set of extraction rules, so each level's parasitics are the same at every corner.
 * The drop figures are estimates (see Power).
-* The LEF and GDS mark no supply pin on M9, where the bumps land on the straps (see Power).
 
 The block is not signed off. The specification's two loops are missed in two runs of the testbench, where the
 store of one engine cannot keep up with its visits: the dequeue loop and the grant loop reach 18 cycles after a

@@ -360,8 +360,8 @@ Not checked
 
 * The folder's Liberty views are not read back. The read-back times the partitions flat, and the views are compared
   with flat timing only in ``classes.txt`` at gather time.
-* The top's LEF and GDS carry supply pins on M1, M2, M6 and M8. The M9 straps that the bumps land on are drawn, but
-  no pin marks them.
+* The top's LEF and GDS carried supply pins on M1, M2, M6 and M8 only. Since release 1.2 the M9 straps that the bumps
+  land on are supply pins too (run record Release 1.2).
 * The read-back times ``func`` only. The manifest names the commit of the checkout that gathered it, not the older
   commit of the databases.
 * The two-build comparison rebuilt the GDS steps from one set of DEFs. A whole rebuild from the sources was not run.
