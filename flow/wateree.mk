@@ -185,6 +185,7 @@ $(FLAT_TOP_DIR)/summary.txt: $(FLAT_TOP_DIR)/stamp
 	done > $@
 	@cat $@
 	@test $$(grep -cE "^(PASS|FAIL) flat timing .* (setup|hold):" $@) -eq 8
+	@! grep -H "^Error: " $(@D)/func_slow.log $(@D)/func_fast.log $(@D)/shift_slow.log $(@D)/shift_fast.log
 
 .PHONY: wateree-eco wateree-fill wateree-final wateree-flat-timing wateree-routed-picture wateree-gds wateree-timing wateree-views handoff
 wateree-eco: $(WATEREE_BUILD)/5_eco.odb

@@ -32,6 +32,12 @@ proc path_class {path} {
   return "inside the top"
 }
 
+# A start or end point by its name: a port or a pin
+proc path_point {name} {
+  if {[string first / $name] < 0} { return [get_ports $name] }
+  return [get_pins $name]
+}
+
 set path_class_names {"engine to arbiter" "arbiter to engine" "top to partition" "partition to top" \
   "port paths" "APB crossing" "partition to partition" "inside a partition" "inside the top"}
 
@@ -71,10 +77,12 @@ proc report_path_classes {report label} {
       foreach path [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 {*}$query] {
         set class [path_class $path]
         set slack [get_property $path slack]
-        set key "[get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
-        dict set count $class $key 1
+        set from [get_full_name [get_property $path startpoint]]
+        set to [get_full_name [get_property $path endpoint]]
+        dict set count $class "$from $to" 1
+        # Names, not the path: a later search can free the path objects of an earlier one
         if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-          dict set worst $class [list $slack $path]
+          dict set worst $class [list $slack $from $to]
         }
       }
     }
@@ -83,15 +91,13 @@ proc report_path_classes {report label} {
         puts "class $label $check $class: no path"
         continue
       }
-      lassign [dict get $worst $class] slack path
+      lassign [dict get $worst $class] slack from to
       set pairs [dict size [dict get $count $class]]
-      set from [get_full_name [get_property $path startpoint]]
-      set to [get_full_name [get_property $path endpoint]]
       set line [format "class %s %s %s: %.1f ps over %d paths, %s -> %s" $label $check $class $slack $pairs $from $to]
       puts $line
       puts $channel "\n$line"
       close $channel
-      report_checks -path_delay $kind -from [get_property $path startpoint] -to [get_property $path endpoint] \
+      report_checks -path_delay $kind -from [path_point $from] -to [path_point $to] \
         -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
       set channel [open $report a]
     }
