@@ -74,14 +74,30 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # tester holds it to the shift budget against each clock, so it also has an apb_pclk
 # delay. A path from one clock's delay into the other clock's flops is a crossing, and
 # is bounded by one shift period instead of the 1,176 ps crossing bound above, which no
-# path from a 4.0 ns input delay can meet. Hold across the clocks is not checked.
+# path from a 4.0 ns input delay can meet. Hold across the clocks is not checked. The
+# bounds end at the enable's own ends, split by the clock of their flops, since sign-off
+# credited no path to a bound through the port, and its timer crashed on one through the
+# port's net.
 if {$scan_state == 1} {
     set_input_delay {*}$apb -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
-    set_max_delay $clock_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
-        -to [get_clocks apb_pclk] ;# enable on clk's delay
-    set_max_delay $clock_period -ignore_clock_latency -from [get_clocks apb_pclk] -through [get_ports scan_en] \
-        -to [get_clocks clk] ;# enable on apb_pclk's delay
+    set apb_registers [lmap register [all_registers -clock apb_pclk] { get_full_name $register }]
+    set enable_apb_ends {}
+    set enable_clk_ends {}
+    foreach end [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+        if {[get_full_name [get_cells -of_objects $end]] in $apb_registers} {
+            lappend enable_apb_ends $end
+        } else {
+            lappend enable_clk_ends $end
+        }
+    }
+    # Before the scan flops are in, the enable reaches no end
+    if {[llength $enable_apb_ends]} {
+        set_max_delay $clock_period -ignore_clock_latency -from [get_clocks clk] -to $enable_apb_ends ;# enable on clk's delay
+    }
+    if {[llength $enable_clk_ends]} {
+        set_max_delay $clock_period -ignore_clock_latency -from [get_clocks apb_pclk] -to $enable_clk_ends ;# enable on apb_pclk's delay
+    }
 }
 
 set_input_delay {*}$apb -max 4000 [get_ports scan_apb_in]

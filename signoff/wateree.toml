@@ -59,10 +59,12 @@ lef = "build/wateree/partitions/vl_arbiter.lef"
 gds = "build/vl_arbiter/final/vl_arbiter.gds"
 lib = { slow = "build/vl_arbiter/views/vl_arbiter_ss.lib", typical = "build/vl_arbiter/views/vl_arbiter_tt.lib", fast = "build/vl_arbiter/views/vl_arbiter_ff.lib" }
 
+# In both modes: since shift leaves scan_en free, the crossing search of shift takes it as 0
+# and reaches the reset synchronizers as func does
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "outside reset pins, each into its own two-stage synchronizer with an asynchronous clear"
 
 [[crossing]]
