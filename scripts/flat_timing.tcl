@@ -79,6 +79,18 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# In shift the top bounds scan_en from apb_pclk's delay into clk flops by one period. On the
+# partitions' views those paths end at the partitions' scan_en pins, which are hierarchical
+# here, with the partitions' flops behind them, so the same bound is set through those pins.
+if {$mode eq "shift"} {
+  set partition_enable [get_pins -quiet u_*/scan_en]
+  if {[llength $partition_enable]} {
+    set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from [get_clocks apb_pclk] \
+      -through $partition_enable -to [get_clocks clk]
+    puts "note: scan_en from apb_pclk into clk flops bounded by one period through [llength $partition_enable] partition pins"
+  }
+}
+
 # SLACK
 foreach {check kind} {setup max hold min} {
   set worst [worst_slack -$kind]
