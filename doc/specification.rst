@@ -1022,7 +1022,7 @@ The testbench has these known limits:
 * The loop monitors measure how often a lane offers, not which QP it offers. A scratch copy of the RTL that never refills lane 0 kept every loop at 5 cycles, because the held head is offered again, and only the bench's drain checks failed it.
 * The top's ports show neither the returns nor an order between a returned QP and a QP whose enqueue meets its return, since the interface leaves that order free. The case at the end of ``credits`` therefore checks at the ports only that nothing is sent without credits and that both messages are sent whole and in order, and sweeps the second doorbell over twelve consecutive offsets, more than a return period. The order itself shows only as the loop after the return in ``make check-loops``, whose run of 01:28 on commit 151b792 measured at most 6 cycles in the case. In runs of 01:22 on that commit, two scratch copies of the RTL (not committed) took the return order out of lane 2, one without the two cycles of history and one holding no returned QP. Each missed the loop 16 times in the case, four times on lane 2 of every engine, each read as 7 cycles by the monitors of that time, which stopped counting one cycle over the bound. With the monitors but without the case, both kept the bounds in ``credits``, ``errors``, ``races`` and ``vl15``. A scratch copy of the case that gives the VLs credits where it should take them away fails its check of packets sent without credits.
 * Mutant 22 of the arbiter's draw, the reset value of the register of the last granted engine, survives in the sign-off command's count. ``make prove-engine-reset`` proves that it changes no port: a miter of the arbiter against a copy with that reset value, which shares every other register, is proved by PDR under any inputs (run record Arbiter mutant, arbitration run and coverage closure), so the testbench cannot catch it. Its negative case, the VL15 flag of the last grant set at reset, fails the search as it must (18:05 on the merged branch). Both run in ``make checks`` and ``make checks-negative``.
-* Mutant 103 of the lane engine's control draw at release 1.1, which is 104 in the draw since the extension change, removes the enqueue byte parity check, and no testbench of the top can catch it. The top builds that parity from the payload it assembles after its own record checks, every queue and stage between the lookup and the engine holds that payload with its parity, and no ``ERR_INJECT`` bit reaches the enqueue bus. ``make prove-enqueue-parity`` proves that no sequence at the top's ports gives an engine a bad enqueue: the top is cut where its enqueue path begins, at 17 nets that become free inputs in every cycle, and what is left (the lookup's payload build and queues, the east stages and each engine's intake) is proved by k-induction of depth 12, with the parity of every stored queue and intake word, 32 words in all, as the invariant beside the four engines' checks. Its negative, a copy of the queue that flips the top bit of every word it stores, fails on the first queue's head word. Both run in ``make checks`` and ``make checks-negative`` (run record Release 1.2). The check guards only the bus between the partitions.
+* Mutant 103 of the lane engine's control draw at release 1.1, which is 104 in the draw since the extension change, removes the enqueue byte parity check, and no testbench of the top can catch it. The top builds that parity from the payload it assembles after its own record checks, every queue and stage between the lookup and the engine holds that payload with its parity, and no ``ERR_INJECT`` bit reaches the enqueue bus. ``make prove-enqueue-parity`` proves that no sequence at the top's ports gives an engine a bad enqueue: the top is cut where its enqueue path begins, at 17 nets that become free inputs in every cycle, and what is left (the lookup's payload build and queues, the east stages and each engine's intake) is proved by k-induction of depth 12, with the parity of every stored queue and intake word, 32 words in all, as the invariant beside the four engines' checks. Its negative, a copy of the queue that flips the top bit of every word it stores, fails on the first queue's head word. Both run in ``make checks`` and ``make checks-negative`` (run record Release 1.2). The check guards only the bus between the partitions. In the lane engine's draw of the recorded run of 17:00 on commit bde6e37, 30 of 30 of the draw of all and 19 of 20 of the control draw were caught, and 104 was the only survivor.
 * In the lane engine's draw of the whole sign-off run on commit 86f69bd (28 of 30 and 17 of 20), mutants 27 and 29 of the draw of all and 95, 103 and 108 of the control draw survived. Each changed only when a lane's next candidate is offered. Since commit e88b0d9 the return order window at the end of ``credits`` catches 27 (a held return stuck off in lane 2) and 108 (the return order history stuck off in lane 1). The interface fixes the order at the engine's pins, so an enqueue taken from four cycles before a return on is offered after the returned QP's repeated offer. With the lone QP's credits short and the second QP's covered, the second QP's first descriptor then comes in one cycle for every offset of that window whose QP reaches the head in time, which is four offsets at a return period of 5 or 6 cycles. The RTL gives runs of four (41 45 45 45 45 46 50 50 50 50 51 55 cycles on every lane), scratch copies of 27 and 108 in every lane give runs of three and two. Since commit ebe71ce ``starvation`` catches 95 and 29 through the scoreboard's DRR bound on engine 0. Mutant 95 (a refill that waits for any enqueue in E2) is caught by a doorbell a cycle to QPs listed behind a QP that keeps its visit, each of which would overflow its QP and is dropped in E2, so a lane that needs a refill at every visit gets none and its held head sends 5 packets in a row, against 1 on the RTL. Mutant 29 (the R0 hold stuck off) is caught by three QPs in every lane of engine 0 in one bank at one packet a visit, where refills pause often and a pick that leaves R0 sends its lane to the back of the round-robin, so a head sends 7 packets in a row, against 3 on the RTL. The mutant run of 10:04 on commit ebe71ce, with the bench's twelve runs at 31.9 s, gives 30 of 30 and 19 of 20, and only 103 survives.
 * At the top, the mutant run of 08:30 on commit 8874d91 caught 27 of 30 of the draw of all and 20 of 20 of the control draw, against 26 of 30 and 19 of 20 at 06:25 on commit 62db8d9. Only the store mutants 7, 13 and 21 below survive. Mutant 0 (engine 2's refill reads the write-back buffer's copy but leaves it to drain) and mutant 93 (a QP that lands in the waiting entry of lane 4 of engine 0 keeps the entry's previous deficit) are caught in ``starvation`` by the two cases of the run record Top mutants 0 and 93. Mutant 93 shows only after a rotation has left a deficit in the entry, which no earlier case did. Mutant 0 shows at the ports only through a lost ``ERR_INJECT`` error, since the stale copy is always overwritten before its word is read. No case makes a refill meet two copies of one QP, which the mutant would merge, and in a scratch search of 144 traffic mixes on engine 2 none did (same record).
 * Mutant 98 of the lane engine's control draw (a refill that does not wait for an enqueue of its QP in E1) is caught by the refill case under an enqueue stream in ``starvation``, which loses bytes with it. The case in ``races`` with doorbells around refills was written for it, but runs later, so the command's run does not show whether it catches it alone.
