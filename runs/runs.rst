@@ -379,3 +379,23 @@ command's figures.
      - n/a
      - n/a
      - n/a
+   * - one-packet extension and scan enable timed in shift: partitions rebuilt inside their released floorplans, make signoff with --record (record Extension bound, record Scan enable timed in shift)
+     - lane engine, VL arbiter
+     - bde6e37
+     - SIGNOFF PASS at both levels, record written
+     - +66.3 / +54.6
+     - 0
+     - +12.4 / +7.9
+     - n/a
+     - 0 DRC at both levels
+     - n/a
+   * - top laid out again on the new partition views, signal pins from release 1.1's list, scan_en bounds at the enable's ends, signoff run with --record (record Scan enable timed in shift)
+     - top
+     - c81f55a
+     - SIGNOFF PASS, record written; flat timing, hand-off and read-back passed on cb017bc
+     - +89.4, flat +44.7
+     - 0
+     - +13.8, flat +11.3
+     - n/a
+     - 0 DRC
+     - 2,407 with taps
