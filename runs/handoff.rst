@@ -364,4 +364,6 @@ Not checked
   land on are supply pins too (run record Release 1.2).
 * The read-back times ``func`` only. The manifest names the commit of the checkout that gathered it, not the older
   commit of the databases.
-* The two-build comparison rebuilt the GDS steps from one set of DEFs. A whole rebuild from the sources was not run.
+* The two-build comparison rebuilt the GDS steps from one set of DEFs. Since release 1.2 two whole builds from the
+  sources, the recorded run's and the release run's from a clean clone, gave the same bytes for all three GDS and the
+  same top DEF (run record Release 1.2).

@@ -399,3 +399,13 @@ command's figures.
      - n/a
      - 0 DRC
      - 2,407 with taps
+   * - release 1.2, make signoff with --release on a clean clone (record Release 1.2)
+     - all levels
+     - fd6afa9
+     - SIGNOFF PASS at every level with the record compared; every project check passed but check-loops (pending); hand-off read back
+     - +66.3 / +54.6 / +89.4, flat +44.7
+     - 0
+     - +12.4 / +7.9 / +13.8, flat +11.3
+     - n/a
+     - 0 DRC at every level
+     - n/a

@@ -8,7 +8,7 @@ It is built in ASAP7 at 850 MHz as a top level (`wateree`) with four `lane_engin
 
 ## Targets and results
 
-Release 1.2 is commit fd6afa9. The figures come from its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder, beside the locked limits (`runs/release_1_2.rst`), whose record check matched the committed `runs/signoff.csv`. Release 1.1 is commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`). Since 1.1: the lane engine's extension is one packet (RTL change, engine rebuilt inside its released floorplan); no port was added or removed and the top's signal pins are placed where release 1.1 had them; `scan_en` is timed free in `shift`, with a shift pass at every repair stage and `scan_mode` buffered; the top's LEF and GDS mark the M9 straps as supply pins; GDS are written without time stamps and the hand-off is read back from its folder alone.
+Release 1.2 is commit fd6afa9. The figures come from its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder, beside the locked limits (20:02 to 21:28, 5,138 s, `runs/release_1_2.rst`), whose record check matched the committed `runs/signoff.csv` at every level. Release 1.1 is commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`). Since 1.1: the lane engine's extension is one packet (RTL change, engine rebuilt inside its released floorplan); no port was added or removed and the top's signal pins are placed where release 1.1 had them; `scan_en` is timed free in `shift`, with a shift pass at every repair stage and `scan_mode` buffered; the top's LEF and GDS mark the M9 straps as supply pins; GDS are written without time stamps and the hand-off is read back from its folder alone.
 
 | target | limit | lane engine | VL arbiter | top |
 |---|---|---|---|---|
@@ -41,7 +41,7 @@ Still open or unchecked:
 - The loops of the specification's section Loops and throughput fail in `one_lane` and `starvation` only, where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle. With the one-packet extension `one_lane` has 271, 225 and 639 loops over their bounds, against 31, 25 and 642 (`runs/extension.rst`, `runs/loops.rst`, `runs/loops_cause.rst`).
 - The extension and the return order depart from strict DRR order as the interface, section Scheduling, states; the packet builder and the host must accept both (integration notes, section Known limitations).
 - Surviving mutants: lane engine 104 (the enqueue parity check, proved to be unreachable from the top's ports by `make prove-enqueue-parity`), arbiter 22 (proved to reach no port by `make prove-engine-reset`), top 7, 13 and 21 (store decoder and sweep, killed on copies of the RTL by the white-box `make check-ecc`, which the sign-off command does not count). `runs/survivors.rst`, `runs/survivors_top.rst`.
-- The bench's twelve runs took 56 to 58 s in the recorded run, over the 40 s that the sign-off command notes as slowing gate-level simulation and mutants (32.6 s at release 1.1 on a quieter machine); not measured alone.
+- The bench's twelve runs took 57 to 59 s in the release run, over the 40 s that the sign-off command notes as slowing gate-level simulation and mutants (32.6 s at release 1.1); the bench was not timed alone.
 - The top's views do not time `scan_en` into the partitions, whose own runs time it from their ports; flat timing sets the top's bound through the partition pins.
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
 - The top's drc report holds about 165,000 markers in rules that the kit's own cells and grids also break, which the sign-off command does not judge (`runs/wateree_drc_classes.rst`).
