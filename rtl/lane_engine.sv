@@ -42,7 +42,7 @@ module lane_engine #(
 
   logic unused_scan;
 
-  assign unused_scan = scan_en ^ (^scan_in);
+  assign unused_scan = ^scan_in;
 
   // INPUT REGISTERS
   // Grants and returns are registered one-hot by lane, which spares the
@@ -588,6 +588,7 @@ module lane_engine #(
   // STORES
   le_ctx_store u_ctx_store (
     .clk              (clk),
+    .scan_en           (scan_en),
     .rst_n            (rst_n),
     .sweep_active     (sweep_active),
     .sweep_word       (sweep_count[7:0]),
@@ -605,6 +606,7 @@ module lane_engine #(
 
   le_ptr_store u_ptr_store (
     .clk            (clk),
+    .scan_en         (scan_en),
     .rst_n          (rst_n),
     .sweep_active   (sweep_active && !sweep_count[7]),
     .sweep_word     (sweep_count[6:0]),

@@ -1,6 +1,7 @@
 // Context store: four single-port banks by QP bits [1:0], with SEC-DED and the reset sweep.
 module le_ctx_store (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        sweep_active,
@@ -79,6 +80,7 @@ module le_ctx_store (
 
     sram_sp_256x64 u_sram (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (access),
       .we    (write_enable),
       .addr  (address),

@@ -1,6 +1,7 @@
 // Next-pointer store: two register files by QP bit [9], four SEC-DED entries a word.
 module le_ptr_store (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        sweep_active,
@@ -87,6 +88,7 @@ module le_ptr_store (
 
     regfile_128x64 u_file (
       .clk   (clk),
+      .scan_en (scan_en),
       .ren   (read && (read_qp[9] == 1'(f))),
       .raddr (read_qp[8:2]),
       .rdata (read_word[f]),

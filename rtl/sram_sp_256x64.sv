@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM with one read or one write a cycle.
 module sram_sp_256x64 (
   input  logic        clk,
+  input  logic        scan_en,  // opens the clock gates in shift
   input  logic        ce,      // access this cycle
   input  logic        we,      // write, else read
   input  logic [7:0]  addr,
@@ -8,12 +9,23 @@ module sram_sp_256x64 (
   output logic [63:0] rdata    // the cycle after a read
 );
 
+  // CLOCK GATE
+  // The macro charges its clock energy on every edge, so its clock runs only in access cycles.
+  logic ram_clk;
+
+  ICGx1_ASAP7_75t_R u_clock_gate (
+    .CLK  (clk),
+    .ENA  (ce),
+    .SE   (scan_en),
+    .GCLK (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce)
   );
 

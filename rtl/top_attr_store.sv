@@ -1,6 +1,7 @@
 // QP attribute table in two single-port SRAMs, with the sweep after reset and the access arbitration.
 module top_attr_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // DOORBELL LOOKUP
@@ -73,6 +74,7 @@ module top_attr_store (
 
   sram_sp_256x128 u_sram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (chip_enable[0]),
     .we    (write_enable),
     .addr  (address),
@@ -82,6 +84,7 @@ module top_attr_store (
 
   sram_sp_256x128 u_sram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (chip_enable[1]),
     .we    (write_enable),
     .addr  (address),

@@ -1,6 +1,7 @@
 // Descriptor FIFO of 64 entries in a register file, with a registered output.
 module va_desc_fifo (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        decide,         // a descriptor was decided, written two cycles later
@@ -43,6 +44,7 @@ module va_desc_fifo (
 
   regfile_64x64 u_store (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (read),
     .raddr (read_pointer[5:0]),
     .rdata (read_data),

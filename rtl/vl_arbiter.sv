@@ -55,7 +55,7 @@ module vl_arbiter (
   assign scan_out = 2'b00;
 
   logic unused_scan;
-  assign unused_scan = scan_en ^ (^scan_in);
+  assign unused_scan = ^scan_in;
 
   // INPUT REGISTERS
   // Updates for VL 8 to 15 are dropped here.
@@ -324,6 +324,7 @@ module vl_arbiter (
 
   va_desc_fifo u_fifo (
     .clk        (clk),
+    .scan_en     (scan_en),
     .rst_n      (rst_n),
     .decide     (decide),
     .room       (room),

@@ -188,6 +188,7 @@ module wateree (
 
   top_attr_store u_attr_store (
     .clk          (clk),
+    .scan_en       (scan_en),
     .rst_n        (rst_top_n),
     .lookup_read  (lookup_read),
     .lookup_qp    (lookup_qp),

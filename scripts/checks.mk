@@ -73,7 +73,7 @@ check-scan-negative:
 # The top's RTL, then the synthesized netlists of all levels with cell models from
 # Liberty, each from an unknown state through both resets at their minimum length,
 # idle cycles and a few transfers; 23 items, each of which must pass
-XPROP_RTL = $(wildcard rtl/*.sv) $(wildcard tb/macros/*.v)
+XPROP_RTL = $(wildcard rtl/*.sv) $(wildcard rtl/sim/*.v) $(wildcard tb/macros/*.v)
 XPROP_NETLISTS = build/synth/wateree/synth.v build/lane_engine/synth/synth.v build/vl_arbiter/synth/synth.v
 
 check-xprop:
@@ -179,7 +179,7 @@ prove-enqueue-parity-negative:
 # monitors at the partition pins. The bounds are those of the specification's loop
 # table. It fails while both loops are missed on the frozen RTL (signoff/pending, row loops).
 LOOP_CHECK = $(PYTHON) scripts/loop_check.py --design design.json --dequeue-bound 5 --grant-bound 6 \
-	--macros $(wildcard tb/macros/*.v)
+	--macros $(wildcard rtl/sim/*.v) $(wildcard tb/macros/*.v)
 
 .PHONY: check-loops check-loops-negative check-loops-delay-negative
 check-loops:

@@ -215,7 +215,7 @@ def main():
     top = design["top"]
     files = design["files"]
     models = [ROOT / "tb" / "macros" / f"{name}.v" for name in design["macros"]
-              if (ROOT / "tb" / "macros" / f"{name}.v").exists()]
+              if (ROOT / "tb" / "macros" / f"{name}.v").exists()] + [ROOT / "scripts" / "formal_icg.v"]
     work = Path(args.work).resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)

@@ -2,6 +2,7 @@
 
 import os
 import re
+from pathlib import Path
 import subprocess
 import sys
 
@@ -152,6 +153,10 @@ def cell_models(masters, liberty_files, work):
     with open(f"{work}/liberty_models.v") as handle:
         text = handle.read()
     blocks = {m.group(1): m.group(0) for m in re.finditer(r"^module (\S+?)\(.*?^endmodule\n", text, re.S | re.M)}
+
+    # Liberty gives the clock gate no function, so it takes the project's own model
+    gate_model = Path(__file__).resolve().parent.parent / "rtl" / "sim" / "ICGx1_ASAP7_75t_R.v"
+    blocks["ICGx1_ASAP7_75t_R"] = gate_model.read_text()
     missing = sorted(m for m in masters if m not in blocks)
     if missing:
         fail(f"cell models: no Liberty function for {', '.join(missing[:8])}")

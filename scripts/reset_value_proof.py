@@ -18,6 +18,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 MACRO_MODEL = "tb/macros/fakeregfile_64x64.v"
+GATE_MODEL = "scripts/formal_icg.v"
 SUFFIX = "_changed"
 
 
@@ -178,7 +179,7 @@ def main():
 
     design = json.loads((ROOT / args.design).read_text())
     top = design["top"]
-    files = design["files"] + [MACRO_MODEL]
+    files = design["files"] + [MACRO_MODEL, GATE_MODEL]
     work = Path(args.work).resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
