@@ -7,7 +7,7 @@ folder=$1 rtl=$2
 shift 2
 mkdir -p "$folder"
 : > "$folder/files.f"
-for file in "$rtl"/*.sv tb/macros/*.v tb/wateree_tb.sv; do
+for file in "$rtl"/*.sv rtl/sim/*.v tb/macros/*.v tb/wateree_tb.sv; do
     [ -s "$file" ] || { echo "FAIL bench: $file missing or empty"; exit 1; }
     realpath "$file" >> "$folder/files.f"
 done

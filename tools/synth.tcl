@@ -11,9 +11,9 @@ set_thread_count $::env(SYNTH_THREADS)
 foreach lib $::env(SYNTH_LIBS) { read_liberty $lib }
 foreach lib $::env(SYNTH_MACRO_LIBS) { read_liberty $lib }
 
-# DFFHQx4 has no scan twin. Scan flops and clock gates come later or from the RTL, and
-# the fractional sizes are barred as in the platform, to ease pin access.
-set_dont_use [list DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*]
+# DFFHQx4 has no scan twin. Scan flops come later, clock gates are ICGx1 (layout sizes them),
+# and the fractional sizes are barred as in the platform, to ease pin access.
+set_dont_use [list DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* {ICGx[2-8]*_ASAP7_75t_*} *x1p*_ASAP7* *xp*_ASAP7*]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # REGISTERS
@@ -22,6 +22,10 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+
+# CLOCK GATES
+# Register groups that share a load enable get an inferred gate; the SRAM gates stand in the RTL
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATE_BITS)
 
 # DESIGN
 read_rtl -top $top {*}$::env(SYNTH_RTL)
@@ -33,6 +37,7 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::en
 # BUILD
 synthesize -effort medium -stages $out_dir/stages
 write_netlist $out_dir/synth.v
+write_hints $out_dir/hints
 write_register_record $out_dir/registers.txt
 
 # REPORTS

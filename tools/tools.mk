@@ -22,7 +22,8 @@ macro_lefs = $(foreach m,$(1),$(PLATFORM_DIR)/lef/$(m).lef)
 
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,RTL,SDC,MACROS,BLACKBOXES,PARAMETERS)
-synthesize = SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(3)" SYNTH_SDC="$(4)" SYNTH_LIBS="$(SLOW_LIBS)" \
+SYNTH_GATE_BITS ?= 4
+synthesize = SYNTH_THREADS=$(THREADS) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_RTL="$(3)" SYNTH_SDC="$(4)" SYNTH_LIBS="$(SLOW_LIBS)" \
 	SYNTH_MACRO_LIBS="$(call macro_libs,$(5))" SYNTH_BLACKBOXES="$(6)" \
 	$(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(7) > $(2)/synth.log 2>&1
 
