@@ -10,7 +10,7 @@ foreach lef $::env(FLOW_LEFS) { read_lef $lef }
 define_corners slow fast
 foreach lib $::env(FLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FLOW_FAST_LIBS) { read_liberty -corner fast $lib }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*DC_ASAP7*}
 
 # MARGINS
 # Setup margin for what routing and extraction add, hold margin for the 4 to 6 ps that flat

@@ -7,8 +7,8 @@ source flow/$design/setup.tcl
 foreach lef $::env(FLOW_LEFS) { read_lef $lef }
 foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
 
-# As in synthesis: no fractional sizes, no flop without a scan twin, no inferred clock gates
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*_ASAP7*}
+# As in synthesis: no fractional sizes and no flop without a scan twin; clock gates without the DC forms
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*DC_ASAP7*}
 
 # New cells (scan flops, buffers, latches) join the supplies before each save
 proc save_stage {name} {

@@ -27,3 +27,18 @@ if {$mode eq "shift"} {
     source flow/common/enable.tcl
     foreach corner {slow fast} { report_enable "final_shift $corner" -corner $corner }
 }
+
+# Clock gate enables, each against its gate's own clock
+if {$mode eq "func"} {
+    set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+    puts "stage final_func: [llength $gate_enables] clock gate enables"
+    foreach corner {slow fast} {
+        foreach {delay kind} {max setup min hold} {
+            with_output_to_variable text { report_checks -corner $corner -path_delay $delay -to $gate_enables -format slack_only }
+            regexp {clk\s+(-?[0-9.]+)} $text -> slack
+            puts "stage final_func: $corner $kind at the gate enables [format %.1f $slack]"
+        }
+    }
+    report_checks -corner slow -path_delay max -to $gate_enables -group_path_count 5 -fields {slew cap fanout} >> $build/reports/final_func.rpt
+    report_checks -corner fast -path_delay min -to $gate_enables -group_path_count 5 >> $build/reports/final_func.rpt
+}

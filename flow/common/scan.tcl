@@ -46,6 +46,21 @@ proc swap_scan_flops {} {
         incr count
     }
     puts "scan: $count flops swapped"
+
+    # Synthesis ties the test enable of the gates that it infers low; every gate opens in shift
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        set old [$test_enable getNet]
+        if {$old ne $scan_enable} {
+            $test_enable disconnect
+            $test_enable connect $scan_enable
+            if {$old ne "NULL"} { remove_dead_net $old }
+        }
+        incr gates
+    }
+    puts "scan: $gates clock gates with their test enable on scan_en"
 }
 
 # A net that drives nothing goes, with the cells that only drive it and, behind them, any
