@@ -129,7 +129,7 @@ build/$(1)/equiv/3_place.v: build/$(1)/3_place.odb flow/common/write_netlist.tcl
 	@mkdir -p $$(@D)
 	@$$($(1)_ENV) FLOW_STAGE=3_place NETLIST_FILE=$$@ $$(call pnr,flow/common/write_netlist.tcl,build/$(1)/equiv/netlist.log)
 $(1)-equiv: build/$(1)/equiv/3_place.v
-	$$(call equivalence,$(1),build/$(1)/equiv/3_place.v,build/$(1)/synth/stages,build/$(1)/equiv,$$($(1)_PARAMETERS),$$($(1)_RTL),$$($(1)_MACROS))
+	$$(call equivalence,$(1),build/$(1)/equiv/3_place.v,build/$(1)/synth/hints,build/$(1)/equiv,$$($(1)_PARAMETERS),$$($(1)_RTL),$$($(1)_MACROS))
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call equivalence_rules,$(partition))))
 
