@@ -89,7 +89,7 @@ module le_ptr_store (
     regfile_128x64 u_file (
       .clk   (clk),
       .scan_en (scan_en),
-      .ren   (read && (read_qp[9] == 1'(f))),
+      .ren   (read && !forward && (read_qp[9] == 1'(f))),
       .raddr (read_qp[8:2]),
       .rdata (read_word[f]),
       .wen   (write_enable),
