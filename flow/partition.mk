@@ -143,7 +143,7 @@ ci-equiv: lane_engine-equiv
 # Beyond placement: the tree, then setup and hold against it
 define clock_rules
 build/$(1)/6_clock.stamp: build/$(1)/5_detail.odb FORCE
-	$$(call stamp,$$< flow/common/run_clock.tcl flow/common/load.tcl flow/$(1)/clock.tcl $$(call sdc_files,$(1),func) constraints/$(1)_shift.sdc)
+	$$(call stamp,$$< flow/common/run_clock.tcl flow/common/clock_gates.tcl flow/common/load.tcl flow/$(1)/clock.tcl $$(call sdc_files,$(1),func) constraints/$(1)_shift.sdc)
 build/$(1)/6_clock.odb: build/$(1)/6_clock.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_clock.tcl,build/$(1)/6_clock.log)
 	@grep -E "^stage" build/$(1)/6_clock.log

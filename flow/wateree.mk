@@ -65,7 +65,7 @@ $(WATEREE_BUILD)/2_place.odb: $(WATEREE_BUILD)/2_place.stamp
 
 # CLOCK TREE
 $(WATEREE_BUILD)/3_cts.stamp: $(WATEREE_BUILD)/2_place.odb FORCE
-	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) constraints/wateree_shift.sdc flow/wateree/clock.tcl flow/wateree/partition_clock.tcl)
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) constraints/wateree_shift.sdc flow/wateree/clock.tcl flow/wateree/partition_clock.tcl flow/common/clock_gates.tcl)
 $(WATEREE_BUILD)/3_cts.odb: $(WATEREE_BUILD)/3_cts.stamp
 	$(WATEREE_ENV) WATEREE_CORNERS="SS FF" $(call pnr,flow/wateree/clock.tcl,$(WATEREE_BUILD)/3_cts.log)
 	@grep -E "^(stage|clock)" $(WATEREE_BUILD)/3_cts.log

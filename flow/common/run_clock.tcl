@@ -1,6 +1,9 @@
 source flow/common/load.tcl
 read_stage 5_detail
 read_constraints
+source flow/common/clock_gates.tcl
+place_macro_gates ICGx5_ASAP7_75t_R
+detailed_placement
 source flow/$design/clock.tcl
 set_propagated_clock [all_clocks]
 

@@ -4,17 +4,27 @@ read_sdc $::env(WATEREE_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
+source $flow_dir/../common/clock_gates.tcl
+place_macro_gates ICGx5_ASAP7_75t_R
+detailed_placement
 
 # ATTRIBUTE SRAM CLOCKS
 # The tree builder would put the SRAMs on the partitions' macro tree, which
-# arrives a partition's insertion delay early. Their clock pins are taken off
-# before the tree is built, and each is driven by a buffer of its own beside
+# arrives a partition's insertion delay early. Each SRAM's clock gate is taken
+# off before the tree is built, and is driven by a buffer of its own beside
 # the nearest leaf buffer of the register tree, from the same net, so that the
 # leaf keeps its load and its registers' slew.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $attr_sram_master} continue
-  set iterm [$inst findITerm clk]
+  set gate ""
+  foreach driver [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$driver isOutputSignal]} { set gate [$driver getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "no clock gate ahead of [$inst getName]/clk"
+  }
+  set iterm [$gate findITerm CLK]
   lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
   $iterm disconnect
 }
@@ -43,8 +53,8 @@ foreach entry $sram_clock_pins {
   }
   if {$nearest eq ""} { error "no leaf buffer of $root for [[$iterm getInst] getName]" }
   set parent_net [[$nearest findITerm A] getNet]
-  set sram [[$iterm getInst] getName]
-  set name [regsub -all {\W} $sram _]
+  set gate_name [[$iterm getInst] getName]
+  set name [regsub -all {\W} $gate_name _]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [[$nearest getMaster] getName]] clkbuf_sram_$name]
   $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
@@ -53,7 +63,7 @@ foreach entry $sram_clock_pins {
   [$buffer findITerm A] connect $parent_net
   [$buffer findITerm Y] connect $sram_net
   $iterm connect $sram_net
-  puts "clock: $sram/clk from [$buffer getName] on [$parent_net getName], beside [$nearest getName]"
+  puts "clock: $gate_name/CLK from [$buffer getName] on [$parent_net getName], beside [$nearest getName]"
 }
 global_connect
 set_propagated_clock [all_clocks]
