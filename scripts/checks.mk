@@ -254,20 +254,16 @@ handoff-readback-negative:
 		{ echo "FAIL handoff readback negative: flat timing did not agree"; exit 1; }
 
 # LAYOUT AGAINST A RELEASED BUILD
-# Every level keeps the outline, signal pins and fixed macros of the released build, and the
-# partitions their power grid too; the top's grid gained its M9 supply pins in release 1.2,
-# so its grid is reported, not held. The cells that were added, removed, moved or resized
-# are counted.
+# Every level keeps the outline, signal pins, fixed macros and power grid of the released
+# build. The cells that were added, removed, moved or resized are counted.
 RELEASE_BUILD ?=
 DEF_COMPARE = $(PYTHON) scripts/def_compare.py --same outline,pins,macros,grid
-COMPARE_SAME_wateree = outline,pins,macros
 
 .PHONY: compare-release compare-release-negative
 compare-release:
 	@test -n "$(RELEASE_BUILD)" || { echo "FAIL compare release: RELEASE_BUILD names no build folder"; exit 1; }
 	@for level in lane_engine vl_arbiter wateree; do echo "$$level:"; \
-		same=outline,pins,macros,grid; [ $$level = wateree ] && same=$(COMPARE_SAME_wateree); \
-		$(PYTHON) scripts/def_compare.py --same $$same --before $(RELEASE_BUILD)/$$level/final/$$level.def \
+		$(DEF_COMPARE) --before $(RELEASE_BUILD)/$$level/final/$$level.def \
 			--after build/$$level/final/$$level.def || exit 1; done
 
 # The lane engine's DEF against a copy with a wider outline
