@@ -20,7 +20,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 checks: check-loops check-ecc prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative
+	check-drr-bound-negative power-classes-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -292,3 +292,33 @@ check-drr-bound-negative:
 		grep -q "!lone && extended_again)) || lone_return);" $(DRR_BOUND_RTL)/le_lane.sv || \
 		{ echo "FAIL drr bound negative: the copy was not changed"; exit 1; }
 	$(call expect_failure,drr_bound,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/benchsim.sh $(CHECKS)/drr_bound/sim $(DRR_BOUND_RTL) +test=starvation +seed=3,^ERROR .*\[starvation\] DRR bound: QP [0-9]+ \(weight 1\) sent 3 packets in a row on engine 0)
+
+# POWER BY CLASS
+# Each level's sign-off power run split into its SRAMs with their clock pins, flops, latches,
+# clock gates, clock tree, logic and leakage, with the limits' macro estimates and, at the top,
+# the partitions' own runs. The classes must add up to the run's power within 1%.
+POWER_SIGNOFF_DIR ?= build/signoff
+POWER_CLASSES = $(PYTHON) scripts/power_classes.py
+
+.PHONY: power-classes power-classes-negative
+power-classes:
+	@mkdir -p $(CHECKS)/power
+	@status=0; \
+	for level in lane_engine vl_arbiter; do \
+		$(POWER_CLASSES) $(POWER_SIGNOFF_DIR)/$$level --limits signoff/$$level.limits.toml \
+			--output $(CHECKS)/power/classes_$$level.txt || status=1; done; \
+	$(POWER_CLASSES) $(POWER_SIGNOFF_DIR)/wateree --limits signoff/wateree.limits.toml \
+		--partition lane_engine=$(POWER_SIGNOFF_DIR)/lane_engine --partition vl_arbiter=$(POWER_SIGNOFF_DIR)/vl_arbiter \
+		--output $(CHECKS)/power/classes_wateree.txt || status=1; \
+	exit $$status
+
+# The lane engine's run with its instance table cut short inside a line
+POWER_CUT = $(CHECKS)/power/cut_short
+power-classes-negative:
+	@rm -rf $(POWER_CUT) && mkdir -p $(POWER_CUT)/power
+	@for item in report.json activity layout; do ln -s $(abspath $(POWER_SIGNOFF_DIR))/lane_engine/$$item $(POWER_CUT)/$$item; done
+	@for item in $(abspath $(wildcard $(POWER_SIGNOFF_DIR)/lane_engine/power/macro*.lib)) $(abspath $(POWER_SIGNOFF_DIR))/lane_engine/power/mode.sdc; do \
+		ln -s $$item $(POWER_CUT)/power/; done
+	@head -c 4000000 $(POWER_SIGNOFF_DIR)/lane_engine/power/instances.tsv > $(POWER_CUT)/power/instances.tsv
+	$(call expect_failure,power_classes,$(POWER_CLASSES) $(POWER_CUT) --limits signoff/lane_engine.limits.toml,^FAIL power classes: .*instances.tsv line [0-9]+: unparsed)
+
