@@ -20,7 +20,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 checks: check-loops check-ecc prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative power-classes-negative
+	check-drr-bound-negative power-classes-negative access-rates-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -322,3 +322,23 @@ power-classes-negative:
 	@head -c 4000000 $(POWER_SIGNOFF_DIR)/lane_engine/power/instances.tsv > $(POWER_CUT)/power/instances.tsv
 	$(call expect_failure,power_classes,$(POWER_CLASSES) $(POWER_CUT) --limits signoff/lane_engine.limits.toml,^FAIL power classes: .*instances.tsv line [0-9]+: unparsed)
 
+# SRAM PORT ACCESS RATES
+# Every run of the bench on the RTL with access counters bound into the SRAM wrappers, beside
+# each enable pin's duty in the workload activity of the sign-off runs in POWER_SIGNOFF_DIR
+ACCESS_ACTIVITY = u_le0=$(POWER_SIGNOFF_DIR)/lane_engine/activity/activity.tcl \
+	u_va=$(POWER_SIGNOFF_DIR)/vl_arbiter/activity/activity.tcl top=$(POWER_SIGNOFF_DIR)/wateree/activity/activity.tcl
+
+ACCESS_RATES = THREADS=1 $(PYTHON) scripts/access_rates.py --macros $(wildcard tb/macros/*.v)
+
+.PHONY: access-rates access-rates-negative
+access-rates:
+	@mkdir -p $(CHECKS)/power
+	@$(ACCESS_RATES) --work $(CHECKS)/power/access $(addprefix --activity ,$(ACCESS_ACTIVITY)) \
+		--source "the RTL of commit $$(git rev-parse --short HEAD)" --output $(CHECKS)/power/access_rates.txt
+
+# The vl15 run with the counters of the descriptor FIFO left out
+access-rates-negative:
+	@mkdir -p $(CHECKS)/power
+	@grep -v regfile_64x64 tests/power/access_count.sv > $(CHECKS)/power/access_count_no_fifo.sv
+	$(call expect_failure,access_rates,$(ACCESS_RATES) --work $(CHECKS)/power/access_negative \
+		--probe $(CHECKS)/power/access_count_no_fifo.sv --runs vl15,^FAIL access rates: test=vl15.seed=8: ports missing .*u_fifo)
