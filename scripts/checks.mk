@@ -342,3 +342,15 @@ access-rates-negative:
 	@grep -v regfile_64x64 tests/power/access_count.sv > $(CHECKS)/power/access_count_no_fifo.sv
 	$(call expect_failure,access_rates,$(ACCESS_RATES) --work $(CHECKS)/power/access_negative \
 		--probe $(CHECKS)/power/access_count_no_fifo.sv --runs vl15,^FAIL access rates: test=vl15.seed=8: ports missing .*u_fifo)
+
+# CLOCK GATE BREAK-EVEN
+# The clock gate's energy and each flop's clock pin energy at TT, by the timer's own power
+# engine, and the smallest flop group for which a gate pays at a given enable rate
+GATE_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+.PHONY: clock-gate-energy
+clock-gate-energy:
+	@mkdir -p $(CHECKS)/power
+	@$(PYTHON) scripts/clock_gate_energy.py $(addprefix --liberty ,$(GATE_TT_LIBS)) --work $(CHECKS)/power/gate \
+		$(foreach level,lane_engine vl_arbiter wateree,--instances $(level)=$(POWER_SIGNOFF_DIR)/$(level)/power/instances.tsv) \
+		--output $(CHECKS)/power/clock_gate_energy.txt
