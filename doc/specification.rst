@@ -785,6 +785,476 @@ Routing layers
      - M1 to M7 (clock on M4 to M7)
      - M5 pairs and M6 straps in its own area, M7 landings, M8 and M9 mesh over the die
 
+Power
+-----
+
+The sign-off power check prices each level at TT from the activity of the testbench's ``workload`` run on the final netlist, over the whole run (32,359 ns, 27,516 cycles of ``clk``).
+To what a macro's Liberty states it adds the limits' estimate for that macro (2.0 mW per 256x64, 3.0 mW per 256x128 and 1.5 mW per 1R1W macro, 51.5 mW in all), and the top counts each partition at the figure of that partition's own run.
+The lane engine's own run takes its activity from ``u_le0`` alone, so the top counts ``u_le0`` four times.
+Glitches are not counted, since the activity comes from a run without cell delays.
+
+Release 1.2 has no clock gate.
+The macro views charge 1.345 pJ on each edge of each clock pin, with or without an access, and every SRAM clock pin toggles on every edge.
+
+Power by class at release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 sign-off runs of commit fd6afa9 (20:02 to 21:28 on 2026-12-24, the build of the release run) split as below, in mW.
+``make power-classes`` splits each level's sign-off folder this way (``scripts/power_classes.py``), and the tables of these runs are kept in ``runs/power``.
+A buffer or inverter counts as clock tree when its output net is reached from a clock port through buffers, inverters and clock gates in the final netlist.
+The SRAM clock pins are priced from the macro Liberty's energy on each edge and the pin's toggle rate in the activity.
+In every level the classes add up to the run's power within 0.01%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - lane engine
+     - VL arbiter
+     - top, own
+   * - SRAM clock pins
+     - 18.30
+     - 4.58
+     - 4.58
+   * - SRAM other pins and leakage
+     - 0.77
+     - 0.14
+     - 0.26
+   * - SRAM estimates of the limits
+     - 11.00
+     - 1.50
+     - 6.00
+   * - flops
+     - 4.48
+     - 4.29
+     - 2.90
+   * - latches
+     - 0.00
+     - 0.00
+     - 0.01
+   * - clock gates
+     - 0
+     - 0
+     - 0
+   * - clock tree
+     - 2.32
+     - 1.86
+     - 1.50
+   * - logic
+     - 0.12
+     - 0.46
+     - 0.13
+   * - leakage of the standard cells
+     - 0.01
+     - 0.01
+     - 0.00
+   * - total
+     - 37.00
+     - 12.83
+     - 15.38
+
+The whole block is 15.38 + 4 x 37.00 + 12.83 = 176.23 mW.
+Of that, the SRAM clock pins take 82.35 mW (47%) and the limits' estimates, which no clock gate changes, 51.5 mW (29%).
+A flop's power is nearly all in its clock pin. An SDFHx1 that holds its state draws 1.03 uW in the lane engine's table, 1.21 fJ a cycle, and the clock tree's switching carries the pin's capacitance besides.
+
+SRAM port access rates
+~~~~~~~~~~~~~~~~~~~~~~
+
+We count, for every SRAM port, the cycles with an access: ``ce`` of the single-port SRAMs, and ``ren`` and ``wen`` of the register files.
+``make access-rates`` runs the twelve runs of the testbench in the simulator on the RTL, with counters bound into the SRAM wrappers and the pointer store (``tests/power/access_count.sv``, which the sign-off testbench does not include), and ``scripts/access_rates.py`` prints every instance.
+The table below comes from its run on the RTL of commit 28fc007, which is release 1.2's RTL without clock gates and has the function of release 1.3.
+A rate is the share of all ``clk`` cycles of the run, reset and sweep included, as in the power window.
+The first column is the enable pin's duty in the release 1.2 sign-off activity of ``workload`` on the final netlist, of ``u_le0`` for the engines.
+The other columns give, for the engines, the highest of the four.
+The simulator draws other random numbers than the sign-off command's, so its ``workload`` run takes 27,321 cycles against 27,516, and its rates differ from the duties by up to 0.22 points.
+All figures are in percent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - 1.2 duty
+     - ``workload``
+     - ``one_lane``
+     - ``starvation``
+     - ``credits``
+     - ``arbitration``
+     - ``config``
+     - ``errors``
+     - ``vl15``
+     - ``races``
+     - ``reset_core``
+     - ``reset_apb``
+     - ``reset_both``
+   * - context bank 0, ``ce``
+     - 1.52
+     - 1.62
+     - 5.45
+     - 12.35
+     - 3.26
+     - 0.80
+     - 2.07
+     - 4.79
+     - 3.46
+     - 3.12
+     - 30.72
+     - 4.14
+     - 33.38
+   * - context bank 1, ``ce``
+     - 1.53
+     - 1.52
+     - 5.79
+     - 5.83
+     - 1.98
+     - 0.84
+     - 2.05
+     - 4.25
+     - 4.00
+     - 4.71
+     - 30.68
+     - 5.15
+     - 33.31
+   * - context bank 2, ``ce``
+     - 1.86
+     - 2.11
+     - 5.58
+     - 4.24
+     - 2.00
+     - 0.88
+     - 0.93
+     - 4.45
+     - 3.40
+     - 2.88
+     - 30.74
+     - 4.86
+     - 33.34
+   * - context bank 3, ``ce``
+     - 1.58
+     - 1.82
+     - 6.10
+     - 4.29
+     - 2.00
+     - 0.86
+     - 0.95
+     - 4.38
+     - 3.52
+     - 3.32
+     - 30.70
+     - 4.35
+     - 33.32
+   * - pointer file 0, ``ren``
+     - 0.01
+     - 0.01
+     - 5.63
+     - 6.16
+     - 0.01
+     - 0.02
+     - 0.00
+     - 0.55
+     - 0.00
+     - 0.03
+     - 0.00
+     - 0.00
+     - 0.00
+   * - pointer file 0, ``wen``
+     - 0.69
+     - 0.69
+     - 5.89
+     - 6.69
+     - 0.40
+     - 0.20
+     - 0.43
+     - 2.56
+     - 1.95
+     - 0.70
+     - 17.14
+     - 1.06
+     - 18.54
+   * - pointer file 1, ``ren``
+     - 0.05
+     - 0.11
+     - 4.18
+     - 1.27
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.92
+     - 0.00
+     - 1.20
+     - 0.00
+     - 0.00
+     - 0.00
+   * - pointer file 1, ``wen``
+     - 0.73
+     - 0.79
+     - 4.44
+     - 1.81
+     - 0.40
+     - 0.19
+     - 0.43
+     - 2.94
+     - 1.95
+     - 1.88
+     - 17.14
+     - 1.06
+     - 18.54
+   * - descriptor FIFO, ``ren``
+     - 68.68
+     - 68.90
+     - 41.45
+     - 14.80
+     - 8.16
+     - 63.56
+     - 91.20
+     - 26.72
+     - 34.41
+     - 23.16
+     - 4.93
+     - 85.88
+     - 8.00
+   * - descriptor FIFO, ``wen``
+     - 68.68
+     - 68.90
+     - 41.45
+     - 14.80
+     - 8.16
+     - 63.56
+     - 91.20
+     - 26.72
+     - 34.41
+     - 23.16
+     - 5.05
+     - 85.88
+     - 8.01
+   * - attribute SRAM 0, ``ce``
+     - 2.48
+     - 2.58
+     - 1.38
+     - 7.29
+     - 2.44
+     - 1.77
+     - 2.78
+     - 4.83
+     - 4.43
+     - 4.59
+     - 30.79
+     - 3.80
+     - 33.44
+   * - attribute SRAM 1, ``ce``
+     - 2.49
+     - 2.51
+     - 1.66
+     - 2.33
+     - 2.04
+     - 1.75
+     - 2.78
+     - 4.66
+     - 4.33
+     - 4.77
+     - 30.80
+     - 3.80
+     - 33.43
+   * - cycles
+     - 27,516
+     - 27,321
+     - 72,499
+     - 34,438
+     - 47,338
+     - 105,407
+     - 43,987
+     - 33,382
+     - 9,506
+     - 27,669
+     - 56,317
+     - 17,338
+     - 26,402
+
+In ``workload`` every engine port is accessed in at most 2.2% of the cycles and each attribute SRAM in 2.6%, while the descriptor FIFO is written and read once for each descriptor, in 68.9% of the cycles.
+The reset runs are the busiest for the engines and the attribute table, because every core reset sweeps each table for 256 cycles.
+
+Clock gating plan
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 gates clocks in two ways, and aims at 125 mW or less for the whole block at the workload, with every level below its release 1.2 figure.
+
+* Every SRAM clock pin is driven by its own ``ICGx1_ASAP7_75t_R`` in the SRAM wrapper, enabled in the cycles with an access on that port: ``ce`` for ``sram_sp_256x64`` and ``sram_sp_256x128``, ``ren`` for the read clock and ``wen`` for the write clock of ``regfile_128x64`` and ``regfile_64x64``.
+  That is 36 gates for the 36 clock pins of the 27 macros.
+  The gates are instances in the RTL, because synthesis infers a gate only from a register's load enable and never for a macro's clock pin.
+  The macro still sees its enable, and it does nothing on an edge without it, so the gated clock changes no function.
+* Registers with a common load enable are gated by gates that synthesis infers.
+  The RTL keeps every register and its path as written, and synthesis chooses the groups and their enables.
+  A group gets a gate from 4 flops on (section Break-even of a register gate).
+  The equivalence proof reads synthesis' hints, which name every inferred gate and its enable, since a gate changes the clock of its flops and the proof must know why that keeps the function.
+* Every gate has its test enable (``SE``) on ``scan_en``. The enable tree of section Scan then also drives every gate's ``SE`` pin, which section Scan must state with release 1.3.
+
+The gate's enable is timed as a clock gating check, which the flop's load enable was not.
+The context banks' enables are decided late in the cycle (the refill and enqueue issue), so that check at SS, and the gate's delay ahead of each SRAM clock pin within the 240 ps budget of the SRAMs' clock-to-output, must be seen in the timing runs.
+
+Scan and the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate's latch is open while ``clk`` is low and holds ``ENA`` or ``SE`` through the high phase, and ``GCLK`` is ``clk`` ANDed with the latch.
+
+* In shift ``scan_en`` is 1, so every gate is open on every edge, whatever its functional enable holds, and every chain shifts on every edge as it did without gates.
+* In capture ``scan_en`` is 0, so each gate follows its functional enable, computed from the state just shifted in. A flop whose group is disabled keeps its value, as its load enable would have kept it, so the captured state is the one the design reaches in function from that state.
+* ``scan_en`` must settle at every gate's ``SE`` pin before the rising edge, like the enables, so the ``shift`` constraints time it there.
+* The SRAMs are not scanned. In shift their gates are open, and their enables come from shifting flops, as at release 1.2, where their clocks ran on every edge. The tables are swept at the next core reset.
+
+Reads whose data is not used
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gated SRAM clock pulses in every cycle with an access, so a read whose word no cycle uses costs a clock pulse for nothing.
+We read the RTL of each reader: ``le_ctx_store`` with the refill and enqueue issue of ``lane_engine``, ``le_ptr_store``, ``top_attr_store`` with ``top_lookup`` and ``top_regs``, and ``va_desc_fifo``.
+
+* Next-pointer files. A refill reads the popped head's entry also when the write-back buffer holds a pending write of that entry (``forward``). The pointer store then takes the forwarded pointer, and neither the word read nor its error flags are used.
+  The counters count these reads. In ``workload`` they are 3 of 3 reads of file 0 and 30 of 31 of file 1 in ``u_le0``, below 3 uW of clock power for each engine. In ``one_lane`` they are at most 3,207 of 4,081 and 2,816 of 2,880, 4.4% and 3.9% of the cycles, about 0.19 mW for the engine.
+  The RTL is kept as it is. Gating ``ren`` with the forward would save these pulses.
+* Context banks. A refill reads a bank only when the write-back buffer does not hold its QP (``r0_sram``), and an enqueue only when neither a prefetch entry nor the buffer holds it (``e0_sram``). Every word read goes to the landing register or to E2 and is used. None found.
+* Attribute SRAMs. A lookup reads only for a granted doorbell, whose record is checked, and a register access reads the word that it returns or merges. None found.
+* Descriptor FIFO. A read is issued only when its word finds a free output or skid register. None found.
+
+Break-even of a register gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-gate-energy`` has the timer's own power engine, which the sign-off power check uses, price a flop's clock pin and ``ICGx1_ASAP7_75t_R`` from the typical Liberty, at 850 MHz with 20 ps at the clock port (``scripts/clock_gate_energy.py``).
+An SDFHx1 that holds its state then draws 1.0287 uW, against 1.0285 uW for such a flop in the lane engine's release 1.2 table.
+Energies a cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cell
+     - internal, fJ
+     - pin capacitance, fF
+     - with the pin's C V^2, fJ
+   * - ``SDFHx1_ASAP7_75t_R`` (9,864 flops in the three levels' tables)
+     - 1.210
+     - 0.476
+     - 1.443
+   * - ``SDFHx2_ASAP7_75t_R`` (1,215)
+     - 1.209
+     - 0.466
+     - 1.438
+   * - ``SDFHx4_ASAP7_75t_R`` (203)
+     - 1.715
+     - 0.626
+     - 2.022
+   * - ``SDFHx1_ASAP7_75t_L`` (44)
+     - 1.252
+     - 0.492
+     - 1.493
+   * - ``DFFHQNx1_ASAP7_75t_R`` (none)
+     - 1.174
+     - 0.475
+     - 1.406
+   * - gate, enabled (with its ``GCLK`` arc)
+     - 0.961
+     -
+     -
+   * - gate, disabled
+     - 0.337
+     -
+     -
+   * - gate's ``CLK`` pin on the tree
+     -
+     - 2.139
+     - 1.048
+   * - one toggle of the gate's ``ENA``
+     - 0.312
+     -
+     -
+
+The ``GCLK`` output switches the pins of its flops and its wire only in enabled cycles, which is the flops' own C V^2 at the rate r.
+A gate on n flops whose load enable is active in a share r of the cycles pays when n (1 - r) E_flop > r E_enabled + (1 - r) E_disabled + E_pin + 2 r (1 - r) E_toggle, where the last term takes the enable as independent from cycle to cycle.
+The gate's wire is taken as the wire that its flops had on the tree, and the load enable's multiplexer that the gate replaces is not counted, which favours no gate.
+For SDFHx1 the smallest group that pays is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - 0
+     - 0.25
+     - 0.5
+     - 0.75
+   * - gate's own energy a cycle, fJ
+     - 1.39
+     - 1.66
+     - 1.85
+     - 1.97
+   * - n_min
+     - 1
+     - 2
+     - 3
+     - 6
+
+We take 4 flops as the smallest group.
+A group of 4 pays while its enable is active in less than 66% of the cycles, 2 only below 39% and 3 below 56%, and synthesis does not know the rates.
+A gate on a group that is always enabled costs its own 2.0 fJ a cycle (1.7 uW), and each gate adds an enable path with a clock gating check, so smaller groups would add checks for little gain.
+
+Expected power at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a gate, an SRAM clock pin takes its 2.69 pJ only in the cycles with an access, so its power scales with the port's access rate.
+At the release 1.2 duties of the workload, and with each gate's own energy at its rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 16 8 16
+
+   * - level
+     - release 1.2
+     - SRAM clock pins, 1.2
+     - with gates
+     - gates
+     - expected
+   * - lane engine
+     - 37.00
+     - 18.30
+     - 0.18
+     - 0.01
+     - 18.90
+   * - VL arbiter
+     - 12.83
+     - 4.58
+     - 3.14
+     - 0.00
+     - 11.40
+   * - top, own
+     - 15.38
+     - 4.58
+     - 0.11
+     - 0.00
+     - 10.92
+   * - whole block
+     - 176.23
+     - 82.35
+     - 3.99
+     - 0.04
+     - 97.91
+
+The whole block's 97.9 mW leaves 27.1 mW (22%) under the target of 125 mW, and each level's figure is below its release 1.2 figure, the arbiter's by the least, 1.43 mW, since its FIFO is accessed in 69% of the cycles.
+These figures are estimates.
+They keep the flops, clock tree and logic at their release 1.2 power and count no register gate.
+Register gates lower the flops' and the tree's share, at most by their clock pins' energy (4.3 to 4.5 mW of flops in each partition and 2.9 mW at the top), and cost at most 1.7 uW each where a group is always enabled.
+
+Register groups and their enable rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - inferred gates
+     - flops behind gates
+     - ENA duty in the workload
+   * - every level
+     - to come from a gate-level run of the synthesized netlists with the inferred gates
+     -
+     -
+
 Power grid and IR drop
 ----------------------
 
