@@ -1194,66 +1194,97 @@ We take 4 flops as the smallest group.
 A group of 4 pays while its enable is active in less than 66% of the cycles, 2 only below 39% and 3 below 56%, and synthesis does not know the rates.
 A gate on a group that is always enabled costs its own 2.0 fJ a cycle (1.7 uW), and each gate adds an enable path with a clock gating check, so smaller groups would add checks for little gain.
 
+Register groups and their enable rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``workload`` at gate level on the synthesized netlists of commit 0db2d80, whose synthesis infers gates for groups of 4 bits or more, with every clock gate replaced by a model that counts the cycles it is open (``make gate-rates``, ``scripts/gate_rates.py`` with ``tests/power/clock_gate_count.v``).
+The run passes, and its SRAM gates open in exactly the cycles that the RTL's counters count, 1.62% for context bank 0 of ``u_le0``.
+Every gate's flops and duty are kept in ``runs/power``.
+The saving is each gate's flops' clock energy in its closed cycles less the gate's own energy, at the energies of section Break-even of a register gate, which makes it an estimate on a netlist without scan flops or clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 12 30 12
+
+   * - level
+     - gates on SRAMs, inferred
+     - flops behind inferred gates
+     - mean duty, by flops
+     - flops by duty up to 1%, 10%, 25%, 50%, 66%, 100%
+     - saving, mW
+   * - lane engine (``u_le0``)
+     - 8, 691
+     - 3,947 of 4,473
+     - 0.71%
+     - 3,507, 440, 0, 0, 0, 0
+     - 3.87
+   * - VL arbiter
+     - 2, 506
+     - 2,335 of 4,129
+     - 7.51%
+     - 1,912, 76, 155, 64, 0, 128
+     - 1.97
+   * - top
+     - 2, 236
+     - 1,342 of 2,845
+     - 0.81%
+     - 1,116, 226, 0, 0, 0, 0
+     - 1.31
+
+The other three engines differ from ``u_le0`` by less than 0.01 mW.
+Only 22 gates cost more than they save, all in the arbiter: those of the descriptor FIFO's output and skid data registers (128 flops), which load whenever the output register is free or the skid register is empty, so in every cycle of a workload whose packet builder is always ready. Together they cost 38 uW.
+
 Expected power at release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With a gate, an SRAM clock pin takes its 2.69 pJ only in the cycles with an access, so its power scales with the port's access rate.
-At the release 1.2 duties of the workload, and with each gate's own energy at its rate:
+The table prices the SRAM clock pins at the release 1.2 duties of the workload, with each gate's own energy at its rate, and takes the register gates' saving from the gate-level run above.
+It keeps the flops, clock tree and logic otherwise at their release 1.2 power, all figures in mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 20 16 8 16
+   :widths: 20 12 14 12 10 14 18
 
    * - level
      - release 1.2
      - SRAM clock pins, 1.2
      - with gates
-     - gates
+     - SRAM gates
+     - register gates' saving
      - expected
    * - lane engine
      - 37.00
      - 18.30
      - 0.18
      - 0.01
-     - 18.90
+     - 3.87
+     - 15.03
    * - VL arbiter
      - 12.83
      - 4.58
      - 3.14
      - 0.00
-     - 11.40
+     - 1.97
+     - 9.43
    * - top, own
      - 15.38
      - 4.58
      - 0.11
      - 0.00
-     - 10.92
+     - 1.31
+     - 9.61
    * - whole block
      - 176.23
      - 82.35
      - 3.99
      - 0.04
-     - 97.91
+     - 18.75
+     - 79.15
 
-The whole block's 97.9 mW leaves 27.1 mW (22%) under the target of 125 mW, and each level's figure is below its release 1.2 figure, the arbiter's by the least, 1.43 mW, since its FIFO is accessed in 69% of the cycles.
-These figures are estimates.
-They keep the flops, clock tree and logic at their release 1.2 power and count no register gate.
-Register gates lower the flops' and the tree's share, at most by their clock pins' energy (4.3 to 4.5 mW of flops in each partition and 2.9 mW at the top), and cost at most 1.7 uW each where a group is always enabled.
-
-Register groups and their enable rates
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - inferred gates
-     - flops behind gates
-     - ENA duty in the workload
-   * - every level
-     - to come from a gate-level run of the synthesized netlists with the inferred gates
-     -
-     -
+The target is 125 mW or less for the whole block at the workload, with every level below its release 1.2 figure.
+The SRAM gates alone bring the block to 97.9 mW, 27.1 mW (22%) under the target, and with the register gates the estimate is 79.2 mW, 45.9 mW (37%) under it.
+The arbiter keeps the least margin to its release 1.2 figure, 1.43 mW with the SRAM gates alone and 3.40 mW with both, since its FIFO is accessed in 69% of the cycles.
+These figures are estimates. The sign-off power check of the release 1.3 layout gives the figures that count, with scan flops, the clock tree and the gates' wires.
 
 Power grid and IR drop
 ----------------------

@@ -20,7 +20,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 checks: check-loops check-ecc prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative power-classes-negative access-rates-negative
+	check-drr-bound-negative power-classes-negative access-rates-negative gate-rates-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -354,3 +354,21 @@ clock-gate-energy:
 	@$(PYTHON) scripts/clock_gate_energy.py $(addprefix --liberty ,$(GATE_TT_LIBS)) --work $(CHECKS)/power/gate \
 		$(foreach level,lane_engine vl_arbiter wateree,--instances $(level)=$(POWER_SIGNOFF_DIR)/$(level)/power/instances.tsv) \
 		--output $(CHECKS)/power/clock_gate_energy.txt
+
+# CLOCK GATE ENABLE RATES
+# The workload at gate level on the synthesized netlists, every clock gate replaced by a model
+# that counts its open cycles, with the flops that each gate drives and what it saves at the
+# break-even energies of clock-gate-energy
+GATE_NETLISTS ?= lane_engine=build/lane_engine/synth/synth.v vl_arbiter=build/vl_arbiter/synth/synth.v \
+	wateree=build/synth/wateree/synth.v
+GATE_RATES = THREADS=$(THREADS) PROBESIM_TIMEOUT=1800 $(PYTHON) scripts/gate_rates.py $(addprefix --netlist ,$(GATE_NETLISTS)) \
+	$(addprefix --liberty ,$(CHECK_TT_LIBS)) --macros $(wildcard tb/macros/*.v) --energies $(CHECKS)/power/clock_gate_energy.txt
+
+.PHONY: gate-rates gate-rates-negative
+gate-rates: clock-gate-energy
+	@$(GATE_RATES) --work $(CHECKS)/power/gates --output $(CHECKS)/power/gate_rates.txt
+
+# A gate model that counts nothing
+gate-rates-negative: clock-gate-energy
+	@grep -v '^  final ' tests/power/clock_gate_count.v > $(CHECKS)/power/clock_gate_silent.v
+	$(call expect_failure,gate_rates,$(GATE_RATES) --work $(CHECKS)/power/gates_negative --model $(CHECKS)/power/clock_gate_silent.v,^FAIL gate rates: no count of the gate)
