@@ -20,7 +20,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 checks: check-loops check-ecc prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative
+	check-drr-bound-negative power-classes-negative access-rates-negative gate-rates-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -288,3 +288,83 @@ check-drr-bound-negative:
 		grep -q "!lone && extended_again)) || lone_return);" $(DRR_BOUND_RTL)/le_lane.sv || \
 		{ echo "FAIL drr bound negative: the copy was not changed"; exit 1; }
 	$(call expect_failure,drr_bound,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/benchsim.sh $(CHECKS)/drr_bound/sim $(DRR_BOUND_RTL) +test=starvation +seed=3,^ERROR .*\[starvation\] DRR bound: QP [0-9]+ \(weight 1\) sent 3 packets in a row on engine 0)
+
+# POWER BY CLASS
+# Each level's sign-off power run split into its SRAMs with their clock pins, flops, latches,
+# clock gates, clock tree, logic and leakage, with the limits' macro estimates and, at the top,
+# the partitions' own runs. The classes must add up to the run's power within 1%.
+POWER_SIGNOFF_DIR ?= build/signoff
+POWER_CLASSES = $(PYTHON) scripts/power_classes.py
+
+.PHONY: power-classes power-classes-negative
+power-classes:
+	@mkdir -p $(CHECKS)/power
+	@status=0; \
+	for level in lane_engine vl_arbiter; do \
+		$(POWER_CLASSES) $(POWER_SIGNOFF_DIR)/$$level --limits signoff/$$level.limits.toml \
+			--output $(CHECKS)/power/classes_$$level.txt || status=1; done; \
+	$(POWER_CLASSES) $(POWER_SIGNOFF_DIR)/wateree --limits signoff/wateree.limits.toml \
+		--partition lane_engine=$(POWER_SIGNOFF_DIR)/lane_engine --partition vl_arbiter=$(POWER_SIGNOFF_DIR)/vl_arbiter \
+		--output $(CHECKS)/power/classes_wateree.txt || status=1; \
+	exit $$status
+
+# The lane engine's run with its instance table cut short inside a line
+POWER_CUT = $(CHECKS)/power/cut_short
+power-classes-negative:
+	@rm -rf $(POWER_CUT) && mkdir -p $(POWER_CUT)/power
+	@for item in report.json activity layout; do ln -s $(abspath $(POWER_SIGNOFF_DIR))/lane_engine/$$item $(POWER_CUT)/$$item; done
+	@for item in $(abspath $(wildcard $(POWER_SIGNOFF_DIR)/lane_engine/power/macro*.lib)) $(abspath $(POWER_SIGNOFF_DIR))/lane_engine/power/mode.sdc; do \
+		ln -s $$item $(POWER_CUT)/power/; done
+	@head -c 4000000 $(POWER_SIGNOFF_DIR)/lane_engine/power/instances.tsv > $(POWER_CUT)/power/instances.tsv
+	$(call expect_failure,power_classes,$(POWER_CLASSES) $(POWER_CUT) --limits signoff/lane_engine.limits.toml,^FAIL power classes: .*instances.tsv line [0-9]+: unparsed)
+
+# SRAM PORT ACCESS RATES
+# Every run of the bench on the RTL with access counters bound into the SRAM wrappers, beside
+# each enable pin's duty in the workload activity of the sign-off runs in POWER_SIGNOFF_DIR
+ACCESS_ACTIVITY = u_le0=$(POWER_SIGNOFF_DIR)/lane_engine/activity/activity.tcl \
+	u_va=$(POWER_SIGNOFF_DIR)/vl_arbiter/activity/activity.tcl top=$(POWER_SIGNOFF_DIR)/wateree/activity/activity.tcl
+
+ACCESS_RATES = THREADS=1 $(PYTHON) scripts/access_rates.py --macros $(wildcard tb/macros/*.v)
+
+.PHONY: access-rates access-rates-negative
+access-rates:
+	@mkdir -p $(CHECKS)/power
+	@$(ACCESS_RATES) --work $(CHECKS)/power/access $(addprefix --activity ,$(ACCESS_ACTIVITY)) \
+		--source "the RTL of commit $$(git rev-parse --short HEAD)" --output $(CHECKS)/power/access_rates.txt
+
+# The vl15 run with the counters of the descriptor FIFO left out
+access-rates-negative:
+	@mkdir -p $(CHECKS)/power
+	@grep -v regfile_64x64 tests/power/access_count.sv > $(CHECKS)/power/access_count_no_fifo.sv
+	$(call expect_failure,access_rates,$(ACCESS_RATES) --work $(CHECKS)/power/access_negative \
+		--probe $(CHECKS)/power/access_count_no_fifo.sv --runs vl15,^FAIL access rates: test=vl15.seed=8: ports missing .*u_fifo)
+
+# CLOCK GATE BREAK-EVEN
+# The clock gate's energy and each flop's clock pin energy at TT, by the timer's own power
+# engine, and the smallest flop group for which a gate pays at a given enable rate
+GATE_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+.PHONY: clock-gate-energy
+clock-gate-energy:
+	@mkdir -p $(CHECKS)/power
+	@$(PYTHON) scripts/clock_gate_energy.py $(addprefix --liberty ,$(GATE_TT_LIBS)) --work $(CHECKS)/power/gate \
+		$(foreach level,lane_engine vl_arbiter wateree,--instances $(level)=$(POWER_SIGNOFF_DIR)/$(level)/power/instances.tsv) \
+		--output $(CHECKS)/power/clock_gate_energy.txt
+
+# CLOCK GATE ENABLE RATES
+# The workload at gate level on the synthesized netlists, every clock gate replaced by a model
+# that counts its open cycles, with the flops that each gate drives and what it saves at the
+# break-even energies of clock-gate-energy
+GATE_NETLISTS ?= lane_engine=build/lane_engine/synth/synth.v vl_arbiter=build/vl_arbiter/synth/synth.v \
+	wateree=build/synth/wateree/synth.v
+GATE_RATES = THREADS=$(THREADS) PROBESIM_TIMEOUT=1800 $(PYTHON) scripts/gate_rates.py $(addprefix --netlist ,$(GATE_NETLISTS)) \
+	$(addprefix --liberty ,$(CHECK_TT_LIBS)) --macros $(wildcard tb/macros/*.v) --energies $(CHECKS)/power/clock_gate_energy.txt
+
+.PHONY: gate-rates gate-rates-negative
+gate-rates: clock-gate-energy
+	@$(GATE_RATES) --work $(CHECKS)/power/gates --output $(CHECKS)/power/gate_rates.txt
+
+# A gate model that counts nothing
+gate-rates-negative: clock-gate-energy
+	@grep -v '^  final ' tests/power/clock_gate_count.v > $(CHECKS)/power/clock_gate_silent.v
+	$(call expect_failure,gate_rates,$(GATE_RATES) --work $(CHECKS)/power/gates_negative --model $(CHECKS)/power/clock_gate_silent.v,^FAIL gate rates: no count of the gate)
