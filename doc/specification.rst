@@ -854,7 +854,7 @@ In every level the classes add up to the run's power within 0.01%.
      - 12.83
      - 15.38
 
-The whole block is 15.38 + 4 x 37.00 + 12.83 = 176.23 mW.
+The whole block is 176.23 mW, the sum of the unrounded figures of 15.38, 4 x 37.00 and 12.83 mW.
 Of that, the SRAM clock pins take 82.35 mW (47%) and the limits' estimates, which no clock gate changes, 51.5 mW (29%).
 A flop's power is nearly all in its clock pin. An SDFHx1 that holds its state draws 1.03 uW in the lane engine's table, 1.21 fJ a cycle, and the clock tree's switching carries the pin's capacitance besides.
 
@@ -1078,7 +1078,7 @@ Clock gating plan
 
 Release 1.3 gates clocks in two ways, and aims at 125 mW or less for the whole block at the workload, with every level below its release 1.2 figure.
 
-* Every SRAM clock pin is driven by its own ``ICGx1_ASAP7_75t_R`` in the SRAM wrapper, enabled in the cycles with an access on that port: ``ce`` for ``sram_sp_256x64`` and ``sram_sp_256x128``, ``ren`` for the read clock and ``wen`` for the write clock of ``regfile_128x64`` and ``regfile_64x64``.
+* Every SRAM clock pin is driven by its own ``ICGx1_ASAP7_75t_R`` in the SRAM wrapper, which layout sizes to ``ICGx5_ASAP7_75t_R`` beside the macro's clock pin (section Clock tree), enabled in the cycles with an access on that port: ``ce`` for ``sram_sp_256x64`` and ``sram_sp_256x128``, ``ren`` for the read clock and ``wen`` for the write clock of ``regfile_128x64`` and ``regfile_64x64``.
   That is 36 gates for the 36 clock pins of the 27 macros.
   The gates are instances in the RTL, because synthesis infers a gate only from a register's load enable and never for a macro's clock pin.
   The macro still sees its enable, and it does nothing on an edge without it, so the gated clock changes no function.
@@ -1086,10 +1086,12 @@ Release 1.3 gates clocks in two ways, and aims at 125 mW or less for the whole b
   The RTL keeps every register and its path as written, and synthesis chooses the groups and their enables.
   A group gets a gate from 4 flops on (section Break-even of a register gate).
   The equivalence proof reads synthesis' hints, which name every inferred gate and its enable, since a gate changes the clock of its flops and the proof must know why that keeps the function.
-* Every gate has its test enable (``SE``) on ``scan_en``. The enable tree of section Scan then also drives every gate's ``SE`` pin, which section Scan must state with release 1.3.
+* Every gate has its test enable (``SE``) on ``scan_en``, and the enable tree of section Scan drives every gate's ``SE`` pin.
+* Layout may size a gate to ``ICGx2`` to ``ICGx5``. The ``DC`` forms stay barred, as does every other cell that was barred at release 1.2.
 
-The gate's enable is timed as a clock gating check, which the flop's load enable was not.
-The context banks' enables are decided late in the cycle (the refill and enqueue issue), so that check at SS, and the gate's delay ahead of each SRAM clock pin within the 240 ps budget of the SRAMs' clock-to-output, must be seen in the timing runs.
+The gate's enable is timed as a setup and hold check at the gate's ``ENA`` pin against the gate's own clock, which the flop's load enable was not.
+The context banks' enables are decided late in the cycle (the refill and enqueue issue), so that check at SS, and the gate's delay ahead of each SRAM clock pin within the 240 ps budget of the SRAMs' clock-to-output, are reported as a class of their own in every level's final timing (run record Release 1.3 power).
+No gate enable has a timing exception.
 
 Scan and the clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1109,7 +1111,7 @@ We read the RTL of each reader: ``le_ctx_store`` with the refill and enqueue iss
 
 * Next-pointer files. A refill reads the popped head's entry also when the write-back buffer holds a pending write of that entry (``forward``). The pointer store then takes the forwarded pointer, and neither the word read nor its error flags are used.
   The counters count these reads. In ``workload`` they are 3 of 3 reads of file 0 and 30 of 31 of file 1 in ``u_le0``, below 3 uW of clock power for each engine. In ``one_lane`` they are at most 3,207 of 4,081 and 2,816 of 2,880, 4.4% and 3.9% of the cycles, about 0.19 mW for the engine.
-  The RTL is kept as it is. Gating ``ren`` with the forward would save these pulses.
+  Release 1.3 takes these reads away: a file's ``ren`` is ``read && !forward`` for its half of the QPs, so the read port's gate stays shut in a forwarded cycle. The decode already takes the forwarded pointer and masks the error flags in that case, so the outputs do not change, and the loop and throughput figures are those of release 1.2 (run record Release 1.3 power).
 * Context banks. A refill reads a bank only when the write-back buffer does not hold its QP (``r0_sram``), and an enqueue only when neither a prefetch entry nor the buffer holds it (``e0_sram``). Every word read goes to the landing register or to E2 and is used. None found.
 * Attribute SRAMs. A lookup reads only for a granted doorbell, whose record is checked, and a register access reads the word that it returns or merges. None found.
 * Descriptor FIFO. A read is issued only when its word finds a free output or skid register. None found.
@@ -1326,6 +1328,10 @@ The top's tree balances those pins against each partition's own insertion delay,
 The attribute SRAMs' clocks come from the register tree, not from the tree that feeds the partition pins, which arrives a partition's insertion delay early, and each SRAM has a buffer of its own beside the nearest leaf buffer, so that the leaf keeps its load and slew.
 ``apb_pclk`` reaches only the APB slave and its synchronizers in the south-west, with a small tree of its own.
 
+The tree is built through the clock gates of section Power, so each gate's flops are balanced with the free ones, and a gate's own clock pin sits one gate delay earlier in the tree than its flops.
+Every gate that clocks a macro is sized to ``ICGx5_ASAP7_75t_R`` and placed beside the macro's clock pin before the tree is built, because an ``ICGx1`` placed freely gave the top's first attribute SRAM a 658 ps clock edge.
+At the top, the attribute SRAMs' gates, not the SRAM pins, hang on the buffers beside the nearest leaf.
+
 On the final layout, with the partitions' registers taken at their pin arrival plus their views' largest insertion delay, the top's registers are clocked at 389 to 407 ps and the partitions' at 408 to 416 ps at the slow corner, and at 209 to 224 ps against 225 to 237 ps at the fast corner (run record Top to GDS on the partitions' own views).
 Hung directly on a leaf, the SRAMs had raised that leaf's slew to 107 ps at TT, against a limit of 60 ps, which is why each has its own buffer.
 
@@ -1416,7 +1422,7 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 * ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
 * ``scan_en`` has its own buffer tree, two levels under the port, whose last buffers each drive a group of at most 24 scan enable pins, grouped by halving the area along its longer side.
 * The layout's repairs run in ``func`` with ``scan_en`` at 0, and a ``shift`` pass after each repair stage mends the enable tree's slew and the hold of the shift paths, with ``scan_en`` free as in the ``shift`` constraints.
-* The design has no clock gates, so ``scan_en`` reaches only the scan flops.
+* Every clock gate has its test enable on ``scan_en``, so ``scan_en`` reaches the scan flops and the gates (section Power). The gates that synthesis infers come with their test enable tied low, and the scan swap moves it to ``scan_en``.
 * The four reset synchronizer flops are not in any chain.
 
 The chains as stitched (run record Project checks on the routed databases, commit 35a1c89):

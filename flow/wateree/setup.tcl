@@ -48,6 +48,9 @@ if {![info exists skip_liberty]} {
     set corner [expr {[info exists ::env(WATEREE_CORNER)] ? $::env(WATEREE_CORNER) : "SS"}]
     read_corner_liberty $corner
   }
+
+  # Clock gates as in the partitions, without the DC forms
+  set_dont_use {ICG*DC_ASAP7*}
 }
 
 # SHIFT PASS
