@@ -1,6 +1,6 @@
 # PROJECT CHECKS
-# Checks that the sign-off command leaves to the project: the loops and the store
-# error sweep on the RTL, scan flush, four-state reset, flat timing, SLVT share and
+# Checks that the sign-off command leaves to the project: the loops, the store
+# error sweep and the SRAM clock gates on the RTL, scan flush, four-state reset, flat timing, SLVT share and
 # the clock figures at port registers. The layout checks run on the newest database
 # of each level. Every check has a negative case that must fail.
 CHECKS = build/checks
@@ -17,10 +17,10 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
-checks: check-loops check-ecc prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
+checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative
+	check-drr-bound-negative check-gating-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -288,3 +288,27 @@ check-drr-bound-negative:
 		grep -q "!lone && extended_again)) || lone_return);" $(DRR_BOUND_RTL)/le_lane.sv || \
 		{ echo "FAIL drr bound negative: the copy was not changed"; exit 1; }
 	$(call expect_failure,drr_bound,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/benchsim.sh $(CHECKS)/drr_bound/sim $(DRR_BOUND_RTL) +test=starvation +seed=3,^ERROR .*\[starvation\] DRR bound: QP [0-9]+ \(weight 1\) sent 3 packets in a row on engine 0)
+
+# SRAM CLOCK GATES
+# Every run of the top's bench with a check bound into each SRAM wrapper: each of the 36
+# macro clock pins gets one gated edge in every cycle with an access on its port and none
+# in any other, with the gate's SE at 0. Each run takes two cores at one simulator thread.
+GATING_CHECK = $(PYTHON) scripts/gating_check.py --design design.json
+
+.PHONY: check-gating check-gating-negative
+check-gating:
+	@mkdir -p $(CHECKS)
+	@THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --work $(CHECKS)/gating > $(CHECKS)/gating.log 2>&1; \
+		status=$$?; cat $(CHECKS)/gating.log; exit $$status
+
+# A copy of the RTL whose descriptor FIFO read gate has its enable tied high. The bench
+# passes on it, since the macro model reads only with ren set, and the check must not.
+GATING_OPEN_RTL = $(CHECKS)/gating/open_rtl
+check-gating-negative:
+	@rm -rf $(CHECKS)/gating/open && mkdir -p $(CHECKS)/gating && rm -rf $(GATING_OPEN_RTL) && cp -r rtl $(GATING_OPEN_RTL)
+	@sed -i "s/^    \.ENA  (ren),$$/    .ENA  (1'b1),/" $(GATING_OPEN_RTL)/regfile_64x64.sv
+	@test $$(grep -c "ENA  (1'b1)" $(GATING_OPEN_RTL)/regfile_64x64.sv) -eq 1 || \
+		{ echo "FAIL gating negative: the copy was not changed"; exit 1; }
+	$(call expect_failure,gating,THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --rtl $(GATING_OPEN_RTL) --work $(CHECKS)/gating/open --runs workload,^ERROR: .*GATING wateree_tb\.dut\.u_va\.u_fifo\.u_store\.u_ram\.rclk cycle [0-9]+: gated edge count 1 with the enable at 0)
+	@grep -q "^BENCH PASS" $(CHECKS)/gating/open/test=workload,seed=1.log || \
+		{ echo "FAIL gating negative: the bench itself failed on the copy"; exit 1; }
