@@ -154,9 +154,11 @@ def cell_models(masters, liberty_files, work):
         text = handle.read()
     blocks = {m.group(1): m.group(0) for m in re.finditer(r"^module (\S+?)\(.*?^endmodule\n", text, re.S | re.M)}
 
-    # Liberty gives the clock gate no function, so it takes the project's own model
-    gate_model = Path(__file__).resolve().parent.parent / "rtl" / "sim" / "ICGx1_ASAP7_75t_R.v"
-    blocks["ICGx1_ASAP7_75t_R"] = gate_model.read_text()
+    # Liberty gives the clock gates no function, so every size and flavour takes the project's own model
+    gate_model = (Path(__file__).resolve().parent.parent / "rtl" / "sim" / "ICGx1_ASAP7_75t_R.v").read_text()
+    for master in masters:
+        if re.match(r"ICGx\d+_ASAP7_75t_(R|L|SL)$", master):
+            blocks[master] = gate_model.replace("module ICGx1_ASAP7_75t_R", f"module {master}", 1)
     missing = sorted(m for m in masters if m not in blocks)
     if missing:
         fail(f"cell models: no Liberty function for {', '.join(missing[:8])}")
