@@ -16,11 +16,11 @@ WATEREE_CHECK_DEF ?= $(call level_def,wateree)
 CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
-.PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
+.PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-scan-gate-negative check-xprop check-xprop-negative
 checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative check-gating-negative
+	check-drr-bound-negative check-gating-negative check-scan-gate-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -68,6 +68,29 @@ check-scan:
 check-scan-negative:
 	$(call expect_failure,scan,$(SCAN_FLUSH) --def tests/cases/scan_broken/lane_engine.def --chains 2 --work $(CHECKS)/scan/negative,^FAIL scan trace lane_engine: chain from scan_in\[1\] ends after 2 flops)
 	@grep -q "^FAIL scan flush lane_engine scan_in\[0\]" $(CHECKS)/scan_negative.log || { echo "FAIL scan negative: the tied enable went unseen"; exit 1; }
+
+# A copy of the lane engine's newest DEF in which a context bank's clock gate and a gate that
+# synthesis inferred have SE tied low. The flush alone passes on it: the bank's gate clocks
+# only the macro, and the inferred gate's enable takes the synchronous reset, which the flush
+# holds. Only the trace of the gates' SE can fail it.
+SCAN_GATE_DEF = $(CHECKS)/scan/gate_low/lane_engine.def
+check-scan-gate-negative:
+	@mkdir -p $(dir $(SCAN_GATE_DEF))
+	@TIED='clockgate$$_333 u_ctx_store.g_bank\[2\].u_sram.u_clock_gate' awk ' \
+		BEGIN { count = split(ENVIRON["TIED"], gates, " ") } \
+		/^END COMPONENTS/ { print "    - scan_tie_low TIELOx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" } \
+		/^END NETS/ { line = "    - scan_enable_low ( scan_tie_low L )"; \
+			for (i = 1; i <= count; i++) line = line " ( " gates[i] " SE )"; print line " + USE SIGNAL ;" } \
+		{ for (i = 1; i <= count; i++) { token = "( " gates[i] " SE )"; at = index($$0, token); \
+			if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(token) + 1) } print }' \
+		$(LANE_ENGINE_CHECK_DEF) > $(SCAN_GATE_DEF)
+	@for gate in 'clockgate$$_333' 'u_ctx_store.g_bank\[2\].u_sram.u_clock_gate'; do \
+		test $$(grep -F "scan_tie_low L" $(SCAN_GATE_DEF) | grep -o -F "( $$gate SE )" | wc -l) -eq 1 && \
+		test $$(grep -o -F "( $$gate SE )" $(SCAN_GATE_DEF) | wc -l) -eq 1 || \
+		{ echo "FAIL scan gate negative: the copy was not changed at $$gate"; exit 1; }; done
+	$(call expect_failure,scan_gate,THREADS=$(THREADS) $(SCAN_FLUSH) --def $(SCAN_GATE_DEF) --chains 2 --work $(CHECKS)/scan/gate_low,^FAIL scan gates lane_engine: 2 of [0-9]+ clock gates with SE off scan_en: clockgate._333 .SE on scan_enable_low.. u_ctx_store.g_bank.2..u_sram.u_clock_gate .SE on scan_enable_low.)
+	@test $$(grep -c "^PASS scan flush lane_engine" $(CHECKS)/scan_gate_negative.log) -eq 2 || \
+		{ echo "FAIL scan gate negative: the flush itself failed on the copy"; exit 1; }
 
 # FOUR-STATE RESET
 # The top's RTL, then the synthesized netlists of all levels with cell models from

@@ -116,6 +116,29 @@ def trace_chain(design, scan_in, mode_nets):
         net = design.pins[name].get("QN")
 
 
+# CLOCK GATES
+def gates_off_scan_enable(design):
+    """(clock gates, those whose test enable is not driven from scan_en through buffers)."""
+    gates = sorted(inst for inst, master in design.insts.items() if master.startswith("ICG"))
+    reached = set()
+    visited = set()
+    pending = [design.port_net.get("scan_en")]
+    while pending:
+        net = pending.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        for inst, pin in design.nets.get(net, []):
+            if inst is None:
+                continue
+            master = design.insts[inst]
+            if re.match(r"(BUF|HB)", master) and pin == "A":
+                pending.append(design.pins[inst].get("Y"))
+            elif master.startswith("ICG") and pin == "SE":
+                reached.add(inst)
+    return gates, [inst for inst in gates if inst not in reached]
+
+
 # SIMULATION
 def stimulus(chain, length):
     """A single 1 among zeros, then 0011 repeated, shifted by the chain's index."""
@@ -261,6 +284,18 @@ def main():
     if len(scan_inputs) != args.chains:
         print(f"FAIL scan chains {design.name}: {len(scan_inputs)} scan inputs, {args.chains} expected")
         failed = True
+
+    # A gate whose SE misses scan_en shows in the flush only while its functional enable is low,
+    # and a macro's gate never does, so every gate is traced
+    gates, off = gates_off_scan_enable(design)
+    if off:
+        first = ", ".join(f"{inst} (SE on {design.pins[inst].get('SE')})" for inst in off[:4])
+        print(f"FAIL scan gates {design.name}: {len(off)} of {len(gates)} clock gates with SE off scan_en: {first}")
+        failed = True
+    elif gates:
+        print(f"PASS scan gates {design.name}: {len(gates)} clock gates, each with SE on scan_en")
+    else:
+        print(f"note: {design.name} has no clock gate")
     if not chains:
         print(f"FAIL scan flush {design.name}: no chain to simulate")
         sys.exit(1)
