@@ -69,28 +69,28 @@ check-scan-negative:
 	$(call expect_failure,scan,$(SCAN_FLUSH) --def tests/cases/scan_broken/lane_engine.def --chains 2 --work $(CHECKS)/scan/negative,^FAIL scan trace lane_engine: chain from scan_in\[1\] ends after 2 flops)
 	@grep -q "^FAIL scan flush lane_engine scan_in\[0\]" $(CHECKS)/scan_negative.log || { echo "FAIL scan negative: the tied enable went unseen"; exit 1; }
 
-# A copy of the lane engine's newest DEF in which a context bank's clock gate and a gate that
-# synthesis inferred have SE tied low. The flush alone passes on it: the bank's gate clocks
-# only the macro, and the inferred gate's enable takes the synchronous reset, which the flush
-# holds. Only the trace of the gates' SE can fail it.
+# A copy of the lane engine's newest DEF in which the clock gate of context bank 2 and the first
+# gate that synthesis inferred have SE tied low. The flush alone passed on such a copy: the
+# bank's gate clocks only the macro, and nearly every inferred gate clocks registers with a
+# synchronous reset, which its enable takes and the flush holds. The trace of SE must fail it.
 SCAN_GATE_DEF = $(CHECKS)/scan/gate_low/lane_engine.def
 check-scan-gate-negative:
 	@mkdir -p $(dir $(SCAN_GATE_DEF))
-	@TIED='clockgate$$_333 u_ctx_store.g_bank\[2\].u_sram.u_clock_gate' awk ' \
-		BEGIN { count = split(ENVIRON["TIED"], gates, " ") } \
-		/^END COMPONENTS/ { print "    - scan_tie_low TIELOx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" } \
+	@BANK_GATE='u_ctx_store.g_bank\[2\].u_sram.u_clock_gate' awk ' \
+		BEGIN { gates[1] = ENVIRON["BANK_GATE"]; count = 1 } \
+		/^COMPONENTS / { components = 1 } \
+		/^END COMPONENTS/ { components = 0; print "    - scan_tie_low TIELOx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" } \
+		components && count == 1 && $$3 ~ /^ICG/ && $$2 !~ /u_(clock|read|write)_gate$$/ { gates[++count] = $$2 } \
 		/^END NETS/ { line = "    - scan_enable_low ( scan_tie_low L )"; \
 			for (i = 1; i <= count; i++) line = line " ( " gates[i] " SE )"; print line " + USE SIGNAL ;" } \
 		{ for (i = 1; i <= count; i++) { token = "( " gates[i] " SE )"; at = index($$0, token); \
 			if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(token) + 1) } print }' \
 		$(LANE_ENGINE_CHECK_DEF) > $(SCAN_GATE_DEF)
-	@for gate in 'clockgate$$_333' 'u_ctx_store.g_bank\[2\].u_sram.u_clock_gate'; do \
-		test $$(grep -F "scan_tie_low L" $(SCAN_GATE_DEF) | grep -o -F "( $$gate SE )" | wc -l) -eq 1 && \
-		test $$(grep -o -F "( $$gate SE )" $(SCAN_GATE_DEF) | wc -l) -eq 1 || \
-		{ echo "FAIL scan gate negative: the copy was not changed at $$gate"; exit 1; }; done
-	$(call expect_failure,scan_gate,THREADS=$(THREADS) $(SCAN_FLUSH) --def $(SCAN_GATE_DEF) --chains 2 --work $(CHECKS)/scan/gate_low,^FAIL scan gates lane_engine: 2 of [0-9]+ clock gates with SE off scan_en: clockgate._333 .SE on scan_enable_low.. u_ctx_store.g_bank.2..u_sram.u_clock_gate .SE on scan_enable_low.)
-	@test $$(grep -c "^PASS scan flush lane_engine" $(CHECKS)/scan_gate_negative.log) -eq 2 || \
-		{ echo "FAIL scan gate negative: the flush itself failed on the copy"; exit 1; }
+	@tied=$$(grep "^    - scan_enable_low " $(SCAN_GATE_DEF) | grep -o "( [^ ]* SE )" | awk '{ print $$2 }'); \
+		test $$(echo "$$tied" | wc -w) -eq 2 || { echo "FAIL scan gate negative: the copy was not changed"; exit 1; }; \
+		for gate in $$tied; do test $$(grep -o -F "( $$gate SE )" $(SCAN_GATE_DEF) | wc -l) -eq 1 || \
+			{ echo "FAIL scan gate negative: $$gate keeps its SE net in the copy"; exit 1; }; done
+	$(call expect_failure,scan_gate,THREADS=$(THREADS) $(SCAN_FLUSH) --def $(SCAN_GATE_DEF) --chains 2 --work $(CHECKS)/scan/gate_low,^FAIL scan gates lane_engine: 2 of [0-9]+ clock gates with SE off scan_en: clockgate[^ ]* .SE on scan_enable_low.. u_ctx_store.g_bank.2..u_sram.u_clock_gate .SE on scan_enable_low.)
 
 # FOUR-STATE RESET
 # The top's RTL, then the synthesized netlists of all levels with cell models from
