@@ -52,7 +52,7 @@ The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). T
 ## Using it
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off command's function checks (lock, design, bench, coverage and mutants) at every level, the reference model's tests, the lane engine through global placement with its equivalence check, early sign-off of every level and the floor plan and scan targets.
-`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and every project check of `make checks`, the partitions' runs beside the top's layout, and ends with a summary that names each run and check with its result. A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. Both are part of `make checks`. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF per level), the top's SDC of both modes at SS and FF, the partitions' budgets, pin orders, flat timing by path class and a manifest, with every GDS written without time stamps. `make handoff-readback` reads that folder back alone, as chip integration would, and fails on any mismatch (`runs/handoff.rst`). `make compare-release RELEASE_BUILD=DIR` compares every level's DEF with a build of an earlier release.
+`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and every project check of `make checks`, the partitions' runs beside the top's layout, and ends with a summary that names each run and check with its result. A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. `make check-gating` runs the bench with checks bound into the SRAM wrappers, which hold each of the 36 macro clock pins to exactly the cycles with an access on its port. All three are part of `make checks`. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF per level), the top's SDC of both modes at SS and FF, the partitions' budgets, pin orders, flat timing by path class and a manifest, with every GDS written without time stamps. `make handoff-readback` reads that folder back alone, as chip integration would, and fails on any mismatch (`runs/handoff.rst`). `make compare-release RELEASE_BUILD=DIR` compares every level's DEF with a build of an earlier release.
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, place-and-route, simulation and equivalence tools with OpenROAD, Yosys, sby, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts; `tools/README.rst` gives their versions and which one runs each step. `make model` needs Debian's `rumur`.
 
