@@ -1,6 +1,6 @@
 # PROJECT CHECKS
-# Checks that the sign-off command leaves to the project: the loops and the store
-# error sweep on the RTL, scan flush, four-state reset, flat timing, SLVT share and
+# Checks that the sign-off command leaves to the project: the loops, the store
+# error sweep and the SRAM clock gates on the RTL, scan flush, four-state reset, flat timing, SLVT share and
 # the clock figures at port registers. The layout checks run on the newest database
 # of each level. Every check has a negative case that must fail.
 CHECKS = build/checks
@@ -16,11 +16,11 @@ WATEREE_CHECK_DEF ?= $(call level_def,wateree)
 CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
-.PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-xprop check-xprop-negative
-checks: check-loops check-ecc prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
+.PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-scan-gate-negative check-xprop check-xprop-negative
+checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative power-classes-negative access-rates-negative gate-rates-negative
+	check-drr-bound-negative check-gating-negative check-scan-gate-negative power-classes-negative access-rates-negative gate-rates-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -68,6 +68,29 @@ check-scan:
 check-scan-negative:
 	$(call expect_failure,scan,$(SCAN_FLUSH) --def tests/cases/scan_broken/lane_engine.def --chains 2 --work $(CHECKS)/scan/negative,^FAIL scan trace lane_engine: chain from scan_in\[1\] ends after 2 flops)
 	@grep -q "^FAIL scan flush lane_engine scan_in\[0\]" $(CHECKS)/scan_negative.log || { echo "FAIL scan negative: the tied enable went unseen"; exit 1; }
+
+# A copy of the lane engine's newest DEF in which the clock gate of context bank 2 and the first
+# gate that synthesis inferred have SE tied low. The flush alone passed on such a copy: the
+# bank's gate clocks only the macro, and nearly every inferred gate clocks registers with a
+# synchronous reset, which its enable takes and the flush holds. The trace of SE must fail it.
+SCAN_GATE_DEF = $(CHECKS)/scan/gate_low/lane_engine.def
+check-scan-gate-negative:
+	@mkdir -p $(dir $(SCAN_GATE_DEF))
+	@BANK_GATE='u_ctx_store.g_bank\[2\].u_sram.u_clock_gate' awk ' \
+		BEGIN { gates[1] = ENVIRON["BANK_GATE"]; count = 1 } \
+		/^COMPONENTS / { components = 1 } \
+		/^END COMPONENTS/ { components = 0; print "    - scan_tie_low TIELOx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" } \
+		components && count == 1 && $$3 ~ /^ICG/ && $$2 !~ /u_(clock|read|write)_gate$$/ { gates[++count] = $$2 } \
+		/^END NETS/ { line = "    - scan_enable_low ( scan_tie_low L )"; \
+			for (i = 1; i <= count; i++) line = line " ( " gates[i] " SE )"; print line " + USE SIGNAL ;" } \
+		{ for (i = 1; i <= count; i++) { token = "( " gates[i] " SE )"; at = index($$0, token); \
+			if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(token) + 1) } print }' \
+		$(LANE_ENGINE_CHECK_DEF) > $(SCAN_GATE_DEF)
+	@tied=$$(grep "^    - scan_enable_low " $(SCAN_GATE_DEF) | grep -o "( [^ ]* SE )" | awk '{ print $$2 }'); \
+		test $$(echo "$$tied" | wc -w) -eq 2 || { echo "FAIL scan gate negative: the copy was not changed"; exit 1; }; \
+		for gate in $$tied; do test $$(grep -o -F "( $$gate SE )" $(SCAN_GATE_DEF) | wc -l) -eq 1 || \
+			{ echo "FAIL scan gate negative: $$gate keeps its SE net in the copy"; exit 1; }; done
+	$(call expect_failure,scan_gate,THREADS=$(THREADS) $(SCAN_FLUSH) --def $(SCAN_GATE_DEF) --chains 2 --work $(CHECKS)/scan/gate_low,^FAIL scan gates lane_engine: 2 of [0-9]+ clock gates with SE off scan_en: clockgate[^ ]* .SE on scan_enable_low.. u_ctx_store.g_bank.2..u_sram.u_clock_gate .SE on scan_enable_low.)
 
 # FOUR-STATE RESET
 # The top's RTL, then the synthesized netlists of all levels with cell models from
@@ -368,3 +391,26 @@ gate-rates: clock-gate-energy
 gate-rates-negative: clock-gate-energy
 	@grep -v '^  final ' tests/power/clock_gate_count.v > $(CHECKS)/power/clock_gate_silent.v
 	$(call expect_failure,gate_rates,$(GATE_RATES) --work $(CHECKS)/power/gates_negative --model $(CHECKS)/power/clock_gate_silent.v,^FAIL gate rates: no count of the gate)
+# SRAM CLOCK GATES
+# Every run of the top's bench with a check bound into each SRAM wrapper: each of the 36
+# macro clock pins gets one gated edge in every cycle with an access on its port and none
+# in any other, with the gate's SE at 0. Each run takes two cores at one simulator thread.
+GATING_CHECK = $(PYTHON) scripts/gating_check.py --design design.json
+
+.PHONY: check-gating check-gating-negative
+check-gating:
+	@mkdir -p $(CHECKS)
+	@THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --work $(CHECKS)/gating > $(CHECKS)/gating.log 2>&1; \
+		status=$$?; cat $(CHECKS)/gating.log; exit $$status
+
+# A copy of the RTL whose descriptor FIFO read gate has its enable tied high. The bench
+# passes on it, since the macro model reads only with ren set, and the check must not.
+GATING_OPEN_RTL = $(CHECKS)/gating/open_rtl
+check-gating-negative:
+	@rm -rf $(CHECKS)/gating/open && mkdir -p $(CHECKS)/gating && rm -rf $(GATING_OPEN_RTL) && cp -r rtl $(GATING_OPEN_RTL)
+	@sed -i "s/^    \.ENA  (ren),$$/    .ENA  (1'b1),/" $(GATING_OPEN_RTL)/regfile_64x64.sv
+	@test $$(grep -c "ENA  (1'b1)" $(GATING_OPEN_RTL)/regfile_64x64.sv) -eq 1 || \
+		{ echo "FAIL gating negative: the copy was not changed"; exit 1; }
+	$(call expect_failure,gating,THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --rtl $(GATING_OPEN_RTL) --work $(CHECKS)/gating/open --runs workload,^ERROR: .*GATING wateree_tb\.dut\.u_va\.u_fifo\.u_store\.u_ram\.rclk cycle [0-9]+: gated edge count 1 with the enable at 0)
+	@grep -q "^BENCH PASS" $(CHECKS)/gating/open/test=workload,seed=1.log || \
+		{ echo "FAIL gating negative: the bench itself failed on the copy"; exit 1; }
