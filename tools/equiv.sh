@@ -1,9 +1,11 @@
 #!/bin/sh
-# Equivalence of a placed partition netlist with its RTL.
-# tools/equiv.sh TOP NETLIST STAGES_DIR FOLDER PARAMETERS -- RTL..
+# Equivalence of a partition's or the top's netlist with its RTL.
+# tools/equiv.sh TOP NETLIST HINTS_DIR FOLDER PARAMETERS -- RTL..
 # FOLDER is resolved to its real path, since eqcheck refuses links; inputs go one level below.
 # The RTL leaves some values open (x in unread array rows and idle fields), so an x of the
-# reference may take any value, and both designs start from two clocks of rst_n low.
+# reference may take any value, and both designs start from two clocks of the resets low.
+# EQUIV_BLACKBOXES, EQUIV_CLOCKS, EQUIV_RESETS, EQUIV_CONSTANTS and EQUIV_REMOVE_PORTS set the
+# top's black boxes, clocks, resets, held inputs and the ports left out (default: a partition's).
 set -e
 top=$1 netlist=$2 stages=$3 folder=$4 parameters=$5
 shift 5
@@ -19,7 +21,11 @@ defines=""
 for parameter in $parameters; do defines="$defines -G $parameter"; done
 libs=""
 for lib in $SLOW_LIBS $MACRO_LIBS; do libs="$libs --lib $lib"; done
-${GATESYN:-gatesyn} ref --top "$top" $libs $defines --remove-port scan_out \
+boxes=""
+for box in ${EQUIV_BLACKBOXES:-}; do boxes="$boxes --blackbox $box"; done
+removed=""
+for port in ${EQUIV_REMOVE_PORTS:-scan_out}; do removed="$removed --remove-port $port"; done
+${GATESYN:-gatesyn} ref --top "$top" $libs $defines $boxes $removed \
     -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@" > "$folder/ref.log" 2>&1
 
 {
@@ -34,11 +40,12 @@ ${GATESYN:-gatesyn} ref --top "$top" $libs $defines --remove-port scan_out \
     echo "]"
     echo "mode: replace"
     echo "golden_x: dont_care"
-    echo "reset: {rst_n: 0}"
+    echo "reset: {${EQUIV_RESETS:-rst_n: 0}}"
     echo "reset_cycles: 2"
     echo "coarse_cells: true"
-    echo "clock: ['clk']"
-    echo "constants: {scan_en: 0}"
+    echo "clock: [${EQUIV_CLOCKS:-'clk'}]"
+    [ -n "${EQUIV_BLACKBOXES:-}" ] && echo "control_rule: off"
+    echo "constants: {${EQUIV_CONSTANTS:-scan_en: 0}}"
     echo "hints: ['in/stages']"
     echo "threads: ${THREADS:-4}"
     echo "budget_wall_s: 900"
