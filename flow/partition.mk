@@ -130,6 +130,14 @@ build/$(1)/equiv/3_place.v: build/$(1)/3_place.odb flow/common/write_netlist.tcl
 	@$$($(1)_ENV) FLOW_STAGE=3_place NETLIST_FILE=$$@ $$(call pnr,flow/common/write_netlist.tcl,build/$(1)/equiv/netlist.log)
 $(1)-equiv: build/$(1)/equiv/3_place.v
 	$$(call equivalence,$(1),build/$(1)/equiv/3_place.v,build/$(1)/synth/hints,build/$(1)/equiv,$$($(1)_PARAMETERS),$$($(1)_RTL),$$($(1)_MACROS))
+
+# The final netlist, with the tree, the repairs and the clock gates as sized, against the RTL
+build/$(1)/equiv_final/final.v: build/$(1)/final/$(1).odb flow/common/write_netlist.tcl
+	@mkdir -p $$(@D)
+	@$$($(1)_ENV) FLOW_STAGE=final/$(1) NETLIST_FILE=$$@ $$(call pnr,flow/common/write_netlist.tcl,build/$(1)/equiv_final/netlist.log)
+.PHONY: $(1)-equiv-final
+$(1)-equiv-final: build/$(1)/equiv_final/final.v
+	$$(call equivalence,$(1),build/$(1)/equiv_final/final.v,build/$(1)/synth/hints,build/$(1)/equiv_final,$$($(1)_PARAMETERS),$$($(1)_RTL),$$($(1)_MACROS))
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call equivalence_rules,$(partition))))
 

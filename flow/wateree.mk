@@ -136,7 +136,7 @@ $(WATEREE_BUILD)/reports/timing.txt: $(WATEREE_BUILD)/final/wateree.spef flow/wa
 		$(WATEREE_ENV) WATEREE_MODE=$${run%_*} WATEREE_CORNER=$${run#*_} \
 			$(call pnr,flow/wateree/timing.tcl,$(WATEREE_BUILD)/final/timing_$$run.log) || \
 			{ tail $(WATEREE_BUILD)/final/timing_$$run.log; exit 1; }; \
-		grep -E "^(timing|enable|clock pins)" $(WATEREE_BUILD)/final/timing_$$run.log >> $@.new || { tail $(WATEREE_BUILD)/final/timing_$$run.log; exit 1; }; \
+		grep -E "^(timing|enable|gates|clock pins)" $(WATEREE_BUILD)/final/timing_$$run.log >> $@.new || { tail $(WATEREE_BUILD)/final/timing_$$run.log; exit 1; }; \
 	done
 	@mv $@.new $@
 	@cat $@
@@ -186,6 +186,18 @@ $(FLAT_TOP_DIR)/summary.txt: $(FLAT_TOP_DIR)/stamp
 	@cat $@
 	@test $$(grep -cE "^(PASS|FAIL) flat timing .* (setup|hold):" $@) -eq 8
 	@! grep -H "^Error: " $(@D)/func_slow.log $(@D)/func_fast.log $(@D)/shift_slow.log $(@D)/shift_fast.log
+
+# EQUIVALENCE
+# The top's final netlist against its RTL, the partitions as black boxes
+$(WATEREE_BUILD)/equiv_final/final.v: $(WATEREE_BUILD)/final/wateree.odb flow/wateree/write_netlist.tcl
+	@mkdir -p $(@D)
+	@$(WATEREE_ENV) NETLIST_FILE=$@ $(call pnr,flow/wateree/write_netlist.tcl,$(@D)/netlist.log)
+.PHONY: wateree-equiv-final
+wateree-equiv-final: VTS = RVT LVT SLVT
+wateree-equiv-final: $(WATEREE_BUILD)/equiv_final/final.v
+	EQUIV_BLACKBOXES="lane_engine vl_arbiter" EQUIV_CLOCKS="'clk', 'apb_pclk'" EQUIV_RESETS="rst_n: 0, apb_presetn: 0" \
+		EQUIV_CONSTANTS="scan_en: 0, scan_mode: 0" EQUIV_REMOVE_PORTS="scan_out scan_apb_out" \
+		$(call equivalence,wateree,$<,build/synth/wateree/hints,$(WATEREE_BUILD)/equiv_final,,$(wateree_RTL),$(wateree_MACROS))
 
 .PHONY: wateree-eco wateree-fill wateree-final wateree-flat-timing wateree-routed-picture wateree-gds wateree-timing wateree-views handoff
 wateree-eco: $(WATEREE_BUILD)/5_eco.odb

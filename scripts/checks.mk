@@ -414,3 +414,11 @@ check-gating-negative:
 	$(call expect_failure,gating,THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --rtl $(GATING_OPEN_RTL) --work $(CHECKS)/gating/open --runs workload,^ERROR: .*GATING wateree_tb\.dut\.u_va\.u_fifo\.u_store\.u_ram\.rclk cycle [0-9]+: gated edge count 1 with the enable at 0)
 	@grep -q "^BENCH PASS" $(CHECKS)/gating/open/test=workload,seed=1.log || \
 		{ echo "FAIL gating negative: the bench itself failed on the copy"; exit 1; }
+
+# FINAL EQUIVALENCE, NEGATIVE
+.PHONY: equiv-final-negative
+# The lane engine's final netlist with the enable of its first inferred clock gate tied high
+equiv-final-negative: build/lane_engine/equiv_final/final.v
+	@mkdir -p $(CHECKS)/equiv_negative
+	@$(PYTHON) scripts/tie_gate_enable.py $< 'clockgate$$_1' $(CHECKS)/equiv_negative/final.v
+	$(call expect_failure,equiv_final,sh -c '$(call equivalence,lane_engine,$(CHECKS)/equiv_negative/final.v,build/lane_engine/synth/hints,$(CHECKS)/equiv_negative/run,$(lane_engine_PARAMETERS),$(lane_engine_RTL),$(lane_engine_MACROS)) || { echo "FAIL equiv final: not proved equal"; exit 1; }',Verdict: NOT-EQUIVALENT)
