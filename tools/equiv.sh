@@ -55,4 +55,9 @@ ${GATESYN:-gatesyn} ref --top "$top" $libs $defines $boxes $removed \
 cd "$folder"
 ${EQCHECK:-eqcheck} --config job.yaml > equiv.log 2>&1 && status=0 || status=$?
 tail -5 equiv.log
+case $status in
+    0) echo "PASS equivalence: $top proved equal" ;;
+    1) echo "FAIL equivalence: $top differs" ;;
+    *) echo "FAIL equivalence: $top not decided (exit $status)" ;;
+esac
 exit $status
