@@ -421,4 +421,4 @@ check-gating-negative:
 equiv-final-negative: build/lane_engine/equiv_final/final.v
 	@mkdir -p $(CHECKS)/equiv_negative
 	@$(PYTHON) scripts/tie_gate_enable.py $< 'clockgate$$_1' $(CHECKS)/equiv_negative/final.v
-	$(call expect_failure,equiv_final,sh -c '$(call equivalence,lane_engine,$(CHECKS)/equiv_negative/final.v,build/lane_engine/synth/hints,$(CHECKS)/equiv_negative/run,$(lane_engine_PARAMETERS),$(lane_engine_RTL),$(lane_engine_MACROS)) || { echo "FAIL equiv final: not proved equal"; exit 1; }',Verdict: NOT-EQUIVALENT)
+	$(call expect_failure,equiv_final,$(call equivalence,lane_engine,$(CHECKS)/equiv_negative/final.v,build/lane_engine/synth/hints,$(CHECKS)/equiv_negative/run,$(lane_engine_PARAMETERS),$(lane_engine_RTL),$(lane_engine_MACROS)),^FAIL equivalence: lane_engine differs)
