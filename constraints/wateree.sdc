@@ -82,6 +82,11 @@ if {$scan_state == 1} {
     set_input_delay {*}$apb -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
     set apb_registers [lmap register [all_registers -clock apb_pclk] { get_full_name $register }]
+    # A clock gate counts with the clock at its clock pin
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+        set source [all_fanin -to [get_pins -of_objects $gate -filter "direction == input && name == CLK"] -startpoints_only -flat]
+        if {[get_full_name $source] eq "apb_pclk"} { lappend apb_registers [get_full_name $gate] }
+    }
     set enable_apb_ends {}
     set enable_clk_ends {}
     foreach end [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {

@@ -64,6 +64,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco: $port_buffers port buffers inserted"
+
+# The functional repair sees the scan outputs as constant and may drop their buffers, which
+# left one scan output with a 420 ps edge at its new port buffer: shift mends their slew.
+in_shift extracted { repair_design }
 detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {
