@@ -17,7 +17,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-scan-gate-negative check-xprop check-xprop-negative
-checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing
+checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing equiv-final
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
 	check-drr-bound-negative check-gating-negative check-scan-gate-negative power-classes-negative access-rates-negative gate-rates-negative
@@ -414,6 +414,11 @@ check-gating-negative:
 	$(call expect_failure,gating,THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --rtl $(GATING_OPEN_RTL) --work $(CHECKS)/gating/open --runs workload,^ERROR: .*GATING wateree_tb\.dut\.u_va\.u_fifo\.u_store\.u_ram\.rclk cycle [0-9]+: gated edge count 1 with the enable at 0)
 	@grep -q "^BENCH PASS" $(CHECKS)/gating/open/test=workload,seed=1.log || \
 		{ echo "FAIL gating negative: the bench itself failed on the copy"; exit 1; }
+
+# FINAL EQUIVALENCE
+# Every level's final netlist, with its clock gates as sized, proved equal to its RTL
+.PHONY: equiv-final
+equiv-final: lane_engine-equiv-final vl_arbiter-equiv-final wateree-equiv-final
 
 # FINAL EQUIVALENCE, NEGATIVE
 .PHONY: equiv-final-negative

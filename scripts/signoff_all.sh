@@ -58,7 +58,7 @@ if make --no-print-directory THREADS="$FLOW_THREADS" wateree-views >"$out/watere
   echo "wateree layout: built ($((SECONDS - top_start)) s)" | tee "$out/wateree_layout.summary"
   layout=1
   (
-    for name in check-slvt check-scan check-xprop report-skew; do
+    for name in check-slvt check-scan check-xprop report-skew equiv-final; do
       check_run "$name" "$CHECK_THREADS"
     done
     while kill -0 "$engine" 2>/dev/null || kill -0 "$arbiter" 2>/dev/null; do sleep 10; done
@@ -83,7 +83,7 @@ wait "$rtl_checks" ${layout_checks:-} 2>/dev/null
 status=0
 echo "SUMMARY"
 for name in lane_engine vl_arbiter wateree_layout wateree check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity \
-  check-slvt check-scan check-xprop report-skew flat-timing handoff handoff-readback; do
+  check-slvt check-scan check-xprop report-skew equiv-final flat-timing handoff handoff-readback; do
   if [ ! -f "$out/$name.summary" ]; then
     echo "$name: not run"
     status=1
