@@ -20,7 +20,8 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing equiv-final
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative check-gating-negative check-scan-gate-negative power-classes-negative access-rates-negative gate-rates-negative
+	check-drr-bound-negative check-gating-negative check-scan-gate-negative power-classes-negative access-rates-negative gate-rates-negative \
+	equiv-final-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
