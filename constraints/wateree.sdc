@@ -82,11 +82,19 @@ if {$scan_state == 1} {
     set_input_delay {*}$apb -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
     set apb_registers [lmap register [all_registers -clock apb_pclk] { get_full_name $register }]
-    # A clock gate counts with the clock at its clock pin
-    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-        set source [all_fanin -to [get_pins -of_objects $gate -filter "direction == input && name == CLK"] -startpoints_only -flat]
-        if {[get_full_name $source] eq "apb_pclk"} { lappend apb_registers [get_full_name $gate] }
+    # A clock gate counts with the registers that it clocks, found back from their clock
+    # pins through the clock tree's buffers
+    foreach clock_pin [get_pins -quiet -of_objects [all_registers -clock apb_pclk] -filter "name == CLK"] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        while {[llength $driver] == 1} {
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[string match ICG* $master]} { lappend apb_registers [get_full_name $cell] }
+            if {![string match {BUF*} $master]} break
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] -filter "direction == output"]
+        }
     }
+    set apb_registers [lsort -unique $apb_registers]
     set enable_apb_ends {}
     set enable_clk_ends {}
     foreach end [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {

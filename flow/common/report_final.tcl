@@ -35,8 +35,8 @@ if {$mode eq "func"} {
     foreach corner {slow fast} {
         foreach {delay kind} {max setup min hold} {
             with_output_to_variable text { report_checks -corner $corner -path_delay $delay -to $gate_enables -format slack_only }
-            regexp {clk\s+(-?[0-9.]+)} $text -> slack
-            puts "stage final_func: $corner $kind at the gate enables [format %.1f $slack]"
+            set slacks [lmap {line group value} [regexp -all -inline -line {^\s*(\S*clk)\s+(-?[0-9.]+)} $text] { set value }]
+            puts "stage final_func: $corner $kind at the gate enables [format %.1f [tcl::mathfunc::min {*}$slacks]]"
         }
     }
     report_checks -corner slow -path_delay max -to $gate_enables -group_path_count 5 -fields {slew cap fanout} >> $build/reports/final_func.rpt

@@ -28,8 +28,9 @@ if {$mode eq "func"} {
   set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == ENA"]
   foreach {delay kind} {max setup min hold} {
     with_output_to_variable text { report_checks -path_delay $delay -to $gate_enables -format slack_only }
-    regexp {clk\s+(-?[0-9.]+)} $text -> slack
-    puts [format "gates %s %s: %d clock gate enables, worst %s %.1f ps" $mode $corner [llength $gate_enables] $kind $slack]
+    set slacks [lmap {line group value} [regexp -all -inline -line {^\s*(\S*clk)\s+(-?[0-9.]+)} $text] { set value }]
+    puts [format "gates %s %s: %d clock gate enables, worst %s %.1f ps" $mode $corner [llength $gate_enables] $kind \
+      [tcl::mathfunc::min {*}$slacks]]
   }
   report_checks -path_delay max -to $gate_enables -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay min -to $gate_enables -group_path_count 5 -digits 1 >> $report
