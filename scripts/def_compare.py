@@ -71,9 +71,11 @@ def main():
     die_a, sec_a = read_def(args.before)
     die_b, sec_b = read_def(args.after)
     # Signal pins are compared; supply pins, which the power grid draws, are counted apart
-    # A pin's status (placed or fixed) is not a move
+    # A pin's status (placed or fixed) is not a move, and the name of the net inside the block
+    # is not part of the pin
     all_pins_a, all_pins_b = (
-        {k: re.sub(r"\+ (PLACED|FIXED) \(", "+ AT (", v) for k, v in blocks(sec["PINS"]).items()} for sec in (sec_a, sec_b))
+        {k: re.sub(r"\+ NET \S+ ", "", re.sub(r"\+ (PLACED|FIXED) \(", "+ AT (", v)) for k, v in blocks(sec["PINS"]).items()}
+        for sec in (sec_a, sec_b))
     supply = re.compile(r"\+ USE (POWER|GROUND)")
     pins_a = {k: v for k, v in all_pins_a.items() if not supply.search(v)}
     pins_b = {k: v for k, v in all_pins_b.items() if not supply.search(v)}
