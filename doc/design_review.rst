@@ -422,3 +422,96 @@ The change was then reviewed from the requirements and the changed sections of t
      - none needed: rebuilt inside the released floorplan, the worst path is still the deficit update behind a wait count, at +52.9 ps in the flow's report, and the engine has +66.3 ps of setup at SS and +12.4 ps of hold at FF at sign-off
      - the lane engine's whole run in the recorded run of 17:00 on commit bde6e37 (run record Extension bound)
      - pass
+
+Review of the clock gating change
+---------------------------------
+
+Release 1.3 puts every SRAM clock pin behind a clock gate enabled by its port's access, and lets synthesis gate register groups that share a load enable (specification, section Power).
+The change was reviewed from the requirements and the specification's section Power alone, before any layout of the gated design had been judged.
+Each finding was then checked against the RTL, the flow and the runs, and the rows below give what that showed.
+"Recorded run" stands for the whole sign-off runs of release 1.3 (run record Release 1.3 power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 30 22 10
+
+   * - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - A gate stuck open, its enable or test enable at 1, passes the locked testbench, since the testbench sees only that no access is lost
+     - verification
+     - an own check bound into the four SRAM wrapper types asserts in every cycle after reset that the gated clock pulses exactly when the port's enable is high and that the test enable is 0, and counts both on each of the 36 clock pins
+     - ``make check-gating`` on all twelve runs, and ``make check-gating-negative`` with one gate's enable tied high
+     - pass (``make check-gating`` and its negative)
+   * - The enable of an SRAM gate must settle before the gate's clock, which comes one gate delay earlier than the macro's, and the plan gave no figure
+     - timing
+     - every level's final timing reports the gate enables as a class of their own at both corners, and no gate enable has an exception
+     - the final reports of every level and sign-off's slack check in the recorded run
+     - pass: worst gate enable setup at SS / hold at FF +86.8 / +79.0 ps (lane engine), +60.1 / +42.4 ps (arbiter), +253.1 / +54.6 ps (top)
+   * - The macros' behaviour on an edge without an enable, the read and write clocks of a register file gated apart, and whether sweep, configuration and error injection accesses still reach the macros
+     - function
+     - each gate's enable is the very net on the macro's enable pin, so every access, sweep and injected write included, opens its gate; the models act only on an edge with their enable, and a read of the word written in the same cycle still returns the old word, since both gated clocks rise on the same edge of ``clk``
+     - the testbench on the RTL and on both netlists of every level (sign-off's bench and gate simulation), ``make check-gating``
+     - pass (bench, gate simulation, ``make check-gating``)
+   * - ``ICGx1`` driving a macro's 25 fF clock pin
+     - timing, electrical
+     - found at the first top layout, where the first attribute SRAM's clock had a 658 ps edge and its inputs missed setup by 52 ps at global route; layout now sizes every gate that clocks a macro to ``ICGx5`` and places it beside the clock pin
+     - sign-off's electrical and clocks checks in the recorded run
+     - pass
+   * - Gates on port registers move their clock latency, against the port budgets and the partitions' registers facing each other
+     - timing
+     - the port budgets count from the built tree, as before, and the tree balances gated and free flops
+     - sign-off's clocks and slack checks at every level, and flat timing across the levels, in the recorded run
+     - pass
+   * - Gate enables inside the dequeue and grant loops lose the gate's lead
+     - timing
+     - none needed: the loops count cycles, which a gate does not change, and the enables are timed as above
+     - ``make check-loops`` against release 1.2, and the timing rows above
+     - pass: the check's lines are those of release 1.2, still open as ``loops``
+   * - Synthesis might gate a synchronizer or a crossing's holding register
+     - crossings
+     - none found: the synchronizer flops have no load enable, so they get no gate
+     - sign-off's crossings check in the recorded run
+     - pass
+   * - The arbiter's margin below its release 1.2 power is small, and its descriptor FIFO moves a word in 69% of the cycles
+     - power
+     - the measured figure decides; 22 gates of the FIFO's output and skid data cost 38 uW by the estimate, and they are kept, since synthesis does not know the rates
+     - sign-off's power check in the recorded run
+     - pass: 9.34 mW against 12.83 mW
+   * - ``scan_en`` must reach every gate's test enable in time, and at-speed capture is not stated
+     - test
+     - the enable tree drives every gate's ``SE`` pin and is timed in ``shift`` with the flops' enables; capture is timed as ``func``, where ``scan_en`` is held at 0, and there is no at-speed capture mode
+     - the enable tree's shift timing in every level's final reports, sign-off's ``shift`` mode
+     - pass
+   * - A gate whose test enable stayed tied low would break a chain only when its functional enable is 0 in the flushed state
+     - test
+     - the scan check now traces every gate's test enable back to ``scan_en`` and fails on one that does not reach it, and ``make check-scan-gate-negative`` shows that on a copy with one gate's test enable tied low, which the flush alone passed
+     - ``make check-scan`` and ``make check-scan-gate-negative``
+     - pass
+   * - The gated clocks switch a delta after ``clk`` in a simulation without delays, which can race
+     - verification
+     - none needed: the gated flops and macros sample values that change only in the nonblocking region of the ``clk`` edge
+     - sign-off's gate simulation of both netlists of every level, ``make check-gating``
+     - pass
+   * - The equivalence proof must prove the inferred gates, in CI too, and the gates' latches start unknown
+     - verification
+     - the placed lane engine is proved with synthesis' hints in CI, and sign-off proves every level's final netlist against synthesis and the RTL; the four-state reset check reads the gate model
+     - CI, sign-off's equiv and rtl checks, ``make check-xprop``
+     - pass (``make equiv-final`` at every level, and its negative)
+   * - The whole block's figure was given as a sum of rounded figures
+     - documentation
+     - the specification now gives the unrounded sum
+     - specification, section Power
+     - closed
+   * - The gates of SRAMs are open in shift, where the macros are not scanned and take random writes
+     - test
+     - none: as at release 1.2, when their clocks ran on every edge, the tables are swept at the next core reset, and power in shift is not a requirement
+     - none
+     - accepted
+   * - The expected figures leave out the balancing and hold buffers, the gated nets and the gates' leakage
+     - power
+     - the sign-off power check of the gated layout replaces the estimate
+     - sign-off's power check in the recorded run
+     - pass

@@ -1288,6 +1288,9 @@ The SRAM gates alone bring the block to 97.9 mW, 27.1 mW (22%) under the target,
 The arbiter keeps the least margin to its release 1.2 figure, 1.43 mW with the SRAM gates alone and 3.40 mW with both, since its FIFO is accessed in 69% of the cycles.
 These figures are estimates. The sign-off power check of the release 1.3 layout gives the figures that count, with scan flops, the clock tree and the gates' wires.
 
+The sign-off power checks of the release 1.3 layout give 14.39 mW for each lane engine, 9.34 mW for the arbiter and 9.64 mW for the top's own cells, 76.56 mW for the whole block, 48.4 mW (39%) under the target (run record Release 1.3 power).
+Every level is below its release 1.2 figure.
+
 Power grid and IR drop
 ----------------------
 

@@ -409,3 +409,23 @@ command's figures.
      - n/a
      - 0 DRC at every level
      - n/a
+   * - clock gates on every SRAM clock pin and on register groups: partitions rebuilt inside their released floorplans, make signoff with --record (record Release 1.3 power)
+     - lane engine, VL arbiter
+     - 7601165
+     - SIGNOFF PASS at both levels, record written; 14.39 and 9.34 mW
+     - +66.7 / +67.5
+     - 0
+     - +9.3 / +10.5
+     - n/a
+     - 0 DRC at both levels
+     - n/a
+   * - top laid out again on the gated partitions' views, signoff run with --record, then the project checks (record Release 1.3 power)
+     - top
+     - ceb0e6e
+     - SIGNOFF PASS, record written; 76.56 mW for the whole block; flat timing, final equivalence, scan, gating, hand-off and read-back passed
+     - +116.5, flat +56.2
+     - 0
+     - +10.6, flat +9.3
+     - n/a
+     - 0 DRC
+     - n/a
