@@ -8,28 +8,29 @@ It is built in ASAP7 at 850 MHz as a top level (`wateree`) with four `lane_engin
 
 ## Targets and results
 
-Release 1.2 is commit fd6afa9. The figures come from its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder, beside the locked limits (20:02 to 21:28, 5,138 s, `runs/release_1_2.rst`), whose record check matched the committed `runs/signoff.csv` at every level. Release 1.1 is commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`). Since 1.1: the lane engine's extension is one packet (RTL change, engine rebuilt inside its released floorplan); no port was added or removed and the top's signal pins are placed where release 1.1 had them; `scan_en` is timed free in `shift`, with a shift pass at every repair stage and `scan_mode` buffered; the top's LEF and GDS mark the M9 straps as supply pins; GDS are written without time stamps and the hand-off is read back from its folder alone.
+Release 1.3 is commit c727b14. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (partitions on commit 7601165, top on ceb0e6e, the same design as c727b14; `runs/power_1_3.rst`) and were repeated by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (`runs/release_1_3.rst`). Since release 1.2 (fd6afa9, `runs/release_1_2.rst`): every SRAM clock pin is behind a clock gate enabled by its port's access, and synthesis gates register groups of 4 bits or more with a common load enable, every gate's test enable on `scan_en` (RTL of the four SRAM wrappers, and a forwarded next-pointer read no longer reads the pointer file); layout sizes each macro's gate to ICGx5 beside its clock pin, and the top's `shift` bounds of `scan_en` take the APB clock gates with their clock; every level was rebuilt inside its released floorplan, with outline, signal pins, macros and power grid as at 1.2. The whole block draws 76.56 mW at the workload against 176.23 mW. Release 1.1 is commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
 
 | target | limit | lane engine | VL arbiter | top |
 |---|---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
-| setup slack at SS, func, 1.176 ns | >= 0 | +66.3 ps | +54.6 ps | +89.4 ps |
-| hold slack at FF, func | >= 0 | +12.4 ps | +7.9 ps | +13.8 ps |
-| flat timing across the levels, func SS setup / FF hold | >= 0 | | | +44.7 / +11.3 ps |
-| scan enable tree in shift, worst setup / hold at FF | >= 0 | +5,540.1 / +33.9 ps | +5,513.1 / +22.6 ps | +5,449.6 / +104.1 ps |
+| sign-off, release bars | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks |
+| setup slack at SS, func, 1.176 ns | >= 0 | +66.7 ps | +67.5 ps | +116.5 ps |
+| hold slack at FF, func | >= 0 | +9.3 ps | +10.5 ps | +10.6 ps |
+| flat timing across the levels, func SS setup / FF hold | >= 0 | | | +56.2 / +9.3 ps |
+| scan enable tree in shift, worst setup at SS / hold at FF | >= 0 | +4,696.4 / +40.7 ps | +4,931.2 / +34.2 ps | +4,669.9 / +55.9 ps |
 | descriptors a cycle, two or more lanes | >= 1.0 | | | 1.0000 |
 | descriptors a cycle, one lane | >= 0.6666 | | | 0.8001 |
 | extension after a visit, packets | 1 (interface) | | | 1, reached under bank pauses |
 | dequeue loop / grant loop after a grant, most cycles | 5 / 6 | | | **missed**: 18 / 18 in `one_lane`; 5 / 5 in `workload` |
 | grant loop after a return, most cycles | 6 | | | **missed**: 18 in `one_lane`, 25 in `starvation` |
-| power at the workload's activity, TT | | 37.00 mW | 12.83 mW | 176.23 mW (whole block) |
-| static IR drop, worst rail | 1.0%, 1.0%, 2.0% | 0.41% | 0.78% | 1.52% (VSS) |
-| SLVT share of cells | <= 35% | 0.0% | 0.0% | 0.0% |
+| clock gates (SRAM pins + inferred) | | 8 + 691 | 2 + 506 | 2 + 236 |
+| power at the workload's activity, TT (release 1.2) | whole block <= 125 mW, every level below 1.2 | 14.39 mW (37.00) | 9.34 mW (12.83) | 9.64 mW own, 76.56 mW whole block (15.38, 176.23) |
+| static IR drop, worst rail | 1.0%, 1.0%, 2.0% | 0.18% | 0.60% | 0.77% |
+| SLVT share of cells | <= 35% | 0.0% | 0.0% | 1.5% |
 | outline at RTL freeze (goal on die area) | 13,857 / 6,205.3 / 83,743 um2 | 194.40 x 71.28 um | 151.20 x 41.04 um | 416.88 x 200.88 um |
-| cells, synthesized (planned) | 1.5 x planned | 28,526 (44,000) | 20,870 (36,000) | 9,946 of its own (24,000) |
+| cells, synthesized (planned) | 1.5 x planned | 25,195 (44,000) | 17,612 (36,000) | 9,476 of its own (24,000) |
 | DRC markers, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
 | line / branch coverage | >= 90% | 99.6% / 99.5% | 100% / 100% | 100% / 99.8% |
-| mutants caught, all / control | >= 85% / 70% | 100% / 95% | 96.7% / 100% | 90% / 100% |
+| mutants caught, all / control | >= 85% / 70% | 100% / 95% | 93.3% / 100% | 86.7% / 100% |
 
 The loop figures come from `make check-loops` in the same run, which counts every loop to its end, and the enable tree's from each level's final timing of `shift` (`runs/scan_shift.rst`).
 
@@ -40,19 +41,20 @@ The design is **not signed off**: the specification's loop targets are missed, a
 Still open or unchecked:
 - The loops of the specification's section Loops and throughput fail in `one_lane` and `starvation` only, where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle. With the one-packet extension `one_lane` has 271, 225 and 639 loops over their bounds, against 31, 25 and 642 (`runs/extension.rst`, `runs/loops.rst`, `runs/loops_cause.rst`).
 - The extension and the return order depart from strict DRR order as the interface, section Scheduling, states; the packet builder and the host must accept both (integration notes, section Known limitations).
-- Surviving mutants: lane engine 104 (the enqueue parity check, proved to be unreachable from the top's ports by `make prove-enqueue-parity`), arbiter 22 (proved to reach no port by `make prove-engine-reset`), top 7, 13 and 21 (store decoder and sweep, killed on copies of the RTL by the white-box `make check-ecc`, which the sign-off command does not count). `runs/survivors.rst`, `runs/survivors_top.rst`.
-- The bench's twelve runs took 57 to 59 s in the release run, over the 40 s that the sign-off command notes as slowing gate-level simulation and mutants (32.6 s at release 1.1); the bench was not timed alone.
+- Surviving mutants: lane engine 104 (the enqueue parity check, proved to be unreachable from the top's ports by `make prove-enqueue-parity`), arbiter 8 (a register file gate's test enable tied low, which no functional run shows; the scan check's trace fails a netlist with such a gate, but not the mutated RTL) and 22 (proved to reach no port by `make prove-engine-reset`), top 7, 13 and 21 (store decoder and sweep, killed by the white-box `make check-ecc`) and 27 (a FIFO gate held open, killed by `make check-gating`); the sign-off command counts none of these own checks. `runs/survivors.rst`, `runs/survivors_top.rst`, `runs/power_1_3.rst`.
+- The bench's twelve runs took 58 to 60 s in the recorded runs, over the 40 s that the sign-off command notes as slowing gate-level simulation and mutants (32.6 s at release 1.1); the bench was not timed alone.
+- The locked testbench cannot see a clock gate held open or shut by its test enable: `make check-gating` covers the SRAM gates in the RTL only, and the inferred gates rest on the equivalence proofs (`make equiv-final`) and the gate-level runs. Glitches on gated clocks are not seen, since the activity comes from runs without cell delays.
 - The top's views do not time `scan_en` into the partitions, whose own runs time it from their ports; flat timing sets the top's bound through the partition pins.
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
 - The top's drc report holds about 165,000 markers in rules that the kit's own cells and grids also break, which the sign-off command does not judge (`runs/wateree_drc_classes.rst`).
 - The read-back of the hand-off folder times `func` only and does not read its Liberty views (`runs/handoff.rst`).
 
-The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops and for the extension bound, in four steps, each with a plan review in the review table, and the outlines are unchanged.
+The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops and for the extension bound, in four steps, and every level for the clock gates of release 1.3, each change with a plan review in the review table, and the outlines are unchanged.
 
 ## Using it
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off command's function checks (lock, design, bench, coverage and mutants) at every level, the reference model's tests, the lane engine through global placement with its equivalence check, early sign-off of every level and the floor plan and scan targets.
-`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and every project check of `make checks`, the partitions' runs beside the top's layout, and ends with a summary that names each run and check with its result. A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. `make check-gating` runs the bench with checks bound into the SRAM wrappers, which hold each of the 36 macro clock pins to exactly the cycles with an access on its port. All three are part of `make checks`. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF per level), the top's SDC of both modes at SS and FF, the partitions' budgets, pin orders, flat timing by path class and a manifest, with every GDS written without time stamps. `make handoff-readback` reads that folder back alone, as chip integration would, and fails on any mismatch (`runs/handoff.rst`). `make compare-release RELEASE_BUILD=DIR` compares every level's DEF with a build of an earlier release.
+`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and every project check of `make checks`, the partitions' runs beside the top's layout, and ends with a summary that names each run and check with its result. A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-gating` holds every SRAM clock pin to one gated edge in each access cycle over the twelve runs, and `make equiv-final` proves every level's final netlist, with its clock gates, equal to its RTL. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. `make check-gating` runs the bench with checks bound into the SRAM wrappers, which hold each of the 36 macro clock pins to exactly the cycles with an access on its port. All three are part of `make checks`. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF per level), the top's SDC of both modes at SS and FF, the partitions' budgets, pin orders, flat timing by path class and a manifest, with every GDS written without time stamps. `make handoff-readback` reads that folder back alone, as chip integration would, and fails on any mismatch (`runs/handoff.rst`). `make compare-release RELEASE_BUILD=DIR` compares every level's DEF with a build of an earlier release.
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, place-and-route, simulation and equivalence tools with OpenROAD, Yosys, sby, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts; `tools/README.rst` gives their versions and which one runs each step. `make model` needs Debian's `rumur`.
 
