@@ -222,6 +222,8 @@ The tester holds these ports in each mode:
 The four reset synchronizer flops are outside the chains and follow the reset pins, which is why the resets are held.
 ``scan_out`` and ``scan_apb_out`` are gated by ``scan_mode``, so in ``func`` they stay constant and need no isolation.
 Every partition chain ends in a lockup latch, so skew between the partitions and the top needs no further care.
+``scan_en`` also opens every clock gate, so every chain shifts on every edge. The SRAMs' gates open too, and the macros
+take random writes while shifting, as before release 1.3; the tables are swept at the next core reset.
 
 Power
 -----
@@ -238,20 +240,20 @@ each centred on an M9 strap of its own net, which is what the block's drop analy
    * - figure
      - value
    * - power at the workload's activity, TT
-     - 176.1 mW: 147.8 mW in the four lane engines, 12.9 mW in the arbiter, 10.8 mW in the attribute SRAMs and
-       4.5 mW in the top's own cells
+     - 76.56 mW: 57.58 mW in the four lane engines, 9.34 mW in the arbiter, 6.37 mW in the attribute SRAMs and
+       3.27 mW in the top's own cells
    * - current per rail at that power
-     - 252 mA into VDD and out of VSS at 0.70 V
+     - 109 mA into VDD and out of VSS at 0.70 V
    * - static drop in the top's mesh (share 2.0%)
-     - VDD 1.10% (7.7 mV), VSS 1.52% (10.7 mV)
+     - VDD 0.45% (3.2 mV), VSS 0.77% (5.4 mV)
    * - static drop inside a lane engine (share 1.0%)
-     - VDD 0.40%, VSS 0.41%
+     - VDD 0.18%, VSS 0.16%
    * - static drop inside the arbiter (share 1.0%)
-     - VDD 0.78%, VSS 0.74%
+     - VDD 0.60%, VSS 0.57%
 
-The top's figures come from its whole sign-off run of 11:46 on commit 06b2319, and the partitions' drop from their
-runs of 08:43 and 09:06, whose figures the runs of 10:30 and 11:02 repeated (run record Whole sign-off runs on a
-clean rebuild). The current is that power over
+The figures come from the recorded whole sign-off runs of release 1.3, the partitions' on commit 7601165 and the
+top's on commit ceb0e6e (run record Release 1.3 power). Every SRAM clock pin is behind a clock gate enabled by its
+port's access, so the power follows the traffic: a workload that accesses the SRAMs more draws more. The current is that power over
 the TT supply. The drop figures are estimates, because the top's analysis draws each partition's whole current at one
 point of its pins and the SRAMs' power comes from their Liberty views. The chip's own drop down to the bumps comes on
 top of the block's 3%.
