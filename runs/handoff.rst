@@ -367,3 +367,12 @@ Not checked
 * The two-build comparison rebuilt the GDS steps from one set of DEFs. Since release 1.2 two whole builds from the
   sources, the recorded run's and the release run's from a clean clone, gave the same bytes for all three GDS and the
   same top DEF (run record Release 1.2).
+  Release 1.3 repeated that: the recorded build and the release run's gave the same GDS for all three levels and the
+  same top DEF (run record Release 1.3).
+
+Release 1.3
+-----------
+
+The release run of commit c727b14 gathered the folder again (62 files, 194 s) and read it back from the folder alone
+in 94 s: 24 PASS, 0 FAIL, flat timing in ``func`` equal to the folder's at both corners (run record Release 1.3). The
+views now hold the clock gates: 699 in each lane engine, 508 in the arbiter and 238 in the top.

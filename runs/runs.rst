@@ -429,3 +429,13 @@ command's figures.
      - n/a
      - 0 DRC
      - n/a
+   * - release 1.3, make signoff with --release on a clean clone (record Release 1.3)
+     - all levels
+     - c727b14
+     - SIGNOFF PASS at every level with the record compared; every project check passed but check-loops (pending); hand-off read back
+     - +66.7 / +67.5 / +116.5, flat +56.2
+     - 0
+     - +9.3 / +10.5 / +10.6, flat +9.3
+     - n/a
+     - 0 DRC at every level
+     - n/a

@@ -8,11 +8,11 @@ It is built in ASAP7 at 850 MHz as a top level (`wateree`) with four `lane_engin
 
 ## Targets and results
 
-Release 1.3 is commit c727b14. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (partitions on commit 7601165, top on ceb0e6e, the same design as c727b14; `runs/power_1_3.rst`) and were repeated by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (`runs/release_1_3.rst`). Since release 1.2 (fd6afa9, `runs/release_1_2.rst`): every SRAM clock pin is behind a clock gate enabled by its port's access, and synthesis gates register groups of 4 bits or more with a common load enable, every gate's test enable on `scan_en` (RTL of the four SRAM wrappers, and a forwarded next-pointer read no longer reads the pointer file); layout sizes each macro's gate to ICGx5 beside its clock pin, and the top's `shift` bounds of `scan_en` take the APB clock gates with their clock; every level was rebuilt inside its released floorplan, with outline, signal pins, macros and power grid as at 1.2. The whole block draws 76.56 mW at the workload against 176.23 mW. Release 1.1 is commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
+Release 1.3 is commit c727b14. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (partitions on commit 7601165, top on ceb0e6e, the same design as c727b14; `runs/power_1_3.rst`) and were repeated exactly by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (01:41 to 03:14, 5,580 s, `runs/release_1_3.rst`), whose lock and record checks passed at every level. Since release 1.2 (fd6afa9, `runs/release_1_2.rst`): every SRAM clock pin is behind a clock gate enabled by its port's access, and synthesis gates register groups of 4 bits or more with a common load enable, every gate's test enable on `scan_en` (RTL of the four SRAM wrappers, and a forwarded next-pointer read no longer reads the pointer file); layout sizes each macro's gate to ICGx5 beside its clock pin, and the top's `shift` bounds of `scan_en` take the APB clock gates with their clock; every level was rebuilt inside its released floorplan, with outline, signal pins, macros and power grid as at 1.2. The whole block draws 76.56 mW at the workload against 176.23 mW. Release 1.1 is commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
 
 | target | limit | lane engine | VL arbiter | top |
 |---|---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks |
+| sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
 | setup slack at SS, func, 1.176 ns | >= 0 | +66.7 ps | +67.5 ps | +116.5 ps |
 | hold slack at FF, func | >= 0 | +9.3 ps | +10.5 ps | +10.6 ps |
 | flat timing across the levels, func SS setup / FF hold | >= 0 | | | +56.2 / +9.3 ps |
@@ -42,7 +42,7 @@ Still open or unchecked:
 - The loops of the specification's section Loops and throughput fail in `one_lane` and `starvation` only, where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle. With the one-packet extension `one_lane` has 271, 225 and 639 loops over their bounds, against 31, 25 and 642 (`runs/extension.rst`, `runs/loops.rst`, `runs/loops_cause.rst`).
 - The extension and the return order depart from strict DRR order as the interface, section Scheduling, states; the packet builder and the host must accept both (integration notes, section Known limitations).
 - Surviving mutants: lane engine 104 (the enqueue parity check, proved to be unreachable from the top's ports by `make prove-enqueue-parity`), arbiter 8 (a register file gate's test enable tied low, which no functional run shows; the scan check's trace fails a netlist with such a gate, but not the mutated RTL) and 22 (proved to reach no port by `make prove-engine-reset`), top 7, 13 and 21 (store decoder and sweep, killed by the white-box `make check-ecc`) and 27 (a FIFO gate held open, killed by `make check-gating`); the sign-off command counts none of these own checks. `runs/survivors.rst`, `runs/survivors_top.rst`, `runs/power_1_3.rst`.
-- The bench's twelve runs took 58 to 60 s in the recorded runs, over the 40 s that the sign-off command notes as slowing gate-level simulation and mutants (32.6 s at release 1.1); the bench was not timed alone.
+- The bench's twelve runs took 50 to 60 s in the recorded and release runs, over the 40 s that the sign-off command notes as slowing gate-level simulation and mutants (32.6 s at release 1.1); the bench was not timed alone.
 - The locked testbench cannot see a clock gate held open or shut by its test enable: `make check-gating` covers the SRAM gates in the RTL only, and the inferred gates rest on the equivalence proofs (`make equiv-final`) and the gate-level runs. Glitches on gated clocks are not seen, since the activity comes from runs without cell delays.
 - The top's views do not time `scan_en` into the partitions, whose own runs time it from their ports; flat timing sets the top's bound through the partition pins.
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
