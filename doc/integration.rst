@@ -13,7 +13,9 @@ Hand-off folder
 Its ``MANIFEST.txt`` lists every file with its size and checksum and the commit it was built from.
 ``make handoff-readback HANDOFF_DIR=...`` reads a folder back alone, from a fresh temporary folder with only the
 kit beside it, and fails on any mismatch with the manifest, between the LEF and GDS pins or the pin orders, or between
-its own flat timing and the folder's figures (run record Hand-off folder, section Read-back from the folder).
+its own timing and the folder's figures. It times both modes at SS and FF flat and with the partitions' Liberty views,
+and sets the views' path classes beside flat timing's (run record Hand-off folder, sections Read-back from the folder
+and Both modes and the views).
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +264,11 @@ Timing views
 ------------
 
 Each view was written in a session of its own corner, from the functional constraints without the ports' driving
-cell, so that the model does not count the driver into its arcs. Its hold tables are indexed by the input's
+cell, so that the model does not count the driver into its arcs. ``scan_en`` is a constant in those constraints, so no
+view, the block's own included, has an arc or a check on its ``scan_en`` pin. The chip cannot time the enable into the
+block from ``lib/wateree_*.lib``, and must deliver it within the ``shift`` budget at the pin (4.0 ns of the 10 ns
+period), from where the block's own ``shift`` timing covers it (run record Hand-off folder, section Both modes and the
+views). Its hold tables are indexed by the input's
 transition, so the chip must time the block with its real drivers. The arbiter's inputs need the budget's driver or
 a slower edge: at an ideal edge their hold requirement lies up to 16.5 ps past the budget's 0 ps minimum (run record
 Hand-off folder).

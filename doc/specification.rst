@@ -1524,7 +1524,7 @@ The self-checking testbench is written from the specification, independently of 
      - both loops of section Loops and throughput at the partition pins, in every run of the testbench, with the maxima, the loops over the bound and a histogram per run
      - ``make check-loops``, in ``make checks``
    * - SRAM clock gates
-     - every one of the 36 macro clock pins gets one gated edge in each cycle with its enable (``ce``, ``ren`` or ``wen``) set and none in any other, with the gate's SE at 0, in every run of the testbench from four cycles after the first reset on
+     - every one of the 36 macro clock pins gets one gated edge in each cycle with its enable (``ce``, ``ren`` or ``wen``) set and none in any other, with the gate's SE at 0, in every run of the testbench from four cycles after the first reset on, and one gated edge in every cycle, with SE at 1, in ``workload`` run again with ``scan_en`` held at 1
      - checks bound into the SRAM wrappers, ``make check-gating``, in ``make checks``
    * - sign-off
      - everything else, at every level
@@ -1534,16 +1534,17 @@ The loop monitors reach inside the top, which the sign-off bench must not do, so
 Its negative cases, a workload run stopped before its loop lines and a credits run on a copy of the RTL whose lane 0 is picked for its refill a cycle late, must both fail.
 The sign-off bench is built without them.
 
-The clock gate checks reach inside the SRAM wrappers too, so only ``make check-gating`` binds them in, and it runs the twelve runs with them.
+The clock gate checks reach inside the SRAM wrappers too, so only ``make check-gating`` binds them in, and it runs the twelve runs with them and then ``workload`` once more with the testbench's ``scan_en`` forced to 1, as in shift.
 In its run of 23:46 on commit facd6ea every run passed, with 46,407 access cycles over the 36 pins in ``workload`` and 1,197,376 over the twelve runs, each with exactly one gated edge.
 Its negative case, a copy of the RTL whose descriptor FIFO read gate has its enable tied high, passes the testbench and fails the check at that pin (``make check-gating-negative``).
+A second one ties the test enable of that FIFO's write gate low, as the arbiter's mutant 8 does: ``workload`` passes on it and the run with ``scan_en`` at 1 fails at that pin (``make check-gating-scan-negative``, run record Clock gates with scan enable high).
 
 The testbench has these known limits:
 
 * The pointer files' read ports are seldom clocked, because a read that a pending write forwards leaves its gate shut. In the run of ``make check-gating`` above, ``workload`` read file 0 of each engine never and file 1 once, and the twelve runs read each of these ports 65 to 3,146 times.
 * The clock gate checks take an access to be what the wrapper's enable says. An enable set in a cycle whose read data is never used passes, so they show that each gate follows its enable, not that the enables are as few as they could be.
 * The clock gate checks run on the behavioural gate model without delays and take the enable as it was just before the clock edge, as the model's latch does. A shortened gated pulse, a glitch within one time step and the kit cell's own timing are not seen, and the gates that synthesis infers for register groups are not in the RTL, so these checks never see them.
-* The testbench holds ``scan_en`` at 0, so the clock gate checks see SE only at 0. That every gate's SE is on ``scan_en`` is left to the scan check.
+* The testbench holds ``scan_en`` at 0, so only the clock gate checks' extra run of ``workload``, with ``scan_en`` forced to 1, sees SE at 1 on the SRAM gates. That every inferred gate's SE is on ``scan_en`` is left to the scan check.
 * ``make check-loops`` fails. In its recorded run of 17:00 on commit bde6e37 the grant loop after returns took up to 18 cycles in ``one_lane`` (639 loops over the bound) and 25 in ``starvation`` (1,278), where one engine gets a return in almost every cycle with its QPs in one bank, and both loops were missed after grants in ``one_lane`` (271 dequeue and 225 grant loops, up to 18 cycles, against 31 and 25 of up to 17 cycles before the extension became one packet), in its part with every QP of an engine in one bank and in the returned part of its burst (section Loops and throughput). Every other run kept 5 and 6 or less. The sign-off bench does not measure the loops.
 * The loop monitors measure how often a lane offers, not which QP it offers. A scratch copy of the RTL that never refills lane 0 kept every loop at 5 cycles, because the held head is offered again, and only the bench's drain checks failed it.
 * The top's ports show neither the returns nor an order between a returned QP and a QP whose enqueue meets its return, since the interface leaves that order free. The case at the end of ``credits`` therefore checks at the ports only that nothing is sent without credits and that both messages are sent whole and in order, and sweeps the second doorbell over twelve consecutive offsets, more than a return period. The order itself shows only as the loop after the return in ``make check-loops``, whose run of 01:28 on commit 151b792 measured at most 6 cycles in the case. In runs of 01:22 on that commit, two scratch copies of the RTL (not committed) took the return order out of lane 2, one without the two cycles of history and one holding no returned QP. Each missed the loop 16 times in the case, four times on lane 2 of every engine, each read as 7 cycles by the monitors of that time, which stopped counting one cycle over the bound. With the monitors but without the case, both kept the bounds in ``credits``, ``errors``, ``races`` and ``vl15``. A scratch copy of the case that gives the VLs credits where it should take them away fails its check of packets sent without credits.

@@ -376,3 +376,152 @@ Release 1.3
 The release run of commit c727b14 gathered the folder again (62 files, 194 s) and read it back from the folder alone
 in 94 s: 24 PASS, 0 FAIL, flat timing in ``func`` equal to the folder's at both corners (run record Release 1.3). The
 views now hold the clock gates: 699 in each lane engine, 508 in the arbiter and 238 in the top.
+
+Both modes and the views
+------------------------
+
+The read-back timed ``func`` only and left the folder's Liberty views unread (section Not checked above). It now reads the
+folder in both modes and times the top with the partitions' views from the folder too:
+
+* Flat timing of ``func`` and ``shift`` at the slow and fast corners, each session's slack, port path and class lines
+  compared with the folder's ``flat_MODE_CORNER.txt`` and ``flat.txt``.
+* The top's netlist and SPEF with ``lib/lane_engine_CORNER.lib`` and ``lib/vl_arbiter_CORNER.lib`` and the folder's
+  SDC, both modes at SS and FF (``scripts/views_timing.tcl``), each session's class lines compared with the folder's
+  ``views.txt``, which the gather wrote from the top's final database.
+* The worst slack of each class on the views beside flat timing, with the largest difference of each class over both
+  modes, both checks and both corners (``scripts/class_table.py --largest``). A class with paths on one side only
+  fails, except the paths inside a partition, which the views do not hold.
+* In ``shift``, where ``scan_en`` ends on the views and where it ends in flat timing.
+
+We read a copy of the release 1.3 run's folder (commit c727b14, run record Release 1.3), taken with that run's own
+flat timing logs into this working tree's build folder. ``make THREADS=4 handoff-readback HANDOFF_DIR=build/handoff``
+passed at 05:33 in 2 minutes 39 seconds, one session at a time: 31 PASS and 0 FAIL, against 24 PASS and 94 s in the
+release run. Most of it goes to the four flat sessions; a views session took 4 to 5 s when run alone.
+
+.. code-block:: text
+
+   PASS readback flat shift slow: 30 lines equal to the folder's, 8 of port paths and 18 of classes
+   PASS readback flat shift fast: 30 lines equal to the folder's, 8 of port paths and 18 of classes
+   PASS readback views func SS: 18 class lines equal to the folder's
+   PASS readback views shift FF: 18 class lines equal to the folder's
+   note: readback scan_en shift slow: on the views 5 ends at the 5 partition pins (worst 4833.6 ps), 0 inside the
+         partitions; flat 25325 ends, worst 3610.3 ps
+   PASS readback views against flat: every class that the views hold has paths on both sides
+
+Worst slack in ps, read back from the folder, beside the release run's ``make flat-timing`` in the standalone timer
+(its logs, copied with the folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - flat setup / hold
+     - views setup / hold
+     - ``make flat-timing`` setup / hold
+   * - ``func`` SS
+     - +56.2 / +23.3
+     - +106.8 / +35.7
+     - +56.2 / +23.2
+   * - ``func`` FF
+     - +364.8 / +9.3
+     - +364.8 / +14.9
+     - +367.0 / +9.3
+   * - ``shift`` SS
+     - +836.2 / +23.3
+     - +836.2 / +35.7
+     - +836.2 / +23.2
+   * - ``shift`` FF
+     - +1,009.3 / +9.3
+     - +1,009.3 / +14.9
+     - +1,009.2 / +9.3
+
+The views read more slack where the worst flat path lies inside a partition (setup at SS, hold at both corners),
+which the views leave to the partitions' own runs. Every class, over both modes, both checks and both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rows
+     - largest flat - views
+     - views optimistic by at most
+   * - engine to arbiter
+     - 8
+     - +1.4 ps (``func`` setup SS)
+     - never
+   * - arbiter to engine
+     - 8
+     - +1.2 ps (``func`` setup SS)
+     - 0.2 ps (``func`` hold)
+   * - top to partition
+     - 8
+     - +0.5 ps (``func`` hold SS)
+     - never
+   * - partition to top
+     - 8
+     - +2.0 ps (``func`` setup SS)
+     - 0.2 ps (``func`` hold SS)
+   * - port paths, inside the top
+     - 8 each
+     - 0.0 ps
+     - never
+   * - APB crossing (setup only)
+     - 4
+     - 0.0 ps
+     - never
+   * - inside a partition
+     - 0
+     - not held by the views
+     -
+   * - partition to partition
+     - 0
+     - no path on either side
+     -
+
+Every largest difference is in ``func``; in ``shift`` none exceeds 1.4 ps. The figures equal those of the gather's
+``classes.txt``, since both sides read back equal to the folder's.
+
+Scan enable
+~~~~~~~~~~~
+
+The views cannot time ``scan_en`` into the partitions. Every view is written under the functional constraints, where
+``scan_en`` is a constant, so its ``scan_en`` pin has no arc or check; we found none in any of the nine Liberty files
+of the folder, the top's own included. On the views the enable ends at the five partition pins, where the ``shift``
+constraints bound it by one shift period (+4,833.6 ps at SS, +5,423.1 ps at FF), and no path goes on. Flat timing
+reaches 25,325 ends inside the partitions (4 x 5,172 and 4,637), at +3,610.3 ps at SS and +4,805.8 ps at FF. The
+release run's ``make flat-timing`` listed the worst of them at +3,609.8 ps (``u_le2/lr_context[31]``). The flat
+timing script of this change, run in the standalone timer on the folder's files in ``shift`` at SS (462 s on 2
+threads), printed ``25325 ends, worst 3609.8 ps``. The partitions' own runs time their trees from their ports, so
+what the views leave out is covered by those runs and by flat timing, and the README keeps the item open with this
+reason. The block's own view has the same gap for chip integration
+(integration notes, section Timing views).
+
+Negative
+~~~~~~~~
+
+``make handoff-readback-negative`` now changes two files of a linked copy: the lane engine's LEF as before, and the
+arbiter's SS Liberty, replaced by its FF one. In 3 minutes 10 seconds at 05:36, the manifest, the pins and the pin
+order failed on the LEF, the manifest and both views sessions at SS on the Liberty, and the four flat sessions and
+both views sessions at FF still agreed:
+
+.. code-block:: text
+
+   FAIL readback manifest: 62 files, commit c727b14...; lef/lane_engine.lef differs from its entry,
+        lib/vl_arbiter_ss.lib differs from its entry
+   FAIL readback views func SS: classes differ from the folder's (< folder, > read back):
+   < class views func SS setup arbiter to engine: 514.7 ps over 32 paths, u_va/le0_grant_valid -> u_le0/grant_valid
+   > class views func SS setup arbiter to engine: 747.4 ps over 32 paths, u_va/le0_grant_valid -> u_le0/grant_valid
+   PASS readback views func FF: 18 class lines equal to the folder's
+   FAIL readback views shift SS: classes differ from the folder's (< folder, > read back):
+   PASS handoff_readback negative: the bad case fails as expected
+
+Left unchecked
+~~~~~~~~~~~~~~
+
+* The TT views and the block's own views (``lib/wateree_*.lib``) are still not timed by the read-back.
+* The class figures rest on the router's timer. The standalone timer's ``make flat-timing`` prints no classes, so it
+  is compared here by its slack lines only, read from the release run's logs, and differs by up to 2.2 ps (setup at
+  FF).
+* The folder was gathered by the release run, whose flat timing did not yet print the line of ``scan_en`` ends, so
+  that line is read back from the new sessions alone and is not compared with the folder.
+* Hold of ``scan_en`` between the two clocks is not checked, as for every crossing of the block.

@@ -439,3 +439,23 @@ command's figures.
      - n/a
      - 0 DRC at every level
      - n/a
+   * - make check-gating with a workload run at scan_en 1, and its negative with the FIFO write gate's SE tied low, the arbiter's mutant 8 (record Clock gates with scan enable high)
+     - all levels, RTL
+     - f4db410 with the change of that record
+     - 13 runs passed; the copy with SE tied low fails the run at scan_en 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - hand-off of release 1.3 read back in both modes, flat and on the partitions' views (record Hand-off folder, section Both modes and the views)
+     - all levels
+     - f4db410 with the change of that record, folder of c727b14
+     - read-back passed, 31 PASS; views within 2.0 ps of flat in every class they hold
+     - flat +56.2, views +106.8
+     - 0
+     - flat +9.3, views +14.9
+     - n/a
+     - n/a
+     - n/a

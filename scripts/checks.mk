@@ -20,7 +20,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing equiv-final
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
-	check-drr-bound-negative check-gating-negative check-scan-gate-negative power-classes-negative access-rates-negative gate-rates-negative \
+	check-drr-bound-negative check-gating-negative check-gating-scan-negative check-scan-gate-negative power-classes-negative access-rates-negative gate-rates-negative \
 	equiv-final-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
@@ -249,7 +249,9 @@ check-ecc-negative:
 # The hand-off folder read as chip integration would, from a fresh folder that holds
 # nothing of the build: its manifest, GDS dates, library names and units, the
 # partitions as resolved references, every LEF pin at its GDS pin, the pin orders,
-# and flat timing of func at the slow and fast corners against the folder's own figures
+# flat timing of func and shift at the slow and fast corners, and the top with the
+# partitions' Liberty views at SS and FF, each against the folder's own figures, then
+# the views' path classes beside flat timing's
 HANDOFF_DIR ?= build/handoff
 READBACK_ENV = PYTHON_EXE=$(PYTHON_EXE) READBACK_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt READBACK_TIMER='$(call pnr,"$$script","$$log")' \
 	READBACK_SLOW_LIBS="$(call flat_cell_libs,SS)" READBACK_FAST_LIBS="$(call flat_cell_libs,FF)"
@@ -258,9 +260,10 @@ READBACK_ENV = PYTHON_EXE=$(PYTHON_EXE) READBACK_LYT=$(PLATFORM_DIR)/KLayout/asa
 handoff-readback:
 	@$(READBACK_ENV) sh scripts/handoff_readback.sh $(HANDOFF_DIR)
 
-# A linked copy of the folder with one file changed: the lane engine's LEF, whose pin
-# cand_data[0] is moved one M5 track (96 nm) east. Its manifest entry, its GDS pin and
-# its pin order must each fail, and flat timing still agree.
+# A linked copy of the folder with two files changed: the lane engine's LEF, whose pin
+# cand_data[0] is moved one M5 track (96 nm) east, and the arbiter's SS Liberty, replaced
+# by its FF one. The LEF's manifest entry, its GDS pin and its pin order must each fail,
+# and so must the views at SS, while flat timing and the views at FF still agree.
 READBACK_NEGATIVE = $(CHECKS)/handoff_negative
 handoff-readback-negative:
 	@rm -rf $(READBACK_NEGATIVE) && mkdir -p $(CHECKS) && cp -rl $(HANDOFF_DIR) $(READBACK_NEGATIVE)
@@ -269,13 +272,18 @@ handoff-readback-negative:
 	@mv $(READBACK_NEGATIVE)/lef/lane_engine.lef.new $(READBACK_NEGATIVE)/lef/lane_engine.lef
 	@! cmp -s $(HANDOFF_DIR)/lef/lane_engine.lef $(READBACK_NEGATIVE)/lef/lane_engine.lef || \
 		{ echo "FAIL handoff readback negative: the LEF was not changed"; exit 1; }
+	@rm $(READBACK_NEGATIVE)/lib/vl_arbiter_ss.lib && cp $(HANDOFF_DIR)/lib/vl_arbiter_ff.lib $(READBACK_NEGATIVE)/lib/vl_arbiter_ss.lib
 	$(call expect_failure,handoff_readback,$(READBACK_ENV) sh scripts/handoff_readback.sh $(READBACK_NEGATIVE),^FAIL readback pins lane_engine: .*cand_data\[0\] M5)
-	@grep -q "^FAIL readback manifest: .*lef/lane_engine.lef differs" $(CHECKS)/handoff_readback_negative.log || \
-		{ echo "FAIL handoff readback negative: the manifest did not see the change"; exit 1; }
+	@grep -q "^FAIL readback manifest: .*lef/lane_engine.lef differs.*lib/vl_arbiter_ss.lib differs" \
+		$(CHECKS)/handoff_readback_negative.log || { echo "FAIL handoff readback negative: the manifest did not see the changes"; exit 1; }
 	@grep -q "^FAIL readback pin order lane_engine: .*cand_data\[0\]" $(CHECKS)/handoff_readback_negative.log || \
 		{ echo "FAIL handoff readback negative: the pin order did not see the change"; exit 1; }
-	@test $$(grep -c "^PASS readback flat func" $(CHECKS)/handoff_readback_negative.log) -eq 2 || \
+	@test $$(grep -cE "^PASS readback flat (func|shift) (slow|fast):" $(CHECKS)/handoff_readback_negative.log) -eq 4 || \
 		{ echo "FAIL handoff readback negative: flat timing did not agree"; exit 1; }
+	@test $$(grep -cE "^FAIL readback views (func|shift) SS: classes differ" $(CHECKS)/handoff_readback_negative.log) -eq 2 || \
+		{ echo "FAIL handoff readback negative: the views at SS did not see the FF arbiter"; exit 1; }
+	@test $$(grep -cE "^PASS readback views (func|shift) FF:" $(CHECKS)/handoff_readback_negative.log) -eq 2 || \
+		{ echo "FAIL handoff readback negative: the views at FF did not agree"; exit 1; }
 
 # LAYOUT AGAINST A RELEASED BUILD
 # Every level keeps the outline, signal pins, fixed macros and power grid of the released
@@ -395,10 +403,12 @@ gate-rates-negative: clock-gate-energy
 # SRAM CLOCK GATES
 # Every run of the top's bench with a check bound into each SRAM wrapper: each of the 36
 # macro clock pins gets one gated edge in every cycle with an access on its port and none
-# in any other, with the gate's SE at 0. Each run takes two cores at one simulator thread.
+# in any other, with the gate's SE at 0. The workload then runs once more with scan_en
+# forced to 1, as in shift, and every pin must get a gated edge in every cycle. Each run
+# takes two cores at one simulator thread.
 GATING_CHECK = $(PYTHON) scripts/gating_check.py --design design.json
 
-.PHONY: check-gating check-gating-negative
+.PHONY: check-gating check-gating-negative check-gating-scan-negative
 check-gating:
 	@mkdir -p $(CHECKS)
 	@THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --work $(CHECKS)/gating > $(CHECKS)/gating.log 2>&1; \
@@ -412,9 +422,25 @@ check-gating-negative:
 	@sed -i "s/^    \.ENA  (ren),$$/    .ENA  (1'b1),/" $(GATING_OPEN_RTL)/regfile_64x64.sv
 	@test $$(grep -c "ENA  (1'b1)" $(GATING_OPEN_RTL)/regfile_64x64.sv) -eq 1 || \
 		{ echo "FAIL gating negative: the copy was not changed"; exit 1; }
-	$(call expect_failure,gating,THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --rtl $(GATING_OPEN_RTL) --work $(CHECKS)/gating/open --runs workload,^ERROR: .*GATING wateree_tb\.dut\.u_va\.u_fifo\.u_store\.u_ram\.rclk cycle [0-9]+: gated edge count 1 with the enable at 0)
+	$(call expect_failure,gating,THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --rtl $(GATING_OPEN_RTL) --work $(CHECKS)/gating/open --runs workload --scan-runs,^ERROR: .*GATING wateree_tb\.dut\.u_va\.u_fifo\.u_store\.u_ram\.rclk cycle [0-9]+: gated edge count 1 with the enable at 0)
 	@grep -q "^BENCH PASS" $(CHECKS)/gating/open/test=workload,seed=1.log || \
 		{ echo "FAIL gating negative: the bench itself failed on the copy"; exit 1; }
+
+# A copy of the RTL whose descriptor FIFO write gate has its test enable tied low, as the
+# arbiter's mutant 8 has it. The functional workload passes on it, since SE is 0 there
+# anyway, and the workload with scan_en at 1 must fail at that pin.
+GATING_SCAN_LOW_RTL = $(CHECKS)/gating/scan_low_rtl
+check-gating-scan-negative:
+	@rm -rf $(CHECKS)/gating/scan_low $(GATING_SCAN_LOW_RTL) && mkdir -p $(CHECKS)/gating && cp -r rtl $(GATING_SCAN_LOW_RTL)
+	@sed -i "/^  ICGx1_ASAP7_75t_R u_write_gate ($$/,/^  );$$/ s/^    \.SE   (scan_en),$$/    .SE   (1'b0),/" \
+		$(GATING_SCAN_LOW_RTL)/regfile_64x64.sv
+	@test $$(grep -c "SE   (1'b0)" $(GATING_SCAN_LOW_RTL)/regfile_64x64.sv) -eq 1 || \
+		{ echo "FAIL gating scan negative: the copy was not changed"; exit 1; }
+	$(call expect_failure,gating_scan,THREADS=1 POPPY=$(POPPY) $(GATING_CHECK) --rtl $(GATING_SCAN_LOW_RTL) --work $(CHECKS)/gating/scan_low --runs workload,^ERROR: .*GATING wateree_tb\.dut\.u_va\.u_fifo\.u_store\.u_ram\.wclk cycle [0-9]+: gated edge count 0 with scan_en at 1)
+	@grep -q "^PASS gating test=workload,seed=1:" $(CHECKS)/gating_scan_negative.log || \
+		{ echo "FAIL gating scan negative: the functional workload did not pass on the copy"; exit 1; }
+	@grep -q "^BENCH PASS" "$(CHECKS)/gating/scan_low/scan_en=1,test=workload,seed=1.log" || \
+		{ echo "FAIL gating scan negative: the bench itself failed with scan_en at 1"; exit 1; }
 
 # FINAL EQUIVALENCE
 # Every level's final netlist, with its clock gates as sized, proved equal to its RTL

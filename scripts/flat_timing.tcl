@@ -101,6 +101,24 @@ foreach {check kind} {setup max hold min} {
     $verdict $mode $corner $check $worst $total $parasitics]
 }
 
+# Ends of scan_en inside the partitions, for the hand-off read-back's comparison with the views.
+# An end is reached from the delays of both clocks, so it is counted once by name.
+if {$mode eq "shift" && [llength $partition_enable]} {
+  set enable_ends [dict create]
+  foreach path [find_timing_paths -path_delay max -through $partition_enable -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $enable_ends $end] || $slack < [dict get $enable_ends $end]} { dict set enable_ends $end $slack }
+  }
+  if {[dict size $enable_ends]} {
+    puts [format "paths %s %s setup through the partitions' scan_en: %d ends, worst %.1f ps" $mode $corner \
+      [dict size $enable_ends] [tcl::mathfunc::min {*}[dict values $enable_ends]]]
+  } else {
+    puts "paths $mode $corner setup through the partitions' scan_en: no timed end"
+  }
+}
+
 # PORT PATHS
 # Worst path of each clock from the top's inputs and to its outputs, apart, since
 # a late reference favours hold on the one and setup on the other

@@ -28,8 +28,9 @@ def expected_pins(top):
     return pins
 
 
-def read_log(path, pins):
-    """Counts per pin, the checker's error lines and the reasons that the run fails."""
+def read_log(path, pins, scan=False):
+    """Counts per pin, the checker's error lines and the reasons that the run fails. With scan_en
+    at 1 every judged cycle must have its gated edge, else each access cycle."""
     lines = path.read_text(errors="replace").splitlines()
     counts = {}
     check_errors = []
@@ -84,7 +85,9 @@ def read_log(path, pins):
             continue
         if count["errors"]:
             problems.append(f"{pin}: {count['errors']} errors")
-        if count["edges"] != count["accesses"]:
+        if scan and count["edges"] != count["cycles"]:
+            problems.append(f"{pin}: {count['edges']} gated edges in {count['cycles']} cycles with scan_en at 1")
+        elif not scan and count["edges"] != count["accesses"]:
             problems.append(f"{pin}: {count['edges']} gated edges against {count['accesses']} access cycles")
         if count["cycles"] == 0:
             problems.append(f"{pin}: no cycle judged")
@@ -107,6 +110,8 @@ def main():
     parser.add_argument("--sim", default="tools/gatingsim.sh")
     parser.add_argument("--rtl", default="rtl", help="another copy of the RTL folder")
     parser.add_argument("--runs", nargs="*", help="only the runs of these tests")
+    parser.add_argument("--scan-runs", nargs="*", default=["workload"],
+                        help="tests run once more with scan_en held at 1, where every clock edge must pass")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -118,31 +123,48 @@ def main():
 
     # RUNS
     # Each run takes the sign-off command's plusargs, with the first clock's period last as it adds it.
-    runs = []
+    # The scan runs repeat a test with scan_en held at 1, as in shift, where every gate must pass every edge.
+    selected = []
     for plusargs in bench["plusargs"]:
         name = run_name(plusargs)
         test = name.split(",")[0].removeprefix("test=")
-        if args.runs and test not in args.runs:
-            continue
+        if not args.runs or test in args.runs:
+            selected.append((name, test, plusargs.split(), False))
+    for plusargs in bench["plusargs"]:
+        name = run_name(plusargs)
+        test = name.split(",")[0].removeprefix("test=")
+        if test in args.scan_runs:
+            selected.append((f"scan_en=1,{name}", test, plusargs.split() + ["+gating_scan_en"], True))
+    unknown = sorted(set(args.scan_runs) - {test for _, test, _, scan in selected if scan})
+    if unknown:
+        print(f"FAIL gating: no bench run of test {', '.join(unknown)} to repeat with scan_en at 1")
+        return 1
+
+    runs = []
+    for name, test, plusargs, scan in selected:
         log = work / f"{name}.log"
         if log.exists():
             log.unlink()
-        status = subprocess.run(["sh", args.sim, str(work), name, args.rtl] + plusargs.split() +
+        status = subprocess.run(["sh", args.sim, str(work), name, args.rtl] + plusargs +
                                 [f"+period_ns={period}"]).returncode
         if log.exists():
-            counts, check_errors, problems = read_log(log, pins)
+            counts, check_errors, problems = read_log(log, pins, scan)
         else:
             counts, check_errors, problems = {}, [], ["no log"]
         if status == 124:
             problems.insert(0, "stopped at the time limit")
         elif status != 0:
             problems.insert(0, f"simulator exit {status}")
-        runs.append({"name": name, "test": test, "counts": counts, "problems": problems})
+        runs.append({"name": name, "test": test, "scan": scan, "counts": counts, "problems": problems})
 
         for line in check_errors[:PRINTED_ERRORS]:
             print(line)
         if problems:
             print(f"FAIL gating {name}: " + "; ".join(problems[:4]))
+        elif scan:
+            cycles = min(count["cycles"] for count in counts.values())
+            print(f"PASS gating {name}: {len(counts)} pins, each with a gated edge in all of its {cycles} cycles judged "
+                  f"with scan_en at 1")
         else:
             accesses = sum(count["accesses"] for count in counts.values())
             print(f"PASS gating {name}: {len(counts)} pins, {accesses} access cycles, each with exactly one gated edge")
@@ -151,8 +173,10 @@ def main():
         return 1
 
     # TABLE
-    total = {pin: sum(run["counts"].get(pin, {}).get("accesses", 0) for run in runs) for pin in pins}
-    workload = next((run for run in runs if run["test"] == "workload"), None)
+    functional = [run for run in runs if not run["scan"]]
+    scan_runs = [run for run in runs if run["scan"]]
+    total = {pin: sum(run["counts"].get(pin, {}).get("accesses", 0) for run in functional) for pin in pins}
+    workload = next((run for run in functional if run["test"] == "workload"), None)
     lines = []
     if workload is not None and workload["counts"]:
         rows = []
@@ -165,21 +189,22 @@ def main():
         rows.append(["total", str(sum(count["accesses"] for count in found)),
                      str(sum(count["edges"] for count in found)), "-",
                      str(sum(total.values()))])
-        lines += [f"clock pins in {workload['name']} (cycles judged), and accesses over the {len(runs)} runs"]
+        lines += [f"clock pins in {workload['name']} (cycles judged), and accesses over the {len(functional)} runs"]
         lines += table(rows, ["pin", "accesses", "gated edges", "cycles", "all runs"])
     (work / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
     # VERDICT
+    # A pin that no functional run accesses fails, since its gate was never seen to open on its enable
     failed = [run for run in runs if run["problems"]]
-    idle = [pin for pin in pins if total[pin] == 0]
+    idle = [pin for pin in pins if total[pin] == 0] if functional else []
     for pin in idle[:PRINTED_ERRORS]:
-        print(f"FAIL gating {pin}: never accessed ({len(runs)} runs)")
+        print(f"FAIL gating {pin}: never accessed ({len(functional)} runs)")
     if failed or idle:
         print(f"FAIL gating: {len(failed)} of {len(runs)} runs failed, {len(idle)} pins never accessed")
         return 1
-    print(f"PASS gating: {len(runs)} runs, {len(pins)} pins, every gated edge in an access cycle and every access "
-          f"cycle with one")
+    print(f"PASS gating: {len(functional)} runs with every gated edge in an access cycle and every access cycle with "
+          f"one, {len(scan_runs)} with scan_en at 1 and a gated edge in every cycle, {len(pins)} pins")
     return 0
 
 

@@ -1,4 +1,4 @@
-// Checks that one SRAM clock pin is clocked in exactly the cycles with an access on its port.
+// Checks that one SRAM clock pin is clocked in exactly the cycles with an access on its port, or in every cycle with scan_en at 1.
 module clock_gate_check #(
   parameter string PIN            = "u_ram.clk",  // macro clock pin, below the wrapper
   parameter int    SETTLE_CYCLES  = 4,            // rst_n high before the first judged cycle
@@ -13,6 +13,7 @@ module clock_gate_check #(
 
   string       scope;
   string       pin_path;
+  bit          scan_run;  // +gating_scan_en: scan_en held at 1 for the whole run
   int unsigned cycle = 0;
   int unsigned settled = 0;
   bit          reset_seen = 1'b0;
@@ -25,8 +26,9 @@ module clock_gate_check #(
   int unsigned gated_edges = 0;
   int unsigned errors = 0;
 
-  // PIN NAME
+  // PIN NAME AND RUN
   initial begin
+    scan_run = $test$plusargs("gating_scan_en");
     scope    = $sformatf("%m");
     pin_path = {scope, ".", PIN};
     for (int i = scope.len() - 1; i > 0; i--)
@@ -70,12 +72,19 @@ module clock_gate_check #(
       gated_edges += edges;
       if (enable_at_edge === 1'b1)
         accesses++;
-      if (enable_at_edge !== 1'b0 && enable_at_edge !== 1'b1)
-        report($sformatf("enable unknown (%b), gated edge count %0d", enable_at_edge, edges));
-      else if (edges != ((enable_at_edge === 1'b1) ? 1 : 0))
-        report($sformatf("gated edge count %0d with the enable at %b", edges, enable_at_edge));
-      if (test_enable_at_edge !== 1'b0)
-        report($sformatf("SE at %b in function", test_enable_at_edge));
+      if (scan_run) begin
+        if (edges != 1)
+          report($sformatf("gated edge count %0d with scan_en at 1", edges));
+        if (test_enable_at_edge !== 1'b1)
+          report($sformatf("SE at %b with scan_en at 1", test_enable_at_edge));
+      end else begin
+        if (enable_at_edge !== 1'b0 && enable_at_edge !== 1'b1)
+          report($sformatf("enable unknown (%b), gated edge count %0d", enable_at_edge, edges));
+        else if (edges != ((enable_at_edge === 1'b1) ? 1 : 0))
+          report($sformatf("gated edge count %0d with the enable at %b", edges, enable_at_edge));
+        if (test_enable_at_edge !== 1'b0)
+          report($sformatf("SE at %b in function", test_enable_at_edge));
+      end
     end
     edges = 0;
   end
