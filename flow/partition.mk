@@ -54,7 +54,7 @@ build/$(1)/2_scan.odb: build/$(1)/2_scan.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_scan.tcl,build/$(1)/2_scan.log)
 
 build/$(1)/3_place.stamp: build/$(1)/2_scan.odb FORCE
-	$$(call stamp,$$< flow/common/scan.tcl flow/common/run_place.tcl flow/common/load.tcl flow/$(1)/setup.tcl $$(call sdc_files,$(1),shift))
+	$$(call stamp,$$< flow/common/scan.tcl flow/common/spares.tcl flow/common/run_place.tcl flow/common/load.tcl flow/$(1)/setup.tcl $$(call sdc_files,$(1),shift))
 build/$(1)/3_place.odb: build/$(1)/3_place.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_place.tcl,build/$(1)/3_place.log)
 	@grep -E "^stage" build/$(1)/3_place.log
@@ -66,7 +66,7 @@ build/$(1)/4_repair.odb: build/$(1)/4_repair.stamp
 	@grep -E "^stage" build/$(1)/4_repair.log
 
 build/$(1)/5_detail.stamp: build/$(1)/4_repair.odb FORCE
-	$$(call stamp,$$< flow/common/run_detail.tcl flow/common/load.tcl)
+	$$(call stamp,$$< flow/common/run_detail.tcl flow/common/spares.tcl flow/common/load.tcl)
 build/$(1)/5_detail.odb: build/$(1)/5_detail.stamp
 	@$$($(1)_ENV) $$(call pnr,flow/common/run_detail.tcl,build/$(1)/5_detail.log)
 	@grep -E "^stage" build/$(1)/5_detail.log

@@ -58,7 +58,7 @@ signoff/wateree_bumps.toml: flow/wateree/bumps.tcl flow/wateree/settings.tcl flo
 
 # PLACEMENT
 $(WATEREE_BUILD)/2_place.stamp: $(WATEREE_BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) constraints/wateree_shift.sdc flow/wateree/place.tcl flow/wateree/scan.tcl flow/common/scan.tcl)
+	$(call stamp,$< $(WATEREE_SCRIPTS) $(call sdc_files,wateree,func) constraints/wateree_shift.sdc flow/wateree/place.tcl flow/wateree/scan.tcl flow/common/scan.tcl flow/common/spares.tcl)
 $(WATEREE_BUILD)/2_place.odb: $(WATEREE_BUILD)/2_place.stamp
 	$(WATEREE_ENV) $(call pnr,flow/wateree/place.tcl,$(WATEREE_BUILD)/2_place.log)
 	@grep -E "^(stage|scan)" $(WATEREE_BUILD)/2_place.log

@@ -164,8 +164,10 @@ def main():
         fail("instances listed twice")
 
     # CLASSES
-    classes = {key: [0, 0.0, 0.0] for key in ("flops", "latches", "clock gates", "clock tree", "logic", "physical")}
+    classes = {key: [0, 0.0, 0.0] for key in ("flops", "latches", "clock gates", "clock tree", "logic", "physical",
+                                              "spares")}
     leakage = 0.0
+    spare_leakage = 0.0
     srams = []
     hardened = []
     for instance, cell, internal, switching, leak, total in rows:
@@ -184,7 +186,9 @@ def main():
             continue
         if not STANDARD.search(cell):
             fail(f"{instance}: cell {cell} is neither a standard cell, a macro of the run nor a named partition")
-        if FLOP.match(cell):
+        if instance.startswith("spare_c"):
+            key = "spares"
+        elif FLOP.match(cell):
             key = "flops"
         elif LATCH.match(cell):
             key = "latches"
@@ -198,7 +202,10 @@ def main():
             key = "logic"
         classes[key][0] += 1
         classes[key][1] += internal + switching
-        leakage += leak
+        if key == "spares":
+            spare_leakage += leak
+        else:
+            leakage += leak
 
     # ESTIMATES
     estimate_rows = []
@@ -233,12 +240,15 @@ def main():
         sum_w += count * milliwatts / mw
     labels = {"flops": "flops (scan flops, reset synchronizers)", "latches": "latches (scan lockup)",
               "clock gates": "clock gates", "clock tree": "clock tree (buffers and inverters on clock nets)",
-              "logic": "logic", "physical": "taps, fillers and decaps"}
+              "logic": "logic", "physical": "taps, fillers and decaps",
+              "spares": "spare cells (their flops' clock pins, the rest idle)"}
     for key, (count, dynamic, _) in classes.items():
         line(labels[key], count, dynamic, None, dynamic)
         sum_w += dynamic
     line("leakage of the standard cells", None, None, leakage, leakage)
     sum_w += leakage
+    line("leakage of the spare cells", None, None, spare_leakage, spare_leakage)
+    sum_w += spare_leakage
     for instance, cell, milliwatts, listed_w in hardened:
         line(f"partition {instance} ({cell}), its own run", 1, None, None, milliwatts / mw + listed_w)
         sum_w += milliwatts / mw + listed_w

@@ -43,4 +43,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare cell clusters, marked at their flops
+foreach inst [$block getInsts] {
+  if {![string match spare_c*_flop0 [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+  set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+  gui::add_label $x $y "S" center yellow 11
+}
+
 save_image -area $area -width $width $::env(PICTURE_PNG)

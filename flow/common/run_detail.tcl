@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+source flow/common/spares.tcl
 read_stage 4_repair
 read_constraints
 
@@ -6,5 +7,6 @@ read_constraints
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares
 report_stage 5_detail
 save_stage 5_detail

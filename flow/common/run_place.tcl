@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 read_stage 2_scan
 read_constraints
 
@@ -15,6 +16,9 @@ repair_design
 # The enable's fanout is repaired in shift, where scan_en switches
 in_shift placement { repair_design }
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+place_spares $spare_clusters clk
 
 report_stage 3_place
 save_stage 3_place

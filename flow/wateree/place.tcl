@@ -1,5 +1,6 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/scan.tcl
+source [file join $flow_dir .. common spares.tcl]
 read_db $build/1_floorplan.odb
 
 # CONSTRAINTS
@@ -20,6 +21,9 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 stitch_top_chains
 global_connect
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+place_spares $spare_clusters clk apb_pclk
 
 # SCAN ENABLE TREE
 # Built on the final places, in place of the placement's repeater chains. Its buffers
@@ -66,6 +70,7 @@ in_shift placement { repair_design }
 set_dont_touch [get_cells [enable_buffers]]
 detailed_placement
 check_placement
+report_spares
 estimate_parasitics -placement
 
 # REPORTS

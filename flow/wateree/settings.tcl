@@ -47,6 +47,9 @@ set va_orient R0
 set sram_halo 1.08
 set partition_halo 0.54                ;# two rows of the top's cells clear of a partition edge
 
+# SPARE CELLS
+set spare_clusters 10                   ;# 17 spares and a tie cell each, 1.8% of the synthesized cells
+
 # ROUTING LAYERS
 set top_max_layer M7
 set partition_max_layer M6
