@@ -515,3 +515,66 @@ Each finding was then checked against the RTL, the flow and the runs, and the ro
      - the sign-off power check of the gated layout replaces the estimate
      - sign-off's power check in the recorded run
      - pass
+
+Review of the spare cells and the metal-only ECO stage
+------------------------------------------------------
+
+Release 1.4 adds spare cell clusters to every level and a scripted metal-only ECO stage (specification, section Spare cells).
+The change was reviewed from the requirements and the specification's sections Floorplan and Spare cells alone, before any level with spares had been signed off.
+Each finding was then checked against the flow and the runs, and the rows below give what that showed.
+"Recorded run" stands for the whole sign-off runs of release 1.4 (run record Release 1.4), and "dry run" for the rehearsal ECOs of that record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 30 22 10
+
+   * - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - A patch is the whole fan-in cone of each changed register, so a change to an enable that loads many bits (a prefetch entry's load mux, or an enable behind an inferred clock gate) takes far more spares than the gates that changed, and the stage fails
+     - function
+     - none in this release: the patch is cut at registers, ports and macro pins, whose names survive synthesis, since no tool here finds equivalent internal nets. The specification states the limit, and the stage fails naming the first gate that finds no spare, rather than mapping far away
+     - dry run (patches of a few gates), the stage's failure message
+     - open (limit stated)
+   * - One XOR2 and one AO22 a cluster cover only one compare or select fix, not the two the plan claimed
+     - function
+     - two XOR2, two AO22 and two buffers a cluster; the plan now says what a cluster covers and that wide fixes (a 12-bit compare, a parity column) are out of the spares' scope
+     - specification, section Spare cells; flow step counts by kind
+     - fixed
+   * - A new APB register at the top has only spare flops on ``clk``, which would make an unsynchronized crossing, and the spare flop has no reset
+     - function
+     - the top's cluster nearest the ``apb_pclk`` registers holds two more spare flops on ``apb_pclk``; the APB registers use a synchronous reset, which a spare gate gives
+     - flow log of the top's placement, sign-off's crossings check in the recorded run
+     - fixed
+   * - A spare flop taken into use is unscanned, which breaks full scan, and a plain flop can never join a chain
+     - test
+     - the spare flops are scan flops (``SDFHx1``) with data, scan data and scan enable tied; a fix that uses one stitches it into the nearest chain in metal
+     - ``make check-scan`` in the recorded run (chains as released)
+     - fixed
+   * - The 1% count included the cluster ties, and without them the lane engine and the arbiter fell under 1%
+     - documentation
+     - ties are no longer counted; 18, 13 and 10 clusters of 17 spares give 1.21%, 1.25% and 1.81% of the synthesized cells
+     - specification, section Spare cells; flow logs
+     - fixed
+   * - The clock load of the spare flops was counted for one lane engine, and no figure was given
+     - documentation
+     - counts per level and for the whole block (1,617 spares, 97 flops); the spares' power is a class of its own in ``make power-classes``
+     - ``make power-classes`` on the recorded run
+     - fixed
+   * - The reach was not stated, and the top's channel logic cannot have a cluster within 77 um, worth about 200 ps of a one-gate patch at SS
+     - timing
+     - reach measured by the flow step for logic outside and inside the keep-outs; the ECO stage refuses a spare beyond its reach limit, so a fix in the top's channels fails there and needs a base-layer change
+     - flow logs (reach), ECO stage limit
+     - fixed (figures in the specification)
+   * - Once the base layers are frozen, a patch cannot be resized, retimed with faster cells or padded for hold beyond the spare buffers
+     - timing
+     - none: spares are RVT for leakage; two buffers a cluster serve hold; sign-off's timing of the patched layout decides, and a fix that misses needs a base-layer change
+     - dry run timing group
+     - accepted
+   * - The frozen check with base layers does not show that other nets' wires stayed, and a partition ECO makes the top's pin-access copies, budgets and flat timing stale
+     - verification
+     - the dry run's record compares ``nets_rerouted`` with the patch's nets and lists the changed layers; after a partition ECO its views are written again and the top's checks and flat timing rerun (specification, section Spare cells)
+     - dry run record
+     - open until the dry run

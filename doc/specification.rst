@@ -785,6 +785,163 @@ Routing layers
      - M1 to M7 (clock on M4 to M7)
      - M5 pairs and M6 straps in its own area, M7 landings, M8 and M9 mesh over the die
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare cells from its base layers, so that a late logic fix can be made by changing metal and vias only.
+The spares stand in clusters of 17, and every cluster holds the kinds below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 8 46
+
+   * - kind
+     - cell
+     - per cluster
+     - what a fix would use it for
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity of an enable or a flag, the second input of a mux select
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - a hold delay or a long wire to a new load
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - qualifying an enable, a valid or an error condition, and OR-ing a new condition into a status or error bit
+   * - AOI21, OAI21
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - set and hold terms of a sticky flag or a state bit, and the arbiter's priority terms
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 2
+     - a counter or pointer bit, parity, a compare
+   * - AO22 (2:1 mux with an inverter)
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - a select between two sources, such as a read-data field of an APB register or a pick of the arbiter
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a new state, status or configuration bit, with a synchronous reset from a gate
+   * - tie high, tie low
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - a constant for a disabled feature or a changed reset value
+   * - cluster tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds the inputs of the cluster's other spares, not a spare itself
+
+The kit's library at this site has no 2:1 mux, so the AO22 with one of the inverters stands for it.
+The likeliest late fixes in the lane engine are to an enable or a counter of the prefetch and the write-back buffer, and to the status and error paths of the stores (parity and ECC flags).
+In the arbiter they are to the selection terms and the credit and deficit compares, and at the top to the dispatch of doorbells and to the APB registers and their read data.
+A typical fix of this kind needs about three two-input gates, a compare or count bit, a select, an inverter and now and then one new register, so a cluster covers about two fixes of gates alone, or one that needs a new register.
+A wide fix, such as a 12-bit compare or a column of a parity matrix, needs the XOR gates of several clusters and is not what the spares are sized for.
+Every spare is an RVT x1 or x2 cell, for leakage. A fix on a path that closed with SLVT cells is slower in spares (an RVT NAND2 is about 1.5 times an SLVT one at SS), and the frozen base allows no resizing afterwards.
+
+Count and places
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - lane engine
+     - VL arbiter
+     - top
+   * - synthesized cells (release 1.3)
+     - 25,201
+     - 17,613
+     - 9,483
+   * - clusters
+     - 18
+     - 13
+     - 10
+   * - spare cells, cluster ties not counted
+     - 306 (1.21%)
+     - 221 (1.25%)
+     - 172 (1.81%)
+   * - spare flops on ``clk`` (on ``apb_pclk``)
+     - 18
+     - 13
+     - 10 (2)
+   * - largest distance from a logic cell outside the keep-outs to a cluster, um
+     - REACH_LE_CELL
+     - REACH_VA_CELL
+     - REACH_TOP_CELL
+   * - the same for logic cells in the keep-outs, um
+     - REACH_LE_KEPT
+     - REACH_VA_KEPT
+     - REACH_TOP_KEPT
+   * - largest distance from a point of a free row to a cluster, um
+     - REACH_LE_ROW
+     - REACH_VA_ROW
+     - REACH_TOP_ROW
+
+The clusters are placed by a flow step after the last global placement and before detailed placement and the clock tree, at every level.
+The bounding box of the level's logic is cut into a grid with about three bins a cluster, and each bin that holds at least a fifth of the mean count of logic cells gets an anchor at its logic cell nearest the bin's centroid.
+The fullest bin gets the first cluster, and each further cluster goes to the anchor farthest from those already taken, so that the largest distance from any logic cell to a cluster stays small.
+No anchor may stand in a keep-out: a placement blockage grown by 0.5 um (the pointer files' pin strips in the lane engine), a macro or partition grown by 1.08 um, or a channel of under 12 um between two macros or partitions that face each other (the top's row channels and engine gap, and the gap between the attribute SRAMs).
+The cells of a cluster are laid out in two rows from the anchor and legalized with the rest by detailed placement.
+The step has no random input, so a level built twice gets the same spares in the same places.
+The whole block holds 1,617 spares (four lane engines, the arbiter and the top), 97 of them flops.
+The top's row channels hold port stages and repeaters of the candidate and enqueue buses, which no cluster may stand beside, so a fix there reaches a cluster in the middle row, about 77 um away at the arbiter's centre.
+The top's cluster nearest the mean place of the ``apb_pclk`` registers gets two more scan flops, clocked by ``apb_pclk``, so that a new APB register needs no crossing.
+
+Ties and keeping
+^^^^^^^^^^^^^^^^
+
+* Every input of a spare gate hangs on the cluster tie's net (``spare_cNN_low``), and every output is open.
+* Gates, cluster ties and their nets carry ``dont_touch`` in the database, so no repair sizes, buffers or removes them.
+* The flop has no ``dont_touch``, because the tree builder stops on a sink that has one (ODB-0370).
+  Its data, scan data and scan enable inputs are on the cluster tie, and its clock pin is joined to ``clk`` before the tree is built, so the tree balances it like any register.
+  A fix then reconnects only its data and output, with no new clock wire and no unbalanced branch.
+  The clock load that this costs is one flop's clock pin a cluster, 97 in the whole block, and the run record gives its power.
+* The spare flops are scan flops outside the chains, since they are placed after the chains are stitched.
+  The chains and their lengths stay as released.
+  A fix that takes a spare flop into use must also stitch it into the nearest chain (its scan enable to ``scan_en``, its scan input from one flop of the chain and its output to the next), which is again metal only, to keep full scan.
+* Every spare is named ``spare_cNN_KIND`` (``spare_c03_nand1``, say), so reports, the scan check and a frozen comparison can name them by pattern.
+
+Each check treats the spares as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - spares
+   * - scan flush and gate trace
+     - outside every chain, no clock gate among them, so the traced chains and gates are those of release 1.3
+   * - sign-off ``equiv`` and ``rtl``, ``make equiv-final``
+     - cells that drive nothing, so no output, register or macro input of the RTL depends on them; the spare flops are registers with no fan-out
+   * - sign-off ``structure``
+     - judged as they stand, with no entry of their own
+   * - LVS
+     - ordinary cells of the netlist and the layout
+   * - SLVT share
+     - counted as RVT cells in the share
+   * - power and IR drop
+     - leakage of every spare and the clock pins of the spare flops, in the level's own figures
+   * - utilization
+     - counted as cells of the level
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A fix to a released level is made on its final database by ``make LEVEL-eco-metal``.
+The changed RTL is synthesized twice, as usual for the sign-off comparison and once with only the spare kinds for the patch.
+The patch is the fan-in cone of every register, output and macro input whose next-state function changed, down to registers, ports and macro outputs, which keep their names.
+Each gate and flop of the patch is mapped onto the nearest free spare of its kind, and the stage fails, naming the gate, when no spare of that kind is left within reach.
+Only the patch's nets are routed again, and the run record compares the nets that the router touched with the patch's own.
+Because the patch is a whole cone down to registers, a change inside a wide cone (a load mux on many bits, or an enable behind a clock gate that synthesis inferred) takes far more spares than the gates that changed, and the stage then fails rather than spreading over distant clusters.
+After a fix to a partition, its views are written again and the top's checks, flat timing and hand-off are run on them.
+Sign-off judges the result with its frozen comparison against the base database, which must keep the base layers (the same cells in the same places, fill included), the pins, their order and the outline.
+
 Power
 -----
 
