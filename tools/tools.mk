@@ -21,10 +21,11 @@ macro_libs = $(foreach m,$(1),$(LIB_DIR)/$(m).lib)
 macro_lefs = $(foreach m,$(1),$(PLATFORM_DIR)/lef/$(m).lef)
 
 # SYNTHESIS
-# $(call synthesize,TOP,OUT_DIR,RTL,SDC,MACROS,BLACKBOXES,PARAMETERS)
+# $(call synthesize,TOP,OUT_DIR,RTL,SDC,MACROS,BLACKBOXES,PARAMETERS[,ONLY_CELLS])
+# ONLY_CELLS restricts the netlist to those kit cells, without clock gates (a metal-only ECO's patch).
 SYNTH_GATE_BITS ?= 4
 synthesize = SYNTH_THREADS=$(THREADS) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_RTL="$(3)" SYNTH_SDC="$(4)" SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_MACRO_LIBS="$(call macro_libs,$(5))" SYNTH_BLACKBOXES="$(6)" \
+	SYNTH_MACRO_LIBS="$(call macro_libs,$(5))" SYNTH_BLACKBOXES="$(6)" SYNTH_ONLY_CELLS="$(8)" \
 	$(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(7) > $(2)/synth.log 2>&1
 
 # PLACE AND ROUTE
