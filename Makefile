@@ -19,3 +19,6 @@ help:
 	@echo "make pictures          layout pictures of every level in runs/  "
 	@echo "make ci-flow           the lane engine through global placement and its checks"
 	@echo "make ci-equiv          its netlist against the RTL"
+	@echo "make NAME-eco-metal ECO_RTL=DIR   metal-only ECO on the spare cells of a level's final database"
+	@echo "                       (NAME: lane_engine, vl_arbiter, wateree); NAME-eco-metal-signoff judges it,"
+	@echo "                       NAME-eco-metal-negative shows that sign-off refuses a moved cell and a wrong patch"

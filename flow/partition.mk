@@ -187,6 +187,20 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
+# GDS
+# Streamed by KLayout from a final DEF with the platform's layer map, cells kept as
+# instances. The stores have no layout in the kit, so their cells may stay empty. The
+# stream is written again without time stamps, so that one DEF gives the same bytes.
+# $(call klayout_tech,LEVEL,FOLDER) and $(call stream_gds,LEVEL,FOLDER), for FOLDER/LEVEL.def;
+# the technology file finds its LEFs from the DEF's folder.
+klayout_tech = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(2)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS)) --reference-dir $(2)
+stream_gds = GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/$(1).def -rd in_files="$(CELL_GDS)" \
+		-rd seal_file= -rd out_file=$(2)/$(1).gds -rd tech_file=$(2)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(2)/stream.log 2>&1 || { tail -20 $(2)/stream.log; rm -f $(2)/$(1).gds; exit 1; }; \
+	grep -E "ERROR|WARNING|All LEF|orphan" $(2)/stream.log | sort | uniq -c; \
+	$(PYTHON_EXE) flow/common/gds_stable.py --libname $(1) --in $(2)/$(1).gds --out $(2)/$(1).gds
+
 define route_rules
 build/$(1)/7_repair.stamp: build/$(1)/6_clock.odb FORCE
 	$$(call stamp,$$< flow/common/run_clock_repair.tcl $(CORNER_SCRIPTS) flow/$(1)/setup.tcl $$(call sdc_files,$(1),func) constraints/$(1)_shift.sdc)
@@ -221,18 +235,10 @@ build/$(1)/9_3_fill.odb: build/$(1)/9_3_fill.stamp
 build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).sdc: build/$(1)/9_3_fill.odb ;
 
 # GDS
-# Streamed by KLayout from the final DEF with the platform's layer map, cells kept as
-# instances. The stores have no layout in the kit, so their cells may stay empty. The
-# stream is written again without time stamps, so that one DEF gives the same bytes.
 build/$(1)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
-		--lef-files $(TECH_LEF) $(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)) --reference-dir build/$(1)/final
+	@$$(call klayout_tech,$(1),build/$(1)/final)
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def build/$(1)/final/klayout.lyt flow/common/gds_stable.py
-	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$< -rd in_files="$(CELL_GDS)" \
-		-rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/final/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > build/$(1)/final/stream.log 2>&1 || { tail -20 build/$(1)/final/stream.log; rm -f $$@; exit 1; }
-	@grep -E "ERROR|WARNING|All LEF|orphan" build/$(1)/final/stream.log | sort | uniq -c
-	@$(PYTHON_EXE) flow/common/gds_stable.py --libname $(1) --in $$@ --out $$@
+	@$$(call stream_gds,$(1),build/$(1)/final)
 
 # PARASITICS AND TIMING VIEWS
 build/$(1)/final/$(1).spef: build/$(1)/final/$(1).odb flow/common/run_view.tcl

@@ -118,12 +118,14 @@ WATEREE_BLOCK_GDS = $(call block_gds,lane_engine,$(LANE_ENGINE_VIEW_LEF)) $(call
 WATEREE_EMPTY = fake.*$(if $(call block_gds,lane_engine,$(LANE_ENGINE_VIEW_LEF)),,|lane_engine)$(if $(call block_gds,vl_arbiter,$(VL_ARBITER_VIEW_LEF)),,|vl_arbiter)
 $(WATEREE_BUILD)/final/gds.stamp: $(WATEREE_BUILD)/final/wateree.def FORCE
 	$(call stamp,$< $(WATEREE_BLOCK_GDS) $(WATEREE_LEFS) flow/wateree/merge_gds.py,$(WATEREE_BLOCK_GDS) $(WATEREE_EMPTY))
-$(WATEREE_BUILD)/final/wateree.gds: $(WATEREE_BUILD)/final/gds.stamp
-	$(PYTHON_EXE) flow/wateree/merge_gds.py --def $(WATEREE_BUILD)/final/wateree.def --top wateree \
+# $(call merge_top_gds,FOLDER): FOLDER/wateree.gds from FOLDER/wateree.def
+merge_top_gds = $(PYTHON_EXE) flow/wateree/merge_gds.py --def $(1)/wateree.def --top wateree \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(WATEREE_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
 		$(foreach gds,$(WATEREE_BLOCK_GDS),--block $(basename $(notdir $(gds)))=$(gds)) \
-		--allow-empty '$(WATEREE_EMPTY)' --out $@ > $(WATEREE_BUILD)/final/gds.log 2>&1 || { tail $(WATEREE_BUILD)/final/gds.log; exit 1; }
-	@grep -E "^merge" $(WATEREE_BUILD)/final/gds.log
+		--allow-empty '$(WATEREE_EMPTY)' --out $(1)/wateree.gds > $(1)/gds.log 2>&1 || { tail $(1)/gds.log; exit 1; }; \
+	grep -E "^merge" $(1)/gds.log
+$(WATEREE_BUILD)/final/wateree.gds: $(WATEREE_BUILD)/final/gds.stamp
+	$(call merge_top_gds,$(WATEREE_BUILD)/final)
 
 # TIMING
 # Both modes at the slow and fast corners, one session each, on the extracted parasitics
