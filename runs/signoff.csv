@@ -5,52 +5,52 @@ lane_engine,bench_desc_per_cycle_one_lane,0.8001
 lane_engine,bench_desc_per_cycle_split_lanes,0.8001
 lane_engine,bench_workload_window_end_ns,26695
 lane_engine,bench_workload_window_start_ns,23082
-lane_engine,cell_area_um2,4387.4
+lane_engine,cell_area_um2,4423.92
 lane_engine,core_area_um2,13856.8
 lane_engine,die_area_um2,13856.8
 lane_engine,excepted_endpoints,0
 lane_engine,exceptions,1
-lane_engine,hold_slack_ns,0.009281
+lane_engine,hold_slack_ns,0.010953
 lane_engine,period_ns,1.176
-lane_engine,power_mw,14.3938
-lane_engine,setup_slack_ns,0.066737
+lane_engine,power_mw,14.4509
+lane_engine,setup_slack_ns,0.065778
 lane_engine,synth_cells,25195
 lane_engine,timed_endpoints,26164
-lane_engine,wire_length_um,288948
+lane_engine,wire_length_um,287662
 vl_arbiter,bench_cycles,27516
 vl_arbiter,bench_desc_per_cycle_multi_lane,1
 vl_arbiter,bench_desc_per_cycle_one_lane,0.8001
 vl_arbiter,bench_desc_per_cycle_split_lanes,0.8001
 vl_arbiter,bench_workload_window_end_ns,26695
 vl_arbiter,bench_workload_window_start_ns,23082
-vl_arbiter,cell_area_um2,3496.09
+vl_arbiter,cell_area_um2,3515.53
 vl_arbiter,core_area_um2,6205.25
 vl_arbiter,die_area_um2,6205.25
 vl_arbiter,excepted_endpoints,0
 vl_arbiter,exceptions,1
-vl_arbiter,hold_slack_ns,0.010478
+vl_arbiter,hold_slack_ns,0.006999
 vl_arbiter,period_ns,1.176
-vl_arbiter,power_mw,9.34088
-vl_arbiter,setup_slack_ns,0.067474
+vl_arbiter,power_mw,9.37566
+vl_arbiter,setup_slack_ns,0.037692
 vl_arbiter,synth_cells,17612
 vl_arbiter,timed_endpoints,22587
-vl_arbiter,wire_length_um,169054
+vl_arbiter,wire_length_um,168285
 wateree,bench_cycles,27516
 wateree,bench_desc_per_cycle_multi_lane,1
 wateree,bench_desc_per_cycle_one_lane,0.8001
 wateree,bench_desc_per_cycle_split_lanes,0.8001
 wateree,bench_workload_window_end_ns,26695
 wateree,bench_workload_window_start_ns,23082
-wateree,cell_area_um2,2316.73
+wateree,cell_area_um2,2346.52
 wateree,core_area_um2,81941.9
 wateree,die_area_um2,83742.9
 wateree,excepted_endpoints,9586
 wateree,exceptions,12
-wateree,hold_slack_ns,0.01063
+wateree,hold_slack_ns,0.011568
 wateree,max_delays_ns,16.176
 wateree,period_ns,1.176
-wateree,power_mw,76.5551
-wateree,setup_slack_ns,0.116522
+wateree,power_mw,76.9073
+wateree,setup_slack_ns,0.113171
 wateree,synth_cells,9476
 wateree,timed_endpoints,18537
-wateree,wire_length_um,195792
+wateree,wire_length_um,199738
