@@ -547,12 +547,12 @@ Each finding was then checked against the flow and the runs, and the rows below 
      - function
      - the top's cluster nearest the ``apb_pclk`` registers holds two more spare flops on ``apb_pclk``; the APB registers use a synchronous reset, which a spare gate gives
      - flow log of the top's placement, sign-off's crossings check in the recorded run
-     - fixed
+     - pass (crossings passed at the top)
    * - A spare flop taken into use is unscanned, which breaks full scan, and a plain flop can never join a chain
      - test
      - the spare flops are scan flops (``SDFHx1``) with data, scan data and scan enable tied; a fix that uses one stitches it into the nearest chain in metal
      - ``make check-scan`` in the recorded run (chains as released)
-     - fixed
+     - pass (chains as released); stitching a used spare is not rehearsed
    * - The 1% count included the cluster ties, and without them the lane engine and the arbiter fell under 1%
      - documentation
      - ties are no longer counted; 18, 13 and 10 clusters of 17 spares give 1.21%, 1.25% and 1.81% of the synthesized cells
@@ -562,12 +562,12 @@ Each finding was then checked against the flow and the runs, and the rows below 
      - documentation
      - counts per level and for the whole block (1,617 spares, 97 flops); the spares' power is a class of its own in ``make power-classes``
      - ``make power-classes`` on the recorded run
-     - fixed
+     - pass (0.019, 0.013 and 0.011 mW)
    * - The reach was not stated, and the top's channel logic cannot have a cluster within 77 um, worth about 200 ps of a one-gate patch at SS
      - timing
      - reach measured by the flow step for logic outside and inside the keep-outs; the ECO stage refuses a spare beyond its reach limit, so a fix in the top's channels fails there and needs a base-layer change
      - flow logs (reach), ECO stage limit
-     - fixed (figures in the specification)
+     - pass (20.7, 21.5 and 47.5 um; channel logic up to 84.6 um)
    * - Once the base layers are frozen, a patch cannot be resized, retimed with faster cells or padded for hold beyond the spare buffers
      - timing
      - none: spares are RVT for leakage; two buffers a cluster serve hold; sign-off's timing of the patched layout decides, and a fix that misses needs a base-layer change
@@ -577,4 +577,4 @@ Each finding was then checked against the flow and the runs, and the rows below 
      - verification
      - the dry run's record compares ``nets_rerouted`` with the patch's nets and lists the changed layers; after a partition ECO its views are written again and the top's checks and flat timing rerun (specification, section Spare cells)
      - dry run record
-     - open until the dry run
+     - pass (lane engine 12 nets rerouted for 11 of the patch, top 11 for 11; partition views after an ECO not rehearsed)

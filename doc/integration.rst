@@ -227,6 +227,14 @@ Every partition chain ends in a lockup latch, so skew between the partitions and
 ``scan_en`` also opens every clock gate, so every chain shifts on every edge. The SRAMs' gates open too, and the macros
 take random writes while shifting, as before release 1.3; the tables are swept at the next core reset.
 
+Spare cells
+-----------
+
+From release 1.4 every level carries spare cells for metal-only fixes (specification, section Spare cells): 306 in each lane engine, 221 in the arbiter and 172 in the top's own area, named ``spare_cNN_KIND``.
+They stand in the hand-off netlists and GDS as ordinary cells, with their inputs on a tie cell of their cluster and their outputs open.
+The spare flops hang on ``clk`` (two of the top's on ``apb_pclk``) outside the scan chains.
+The block's own databases keep the gates and ties with ``dont_touch``, which the hand-off netlists cannot carry, so chip-level tools must be told to keep every ``spare_c*`` instance: an optimization that removes cells without loads would take them away.
+
 Power
 -----
 

@@ -459,3 +459,53 @@ command's figures.
      - n/a
      - n/a
      - n/a
+   * - every level with spare clusters, first whole runs with --record (record Spare cells at release 1.4)
+     - lane engine, VL arbiter
+     - 335a71a
+     - lane engine SIGNOFF PASS; arbiter SIGNOFF FAIL on electrical, 28 scan enable pins at 323 ps against 320 ps
+     - +65.8 / +37.7
+     - 0
+     - +11.0 / +7.0
+     - n/a
+     - 0 DRC at both levels
+     - 4,424 / 3,515
+   * - arbiter with a shift slew repair in its routed ECO, then the top on its views, whole runs with --record, and the layout checks (record Spare cells at release 1.4)
+     - VL arbiter, top
+     - 69673ea
+     - SIGNOFF PASS at both; scan, equivalence of the final netlists, flat timing, hand-off and read-back passed
+     - +37.7 / +113.2, flat +29.8
+     - 0
+     - +7.0 / +11.6, flat +11.0
+     - n/a
+     - 0 DRC at both levels
+     - 3,516 / 2,347
+   * - metal-only ECO rehearsal on the recorded build's final databases, sign-off with --only frozen,logic,layout,decks,timing, and the bad cases (record Metal-only ECO rehearsal)
+     - lane engine
+     - 2f115dd
+     - SIGNOFF PARTIAL, every check run passed; no cell added, removed, resized or moved, 12 nets routed again; the four bad cases refused
+     - +65.8
+     - 0
+     - +11.0
+     - n/a
+     - 0 DRC
+     - 4,424
+   * - metal-only ECO rehearsal on the recorded build's final databases, sign-off with --only frozen,logic,layout,decks,timing, and the bad cases (record Metal-only ECO rehearsal)
+     - top
+     - 2f115dd
+     - SIGNOFF PARTIAL, every check run passed; no cell added, removed, resized or moved, 11 nets routed again; the four bad cases refused
+     - +113.3
+     - 0
+     - +11.5
+     - n/a
+     - 0 DRC
+     - 2,347
+   * - release 1.4, make signoff with --release on a clean clone (record Release 1.4)
+     - all levels
+     - 2f115dd
+     - SIGNOFF PASS at every level with the record compared; every project check passed but check-loops (pending); hand-off read back; GDS and top DEF as the recorded build
+     - +65.8 / +37.7 / +113.2, flat +29.8
+     - 0
+     - +11.0 / +7.0 / +11.6, flat +11.0
+     - n/a
+     - 0 DRC at every level
+     - n/a

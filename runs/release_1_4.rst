@@ -1,0 +1,101 @@
+Release 1.4
+===========
+
+Release 1.4 is commit 2f115dd. We cloned it into an empty folder beside the locked limits and testbench, with an
+empty build folder, and ran ``make signoff SIGNOFF_FLAGS=--release`` once, from 07:57:13 to 09:21:53 (5,080 s),
+on this machine's 15 cores. The build, the whole runs and the project checks all came from that one command. The
+metal-only ECO rehearsals (record Metal-only ECO rehearsal) ran on the recorded build at the same time, so the
+machine carried up to about 25 threads for the first 45 minutes of the release run.
+
+Changes since release 1.3
+-------------------------
+
+Release 1.3 is commit c727b14 (record Release 1.3).
+
+* Ports, RTL, ``design.json``, testbench. Unchanged.
+* Layout. Every level places spare cell clusters after its last global placement (18 in the lane engine, 13 in
+  the arbiter, 10 at the top, 17 spares each and a tie cell, two more spare flops on ``apb_pclk`` at the top),
+  keeps the gates and ties from every repair and hangs the spare flops on the clock tree (record Spare cells at
+  release 1.4). The arbiter's routed ECO repairs the slew of the scan enable's nets in ``shift``. Every level was
+  rebuilt inside its released floorplan, with outline, signal pins, macros and power grid unchanged
+  (``make compare-release`` against the release 1.3 build).
+* Synthesis. An optional list of the only kit cells a netlist may use, for an ECO's patch; the normal netlists are
+  unchanged.
+* Checks and flow. ``make LEVEL-eco-metal`` and its sign-off and negative targets; ``make check-gating`` has a run
+  with ``scan_en`` at 1; the hand-off read-back times both modes, flat and on the partitions' views;
+  ``make power-classes`` counts the spares as a class.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   lane_engine: SIGNOFF PASS lane_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (3110 s)
+   vl_arbiter: SIGNOFF PASS vl_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (2240 s)
+   wateree layout: built (273 s)
+   wateree: SIGNOFF PASS wateree: 30 passed; not applicable: frozen, antenna, rebuilt, faults (1795 s)
+   check-loops: failed (53 s), open in signoff/pending as loops
+   check-ecc: passed (5 s)
+   check-gating: passed (81 s)
+   prove-engine-reset: passed (276 s)
+   prove-enqueue-parity: passed (100 s)
+   check-slvt: passed (15 s)
+   check-scan: passed (720 s)
+   check-xprop: passed (12 s)
+   report-skew: passed (231 s)
+   equiv-final: passed (91 s)
+   flat-timing: passed (471 s)
+   handoff: passed (228 s)
+   handoff-readback: passed (204 s)
+   signoff: failed in 4905 s
+   make signoff exit 2 at 09:21:53
+
+* Lock, goals and record passed at every level. The record checks compared 20, 20 and 21 figures with the
+  committed ``runs/signoff.csv``, which the recorded runs wrote (record Spare cells at release 1.4).
+* ``make check-loops`` prints the same lines as in the release 1.3 run; the row ``loops`` of signoff/pending carries
+  the figures.
+* ``make check-gating`` ran its twelve runs and the run of ``workload`` with ``scan_en`` at 1.
+* The bench's runs took 45, 43 and 51 s, over the 40 s that the command notes as slowing gate-level simulation
+  and mutants.
+* The hand-off was gathered again (62 files, commit 2f115dd) and read back from the folder alone, in both modes
+  at SS and FF, flat and with the partitions' views: 47 PASS, 0 FAIL.
+* The scan check traced and flushed every chain with the spares in place, and the final netlists of all three
+  levels, spares included, were proved equal to the RTL (``make equiv-final``).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane engine
+     - VL arbiter
+     - top
+   * - sign-off, release bars
+     - PASS
+     - PASS
+     - PASS
+   * - power at the workload, TT (release 1.3)
+     - 14.45 mW (14.39)
+     - 9.38 mW (9.34)
+     - 76.91 mW whole block (76.56)
+   * - setup slack, func SS
+     - +65.8 ps
+     - +37.7 ps
+     - +113.2 ps
+   * - hold slack, func FF
+     - +11.0 ps
+     - +7.0 ps
+     - +11.6 ps
+   * - flat timing, func SS setup / FF hold
+     -
+     -
+     - +29.8 / +11.0 ps
+   * - spare cells (clusters)
+     - 306 (18)
+     - 221 (13)
+     - 172 (10)
+
+The figures equal those of the recorded runs. The GDS of all three levels and the top's DEF are byte for byte those
+of the recorded build, so the spares stand in the same places in a third build from a clean clone.

@@ -8,24 +8,25 @@ It is built in ASAP7 at 850 MHz as a top level (`wateree`) with four `lane_engin
 
 ## Targets and results
 
-Release 1.3 is commit c727b14. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (partitions on commit 7601165, top on ceb0e6e, the same design as c727b14; `runs/power_1_3.rst`) and were repeated exactly by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (01:41 to 03:14, 5,580 s, `runs/release_1_3.rst`), whose lock and record checks passed at every level. Since release 1.2 (fd6afa9, `runs/release_1_2.rst`): every SRAM clock pin is behind a clock gate enabled by its port's access, and synthesis gates register groups of 4 bits or more with a common load enable, every gate's test enable on `scan_en` (RTL of the four SRAM wrappers, and a forwarded next-pointer read no longer reads the pointer file); layout sizes each macro's gate to ICGx5 beside its clock pin, and the top's `shift` bounds of `scan_en` take the APB clock gates with their clock; every level was rebuilt inside its released floorplan, with outline, signal pins, macros and power grid as at 1.2. The whole block draws 76.56 mW at the workload against 176.23 mW. Release 1.1 is commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
+Release 1.4 is commit 2f115dd. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (lane engine on commit 335a71a, arbiter and top on 69673ea, the same design as 2f115dd; `runs/spares_1_4.rst`) and were repeated by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (07:57 to 09:22, 5,080 s, `runs/release_1_4.rst`), whose lock and record checks passed at every level. Since release 1.3 (c727b14, `runs/release_1_3.rst`): every level carries spare cell clusters from its base layers (18, 13 and 10 clusters of 17 spares, 306, 221 and 172 spares, with 97 scan flops in the whole block), placed after global placement outside the channels and pin strips; the arbiter's routed ECO repairs the scan enable's slew in `shift`; and `make LEVEL-eco-metal` makes a metal-only change on those spares, rehearsed on the lane engine and the top (`runs/eco_metal.rst`). RTL, `design.json` and testbench are as at 1.3, and every level was rebuilt inside its released floorplan with outline, signal pins, macros and power grid unchanged. Release 1.3 is commit c727b14, release 1.2 commit fd6afa9 (`runs/release_1_2.rst`), release 1.1 commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
 
 | target | limit | lane engine | VL arbiter | top |
 |---|---|---|---|---|
 | sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
-| setup slack at SS, func, 1.176 ns | >= 0 | +66.7 ps | +67.5 ps | +116.5 ps |
-| hold slack at FF, func | >= 0 | +9.3 ps | +10.5 ps | +10.6 ps |
-| flat timing across the levels, func SS setup / FF hold | >= 0 | | | +56.2 / +9.3 ps |
-| scan enable tree in shift, worst setup at SS / hold at FF | >= 0 | +4,696.4 / +40.7 ps | +4,931.2 / +34.2 ps | +4,669.9 / +55.9 ps |
+| setup slack at SS, func, 1.176 ns | >= 0 | +65.8 ps | +37.7 ps | +113.2 ps |
+| hold slack at FF, func | >= 0 | +11.0 ps | +7.0 ps | +11.6 ps |
+| flat timing across the levels, func SS setup / FF hold | >= 0 | | | +29.8 / +11.0 ps |
+| scan enable tree in shift, worst setup at SS / hold at FF | >= 0 | +4,733.7 / +40.4 ps | +4,871.6 / +33.5 ps | +4,696.2 / +56.6 ps |
 | descriptors a cycle, two or more lanes | >= 1.0 | | | 1.0000 |
 | descriptors a cycle, one lane | >= 0.6666 | | | 0.8001 |
 | extension after a visit, packets | 1 (interface) | | | 1, reached under bank pauses |
 | dequeue loop / grant loop after a grant, most cycles | 5 / 6 | | | **missed**: 18 / 18 in `one_lane`; 5 / 5 in `workload` |
 | grant loop after a return, most cycles | 6 | | | **missed**: 18 in `one_lane`, 25 in `starvation` |
 | clock gates (SRAM pins + inferred) | | 8 + 691 | 2 + 506 | 2 + 236 |
-| power at the workload's activity, TT (release 1.2) | whole block <= 125 mW, every level below 1.2 | 14.39 mW (37.00) | 9.34 mW (12.83) | 9.64 mW own, 76.56 mW whole block (15.38, 176.23) |
-| static IR drop, worst rail | 1.0%, 1.0%, 2.0% | 0.18% | 0.60% | 0.77% |
-| SLVT share of cells | <= 35% | 0.0% | 0.0% | 1.5% |
+| spare cells (clusters), reach from logic | >= 1% of synthesized cells | 306 (18), 20.7 um | 221 (13), 21.5 um | 172 (10), 47.5 um outside the channels |
+| power at the workload's activity, TT (release 1.3) | whole block <= 125 mW | 14.45 mW (14.39), spares 0.02 | 9.38 mW (9.34), spares 0.01 | 9.73 mW own, 76.91 mW whole block (9.64, 76.56) |
+| static IR drop, worst rail | 1.0%, 1.0%, 2.0% | 0.22% | 0.60% | 0.77% |
+| SLVT share of cells | <= 35% | 0.0% | 0.0% | 1.1% |
 | outline at RTL freeze (goal on die area) | 13,857 / 6,205.3 / 83,743 um2 | 194.40 x 71.28 um | 151.20 x 41.04 um | 416.88 x 200.88 um |
 | cells, synthesized (planned) | 1.5 x planned | 25,195 (44,000) | 17,612 (36,000) | 9,476 of its own (24,000) |
 | DRC markers, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
@@ -36,7 +37,7 @@ The loop figures come from `make check-loops` in the same run, which counts ever
 
 ## Status
 
-The design is **not signed off**: the specification's loop targets are missed, and signoff/pending holds them under the row `loops` until they are met. Every level's own whole run passes under the release bars, and every other project check passes, but `make check-loops` fails. `scripts/signoff_all.sh` therefore ends with exit 1, and `make signoff`, whose recipe runs that script, exits 2, which is make's status for a failed recipe (the release run of 1.3 ended with `make: *** [signoff/signoff.mk:45: signoff] Error 1` and exit 2).
+The design is **not signed off**: the specification's loop targets are missed, and signoff/pending holds them under the row `loops` until they are met. Every level's own whole run passes under the release bars, and every other project check passes, but `make check-loops` fails. `scripts/signoff_all.sh` therefore ends with exit 1, and `make signoff`, whose recipe runs that script, exits 2, which is make's status for a failed recipe (the release runs of 1.3 and 1.4 ended with `make: *** [signoff/signoff.mk:45: signoff] Error 1` and exit 2).
 
 Still open or unchecked:
 - The loops of the specification's section Loops and throughput fail in `one_lane` and `starvation` only, where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle. With the one-packet extension `one_lane` has 271, 225 and 639 loops over their bounds, against 31, 25 and 642 (`runs/extension.rst`, `runs/loops.rst`, `runs/loops_cause.rst`).
@@ -48,13 +49,16 @@ Still open or unchecked:
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
 - The top's drc report holds about 165,000 markers in rules that the kit's own cells and grids also break, which the sign-off command does not judge (`runs/wateree_drc_classes.rst`).
 - The read-back of the hand-off folder times both modes at SS and FF, flat and with the partitions' Liberty views, but not the TT views or the block's own view (`runs/handoff.rst`).
+- The metal-only ECO stage patches whole fan-in cones down to registers, ports and macro pins, so a change inside a wide cone (a load mux on many bits, an enable behind an inferred clock gate) needs far more spares than the gates that changed, and fails. It finds changed registers by 4,096 random patterns, so a change seen only on rare values would be caught by sign-off's `equiv` and `rtl`, not by the stage. It repairs no timing, and its reach limit (40 um outside a patch cell's connections) leaves the top's channel logic, up to 84.6 um from a cluster, to a base-layer change.
+- A spare flop that a fix takes into use stays outside the scan chains unless the fix also stitches it in, which the stage does not do; the rehearsals left their new flop unscanned. The lane engine's rehearsal makes `err_ctx_fatal` a gate output for the rehearsal only.
+- The frozen check with `base_layers` does not compare other nets' wires; the rehearsals' records compare sign-off's `nets_rerouted` with the patch's nets instead (`runs/eco_metal.rst`).
 
-The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops and for the extension bound, in four steps, and every level for the clock gates of release 1.3, each change with a plan review in the review table, and the outlines are unchanged.
+The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops and for the extension bound, in four steps, and every level for the clock gates of release 1.3, each change with a plan review in the review table, and the outlines are unchanged. Release 1.4 changed layout only.
 
 ## Using it
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off command's function checks (lock, design, bench, coverage and mutants) at every level, the reference model's tests, the lane engine through global placement with its equivalence check, early sign-off of every level and the floor plan and scan targets.
-`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and every project check of `make checks`, the partitions' runs beside the top's layout, and ends with a summary that names each run and check with its result. A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-gating` runs the bench with checks bound into the SRAM wrappers, which hold each of the 36 macro clock pins to exactly the cycles with an access on its port over the twelve runs, and to every cycle in one more run of `workload` with `scan_en` at 1. `make equiv-final` proves every level's final netlist, with its clock gates, equal to its RTL. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. All three are part of `make checks`. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF per level), the top's SDC of both modes at SS and FF, the partitions' budgets, pin orders, flat timing by path class and a manifest, with every GDS written without time stamps. `make handoff-readback` reads that folder back alone, as chip integration would, times it flat and with the partitions' views in both modes, and fails on any mismatch with the folder's own files and figures (`runs/handoff.rst`). `make compare-release RELEASE_BUILD=DIR` compares every level's DEF with a build of an earlier release.
+`make signoff` builds every level from its sources to GDS and runs every whole sign-off with `--record` and every project check of `make checks`, the partitions' runs beside the top's layout, and ends with a summary that names each run and check with its result. A release run compares its figures with the committed record and so can't write it: `make signoff SIGNOFF_FLAGS=--release`. `make check-loops` measures both loops with white-box monitors and fails today, as listed above. `make check-gating` runs the bench with checks bound into the SRAM wrappers, which hold each of the 36 macro clock pins to exactly the cycles with an access on its port over the twelve runs, and to every cycle in one more run of `workload` with `scan_en` at 1. `make equiv-final` proves every level's final netlist, with its clock gates, equal to its RTL. `make check-ecc` runs the white-box store error sweep, which reaches into the store macro models and so stays outside the sign-off testbench. All three are part of `make checks`. `make model` runs the two protocol models, and `make handoff` gathers what chip integration takes into `build/handoff`: the views of all three levels (GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF per level), the top's SDC of both modes at SS and FF, the partitions' budgets, pin orders, flat timing by path class and a manifest, with every GDS written without time stamps. `make handoff-readback` reads that folder back alone, as chip integration would, times it flat and with the partitions' views in both modes, and fails on any mismatch with the folder's own files and figures (`runs/handoff.rst`). `make compare-release RELEASE_BUILD=DIR` compares every level's DEF with a build of an earlier release. `make LEVEL-eco-metal ECO_RTL=DIR` makes a metal-only ECO of a level's final database on its spare cells, from changed RTL files in DIR, into `build/LEVEL/eco_metal` with a sign-off configuration of its own that includes the level's locked limits and a frozen table; `make LEVEL-eco-metal-signoff` judges it and `make LEVEL-eco-metal-negative` runs its bad cases (`runs/eco_metal.rst`).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, place-and-route, simulation and equivalence tools with OpenROAD, Yosys, sby, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts; `tools/README.rst` gives their versions and which one runs each step. `make model` needs Debian's `rumur`.
 
