@@ -567,7 +567,7 @@ Each finding was then checked against the flow and the runs, and the rows below 
      - timing
      - reach measured by the flow step for logic outside and inside the keep-outs; the ECO stage refuses a spare beyond its reach limit, so a fix in the top's channels fails there and needs a base-layer change
      - flow logs (reach), ECO stage limit
-     - pass (20.7, 21.5 and 47.5 um; channel logic up to 84.6 um)
+     - pass (20.7, 21.5 and 46.3 um; channel logic up to 82.6 um)
    * - Once the base layers are frozen, a patch cannot be resized, retimed with faster cells or padded for hold beyond the spare buffers
      - timing
      - none: spares are RVT for leakage; two buffers a cluster serve hold; sign-off's timing of the patched layout decides, and a fix that misses needs a base-layer change

@@ -873,15 +873,15 @@ Count and places
    * - largest distance from a logic cell outside the keep-outs to a cluster, um
      - 20.7
      - 21.5
-     - 47.5
+     - 46.3
    * - the same for logic cells in the keep-outs, um
      - 23.2 (115 cells)
      - none in them
-     - 84.6 (2,143 cells)
+     - 82.6 (2,256 cells)
    * - largest distance from a point of a free row to a cluster, um
      - 25.3
      - 21.4
-     - 125.6
+     - 125.8
 
 The clusters are placed by a flow step after the last global placement and before detailed placement and the clock tree, at every level.
 The bounding box of the level's logic is cut into a grid with about three bins a cluster, and each bin that holds at least a fifth of the mean count of logic cells gets an anchor at its logic cell nearest the bin's centroid.
@@ -890,9 +890,9 @@ No anchor may stand in a keep-out: a placement blockage grown by 0.5 um (the poi
 The cells of a cluster are laid out in two rows from the anchor and legalized with the rest by detailed placement.
 The step has no random input, so a level built twice gets the same spares in the same places.
 The whole block holds 1,617 spares (four lane engines, the arbiter and the top), 97 of them flops.
-The top's row channels and engine gap hold 2,143 of its cells, port stages and repeaters of the buses that cross them, and no cluster may stand there, so a fix to them reaches a cluster in the middle row up to 84.6 um away.
+The top's row channels and engine gap hold 2,256 of its cells, port stages and repeaters of the buses that cross them, and no cluster may stand there, so a fix to them reaches a cluster in the middle row up to 82.6 um away.
 The reach from row points is larger than from logic cells because the rows of the channels and of the top's empty corners count too.
-The figures are the flow's own report after detailed placement in the build of commit 0bfa239.
+The figures are the flow's own report after detailed placement in the recorded build of release 1.4 (partitions on commit 0bfa239, the top on 69673ea).
 The top's cluster nearest the mean place of the ``apb_pclk`` registers gets two more scan flops, clocked by ``apb_pclk``, so that a new APB register needs no crossing.
 
 Ties and keeping

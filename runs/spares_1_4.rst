@@ -79,14 +79,15 @@ of the top's placement).
                 spares: reach 20.7 um from logic cells outside the keep-outs, 23.2 um from the 115 inside them, 25.3 um from row points
    vl_arbiter   spares: 13 clusters, 234 cells, grid 13 x 4, 52 bins with logic
                 spares: reach 21.5 um from logic cells outside the keep-outs, 0.0 um from the 0 inside them, 21.4 um from row points
-   wateree      spares: 2 flops on apb_pclk in cluster spare_c04, 38.8 um from the mean place of its 26 loads
-                spares: 10 clusters, 182 cells, grid 20 x 6, 30 bins with logic
-                spares: reach 47.5 um from logic cells outside the keep-outs, 84.6 um from the 2143 inside them, 125.6 um from row points
+   wateree      spares: 2 flops on apb_pclk in cluster spare_c01, 26.7 um from the mean place of its 26 loads
+                spares: 10 clusters, 182 cells, grid 22 x 7, 33 bins with logic
+                spares: reach 46.3 um from logic cells outside the keep-outs, 82.6 um from the 2256 inside them, 125.8 um from row points
 
-The layout pictures (``runs/LEVEL_routed.png``) mark each cluster with an S at its flop. Each level was built
+The layout pictures (``runs/LEVEL_routed.png``) mark each cluster with an S at its flop. Each partition was built
 twice in this session with the same placement step: the second build wrote a byte-identical database after global
-placement, so every later stage was skipped by its stamp. The release run builds them a third time from a clean
-clone.
+placement, so every later stage was skipped by its stamp. The top was built again on the arbiter's new views, so
+its clusters stand where that build put them (the lines above). The release run built all three levels a third
+time from a clean clone, with the same GDS.
 
 The farthest-first choice is the second try. A first build took the seven or seventeen fullest bins of a coarse
 grid: the lane engine's logic then lay up to 38.7 um from a cluster and the top's up to 84.9 um, since the fullest

@@ -23,7 +23,7 @@ Release 1.4 is commit 2f115dd. Its figures come from the whole sign-off runs rec
 | dequeue loop / grant loop after a grant, most cycles | 5 / 6 | | | **missed**: 18 / 18 in `one_lane`; 5 / 5 in `workload` |
 | grant loop after a return, most cycles | 6 | | | **missed**: 18 in `one_lane`, 25 in `starvation` |
 | clock gates (SRAM pins + inferred) | | 8 + 691 | 2 + 506 | 2 + 236 |
-| spare cells (clusters), reach from logic | >= 1% of synthesized cells | 306 (18), 20.7 um | 221 (13), 21.5 um | 172 (10), 47.5 um outside the channels |
+| spare cells (clusters), reach from logic | >= 1% of synthesized cells | 306 (18), 20.7 um | 221 (13), 21.5 um | 172 (10), 46.3 um outside the channels |
 | power at the workload's activity, TT (release 1.3) | whole block <= 125 mW | 14.45 mW (14.39), spares 0.02 | 9.38 mW (9.34), spares 0.01 | 9.73 mW own, 76.91 mW whole block (9.64, 76.56) |
 | static IR drop, worst rail | 1.0%, 1.0%, 2.0% | 0.22% | 0.60% | 0.77% |
 | SLVT share of cells | <= 35% | 0.0% | 0.0% | 1.1% |
@@ -49,7 +49,7 @@ Still open or unchecked:
 - The drop figures are estimates, since the analysis draws each partition's current at one point of its pins and the SRAMs have only Liberty power and typical timing views.
 - The top's drc report holds about 165,000 markers in rules that the kit's own cells and grids also break, which the sign-off command does not judge (`runs/wateree_drc_classes.rst`).
 - The read-back of the hand-off folder times both modes at SS and FF, flat and with the partitions' Liberty views, but not the TT views or the block's own view (`runs/handoff.rst`).
-- The metal-only ECO stage patches whole fan-in cones down to registers, ports and macro pins, so a change inside a wide cone (a load mux on many bits, an enable behind an inferred clock gate) needs far more spares than the gates that changed, and fails. It finds changed registers by 4,096 random patterns, so a change seen only on rare values would be caught by sign-off's `equiv` and `rtl`, not by the stage. It repairs no timing, and its reach limit (40 um outside a patch cell's connections) leaves the top's channel logic, up to 84.6 um from a cluster, to a base-layer change.
+- The metal-only ECO stage patches whole fan-in cones down to registers, ports and macro pins, so a change inside a wide cone (a load mux on many bits, an enable behind an inferred clock gate) needs far more spares than the gates that changed, and fails. It finds changed registers by 4,096 random patterns, so a change seen only on rare values would be caught by sign-off's `equiv` and `rtl`, not by the stage. It repairs no timing, and its reach limit (40 um outside a patch cell's connections) leaves the top's channel logic, up to 82.6 um from a cluster, to a base-layer change.
 - A spare flop that a fix takes into use stays outside the scan chains unless the fix also stitches it in, which the stage does not do; the rehearsals left their new flop unscanned. The lane engine's rehearsal makes `err_ctx_fatal` a gate output for the rehearsal only.
 - The frozen check with `base_layers` does not compare other nets' wires; the rehearsals' records compare sign-off's `nets_rerouted` with the patch's nets instead (`runs/eco_metal.rst`).
 
