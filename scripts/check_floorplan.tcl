@@ -576,7 +576,7 @@ if {$level eq "wateree"} {
 }
 
 # SCAN CHAINS
-# Every flop but the four reset synchronizer flops of the top is a scan flop
+# Every flop but the four reset synchronizer flops of the top and the spares is a scan flop
 # on a chain from a scan input port to a scan output port. A chain passes
 # buffers and gates, and at the top the partitions' own chains.
 proc is_flop {master} { regexp {^(DFF|SDF)} $master }
@@ -629,12 +629,20 @@ proc next_elements {net depth} {
   return $found
 }
 
+# Spare scan flops stand outside the chains until a fix takes one into use
 set flops {}
 set plain {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [master_of $inst]
   if {![is_flop $master]} continue
-  if {[is_scan_flop $master]} { dict set flops [$inst getName] 0 } else { lappend plain $inst }
+  if {[is_scan_flop $master] && [string match spare_c* [$inst getName]]} {
+    incr spares
+  } elseif {[is_scan_flop $master]} {
+    dict set flops [$inst getName] 0
+  } else {
+    lappend plain $inst
+  }
 }
 set synchronizers [llength [lmap inst $plain { expr {[string match DFFASRHQN* [master_of $inst]] ? $inst : [continue]} }]]
 set allowed_plain [expr {$level eq "wateree" ? 4 : 0}]
@@ -684,7 +692,7 @@ set off_chain [llength [lmap {name on} $flops { expr {$on ? [continue] : $name} 
 set stitched [expr {[llength $inputs] > 0 && [dict size $flops] > 0}]
 set ok [expr {$stitched && $off_chain == 0 && [llength $chain_faults] == 0
   && [llength $plain] == $allowed_plain && $synchronizers == $allowed_plain}]
-result scan $ok "[dict size $flops] scan flops, $off_chain off every chain, [llength $plain] plain flop(s)\
+result scan $ok "[dict size $flops] scan flops, $off_chain off every chain, $spares spare scan flops, [llength $plain] plain flop(s)\
  (allowed $allowed_plain reset synchronizer flops), [llength $inputs] chain(s)[expr {[llength $chain_faults] ? ", [lindex $chain_faults 0]" : ""}]"
 foreach line $chain_report { puts "  chain $line" }
 
