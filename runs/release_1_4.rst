@@ -99,3 +99,12 @@ Figures
 
 The figures equal those of the recorded runs. The GDS of all three levels and the top's DEF are byte for byte those
 of the recorded build, so the spares stand in the same places in a third build from a clean clone.
+
+After the release
+-----------------
+
+CI (``.ci/run`` on a fresh clone with an empty HOME) of the records commit b4ea6d5 failed one step: the project's
+floor plan check, which ``make signoff`` does not run, counted the 18 spare scan flops of the lane engine as scan
+flops off every chain. Commit b802154 counts spare flops apart, and any other flop off a chain still fails the
+check, as that CI run showed. The design, the flow and every file that the release run read are unchanged by it,
+so release 1.4 stays commit 2f115dd.

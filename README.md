@@ -8,7 +8,7 @@ It is built in ASAP7 at 850 MHz as a top level (`wateree`) with four `lane_engin
 
 ## Targets and results
 
-Release 1.4 is commit 2f115dd. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (lane engine on commit 335a71a, arbiter and top on 69673ea, the same design as 2f115dd; `runs/spares_1_4.rst`) and were repeated by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (07:57 to 09:22, 5,080 s, `runs/release_1_4.rst`), whose lock and record checks passed at every level. Since release 1.3 (c727b14, `runs/release_1_3.rst`): every level carries spare cell clusters from its base layers (18, 13 and 10 clusters of 17 spares, 306, 221 and 172 spares, with 97 scan flops in the whole block), placed after global placement outside the channels and pin strips; the arbiter's routed ECO repairs the scan enable's slew in `shift`; and `make LEVEL-eco-metal` makes a metal-only change on those spares, rehearsed on the lane engine and the top (`runs/eco_metal.rst`). RTL, `design.json` and testbench are as at 1.3, and every level was rebuilt inside its released floorplan with outline, signal pins, macros and power grid unchanged. Release 1.3 is commit c727b14, release 1.2 commit fd6afa9 (`runs/release_1_2.rst`), release 1.1 commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
+Release 1.4 is commit 2f115dd. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (lane engine on commit 335a71a, arbiter and top on 69673ea, the same design as 2f115dd; `runs/spares_1_4.rst`) and were repeated by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (07:57 to 09:22, 5,080 s, `runs/release_1_4.rst`), whose lock and record checks passed at every level. The floor plan check of CI, which `make signoff` does not run, was taught about the spare flops after it, in b802154 (`runs/release_1_4.rst`). Since release 1.3 (c727b14, `runs/release_1_3.rst`): every level carries spare cell clusters from its base layers (18, 13 and 10 clusters of 17 spares, 306, 221 and 172 spares, with 97 scan flops in the whole block), placed after global placement outside the channels and pin strips; the arbiter's routed ECO repairs the scan enable's slew in `shift`; and `make LEVEL-eco-metal` makes a metal-only change on those spares, rehearsed on the lane engine and the top (`runs/eco_metal.rst`). RTL, `design.json` and testbench are as at 1.3, and every level was rebuilt inside its released floorplan with outline, signal pins, macros and power grid unchanged. Release 1.3 is commit c727b14, release 1.2 commit fd6afa9 (`runs/release_1_2.rst`), release 1.1 commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
 
 | target | limit | lane engine | VL arbiter | top |
 |---|---|---|---|---|
