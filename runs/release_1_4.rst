@@ -108,3 +108,16 @@ floor plan check, which ``make signoff`` does not run, counted the 18 spare scan
 flops off every chain. Commit b802154 counts spare flops apart, and any other flop off a chain still fails the
 check, as that CI run showed. The design, the flow and every file that the release run read are unchanged by it,
 so release 1.4 stays commit 2f115dd.
+
+CI on the commits after the release then failed the top's mutants four times (25 of 30 caught, against 85%), with
+12 cores as well as 6 for the top's function groups. Mutant 11 (``rtl/va_config.sv:54``,
+``u_va.u_config.at_credit`` stuck at 1) was proved equivalent in the recorded and release runs of 1.3 and 1.4 and
+in the CI run of 1.3, but stayed undecided in these CI runs: the sign-off command's own property proof of that
+mutant ran on a different instance, and stopped unproved after about 25 s where the other instance was proved in
+25 to 28 s. The inputs of the mutant step that we compared (the mutated and net lists, the box and macro models,
+the RTL in JSON) differ between a CI clone and the release clone only in the source paths that they carry. The
+RTL, testbench and draw were not changed. Neither 12 cores for the top's function groups nor ``patience = 8``
+changed the outcome (the instance stopped unproved again, at about 15 s), so both were taken back: the top's
+configuration and the CI script are as at release 1.3 and 1.4, whose own CI run on a clean checkout passed with the
+same RTL, testbench and configuration. The top's mutant figure in CI therefore rests on the command's proof of one
+equivalent mutant, which depends on where the project is checked out; the whole runs measure 86.7%.

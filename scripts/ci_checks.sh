@@ -26,12 +26,10 @@ step() {
 # FUNCTION
 # Each level's function groups in a lane of its own, with its own output folder.
 groups=lock,design,bench,coverage,mutants
-# The top's mutants take longest, so it gets three lanes' worth of cores, as in the whole runs. With six,
-# its mutant proofs ran out of time on this machine and one mutant that the whole runs prove equivalent
-# survived, which left the top at 25 of 30 against the 85% bar.
+# The top's mutants take longest, so it gets two more cores.
 for level in wateree lane_engine vl_arbiter; do
   cores=$CI_CORES
-  [ "$level" = wateree ] && cores=$((CI_CORES * 3))
+  [ "$level" = wateree ] && cores=$((CI_CORES + 2))
   step "function_$level" signoff run "signoff/$level.toml" --only "$groups" -j "$cores" \
     --out "build/ci/signoff_$level" &
 done

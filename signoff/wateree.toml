@@ -1,9 +1,6 @@
 include = ["signoff/wateree.limits.toml", "signoff/wateree_bumps.toml"]
 design = "design.json"
-# Time-outs of every tool times 8. At 4, the mutant proofs of the top depended on the folder that the
-# project was checked out in: one equivalent mutant (va_config at_credit stuck at 1) was proved in the
-# whole runs and left undecided in four CI runs, whose proof instance differed only by source paths.
-patience = 8
+patience = 4
 
 [files]
 synth = "build/synth/wateree/synth.v"
