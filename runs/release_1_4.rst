@@ -118,6 +118,6 @@ mutant ran on a different instance, and stopped unproved after about 25 s where 
 the RTL in JSON) differ between a CI clone and the release clone only in the source paths that they carry. The
 RTL, testbench and draw were not changed. Neither 12 cores for the top's function groups nor ``patience = 8``
 changed the outcome (the instance stopped unproved again, at about 15 s), so both were taken back: the top's
-configuration and the CI script are as at release 1.3 and 1.4, whose own CI run on a clean checkout passed with the
-same RTL, testbench and configuration. The top's mutant figure in CI therefore rests on the command's proof of one
+configuration and the CI script are as at release 1.3, whose CI run after landing passed with the same RTL,
+testbench and configuration. The top's mutant figure in CI therefore rests on the command's proof of one
 equivalent mutant, which depends on where the project is checked out; the whole runs measure 86.7%.

@@ -51,6 +51,7 @@ Still open or unchecked:
 - The read-back of the hand-off folder times both modes at SS and FF, flat and with the partitions' Liberty views, but not the TT views or the block's own view (`runs/handoff.rst`).
 - The metal-only ECO stage patches whole fan-in cones down to registers, ports and macro pins, so a change inside a wide cone (a load mux on many bits, an enable behind an inferred clock gate) needs far more spares than the gates that changed, and fails. It finds changed registers by 4,096 random patterns, so a change seen only on rare values would be caught by sign-off's `equiv` and `rtl`, not by the stage. It repairs no timing, and its reach limit (40 um outside a patch cell's connections) leaves the top's channel logic, up to 82.6 um from a cluster, to a base-layer change.
 - A spare flop that a fix takes into use stays outside the scan chains unless the fix also stitches it in, which the stage does not do; the rehearsals left their new flop unscanned. The lane engine's rehearsal makes `err_ctx_fatal` a gate output for the rehearsal only.
+- In four CI runs on clones of this machine the sign-off command left the top's mutant 11 (`u_va.u_config.at_credit` stuck at 1) undecided, which it proves equivalent in every whole run, so the top's mutants read 25 of 30 there against the 85% bar; its proof instance differs with the checkout's paths, and neither more cores nor more patience changed it (`runs/release_1_4.rst`, section After the release). The RTL, testbench, draw and configuration are as at release 1.3, whose CI passed.
 - The frozen check with `base_layers` does not compare other nets' wires; the rehearsals' records compare sign-off's `nets_rerouted` with the patch's nets instead (`runs/eco_metal.rst`).
 
 The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops and for the extension bound, in four steps, and every level for the clock gates of release 1.3, each change with a plan review in the review table, and the outlines are unchanged. Release 1.4 changed layout only.
