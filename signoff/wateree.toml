@@ -105,3 +105,15 @@ reason = "the backlog grows only in a cycle where both overflow drops of an engi
 module = "top_counter"
 text = ["end else if (sum[16]) begin"]
 reason = "saturation needs 65,535 counted events without a clearing write; the fastest source is one malformed doorbell a cycle, so at least 65,536 cycles, half of the longest run's watchdog and about 4.8 s of simulation at the bench's rate of about 13,600 cycles a second, over the time the bench can spend; the bench may not preload a counter from inside the design"
+
+# WHITE-BOX BENCH
+# The errors run with the store backdoor bound into the macro models, at four shifts of its flips, so
+# that single errors reach every context and pointer bit of every engine
+[[extra_bench]]
+top = "wateree_tb"
+files = ["tb/wateree_tb_backdoor.sv", "tests/ecc/store_flip_shift.sv", "tb/wateree_tb.sv"]
+inc = ["tb"]
+defines = ["ECC_BACKDOOR"]
+timescale = "1ns/1ps"
+plusargs = ["+test=errors +seed=7", "+test=errors +seed=7 +store_flip_shift=1", "+test=errors +seed=7 +store_flip_shift=2",
+            "+test=errors +seed=7 +store_flip_shift=3"]
