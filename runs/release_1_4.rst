@@ -109,15 +109,48 @@ flops off every chain. Commit b802154 counts spare flops apart, and any other fl
 check, as that CI run showed. The design, the flow and every file that the release run read are unchanged by it,
 so release 1.4 stays commit 2f115dd.
 
-CI on the commits after the release then failed the top's mutants four times (25 of 30 caught, against 85%), with
-12 cores as well as 6 for the top's function groups. Mutant 11 (``rtl/va_config.sv:54``,
-``u_va.u_config.at_credit`` stuck at 1) was proved equivalent in the recorded and release runs of 1.3 and 1.4 and
-in the CI run of 1.3, but stayed undecided in these CI runs: the sign-off command's own property proof of that
-mutant ran on a different instance, and stopped unproved after about 25 s where the other instance was proved in
-25 to 28 s. The inputs of the mutant step that we compared (the mutated and net lists, the box and macro models,
-the RTL in JSON) differ between a CI clone and the release clone only in the source paths that they carry. The
-RTL, testbench and draw were not changed. Neither 12 cores for the top's function groups nor ``patience = 8``
-changed the outcome (the instance stopped unproved again, at about 15 s), so both were taken back: the top's
-configuration and the CI script are as at release 1.3, whose CI run after landing passed with the same RTL,
-testbench and configuration. The top's mutant figure in CI therefore rests on the command's proof of one
-equivalent mutant, which depends on where the project is checked out; the whole runs measure 86.7%.
+CI on the commits after the release then failed the top's mutants in five clones and in the CI run after
+landing (25 of 30 caught, against 85%), with 12 cores as well as 6 for the top's function groups. Mutant 11
+(``rtl/va_config.sv:54``, ``u_va.u_config.at_credit`` stuck at 1) was proved equivalent in the recorded and release
+runs of 1.3 and 1.4, in the CI run of 1.3 and in one clone, and stayed undecided in the others: the command's
+property proof of that mutant stopped unproved after 4 to 25 s of its own time, where the proved runs finished in 25
+to 28 s. We first took the difference for one of checkout paths, but runs of the function groups alone
+(``signoff run --only lock,design,bench,coverage,mutants`` with an own ``--out``) undid that. On this machine, from
+11:29 to 11:56, one on a CI clone of c3d8c01, one on a clone of the release commit 2f115dd and one on fcd3347 all
+left mutant 11 undecided, and the two later runs below, at 12:00 and 12:17, proved it. The proof's outcome varies
+from run to run, and neither 12 cores nor ``patience = 8`` changed it, so both were taken back.
+
+The fix is a better test for the other survivors, not a change to the proof. The top's sign-off configuration now
+names the white-box store error run (the ``errors`` run with the store backdoor, as in ``make check-ecc``) as an extra
+bench, at four shifts of its flips (``tests/ecc/store_flip_shift.sv`` turns each context mask by two bits a step and
+each pointer entry's mask by one bit inside its entry), so that single errors reach every context and pointer bit of
+every engine. The command counts an extra bench in coverage and mutants, but not at a release, so the release
+figures and the release run above are unchanged. Its mutant runs (the second on the tree of a7537e1, the first on
+that tree with the unshifted run alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutant 11
+     - caught, draw of all
+     - survivors
+     - own bench alone
+   * - 12:00, extra bench without shifts
+     - proved equivalent
+     - 28 of 30 (93.3%)
+     - 7, 27
+     - 86.7%
+   * - 12:17, extra bench at four shifts
+     - proved equivalent
+     - 28 of 30 (93.3%)
+     - 7, 27
+     - 86.7%
+
+The extra bench catches mutants 13 and 21. Were mutant 11 undecided, the draw of all would read 27 of 30 (90%), over
+the bar. Mutant 7 still survives. It removes the correction of context bit 42 in engine 2 alone, which is bit 4 of
+the weight field (bits 45 to 38). The shift-3 run flips that bit in engine 2 (bank 2, word 52, a QP of weight 2 in
+the second round), as a copy of the shift module with a print showed in the simulator and in a Verilator build of the
+command's mutant bench, and with the mutant on the run still passes, so the ECC rounds do not see a weight of 18 in
+place of 2 on that QP. The earlier kill of top 7 by ``make check-ecc`` (run record Mutant closure) was of a broader
+scratch copy, engine 2's context decoder correcting nothing.

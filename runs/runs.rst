@@ -509,3 +509,13 @@ command's figures.
      - n/a
      - 0 DRC at every level
      - n/a
+   * - the top's function groups with the white-box store error run as an extra bench at four shifts, --only lock,design,bench,coverage,mutants (record Release 1.4, section After the release)
+     - top
+     - a7537e1
+     - SIGNOFF PARTIAL, every group passed; mutants 28 of 30 (own bench alone 86.7%), 20 of 20 in control; mutant 11 proved, 7 and 27 survive
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

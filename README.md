@@ -8,7 +8,7 @@ It is built in ASAP7 at 850 MHz as a top level (`wateree`) with four `lane_engin
 
 ## Targets and results
 
-Release 1.4 is commit 2f115dd. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (lane engine on commit 335a71a, arbiter and top on 69673ea, the same design as 2f115dd; `runs/spares_1_4.rst`) and were repeated by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (07:57 to 09:22, 5,080 s, `runs/release_1_4.rst`), whose lock and record checks passed at every level. The floor plan check of CI, which `make signoff` does not run, was taught about the spare flops after it, in b802154 (`runs/release_1_4.rst`). Since release 1.3 (c727b14, `runs/release_1_3.rst`): every level carries spare cell clusters from its base layers (18, 13 and 10 clusters of 17 spares, 306, 221 and 172 spares, with 97 scan flops in the whole block), placed after global placement outside the channels and pin strips; the arbiter's routed ECO repairs the scan enable's slew in `shift`; and `make LEVEL-eco-metal` makes a metal-only change on those spares, rehearsed on the lane engine and the top (`runs/eco_metal.rst`). RTL, `design.json` and testbench are as at 1.3, and every level was rebuilt inside its released floorplan with outline, signal pins, macros and power grid unchanged. Release 1.3 is commit c727b14, release 1.2 commit fd6afa9 (`runs/release_1_2.rst`), release 1.1 commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
+Release 1.4 is commit 2f115dd. Its figures come from the whole sign-off runs recorded in `runs/signoff.csv` (lane engine on commit 335a71a, arbiter and top on 69673ea, the same design as 2f115dd; `runs/spares_1_4.rst`) and were repeated by its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder beside the locked limits and testbench (07:57 to 09:22, 5,080 s, `runs/release_1_4.rst`), whose lock and record checks passed at every level. The floor plan check of CI, which `make signoff` does not run, was taught about the spare flops after it, in b802154, and the top's sign-off configuration gained the white-box store error run as an extra bench in a7537e1, which a release run does not count (`runs/release_1_4.rst`). Since release 1.3 (c727b14, `runs/release_1_3.rst`): every level carries spare cell clusters from its base layers (18, 13 and 10 clusters of 17 spares, 306, 221 and 172 spares, with 97 scan flops in the whole block), placed after global placement outside the channels and pin strips; the arbiter's routed ECO repairs the scan enable's slew in `shift`; and `make LEVEL-eco-metal` makes a metal-only change on those spares, rehearsed on the lane engine and the top (`runs/eco_metal.rst`). RTL, `design.json` and testbench are as at 1.3, and every level was rebuilt inside its released floorplan with outline, signal pins, macros and power grid unchanged. Release 1.3 is commit c727b14, release 1.2 commit fd6afa9 (`runs/release_1_2.rst`), release 1.1 commit f5096ec (`runs/release_1_1.rst`) and release 1.0 commit e6ff2cd (`runs/release.rst`).
 
 | target | limit | lane engine | VL arbiter | top |
 |---|---|---|---|---|
@@ -42,7 +42,7 @@ The design is **not signed off**: the specification's loop targets are missed, a
 Still open or unchecked:
 - The loops of the specification's section Loops and throughput fail in `one_lane` and `starvation` only, where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle. With the one-packet extension `one_lane` has 271, 225 and 639 loops over their bounds, against 31, 25 and 642 (`runs/extension.rst`, `runs/loops.rst`, `runs/loops_cause.rst`).
 - The extension and the return order depart from strict DRR order as the interface, section Scheduling, states; the packet builder and the host must accept both (integration notes, section Known limitations).
-- Surviving mutants: lane engine 104 (the enqueue parity check, proved to be unreachable from the top's ports by `make prove-enqueue-parity`), arbiter 8 (the descriptor FIFO's write gate with its test enable tied low, which no functional run shows, killed by the run of `make check-gating` with `scan_en` at 1) and 22 (proved to reach no port by `make prove-engine-reset`), top 7, 13 and 21 (store decoder and sweep, killed by the white-box `make check-ecc`) and 27 (a FIFO gate held open, killed by `make check-gating`); the sign-off command counts none of these own checks. `runs/survivors.rst`, `runs/survivors_top.rst`, `runs/power_1_3.rst`, `runs/gating_scan.rst`.
+- Surviving mutants: lane engine 104 (the enqueue parity check, proved to be unreachable from the top's ports by `make prove-enqueue-parity`), arbiter 8 (the descriptor FIFO's write gate with its test enable tied low, which no functional run shows, killed by the run of `make check-gating` with `scan_en` at 1) and 22 (proved to reach no port by `make prove-engine-reset`), top 7 and 27 (a FIFO gate held open, killed by `make check-gating`), and, at a release, top 13 and 21. The top's sign-off configuration names the white-box store error run as an extra bench, at four shifts of its flips so that single errors reach every context and pointer bit of every engine (`tests/ecc/store_flip_shift.sv`). The command counts it in coverage and mutants except at a release, and there it catches 13 and 21 (28 of 30, run of 12:17 on a7537e1). Top 7 (the correction of engine 2's context bit 42, bit 4 of a weight) survives it: the bit is flipped and corrected in the shift-3 run, and no check of that run sees the wrong weight. The sign-off command counts none of the other own checks. `runs/survivors.rst`, `runs/survivors_top.rst`, `runs/power_1_3.rst`, `runs/gating_scan.rst`, `runs/release_1_4.rst`.
 - The bench's twelve runs took 43 to 60 s in the recorded and release runs of 1.3 and 1.4, over the 40 s that the sign-off command notes as slowing gate-level simulation and mutants (32.6 s at release 1.1); the bench was not timed alone.
 - The locked testbench cannot see a clock gate held open or shut by its test enable: `make check-gating` covers the SRAM gates in the RTL only, with `scan_en` at 0 in every run and at 1 in one more run of `workload`, and the inferred gates rest on the equivalence proofs (`make equiv-final`) and the gate-level runs. Glitches on gated clocks are not seen, since the activity comes from runs without cell delays.
 - The partitions' timing views cannot time `scan_en` into the partitions. They are written in `func`, where `scan_en` is a constant, so their `scan_en` pin has no arc or check, and on the views the top times the enable only up to the five partition pins. The partitions' own runs time it from their ports, and flat timing sets the top's bound through the partition pins (25,325 ends inside the partitions, +3,610.3 ps at SS in `shift`, in the read-back of the 1.3 folder). The block's own view (`wateree_*.lib`) has no check on `scan_en` either, so the chip cannot time the enable into the block from it.
@@ -51,7 +51,7 @@ Still open or unchecked:
 - The read-back of the hand-off folder times both modes at SS and FF, flat and with the partitions' Liberty views, but not the TT views or the block's own view (`runs/handoff.rst`).
 - The metal-only ECO stage patches whole fan-in cones down to registers, ports and macro pins, so a change inside a wide cone (a load mux on many bits, an enable behind an inferred clock gate) needs far more spares than the gates that changed, and fails. It finds changed registers by 4,096 random patterns, so a change seen only on rare values would be caught by sign-off's `equiv` and `rtl`, not by the stage. It repairs no timing, and its reach limit (40 um outside a patch cell's connections) leaves the top's channel logic, up to 82.6 um from a cluster, to a base-layer change.
 - A spare flop that a fix takes into use stays outside the scan chains unless the fix also stitches it in, which the stage does not do; the rehearsals left their new flop unscanned. The lane engine's rehearsal makes `err_ctx_fatal` a gate output for the rehearsal only.
-- In four CI runs on clones of this machine the sign-off command left the top's mutant 11 (`u_va.u_config.at_credit` stuck at 1) undecided, which it proves equivalent in every whole run, so the top's mutants read 25 of 30 there against the 85% bar; its proof instance differs with the checkout's paths, and neither more cores nor more patience changed it (`runs/release_1_4.rst`, section After the release). The RTL, testbench, draw and configuration are as at release 1.3, whose CI passed.
+- The sign-off command's proof that the top's mutant 11 (`u_va.u_config.at_credit` stuck at 1) is equivalent varies from run to run: it was proved in every whole run and in three runs of the function groups, and left undecided in nine such runs on this machine, among them the CI run after release 1.4 was submitted, which then failed with 25 of 30 caught. With the extra bench CI no longer rests on it (27 of 30 with it undecided), but a release run, which counts the own bench alone, still does (26 of 30 with it proved, 25 without). `runs/release_1_4.rst`, section After the release.
 - The frozen check with `base_layers` does not compare other nets' wires; the rehearsals' records compare sign-off's `nets_rerouted` with the patch's nets instead (`runs/eco_metal.rst`).
 
 The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops and for the extension bound, in four steps, and every level for the clock gates of release 1.3, each change with a plan review in the review table, and the outlines are unchanged. Release 1.4 changed layout only.
