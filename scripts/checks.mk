@@ -237,13 +237,19 @@ check-ecc:
 	@THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(ECC_DIR) $(ECC_RTL_DIR) > $(ECC_DIR).log 2>&1; \
 		status=$$?; cat $(ECC_DIR).log; exit $$status
 
-# A copy of the RTL whose context decoder corrects nothing
+# A copy of the RTL whose context decoder corrects nothing, and one that leaves context bit 42 alone
+# uncorrected, which the port checks of the errors run do not see and engine 2's store check sees at shift 3
 ECC_BAD_RTL = $(CHECKS)/ecc/decoder_off_rtl
+ECC_BIT42_RTL = $(CHECKS)/ecc/bit42_rtl
 check-ecc-negative:
 	@rm -rf $(ECC_BAD_RTL) && mkdir -p $(ECC_BAD_RTL) && cp rtl/*.sv $(ECC_BAD_RTL)/
 	@sed -i 's/code\[k\] ^ (parity \&\& /code[k] ^ (1'"'"'b0 \&\& /' $(ECC_BAD_RTL)/secded_64_57_decode.sv
 	@! cmp -s rtl/secded_64_57_decode.sv $(ECC_BAD_RTL)/secded_64_57_decode.sv || { echo "FAIL ecc negative: the decoder was not changed"; exit 1; }
 	$(call expect_failure,ecc,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(CHECKS)/ecc/decoder_off $(ECC_BAD_RTL),^FAIL ecc: errors in)
+	@rm -rf $(ECC_BIT42_RTL) && mkdir -p $(ECC_BIT42_RTL) && cp rtl/*.sv $(ECC_BIT42_RTL)/
+	@sed -i 's/(syndrome == 6'"'"'(position(k))));/(syndrome == 6'"'"'(position(k))) \&\& (k != 42));/' $(ECC_BIT42_RTL)/secded_64_57_decode.sv
+	@! cmp -s rtl/secded_64_57_decode.sv $(ECC_BIT42_RTL)/secded_64_57_decode.sv || { echo "FAIL ecc negative: the decoder was not changed"; exit 1; }
+	$(call expect_failure,ecc_bit42,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/ecccheck.sh $(CHECKS)/ecc/bit42 $(ECC_BIT42_RTL),context store .*u_le2.*last written)
 
 # HAND-OFF READ-BACK
 # The hand-off folder read as chip integration would, from a fresh folder that holds
