@@ -1675,7 +1675,7 @@ The self-checking testbench is written from the specification, independently of 
      - testbench
    * - store error sweep
      - the swept stores read back, and single errors at every context and pointer bit and double errors, flipped through a backdoor in the store macro models into the held lanes of ``errors``
-     - white-box, ``make check-ecc`` (simulator) in ``make checks``, and at four shifts of its flips an extra bench of the top's sign-off configuration, which the sign-off command counts in coverage and mutants except at a release
+     - white-box, ``make check-ecc`` (simulator, at four shifts of its flips, with a check of every context store read against the last context written) in ``make checks``, and at the same four shifts, without the store check, an extra bench of the top's sign-off configuration, which the sign-off command counts in coverage and mutants except at a release
    * - own scripts
      - scan shift through every chain, four-state run with no unknown control output after reset, flat timing across the levels, SLVT share, utilization, skew and insertion delay, floorplan check
      - ``scripts/``, CI and ``make signoff``
@@ -1712,7 +1712,7 @@ The testbench has these known limits:
 * In the lane engine's draw of the whole sign-off run on commit 86f69bd (28 of 30 and 17 of 20), mutants 27 and 29 of the draw of all and 95, 103 and 108 of the control draw survived. Each changed only when a lane's next candidate is offered. Since commit e88b0d9 the return order window at the end of ``credits`` catches 27 (a held return stuck off in lane 2) and 108 (the return order history stuck off in lane 1). The interface fixes the order at the engine's pins, so an enqueue taken from four cycles before a return on is offered after the returned QP's repeated offer. With the lone QP's credits short and the second QP's covered, the second QP's first descriptor then comes in one cycle for every offset of that window whose QP reaches the head in time, which is four offsets at a return period of 5 or 6 cycles. The RTL gives runs of four (41 45 45 45 45 46 50 50 50 50 51 55 cycles on every lane), scratch copies of 27 and 108 in every lane give runs of three and two. Since commit ebe71ce ``starvation`` catches 95 and 29 through the scoreboard's DRR bound on engine 0. Mutant 95 (a refill that waits for any enqueue in E2) is caught by a doorbell a cycle to QPs listed behind a QP that keeps its visit, each of which would overflow its QP and is dropped in E2, so a lane that needs a refill at every visit gets none and its held head sends 5 packets in a row, against 1 on the RTL. Mutant 29 (the R0 hold stuck off) is caught by three QPs in every lane of engine 0 in one bank at one packet a visit, where refills pause often and a pick that leaves R0 sends its lane to the back of the round-robin, so a head sends 7 packets in a row, against 3 on the RTL. The mutant run of 10:04 on commit ebe71ce, with the bench's twelve runs at 31.9 s, gives 30 of 30 and 19 of 20, and only 103 survives.
 * At the top, the mutant run of 08:30 on commit 8874d91 caught 27 of 30 of the draw of all and 20 of 20 of the control draw, against 26 of 30 and 19 of 20 at 06:25 on commit 62db8d9. Only the store mutants 7, 13 and 21 below survive. Mutant 0 (engine 2's refill reads the write-back buffer's copy but leaves it to drain) and mutant 93 (a QP that lands in the waiting entry of lane 4 of engine 0 keeps the entry's previous deficit) are caught in ``starvation`` by the two cases of the run record Top mutants 0 and 93. Mutant 93 shows only after a rotation has left a deficit in the entry, which no earlier case did. Mutant 0 shows at the ports only through a lost ``ERR_INJECT`` error, since the stale copy is always overwritten before its word is read. No case makes a refill meet two copies of one QP, which the mutant would merge, and in a scratch search of 144 traffic mixes on engine 2 none did (same record).
 * Mutant 98 of the lane engine's control draw (a refill that does not wait for an enqueue of its QP in E1) is caught by the refill case under an enqueue stream in ``starvation``, which loses bytes with it. The case in ``races`` with doorbells around refills was written for it, but runs later, so the command's run does not show whether it catches it alone.
-* The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip bit 0, or bits 0 and 1, of the next word written. Top mutants 7, 13 and 21 therefore survive. Mutant 7 changes only the correction of context bit 42, and mutant 13 only that of one pointer bit under a syndrome other than that of bit 0, so neither differs under an injection, and a double error is never corrected. Mutant 21 changes the check bits that the sweep writes into pointer entries, and an entry is read only after an append has written its link, so a swept entry is never read. The white-box ``make check-ecc`` kills lane engine 18 and top 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes, and top 7 only as a broader copy in which engine 2's context decoder corrects nothing (run record Mutant closure). As the top's extra bench, with the flips turned by 0 to 3 steps so that single errors reach every context and pointer bit of every engine, it catches 13 and 21 in the command's own mutant runs, which count it except at a release (run record Release 1.4, section After the release). Mutant 7 survives it: the shift-3 run flips context bit 42 of a weight-2 QP in engine 2, bit 4 of its weight, and passes with the correction removed, so that run's checks do not see the QP's weight.
+* The sign-off testbench works through the ports only, so its ECC errors are the ``ERR_INJECT`` injections, which flip bit 0, or bits 0 and 1, of the next word written. Top mutants 7, 13 and 21 therefore survive. Mutant 7 changes only the correction of context bit 42, and mutant 13 only that of one pointer bit under a syndrome other than that of bit 0, so neither differs under an injection, and a double error is never corrected. Mutant 21 changes the check bits that the sweep writes into pointer entries, and an entry is read only after an append has written its link, so a swept entry is never read. The white-box ``make check-ecc`` kills lane engine 18 and top 13 and 21 on scratch copies of the RTL with their changes, which the sign-off testbench passes, and top 7 only as a broader copy in which engine 2's context decoder corrects nothing (run record Mutant closure). As the top's extra bench, with the flips turned by 0 to 3 steps so that single errors reach every context and pointer bit of every engine, it catches 13 and 21 in the command's own mutant runs, which count it except at a release (run record Release 1.4, section After the release). Mutant 7 survives it: the shift-3 run flips context bit 42 of a weight-2 QP in engine 2, bit 4 of its weight, and passes with the correction removed, so that run's checks at the ports do not see the QP's weight. ``make check-ecc`` therefore binds a check into every engine's context store that compares each read not reported fatal with the last context written for its QP. It fails a copy of the RTL without bit 42's correction at the shift that reaches the bit in each engine, engine 2 at shift 3 (``make check-ecc-negative``). The command's mutant builds flatten the design, so the check can't be bound there and the command's count does not include it.
 * Which mutants the random parts of a run catch depends on the shared random stream, so an edit elsewhere in the testbench can move them. The table cases that the arbiter's score rests on are deterministic sweeps for that reason.
 * The table walks of ``arbitration`` run traffic on the VLs of even parity (0, 3, 5 and 6) with usable decoys on the others, then the two sets swapped, so any one wrong bit of a table VL is seen. Since they replaced the walks that put every entry first in a pair with a random later entry, each entry is first in a walk only as one of four entries a quarter of the table apart. The ``config`` run's sweeps under traffic still use VL0 and VL3 only.
 * The lone engine-lane case of ``arbitration`` expects a packet at least every 6 cycles, which holds for the planned 5-cycle loop; a design at the 6-cycle bound of the interface could fail it.

@@ -154,3 +154,15 @@ the second round), as a copy of the shift module with a print showed in the simu
 command's mutant bench, and with the mutant on the run still passes, so the ECC rounds do not see a weight of 18 in
 place of 2 on that QP. The earlier kill of top 7 by ``make check-ecc`` (run record Mutant closure) was of a broader
 scratch copy, engine 2's context decoder correcting nothing.
+
+``make check-ecc`` now runs the same four shifts and binds a read check into every engine's context store
+(``tests/ecc/ctx_store_check.sv``): each read that is not reported fatal must return the last context written for its
+QP. On the RTL it compares 709, 317, 350 and 302 reads in engines 0 to 3 at every shift, with none wrong. A copy of the
+RTL without the correction of bit 42 passes the port checks of every shift (BENCH PASS) and fails the store check once
+a shift, in engine 1 at shift 0, engine 0 at 1, engine 3 at 2 and engine 2 at 3 (``make check-ecc-negative``). The
+same check in the extra bench did not catch mutant 7 in the command's mutant run of 13:29: the command builds its
+mutants from a flattened netlist of the top, which has no ``le_ctx_store`` to bind into, so the check is kept out of
+the extra bench. That run, with mutant 11 left undecided, passed with 27 of 30 (90%).
+
+CI (``.ci/run`` on a fresh clone of a7537e1 with an empty HOME, 13:27): 11 steps passed, none failed, in 1,102 s; the
+top's mutants caught 28 of 30 (mutant 11 proved, 7 and 27 survived; own bench alone 86.7%).

@@ -519,3 +519,13 @@ command's figures.
      - n/a
      - n/a
      - n/a
+   * - the same with the context store read check added to the extra bench, which the command's flattened mutant builds can't bind (record Release 1.4, section After the release)
+     - top
+     - a7537e1 and the check
+     - SIGNOFF PARTIAL, every group passed; mutants 27 of 30 with mutant 11 left undecided, 7, 11 and 27 survive
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
