@@ -166,3 +166,21 @@ the extra bench. That run, with mutant 11 left undecided, passed with 27 of 30 (
 
 CI (``.ci/run`` on a fresh clone of a7537e1 with an empty HOME, 13:27): 11 steps passed, none failed, in 1,102 s; the
 top's mutants caught 28 of 30 (mutant 11 proved, 7 and 27 survived; own bench alone 86.7%).
+
+The top's whole run on the recorded 1.4 build with the configuration of c69b690 (``signoff run
+signoff/wateree.toml -j 12`` with an own ``--out``, without ``--record``, 14:20 to 14:45) passed. Gate-level
+simulation runs the twelve runs of the own bench alone (24 items, as before), and the record check compared the
+figures with the release record:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 576 s
+   PASS  mutants      2 of 2 items passed, 1341 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 7 (all): rtl/secded_64_57_decode.sv:35: u_le2.u_ctx_store.u_decode.parity stuck at 0 ...
+           note: survivor 27 (all): rtl/regfile_64x64.sv:26: u_le0.u_ctx_store.g_bank[0].u_sram.scan_en stuck at 1 ...
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS wateree: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: setup at SS +113.2 ps, hold at FF +11.6 ps, 76.91 mW, IR drop 0.77%, lines and branches 100% and
+99.8%, mutants 28 of 30 (93.3%, own bench alone 86.7%) and 20 of 20 in control.

@@ -529,3 +529,13 @@ command's figures.
      - n/a
      - n/a
      - n/a
+   * - the top's whole run with the white-box extra bench, on the recorded 1.4 build, without --record (record Release 1.4, section After the release)
+     - top
+     - c69b690
+     - SIGNOFF PASS, 30 checks, record compared; mutants 28 of 30 (own bench alone 86.7%)
+     - +113.2
+     - 0
+     - +11.6
+     - n/a
+     - 0 DRC
+     - n/a

@@ -42,7 +42,7 @@ The design is **not signed off**: the specification's loop targets are missed, a
 Still open or unchecked:
 - The loops of the specification's section Loops and throughput fail in `one_lane` and `starvation` only, where the store cannot keep up: every QP of a busy engine in one single-port context bank, grants with returns ending a visit on one engine in the same cycles, and a return on one engine in almost every cycle. With the one-packet extension `one_lane` has 271, 225 and 639 loops over their bounds, against 31, 25 and 642 (`runs/extension.rst`, `runs/loops.rst`, `runs/loops_cause.rst`).
 - The extension and the return order depart from strict DRR order as the interface, section Scheduling, states; the packet builder and the host must accept both (integration notes, section Known limitations).
-- Surviving mutants: lane engine 104 (the enqueue parity check, proved to be unreachable from the top's ports by `make prove-enqueue-parity`), arbiter 8 (the descriptor FIFO's write gate with its test enable tied low, which no functional run shows, killed by the run of `make check-gating` with `scan_en` at 1) and 22 (proved to reach no port by `make prove-engine-reset`), top 7 and 27 (a FIFO gate held open, killed by `make check-gating`), and, at a release, top 13 and 21. The top's sign-off configuration names the white-box store error run as an extra bench, at four shifts of its flips so that single errors reach every context and pointer bit of every engine (`tests/ecc/store_flip_shift.sv`). The command counts it in coverage and mutants except at a release, and there it catches 13 and 21 (28 of 30, run of 12:17 on a7537e1). Top 7 (the correction of engine 2's context bit 42, bit 4 of a weight) survives it: the bit is flipped and corrected in the shift-3 run, and no check at the ports sees the wrong weight. `make check-ecc` runs the same four shifts with a check of every context store read against the last context written bound into each engine's store, which fails a copy of the RTL without bit 42's correction in engine 2 at shift 3 (`make check-ecc-negative`); the command's mutant builds flatten the design, so that check can't be bound there. The sign-off command counts none of the other own checks. `runs/survivors.rst`, `runs/survivors_top.rst`, `runs/power_1_3.rst`, `runs/gating_scan.rst`, `runs/release_1_4.rst`.
+- Surviving mutants: lane engine 104 (the enqueue parity check, proved to be unreachable from the top's ports by `make prove-enqueue-parity`), arbiter 8 (the descriptor FIFO's write gate with its test enable tied low, which no functional run shows, killed by the run of `make check-gating` with `scan_en` at 1) and 22 (proved to reach no port by `make prove-engine-reset`), top 7 and 27 (a FIFO gate held open, killed by `make check-gating`), and, at a release, top 13 and 21. The top's sign-off configuration names the white-box store error run as an extra bench, at four shifts of its flips so that single errors reach every context and pointer bit of every engine (`tests/ecc/store_flip_shift.sv`). The command counts it in coverage and mutants except at a release, and there it catches 13 and 21 (28 of 30 in the top's whole run of 14:20 on c69b690, SIGNOFF PASS with the record compared). Top 7 (the correction of engine 2's context bit 42, bit 4 of a weight) survives it: the bit is flipped and corrected in the shift-3 run, and no check at the ports sees the wrong weight. `make check-ecc` runs the same four shifts with a check of every context store read against the last context written bound into each engine's store, which fails a copy of the RTL without bit 42's correction in engine 2 at shift 3 (`make check-ecc-negative`); the command's mutant builds flatten the design, so that check can't be bound there. The sign-off command counts none of the other own checks. `runs/survivors.rst`, `runs/survivors_top.rst`, `runs/power_1_3.rst`, `runs/gating_scan.rst`, `runs/release_1_4.rst`.
 - The bench's twelve runs took 43 to 60 s in the recorded and release runs of 1.3 and 1.4, over the 40 s that the sign-off command notes as slowing gate-level simulation and mutants (32.6 s at release 1.1); the bench was not timed alone.
 - The locked testbench cannot see a clock gate held open or shut by its test enable: `make check-gating` covers the SRAM gates in the RTL only, with `scan_en` at 0 in every run and at 1 in one more run of `workload`, and the inferred gates rest on the equivalence proofs (`make equiv-final`) and the gate-level runs. Glitches on gated clocks are not seen, since the activity comes from runs without cell delays.
 - The partitions' timing views cannot time `scan_en` into the partitions. They are written in `func`, where `scan_en` is a constant, so their `scan_en` pin has no arc or check, and on the views the top times the enable only up to the five partition pins. The partitions' own runs time it from their ports, and flat timing sets the top's bound through the partition pins (25,325 ends inside the partitions, +3,610.3 ps at SS in `shift`, in the read-back of the 1.3 folder). The block's own view (`wateree_*.lib`) has no check on `scan_en` either, so the chip cannot time the enable into the block from it.
