@@ -186,5 +186,5 @@ Its figures: setup at SS +113.2 ps, hold at FF +11.6 ps, 76.91 mW, IR drop 0.77%
 99.8%, mutants 28 of 30 (93.3%, own bench alone 86.7%) and 20 of 20 in control.
 
 CI on 48b89f1 (14:46) passed, 11 of 11 in 905 s. Over the sixteen runs of the top's function groups on this machine
-since 09:30, the command proved mutant 11 equivalent in five, set it aside in one (as a change of RAM pins only) and
-left it undecided in ten.
+since 09:30, the command proved mutant 11 equivalent in five, set it aside without proof in one (by its rule for
+changes only to a RAM's idle pins, unused reads, word order or scan mode) and left it undecided in ten.

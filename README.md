@@ -51,7 +51,7 @@ Still open or unchecked:
 - The read-back of the hand-off folder times both modes at SS and FF, flat and with the partitions' Liberty views, but not the TT views or the block's own view (`runs/handoff.rst`).
 - The metal-only ECO stage patches whole fan-in cones down to registers, ports and macro pins, so a change inside a wide cone (a load mux on many bits, an enable behind an inferred clock gate) needs far more spares than the gates that changed, and fails. It finds changed registers by 4,096 random patterns, so a change seen only on rare values would be caught by sign-off's `equiv` and `rtl`, not by the stage. It repairs no timing, and its reach limit (40 um outside a patch cell's connections) leaves the top's channel logic, up to 82.6 um from a cluster, to a base-layer change.
 - A spare flop that a fix takes into use stays outside the scan chains unless the fix also stitches it in, which the stage does not do; the rehearsals left their new flop unscanned. The lane engine's rehearsal makes `err_ctx_fatal` a gate output for the rehearsal only.
-- The sign-off command's proof that the top's mutant 11 (`u_va.u_config.at_credit` stuck at 1) is equivalent varies from run to run: it was proved in every whole run and in five runs of the function groups, set aside as a RAM-pin change in one, and left undecided in ten such runs on this machine, among them CI on fcd3347, which then failed with 25 of 30 caught. With the extra bench CI no longer rests on it (27 of 30 with it undecided), but a release run, which counts the own bench alone, still does (26 of 30 with it proved, 25 without). `runs/release_1_4.rst`, section After the release.
+- The sign-off command's proof that the top's mutant 11 (`u_va.u_config.at_credit` stuck at 1) is equivalent varies from run to run: it was proved in every whole run and in five runs of the function groups, set aside without proof in one (by the command's rule for changes only to a RAM's idle pins, unused reads, word order or scan mode), and left undecided in ten such runs on this machine, among them CI on fcd3347, which then failed with 25 of 30 caught. With the extra bench CI no longer rests on it (27 of 30 with it undecided), but a release run, which counts the own bench alone, still does (26 of 30 with it proved, 25 without). `runs/release_1_4.rst`, section After the release.
 - The frozen check with `base_layers` does not compare other nets' wires; the rehearsals' records compare sign-off's `nets_rerouted` with the patch's nets instead (`runs/eco_metal.rst`).
 
 The RTL was frozen at commit 1a89e39 (the specification's section RTL freeze). The lane engine has changed since, for the loops and for the extension bound, in four steps, and every level for the clock gates of release 1.3, each change with a plan review in the review table, and the outlines are unchanged. Release 1.4 changed layout only.
