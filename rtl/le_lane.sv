@@ -153,7 +153,7 @@ module le_lane #(
     if (!rst_n)
       extended <= 1'b0;
     else if (hold)
-      extended <= !lone;
+      extended <= !lone || ret;
     else if (take_b)
       extended <= 1'b0;
   end
@@ -185,9 +185,11 @@ module le_lane #(
   // drawn on the QP's next quantum: its grant ends the visit whether or not a
   // QP has come to take its place, since under bank pauses a refill has no
   // bound in cycles. A returned head is requeued behind the others, so it
-  // keeps its offer only when it is alone, or was until such an append.
+  // keeps its offer only when it is alone, or was until such an append. That
+  // held offer is always an extension, since a QP may be appended after the
+  // return, and its grant is held again only while the lane is alone.
   assign hold           = end_visit && (wait_count == '0) && !land_valid
-                       && ((grant && !(extended && !lone)) || lone_return);
+                       && ((grant && !(extended && !lone)) || (ret && lone_return));
   assign rotate_in_head = hold && grant;
   assign rotate_in_wait = end_visit && lone && !hold;
   assign rotate         = hold || rotate_in_wait;
