@@ -212,7 +212,6 @@ module top_regs (
       core_busy  <= 1'b1;
       core_ack   <= 1'b0;
       core_ready <= 1'b0;
-      core_err   <= 1'b1;
       addr_q     <= 12'd0;
       wdata_q    <= 32'd0;
       write_q    <= 1'b0;
@@ -233,12 +232,7 @@ module top_regs (
         write_q <= apb_write;
       end
 
-      if (state == WaitLow) begin
-        core_err <= 1'b1;
-      end
-
       if (state == Decode) begin
-        core_err  <= access_error;
         cfg_valid <= ~access_error & sel_arbiter;
         cfg_write <= write_q;
         cfg_wdata <= wdata_q[15:0] & arbiter_mask[15:0];
@@ -259,13 +253,17 @@ module top_regs (
     end
   end
 
-  // Read data has no reset: a core reset while the APB side takes it must not change it.
+  // Read data and error have no reset, and change only as an acknowledge rises: a core
+  // reset after an acknowledge leaves them as the APB side takes them, until it closes the
+  // access. A request still up after the reset's sweep gets an error and no data.
   always_ff @(posedge clk) begin
-    if (state == WaitLow) begin
+    if (state == WaitLow && sweep_done && req_sync) begin
       core_rdata <= 32'd0;
+      core_err   <= 1'b1;
     end
     if (state == Decode) begin
       core_rdata <= (access_error || write_q) ? 32'd0 : local_rdata;
+      core_err   <= access_error;
     end
     if (state == ArbiterWait && cfg_ack) begin
       core_rdata <= write_q ? 32'd0 : (cfg_rdata & arbiter_mask);
