@@ -11,9 +11,7 @@ if {$scan_state == 0} { set_case_analysis 0 [get_ports scan_en] }
 source constraints/margins.sdc
 
 # TYPICAL-ONLY MACROS
-# The attribute SRAMs have a typical view only, so their delays carry 10% either way
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+source constraints/sram_derate.sdc
 
 # CLOCK CROSSINGS
 # Requests and acknowledges between the APB and core domains pass through two-stage

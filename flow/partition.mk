@@ -16,7 +16,7 @@ FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 
 # Constraints of a level and mode, with the files they source
-sdc_files = constraints/$(1)_$(2).sdc constraints/$(1).sdc constraints/margins.sdc
+sdc_files = constraints/$(1)_$(2).sdc constraints/$(1).sdc constraints/margins.sdc $(if $(filter wateree,$(1)),constraints/sram_derate.sdc)
 
 # A stamp holds the hash of its inputs' content and is rewritten only when that changes, so a
 # stage runs again when what it reads changes, not when a file is touched.

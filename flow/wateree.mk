@@ -130,7 +130,7 @@ $(WATEREE_BUILD)/final/wateree.gds: $(WATEREE_BUILD)/final/gds.stamp
 # TIMING
 # Both modes at the slow and fast corners, one session each, on the extracted parasitics
 WATEREE_TIMING_RUNS = func_SS func_FF shift_SS shift_FF
-$(WATEREE_BUILD)/reports/timing.txt: $(WATEREE_BUILD)/final/wateree.spef flow/wateree/timing.tcl flow/wateree/partition_clock.tcl \
+$(WATEREE_BUILD)/reports/timing.txt: $(WATEREE_BUILD)/final/wateree.spef flow/wateree/timing.tcl flow/wateree/partition_clock.tcl constraints/sram_derate.sdc \
 	flow/common/enable.tcl
 	@mkdir -p $(@D)
 	@rm -f $@.new

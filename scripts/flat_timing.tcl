@@ -79,6 +79,33 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# SRAM DERATES
+# Every SRAM type in the design carries 10% early and late on its cell delays, as the
+# constraints write them back out
+set macro_types {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] { lappend macro_types [get_property $cell ref_name] }
+set macro_types [lsort -unique $macro_types]
+if {[llength $macro_types] == 0} {
+  puts "FAIL flat timing $mode $corner: no SRAM instance found"
+  set failed 1
+}
+set channel [file tempfile written_sdc]
+close $channel
+write_sdc -no_timestamp $written_sdc
+set channel [open $written_sdc]
+set written [read $channel]
+close $channel
+file delete $written_sdc
+foreach type $macro_types {
+  set early [regexp "set_timing_derate -cell_delay -early 0\\.9000 \\\[get_lib_cells \\{\[^/\]*/$type\\}\\\]" $written]
+  set late [regexp "set_timing_derate -cell_delay -late 1\\.1000 \\\[get_lib_cells \\{\[^/\]*/$type\\}\\\]" $written]
+  if {!$early || !$late} {
+    puts "FAIL flat timing $mode $corner: SRAM type $type lacks the 10% derate (early [expr {$early ? "set" : "missing"}], late [expr {$late ? "set" : "missing"}])"
+    set failed 1
+  }
+}
+puts "note: SRAM derates checked on [llength $macro_types] types: [join $macro_types {, }]"
+
 # In shift the top bounds scan_en from apb_pclk's delay into clk flops by one period. On the
 # partitions' views those paths end at the partitions' scan_en pins, which are hierarchical
 # here, with the partitions' flops behind them, so the same bound is set through those pins.

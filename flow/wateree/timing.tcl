@@ -8,7 +8,15 @@ read_sdc constraints/wateree_$mode.sdc
 set_propagated_clock [all_clocks]
 # Written at each corner with the port budgets' reference register as this session
 # picked it among the top's own, for flat timing and the hand-off
-write_sdc $build/final/wateree_${mode}_[string tolower $corner].sdc
+# The written SDC holds the derates of the lib cells loaded here only, so the SRAM derates
+# follow it as written in the constraints, for the partitions' SRAMs of flat timing
+set written $build/final/wateree_${mode}_[string tolower $corner].sdc
+write_sdc $written
+set in [open constraints/sram_derate.sdc]
+set out [open $written a]
+puts $out "\n[read $in]"
+close $in
+close $out
 
 set report $build/reports/final_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report
