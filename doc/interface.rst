@@ -105,10 +105,10 @@ QP 0 needs no attribute record.
 
 Rules for the queue manager:
 
-* The outstanding bytes of one QP belong to one message. The queue manager posts the next message of a QP only after the descriptor with ``last`` = 1 of the previous one has left on ``desc_*``. Two messages that are merged would be described as one packet.
+* The outstanding bytes of one QP belong to one message. The queue manager posts the next message of a QP only after the descriptor with ``last`` = 1 of the previous one has left on ``desc_*``. Two messages that are merged would be described as one packet. QP 0 is exempt. Each of its doorbells is one packet, and several may be outstanding.
 * Doorbells of one QP are taken in the order they are posted. The order between QPs is free.
 
-``db_ready`` is 0 while the core is in reset, while the tables are swept after it, while ``CTRL.INTAKE_EN`` is 0, and while the doorbell at the head of the intake belongs to an engine whose six queue places (two parking, four dispatch) are full. Doorbells for other engines and for VL15 are not held back before that.
+``db_ready`` is 0 while the core is in reset, while the tables are swept after it, while ``CTRL.INTAKE_EN`` is 0, while the doorbell at the head of the intake belongs to an engine whose six queue places (two parking, four dispatch) are full, and while the doorbell at the head is a QP 0 doorbell and the three places of the VL15 path (two in the top's queue, one in the arbiter) are full. Doorbells for other engines and for VL15 are not held back before an engine's places are full, nor data doorbells before the VL15 path's are.
 
 Descriptor
 ~~~~~~~~~~
@@ -151,16 +151,16 @@ A transfer with ``cr_valid`` = 1 sets the flow-control credit limit (FCCL) of da
 Updates for VL 8 to 15 are ignored, since VL15 is not flow-controlled.
 Both FCCL and the total blocks sent (FCTBS) of every data VL are 0 after the core reset.
 A packet of ``B`` blocks on VL ``v`` may be issued only when ``(FCCL[v] - (FCTBS[v] + B)) mod 4096 <= 2048``, and its issue adds ``B`` to ``FCTBS[v]`` modulo 4,096.
-An update takes effect for decisions from the fourth cycle after its transfer, or from the eighth in the first eight cycles after the core reset. An update presented while ``rst_n`` is 0 may be taken or ignored. A decision in the cycles before uses the earlier limit, so an update never lets more blocks go than the newer limit allows.
+An update takes effect for decisions from the fourth cycle after its transfer, or from the eighth when it is delayed. An update is delayed when its transfer comes in the first three cycles after ``rst_n`` rises (or the first four, as the reset synchronizer resolves), or within four cycles after a delayed update, so a stream of updates that never pauses for four cycles after the core reset stays delayed. An update presented while ``rst_n`` is 0 may be taken or ignored. A decision in the cycles before uses the earlier limit, so an update never lets more blocks go than the newer limit allows.
 
 Scheduling
 ~~~~~~~~~~
 
-* VL15 descriptors go first, whenever ``desc_*`` can take one.
+* A VL15 packet is decided ahead of every data packet. Data descriptors decided before it still leave first, up to 63 held with it in the arbiter (which holds at most 64 decided descriptors) and 2 in the top's port stage.
 * Among data VLs, the VL arbitration tables choose the VL (below), and within a VL the four lane engines take turns.
-* Within one engine and VL, ready QPs are served by deficit round-robin. The quantum of a QP is ``weight`` x 64 blocks. A QP at the head of its lane whose deficit does not cover its next packet first gains its quantum, and at least that packet. It then sends packets while its deficit covers them, and moves to the tail of its lane keeping its deficit. A QP whose bytes run out leaves the lane and its deficit is cleared. A doorbell that updates a QP's offered entry in the cycle before that offer's grant ends the visit after the grant, and the QP moves to the tail keeping its deficit. Traffic that keeps the one-message rule of the doorbell interface never meets this case.
+* Within one engine and VL, ready QPs are served by deficit round-robin. The quantum of a QP is ``weight`` x 64 blocks. A QP at the head of its lane whose deficit does not cover its next packet first gains its quantum, or enough to cover that packet where the quantum falls short, so its deficit never falls below 0. It then sends packets while its deficit covers them, and moves to the tail of its lane keeping its deficit. A QP whose bytes run out leaves the lane and its deficit is cleared. A doorbell that updates a QP's offered entry in the cycle before that offer's grant ends the visit after the grant, and the QP moves to the tail keeping its deficit. Traffic that keeps the one-message rule of the doorbell interface never meets this case.
   When a visit ends on a grant while the lane's next QP is queued in the engine but its context has not yet been fetched, the QP is offered one further packet, charged as a new visit (it gains its quantum if its deficit does not cover that packet), and then moves to the tail. The next QP thus waits for at most one such packet, however long its fetch takes. A QP can therefore send one packet more in a round than strict DRR allows, and only when the next QP's fetch is late. A QP queued after the visit has ended waits for the whole of the next visit, as in DRR.
-* A packet that the VL's credits do not cover is returned to its engine, and its QP moves to the tail of its lane with its deficit and bytes unchanged.
+* A packet that the VL's credits do not cover is returned to its engine, and its QP moves to the tail of its lane with its bytes unchanged and the deficit of that visit, including a quantum gained for the returned packet.
   The return comes in the first decision that finds the credits, less the grants already decided, short of the packet, whichever VL the tables serve, while ``SCHED_EN`` is 1. Each engine gets at most one return a cycle, its lanes taken in turn.
   A doorbell that makes a second QP of a lane ready while the lane's only QP has an offer out may meet that offer's return in the engine. The order of the two QPs' next offers is then free: the returned QP may be offered once more first, or move behind the new QP. The lane engine's port rules below give the exact order at the engine.
 
@@ -171,7 +171,7 @@ There are two tables of 64 entries, high and low priority. Each entry names a da
 The arbiter serves the current entry of a table while its remaining weight is above 0, charging each packet's blocks, and then moves to the next entry that has an eligible packet.
 A packet is eligible when an engine offers it on that VL and the VL's credits cover it.
 An entry whose VL offers nothing (no engine has a QP ready on it) is skipped without a lost cycle.
-While the current entry's VL has offers in flight (a grant whose next offer has not yet arrived), the arbiter keeps that entry, and serves the first later entry that has an eligible packet. That packet is charged as a debt to its VL in that table, and an entry of that VL starts its next turn at its weight less the debt. Weights therefore hold their ratio at full rate, per VL when a VL has several entries in one table. A return does not count as in flight, so a VL without credits is skipped. An entry always sends at least one packet when its turn comes, as in the link's own arbitration.
+While the current entry's VL has offers in flight (a grant whose next offer has not yet arrived), the arbiter keeps that entry, and serves the first later entry that has an eligible packet. That packet is charged as a debt to its VL in that table, and an entry of that VL starts its next turn at its weight less the debt. Weights that cover at least one packet of their VL therefore hold their ratio at full rate, per VL when a VL has several entries in one table. A return does not count as in flight, so a VL without credits is skipped. An entry always sends at least one packet when its turn comes, as in the link's own arbitration.
 The high table is served first. ``HIGH_LIMIT`` counts, in units of 4,096 bytes, what the high table may send while the low table has an eligible packet: after that much the low table sends one packet. 255 means no limit, and 0 allows one high-priority packet between low-priority ones.
 
 Registers
@@ -212,7 +212,7 @@ Fields not listed read 0 and ignore writes.
    * - 0x014
      - ``ATTR_DATA``
      - RW
-     - [3:0] ``SL``, [11:4] ``WEIGHT``, [14:12] ``MTU`` (1 = 256, 2 = 512, 3 = 1,024, 4 = 2,048, 5 = 4,096 bytes). A write stores the record with its parity. A read returns the record, with [15] its stored parity and [16] 1 when the parity is bad
+     - [3:0] ``SL``, [11:4] ``WEIGHT``, [14:12] ``MTU`` (1 = 256, 2 = 512, 3 = 1,024, 4 = 2,048, 5 = 4,096 bytes). A write stores the record with its parity, the XOR of bits [14:0]. A read returns the record, with [15] its stored parity and [16] 1 when the parity is bad
    * - 0x020
      - ``SL2VL_LO``
      - RW
@@ -244,11 +244,11 @@ Fields not listed read 0 and ignore writes.
    * - 0x050
      - ``CNT_ECC_CORRECTED``
      - RW
-     - [15:0] single-bit errors corrected in context and pointer stores
+     - [15:0] reads that corrected a single-bit error in a context or pointer store
    * - 0x054
      - ``CNT_ECC_FATAL``
      - RW
-     - [15:0] double-bit errors detected in context stores
+     - [15:0] reads that found a double-bit error in a context store
    * - 0x058
      - ``CNT_ENQ_PARITY``
      - RW
@@ -267,7 +267,7 @@ Fields not listed read 0 and ignore writes.
      - entry ``i`` of the low table (reset: entries 0 to 7 name VL 0 to 7 with weight 64, the rest 0)
 
 Counters saturate at 0xFFFF, and any write clears them. A clearing write and an event less than three cycles apart are in free order.
-A write to a table entry, ``SL2VL``, ``HIGH_LIMIT`` or an attribute record under traffic takes effect for the doorbells and decisions that follow its completion. Those in flight use either value.
+A write to ``CTRL``, a table entry, ``SL2VL``, ``HIGH_LIMIT`` or an attribute record under traffic takes effect for the doorbells and decisions that follow its completion. Those in flight use either value. Data descriptors decided before a write that clears ``SCHED_EN`` still leave.
 
 Partition ports
 ---------------
@@ -358,7 +358,8 @@ Candidate slot of one lane:
 
 An offer is frozen from the cycle it appears until its grant or return. After each grant or return of a lane, the lane's slot changes exactly once with its tag inverted, either to the next offer or to valid = 0. A lane's slot never changes otherwise while valid is 1.
 A grant and a return may arrive for different lanes of one engine in one cycle. A grant or return is never refused.
-A return in cycle ``P`` on the engine's pins, for a lane whose only ready QP is the returned one (every other QP taken for that lane has had all its bytes granted or was dropped with ``err_ctx_fatal``), gives that QP's same offer again, with its tag inverted. This also holds when the enqueue of a new QP of that lane is taken in ``P - 4`` or later: the new QP is then offered after it. The new QP of an enqueue taken before ``P - 4`` is offered first when the enqueue did not wait in the engine, and either order may occur when it did. The repeated offer keeps its length and blocks, like any offer on ``cand_data``, whatever a doorbell changed meanwhile.
+For a grant in cycle ``G`` that ends a visit, a new QP of the lane counts as queued in the engine (section Scheduling) when its enqueue was taken in ``G - 3`` or earlier and did not wait in the engine. One taken later waits for the granted QP's whole next visit, and either may occur when the enqueue waited.
+A return in cycle ``P`` on the engine's pins, for a lane whose only ready QP is the returned one (every other QP taken for that lane has had all its bytes granted or was dropped with ``err_ctx_fatal``), gives that QP's same offer again, with its tag inverted. This also holds when the enqueue of a new QP of that lane is taken in ``P - 4`` or later, up to ``G - 3`` for the grant ``G`` of the repeated offer, and the new QP is then offered after it. The new QP of an enqueue taken before ``P - 4`` is offered first when the enqueue did not wait in the engine, and either order may occur when it did. The repeated offer keeps its length and blocks, like any offer on ``cand_data``, whatever a doorbell changed meanwhile.
 A lane's next candidate, or its valid = 0, is on ``cand_data`` from the second rising edge of ``clk`` after its grant or return is on the engine's pins. The registered grant is thus turned into a new slot in one cycle.
 An enqueue for a QP that is already queued adds its bytes, and its weight, MTU and header apply to the packets offered after it. The QP stays on the lane it is on, whatever lane the enqueue names, and an offer already on ``cand_data`` keeps its length and blocks.
 A context word with an uncorrectable error gives an ``err_ctx_fatal`` pulse at each read. A refill that reads it drops the QP from its lane, and an enqueue that reads it is dropped. The word is not rewritten, so the QP stays out of service until ``rst_n``, unless a copy of its context that was cached before the error is written back over it.
