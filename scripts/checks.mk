@@ -18,7 +18,7 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-scan-gate-negative check-xprop check-xprop-negative
 checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing equiv-final
-checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative prove-engine-reset-negative \
+checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative flat-timing-derate-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
 	check-drr-bound-negative check-gating-negative check-gating-scan-negative check-scan-gate-negative power-classes-negative access-rates-negative gate-rates-negative \
 	equiv-final-negative
@@ -122,7 +122,7 @@ check-xprop-negative:
 # with parasitics estimated from placement.
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_DIR=$(CHECKS)/flat OPENROAD=$(OPENROAD)
 
-.PHONY: flat-timing flat-timing-estimate flat-timing-negative
+.PHONY: flat-timing flat-timing-estimate flat-timing-negative flat-timing-derate-negative
 flat-timing:
 	@$(FLAT_ENV) sh scripts/flat_timing.sh
 
@@ -140,6 +140,16 @@ flat-timing-negative:
 		FLAT_SPEF_TOP=$(FLAT_CASE)/wateree.spef FLAT_SPEF_lane_engine=$(FLAT_CASE)/lane_engine.spef \
 		FLAT_SPEF_vl_arbiter=$(FLAT_CASE)/vl_arbiter.spef FLAT_SDC=$(FLAT_CASE)/constraints.sdc \
 		sta -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL flat timing: SPEF of lane_engine .* missing)
+
+# The routed top's SDC of func at SS with the SRAM derates that its timing appends cut off, as
+# the top's timing wrote it before they were added: flat timing must refuse the partitions' SRAMs
+FLAT_DERATE_DIR = $(CHECKS)/flat_derate_negative
+flat-timing-derate-negative:
+	@mkdir -p $(FLAT_DERATE_DIR)/sdc
+	@sed -e '/^# SRAM DERATES/,$$d' build/wateree/final/wateree_func_ss.sdc > $(FLAT_DERATE_DIR)/sdc/wateree_func_ss.sdc
+	@! grep -q "fakeram_256x64" $(FLAT_DERATE_DIR)/sdc/wateree_func_ss.sdc || { echo "FAIL flat derate negative: the cut copy still derates fakeram_256x64"; exit 1; }
+	$(call expect_failure,flat_derate,$(FLAT_ENV) FLAT_DIR=$(FLAT_DERATE_DIR) FLAT_SDC_DIR=$(FLAT_DERATE_DIR)/sdc FLAT_MODES=func FLAT_CORNERS=slow \
+		sh scripts/flat_timing.sh,^FAIL flat timing func slow: SRAM type fakeram_256x64 lacks the 10% derate)
 
 # CLOCK LATENCY AND SKEW AT PORT REGISTERS
 # Figures for the run records at the slow and fast corners of each level after its

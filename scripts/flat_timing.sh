@@ -83,14 +83,16 @@ sdc_file() {
     if [ "${estimated_wateree:-0}" = 1 ]; then
         echo constraints/wateree_$1.sdc
     else
-        echo build/wateree/final/wateree_$1_$(case $2 in slow) echo ss ;; fast) echo ff ;; esac).sdc
+        echo ${FLAT_SDC_DIR:-build/wateree/final}/wateree_$1_$(case $2 in slow) echo ss ;; fast) echo ff ;; esac).sdc
     fi
 }
 
 # SESSIONS
 # One mode and corner a session, at most four at once, one thread each
-for mode in func shift; do
-    for corner in slow fast; do
+modes=${FLAT_MODES:-func shift}
+corners=${FLAT_CORNERS:-slow fast}
+for mode in $modes; do
+    for corner in $corners; do
         eval libs=\$${corner}_libs
         eval spef_top=\$spef_wateree_$corner
         eval spef_engine=\$spef_lane_engine_$corner
@@ -108,8 +110,8 @@ wait
 # RESULTS
 # Each session must have printed its setup and hold lines
 failed=0
-for mode in func shift; do
-    for corner in slow fast; do
+for mode in $modes; do
+    for corner in $corners; do
         log=$folder/${mode}_$corner.log
         awk '/^(PASS|FAIL|note)/ && !seen[$0]++ { print } /^paths / { print; count = 0 } /^  / && count++ < 3 { print }' $log
         found=$(grep -cE "^(PASS|FAIL) flat timing $mode $corner (setup|hold):" $log)

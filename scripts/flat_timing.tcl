@@ -106,6 +106,21 @@ foreach type $macro_types {
 }
 puts "note: SRAM derates checked on [llength $macro_types] types: [join $macro_types {, }]"
 
+# Worst paths from the SRAMs' outputs, each type apart
+foreach type $macro_types {
+  set outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $type"] -filter "direction == output"]
+  foreach {check kind} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $kind -through $outputs -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "paths $mode $corner $check from $type outputs: none timed"
+      continue
+    }
+    puts [format "paths %s %s %s from %s outputs: %.1f ps, %s -> %s" $mode $corner $check $type \
+      [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] startpoint]] \
+      [get_full_name [get_property [lindex $paths 0] endpoint]]]
+  }
+}
+
 # In shift the top bounds scan_en from apb_pclk's delay into clk flops by one period. On the
 # partitions' views those paths end at the partitions' scan_en pins, which are hierarchical
 # here, with the partitions' flops behind them, so the same bound is set through those pins.
