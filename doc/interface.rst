@@ -359,7 +359,7 @@ Candidate slot of one lane:
 An offer is frozen from the cycle it appears until its grant or return. After each grant or return of a lane, the lane's slot changes exactly once with its tag inverted, either to the next offer or to valid = 0. A lane's slot never changes otherwise while valid is 1.
 A grant and a return may arrive for different lanes of one engine in one cycle. A grant or return is never refused.
 For a grant in cycle ``G`` that ends a visit, a new QP of the lane counts as queued in the engine (section Scheduling) when its enqueue was taken in ``G - 3`` or earlier and did not wait in the engine. One taken later waits for the granted QP's whole next visit, and either may occur when the enqueue waited.
-A return in cycle ``P`` on the engine's pins, for a lane whose only ready QP is the returned one (every other QP taken for that lane has had all its bytes granted or was dropped with ``err_ctx_fatal``), gives that QP's same offer again, with its tag inverted. This also holds when the enqueue of a new QP of that lane is taken in ``P - 4`` or later, up to ``G - 3`` for the grant ``G`` of the repeated offer, and the new QP is then offered after it. The new QP of an enqueue taken before ``P - 4`` is offered first when the enqueue did not wait in the engine, and either order may occur when it did. The repeated offer keeps its length and blocks, like any offer on ``cand_data``, whatever a doorbell changed meanwhile.
+A return in cycle ``P`` on the engine's pins, for a lane whose only ready QP is the returned one (every other QP taken for that lane has had all its bytes granted or was dropped with ``err_ctx_fatal``), gives that QP's same offer again, with its tag inverted. This also holds when the enqueue of a new QP of that lane is taken in ``P - 4`` or later, up to ``P + 2`` and no later than ``G - 3`` for the grant ``G`` of the repeated offer, and the new QP is then offered right after that grant. The new QP of an enqueue taken from ``P + 3`` on, while the repeated offer waits for its grant, is queued after the visit has ended and waits for the returned QP's whole next visit. The new QP of an enqueue taken before ``P - 4`` is offered first when the enqueue did not wait in the engine, and either order may occur when it did. The repeated offer keeps its length and blocks, like any offer on ``cand_data``, whatever a doorbell changed meanwhile.
 A lane's next candidate, or its valid = 0, is on ``cand_data`` from the second rising edge of ``clk`` after its grant or return is on the engine's pins. The registered grant is thus turned into a new slot in one cycle.
 An enqueue for a QP that is already queued adds its bytes, and its weight, MTU and header apply to the packets offered after it. The QP stays on the lane it is on, whatever lane the enqueue names, and an offer already on ``cand_data`` keeps its length and blocks.
 A context word with an uncorrectable error gives an ``err_ctx_fatal`` pulse at each read. A refill that reads it drops the QP from its lane, and an enqueue that reads it is dropped. The word is not rewritten, so the QP stays out of service until ``rst_n``, unless a copy of its context that was cached before the error is written back over it.

@@ -138,6 +138,8 @@ module le_lane #(
   logic covered_ahead;
   logic covered_fresh;
   logic extended;
+  logic extension;
+  logic [2:0] append_window;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,17 +151,35 @@ module le_lane #(
     end
   end
 
+  // A QP appended from the cycle that a held return is registered to four cycles after it,
+  // from an enqueue taken up to two cycles after the return on the pins, makes the held offer
+  // an extension too. One appended later is queued after the visit has ended, and waits for
+  // the next one, as in DRR.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      extended <= 1'b0;
-    else if (hold)
-      extended <= !lone || ret;
-    else if (take_b)
-      extended <= 1'b0;
+    if (!rst_n) begin
+      extended      <= 1'b0;
+      append_window <= '0;
+    end else begin
+      if (hold)
+        extended <= !lone;
+      else if (take_b)
+        extended <= 1'b0;
+      else if (extension)
+        extended <= 1'b1;
+
+      if (hold && ret)
+        append_window <= 3'd5;
+      else if (outcome || append_window == '0)
+        append_window <= '0;
+      else
+        append_window <= append_window - 3'd1;
+    end
   end
 
+  assign extension = extended || ((append_window != '0) && !lone);
+
   assign emptied   = grant && (head_rem_after == '0);
-  assign go_on     = grant && !emptied && covered_ahead && covered_fresh && !extended;
+  assign go_on     = grant && !emptied && covered_ahead && covered_fresh && !extension;
   assign end_visit = outcome && !emptied && !go_on;
 
   // A lane whose QPs all sit in the prefetch rotates them there, with no store round trip
@@ -185,11 +205,10 @@ module le_lane #(
   // drawn on the QP's next quantum: its grant ends the visit whether or not a
   // QP has come to take its place, since under bank pauses a refill has no
   // bound in cycles. A returned head is requeued behind the others, so it
-  // keeps its offer only when it is alone, or was until such an append. That
-  // held offer is always an extension, since a QP may be appended after the
-  // return, and its grant is held again only while the lane is alone.
+  // keeps its offer only when it is alone, or was until such an append. Only
+  // a return is held for a recent append: the grant of an extension is not.
   assign hold           = end_visit && (wait_count == '0) && !land_valid
-                       && ((grant && !(extended && !lone)) || (ret && lone_return));
+                       && ((grant && !(extension && !lone)) || (ret && lone_return));
   assign rotate_in_head = hold && grant;
   assign rotate_in_wait = end_visit && lone && !hold;
   assign rotate         = hold || rotate_in_wait;
