@@ -112,10 +112,12 @@ APB and configuration
 
 The APB slave runs on ``apb_pclk``.
 Each access crosses to the core by a four-phase request and acknowledge handshake through ``sync_bit`` synchronizers.
-The address and write data are held stable while the request is up, and the read data while the acknowledge is up, so they cross as held values and need no synchronizer of their own.
+The address and write data are held stable while the request is up, and the read data and error from the acknowledge until the core's next access, so they cross as held values and need no synchronizer of their own.
+Neither has a reset: a core reset after the acknowledge leaves them as the APB side takes them.
 All configuration lives in the core domain.
 Besides the acknowledge, the core sends two levels to the APB side: busy, so a new request waits until the core has closed the previous one, and ready, which is 0 from the core reset until the sweep ends.
 The APB side completes an access with ``apb_pslverr`` = 1 whenever it sees ready at 0, also while its request is waiting, which gives the interface's outcome of a core reset alone.
+Ready falls with the core's reset synchronizer, at the pin's edge, and the APB side takes the acknowledge one cycle after its synchronizer gives it, so a reset that fell before the acknowledge crossed has reached the ready synchronizer by then and ends the access with an error, and one that fell after it leaves the access its own result.
 A request that the core still sees up after its reset and sweep is closed with an error, never carried out.
 After its own reset the APB side waits three cycles before it takes an access, so that its synchronizers carry the core's real state and not their reset value.
 An access to the attribute table is a read-modify-write of one 128-bit SRAM word.
@@ -214,7 +216,9 @@ The lane decides from the precomputed figures in the cycle its outcome is regist
   A QP appended in those two cycles cannot reach the head within the 6-cycle loop, because its pick, R0, R1 and landing take four cycles from the cycle its list is valid.
   We therefore order the return ahead of such an append, as if the return had taken effect when the arbiter decided it: the returned QP is offered once more, and the appended QP follows it.
   This reading of the requirements' requeue at the tail applies only to an append and a return that meet in the engine within those cycles.
-  The held visit is an extension as above, so its grant ends the visit.
+  The held visit is an extension as above, so its grant ends the visit. It is one also when a QP is appended from the cycle that the return is registered to four cycles after it, which an enqueue taken up to two cycles after the return on the engine's pins gives, and the appended QP then follows the extension's grant if it was appended before that grant was registered.
+  A QP appended later was queued after the visit had ended, so it waits for the returned QP's next visit, as in DRR. That also holds while the repeated offer waits for its grant, frozen by credits or ``SCHED_EN``.
+  Only a return is held for an append of the two cycles before it. The grant of an extension packet moves the QP to the tail whenever the lane is not alone, however recent the append.
 * A held QP, after the grant or return that holds it, writes nothing back and is not linked, since it never leaves its entry.
 * An append and a move to the tail in one cycle are chained in that order, the appended QP linked behind the old tail and the moving QP behind the appended one.
   A pop of the last listed QP empties the list in R0, so a QP linked in R0's or R1's cycle starts a new list.

@@ -26,6 +26,7 @@ module top_apb_slave (
 );
 
   logic       ack_sync;
+  logic       ack_seen;
   logic       busy_sync;
   logic       ready_sync;
   logic [1:0] settle;
@@ -53,6 +54,16 @@ module top_apb_slave (
     .async_in (core_ready),
     .sync_out (ready_sync)
   );
+
+  // The acknowledge is taken a cycle after it is synchronized, so that a core reset that came
+  // before it crossed has reached ready_sync by then, and one that came after leaves the
+  // access its own result, which the core holds.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ack_seen <= 1'b0;
+    else
+      ack_seen <= ack_sync;
+  end
 
   // The synchronizers read 0 for two cycles after reset, which would look like an idle
   // core that is down, so accesses wait until they carry the core's real state.
@@ -82,7 +93,7 @@ module top_apb_slave (
           prdata  <= 32'd0;
           pready  <= 1'b1;
           pslverr <= 1'b1;
-        end else if (access && !busy_sync && !ack_sync) begin
+        end else if (access && !busy_sync && !ack_sync && !ack_seen) begin
           req   <= 1'b1;
           addr  <= paddr;
           wdata <= pwdata;
@@ -94,7 +105,7 @@ module top_apb_slave (
         prdata  <= 32'd0;
         pready  <= 1'b1;
         pslverr <= 1'b1;
-      end else if (ack_sync) begin
+      end else if (ack_seen) begin
         req     <= 1'b0;
         prdata  <= core_rdata;
         pready  <= 1'b1;

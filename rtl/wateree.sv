@@ -122,6 +122,7 @@ module wateree (
   logic         core_ack;
   logic         core_busy;
   logic         core_ready;
+  logic         core_up;
   logic [31:0]  core_rdata;
   logic         core_err;
   logic         apb_pready_q;
@@ -464,12 +465,16 @@ module wateree (
     .write      (apb_write),
     .core_ack   (core_ack),
     .core_busy  (core_busy),
-    .core_ready (core_ready),
+    .core_ready (core_up),
     .core_rdata (core_rdata),
     .core_err   (core_err)
   );
 
   assign apb_pready = apb_pready_q & apb_rst_sync_n;
+
+  // The ready level falls with the core reset pin, not two edges later, so that the APB side
+  // tells a reset that came before the acknowledge crossed from one that came after it
+  assign core_up = core_ready & core_rst_sync_n;
 
   // SCAN
   assign scan_out     = 10'd0;
