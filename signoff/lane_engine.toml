@@ -66,3 +66,12 @@ reason = "scan flops replace the plain flops after the floor plan, and the chain
 what = "latch"
 names = ["scan_lockup_0", "scan_lockup_1"]
 reason = "lockup latches at the ends of the two scan chains, where each chain leaves the partition for the top's clock tree"
+
+# HOLD BENCH
+# The engine alone at its pins, with a new QP enqueued around a held return, also one whose repeated offer
+# waits 40 cycles for its grant, and around the grant that ends a visit
+[[extra_bench]]
+top = "le_hold_tb"
+files = ["tests/lanes/le_hold_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+delay=3", "+delay=3 +repeat_delay=40", "+delay=5 +returned=20"]
