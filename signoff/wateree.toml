@@ -117,3 +117,13 @@ defines = ["ECC_BACKDOOR"]
 timescale = "1ns/1ps"
 plusargs = ["+test=errors +seed=7", "+test=errors +seed=7 +store_flip_shift=1", "+test=errors +seed=7 +store_flip_shift=2",
             "+test=errors +seed=7 +store_flip_shift=3"]
+
+# APB ACCESS UNDER A CORE RESET
+# The core reset falls at every 0.5 ns from an access's request edge to one APB cycle after its
+# acknowledge, and twice in its setup cycle. The bench works through the ports alone, since the
+# mutant builds are flat.
+[[extra_bench]]
+top = "apb_reset_tb"
+files = ["tests/apb/apb_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=apb_reset"]
