@@ -17,11 +17,11 @@ CHECK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 .PHONY: checks checks-negative check-slvt check-slvt-negative check-scan check-scan-negative check-scan-gate-negative check-xprop check-xprop-negative
-checks: check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing equiv-final
+checks: check-loops check-loop-figures check-hold check-apb-reset check-ecc check-gating prove-engine-reset prove-enqueue-parity check-slvt check-scan check-xprop report-skew flat-timing equiv-final
 checks-negative: check-slvt-negative check-scan-negative check-xprop-negative report-skew-negative flat-timing-negative flat-timing-derate-negative prove-engine-reset-negative \
 	prove-enqueue-parity-negative check-loops-negative check-loops-delay-negative check-ecc-negative compare-release-negative \
 	check-drr-bound-negative check-gating-negative check-gating-scan-negative check-scan-gate-negative power-classes-negative access-rates-negative gate-rates-negative \
-	equiv-final-negative
+	equiv-final-negative check-hold-negative check-apb-reset-negative check-loop-figures-negative
 
 # Runs a check that must fail on a bad input: $(call expect_failure,NAME,COMMAND,LINE PATTERN)
 define expect_failure
@@ -32,6 +32,9 @@ define expect_failure
 	@grep -qE "$(3)" $(CHECKS)/$(1)_negative.log || { echo "FAIL $(1) negative: failed without the expected line"; exit 1; }
 	@echo "PASS $(1) negative: the bad case fails as expected"
 endef
+
+# Benches and figures of the lane engine's held return, the APB access under a core reset and the loops
+include tests/lanes/lanes.mk tests/apb/apb.mk tests/loops/loops.mk
 
 # SLVT SHARE
 # The specification's limit: at most 35% of the cells of every level are SLVT
@@ -329,11 +332,11 @@ DRR_BOUND_RTL = $(CHECKS)/drr_bound/rtl
 .PHONY: check-drr-bound-negative
 check-drr-bound-negative:
 	@rm -rf $(CHECKS)/drr_bound && mkdir -p $(CHECKS)/drr_bound && cp -r rtl $(DRR_BOUND_RTL)
-	@sed -i -e "s/^  assign hold           = end_visit \&\& (wait_count == '0) \&\& !land_valid$$/  logic extended_again;\n  always_ff @(posedge clk) extended_again <= rst_n \&\& (hold ? extended \&\& !lone : extended_again \&\& !take_b);\n&/" \
-		-e "s/^\( *\&\& ((grant \&\& !(extended \&\& !lone\))) || lone_return);$$/\1 \&\& extended_again)) || lone_return);/" \
+	@sed -i -e "s/^  assign hold           = end_visit \&\& (wait_count == '0) \&\& !land_valid$$/  logic extended_again;\n  always_ff @(posedge clk) extended_again <= rst_n \&\& (hold ? extension \&\& !lone : extended_again \&\& !take_b);\n&/" \
+		-e "s/^\( *\&\& ((grant \&\& !(extension \&\& !lone\))) || (ret \&\& lone_return));$$/\1 \&\& extended_again)) || (ret \&\& lone_return));/" \
 		$(DRR_BOUND_RTL)/le_lane.sv
 	@grep -q "^  always_ff @(posedge clk) extended_again <= " $(DRR_BOUND_RTL)/le_lane.sv && \
-		grep -q "!lone && extended_again)) || lone_return);" $(DRR_BOUND_RTL)/le_lane.sv || \
+		grep -q "!lone && extended_again)) || (ret && lone_return));" $(DRR_BOUND_RTL)/le_lane.sv || \
 		{ echo "FAIL drr bound negative: the copy was not changed"; exit 1; }
 	$(call expect_failure,drr_bound,THREADS=$(THREADS) POPPY=$(POPPY) sh tools/benchsim.sh $(CHECKS)/drr_bound/sim $(DRR_BOUND_RTL) +test=starvation +seed=3,^ERROR .*\[starvation\] DRR bound: QP [0-9]+ \(weight 1\) sent 3 packets in a row on engine 0)
 

@@ -46,7 +46,7 @@ engine=$!
 level_run vl_arbiter "$PARTITION_CORES" &
 arbiter=$!
 (
-  for name in check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity; do
+  for name in check-loops check-loop-figures check-hold check-apb-reset check-ecc check-gating prove-engine-reset prove-enqueue-parity; do
     check_run "$name" "$CHECK_THREADS"
   done
 ) &
@@ -82,7 +82,8 @@ wait "$rtl_checks" ${layout_checks:-} 2>/dev/null
 # SUMMARY
 status=0
 echo "SUMMARY"
-for name in lane_engine vl_arbiter wateree_layout wateree check-loops check-ecc check-gating prove-engine-reset prove-enqueue-parity \
+for name in lane_engine vl_arbiter wateree_layout wateree check-loops check-loop-figures check-hold check-apb-reset check-ecc check-gating \
+  prove-engine-reset prove-enqueue-parity \
   check-slvt check-scan check-xprop report-skew equiv-final flat-timing handoff handoff-readback; do
   if [ ! -f "$out/$name.summary" ]; then
     echo "$name: not run"
