@@ -67,6 +67,13 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func", "shift"]
 reason = "outside reset pins, each into its own two-stage synchronizer with an asynchronous clear"
 
+# The core reset synchronizer's output gates ready on its way into the APB side's ready synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_sync.rst_sync_n"]
+modes = ["func", "shift"]
+reason = "the core reset synchronizer's output, asserted with rst_n and released two clk edges after it, gates the core's ready level into the APB side's two-stage ready synchronizer, so that ready falls at the pin's edge; ready itself stays 0 until the sweep ends, long after the release"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req", "u_regs.core_ack", "u_regs.core_busy", "u_regs.core_ready"]

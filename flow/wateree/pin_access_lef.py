@@ -9,8 +9,8 @@ parser.add_argument("--lef", required=True, help="the partition's abstract")
 parser.add_argument("--gds", required=True, help="the partition's GDS")
 parser.add_argument("--out", required=True)
 parser.add_argument("--band", type=float, default=1.0, help="um from the outline where the metal is traced")
-parser.add_argument("--layers", default="M4=40/0:0,M5=50/0:0,M6=60/0:0",
-                    help="LEF layer=GDS layer:um kept from the partition's metal")
+parser.add_argument("--layers", default="M4=40/0:0,M5=50/0:0,M6=60/0:0,V4=45/0:0,V5=55/0:0",
+                    help="LEF layer=GDS layer:um kept from the partition's metal and vias")
 args = parser.parse_args()
 
 text = open(args.lef).read()
@@ -96,9 +96,13 @@ for line in obs.group(1).splitlines():
     match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;", line)
     if match:
         regions[layer].insert(to_box(match.groups()))
+# The abstract has no cut layers, so the partition's vias near the outline are added as
+# they are, and the router keeps its cut spacing from them; grown by that spacing, they
+# shut the top's vias out of some pins
+order += [layer for layer in traced if layer not in order]
 lines = ["  OBS"]
 for layer in order:
-    region = traced.get(layer, regions[layer]).merged()
+    region = traced.get(layer, regions.get(layer, db.Region())).merged()
     lines.append(f"    LAYER {layer} ;")
     for polygon in region.each():
         for part in polygon.decompose_trapezoids():
