@@ -578,3 +578,50 @@ Each finding was then checked against the flow and the runs, and the rows below 
      - the dry run's record compares ``nets_rerouted`` with the patch's nets and lists the changed layers; after a partition ECO its views are written again and the top's checks and flat timing rerun (specification, section Spare cells)
      - dry run record
      - pass (lane engine 12 nets rerouted for 11 of the patch, top 11 for 11; partition views after an ECO not rehearsed)
+
+Review of the return order, reset result and SRAM derate repairs
+----------------------------------------------------------------
+
+Four faults were found against the requirements after release 1.4: a returned QP held alone kept the head for a whole visit when a QP of its lane was enqueued just before or after the return, a core reset after the APB acknowledge had crossed replaced the access's result with an error, flat timing and the hand-off derated only the attribute SRAMs, and the loop figures that the pending list gave were exceeded at the lane engine's pins.
+Each repair was worked through the cases of the interface's sections Partition ports and Resets, the locked testbench's runs that meet them, and the constraints of every session that reads the top's SDC, before the layout was run again.
+"Recorded run" stands for the whole sign-off runs of the repaired design (run record Repairs after release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 30 22 10
+
+   * - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - Marking every held return as an extension, as the first repair did, breaks the testbench's races run, which freezes a returned packet with ``SCHED_EN`` at 0, enqueues the lane's other QP long after the return and expects the returned QP's whole next visit, as DRR gives a QP queued after the visit ended
+     - function
+     - the held return becomes an extension only for an append from the cycle the return is registered to four cycles after it (enqueues taken from ``P - 2`` to ``P + 2``); the interface's return rule ends at ``P + 2`` and no later than ``G - 3``
+     - the testbench's races run; ``make check-hold`` with a repeated offer granted 40 cycles late
+     - pass
+   * - The grant of an extension packet could be held for a second extension when a QP had been appended in the two cycles before it
+     - function
+     - only a return is held for a recent append
+     - ``make check-hold`` (second copy of ``make check-hold-negative``)
+     - pass
+   * - Keeping the read data and error through a core reset, as the second repair did, lets an access whose acknowledge was raised just before the reset, but had not crossed, end with its own result, where the interface gives an error; the testbench's ``reset_core`` run (seed 10) saw it three APB cycles after the reset
+     - function
+     - ready falls with the core reset synchronizer's output at the pin's edge, and the APB side takes the acknowledge one cycle after its synchronizer gives it; an access takes one APB cycle more
+     - the testbench's ``reset_core``, ``reset_apb`` and ``reset_both`` runs; ``make check-apb-reset``
+     - pass
+   * - Ready now reaches the APB synchronizer through a gate with the reset synchronizer's output, which the crossing check must accept as a synchronized level
+     - timing
+     - none needed: the gate is on the core side of the synchronizer, and the reset pin's path has its set_max_delay bound
+     - sign-off's crossings and constrained checks in the recorded run
+     - pass
+   * - A derate line for the partitions' SRAM types would name nothing in the top's own session, which times the partitions by their views, and the constraints check refuses a name that matches nothing
+     - timing
+     - the derates are set for each SRAM type that the session has loaded, and the top's timing appends them to every SDC it writes, so flat timing and the hand-off carry all four types
+     - sign-off's sdc check at the top; flat timing's derate check and ``make flat-timing-derate-negative``
+     - pass
+   * - No bound on the loops follows from the store's rules short of a hand argument of some hundreds of cycles, and the maxima at the lane engine's pins grow with the run's length
+     - documentation
+     - the pending row, the integration notes and the README give the worst seen in named runs and say that no bound is known; ``make check-loop-figures`` fails when the figures stated are lower than those measured
+     - ``make check-loop-figures`` and its negative
+     - open (loops stay missed)

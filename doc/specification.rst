@@ -1686,6 +1686,15 @@ The self-checking testbench is written from the specification, independently of 
    * - loop monitors
      - both loops of section Loops and throughput at the partition pins, in every run of the testbench, with the maxima, the loops over the bound and a histogram per run
      - ``make check-loops``, in ``make checks``
+   * - loop traffic
+     - one lane engine at its pins with its 48 QPs in one context bank, a grant in almost every cycle, returns and enqueues, both loops of section Loops and throughput counted as in its table, against the figures of the pending row ``loops``
+     - ``tests/loops``, ``make check-loop-figures`` (simulator, seeds 1 to 3 of 20,000,000 cycles) in ``make checks``
+   * - held return
+     - one lane engine at its pins, a QP alone in its lane and a new QP enqueued in every cycle around a held return and around a grant that ends a visit, with the repeated offer granted 2, 5 or 40 cycles after it shows, against the order of the interface's section Partition ports
+     - ``tests/lanes``, ``make check-hold`` at prefetch depths 2 and 4 in ``make checks``, and at depth 2 an extra bench of the lane engine's sign-off configuration
+   * - APB under a core reset
+     - reads and writes of local registers and a table entry with ``rst_n`` falling at 0.5 ns steps from the request to an APB cycle after the synchronized acknowledge, each access's own result or an error as the interface's section Resets gives it, and the block answering after each reset
+     - ``tests/apb``, ``make check-apb-reset`` with a probe of the acknowledge in ``make checks``, and without it an extra bench of the top's sign-off configuration
    * - SRAM clock gates
      - every one of the 36 macro clock pins gets one gated edge in each cycle with its enable (``ce``, ``ren`` or ``wen``) set and none in any other, with the gate's SE at 0, in every run of the testbench from four cycles after the first reset on, and one gated edge in every cycle, with SE at 1, in ``workload`` run again with ``scan_en`` held at 1
      - checks bound into the SRAM wrappers, ``make check-gating``, in ``make checks``
