@@ -620,6 +620,11 @@ Each repair was worked through the cases of the interface's sections Partition p
      - the derates are set for each SRAM type that the session has loaded, and the top's timing appends them to every SDC it writes, so flat timing and the hand-off carry all four types
      - sign-off's sdc check at the top; flat timing's derate check and ``make flat-timing-derate-negative``
      - pass
+   * - The partition abstracts have no cut layers, so the top can drop a via onto a partition pin closer than the cut spacing to the partition's own via on that pin's net; the first whole run after the repairs found one V5 pair 32 nm apart
+     - layout
+     - the pin-access copies of the partitions' LEFs carry their V4 and V5 cuts within 1 um of the outline, as drawn, and the router keeps its cut spacing from them
+     - sign-off's drc check in the recorded run; a space check of the merged GDS near the partition edges
+     - pass (177 of 882 windows judged)
    * - No bound on the loops follows from the store's rules short of a hand argument of some hundreds of cycles, and the maxima at the lane engine's pins grow with the run's length
      - documentation
      - the pending row, the integration notes and the README give the worst seen in named runs and say that no bound is known; ``make check-loop-figures`` fails when the figures stated are lower than those measured

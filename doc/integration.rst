@@ -40,7 +40,9 @@ and Both modes and the views).
    * - ``sdc``
      - the block's constraints of ``func`` and ``shift`` at SS and at FF (``wateree_func_ss.sdc`` and so on), as its
        own timing wrote them. The files of a mode differ only in the register that the port budgets count from,
-       which the block picks among its own registers at each corner. Flat timing reads them too.
+       which the block picks among its own registers at each corner. Each ends with the 10% derate of every SRAM
+       type that the session has loaded, so a flat session derates the partitions' SRAMs as well. Flat timing reads
+       them too.
    * - ``budgets``
      - port budgets of the lane engine (one set for all four positions) and the arbiter, as SDC of both modes and as a
        table with their derivation and each partition's clock insertion
@@ -292,12 +294,12 @@ Hand-off folder, section Read-back from the folder). Worst slack of the block in
    * - reading
      - setup at SS
      - hold at FF
-   * - top's sign-off, partitions by their views (11:46, commit 06b2319)
-     - +55.7 ps
-     - +16.6 ps
-   * - flat timing, all levels with extracted parasitics (run record Hand-off folder)
-     - +33.8 ps
-     - +10.9 ps
+   * - top's sign-off, partitions by their views (run of 00:26, commit 209ddab)
+     - +45.4 ps
+     - +11.6 ps
+   * - flat timing, all levels with extracted parasitics and every SRAM type derated (same run)
+     - +29.8 ps
+     - +11.5 ps
 
 The 27 SRAMs are the kit's abstract macros with a typical timing view only, derated by 10% at every corner. Every
 figure on a path through an SRAM, the SRAMs' share of the power and the drop figures are therefore estimates.
@@ -317,8 +319,12 @@ Known limitations
 * ASAP7 has one set of extraction rules, so each level's parasitics are the same at every corner.
 * The drop figures are estimates (see Power).
 
-The block is not signed off. The specification's two loops are missed in two runs of the testbench, where the
-store of one engine cannot keep up with its visits: the dequeue loop and the grant loop reach 18 cycles after a
-grant, against 5 and 6, and 25 after a return (``make check-loops``, each loop counted to its end). A single lane
+The block is not signed off. The specification's two loops are missed wherever the store of one engine cannot
+keep up with its visits, and no bound is known for them. In the testbench the dequeue loop and the grant loop
+reach 18 cycles after a grant, against 5 and 6, and 25 after a return (``make check-loops``, each loop counted to
+its end). With every QP of an engine in one context bank, a grant in almost every cycle and returns and enqueues
+in many, they reach 31 after a grant and 31 after a return at the lane engine's pins in runs of 20,000,000
+cycles, and more in longer runs (33 and 32 in 100,000,000), so the packet builder and the arbiter must not rely on
+a loop length in such traffic (``make check-loop-figures``, run record Repairs after release 1.4). A single lane
 still gets its stated rate in the workload, whose loops stay at 5. The item stands in the pending list as
-``loops``. Every level's own whole sign-off run passed (SIGNOFF PASS at every level on commit 86f69bd).
+``loops``. Every level's own whole sign-off run passed (SIGNOFF PASS at every level on commit 7d70419).

@@ -539,3 +539,43 @@ command's figures.
      - n/a
      - 0 DRC
      - n/a
+   * - make signoff after the repairs of the held return, the APB result and the SRAM derates (record Repairs after release 1.4)
+     - all
+     - 7d70419
+     - lane engine and arbiter SIGNOFF PASS; top SIGNOFF FAIL on crossings (the ready gate unlisted) and drc (one V5 spacing of 32 nm at a lane engine pin)
+     - +80.2 / +37.7 (partitions)
+     - 0
+     - +11.1 / +7.0 (partitions)
+     - n/a
+     - 1 V5.S marker at the top
+     - n/a
+   * - top laid out again against pin-access LEFs with the partitions' V4 and V5 cuts grown by 33 nm (record Repairs after release 1.4)
+     - top
+     - d9b4199 before its final form
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 449 router violations (cut shorts)
+     - n/a
+   * - the same with the cuts as drawn (record Repairs after release 1.4)
+     - top
+     - d9b4199
+     - final, flow timing
+     - +43.1
+     - 0
+     - +14.7
+     - 0
+     - 0 router violations; no V4 or V5 pair under 33 nm within 4 um of a partition edge
+     - n/a
+   * - make signoff with --record, the run that stands after the repairs (record Repairs after release 1.4)
+     - all
+     - 209ddab
+     - SIGNOFF PASS at every level (28, 28, 29 checks); every project check passed but check-loops; flat timing +29.8 / +11.5
+     - +80.2 / +37.7 / +45.4
+     - 0
+     - +11.1 / +7.0 / +11.6
+     - n/a
+     - 0 DRC
+     - n/a
