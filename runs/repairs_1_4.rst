@@ -203,3 +203,6 @@ What was not redone: no release run (``--release`` on a clean clone) was made of
 rehearsals of record Metal-only ECO rehearsal ran on the release 1.4 layouts at e0c2827, and their changed RTL in
 ``tests/eco`` is a copy of that commit's files (the top's ``top_regs.sv`` without the repair), so on the present
 layouts they would also undo it; the sign-off drc check judged 177 of the top's 882 windows.
+
+CI (``.ci/run`` on a fresh clone of 29aac19 with an empty HOME, 01:16 to 01:36): 11 steps passed, 0 failed, in
+791 s; the top's function groups caught 28 of 30 mutants (survivors 7 and 27, control survivor 97).

@@ -579,3 +579,13 @@ command's figures.
      - n/a
      - 0 DRC
      - n/a
+   * - CI, .ci/run on a fresh clone with an empty HOME (record Repairs after release 1.4)
+     - all
+     - 29aac19
+     - 11 passed, 0 failed, 791 s; top mutants 28 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
