@@ -327,4 +327,4 @@ in many, they reach 31 after a grant and 31 after a return at the lane engine's 
 cycles, and more in longer runs (33 and 32 in 100,000,000), so the packet builder and the arbiter must not rely on
 a loop length in such traffic (``make check-loop-figures``, run record Repairs after release 1.4). A single lane
 still gets its stated rate in the workload, whose loops stay at 5. The item stands in the pending list as
-``loops``. Every level's own whole sign-off run passed (SIGNOFF PASS at every level on commit 7d70419).
+``loops``. Every level's own whole sign-off run passed (SIGNOFF PASS at every level on commit 209ddab).
